@@ -1,0 +1,292 @@
+==========================
+GLDPC slice: interface
+==========================
+
+This page gives what is seen at the ports and registers of ``gldpc_slice``
+and of the partition ``gldpc_core``. The decoding itself is defined in the
+specification.
+
+Ports of gldpc_slice
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 133 MHz (7.518 ns)
+   * - axi_aclk
+     - in
+     - 1
+     -
+     - AXI clock, half the core clock, rising edges aligned with clk
+   * - rst_n
+     - in
+     - 1
+     - async assert
+     - core reset, active low, at least 4 clk cycles
+   * - axi_aresetn
+     - in
+     - 1
+     - async assert
+     - AXI reset, active low, at least 4 axi_aclk cycles
+   * - rail_good
+     - in
+     - 1
+     - asynchronous
+     - high while VDD_DEC is within its limits
+   * - llr_data
+     - in
+     - 64
+     - clk
+     - sixteen 4-bit LLRs, LLR n in bits 4n+3:4n; positive favours bit 0
+   * - llr_valid
+     - in
+     - 1
+     - clk
+     - beat offered
+   * - llr_last
+     - in
+     - 1
+     - clk
+     - last beat (256th) of a frame
+   * - llr_ready
+     - out
+     - 1
+     - clk
+     - beat accepted when llr_valid and llr_ready are high at a clk edge
+   * - dec_data
+     - out
+     - 64
+     - clk
+     - decoded row; bit c is column c of the row
+   * - dec_valid
+     - out
+     - 1
+     - clk
+     - beat offered
+   * - dec_last
+     - out
+     - 1
+     - clk
+     - last beat (row 63, or a closing beat) of a frame
+   * - dec_status
+     - out
+     - 16
+     - clk
+     - status word on the dec_last beat, zero otherwise
+   * - dec_ready
+     - in
+     - 1
+     - clk
+     - receiver takes the beat
+   * - s_axi_awaddr, s_axi_araddr
+     - in
+     - 8
+     - axi_aclk
+     - byte address; bits 1:0 are ignored
+   * - s_axi_awprot, s_axi_arprot
+     - in
+     - 3
+     - axi_aclk
+     - not used
+   * - s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready
+     - in/out
+     - 1
+     - axi_aclk
+     - write address and data handshakes
+   * - s_axi_wdata, s_axi_wstrb
+     - in
+     - 32, 4
+     - axi_aclk
+     - write data and byte strobes
+   * - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out/out/in
+     - 2, 1, 1
+     - axi_aclk
+     - write response, always OKAY
+   * - s_axi_arvalid, s_axi_arready
+     - in/out
+     - 1
+     - axi_aclk
+     - read address handshake
+   * - s_axi_rdata, s_axi_rresp, s_axi_rvalid, s_axi_rready
+     - out/out/out/in
+     - 32, 2, 1, 1
+     - axi_aclk
+     - read data, always OKAY
+   * - scan_en
+     - in
+     - 1
+     - shift
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - test mode: resets from pins, isolation off, clock gate transparent
+   * - scan_in, scan_out
+     - in/out
+     - 10
+     - shift
+     - chains 0 to 7 in the partition, 8 (clk) and 9 (axi_aclk) in the strip
+
+Streams
+-------
+
+Both streams follow the valid/ready rule: a beat moves on a clk edge where
+valid and ready are both high. valid, once high, stays high with the same
+data until the beat moves. A frame is 256 input beats; beat n carries
+columns 16 (n mod 4) to 16 (n mod 4) + 15 of row n div 4. The decoded frame
+is 64 output beats, row x on beat x, in the order the frames arrived.
+
+Registers
+=========
+
+32-bit registers at byte addresses on the AXI4-Lite port. Unmapped addresses
+read zero and ignore writes; every response is OKAY. Byte strobes apply to
+read-write fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x474C4401
+     - identification
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000008
+     - [3:0] max_iter (1 to 8; 0 and 9 to 15 act as 8), [4] early_stop, [8] pd_req
+   * - 0x08
+     - STATUS
+     - RO
+     -
+     - [2:0] sequencer state (0 OFF, 1 RESET, 2 WAKE, 3 ON, 4 STOP_IN, 5 DRAIN, 6 DOWN), [3] decoder on (ON), [4] rail_off_ok (DOWN), [5] isolation, [6] rail_good synchronized, [8] bist_busy, [9] bist_done, [10] bist_pass
+   * - 0x0C
+     - BIST
+     - W
+     - 0
+     - write 1 to [0] starts the memory BIST (ignored unless the decoder is on and idle); reads 0
+   * - 0x10
+     - BIST_FAIL
+     - RO
+     - 0
+     - [15:0] fail flag per macro (LLR banks 0 to 7, message banks 8 to 15)
+   * - 0x14
+     - PD_WAIT
+     - RW
+     - 0x00001000
+     - [15:0] wait bound of the power-down sequence, clk cycles
+   * - 0x18
+     - FRAMES
+     - RO
+     - 0
+     - frames sent (counted at dec_last)
+   * - 0x1C
+     - UNCORRECTED
+     - RO
+     - 0
+     - frames sent with converged = 0, not aborted
+   * - 0x20
+     - ABORTED
+     - RO
+     - 0
+     - frames closed by an aborted beat
+   * - 0x24
+     - DISCARDED
+     - RO
+     - 0
+     - input beats discarded
+   * - 0x28
+     - LAST_STATUS
+     - RO
+     - 0
+     - [15:0] status word of the last frame sent
+
+The counters and LAST_STATUS are cleared by rst_n; the other registers by
+axi_aresetn. CTRL.max_iter and CTRL.early_stop act on the next frame that
+starts decoding. A write to CTRL.pd_req acts within three clk cycles.
+
+Where requests meet
+-------------------
+
+* Read and write of the same register in one cycle: the read returns the
+  value before the write.
+* The write address and write data channels are accepted together in the
+  cycle where both are valid and no write response is waiting; either may
+  come first.
+* A BIST start while the decoder is busy, off or already in BIST is ignored;
+  STATUS.bist_done then does not change.
+* A power-down request during BIST waits for the BIST to end.
+* A counter update and a read in the same cycle: the read returns the value
+  before the update.
+
+Ports of gldpc_core
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk
+     - in
+     - 1
+     - gated core clock
+   * - rst_n
+     - in
+     - 1
+     - decoder reset, asserts asynchronously, releases on a clk edge
+   * - llr_data, llr_valid, llr_last / llr_ready
+     - in / out
+     - 64, 1, 1 / 1
+     - input stream from the strip's port flops
+   * - dec_data, dec_valid, dec_last, dec_status / dec_ready
+     - out / in
+     - 64, 1, 1, 16 / 1
+     - output stream towards the strip
+   * - cfg_max_iter, cfg_early_stop
+     - in
+     - 4, 1
+     - configuration, copied at frame start
+   * - sts_idle
+     - out
+     - 1
+     - no frame loaded, decoding or in the output FIFO, no BIST, and the loader between frames
+   * - sts_frame_done, sts_converged
+     - out
+     - 1, 1
+     - one-cycle pulse when a dec_last beat is accepted, with the frame's converged bit
+   * - sts_discard
+     - out
+     - 1
+     - one-cycle pulse for each beat that the loader discards
+   * - bist_start
+     - in
+     - 1
+     - one-cycle pulse
+   * - bist_busy, bist_done, bist_fail
+     - out
+     - 1, 1, 16
+     - BIST state and fail flags
+   * - scan_en, scan_in / scan_out
+     - in / out
+     - 1, 8 / 8
+     - scan chains 0 to 7

@@ -1,0 +1,743 @@
+=====================================
+GLDPC decoder slice: specification
+=====================================
+
+The slice decodes one 4,096-bit frame of a quasi-cyclic generalized LDPC
+code with 4-bit soft inputs. Twelve slices, interleaved by frame, form the
+FEC of a 2.5G optical transport chip at about 23% overhead. The slice is
+built in IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C).
+
+The decoder sits on a rail (VDD_DEC) that the board switches off when the
+line runs hard-decision or is down. The slice therefore has two levels:
+``gldpc_core``, the decoder partition on VDD_DEC with all sixteen SRAM
+macros, and ``gldpc_slice``, the top, whose always-on strip on VDD_AON holds
+the AXI4-Lite registers, the power sequencer, the port flops and the clamps.
+
+Where this document and the reference model (``model/``) disagree, the
+document is wrong and both are corrected together.
+
+Code
+====
+
+Bits and checks
+---------------
+
+A frame holds 4,096 bits as a 64 x 64 array. Bit (x, c) is column c of row
+x. Row x is one read of the LLR memory and one row of the message memory.
+The row's band is x div 8 (0 to 7) and its lane group b is x mod 8.
+
+Every bit lies in exactly two checks: one row check and one tile check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check set
+     - Count
+     - Code
+     - Members
+   * - Hamming row checks (rows 0 to 31, bands 0 to 3)
+     - 64
+     - extended Hamming (32,26)
+     - columns 0 to 31 (half 0) or 32 to 63 (half 1) of one row
+   * - Segment checks (rows 32 to 63, bands 4 to 7)
+     - 128
+     - single parity, 16 bits
+     - columns 16s to 16s+15 (segment s, 0 to 3) of one row
+   * - Tile checks
+     - 256
+     - single parity, 16 bits
+     - one bit of each of the 16 rows of a tile group
+
+Words
+-----
+
+Word k (0 to 7) of row x holds the eight bits at columns k + 8i, i = 0 to 7.
+Bit i of a word is its lane i. Lanes 2s and 2s+1 lie in segment s, lanes 0 to
+3 in Hamming half 0 and lanes 4 to 7 in half 1.
+
+Word k of row x is stored in message bank (x + k) mod 8 at row address x.
+
+Tiles and tile groups
+---------------------
+
+Tile (m, k), m and k in 0 to 7, is word k of the eight rows
+
+    x_b = 8 ((m + f_k(b)) mod 8) + b,   b = 0 to 7,
+
+where f_0 to f_3 are permutations of 0 to 7 fixed in the table below, and
+f_{q+4}(b) = (f_q(b) + 4) mod 8. A tile takes one word from each bank
+(bank (b + k) mod 8), and holds four rows of bands 0 to 3 and four of bands
+4 to 7.
+
+Tile group (m, q), q in 0 to 3, is tile (m, q) (its half h = 0) followed by
+tile (m, q + 4) (half h = 1). Its sixteen words lie in sixteen distinct rows.
+The group holds eight tile checks j = 0 to 7. Lane i of word (h, b) belongs
+to tile check
+
+    j = (sigma_{h,b}(i) + o(m, q, h, b)) mod 8,
+    o(m, q, h, b) = (u_{h,b} m + v_{h,b} q) mod 8,
+
+so every tile check takes exactly one bit of each of the group's sixteen
+rows. sigma_{h,b} is a fixed permutation (wiring), and the offset o is a
+rotation of the word's lanes that the crossbars apply per group.
+
+The group index used by the schedule and the tile-check accumulator is
+g = 8 q + m. Tile check (g, j) has the global number 8 g + j.
+
+The tables f, sigma, u and v are given in `Construction tables`_; the model
+checks every rule of this section and reports the code's properties.
+
+Construction tables
+-------------------
+
+(filled in by the model's construction search; see `Code properties`_)
+
+Code properties
+---------------
+
+(rank, rate, minimum distance and low-weight codeword counts, with the
+search that produced them)
+
+Decoding
+========
+
+Messages and saturation
+-----------------------
+
+Every LLR and message is a 4-bit two's-complement value in -7 to +7. A
+positive value favours bit 0. sat7(v) limits v to -7 to +7. An input LLR of
+-8 is stored by the loader as -7.
+
+Schedule
+--------
+
+Decoding is flooding: each pass reads only messages of the previous
+iteration, so the result does not depend on the order of checks inside a
+pass or on pipeline timing.
+
+For iteration i = 1 to N (N = cfg_max_iter, 1 to 8):
+
+* The row pass reads LLR row x and the column message C(i-1) of every bit of
+  row x (C(0) = 0), forms the row-check inputs in = sat7(LLR + C), runs the
+  row checks to give the row message R(i), and writes
+  V(i) = sat7(LLR + R(i)).
+* The tile pass reads V(i-1) (V(0) = LLR, written by the prelude), runs the
+  tile checks and writes the column message C(i), the tile checks' extrinsic
+  output.
+
+Message storage: region V and region C, each with two halves selected by
+iteration parity. V(i) and C(i) are stored in half i mod 2. Address in a
+message bank = {parity, region, row} with region V = 0, C = 1, so address
+bits [7] = parity, [6] = region, [5:0] = row.
+
+Pass order: iteration 1 runs row then tile, iteration 2 tile then row, and
+so on alternately. The last pass of a frame is the row pass of iteration N;
+when N is odd, the tile pass of iteration N is not run. Full order for N = 8:
+
+    prelude, R1, T1, T2, R2, R3, T3, T4, R4, R5, T5, T6, R6, R7, T7, T8, R8
+
+Each read comes at least one full pass (64 issue slots) after the last
+write that it depends on.
+
+Prelude (64 slots): row x of the LLR banks is written to region V, half 0,
+row x, as V(0) = LLR. It is issued as a row pass whose row message is zero
+and whose decisions are not used.
+
+Row pass (64 slots): row x in slot x. Rows 0 to 31 go to the two Hamming
+processors (half 0 and half 1), rows 32 to 63 to the four SPC processors
+(segments 0 to 3).
+
+Tile pass (64 slots): group g = 0 to 31 in order, half 0 then half 1 in
+consecutive slots. The slots of one group are never separated by a stall.
+
+Row check: offset min-sum
+-------------------------
+
+For the inputs x_1 to x_n of one single-parity check (n = 16), with
+a_j = |x_j| and s_j = 1 when x_j < 0:
+
+* min1 = smallest a_j; idx = the lowest j with a_j = min1;
+  min2 = smallest a_j over j != idx.
+* P = XOR of all s_j.
+* mag_j = min1 for j != idx and min2 for j = idx;
+  out_j = max(0, mag_j - 1) (offset 1).
+* The extrinsic message is -out_j when P XOR s_j = 1, else +out_j.
+
+Segment checks and tile checks both use this rule.
+
+Row check: Chase soft-output decoder
+------------------------------------
+
+One extended Hamming (32,26) check takes 32 inputs x_p, p = 0 to 31 being the
+check's local bit position. Bit (x, c) of half h has p = c - 32 h, so lane i of
+word k gives p = k + 8 (i - 4 h).
+
+The code: a 32-bit word y is a codeword when the XOR of p over all p with
+y_p = 1 is zero (5-bit syndrome S) and the XOR of all y_p is zero (parity Q).
+
+Decoding of one check:
+
+1. h_p = 1 when x_p < 0; a_p = |x_p|.
+2. The two least reliable positions: l1 = position of the smallest a_p, l2 =
+   position of the smallest a_p over p != l1 (ties go to the lower p).
+3. Four test patterns t = 0 to 3 flip y = h XOR (t[0] at l1) XOR (t[1] at l2).
+4. For each pattern: S_t and Q_t of y. If Q_t = 1, flip bit S_t of y (a single
+   error; S_t = 0 means position 0). If Q_t = 0 and S_t != 0, the pattern
+   fails. If Q_t = 0 and S_t = 0, y is kept. The result is candidate c_t.
+5. Metric M_t = sum of a_p over the positions where c_t differs from h.
+6. The decision candidate is the valid c_t with the smallest M_t (ties go to
+   the lower t). At least two patterns are always valid. d_p is its bit p and
+   M* its metric.
+7. For each p, the competitor metric M'_p is the smallest M_t over valid
+   candidates with c_t[p] != d_p. When there is none, the output for p is
+   +BETA if d_p = 0 and -BETA if d_p = 1.
+8. Otherwise D_p = M'_p - M* - a_p when d_p = h_p, and
+   D_p = M'_p - M* + a_p when d_p != h_p. The output is sat7(+D_p) if
+   d_p = 0 and sat7(-D_p) if d_p = 1.
+
+BETA is given in the construction tables.
+
+Decisions and syndrome
+----------------------
+
+The row pass of iteration i decides every bit of its row as
+d = 1 when V(i) + C(i-1) < 0, where V(i) = sat7(LLR + R(i)) as written. It
+forms the syndrome of these decisions: each Hamming check's S and Q, each
+segment check's parity, and each tile check's parity in a 256-bit
+accumulator that is cleared at the start of the row pass. The row pass is
+satisfied when all 448 checks are zero.
+
+Stop and output
+---------------
+
+Decoding stops after the row pass of iteration N, or, when cfg_early_stop is
+set, at the first row pass that is satisfied. Issue stops in the first slot
+after the satisfied result is known; passes in progress are abandoned. After
+the pipeline drains, the output pass reads, for x = 0 to 63, region V of the
+stopping row pass (port A) and region C of the half that this row pass read
+(port B; zero for iteration 1), and sends row x as one 64-bit beat:
+dec_data[c] = d(x, c). The sent word is exactly the word whose syndrome was
+checked. The C half is safe because the next write to it would come from the
+tile pass of iteration i + 1.
+
+The frame's status word (``dec_status``, valid on the dec_last beat, zero on
+other beats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 3:0
+     - iterations
+     - iteration i of the row pass that was sent (1 to 8); 0 for an aborted frame
+   * - 4
+     - converged
+     - the sent word satisfies all 448 checks
+   * - 5
+     - aborted
+     - the frame was cut by a decoder reset or power loss; its data are zero
+   * - 7:6
+     - reserved
+     - zero
+   * - 15:8
+     - sequence
+     - number of frames sent since the last rst_n, modulo 256 (a closing beat counts); filled in by the strip, zero at the partition's port
+
+Pipeline
+========
+
+Cycle budget
+------------
+
+One slot is issued per cycle. Counting clock edges from the edge at which a
+bank samples a read address (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - -1
+     - scheduler loads the per-bank address registers
+   * - 0
+     - banks sample read addresses
+   * - 1
+     - read data registered at each bank (no logic between macro and register)
+   * - 2
+     - read rotation: words ordered by k (row pass) or by b (tile pass)
+   * - 3
+     - variable adders (row pass in = sat7(LLR + C)); tile-mode lane permutation
+   * - 4 to 3 + L
+     - processor, latency L: L_SPC = 5 for every SPC slot (row and tile mode, prelude), L_HAM = 10
+   * - 4 + L
+     - LLR add (row pass V = sat7(LLR + R), decisions), inverse lane permutation (tile pass)
+   * - 5 + L
+     - rotation back to bank order
+   * - 6 + L
+     - write arbiter output registered at each bank
+   * - 7 + L
+     - banks sample the write
+                                                     
+A message read therefore reaches write-back in 7 + L cycles: 12 for SPC work
+and 17 for Hamming work, within the limit of 18. The LLR and C of a row-pass
+lane are delayed alongside the processors to the LLR-add stage.
+
+Write-slot reservation
+----------------------
+
+Every slot writes one word to each of the eight banks in one cycle, so two
+slots may never write in the same cycle. At issue, the scheduler reserves
+the write cycle issue + (7 + L) in a reservation register; a slot whose
+cycle is taken is not issued in that cycle (stall). Only a switch from
+Hamming rows to SPC work stalls, by L_HAM - L_SPC = 5 slots, at most once per
+row pass. The write arbiter takes, in each cycle, the one path whose result
+is due, and settles in one cycle. An assertion fails if two paths present a
+write in the same cycle, and another if any write comes later than 18 cycles
+after its read.
+
+SPC processors in tile mode
+---------------------------
+
+In the row pass each SPC processor takes one segment check (16 lanes) per
+slot. In the tile pass each processor takes two tile checks (2 x 8 lanes)
+of half 0 in the first slot of a group and the same two checks' other eight
+lanes each in the second slot, so the check is complete only after the
+second slot. The half-0 results leave with latency L_SPC as usual: L_SPC is
+chosen so that the half-1 partial result is available in time.
+
+Frame timing
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Prelude
+     - 64
+   * - Eight iterations, 16 passes of 64 slots
+     - 1,024
+   * - Stalls, one switch per row pass
+     - 40
+   * - Drain before output
+     - 18
+   * - Output pass
+     - 64
+   * - Frame, at most
+     - about 1,210 of the 1,400 allowed
+
+The next frame is loaded during decoding (256 beats), so throughput is one
+frame per frame time when input is never starved and output always ready.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Instances
+     - Organization
+   * - LLR bank
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - u_llr_bank[0..7]
+     - frame buffer f (0, 1) uses banks 4f to 4f+3; bank 4f+j holds columns
+       16j to 16j+15 of every row, address = row, LLR n of the word in bits
+       4n+3:4n (column 16j+n)
+   * - Message bank
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - u_msg_bank[0..7]
+     - address {parity, region, row}; word k of row x in bank (x+k) mod 8;
+       message of lane i in bits 4i+3:4i
+
+Each macro sits in its own wrapper (``gldpc_llr_ram``, ``gldpc_msg_ram``),
+which also holds the macro's BIST comparator and pass/fail flag. A_DLY and
+B_DLY are tied high. A_BM and B_BM are all ones. Port A of a message bank
+reads and port B writes, except in the output pass, where both read. Read
+data are registered in the wrapper, at the macro, with no logic between the
+macro's output and the register. The functional ports and the BIST ports of
+a macro are never active together: BIST_EN changes only while the macro has
+been idle for a cycle and stays idle for a cycle after.
+
+Loader
+======
+
+The loader takes llr_data (16 LLRs, LLR n in bits 4n+3:4n) with
+llr_valid/llr_ready/llr_last from the strip. Beat n of a frame (0 to 255)
+carries columns 16 (n mod 4) to 16 (n mod 4) + 15 of row n div 4 and is
+written to bank 4f + (n mod 4) of the free frame buffer f at address n div 4,
+one word per cycle, with -8 stored as -7.
+
+A frame is complete when llr_last comes with its 256th beat. A beat with
+llr_last at any other count, or a 257th beat without llr_last, makes the
+frame malformed: all its beats, through the next llr_last, are discarded and
+each discarded beat is reported by a one-cycle sts_discard pulse. A complete
+frame marks its buffer full; the scheduler takes full buffers in order. The
+loader's ready output is registered and a two-entry skid buffer absorbs the
+beat in flight. llr_ready is low while both buffers are full, during BIST and
+while the loader is in reset.
+
+Output unit
+===========
+
+The output unit receives the decisions of the output pass, one row per
+cycle, in an eight-entry FIFO that issues dec_data, dec_valid, dec_last and
+dec_status towards the strip. The scheduler does not issue an output-pass
+read unless a FIFO entry is free for it, counting the rows in flight, so dec_ready low stalls the output
+pass and nothing is lost. Row 63 carries dec_last and the status word.
+
+Memory BIST
+===========
+
+The BIST controller runs a march over all sixteen macros through their
+own BIST ports, with addresses and data backgrounds broadcast and read data
+compared in each bank wrapper. Each macro has its own fail flag.
+
+The sequence is March C- (the March test family cited in the test-screening
+documents), extended by two operations that the SRAM defect-screening
+documents describe for resistive opens and stability faults: a read right
+after each write (write-then-read), and each read element doubled as a read
+equivalent stress. The elements, over every address (up = 0 to the last,
+down = the last to 0), with data D and its complement ~D:
+
+1. any order: w D, r D
+2. up: r D, r D, w ~D, r ~D
+3. up: r ~D, r ~D, w D, r D
+4. down: r D, r D, w ~D, r ~D
+5. down: r ~D, r ~D, w D, r D
+6. any order: r D, r D
+
+The march runs for D = all zeros and D = 0x5555 (checkerboard by bit)
+backgrounds, first through port A and then through port B of each
+two-port macro (a single-port macro runs the same sequence both times).
+The 64-word macros ignore addresses 64 and above. A run takes about 21,000
+cycles. (Citations by title and section are in `Test`_.)
+
+bist_start (a one-cycle pulse) is accepted only while sts_idle is high. The
+flags are cleared at start. bist_busy is high from start to the end,
+bist_done rises at the end and stays high until the next start, and
+bist_fail[n] is set at the first mismatch of macro n: LLR banks are 0 to 7,
+message banks 8 to 15.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Reaches
+   * - core_clk
+     - clk
+     - 7.518 ns
+     - port flops, sequencer, core_clk side of the strip, and the decoder through the decoder clock gate
+   * - axi_clk
+     - axi_aclk
+     - 15.036 ns, synchronous, rising edges aligned with core_clk
+     - AXI4-Lite registers and their handshake
+   * - shift
+     - clk and axi_aclk
+     - 40 ns
+     - every scan flop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Minimum length
+     - Clears
+   * - core reset
+     - rst_n (active low)
+     - 4 core_clk cycles
+     - core_clk logic of the strip; holds the decoder reset
+   * - AXI reset
+     - axi_aresetn (active low)
+     - 4 axi_clk cycles
+     - AXI registers and handshake
+   * - decoder reset
+     - internal (u_core rst_n)
+     - held 8 core_clk cycles by the sequencer
+     - the partition
+
+Both external resets assert asynchronously and release through two-flop
+synchronizers of their own clock. The registers that drive cfg_ and bist_
+towards the decoder, and the power-down request, use an AXI reset whose
+assertion is also synchronized to axi_clk, so they change only on an
+axi_clk edge and the decoder's frame-start copy sees either the complete
+old or the complete reset configuration. The AXI handshake flops use the
+asynchronous assertion, so no AXI channel accepts a transfer in reset.
+
+What a reset of one domain alone does:
+
+* rst_n alone: the strip's core_clk logic returns to its reset state, the
+  sequencer to OFF: isolation on, decoder clock stopped, decoder reset
+  asserted, so the partition is reset too. After the release the sequencer
+  powers the decoder up from OFF as usual. AXI registers keep their values. The
+  input stream discards beats through the next llr_last, because a frame may
+  have been cut. An output frame that was being sent is dropped without a
+  closing beat: the receiver drops its partial frame after a reset of the slice.
+* axi_aresetn alone: AXI registers return to their reset values (a pending
+  power-down request is withdrawn, the configuration returns to its default),
+  and the change acts on the next frame. Decoding and streaming go on.
+* decoder reset alone (power cycle or rail loss): the partition restarts.
+  The strip discards input only if a frame was open at the input (see
+  `Always-on strip`_), and closes an open output frame with an aborted beat.
+
+No port accepts a transfer while the logic behind it is in reset: llr_ready
+and dec_valid are low while the core reset or the decoder reset is active,
+and the AXI ready outputs are low during the AXI reset.
+
+Timing modes are func_on (decoder powered), func_off (isolation on, decoder
+clock stopped) and shift (scan_en and scan_mode high). The partition has
+func_on and shift only. In scan_mode the decoder reset follows the rst_n pin,
+the AXI-side synchronized resets follow axi_aresetn, isolation is held off
+and the decoder clock gate is transparent, so chains shift through the
+partition and the clamps. The shift constraints state these as case analysis.
+
+Power sequencing
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Supply
+     - Contents
+   * - PD_AON
+     - VDD_AON
+     - AXI4-Lite registers, power sequencer, port flops, clamps, decoder clock gate
+   * - PD_DEC
+     - VDD_DEC
+     - gldpc_core (u_core)
+   * - both
+     - VSS
+     - shared ground, joined in metal
+
+Sequencer states (core_clk, in the strip):
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Decoder clock
+     - Decoder reset
+     - Isolation
+     - Leaves when
+   * - OFF
+     - stopped
+     - asserted
+     - on
+     - synchronized rail_good is high and no power-down request is pending
+   * - RESET
+     - running
+     - asserted (8 cycles)
+     - on
+     - count done
+   * - WAKE
+     - running
+     - released
+     - on
+     - 2 cycles later (reset release settles)
+   * - ON
+     - running
+     - released
+     - off
+     - power-down request (to STOP_IN), or rail loss (to OFF)
+   * - STOP_IN
+     - running
+     - released
+     - off
+     - input stopped: at once if no input frame is open, else after the llr_last beat, or when the wait bound expires
+   * - DRAIN
+     - running
+     - released
+     - off
+     - core idle and output frame closed, or the wait bound expires
+   * - DOWN
+     - stopped
+     - asserted
+     - on
+     - request withdrawn (to RESET) with rail_good high
+
+DOWN reports that the rail may drop (STATUS.rail_off_ok). The sequence into
+DOWN raises isolation, then stops the decoder clock, then asserts the
+decoder reset, one cycle apart. The wait bound (PD_WAIT register, core_clk
+cycles, default 4,096) is counted separately in STOP_IN and DRAIN; when it
+expires the partial input frame is abandoned (its beats counted as
+discarded) and an output frame still open is closed by the strip with an
+aborted beat.
+
+rail_good is asynchronous. Its fall sets the rail-loss flop asynchronously,
+which raises isolation at once. The flop is cleared only after the
+sequencer, seeing the synchronized rail_good low, has entered OFF and
+asserted the decoder reset, so a dip shorter than a clock period still
+resets the decoder. llr_ready and dec_valid at the ports change only on
+core_clk edges: they follow the synchronized rail-loss state, never the
+asynchronous flop. Output beats pass through a delay line in the strip as
+long as the synchronizer, and beats that entered it while isolation was on
+are dropped; an offered beat is held until accepted.
+
+Clamps (ordinary gates on VDD_AON, forcing the value while isolation is on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition output
+     - Clamp value
+   * - llr_ready
+     - 0
+   * - dec_valid, dec_last
+     - 0
+   * - dec_data, dec_status
+     - 0
+   * - sts_idle
+     - 1
+   * - sts_frame_done, sts_converged, sts_discard
+     - 0
+   * - bist_busy, bist_done
+     - 0
+   * - bist_fail
+     - 0
+   * - scan_out
+     - 0 (isolation is held off in scan_mode)
+
+Always-on strip
+===============
+
+The strip registers every port of the slice. On the input side a frame-open
+bit is set by an accepted beat without llr_last and cleared by an accepted
+beat with llr_last. After rst_n, and after a decoder reset while the bit is
+set, the strip accepts and drops input beats through the next llr_last and
+counts each in DISCARDED; it does so only while the sequencer is in ON. On
+the output side an output-frame-open bit is set by a beat sent without
+dec_last and cleared by dec_last. When the decoder is reset while it is set,
+the strip sends one closing beat: dec_last = 1, dec_data = 0 and
+dec_status with aborted = 1, iterations = 0.
+
+Counters (core_clk, 32 bits, wrapping, cleared by rst_n): FRAMES (frames
+sent), UNCORRECTED (frames sent with converged = 0 and aborted = 0),
+ABORTED (aborted frames), DISCARDED (input beats discarded by the loader or
+the strip).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - gldpc_slice
+     - top
+     - always-on strip, instantiates gldpc_core as u_core
+   * - gldpc_axi_regs
+     - top
+     - AXI4-Lite slave and registers
+   * - gldpc_power_seq
+     - top
+     - sequencer, rail-loss flop, decoder reset, isolation and clock enable
+   * - gldpc_port_in, gldpc_port_out
+     - top
+     - port flops, frame-open tracking, discard, closing beat, rail-safe handshakes
+   * - gldpc_clamp
+     - top
+     - isolation gates with their clamp values
+   * - gldpc_clock_gate
+     - top
+     - wrapper of the kit's clock gate sg13g2_slgcp_1 (test pin = scan_mode)
+   * - gldpc_sync
+     - both
+     - two-flop synchronizer wrapper
+   * - gldpc_reset_sync
+     - top
+     - reset synchronizer (asynchronous assertion, synchronized release)
+   * - gldpc_core
+     - core
+     - decoder partition
+   * - gldpc_loader
+     - core
+     - input beats into the LLR banks
+   * - gldpc_scheduler
+     - core
+     - frame and pass sequencing, addresses, write-slot reservation, early stop
+   * - gldpc_llr_ram, gldpc_msg_ram
+     - core
+     - macro wrappers with read registers, BIST multiplexing and comparators
+   * - gldpc_datapath
+     - core
+     - read rotation, variable adders, lane permutation, processors, LLR add, decisions, syndrome, write-back
+   * - gldpc_spc_proc
+     - core
+     - offset min-sum processor, 16 lanes (one segment check, or two half tile checks)
+   * - gldpc_ham_proc
+     - core
+     - Chase soft-output processor, one extended Hamming check
+   * - gldpc_output
+     - core
+     - output FIFO, status word
+   * - gldpc_bist
+     - core
+     - march controller
+   * - gldpc_pkg
+     - both
+     - constants and construction tables
+
+The constants L_SPC, L_HAM, BETA, OFFSET and the construction tables f,
+sigma, u and v stand in gldpc_pkg and are used by name.
+
+Slot descriptor
+---------------
+
+The scheduler issues one slot per cycle as a descriptor registered on the
+same edge as the bank address registers (edge -1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - iss_valid
+     - 1
+     - a slot is issued
+   * - iss_kind
+     - 2
+     - 0 prelude, 1 row, 2 tile, 3 output
+   * - iss_row
+     - 6
+     - row x (prelude, row and output slots)
+   * - iss_m, iss_q, iss_half
+     - 3, 2, 1
+     - tile group (m, q) and half h (tile slots)
+   * - iss_iter
+     - 4
+     - iteration i (1 to 8) of the pass; for an output slot the iteration sent
+   * - iss_first
+     - 1
+     - first slot of a pass (clears the tile-check accumulator in a row pass)
+   * - iss_last
+     - 1
+     - last slot of a pass (a row pass's syndrome is evaluated after it)
+   * - iss_fbuf
+     - 1
+     - LLR frame buffer being decoded
+
+The datapath delays the descriptor with the data. It computes the write
+addresses itself: a row pass writes V(i) in half i mod 2 at row x; a tile
+pass writes C(i) in half i mod 2 at each word's row; the prelude writes
+V(0) in half 0. Reads: a row pass reads C(i-1) (half (i-1) mod 2, none for
+i = 1: the datapath uses zero), a tile pass reads V(i-1), the output pass
+reads V(i) on port A and C(i-1) on port B (zero for i = 1).
+
+The datapath reports each row pass's syndrome with a one-cycle pulse
+synd_valid, with synd_ok (all 448 checks zero) and synd_iter, after the
+last decision of the pass has been formed. Output-pass decisions go to the
+output unit as out_valid, out_row and out_bits[63:0] (column order).

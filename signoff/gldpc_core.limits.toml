@@ -1,0 +1,24 @@
+kind = "block"
+kit = "ihp-sg13g2"
+# decoder partition, estimated at 29,000 cells plus sixteen SRAM macros
+cells = 58000
+
+[limits]
+# 2% at 1.25 times peak is 1.6% at the workload's peak power, shared with gldpc_slice (0.4%)
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func_on"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.226]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]

@@ -1,0 +1,58 @@
+kind = "block"
+kit = "ihp-sg13g2"
+# always-on strip alone, estimated at 2,000 cells; the partition counts at its own level
+cells = 4000
+
+[limits]
+# 2% at 1.25 times peak is 1.6% at the workload's peak power, shared with gldpc_core (1.2%)
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func_on", "func_off"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.226]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func_on", "func_off"]
+period_ns = 15.036
+uncertainty_ns = [0.05, 0.452]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 1400
