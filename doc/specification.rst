@@ -741,3 +741,39 @@ The datapath reports each row pass's syndrome with a one-cycle pulse
 synd_valid, with synd_ok (all 448 checks zero) and synd_iter, after the
 last decision of the pass has been formed. Output-pass decisions go to the
 output unit as out_valid, out_row and out_bits[63:0] (column order).
+
+Internal interfaces
+-------------------
+
+Vectors are packed, index 0 first (``logic [7:0][31:0] x`` is eight 32-bit
+words, word 0 in bits 31:0). Messages are ``logic signed [3:0]`` in packed
+lanes. Every unit has clk and an active-low asynchronous rst_n.
+
+gldpc_ham_proc: in_valid, in_msg[31:0][3:0] (index = local position p);
+out_valid and out_msg[31:0][3:0], exactly L_HAM cycles after the input.
+
+gldpc_spc_proc: in_valid, in_mode[1:0] (0 row: lanes 0 to 15 form one check;
+1 tile half 0 and 2 tile half 1: lanes 0 to 7 form check A and lanes 8 to 15
+check B), in_msg[15:0][3:0]; out_valid and out_msg[15:0][3:0] exactly L_SPC
+cycles after the input. A half-1 input always follows a half-0 input in the
+next cycle (an assertion checks it).
+
+gldpc_datapath: the descriptor (iss_*), read data msg_rd_a[7:0][31:0] and
+msg_rd_b[7:0][31:0] of the message banks and llr_rd[7:0][63:0] of the LLR
+banks, each valid two cycles after the descriptor; registered write outputs
+wr_en[7:0], wr_addr[7:0][7:0], wr_data[7:0][31:0] for port B of the message
+banks; out_valid, out_row[5:0], out_bits[63:0]; synd_valid, synd_ok,
+synd_iter[3:0].
+
+gldpc_memories (all sixteen wrappers and the BIST controller):
+message banks: msg_rd_a_en[7:0], msg_rd_a_addr[7:0][7:0],
+msg_rd_b_en[7:0], msg_rd_b_addr[7:0][7:0] (from the scheduler's address
+registers), msg_wr_en[7:0], msg_wr_addr[7:0][7:0], msg_wr_data[7:0][31:0]
+(from the datapath), msg_rd_a_data[7:0][31:0], msg_rd_b_data[7:0][31:0]
+(registered); LLR banks: llr_rd_en[7:0], llr_rd_addr[5:0] (shared),
+llr_rd_data[7:0][63:0] (registered), llr_wr_en[7:0], llr_wr_addr[5:0],
+llr_wr_data[63:0] (from the loader, registered there); bist_start,
+bist_busy, bist_done, bist_fail[15:0]. Read data appear on the cycle after
+the macro samples the address, so a slot issued at edge -1 sees them after
+edge 1. A port B read and a port B write in the same cycle, or a functional
+access while bist_busy, is an error (assertion).
