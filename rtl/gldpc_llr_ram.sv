@@ -1,0 +1,152 @@
+module gldpc_llr_ram (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rd_en,
+  input  logic [5:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [5:0]  wr_addr,
+  input  logic [63:0] wr_data,
+
+  input  logic        march_enable,
+  input  logic        march_clear,
+  input  logic        march_read,
+  input  logic        march_write,
+  input  logic [7:0]  march_addr,
+  input  logic        march_background,
+  input  logic        march_invert,
+  output logic        bist_fail
+);
+
+  // one port for loader writes and decoder reads
+  logic       access;
+  logic [5:0] addr;
+
+  assign access = rd_en || wr_en;
+  assign addr = wr_en ? wr_addr : rd_addr;
+
+  // march operation registered at the macro
+  logic       in_range;
+  logic       bist_enable;
+  logic       bist_clear;
+  logic       bist_read;
+  logic       bist_write;
+  logic [5:0] bist_addr;
+  logic       bist_background;
+  logic       bist_invert;
+
+  // the march runs over 256 addresses, of which this macro has the first 64
+  assign in_range = (march_addr[7:6] == 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
+      bist_clear <= 1'b0;
+      bist_read <= 1'b0;
+      bist_write <= 1'b0;
+      bist_addr <= '0;
+      bist_background <= 1'b0;
+      bist_invert <= 1'b0;
+    end else begin
+      bist_enable <= march_enable;
+      bist_clear <= march_clear;
+      bist_read <= march_read && in_range;
+      bist_write <= march_write && in_range;
+      bist_addr <= march_addr[5:0];
+      bist_background <= march_background;
+      bist_invert <= march_invert;
+    end
+  end
+
+  // all zeros or 0x5555 background, optionally inverted
+  logic [63:0] bist_data;
+
+  assign bist_data = {32{1'b0, bist_background}} ^ {64{bist_invert}};
+
+  // macro
+  logic [63:0] dout;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (access),
+    .A_WEN       (wr_en),
+    .A_REN       (rd_en),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_read || bist_write),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // read register, nothing between macro and flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= dout;
+    end
+  end
+
+  // expected value follows the read to the read register
+  logic       read_sampled;
+  logic [1:0] expect_sampled;
+  logic       read_captured;
+  logic [1:0] expect_captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sampled <= 1'b0;
+      expect_sampled <= '0;
+      read_captured <= 1'b0;
+      expect_captured <= '0;
+    end else begin
+      read_sampled <= bist_read;
+      expect_sampled <= {bist_background, bist_invert};
+      read_captured <= read_sampled;
+      expect_captured <= expect_sampled;
+    end
+  end
+
+  // compare and sticky flag
+  logic [63:0] expect_data;
+  logic        mismatch;
+
+  assign expect_data = {32{1'b0, expect_captured[1]}} ^ {64{expect_captured[0]}};
+  assign mismatch = read_captured && (rd_data != expect_data);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic macro_access;
+
+  assign macro_access = access || bist_read || bist_write;
+
+  single_access: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(rd_en && wr_en)
+  ) else $error("llr bank read and write in the same cycle");
+
+  bist_enable_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (bist_enable != $past(bist_enable)) |-> !macro_access && !$past(macro_access)
+  ) else $error("macro access next to a change of BIST_EN");
+`endif
+
+endmodule

@@ -1,0 +1,80 @@
+root := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+here := $(root)/tests/bist
+build := $(root)/build/unit_mem/bist
+
+kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit_1p := $(kit)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+kit_2p := $(kit)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+rtl := $(addprefix $(root)/rtl/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv)
+bench := $(here)/verilator.vlt $(rtl) $(here)/tb_bist.sv
+
+verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
+	--x-assign unique --x-initial unique --top-module tb_bist -o tb_bist
+simulate := +verilator+rand+reset+2 +verilator+seed+1
+
+cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b llr_stuck1 llr_nowrite llr_deceptive no_fault_model
+logs := $(addprefix $(build)/,$(addsuffix .log,$(cases)))
+
+.PHONY: all clean
+all: $(logs) $(build)/bench_misses_fault.log
+	@grep -h -e "^PASS" -e "^FIGURE" $(logs)
+	@echo "all $(words $(cases)) BIST cases pass, and the bench reports an unexpected flag"
+
+# the kit's models, and each with one of the two types replaced by a faulty model
+$(build)/kit/tb_bist: $(bench) $(kit_1p) $(kit_2p)
+	mkdir -p $(build)
+	$(verilate) -Mdir $(build)/kit $(kit_1p) $(kit_2p) $(bench)
+
+$(build)/fault_2p/tb_bist: $(bench) $(kit_1p) $(here)/faulty_sram_2p.sv
+	mkdir -p $(build)
+	$(verilate) -Mdir $(build)/fault_2p $(kit_1p) $(here)/faulty_sram_2p.sv $(bench)
+
+$(build)/fault_1p/tb_bist: $(bench) $(here)/faulty_sram_1p.sv $(kit_2p)
+	mkdir -p $(build)
+	$(verilate) -Mdir $(build)/fault_1p $(here)/faulty_sram_1p.sv $(kit_2p) $(bench)
+
+# every case must end with exactly the expected flags
+$(build)/clean.log: $(build)/kit/tb_bist
+	$< $(simulate) +expect_fail=0000 > $@.run
+	mv $@.run $@
+
+$(build)/no_fault_model.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0000 > $@.run
+	mv $@.run $@
+
+$(build)/msg_stuck0.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=2000 +fault_bank=u_msg_bank_5 +fault_kind=stuck0 +fault_addr=167 +fault_bit=13 > $@.run
+	mv $@.run $@
+
+$(build)/msg_nowrite.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0100 +fault_bank=u_msg_bank_0 +fault_kind=nowrite +fault_addr=0 > $@.run
+	mv $@.run $@
+
+$(build)/msg_deceptive.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0800 +fault_bank=u_msg_bank_3 +fault_kind=deceptive +fault_addr=200 +fault_bit=7 > $@.run
+	mv $@.run $@
+
+$(build)/msg_port_b.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=8000 +fault_bank=u_msg_bank_7 +fault_kind=port_b_read +fault_addr=255 +fault_bit=31 > $@.run
+	mv $@.run $@
+
+$(build)/llr_stuck1.log: $(build)/fault_1p/tb_bist
+	$< $(simulate) +expect_fail=0080 +fault_bank=u_llr_bank_7 +fault_kind=stuck1 +fault_addr=63 +fault_bit=63 > $@.run
+	mv $@.run $@
+
+$(build)/llr_nowrite.log: $(build)/fault_1p/tb_bist
+	$< $(simulate) +expect_fail=0004 +fault_bank=u_llr_bank_2 +fault_kind=nowrite +fault_addr=33 > $@.run
+	mv $@.run $@
+
+$(build)/llr_deceptive.log: $(build)/fault_1p/tb_bist
+	$< $(simulate) +expect_fail=0010 +fault_bank=u_llr_bank_4 +fault_kind=deceptive +fault_addr=10 +fault_bit=0 > $@.run
+	mv $@.run $@
+
+# the bench itself must fail when a macro is flagged that it does not expect
+$(build)/bench_misses_fault.log: $(build)/fault_2p/tb_bist
+	! $< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_1 +fault_kind=stuck1 +fault_addr=9 +fault_bit=0 > $@.run 2>&1
+	grep -q "ERROR run 1: bist_fail 0200, expected 0000" $@.run
+	mv $@.run $@
+
+clean:
+	rm -rf $(build)
