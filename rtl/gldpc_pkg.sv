@@ -2,7 +2,7 @@ package gldpc_pkg;
 
   // pipeline
   localparam int L_SPC = 5;
-  localparam int L_HAM = 10;
+  localparam int L_HAM = 7;
   localparam int LOOP_LIMIT = 18;
 
   // check rules
