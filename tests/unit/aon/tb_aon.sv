@@ -1,0 +1,1116 @@
+module tb_aon;
+
+  localparam int HALF_PERIOD = 3759;
+  localparam int FRAME_BEATS = 256;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_BIST = 8'h0C;
+  localparam logic [7:0] ADDR_BIST_FAIL = 8'h10;
+  localparam logic [7:0] ADDR_PD_WAIT = 8'h14;
+  localparam logic [7:0] ADDR_FRAMES = 8'h18;
+  localparam logic [7:0] ADDR_UNCORRECTED = 8'h1C;
+  localparam logic [7:0] ADDR_ABORTED = 8'h20;
+  localparam logic [7:0] ADDR_DISCARDED = 8'h24;
+  localparam logic [7:0] ADDR_LAST_STATUS = 8'h28;
+
+  localparam int S_OFF = 0;
+  localparam int S_RESET = 1;
+  localparam int S_ON = 3;
+  localparam int S_STOP_IN = 4;
+  localparam int S_DOWN = 6;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD = 2;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        axi_aclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        axi_aresetn = 1'b0;
+  logic        rail_good = 1'b1;
+  logic [63:0] llr_data = '0;
+  logic        llr_valid = 1'b0;
+  logic        llr_last = 1'b0;
+  logic        llr_ready;
+  logic [63:0] dec_data;
+  logic        dec_valid;
+  logic        dec_last;
+  logic [15:0] dec_status;
+  logic        dec_ready = 1'b0;
+  logic [7:0]  s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [7:0]  s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  gldpc_slice dut (.*);
+
+  // clocks, rising edges aligned
+  always begin
+    #HALF_PERIOD;
+    clk = 1'b1;
+    axi_aclk = ~axi_aclk;
+    #HALF_PERIOD;
+    clk = 1'b0;
+  end
+
+  // bookkeeping
+  int  errors = 0;
+  int  checks = 0;
+  int  cycle = 0;
+  time last_clk_edge = 0;
+  time last_axi_edge = 0;
+  bit  started = 1'b0;
+
+  always @(posedge clk) begin
+    last_clk_edge = $time;
+    cycle = cycle + 1;
+  end
+
+  always @(posedge axi_aclk) begin
+    last_axi_edge = $time;
+  end
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("ERROR %0t: %s", $time, message);
+  endfunction
+
+  function automatic void expect_equal(input string name, input longint got, input longint want);
+    checks = checks + 1;
+    if (got != want) begin
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", name, got, got, want, want));
+    end
+  endfunction
+
+  function automatic void expect_true(input string name, input bit condition);
+    checks = checks + 1;
+    if (!condition) begin
+      fail(name);
+    end
+  endfunction
+
+  // handshakes change only on clk edges
+  always @(llr_ready or dec_valid) begin
+    if (started && rst_n && ($time != last_clk_edge)) begin
+      fail("llr_ready or dec_valid changed between clk edges");
+    end
+  end
+
+  // decoder configuration changes only on axi_aclk edges
+  always @(dut.cfg_max_iter or dut.cfg_early_stop or dut.pd_req or dut.pd_wait or dut.bist_req) begin
+    if (started && ($time != last_axi_edge)) begin
+      fail("decoder configuration changed between axi_aclk edges");
+    end
+  end
+
+  // an offered output beat is held until taken
+  bit          offer_held = 1'b0;
+  logic [63:0] offer_data;
+  logic        offer_last;
+  logic [15:0] offer_status;
+  bit          core_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (offer_held && rst_n && !core_reset_seen) begin
+      checks = checks + 1;
+      if (!dec_valid || (dec_data != offer_data) || (dec_last != offer_last) || (dec_status != offer_status)) begin
+        fail("offered output beat withdrawn or changed");
+      end
+    end
+    core_reset_seen = 1'b0;
+    offer_held = dec_valid && !dec_ready;
+    offer_data = dec_data;
+    offer_last = dec_last;
+    offer_status = dec_status;
+  end
+
+  // receiver
+  int          ready_mode = READY_ALWAYS;
+  int          rx_row = 0;
+  int          rx_id = -1;
+  int          rx_sequence = 0;
+  int          rx_aborted = 0;
+  int          rx_partial_rows = 0;
+  int          rx_beats = 0;
+  int          rx_last_beat_cycle = 0;
+  int          rx_widest_gap = 0;
+  int          rx_complete[$];
+  logic [15:0] rx_status[$];
+
+  always @(negedge rst_n) begin
+    rx_row = 0;
+    rx_sequence = 0;
+  end
+
+  task automatic receive_beat(input logic [63:0] data, input logic last, input logic [15:0] status);
+    checks = checks + 1;
+    rx_beats = rx_beats + 1;
+    if (last && status[5]) begin
+      if (rx_row == 0) begin
+        fail("closing beat without an open frame");
+      end
+      if ((data != 64'd0) || (status[4:0] != 5'd0) || (status[7:6] != 2'd0)) begin
+        fail($sformatf("closing beat carries data %h status %h", data, status));
+      end
+      if (status[15:8] != 8'(rx_sequence)) begin
+        fail($sformatf("closing beat sequence %0d, expected %0d", status[15:8], rx_sequence));
+      end
+      rx_partial_rows = rx_row;
+      rx_aborted = rx_aborted + 1;
+      rx_sequence = rx_sequence + 1;
+      rx_row = 0;
+      return;
+    end
+    if (rx_row != 0 && (cycle - rx_last_beat_cycle) > rx_widest_gap) begin
+      rx_widest_gap = cycle - rx_last_beat_cycle;
+    end
+    rx_last_beat_cycle = cycle;
+    if (data[31:0] != 32'(rx_row)) begin
+      fail($sformatf("output row %0d arrived as beat %0d (data %h)", data[31:0], rx_row, data));
+    end
+    if (rx_row == 0) begin
+      rx_id = int'(data[63:32]);
+    end else if (data[63:32] != 32'(rx_id)) begin
+      fail($sformatf("frame %0d continues with a row of frame %0d", rx_id, data[63:32]));
+    end
+    if (last != (rx_row == 63)) begin
+      fail($sformatf("dec_last %0b on row %0d", last, rx_row));
+    end
+    if (!last && (status != 16'd0)) begin
+      fail("status word on a beat without dec_last");
+    end
+    rx_row = rx_row + 1;
+    if (last) begin
+      if (status[15:8] != 8'(rx_sequence)) begin
+        fail($sformatf("frame %0d sequence %0d, expected %0d", rx_id, status[15:8], rx_sequence));
+      end
+      if ((rx_complete.size() != 0) && (rx_id <= rx_complete[rx_complete.size() - 1])) begin
+        fail($sformatf("frame %0d after frame %0d", rx_id, rx_complete[rx_complete.size() - 1]));
+      end
+      rx_complete.push_back(rx_id);
+      rx_status.push_back(status);
+      rx_sequence = rx_sequence + 1;
+      rx_row = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (dec_valid && dec_ready) begin
+      receive_beat(dec_data, dec_last, dec_status);
+    end
+    case (ready_mode)
+      READY_ALWAYS: dec_ready <= 1'b1;
+      READY_RANDOM: dec_ready <= ($urandom_range(99) < 70);
+      default: dec_ready <= 1'b0;
+    endcase
+  end
+
+  // framer
+  int  tx_frame = 0;
+  int  tx_beat = 0;
+  int  tx_budget = 0;
+  int  tx_gap = 0;
+  int  tx_accepted = 0;
+  int  tx_after_reset = 0;
+  bit  tx_counting = 1'b0;
+
+  always @(posedge clk) begin
+    bit moved;
+    moved = llr_valid && llr_ready;
+    if (moved) begin
+      tx_accepted = tx_accepted + 1;
+      tx_budget = tx_budget - 1;
+      if (tx_counting) begin
+        tx_after_reset = tx_after_reset + 1;
+        if (llr_last) begin
+          tx_counting = 1'b0;
+        end
+      end
+      if (tx_beat == FRAME_BEATS - 1) begin
+        tx_beat = 0;
+        tx_frame = tx_frame + 1;
+      end else begin
+        tx_beat = tx_beat + 1;
+      end
+    end
+    if (!llr_valid || moved) begin
+      if ((tx_budget > 0) && ($urandom_range(99) >= tx_gap)) begin
+        llr_valid <= 1'b1;
+        llr_data <= {32'(tx_frame), 32'(tx_beat)};
+        llr_last <= tx_beat == FRAME_BEATS - 1;
+      end else begin
+        llr_valid <= 1'b0;
+        llr_last <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send_frames(input int count);
+    tx_budget = tx_budget + count * FRAME_BEATS;
+  endtask
+
+  // decoder outputs are unknown while the rail is bad
+  bit garbage_enable = 1'b1;
+
+  always @(negedge rail_good) begin
+    if (garbage_enable) begin
+      dut.u_core.checking = 1'b0;
+      force dut.u_core.llr_ready = 1'b1;
+      force dut.u_core.dec_data = '1;
+      force dut.u_core.dec_valid = 1'b1;
+      force dut.u_core.dec_last = 1'b1;
+      force dut.u_core.dec_status = '1;
+      force dut.u_core.sts_idle = 1'b0;
+      force dut.u_core.sts_frame_done = 1'b1;
+      force dut.u_core.sts_converged = 1'b1;
+      force dut.u_core.sts_discard = 1'b1;
+      force dut.u_core.bist_busy = 1'b1;
+      force dut.u_core.bist_done = 1'b1;
+      force dut.u_core.bist_fail = '1;
+      force dut.u_core.scan_out = '1;
+      wait (rail_good && !dut.u_core.rst_n);
+      release dut.u_core.llr_ready;
+      release dut.u_core.dec_data;
+      release dut.u_core.dec_valid;
+      release dut.u_core.dec_last;
+      release dut.u_core.dec_status;
+      release dut.u_core.sts_idle;
+      release dut.u_core.sts_frame_done;
+      release dut.u_core.sts_converged;
+      release dut.u_core.sts_discard;
+      release dut.u_core.bist_busy;
+      release dut.u_core.bist_done;
+      release dut.u_core.bist_fail;
+      release dut.u_core.scan_out;
+      dut.u_core.checking = 1'b1;
+    end
+  end
+
+  // axi master
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF, input int order = 0);
+    int guard;
+    @(posedge axi_aclk);
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    s_axi_awvalid <= (order != 2);
+    s_axi_wvalid <= (order != 1);
+    if (order != 0) begin
+      repeat (3) begin
+        @(posedge axi_aclk);
+        if (s_axi_awready || s_axi_wready) begin
+          fail("write channel accepted alone");
+        end
+      end
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+    end
+    guard = 0;
+    do begin
+      @(posedge axi_aclk);
+      guard = guard + 1;
+    end while (!(s_axi_awready && s_axi_wready) && (guard < 50));
+    if (guard >= 50) begin
+      fail("write not accepted");
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    guard = 0;
+    do begin
+      @(posedge axi_aclk);
+      guard = guard + 1;
+    end while (!s_axi_bvalid && (guard < 50));
+    expect_true("write response", s_axi_bvalid && (s_axi_bresp == 2'b00));
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    int guard;
+    @(posedge axi_aclk);
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    guard = 0;
+    do begin
+      @(posedge axi_aclk);
+      guard = guard + 1;
+    end while (!s_axi_arready && (guard < 50));
+    s_axi_arvalid <= 1'b0;
+    guard = 0;
+    do begin
+      @(posedge axi_aclk);
+      guard = guard + 1;
+    end while (!s_axi_rvalid && (guard < 50));
+    expect_true("read response", s_axi_rvalid && (s_axi_rresp == 2'b00));
+    data = s_axi_rdata;
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] want, input string name);
+    logic [31:0] value;
+    axi_read(address, value);
+    expect_equal(name, value, want);
+  endtask
+
+  // sequencer helpers
+  task automatic wait_state(input int code, input int limit, input string name);
+    int waited;
+    waited = 0;
+    while ((int'(dut.u_power_seq.state) != code) && (waited < limit)) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    expect_true($sformatf("%s: state %0d reached within %0d cycles", name, code, limit), int'(dut.u_power_seq.state) == code);
+  endtask
+
+  task automatic wait_frames(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while ((rx_complete.size() < count) && (waited < limit)) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    expect_equal("decoded frames", rx_complete.size(), count);
+  endtask
+
+  task automatic wait_sent(input int limit);
+    int waited;
+    waited = 0;
+    while (((tx_budget != 0) || llr_valid) && (waited < limit)) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    expect_true("framer sent its beats", tx_budget == 0);
+  endtask
+
+  task automatic wait_frame_id(input int id, input int limit);
+    int waited;
+    waited = 0;
+    while (((rx_complete.size() == 0) || (rx_complete[rx_complete.size() - 1] < id)) && (waited < limit)) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+  endtask
+
+  task automatic expect_frames(input int first, input int count);
+    expect_equal("number of decoded frames", rx_complete.size(), count);
+    foreach (rx_complete[index]) begin
+      expect_equal($sformatf("decoded frame %0d", index), rx_complete[index], first + index);
+    end
+  endtask
+
+  task automatic dip_rail(input int phase, input int cycles);
+    @(posedge clk);
+    #(phase);
+    rail_good = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(phase);
+    rail_good = 1'b1;
+  endtask
+
+  int discard_base = 0;
+
+  task automatic expect_discarded(input int want, input string name);
+    logic [31:0] value;
+    axi_read(ADDR_DISCARDED, value);
+    expect_equal(name, value, discard_base + want);
+  endtask
+
+  task automatic clear_scoreboard();
+    rx_complete.delete();
+    rx_status.delete();
+    rx_aborted = 0;
+    rx_partial_rows = 0;
+    rx_widest_gap = 0;
+  endtask
+
+  task automatic power_up();
+    tx_gap = 0;
+    ready_mode = READY_ALWAYS;
+    rail_good = 1'b1;
+    @(posedge clk);
+    #1000;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    // the framer is reset with the slice
+    tx_budget = 0;
+    @(posedge clk);
+    llr_valid <= 1'b0;
+    llr_last <= 1'b0;
+    repeat (6) @(posedge clk);
+    #1000;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    // the first frame after rst_n is dropped
+    tx_frame = 1000;
+    tx_beat = 0;
+    wait_state(S_ON, 60, "power-up");
+    send_frames(1);
+    wait_sent(1000);
+    tx_frame = 0;
+    repeat (4) @(posedge clk);
+    expect_equal("beats dropped after rst_n", dut.discarded, FRAME_BEATS);
+    discard_base = FRAME_BEATS;
+    clear_scoreboard();
+    rx_row = 0;
+    rx_sequence = 0;
+    started = 1'b1;
+  endtask
+
+  // tests
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    power_up();
+    expect_register(ADDR_ID, 32'h474C4401, "ID");
+    expect_register(ADDR_CTRL, 32'h8, "CTRL after reset");
+    expect_register(ADDR_PD_WAIT, 32'h1000, "PD_WAIT after reset");
+    expect_register(ADDR_BIST, 32'h0, "BIST reads zero");
+    expect_register(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
+    expect_register(8'h2C, 32'h0, "unmapped 0x2C");
+    expect_register(8'hFC, 32'h0, "unmapped 0xFC");
+    expect_register(ADDR_STATUS, 32'h0000_0000 | 32'd3 | (32'd1 << 3) | (32'd1 << 6), "STATUS when on");
+    expect_register(ADDR_FRAMES, 32'h0, "FRAMES after reset");
+
+    // strobes and channel order
+    axi_write(ADDR_CTRL, 32'h0000_0013, 4'h1, 0);
+    expect_register(ADDR_CTRL, 32'h13, "CTRL max_iter 3, early_stop");
+    expect_equal("cfg_max_iter", dut.cfg_max_iter, 3);
+    axi_write(ADDR_CTRL, 32'hFFFF_FF0C, 4'h1, 1);
+    expect_register(ADDR_CTRL, 32'h0C, "CTRL low byte only, address first");
+    expect_equal("cfg_max_iter for 12", dut.cfg_max_iter, 8);
+    axi_write(ADDR_CTRL, 32'h0000_0000, 4'h1, 2);
+    expect_equal("cfg_max_iter for 0", dut.cfg_max_iter, 8);
+    axi_write(ADDR_CTRL, 32'h0000_0005, 4'h1, 2);
+    expect_register(ADDR_CTRL, 32'h05, "CTRL after data first");
+    axi_write(ADDR_PD_WAIT, 32'h0000_1234, 4'h1);
+    expect_register(ADDR_PD_WAIT, 32'h1034, "PD_WAIT low byte");
+    axi_write(ADDR_PD_WAIT, 32'hFFFF_ABCD, 4'hF);
+    expect_register(ADDR_PD_WAIT, 32'hABCD, "PD_WAIT both bytes");
+    axi_write(ADDR_FRAMES, 32'h1234_5678);
+    expect_register(ADDR_FRAMES, 32'h0, "FRAMES ignores writes");
+    axi_write(8'h30, 32'hFFFF_FFFF);
+    expect_register(8'h30, 32'h0, "unmapped write");
+
+    // read and write of one register in one cycle
+    @(posedge axi_aclk);
+    s_axi_awaddr <= ADDR_CTRL;
+    s_axi_wdata <= 32'h0000_0017;
+    s_axi_wstrb <= 4'hF;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_araddr <= ADDR_CTRL;
+    s_axi_arvalid <= 1'b1;
+    @(posedge axi_aclk);
+    @(posedge axi_aclk);
+    expect_true("write and read accepted together", s_axi_awready && s_axi_arready);
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    @(posedge axi_aclk);
+    expect_true("read data valid", s_axi_rvalid && s_axi_bvalid);
+    old_value = s_axi_rdata;
+    expect_equal("read beside a write returns the old value", old_value, 32'h05);
+    expect_register(ADDR_CTRL, 32'h17, "CTRL after the write");
+
+    // power-down request through CTRL
+    axi_write(ADDR_PD_WAIT, 32'h100);
+    axi_write(ADDR_CTRL, 32'h0000_0100, 4'h2);
+    expect_register(ADDR_CTRL, 32'h117, "CTRL with pd_req");
+    wait_state(S_DOWN, 400, "power-down by register");
+    repeat (4) @(posedge clk);
+    expect_register(ADDR_STATUS, 32'd6 | (32'd1 << 4) | (32'd1 << 5) | (32'd1 << 6), "STATUS when down");
+    axi_write(ADDR_CTRL, 32'h0000_0000, 4'h2);
+    wait_state(S_ON, 40, "power-up by register");
+
+    // ready outputs stay low in the AXI reset
+    @(posedge axi_aclk);
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    #3000;
+    axi_aresetn = 1'b0;
+    repeat (6) begin
+      @(posedge axi_aclk);
+      expect_true("AXI ready outputs low in reset", !s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid);
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    axi_aresetn = 1'b1;
+    expect_register(ADDR_CTRL, 32'h8, "CTRL after AXI reset");
+    axi_read(ADDR_ID, value);
+    expect_equal("ID after AXI reset", value, 32'h474C4401);
+  endtask
+
+  task automatic test_stream();
+    logic [31:0] value;
+    int first_cycle;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h14);
+    ready_mode = READY_RANDOM;
+    tx_gap = 20;
+    send_frames(6);
+    wait_frames(6, 20000);
+    expect_frames(0, 6);
+    foreach (rx_status[index]) begin
+      expect_equal($sformatf("status of frame %0d", index), rx_status[index], {8'(index), 8'h14});
+    end
+    expect_register(ADDR_FRAMES, 6, "FRAMES");
+    expect_register(ADDR_UNCORRECTED, 0, "UNCORRECTED");
+    expect_register(ADDR_ABORTED, 0, "ABORTED");
+    expect_discarded(0, "DISCARDED");
+    expect_register(ADDR_LAST_STATUS, 32'h0514, "LAST_STATUS");
+
+    // full rate in both directions
+    axi_write(ADDR_CTRL, 32'h01);
+    ready_mode = READY_ALWAYS;
+    tx_gap = 0;
+    wait (!llr_valid);
+    @(posedge clk);
+    first_cycle = cycle;
+    clear_scoreboard();
+    send_frames(2);
+    wait_frames(2, 5000);
+    expect_equal("widest gap between rows of a frame", rx_widest_gap, 1);
+    expect_register(ADDR_UNCORRECTED, 2, "UNCORRECTED with early stop off");
+    expect_register(ADDR_FRAMES, 8, "FRAMES");
+    axi_read(ADDR_LAST_STATUS, value);
+    expect_equal("LAST_STATUS", value, 32'h0701);
+    if (cycle - first_cycle > 2 * FRAME_BEATS + 200) begin
+      fail($sformatf("two frames took %0d cycles", cycle - first_cycle));
+    end
+  endtask
+
+  task automatic test_power_cycle();
+    power_up();
+    send_frames(5);
+    wait ((tx_frame == 1) && (tx_beat == 100));
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DOWN, 4000, "power-down at a frame boundary");
+    expect_equal("frames taken before power-down", tx_frame, 2);
+    expect_equal("beat position of the framer", tx_beat, 0);
+    expect_frames(0, 2);
+    expect_true("input stopped", !llr_ready);
+    rail_good = 1'b0;
+    repeat (40) @(posedge clk);
+    rail_good = 1'b1;
+    repeat (20) @(posedge clk);
+    expect_equal("down while the request is pending", dut.u_power_seq.state, S_DOWN);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up after the request is withdrawn");
+    wait_frames(5, 20000);
+    expect_frames(0, 5);
+    expect_discarded(0, "DISCARDED after a normal power cycle");
+    expect_register(ADDR_ABORTED, 0, "ABORTED after a normal power cycle");
+  endtask
+
+  task automatic test_power_down_without_last();
+    int start;
+    power_up();
+    axi_write(ADDR_PD_WAIT, 300);
+    tx_budget = 100;
+    wait_sent(1000);
+    repeat (20) @(posedge clk);
+    axi_write(ADDR_CTRL, 32'h108);
+    start = cycle;
+    wait_state(S_DOWN, 2 * 300 + 40, "power-down with no llr_last coming");
+    $display("power-down took %0d cycles", cycle - start);
+    repeat (4) @(posedge clk);
+    expect_discarded(100, "DISCARDED after abandoning the partial frame");
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up");
+    tx_budget = FRAME_BEATS - 100 + 2 * FRAME_BEATS;
+    wait_frames(2, 20000);
+    expect_frames(1, 2);
+    expect_discarded(FRAME_BEATS, "DISCARDED after the rest of the frame");
+    expect_register(ADDR_ABORTED, 0, "ABORTED");
+  endtask
+
+  task automatic test_power_down_output_stalled();
+    int start;
+    power_up();
+    axi_write(ADDR_PD_WAIT, 200);
+    ready_mode = READY_HOLD;
+    send_frames(2);
+    wait_sent(3000);
+    repeat (200) @(posedge clk);
+    axi_write(ADDR_CTRL, 32'h108);
+    start = cycle;
+    wait_state(S_DOWN, 2 * 200 + 40, "power-down with the output stalled");
+    $display("power-down took %0d cycles", cycle - start);
+    repeat (10) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    repeat (40) @(posedge clk);
+    expect_equal("aborted frames", rx_aborted, 1);
+    expect_equal("rows before the closing beat", rx_partial_rows, 5);
+    expect_register(ADDR_ABORTED, 1, "ABORTED");
+    expect_register(ADDR_FRAMES, 1, "FRAMES counts the closing beat");
+    expect_register(ADDR_LAST_STATUS, 32'h0020, "LAST_STATUS of the closing beat");
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up");
+    send_frames(1);
+    wait_frames(1, 5000);
+    expect_frames(2, 1);
+    expect_equal("sequence after the closing beat", rx_status[0][15:8], 1);
+  endtask
+
+  task automatic test_closing_beat();
+    power_up();
+    send_frames(1);
+    wait (rx_row == 20);
+    dip_rail(2000, 30);
+    wait_state(S_ON, 200, "recovery");
+    repeat (20) @(posedge clk);
+    expect_equal("aborted frames", rx_aborted, 1);
+    expect_true("partial frame rows", (rx_partial_rows >= 20) && (rx_partial_rows < 64));
+    send_frames(2);
+    wait_frames(2, 20000);
+    expect_frames(1, 2);
+    expect_equal("sequence of the first frame after the cut", rx_status[0][15:8], 1);
+    expect_equal("sequence of the second frame after the cut", rx_status[1][15:8], 2);
+    expect_register(ADDR_ABORTED, 1, "ABORTED");
+    expect_register(ADDR_FRAMES, 3, "FRAMES");
+    expect_register(ADDR_UNCORRECTED, 2, "UNCORRECTED");
+    expect_discarded(0, "DISCARDED");
+  endtask
+
+  task automatic test_rail_phases();
+    int phases[7] = '{100, 1000, 2500, 3700, 3800, 5000, 7400};
+    int rows[3] = '{0, 17, 63};
+    int beats[3] = '{0, 130, 255};
+    logic [31:0] value;
+    foreach (phases[p]) begin
+      // during output
+      foreach (rows[r]) begin
+        power_up();
+        ready_mode = READY_RANDOM;
+        send_frames(2);
+        wait ((rx_row == rows[r]) && (rx_complete.size() == 0) && dec_valid);
+        dip_rail(phases[p], 20);
+        wait_state(S_ON, 200, "recovery after a fall during output");
+        send_frames(2);
+        wait_frame_id(3, 20000);
+        expect_true($sformatf("frames after recovery, phase %0d row %0d: %p", phases[p], rows[r], rx_complete), (rx_complete.size() >= 2) && (rx_complete[rx_complete.size() - 1] == 3));
+        expect_true("at most one closing beat", rx_aborted <= 1);
+        axi_read(ADDR_DISCARDED, value);
+        expect_equal("DISCARDED counts whole frames", value % FRAME_BEATS, 0);
+      end
+      // during input
+      foreach (beats[b]) begin
+        power_up();
+        ready_mode = READY_RANDOM;
+        send_frames(3);
+        wait ((tx_frame == 1) && (tx_beat == beats[b]));
+        dip_rail(phases[p], 20);
+        wait_state(S_ON, 200, "recovery after a fall during input");
+        send_frames(2);
+        wait_frame_id(4, 20000);
+        expect_true($sformatf("frames after recovery, phase %0d beat %0d: %p", phases[p], beats[b], rx_complete), (rx_complete.size() >= 2) && (rx_complete[rx_complete.size() - 1] == 4));
+        axi_read(ADDR_DISCARDED, value);
+        expect_equal("DISCARDED counts whole frames", value % FRAME_BEATS, 0);
+      end
+    end
+  endtask
+
+  task automatic test_frame_open();
+    power_up();
+    send_frames(2);
+    wait_frames(2, 5000);
+    dip_rail(2000, 30);
+    wait_state(S_ON, 200, "recovery between frames");
+    send_frames(2);
+    wait_frames(4, 5000);
+    expect_frames(0, 4);
+    expect_discarded(0, "DISCARDED after a cut between frames");
+
+    // cut inside a frame by a dip shorter than a clock period
+    send_frames(3);
+    wait ((tx_frame == 4) && (tx_beat == 100));
+    @(posedge clk);
+    #1000;
+    rail_good = 1'b0;
+    #4000;
+    rail_good = 1'b1;
+    wait_state(S_OFF, 10, "short dip seen");
+    wait_state(S_ON, 200, "recovery after the dip");
+    wait_frames(6, 20000);
+    expect_equal("frame after the cut one", rx_complete[4], 5);
+    expect_equal("second frame after the cut one", rx_complete[5], 6);
+    expect_discarded(FRAME_BEATS, "DISCARDED after a cut inside a frame");
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int phases[4] = '{500, 2000, 3759, 7000};
+    foreach (phases[p]) begin
+      power_up();
+      axi_write(ADDR_CTRL, 32'h13);
+      axi_write(ADDR_PD_WAIT, 32'h777);
+      send_frames(4);
+      wait_frames(1, 5000);
+      wait ((rx_row == 10) && (tx_beat > 20));
+      @(posedge clk);
+      #(phases[p]);
+      rst_n = 1'b0;
+      tx_after_reset = 0;
+      tx_counting = 1'b1;
+      repeat (4) begin
+        @(posedge clk);
+        expect_true("handshakes low in the core reset", !llr_ready && !dec_valid && !dut.u_core.rst_n);
+      end
+      #(phases[p]);
+      rst_n = 1'b1;
+      expect_register(ADDR_CTRL, 32'h13, "CTRL kept through the core reset");
+      expect_register(ADDR_PD_WAIT, 32'h777, "PD_WAIT kept through the core reset");
+      wait_state(S_ON, 60, "power-up after the core reset");
+      clear_scoreboard();
+      send_frames(2);
+      wait_frames(2, 20000);
+      expect_equal("first sequence after the core reset", rx_status[0][15:8], 0);
+      axi_read(ADDR_DISCARDED, value);
+      expect_equal("DISCARDED after the core reset", value, tx_after_reset);
+      expect_register(ADDR_FRAMES, 2, "FRAMES restarts after the core reset");
+      expect_equal("aborted frames", rx_aborted, 0);
+    end
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] value;
+    int offsets[5] = '{0, 1, 2, 3, 4};
+    power_up();
+    axi_write(ADDR_CTRL, 32'h13);
+    send_frames(1);
+    wait (dut.u_core.decoding);
+    axi_write(ADDR_CTRL, 32'h05);
+    wait_frames(1, 5000);
+    expect_equal("frame decoded with the old configuration", rx_status[0][7:0], 8'h13);
+    send_frames(1);
+    wait_frames(2, 5000);
+    expect_equal("frame decoded with the new configuration", rx_status[1][7:0], 8'h05);
+
+    // reset in the middle of decoding
+    send_frames(2);
+    wait (dut.u_core.decoding);
+    @(posedge axi_aclk);
+    #3300;
+    axi_aresetn = 1'b0;
+    repeat (4) @(posedge axi_aclk);
+    #1200;
+    axi_aresetn = 1'b1;
+    wait_frames(4, 5000);
+    expect_equal("frame decoding through the AXI reset", rx_status[2][7:0], 8'h05);
+    expect_equal("frame after the AXI reset", rx_status[3][7:0], 8'h08);
+    expect_equal("aborted frames", rx_aborted, 0);
+    expect_discarded(0, "DISCARDED");
+    expect_register(ADDR_FRAMES, 4, "FRAMES kept through the AXI reset");
+
+    // reset in each cycle of a write, read in the first cycle after
+    foreach (offsets[k]) begin
+      @(posedge axi_aclk);
+      s_axi_awaddr <= ADDR_CTRL;
+      s_axi_wdata <= 32'h0F;
+      s_axi_wstrb <= 4'hF;
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+      repeat (offsets[k]) @(posedge axi_aclk);
+      #2000;
+      axi_aresetn = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      repeat (4) @(posedge axi_aclk);
+      #2000;
+      axi_aresetn = 1'b1;
+      axi_read(ADDR_CTRL, value);
+      expect_equal($sformatf("CTRL after a reset %0d cycles into a write", offsets[k]), value, 32'h08);
+    end
+  endtask
+
+  task automatic test_short_dip();
+    bit reset_seen;
+    bit isolation_seen;
+    power_up();
+    reset_seen = 1'b0;
+    isolation_seen = 1'b0;
+    fork
+      begin
+        @(negedge dut.u_core.rst_n);
+        reset_seen = 1'b1;
+      end
+      begin
+        @(posedge dut.isolate);
+        isolation_seen = 1'b1;
+      end
+    join_none
+    @(posedge clk);
+    #1000;
+    rail_good = 1'b0;
+    #5000;
+    rail_good = 1'b1;
+    #100;
+    expect_true("isolation raised by the dip", isolation_seen);
+    expect_true("synchronized rail_good never saw the dip", dut.rail_good_seen);
+    wait_state(S_OFF, 10, "dip seen");
+    wait_state(S_ON, 100, "power-up after the dip");
+    expect_true("decoder reset after the dip", reset_seen);
+    disable fork;
+    send_frames(1);
+    wait_frames(1, 5000);
+    expect_frames(0, 1);
+  endtask
+
+  task automatic test_withdraw();
+    int isolation_cycle;
+    int clock_cycle;
+    int reset_cycle;
+    power_up();
+    send_frames(1);
+    wait_frames(1, 5000);
+    isolation_cycle = 0;
+    clock_cycle = 0;
+    reset_cycle = 0;
+    fork
+      begin
+        @(posedge dut.u_power_seq.isolate_held);
+        isolation_cycle = cycle;
+      end
+      begin
+        @(negedge dut.decoder_clock_enable);
+        clock_cycle = cycle;
+      end
+      begin
+        @(posedge dut.decoder_in_reset);
+        reset_cycle = cycle;
+      end
+    join_none
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DOWN, 200, "power-down");
+    repeat (4) @(posedge clk);
+    expect_equal("clock stops one cycle after isolation", clock_cycle - isolation_cycle, 1);
+    expect_equal("reset one cycle after the clock stops", reset_cycle - clock_cycle, 1);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up after a withdrawn request");
+    send_frames(1);
+    wait_frames(2, 5000);
+    expect_frames(0, 2);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    int guard;
+    bit start_seen;
+    power_up();
+    axi_write(ADDR_BIST, 32'h1);
+    guard = 0;
+    do begin
+      axi_read(ADDR_STATUS, value);
+      guard = guard + 1;
+    end while (!value[9] && (guard < 100));
+    expect_true("BIST done and passed", value[9] && value[10] && !value[8]);
+    expect_register(ADDR_BIST_FAIL, 0, "BIST_FAIL");
+
+    // a power-down request waits for the BIST
+    axi_write(ADDR_BIST, 32'h1);
+    axi_write(ADDR_CTRL, 32'h108);
+    guard = 0;
+    while (!dut.clamp_bist_busy && (guard < 20)) begin
+      @(posedge clk);
+      guard = guard + 1;
+    end
+    expect_true("BIST running", dut.clamp_bist_busy);
+    while (dut.clamp_bist_busy) begin
+      @(posedge clk);
+      checks = checks + 1;
+      if (int'(dut.u_power_seq.state) != S_ON) begin
+        fail("sequencer left ON during the BIST");
+      end
+    end
+    wait_state(S_DOWN, 200, "power-down after the BIST");
+
+    // starts while off or busy are ignored
+    start_seen = 1'b0;
+    fork
+      begin
+        @(posedge dut.bist_start);
+        start_seen = 1'b1;
+      end
+    join_none
+    axi_write(ADDR_BIST, 32'h1);
+    repeat (10) @(posedge clk);
+    expect_true("BIST start ignored while down", !start_seen);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up");
+    send_frames(1);
+    wait (dut.u_core.decoding);
+    axi_write(ADDR_BIST, 32'h1);
+    repeat (10) @(posedge clk);
+    expect_true("BIST start ignored while decoding", !start_seen);
+    disable fork;
+    wait_frames(1, 5000);
+  endtask
+
+  task automatic test_scan();
+    int gated_edges;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DOWN, 200, "decoder clock stopped");
+    repeat (4) @(posedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    rail_good = 1'b0;
+    garbage_enable = 1'b0;
+    #100;
+    expect_true("isolation held off in scan_mode", !dut.isolate);
+    rst_n = 1'b0;
+    #100;
+    expect_true("decoder reset follows rst_n", !dut.u_core.rst_n);
+    rst_n = 1'b1;
+    #100;
+    expect_true("decoder reset released with rst_n", dut.u_core.rst_n);
+    gated_edges = 0;
+    fork
+      forever begin
+        @(posedge dut.decoder_clk);
+        gated_edges = gated_edges + 1;
+      end
+    join_none
+    scan_in = 10'h3A5;
+    repeat (5) @(posedge clk);
+    disable fork;
+    expect_true($sformatf("clock gate transparent (%0d edges, enable %0b)", gated_edges, dut.decoder_clock_enable), (gated_edges >= 4) && !dut.decoder_clock_enable);
+    expect_equal("chains 0 to 7 through the decoder", scan_out[7:0], 8'hA5);
+    expect_equal("chains 8 and 9", scan_out[9:8], 0);
+    scan_in = 10'h05A;
+    @(posedge clk);
+    #100;
+    expect_equal("chains 0 to 7 shifted", scan_out[7:0], 8'h5A);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    rail_good = 1'b1;
+    garbage_enable = 1'b1;
+  endtask
+
+  task automatic test_minimum_resets();
+    logic [31:0] value;
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        power_up();
+        axi_write(ADDR_CTRL, 32'h13);
+        ready_mode = READY_RANDOM;
+        send_frames(3);
+        repeat (300 + 37 * offset) @(posedge clk);
+        fork
+          begin
+            @(posedge axi_aclk);
+            s_axi_awaddr <= ADDR_PD_WAIT;
+            s_axi_wdata <= 32'h55;
+            s_axi_wstrb <= 4'hF;
+            s_axi_awvalid <= 1'b1;
+            s_axi_wvalid <= 1'b1;
+          end
+        join
+        repeat (offset) @(posedge clk);
+        #700;
+        tx_after_reset = 0;
+        tx_counting = (which != 1);
+        if (which != 1) begin
+          rst_n = 1'b0;
+        end
+        if (which != 0) begin
+          axi_aresetn = 1'b0;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        if (which == 0) begin
+          repeat (4) @(posedge clk);
+        end else begin
+          repeat (4) @(posedge axi_aclk);
+        end
+        #700;
+        rst_n = 1'b1;
+        axi_aresetn = 1'b1;
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        wait_state(S_ON, 100, "power-up after minimum-length resets");
+        axi_read(ADDR_CTRL, value);
+        expect_equal($sformatf("CTRL after reset kind %0d", which), value, (which == 0) ? 32'h13 : 32'h08);
+        axi_read(ADDR_ID, value);
+        expect_equal("ID after the resets", value, 32'h474C4401);
+        clear_scoreboard();
+        send_frames(2);
+        wait_frames(2, 20000);
+        if (which == 1) begin
+          expect_equal("no discard after an AXI reset alone", dut.discarded, discard_base);
+        end
+      end
+    end
+  endtask
+
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "registers";
+    end
+    case (test_name)
+      "registers": test_registers();
+      "stream": test_stream();
+      "power_cycle": test_power_cycle();
+      "pd_no_last": test_power_down_without_last();
+      "pd_output_stalled": test_power_down_output_stalled();
+      "closing_beat": test_closing_beat();
+      "rail_phases": test_rail_phases();
+      "frame_open": test_frame_open();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "short_dip": test_short_dip();
+      "withdraw": test_withdraw();
+      "bist": test_bist();
+      "scan": test_scan();
+      "minimum_resets": test_minimum_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (10) @(posedge clk);
+    if ((errors == 0) && (checks > 0)) begin
+      $display("PASS %s: %0d checks", test_name, checks);
+    end else begin
+      $display("FAIL %s: %0d errors in %0d checks", test_name, errors, checks);
+    end
+    $finish;
+  end
+
+  // overall time limit
+  initial begin
+    #2_000_000_000;
+    fail("time limit");
+    $display("FAIL %s: time limit", test_name);
+    $finish;
+  end
+
+endmodule
