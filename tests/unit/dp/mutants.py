@@ -1,0 +1,89 @@
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+# (file, text, replacement, bench); every mutant must make its bench fail
+MUTANTS = [
+    ("gldpc_spc_proc.sv", "merged.parity = lower.parity ^ upper.parity;", "merged.parity = lower.parity;", "spc"),
+    ("gldpc_spc_proc.sv", "merged.next = (lower.least < upper.next) ? lower.least : upper.next;",
+     "merged.next = upper.next;", "spc"),
+    ("gldpc_spc_proc.sv", "(stage4_mode == MODE_HALF1);", "(stage4_mode == MODE_HALF0);", "spc"),
+    ("gldpc_spc_proc.sv", "if (stage3_mode != MODE_HALF1) begin", "if (1'b1) begin", "spc"),
+    ("gldpc_datapath.sv", "read_a[k] = bank_order_a[3'(k + 32'(fetched_shift))];",
+     "read_a[k] = bank_order_a[3'(k - 32'(fetched_shift))];", "datapath"),
+    ("gldpc_datapath.sv", "fetched_column_zero <= sampled_slot.iteration == 4'd1;",
+     "fetched_column_zero <= sampled_slot.iteration == 4'd2;", "datapath"),
+    ("gldpc_datapath.sv", "tile_inputs[b][SIGMA[rotated_slot.half][b][i] + rotated_offset[b]]",
+     "tile_inputs[b][SIGMA[rotated_slot.half][b][i] - rotated_offset[b]]", "datapath"),
+    ("gldpc_datapath.sv", "{added_slot.iteration[0], 1'b1, band, b}", "{~added_slot.iteration[0], 1'b1, band, b}",
+     "datapath"),
+    ("gldpc_datapath.sv", "widen(due_column[b][i])) < 5'sd0;", "widen(due_column[b][i])) <= 5'sd0;", "datapath"),
+    ("gldpc_datapath.sv", "out_bits[k + 8*i] <= total[4];", "out_bits[k + 8*i] <= total[3];", "datapath"),
+    ("gldpc_datapath.sv", "ham_in_msg[h][p] = lane_msg[p % 8][4*h + p / 8];",
+     "ham_in_msg[h][p] = lane_msg[7 - p % 8][4*h + p / 8];", "datapath"),
+    ("gldpc_datapath.sv", "spc_due <= delay_valid[L_SPC-1]", "spc_due <= delay_valid[L_SPC-2]", "datapath"),
+    ("gldpc_dp_syndrome.sv", "word_checks[k][SIGMA[k / 4][in_row[2:0]][i] + word_offset[k]]",
+     "word_checks[k][SIGMA[k / 4][in_row[2:0]][i]]", "datapath"),
+    ("gldpc_dp_syndrome.sv", "position_sum[i / 4] ^ 5'(k + 8 * (i % 4));", "position_sum[i / 4] ^ 5'(k + 8 * (i % 4) + 1);",
+     "datapath"),
+]
+
+SOURCES = {
+    "spc": ["gldpc_pkg.sv", "gldpc_spc_proc.sv"],
+    "datapath": ["gldpc_pkg.sv", "gldpc_spc_proc.sv", "gldpc_ham_proc.sv", "gldpc_dp_syndrome.sv", "gldpc_datapath.sv"],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", type=pathlib.Path, required=True)
+    parser.add_argument("--build", type=pathlib.Path, required=True)
+    parser.add_argument("--spc-vectors", type=pathlib.Path, required=True)
+    parser.add_argument("--datapath-vectors", type=pathlib.Path, required=True)
+    parser.add_argument("--only", type=int, nargs="*", help="numbers of the mutants to run")
+    arguments = parser.parse_args()
+    here = pathlib.Path(__file__).resolve().parent
+    vectors = {"spc": arguments.spc_vectors, "datapath": arguments.datapath_vectors}
+    survivors = 0
+
+    for number, (name, text, replacement, bench) in enumerate(MUTANTS, start=1):
+        if arguments.only and number not in arguments.only:
+            continue
+        folder = arguments.build / f"mutant_{number}"
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        original = (arguments.rtl / name).read_text()
+        if original.count(text) != 1:
+            sys.exit(f"mutant {number}: the text to change is not found once in {name}")
+        for source in SOURCES[bench]:
+            shutil.copy(arguments.rtl / source, folder / source)
+        (folder / name).write_text(original.replace(text, replacement))
+
+        top = "tb_gldpc_spc_proc" if bench == "spc" else "tb_gldpc_datapath"
+        build = subprocess.run(
+            ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "--assert", "--top-module", top,
+             "--Mdir", str(folder / "obj")] + [str(folder / source) for source in SOURCES[bench]]
+            + [str(here / f"{top}.sv")],
+            capture_output=True, text=True)
+        (folder / "build.log").write_text(build.stdout + build.stderr)
+        if build.returncode != 0:
+            sys.exit(f"mutant {number}: build failed, see {folder / 'build.log'}")
+        run = subprocess.run([str(folder / "obj" / f"V{top}"), f"+vectors={vectors[bench]}"],
+                             capture_output=True, text=True, timeout=600)
+        (folder / "run.log").write_text(run.stdout + run.stderr)
+        summary = [line for line in run.stdout.splitlines() if "passed," in line or "errors" in line
+                   or "Assertion failed" in line]
+        if run.returncode == 0:
+            survivors += 1
+            print(f"mutant {number} ({bench}, {name}): survived")
+        else:
+            print(f"mutant {number} ({bench}, {name}): killed, {summary[0] if summary else 'bench stopped'}")
+
+    if survivors:
+        sys.exit(f"{survivors} mutants survived")
+
+
+if __name__ == "__main__":
+    main()
