@@ -1,12 +1,23 @@
 module gldpc_aon_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        loss_seen,
+
+  input  logic        core_sts_idle,
+  input  logic        core_sts_discard,
+  input  logic        core_bist_busy,
+  input  logic        core_bist_done,
+  input  logic [15:0] core_bist_fail,
 
   input  logic        sent_last,
   input  logic [15:0] sent_status,
   input  logic        drop_beat,
-  input  logic        core_discard,
   input  logic [8:0]  abandoned_beats,
+
+  output logic        core_idle,
+  output logic        bist_busy,
+  output logic        bist_done,
+  output logic [15:0] bist_fail,
 
   output logic [31:0] frames,
   output logic [31:0] uncorrected,
@@ -15,11 +26,61 @@ module gldpc_aon_counters (
   output logic [15:0] last_status
 );
 
-  logic converged;
-  logic was_aborted;
+  localparam int LINE = 3;
+  localparam int WIDTH = 20;
 
-  assign converged = sent_status[4];
-  assign was_aborted = sent_status[5];
+  logic [LINE-1:0][WIDTH-1:0] line;
+  logic [WIDTH-1:0]           arrival;
+  logic                       core_discard;
+  logic                       done_seen;
+  logic [15:0]                fail_seen;
+  logic                       frame_sent;
+  logic [15:0]                frame_status;
+  logic [9:0]                 discard_step;
+
+  // delay line, one stage longer than the rail-loss synchronizer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '0;
+    end else begin
+      line <= {line[LINE-2:0], {core_bist_fail, core_bist_done, core_bist_busy, core_sts_discard, core_sts_idle}};
+    end
+  end
+
+  // what leaves the line while the rail loss is seen may have been caught by the clamp
+  assign arrival = line[LINE-1] & {WIDTH{!loss_seen}};
+  assign core_idle = arrival[0];
+  assign core_discard = arrival[1];
+  assign bist_busy = arrival[2];
+  assign done_seen = arrival[3];
+  assign fail_seen = arrival[19:4];
+
+  // bist result, held from the end of a run to the next accepted start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 16'd0;
+    end else if (bist_busy) begin
+      bist_done <= 1'b0;
+      bist_fail <= 16'd0;
+    end else if (done_seen) begin
+      bist_done <= 1'b1;
+      bist_fail <= fail_seen;
+    end
+  end
+
+  // counter updates are registered first, to keep dec_ready off the adders
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sent <= 1'b0;
+      frame_status <= 16'd0;
+      discard_step <= 10'd0;
+    end else begin
+      frame_sent <= sent_last;
+      frame_status <= sent_status;
+      discard_step <= 10'(drop_beat) + 10'(core_discard) + 10'(abandoned_beats);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -27,12 +88,12 @@ module gldpc_aon_counters (
       uncorrected <= 32'd0;
       aborted <= 32'd0;
       last_status <= 16'd0;
-    end else if (sent_last) begin
+    end else if (frame_sent) begin
       frames <= frames + 32'd1;
-      last_status <= sent_status;
-      if (was_aborted) begin
+      last_status <= frame_status;
+      if (frame_status[5]) begin
         aborted <= aborted + 32'd1;
-      end else if (!converged) begin
+      end else if (!frame_status[4]) begin
         uncorrected <= uncorrected + 32'd1;
       end
     end
@@ -42,7 +103,7 @@ module gldpc_aon_counters (
     if (!rst_n) begin
       discarded <= 32'd0;
     end else begin
-      discarded <= discarded + 32'(drop_beat) + 32'(core_discard) + 32'(abandoned_beats);
+      discarded <= discarded + 32'(discard_step);
     end
   end
 

@@ -20,6 +20,7 @@ module gldpc_port_in (
   input  logic        loss_seen,
   output logic        frame_open,
   output logic        input_idle,
+  output logic        frame_complete,
 
   output logic        drop_beat,
   output logic [8:0]  abandoned_beats
@@ -99,6 +100,9 @@ module gldpc_port_in (
   end
 
   assign input_idle = !llr_ready & !head_valid & !tail_valid;
+
+  // the loader takes a frame whose llr_last comes with its 256th beat
+  assign frame_complete = deliver & head_last & (core_beats == 9'd255);
 
   // frame open at the decoder, discard after a cut
   always_ff @(posedge clk or negedge rst_n) begin

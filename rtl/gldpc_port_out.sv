@@ -17,7 +17,8 @@ module gldpc_port_out (
   input  logic        decoder_in_reset,
   input  logic        loss_seen,
   input  logic        take_enable_next,
-  output logic        output_closed,
+  input  logic        frame_complete,
+  output logic        output_empty,
 
   output logic        sent_last,
   output logic [15:0] sent_status
@@ -34,7 +35,7 @@ module gldpc_port_out (
   logic [LINE-1:0][7:0]   line_status;
   logic [DEPTH-1:0][63:0] fifo_data;
   logic [DEPTH-1:0]       fifo_last;
-  logic [DEPTH-1:0][15:0] fifo_status;
+  logic [DEPTH-1:0][7:0]  fifo_status;
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
   logic [2:0]             fifo_count;
@@ -45,20 +46,23 @@ module gldpc_port_out (
   logic                   drop_arrival;
   logic                   push_beat;
   logic                   line_empty;
-  logic                   close_pending;
-  logic                   close_pending_next;
-  logic                   close_now;
-  logic                   close_skip;
+  logic [2:0]             owed;
+  logic [2:0]             owed_next;
+  logic [2:0]             closing;
+  logic [2:0]             closing_next;
+  logic                   hand_over;
+  logic                   close_push;
   logic                   push;
   logic [63:0]            push_data;
   logic                   push_last;
-  logic [15:0]            push_status;
-  logic                   frame_open;
+  logic [7:0]             push_status;
   logic [7:0]             sequence_number;
   logic                   take;
   logic                   port_free;
   logic                   load_from_fifo;
   logic                   load_from_push;
+  logic                   load;
+  logic                   load_last;
   logic                   fifo_write;
 
   // delay line, one stage longer than the rail-loss synchronizer
@@ -78,36 +82,48 @@ module gldpc_port_out (
     end
   end
 
-  // a beat leaving the line is dropped when the rail loss was seen one edge after its capture
+  // a beat leaving the line while the rail loss is seen may have been caught by the clamp
   assign arrive = line_valid[LINE-1];
   assign drop_arrival = arrive & loss_seen;
   assign push_beat = arrive & !loss_seen;
   assign line_empty = line_valid == '0;
 
-  // closing beat after a decoder reset
-  assign close_now = close_pending & line_empty & frame_open & (held < 3'(CAPACITY));
-  assign close_skip = close_pending & line_empty & !frame_open;
-  assign close_pending_next = decoder_in_reset | (close_pending & !close_now & !close_skip);
-
-  assign push = push_beat | close_now;
-  assign push_last = push_beat ? line_last[LINE-1] : 1'b1;
-  assign push_data = push_beat ? line_data[LINE-1] : 64'd0;
+  // frames owed by the partition, handed over to closing beats at a decoder reset
+  assign hand_over = decoder_in_reset & line_empty;
+  assign close_push = (closing != 3'd0) & !arrive & (held < 3'(CAPACITY));
 
   always_comb begin
-    push_status = 16'd0;
-    if (push_last && push_beat) begin
-      push_status = {sequence_number, line_status[LINE-1]};
-    end else if (push_last) begin
-      push_status = {sequence_number, ABORTED_STATUS};
+    owed_next = owed + 3'(frame_complete) - 3'(push_beat & line_last[LINE-1]);
+    closing_next = closing - 3'(close_push);
+    if (hand_over) begin
+      owed_next = 3'd0;
+      closing_next = closing + owed - 3'(close_push);
     end
   end
 
-  // port register and buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= 3'd0;
+      closing <= 3'd0;
+    end else begin
+      owed <= owed_next;
+      closing <= closing_next;
+    end
+  end
+
+  assign push = push_beat | close_push;
+  assign push_last = push_beat ? line_last[LINE-1] : 1'b1;
+  assign push_data = push_beat ? line_data[LINE-1] : 64'd0;
+  assign push_status = push_beat ? line_status[LINE-1] : ABORTED_STATUS;
+
+  // buffer and port register
   assign take = dec_valid & dec_ready;
   assign port_free = !dec_valid | take;
   assign load_from_fifo = port_free & (fifo_count != 3'd0);
   assign load_from_push = port_free & (fifo_count == 3'd0) & push;
   assign fifo_write = push & !load_from_push;
+  assign load = load_from_fifo | load_from_push;
+  assign load_last = load_from_fifo ? fifo_last[read_pointer] : push_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,57 +147,54 @@ module gldpc_port_out (
     end
   end
 
+  // the sequence number is given when the dec_last beat is loaded into the port flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
       dec_data <= 64'd0;
       dec_last <= 1'b0;
       dec_status <= 16'd0;
-    end else if (load_from_fifo) begin
-      dec_valid <= 1'b1;
-      dec_data <= fifo_data[read_pointer];
-      dec_last <= fifo_last[read_pointer];
-      dec_status <= fifo_status[read_pointer];
-    end else if (load_from_push) begin
-      dec_valid <= 1'b1;
-      dec_data <= push_data;
-      dec_last <= push_last;
-      dec_status <= push_status;
-    end else if (take) begin
-      dec_valid <= 1'b0;
-    end
-  end
-
-  // credit towards the decoder
-  assign held_next = held + 3'(capture) + 3'(close_now) - 3'(take) - 3'(drop_arrival);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held <= 3'd0;
-      core_dec_ready <= 1'b0;
-      close_pending <= 1'b0;
-    end else begin
-      held <= held_next;
-      core_dec_ready <= (held_next < 3'(CAPACITY)) & !close_pending_next & take_enable_next;
-      close_pending <= close_pending_next;
-    end
-  end
-
-  // output frame tracking
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_open <= 1'b0;
       sequence_number <= 8'd0;
-    end else if (push) begin
-      frame_open <= !push_last;
-      if (push_last) begin
+    end else begin
+      if (load_from_fifo) begin
+        dec_data <= fifo_data[read_pointer];
+        dec_status <= {sequence_number & {8{load_last}}, fifo_status[read_pointer]};
+      end else if (load_from_push) begin
+        dec_data <= push_data;
+        dec_status <= {sequence_number & {8{load_last}}, push_status};
+      end
+      if (load) begin
+        dec_valid <= 1'b1;
+        dec_last <= load_last;
+      end else if (take) begin
+        dec_valid <= 1'b0;
+      end
+      if (load && load_last) begin
         sequence_number <= sequence_number + 8'd1;
       end
     end
   end
 
-  assign output_closed = !frame_open & line_empty;
+  // credit towards the decoder
+  assign held_next = held + 3'(capture) + 3'(close_push) - 3'(take) - 3'(drop_arrival);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 3'd0;
+      core_dec_ready <= 1'b0;
+    end else begin
+      held <= held_next;
+      core_dec_ready <= (held_next < 3'(CAPACITY)) & (closing_next == 3'd0) & take_enable_next;
+    end
+  end
+
+  assign output_empty = (owed == 3'd0) & (closing == 3'd0) & line_empty & (fifo_count == 3'd0) & !dec_valid;
   assign sent_last = take & dec_last;
   assign sent_status = dec_status;
+
+`ifndef SYNTHESIS
+  owed_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_beat && line_last[LINE-1] && (owed == 3'd0) && !frame_complete));
+`endif
 
 endmodule

@@ -10,7 +10,7 @@ module gldpc_power_seq (
 
   input  logic        input_open,
   input  logic        input_idle,
-  input  logic        output_closed,
+  input  logic        output_empty,
   input  logic        core_idle,
   input  logic        core_bist_busy,
 
@@ -57,6 +57,8 @@ module gldpc_power_seq (
   logic        clock_next;
   logic        reset_next;
   logic        bist_req_seen;
+  logic [2:0]  bist_guard;
+  logic        bist_pending;
 
   // crossings
   gldpc_sync u_pd_req_sync (
@@ -82,7 +84,7 @@ module gldpc_power_seq (
 
   // rail-loss flop
   assign loss_set_n = rst_n & (rail_good | scan_mode);
-  assign loss_clear = loss_seen & decoder_in_reset & ((state == OFF) | (state == DOWN));
+  assign loss_clear = loss_seen & decoder_in_reset & (state == OFF);
 
   always_ff @(posedge clk or negedge loss_set_n) begin
     if (!loss_set_n) begin
@@ -125,13 +127,15 @@ module gldpc_power_seq (
       ON: begin
         if (loss_seen) begin
           state_next = OFF;
-        end else if (pd_req_seen && !core_bist_busy && !bist_start) begin
+        end else if (pd_req_seen && !core_bist_busy && !bist_pending) begin
           state_next = STOP_IN;
         end
       end
       STOP_IN: begin
         if (loss_seen) begin
           state_next = OFF;
+        end else if (!pd_req_seen) begin
+          state_next = ON;
         end else if ((input_idle && !input_open) || expired) begin
           state_next = DRAIN;
         end else begin
@@ -141,18 +145,20 @@ module gldpc_power_seq (
       DRAIN: begin
         if (loss_seen) begin
           state_next = OFF;
-        end else if ((core_idle && output_closed) || expired) begin
+        end else if (!pd_req_seen) begin
+          state_next = ON;
+        end else if ((core_idle && output_empty) || expired) begin
           state_next = DOWN;
         end else begin
           count_next = count + 16'd1;
         end
       end
       DOWN: begin
-        // isolation, then clock stop, then reset, one cycle apart
+        // isolation, then clock stop, then reset, one cycle apart; a rail loss here changes nothing
         if (count < 16'd2) begin
           count_next = count + 16'd1;
-        end else if (!pd_req_seen && rail_good_seen && !loss_seen) begin
-          state_next = RESET;
+        end else if (!pd_req_seen && rail_good_seen) begin
+          state_next = OFF;
         end else begin
           count_next = count;
         end
@@ -196,14 +202,22 @@ module gldpc_power_seq (
   assign decoder_open = !isolate_held;
   assign decoder_open_next = !isolate_next;
 
-  // bist start
+  // bist start, with power-down held off until the delayed bist_busy shows the start
+  assign bist_pending = bist_start | (bist_guard != 3'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_req_seen <= 1'b0;
       bist_start <= 1'b0;
+      bist_guard <= 3'd0;
     end else begin
       bist_req_seen <= bist_req;
-      bist_start <= bist_req && !bist_req_seen && (state == ON) && !pd_req_seen && core_idle && !core_bist_busy;
+      bist_start <= bist_req && !bist_req_seen && (state_next == ON) && !pd_req_seen && core_idle && !core_bist_busy && !bist_pending;
+      if (bist_start) begin
+        bist_guard <= 3'd4;
+      end else if (bist_guard != 3'd0) begin
+        bist_guard <= bist_guard - 3'd1;
+      end
     end
   end
 

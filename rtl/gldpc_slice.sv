@@ -110,11 +110,16 @@ module gldpc_slice (
   logic        bist_req;
   logic        input_open;
   logic        input_idle;
-  logic        output_closed;
+  logic        frame_complete;
+  logic        output_empty;
   logic        drop_beat;
   logic [8:0]  abandoned_beats;
   logic        sent_last;
   logic [15:0] sent_status;
+  logic        core_idle;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [15:0] bist_fail;
   logic [31:0] frames;
   logic [31:0] uncorrected;
   logic [31:0] aborted;
@@ -152,9 +157,9 @@ module gldpc_slice (
     .bist_req             (bist_req),
     .input_open           (input_open),
     .input_idle           (input_idle),
-    .output_closed        (output_closed),
-    .core_idle            (clamp_sts_idle),
-    .core_bist_busy       (clamp_bist_busy),
+    .output_empty         (output_empty),
+    .core_idle            (core_idle),
+    .core_bist_busy       (bist_busy),
     .isolate              (isolate),
     .decoder_clock_enable (decoder_clock_enable),
     .decoder_rst_n        (decoder_rst_n),
@@ -256,6 +261,7 @@ module gldpc_slice (
     .loss_seen        (loss_seen),
     .frame_open       (input_open),
     .input_idle       (input_idle),
+    .frame_complete   (frame_complete),
     .drop_beat        (drop_beat),
     .abandoned_beats  (abandoned_beats)
   );
@@ -276,24 +282,34 @@ module gldpc_slice (
     .decoder_in_reset (decoder_in_reset),
     .loss_seen        (loss_seen),
     .take_enable_next (decoder_open_next),
-    .output_closed    (output_closed),
+    .frame_complete   (frame_complete),
+    .output_empty     (output_empty),
     .sent_last        (sent_last),
     .sent_status      (sent_status)
   );
 
   gldpc_aon_counters u_counters (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .sent_last       (sent_last),
-    .sent_status     (sent_status),
-    .drop_beat       (drop_beat),
-    .core_discard    (clamp_sts_discard),
-    .abandoned_beats (abandoned_beats),
-    .frames          (frames),
-    .uncorrected     (uncorrected),
-    .aborted         (aborted),
-    .discarded       (discarded),
-    .last_status     (last_status)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .loss_seen        (loss_seen),
+    .core_sts_idle    (clamp_sts_idle),
+    .core_sts_discard (clamp_sts_discard),
+    .core_bist_busy   (clamp_bist_busy),
+    .core_bist_done   (clamp_bist_done),
+    .core_bist_fail   (clamp_bist_fail),
+    .sent_last        (sent_last),
+    .sent_status      (sent_status),
+    .drop_beat        (drop_beat),
+    .abandoned_beats  (abandoned_beats),
+    .core_idle        (core_idle),
+    .bist_busy        (bist_busy),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail),
+    .frames           (frames),
+    .uncorrected      (uncorrected),
+    .aborted          (aborted),
+    .discarded        (discarded),
+    .last_status      (last_status)
   );
 
   gldpc_axi_regs u_axi_regs (
@@ -329,9 +345,9 @@ module gldpc_slice (
     .rail_off_ok    (rail_off_ok),
     .isolation      (isolation_status),
     .rail_good_seen (rail_good_seen),
-    .bist_busy      (clamp_bist_busy),
-    .bist_done      (clamp_bist_done),
-    .bist_fail      (clamp_bist_fail),
+    .bist_busy      (bist_busy),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
     .frames         (frames),
     .uncorrected    (uncorrected),
     .aborted        (aborted),

@@ -101,7 +101,7 @@ module tb_clamp;
                        dut.u_power_seq.isolate_held, dut.u_power_seq.decoder_clock_enable,
                        dut.u_power_seq.decoder_in_reset, dut.u_power_seq.pd_req_seen,
                        dut.u_power_seq.loss_seen, dut.u_power_seq.rail_good_seen,
-                       dut.u_power_seq.bist_req_seen, dut.u_power_seq.bist_start,
+                       dut.u_power_seq.bist_req_seen, dut.u_power_seq.bist_start, dut.u_power_seq.bist_guard,
                        dut.u_port_in.head_data, dut.u_port_in.head_last, dut.u_port_in.head_valid,
                        dut.u_port_in.tail_data, dut.u_port_in.tail_last, dut.u_port_in.tail_valid,
                        dut.u_port_in.frame_open, dut.u_port_in.discarding, dut.u_port_in.core_open,
@@ -110,8 +110,10 @@ module tb_clamp;
                        dut.u_port_out.line_status, dut.u_port_out.fifo_data, dut.u_port_out.fifo_last,
                        dut.u_port_out.fifo_status, dut.u_port_out.write_pointer,
                        dut.u_port_out.read_pointer, dut.u_port_out.fifo_count, dut.u_port_out.held,
-                       dut.u_port_out.core_dec_ready, dut.u_port_out.close_pending,
-                       dut.u_port_out.frame_open, dut.u_port_out.sequence_number,
+                       dut.u_port_out.core_dec_ready, dut.u_port_out.owed, dut.u_port_out.closing,
+                       dut.u_port_out.sequence_number,
+                       dut.u_counters.line, dut.u_counters.bist_done, dut.u_counters.bist_fail,
+                       dut.u_counters.frame_sent, dut.u_counters.frame_status, dut.u_counters.discard_step,
                        dut.u_counters.frames, dut.u_counters.uncorrected, dut.u_counters.aborted,
                        dut.u_counters.discarded, dut.u_counters.last_status,
                        dut.u_axi_regs.max_iter, dut.u_axi_regs.cfg_early_stop, dut.u_axi_regs.pd_req,
@@ -141,7 +143,7 @@ module tb_clamp;
     end
   end
 
-  // framer, one beat number per beat
+  // framer: even frames carry the all-zeros codeword at LLR +5, odd frames the all-ones codeword at -5
   int beat = 0;
   int budget = 0;
 
@@ -152,8 +154,30 @@ module tb_clamp;
     end
     if (!llr_valid || llr_ready) begin
       llr_valid <= budget > 0;
-      llr_data <= {32'(beat / 256), 32'(beat % 256)};
+      llr_data <= ((beat / 256) % 2 == 0) ? {16{4'h5}} : {16{4'hB}};
       llr_last <= (beat % 256) == 255;
+    end
+  end
+
+  // receiver: decoded rows are all zeros or all ones, frames end in sequence
+  int sent_frames = 0;
+  int aborted_frames = 0;
+
+  always @(posedge clk) begin
+    if (watching && dec_valid && dec_ready) begin
+      checks = checks + 1;
+      if ((dec_data != '0) && (dec_data != '1)) begin
+        errors = errors + 1;
+        $error("decoded row %h is not a codeword row", dec_data);
+      end
+      if (dec_last && (dec_status[15:8] != 8'(sent_frames))) begin
+        errors = errors + 1;
+        $error("frame sequence %0d, expected %0d", dec_status[15:8], sent_frames);
+      end
+      if (dec_last) begin
+        sent_frames = sent_frames + 1;
+        aborted_frames = aborted_frames + int'(dec_status[5]);
+      end
     end
   end
 
@@ -199,16 +223,6 @@ module tb_clamp;
     end
   endtask
 
-  // the partition loses its state with the rail, so the stand-in's stream checks pause until the decoder reset
-  initial begin
-    forever begin
-      @(negedge rail_good);
-      dut.u_core.checking = 1'b0;
-      wait (rail_good && !dut.u_core.rst_n);
-      dut.u_core.checking = 1'b1;
-    end
-  end
-
   task automatic rail_fall(input int phase, input int cycles);
     @(posedge clk);
     #(phase);
@@ -227,6 +241,7 @@ module tb_clamp;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     wait_state(3);
+    axi_write(8'h04, 32'h18);
 
     // traffic, then rail loss in several phases of a beat
     foreach (phases[p]) begin
@@ -250,7 +265,7 @@ module tb_clamp;
     budget = budget + 2 * 256;
     repeat (200) @(posedge clk);
     axi_write(8'h14, 32'd300);
-    axi_write(8'h04, 32'h108);
+    axi_write(8'h04, 32'h118);
     wait_state(6);
     rail_good = 1'b0;
     repeat (50) @(posedge clk);
@@ -258,12 +273,12 @@ module tb_clamp;
     axi_write(8'h0C, 32'h1);
     rail_good = 1'b1;
     repeat (20) @(posedge clk);
-    axi_write(8'h04, 32'h008);
+    axi_write(8'h04, 32'h018);
     wait_state(3);
     repeat (3000) @(posedge clk);
 
-    if ((errors == 0) && (isolated_checks > 0)) begin
-      $display("clamp: pass, %0d checks, %0d with isolation on", checks, isolated_checks);
+    if ((errors == 0) && (isolated_checks > 0) && (sent_frames > 0)) begin
+      $display("clamp: pass, %0d checks, %0d with isolation on, %0d frames sent, %0d aborted", checks, isolated_checks, sent_frames, aborted_frames);
     end else begin
       $error("clamp: %0d errors in %0d checks, %0d with isolation on", errors, checks, isolated_checks);
     end

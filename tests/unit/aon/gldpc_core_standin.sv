@@ -1,6 +1,5 @@
 module gldpc_core #(
-  parameter int BIST_CYCLES = 40,
-  parameter logic [15:0] BIST_FAIL_PATTERN = 16'h0000
+  parameter int BIST_CYCLES = 200
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,7 +40,7 @@ module gldpc_core #(
   logic [1:0]  queue_count;
   logic        complete;
   logic        decoding;
-  logic [7:0]  decode_timer;
+  logic [11:0] decode_timer;
   logic [31:0] decode_id;
   logic [3:0]  decode_iterations;
   logic        decode_converged;
@@ -54,6 +53,10 @@ module gldpc_core #(
   logic        take_frame;
   logic        emit;
   bit          checking = 1'b1;
+
+  // set by the testbench
+  logic [15:0] fail_pattern = 16'h0000;
+  logic [11:0] decode_extra = 12'd0;
 
   assign take_beat = llr_valid & llr_ready;
   assign complete = take_beat & llr_last & !malformed & (beat_count == 9'd255);
@@ -100,7 +103,7 @@ module gldpc_core #(
       queue_id[1] <= 32'd0;
       queue_count <= 2'd0;
       decoding <= 1'b0;
-      decode_timer <= 8'd0;
+      decode_timer <= 12'd0;
       decode_id <= 32'd0;
       decode_iterations <= 4'd0;
       decode_converged <= 1'b0;
@@ -116,14 +119,14 @@ module gldpc_core #(
       queue_count <= queue_count + 2'(complete) - 2'(take_frame);
       if (take_frame) begin
         decoding <= 1'b1;
-        decode_timer <= 8'd20 + 8'(cfg_max_iter) * 8'd4;
+        decode_timer <= 12'd20 + 12'(cfg_max_iter) * 12'd4 + decode_extra;
         decode_id <= queue_id[0];
         decode_iterations <= cfg_max_iter;
         decode_converged <= cfg_early_stop;
-      end else if (decoding && (decode_timer == 8'd0)) begin
+      end else if (decoding && (decode_timer == 12'd0)) begin
         decoding <= 1'b0;
       end else if (decoding) begin
-        decode_timer <= decode_timer - 8'd1;
+        decode_timer <= decode_timer - 12'd1;
       end
     end
   end
@@ -144,7 +147,7 @@ module gldpc_core #(
     end else begin
       sts_frame_done <= dec_valid & dec_ready & dec_last;
       sts_converged <= dec_valid & dec_ready & dec_last & dec_status[4];
-      if (decoding && (decode_timer == 8'd0)) begin
+      if (decoding && (decode_timer == 12'd0)) begin
         sending <= 1'b1;
         send_row <= 7'd0;
       end
@@ -187,7 +190,7 @@ module gldpc_core #(
     end else if (bist_busy && (bist_timer == 8'd0)) begin
       bist_busy <= 1'b0;
       bist_done <= 1'b1;
-      bist_fail <= BIST_FAIL_PATTERN;
+      bist_fail <= fail_pattern;
     end else if (bist_busy) begin
       bist_timer <= bist_timer - 8'd1;
     end

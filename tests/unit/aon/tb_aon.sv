@@ -1,7 +1,18 @@
+`ifdef REAL_CORE
+`define CORE_DECODING (dut.u_core.u_scheduler.state != 2'd0)
+`else
+`define CORE_DECODING dut.u_core.decoding
+`endif
+
 module tb_aon;
 
   localparam int HALF_PERIOD = 3759;
   localparam int FRAME_BEATS = 256;
+`ifdef REAL_CORE
+  localparam int DECODE_ALLOWANCE = 400;
+`else
+  localparam int DECODE_ALLOWANCE = 200;
+`endif
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -19,11 +30,13 @@ module tb_aon;
   localparam int S_RESET = 1;
   localparam int S_ON = 3;
   localparam int S_STOP_IN = 4;
+  localparam int S_DRAIN = 5;
   localparam int S_DOWN = 6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_UNTIL_ROW = 3;
 
   // ports
   logic        clk = 1'b0;
@@ -111,6 +124,25 @@ module tb_aon;
     end
   endfunction
 
+  // clean codewords converge in the real decoder, after one iteration with early stop
+  function automatic logic [7:0] status_for(input logic [7:0] control);
+    logic [3:0] iterations;
+    iterations = ((control[3:0] == 4'd0) || (control[3:0] > 4'd8)) ? 4'd8 : control[3:0];
+`ifdef REAL_CORE
+    return {3'b000, 1'b1, control[4] ? 4'd1 : iterations};
+`else
+    return {3'b000, control[4], iterations};
+`endif
+  endfunction
+
+  function automatic int uncorrected_for(input int count, input logic [7:0] control);
+`ifdef REAL_CORE
+    return 0;
+`else
+    return control[4] ? 0 : count;
+`endif
+  endfunction
+
   // handshakes change only on clk edges
   always @(llr_ready or dec_valid) begin
     if (started && rst_n && ($time != last_clk_edge)) begin
@@ -162,6 +194,10 @@ module tb_aon;
   int          rx_widest_gap = 0;
   int          rx_complete[$];
   logic [15:0] rx_status[$];
+  int          rx_events[$];
+  int          rx_closing_rows[$];
+  int          ready_row_limit = 64;
+  int          rx_last_id = -1;
 
   always @(negedge rst_n) begin
     rx_row = 0;
@@ -172,9 +208,6 @@ module tb_aon;
     checks = checks + 1;
     rx_beats = rx_beats + 1;
     if (last && status[5]) begin
-      if (rx_row == 0) begin
-        fail("closing beat without an open frame");
-      end
       if ((data != 64'd0) || (status[4:0] != 5'd0) || (status[7:6] != 2'd0)) begin
         fail($sformatf("closing beat carries data %h status %h", data, status));
       end
@@ -182,7 +215,10 @@ module tb_aon;
         fail($sformatf("closing beat sequence %0d, expected %0d", status[15:8], rx_sequence));
       end
       rx_partial_rows = rx_row;
+      rx_last_id = (rx_row != 0) ? rx_id : rx_last_id + 1;
       rx_aborted = rx_aborted + 1;
+      rx_events.push_back(-1);
+      rx_closing_rows.push_back(rx_row);
       rx_sequence = rx_sequence + 1;
       rx_row = 0;
       return;
@@ -191,6 +227,18 @@ module tb_aon;
       rx_widest_gap = cycle - rx_last_beat_cycle;
     end
     rx_last_beat_cycle = cycle;
+`ifdef REAL_CORE
+    // frames alternate between the all-zeros and the all-ones codeword
+    if (rx_row == 0) begin
+      rx_id = rx_last_id + 1;
+      if (rx_id[0] != data[0]) begin
+        rx_id = rx_id + 1;
+      end
+    end
+    if (data != {64{rx_id[0]}}) begin
+      fail($sformatf("row %0d of frame %0d is %h", rx_row, rx_id, data));
+    end
+`else
     if (data[31:0] != 32'(rx_row)) begin
       fail($sformatf("output row %0d arrived as beat %0d (data %h)", data[31:0], rx_row, data));
     end
@@ -199,6 +247,7 @@ module tb_aon;
     end else if (data[63:32] != 32'(rx_id)) begin
       fail($sformatf("frame %0d continues with a row of frame %0d", rx_id, data[63:32]));
     end
+`endif
     if (last != (rx_row == 63)) begin
       fail($sformatf("dec_last %0b on row %0d", last, rx_row));
     end
@@ -214,7 +263,9 @@ module tb_aon;
         fail($sformatf("frame %0d after frame %0d", rx_id, rx_complete[rx_complete.size() - 1]));
       end
       rx_complete.push_back(rx_id);
+      rx_last_id = rx_id;
       rx_status.push_back(status);
+      rx_events.push_back(rx_id);
       rx_sequence = rx_sequence + 1;
       rx_row = 0;
     end
@@ -227,6 +278,7 @@ module tb_aon;
     case (ready_mode)
       READY_ALWAYS: dec_ready <= 1'b1;
       READY_RANDOM: dec_ready <= ($urandom_range(99) < 70);
+      READY_UNTIL_ROW: dec_ready <= (rx_row < ready_row_limit);
       default: dec_ready <= 1'b0;
     endcase
   end
@@ -262,7 +314,11 @@ module tb_aon;
     if (!llr_valid || moved) begin
       if ((tx_budget > 0) && ($urandom_range(99) >= tx_gap)) begin
         llr_valid <= 1'b1;
+`ifdef REAL_CORE
+        llr_data <= {16{tx_frame[0] ? 4'hB : 4'h5}};
+`else
         llr_data <= {32'(tx_frame), 32'(tx_beat)};
+`endif
         llr_last <= tx_beat == FRAME_BEATS - 1;
       end else begin
         llr_valid <= 1'b0;
@@ -275,12 +331,18 @@ module tb_aon;
     tx_budget = tx_budget + count * FRAME_BEATS;
   endtask
 
-  // decoder outputs are unknown while the rail is bad
+  // decoder outputs are unknown while the rail is bad; the real partition reads its own output registers, so it is left alone
+`ifdef REAL_CORE
+  bit garbage_enable = 1'b0;
+`else
   bit garbage_enable = 1'b1;
+`endif
 
   always @(negedge rail_good) begin
     if (garbage_enable) begin
+`ifndef REAL_CORE
       dut.u_core.checking = 1'b0;
+`endif
       force dut.u_core.llr_ready = 1'b1;
       force dut.u_core.dec_data = '1;
       force dut.u_core.dec_valid = 1'b1;
@@ -308,7 +370,9 @@ module tb_aon;
       release dut.u_core.bist_done;
       release dut.u_core.bist_fail;
       release dut.u_core.scan_out;
+`ifndef REAL_CORE
       dut.u_core.checking = 1'b1;
+`endif
     end
   end
 
@@ -442,9 +506,76 @@ module tb_aon;
   task automatic clear_scoreboard();
     rx_complete.delete();
     rx_status.delete();
+    rx_events.delete();
+    rx_closing_rows.delete();
     rx_aborted = 0;
     rx_partial_rows = 0;
     rx_widest_gap = 0;
+  endtask
+
+  task automatic expect_events(input int want[$], input string name);
+    checks = checks + 1;
+    if (rx_events != want) begin
+      fail($sformatf("%s: received %p, expected %p (-1 is a closing beat)", name, rx_events, want));
+    end
+  endtask
+
+  task automatic expect_closing_rows(input int want[$], input string name);
+    checks = checks + 1;
+    if (rx_closing_rows != want) begin
+      fail($sformatf("%s: %p, expected %p", name, rx_closing_rows, want));
+    end
+  endtask
+
+`ifndef REAL_CORE
+  task automatic run_bist(input logic [15:0] pattern);
+    logic [31:0] value;
+    int guard;
+    dut.u_core.fail_pattern = pattern;
+    axi_write(ADDR_BIST, 32'h1);
+    guard = 0;
+    do begin
+      axi_read(ADDR_STATUS, value);
+      guard = guard + 1;
+    end while (!value[9] && (guard < 100));
+    expect_true("BIST done", value[9] && !value[8]);
+    expect_equal("STATUS.bist_pass", value[10], pattern == 16'd0);
+    expect_register(ADDR_BIST_FAIL, 32'(pattern), "BIST_FAIL after the run");
+  endtask
+`endif
+
+  // the rail falls and, up to the next clk edge, the clamp outputs are caught as garbage
+  task automatic clamp_window(input int phase, input bit late);
+    @(posedge clk);
+    #(phase);
+    rail_good = 1'b0;
+    force dut.clamp_dec_data = '1;
+    force dut.clamp_dec_valid = 1'b1;
+    force dut.clamp_dec_last = 1'b1;
+    force dut.clamp_dec_status = 16'h00FF;
+    force dut.clamp_sts_idle = 1'b1;
+    force dut.clamp_sts_discard = 1'b1;
+    force dut.clamp_bist_busy = 1'b0;
+    force dut.clamp_bist_done = 1'b1;
+    force dut.clamp_bist_fail = '1;
+    // the synchronizer resolves the edge late
+    if (late) begin
+      force dut.u_power_seq.u_loss_sync.meta = 1'b0;
+    end
+    @(posedge clk);
+    #200;
+    release dut.clamp_dec_data;
+    release dut.clamp_dec_valid;
+    release dut.clamp_dec_last;
+    release dut.clamp_dec_status;
+    release dut.clamp_sts_idle;
+    release dut.clamp_sts_discard;
+    release dut.clamp_bist_busy;
+    release dut.clamp_bist_done;
+    release dut.clamp_bist_fail;
+    release dut.u_power_seq.u_loss_sync.meta;
+    repeat (30) @(posedge clk);
+    rail_good = 1'b1;
   endtask
 
   task automatic power_up();
@@ -480,6 +611,7 @@ module tb_aon;
     clear_scoreboard();
     rx_row = 0;
     rx_sequence = 0;
+    rx_last_id = -1;
     started = 1'b1;
   endtask
 
@@ -580,13 +712,13 @@ module tb_aon;
     wait_frames(6, 20000);
     expect_frames(0, 6);
     foreach (rx_status[index]) begin
-      expect_equal($sformatf("status of frame %0d", index), rx_status[index], {8'(index), 8'h14});
+      expect_equal($sformatf("status of frame %0d", index), rx_status[index], {8'(index), status_for(8'h14)});
     end
     expect_register(ADDR_FRAMES, 6, "FRAMES");
     expect_register(ADDR_UNCORRECTED, 0, "UNCORRECTED");
     expect_register(ADDR_ABORTED, 0, "ABORTED");
     expect_discarded(0, "DISCARDED");
-    expect_register(ADDR_LAST_STATUS, 32'h0514, "LAST_STATUS");
+    expect_register(ADDR_LAST_STATUS, {16'd0, 8'd5, status_for(8'h14)}, "LAST_STATUS");
 
     // full rate in both directions
     axi_write(ADDR_CTRL, 32'h01);
@@ -599,11 +731,11 @@ module tb_aon;
     send_frames(2);
     wait_frames(2, 5000);
     expect_equal("widest gap between rows of a frame", rx_widest_gap, 1);
-    expect_register(ADDR_UNCORRECTED, 2, "UNCORRECTED with early stop off");
+    expect_register(ADDR_UNCORRECTED, uncorrected_for(2, 8'h01), "UNCORRECTED with early stop off");
     expect_register(ADDR_FRAMES, 8, "FRAMES");
     axi_read(ADDR_LAST_STATUS, value);
-    expect_equal("LAST_STATUS", value, 32'h0701);
-    if (cycle - first_cycle > 2 * FRAME_BEATS + 200) begin
+    expect_equal("LAST_STATUS", value, {16'd0, 8'd7, status_for(8'h01)});
+    if (cycle - first_cycle > 2 * FRAME_BEATS + DECODE_ALLOWANCE) begin
       fail($sformatf("two frames took %0d cycles", cycle - first_cycle));
     end
   endtask
@@ -660,7 +792,8 @@ module tb_aon;
     ready_mode = READY_HOLD;
     send_frames(2);
     wait_sent(3000);
-    repeat (200) @(posedge clk);
+    wait (dec_valid);
+    repeat (50) @(posedge clk);
     axi_write(ADDR_CTRL, 32'h108);
     start = cycle;
     wait_state(S_DOWN, 2 * 200 + 40, "power-down with the output stalled");
@@ -668,17 +801,17 @@ module tb_aon;
     repeat (10) @(posedge clk);
     ready_mode = READY_ALWAYS;
     repeat (40) @(posedge clk);
-    expect_equal("aborted frames", rx_aborted, 1);
-    expect_equal("rows before the closing beat", rx_partial_rows, 5);
-    expect_register(ADDR_ABORTED, 1, "ABORTED");
-    expect_register(ADDR_FRAMES, 1, "FRAMES counts the closing beat");
-    expect_register(ADDR_LAST_STATUS, 32'h0020, "LAST_STATUS of the closing beat");
+    expect_events('{-1, -1}, "one closing beat per frame owed");
+    expect_closing_rows('{5, 0}, "rows before each closing beat");
+    expect_register(ADDR_ABORTED, 2, "ABORTED");
+    expect_register(ADDR_FRAMES, 2, "FRAMES counts the closing beats");
+    expect_register(ADDR_LAST_STATUS, 32'h0120, "LAST_STATUS of the second closing beat");
     axi_write(ADDR_CTRL, 32'h008);
     wait_state(S_ON, 60, "power-up");
     send_frames(1);
     wait_frames(1, 5000);
     expect_frames(2, 1);
-    expect_equal("sequence after the closing beat", rx_status[0][15:8], 1);
+    expect_equal("sequence after the closing beats", rx_status[0][15:8], 2);
   endtask
 
   task automatic test_closing_beat();
@@ -697,7 +830,7 @@ module tb_aon;
     expect_equal("sequence of the second frame after the cut", rx_status[1][15:8], 2);
     expect_register(ADDR_ABORTED, 1, "ABORTED");
     expect_register(ADDR_FRAMES, 3, "FRAMES");
-    expect_register(ADDR_UNCORRECTED, 2, "UNCORRECTED");
+    expect_register(ADDR_UNCORRECTED, uncorrected_for(2, 8'h08), "UNCORRECTED");
     expect_discarded(0, "DISCARDED");
   endtask
 
@@ -718,7 +851,7 @@ module tb_aon;
         send_frames(2);
         wait_frame_id(3, 20000);
         expect_true($sformatf("frames after recovery, phase %0d row %0d: %p", phases[p], rows[r], rx_complete), (rx_complete.size() >= 2) && (rx_complete[rx_complete.size() - 1] == 3));
-        expect_true("at most one closing beat", rx_aborted <= 1);
+        expect_true("at most two closing beats", rx_aborted <= 2);
         axi_read(ADDR_DISCARDED, value);
         expect_equal("DISCARDED counts whole frames", value % FRAME_BEATS, 0);
       end
@@ -807,17 +940,17 @@ module tb_aon;
     power_up();
     axi_write(ADDR_CTRL, 32'h13);
     send_frames(1);
-    wait (dut.u_core.decoding);
+    wait (`CORE_DECODING);
     axi_write(ADDR_CTRL, 32'h05);
     wait_frames(1, 5000);
-    expect_equal("frame decoded with the old configuration", rx_status[0][7:0], 8'h13);
+    expect_equal("frame decoded with the old configuration", rx_status[0][7:0], status_for(8'h13));
     send_frames(1);
     wait_frames(2, 5000);
-    expect_equal("frame decoded with the new configuration", rx_status[1][7:0], 8'h05);
+    expect_equal("frame decoded with the new configuration", rx_status[1][7:0], status_for(8'h05));
 
     // reset in the middle of decoding
     send_frames(2);
-    wait (dut.u_core.decoding);
+    wait (`CORE_DECODING);
     @(posedge axi_aclk);
     #3300;
     axi_aresetn = 1'b0;
@@ -825,8 +958,8 @@ module tb_aon;
     #1200;
     axi_aresetn = 1'b1;
     wait_frames(4, 5000);
-    expect_equal("frame decoding through the AXI reset", rx_status[2][7:0], 8'h05);
-    expect_equal("frame after the AXI reset", rx_status[3][7:0], 8'h08);
+    expect_equal("frame decoding through the AXI reset", rx_status[2][7:0], status_for(8'h05));
+    expect_equal("frame after the AXI reset", rx_status[3][7:0], status_for(8'h08));
     expect_equal("aborted frames", rx_aborted, 0);
     expect_discarded(0, "DISCARDED");
     expect_register(ADDR_FRAMES, 4, "FRAMES kept through the AXI reset");
@@ -921,30 +1054,29 @@ module tb_aon;
     expect_frames(0, 2);
   endtask
 
+`ifndef REAL_CORE
   task automatic test_bist();
     logic [31:0] value;
     int guard;
     bit start_seen;
     power_up();
-    axi_write(ADDR_BIST, 32'h1);
-    guard = 0;
-    do begin
-      axi_read(ADDR_STATUS, value);
-      guard = guard + 1;
-    end while (!value[9] && (guard < 100));
-    expect_true("BIST done and passed", value[9] && value[10] && !value[8]);
-    expect_register(ADDR_BIST_FAIL, 0, "BIST_FAIL");
+    run_bist(16'h8001);
+    run_bist(16'h0000);
 
-    // a power-down request waits for the BIST
+    // a power-down request waits for the BIST, and the result survives the power-down
+    dut.u_core.fail_pattern = 16'h0030;
     axi_write(ADDR_BIST, 32'h1);
     axi_write(ADDR_CTRL, 32'h108);
     guard = 0;
-    while (!dut.clamp_bist_busy && (guard < 20)) begin
+    while (!dut.bist_busy && (guard < 20)) begin
       @(posedge clk);
       guard = guard + 1;
     end
-    expect_true("BIST running", dut.clamp_bist_busy);
-    while (dut.clamp_bist_busy) begin
+    expect_true("BIST running", dut.bist_busy);
+    axi_read(ADDR_STATUS, value);
+    expect_equal("STATUS bist bits during the run", value[10:8], 3'b001);
+    expect_register(ADDR_BIST_FAIL, 0, "BIST_FAIL cleared by the accepted start");
+    while (dut.bist_busy) begin
       @(posedge clk);
       checks = checks + 1;
       if (int'(dut.u_power_seq.state) != S_ON) begin
@@ -952,8 +1084,12 @@ module tb_aon;
       end
     end
     wait_state(S_DOWN, 200, "power-down after the BIST");
+    repeat (4) @(posedge clk);
+    axi_read(ADDR_STATUS, value);
+    expect_equal("STATUS bist bits while down", value[10:8], 3'b010);
+    expect_register(ADDR_BIST_FAIL, 32'h0030, "BIST_FAIL while down");
 
-    // starts while off or busy are ignored
+    // starts while off or busy are ignored and leave the result
     start_seen = 1'b0;
     fork
       begin
@@ -966,14 +1102,19 @@ module tb_aon;
     expect_true("BIST start ignored while down", !start_seen);
     axi_write(ADDR_CTRL, 32'h008);
     wait_state(S_ON, 60, "power-up");
+    expect_register(ADDR_BIST_FAIL, 32'h0030, "BIST_FAIL after the power cycle");
     send_frames(1);
-    wait (dut.u_core.decoding);
+    wait (`CORE_DECODING);
     axi_write(ADDR_BIST, 32'h1);
     repeat (10) @(posedge clk);
     expect_true("BIST start ignored while decoding", !start_seen);
     disable fork;
     wait_frames(1, 5000);
+    axi_read(ADDR_STATUS, value);
+    expect_equal("STATUS bist bits after ignored starts", value[10:8], 3'b010);
+    expect_register(ADDR_BIST_FAIL, 32'h0030, "BIST_FAIL after ignored starts");
   endtask
+`endif
 
   task automatic test_scan();
     int gated_edges;
@@ -1072,6 +1213,206 @@ module tb_aon;
     end
   endtask
 
+`ifndef REAL_CORE
+  task automatic test_owed_rail();
+    int phases[2] = '{1500, 6000};
+    foreach (phases[p]) begin
+      // one frame decoding and one loaded
+      power_up();
+      dut.u_core.decode_extra = 12'd1500;
+      send_frames(2);
+      wait_sent(2000);
+      repeat (20) @(posedge clk);
+      expect_true("first frame decoding", dut.u_core.decoding);
+      dip_rail(phases[p], 30);
+      wait_state(S_ON, 200, "recovery");
+      repeat (30) @(posedge clk);
+      expect_events('{-1, -1}, "closing beats for a decoding and a loaded frame");
+      expect_closing_rows('{0, 0}, "rows before each closing beat");
+      dut.u_core.decode_extra = 12'd0;
+      send_frames(2);
+      wait_frames(2, 5000);
+      expect_events('{-1, -1, 2, 3}, "frames after the closing beats");
+      expect_equal("sequence of the first frame after recovery", rx_status[0][15:8], 2);
+      expect_register(ADDR_ABORTED, 2, "ABORTED");
+      expect_register(ADDR_FRAMES, 4, "FRAMES");
+      expect_discarded(0, "DISCARDED");
+
+      // one frame cut during output and two loaded
+      power_up();
+      ready_mode = READY_HOLD;
+      send_frames(3);
+      wait_sent(3000);
+      repeat (100) @(posedge clk);
+      dip_rail(phases[p], 30);
+      wait_state(S_ON, 200, "recovery");
+      repeat (20) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      repeat (30) @(posedge clk);
+      expect_events('{-1, -1, -1}, "closing beats for a cut and two loaded frames");
+      expect_closing_rows('{5, 0, 0}, "rows before each closing beat");
+      send_frames(1);
+      wait_frames(1, 5000);
+      expect_frames(3, 1);
+      expect_equal("sequence after three closing beats", rx_status[0][15:8], 3);
+      expect_register(ADDR_ABORTED, 3, "ABORTED");
+    end
+  endtask
+`endif
+
+`ifndef REAL_CORE
+  task automatic test_owed_drain();
+    power_up();
+    axi_write(ADDR_PD_WAIT, 200);
+    dut.u_core.decode_extra = 12'd1500;
+    send_frames(2);
+    wait_sent(2000);
+    repeat (20) @(posedge clk);
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DRAIN, 100, "drain");
+    wait_state(S_DOWN, 300, "wait bound in drain");
+    repeat (20) @(posedge clk);
+    expect_events('{-1, -1}, "closing beats after the wait bound");
+    expect_register(ADDR_LAST_STATUS, 32'h0120, "LAST_STATUS");
+    expect_true("output port empty while down", !dec_valid);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up");
+    dut.u_core.decode_extra = 12'd0;
+    send_frames(1);
+    wait_frames(1, 5000);
+    expect_events('{-1, -1, 2}, "frame after the closing beats");
+    expect_equal("sequence after the closing beats", rx_status[0][15:8], 2);
+    expect_register(ADDR_ABORTED, 2, "ABORTED");
+    expect_discarded(0, "DISCARDED");
+  endtask
+`endif
+
+  task automatic test_held_last();
+    int phases[2] = '{1500, 6000};
+    int limits[2] = '{63, 60};
+    foreach (phases[p]) foreach (limits[l]) begin
+      // the last row waits in the port flop, or in the buffer behind it
+      power_up();
+      axi_write(ADDR_CTRL, 32'h18);
+      ready_row_limit = limits[l];
+      ready_mode = READY_UNTIL_ROW;
+      send_frames(2);
+      wait_sent(2000);
+      wait (dec_valid && !dec_ready);
+      repeat (400) @(posedge clk);
+      expect_true("row held at the port", dec_valid && (rx_row == limits[l]));
+`ifndef REAL_CORE
+      expect_equal("row number held", dec_data[31:0], limits[l]);
+`endif
+      dip_rail(phases[p], 30);
+      wait_state(S_ON, 200, "recovery");
+      repeat (20) @(posedge clk);
+      expect_true("row still offered", dec_valid && (rx_row == limits[l]));
+      ready_mode = READY_ALWAYS;
+      repeat (30) @(posedge clk);
+      expect_events('{0, -1}, "held frame, then the closing beat of the cut frame");
+      expect_closing_rows('{limits[l] - 59}, "rows of the cut frame");
+      send_frames(1);
+      wait_frames(2, 5000);
+      expect_events('{0, -1, 2}, "frame after the closing beat");
+      expect_equal("sequence after the closing beat", rx_status[1][15:8], 2);
+      expect_register(ADDR_FRAMES, 3, "FRAMES");
+      expect_register(ADDR_ABORTED, 1, "ABORTED");
+    end
+  endtask
+
+  task automatic test_withdraw_early();
+    bit reset_seen;
+    power_up();
+    axi_write(ADDR_PD_WAIT, 32'h2000);
+    reset_seen = 1'b0;
+    fork
+      begin
+        @(posedge dut.decoder_in_reset);
+        reset_seen = 1'b1;
+      end
+    join_none
+
+    // withdrawn in STOP_IN while a frame is open
+    tx_budget = 100;
+    wait_sent(1000);
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_STOP_IN, 20, "stop input");
+    repeat (50) @(posedge clk);
+    expect_equal("waiting for llr_last", dut.u_power_seq.state, S_STOP_IN);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 20, "back to ON from STOP_IN");
+    tx_budget = FRAME_BEATS - 100 + FRAME_BEATS;
+    wait_frames(2, 5000);
+    expect_events('{0, 1}, "frames through a withdrawn request in STOP_IN");
+
+    // withdrawn in DRAIN while a frame waits at the output
+    ready_mode = READY_HOLD;
+    send_frames(1);
+    wait_sent(1000);
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DRAIN, 400, "drain");
+    repeat (50) @(posedge clk);
+    expect_equal("waiting for the output", dut.u_power_seq.state, S_DRAIN);
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 20, "back to ON from DRAIN");
+    ready_mode = READY_RANDOM;
+    send_frames(1);
+    wait_frames(4, 5000);
+    expect_events('{0, 1, 2, 3}, "frames through a withdrawn request in DRAIN");
+    expect_true("no decoder reset", !reset_seen);
+    disable fork;
+    expect_register(ADDR_ABORTED, 0, "ABORTED");
+    expect_discarded(0, "DISCARDED");
+  endtask
+
+`ifndef REAL_CORE
+  task automatic test_clamp_window();
+    int phases[3] = '{1500, 5000, 7300};
+    logic [31:0] value;
+    bit down_seen;
+    foreach (phases[p]) begin
+      for (int late = 0; late < 2; late++) begin
+        power_up();
+        run_bist(16'h0204);
+
+        // a partial frame keeps the decoder busy in DRAIN with no frame owed
+        axi_write(ADDR_PD_WAIT, 100);
+        tx_budget = 100;
+        wait_sent(1000);
+        axi_write(ADDR_CTRL, 32'h108);
+        wait_state(S_DRAIN, 300, "drain");
+        repeat (5) @(posedge clk);
+        down_seen = 1'b0;
+        fork
+          begin
+            wait (int'(dut.u_power_seq.state) == S_DOWN);
+            down_seen = 1'b1;
+          end
+        join_none
+        clamp_window(phases[p], late[0]);
+        wait_state(S_OFF, 10, "off after the rail loss");
+        repeat (20) @(posedge clk);
+        expect_true($sformatf("no DOWN from a caught sts_idle, phase %0d late %0d", phases[p], late), !down_seen);
+        disable fork;
+        expect_equal("beats at the port", rx_beats, 0);
+        expect_discarded(100, "DISCARDED counts only the abandoned beats");
+        expect_register(ADDR_FRAMES, 0, "FRAMES");
+        expect_register(ADDR_BIST_FAIL, 32'h0204, "BIST_FAIL after the window");
+        axi_read(ADDR_STATUS, value);
+        expect_equal("STATUS bist bits after the window", value[10:8], 3'b010);
+
+        // the request still stands, so the decoder stays off until it is withdrawn
+        expect_equal("off while the request stands", dut.u_power_seq.state, S_OFF);
+        axi_write(ADDR_CTRL, 32'h008);
+        wait_state(S_ON, 60, "power-up");
+        expect_register(ADDR_BIST_FAIL, 32'h0204, "BIST_FAIL after the power cycle");
+        run_bist(16'h0000);
+      end
+    end
+  endtask
+`endif
+
   string test_name;
 
   initial begin
@@ -1091,9 +1432,16 @@ module tb_aon;
       "axi_reset": test_axi_reset();
       "short_dip": test_short_dip();
       "withdraw": test_withdraw();
-      "bist": test_bist();
       "scan": test_scan();
       "minimum_resets": test_minimum_resets();
+      "held_last": test_held_last();
+      "withdraw_early": test_withdraw_early();
+`ifndef REAL_CORE
+      "bist": test_bist();
+      "owed_rail": test_owed_rail();
+      "owed_drain": test_owed_drain();
+      "clamp_window": test_clamp_window();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(posedge clk);
