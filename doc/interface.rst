@@ -145,7 +145,21 @@ Both streams follow the valid/ready rule: a beat moves on a clk edge where
 valid and ready are both high. valid, once high, stays high with the same
 data until the beat moves. A frame is 256 input beats; beat n carries
 columns 16 (n mod 4) to 16 (n mod 4) + 15 of row n div 4. The decoded frame
-is 64 output beats, row x on beat x, in the order the frames arrived.
+is 64 output beats, row x on beat x, in the order the frames arrived. The
+status word on the dec_last beat holds the iteration of the row pass sent
+([3:0]), converged ([4]), aborted ([5]) and the frame's sequence number
+modulo 256 ([15:8], 0 for the first frame after rst_n).
+
+The slice never drops a complete input frame silently. After rst_n it
+accepts and discards input beats through the next llr_last, because a frame
+may have been cut; the first frame sent after rst_n is therefore the second
+one that ends. A power cycle or rail loss restarts the decoder: every
+complete frame that was accepted but not yet sent is answered, in order, by
+one closing beat (dec_last high, data zero, aborted set, iterations zero),
+which also ends a frame whose output was cut. Input that was cut mid-frame
+is discarded through the next llr_last and counted in DISCARDED. A beat
+offered at the output port stays offered until it is taken, whatever the
+rail does.
 
 Registers
 =========
@@ -186,7 +200,7 @@ read-write fields.
      - BIST_FAIL
      - RO
      - 0
-     - [15:0] fail flag per macro (LLR banks 0 to 7, message banks 8 to 15)
+     - [15:0] fail flag per macro (LLR banks 0 to 7, message banks 8 to 15), held from the end of a run until the next start
    * - 0x14
      - PD_WAIT
      - RW
@@ -235,6 +249,10 @@ Where requests meet
 * A power-down request during BIST waits for the BIST to end.
 * A counter update and a read in the same cycle: the read returns the value
   before the update.
+* A CTRL write that updates the register on the same edge at which a frame
+  starts decoding is not seen by that frame; it acts on the next one.
+* A power-down request and an input beat on the same edge: the beat counts
+  first, so a frame that it opens is completed before input stops.
 
 Ports of gldpc_core
 ===================

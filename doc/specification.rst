@@ -90,13 +90,235 @@ checks every rule of this section and reports the code's properties.
 Construction tables
 -------------------
 
-(filled in by the model's construction search; see `Code properties`_)
+The package ``gldpc_pkg`` holds these tables as F_MAP, SIGMA, U_MUL and
+V_MUL, and the check constants as OFFSET = 1 (the min-sum offset) and
+BETA = 6 (the Chase output of a position without a competitor).
+
+.. list-table:: Row maps f_q(b)
+   :header-rows: 1
+
+   * - q
+     - b = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 1
+     - 2
+     - 7
+     - 3
+     - 6
+     - 5
+     - 4
+     - 0
+   * - 1
+     - 3
+     - 2
+     - 7
+     - 4
+     - 1
+     - 0
+     - 6
+     - 5
+   * - 2
+     - 0
+     - 4
+     - 6
+     - 3
+     - 7
+     - 1
+     - 2
+     - 5
+   * - 3
+     - 0
+     - 3
+     - 1
+     - 7
+     - 5
+     - 6
+     - 2
+     - 4
+
+.. list-table:: Lane wiring sigma_{h,b}(i), i = 0 to 7
+   :header-rows: 1
+
+   * - h
+     - b
+     - sigma_{h,b}(0) to sigma_{h,b}(7)
+   * - 0
+     - 0
+     - 7 6 0 1 4 5 3 2
+   * - 0
+     - 1
+     - 4 6 1 7 5 3 2 0
+   * - 0
+     - 2
+     - 6 4 0 2 3 1 7 5
+   * - 0
+     - 3
+     - 2 6 3 7 4 0 5 1
+   * - 0
+     - 4
+     - 7 4 6 5 2 3 1 0
+   * - 0
+     - 5
+     - 3 0 6 5 7 4 2 1
+   * - 0
+     - 6
+     - 5 2 4 3 1 6 0 7
+   * - 0
+     - 7
+     - 2 6 4 0 3 7 1 5
+   * - 1
+     - 0
+     - 7 6 1 0 5 4 3 2
+   * - 1
+     - 1
+     - 5 7 2 4 6 0 1 3
+   * - 1
+     - 2
+     - 5 7 1 3 2 0 4 6
+   * - 1
+     - 3
+     - 4 0 5 1 6 2 3 7
+   * - 1
+     - 4
+     - 4 7 5 6 2 3 0 1
+   * - 1
+     - 5
+     - 5 6 0 3 2 1 7 4
+   * - 1
+     - 6
+     - 2 5 4 3 6 1 0 7
+   * - 1
+     - 7
+     - 2 6 0 4 3 7 5 1
+
+.. list-table:: Group offset multipliers u_{h,b} and v_{h,b}
+   :header-rows: 1
+
+   * - Table
+     - h
+     - b = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - u
+     - 0
+     - 2
+     - 1
+     - 6
+     - 3
+     - 7
+     - 6
+     - 6
+     - 1
+   * - u
+     - 1
+     - 2
+     - 3
+     - 6
+     - 3
+     - 7
+     - 6
+     - 6
+     - 5
+   * - v
+     - 0
+     - 2
+     - 3
+     - 2
+     - 6
+     - 1
+     - 2
+     - 6
+     - 1
+   * - v
+     - 1
+     - 2
+     - 5
+     - 6
+     - 6
+     - 1
+     - 2
+     - 6
+     - 3
 
 Code properties
 ---------------
 
-(rank, rate, minimum distance and low-weight codeword counts, with the
-search that produced them)
+The parity-check matrix has 768 equations over the 4,096 bits: six per
+Hamming check (the five syndrome bits and the overall parity), one per
+segment check and one per tile check. Its rank over GF(2) is 767. The
+sum of all tile checks equals the sum of all row parities, which accounts
+for one dependent equation.
+
+.. list-table:: Code properties
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - rank
+     - 767
+   * - dimension
+     - 3,329
+   * - rate
+     - 3,329/4,096 = 0.8127 (23.04% overhead)
+   * - minimum distance
+     - 4
+   * - weight 4
+     - 2,376
+   * - weight 6
+     - 190,672
+   * - correction threshold
+     - Eb/N0 = 6.50 dB
+
+``python3 -m model.properties`` computes these figures from the package.
+The codeword counts are exact. A codeword with bits in a Hamming check has
+at least four bits there, which lie in four different tile checks, and each
+of these tile checks needs one more bit of the codeword, so such a codeword
+has weight 8 or more. The codewords of weight 4 and 6 are therefore the
+4-cycles and 6-cycles of the graph of segment checks and tile checks, which
+the model counts from its incidence matrix and checks against an explicit
+enumeration of the weight-4 codewords.
+
+The construction cannot give fewer than 1,664 codewords of weight 4. Two
+segment rows (a, b) and (a', b') of bands a and a' lie in the same pair of
+tile groups (m, q) and (m + 4, q) when a - a' = f_q(b) - f_q(b') mod 4. Two
+rows that meet in this way for two values of q lie together in four tile
+groups. Their eight segment checks then meet the tile checks 32 times over
+16 check pairs, which closes at least 16 four-cycles. An exhaustive
+enumeration of f modulo 4 shows that at least 26 combinations of two values
+of q and two lane groups b and b' make rows meet twice, with four row pairs
+each. The tables above have exactly 26 such combinations.
+
+The tables were found by ``python3 -m model.search``. It anneals f, sigma,
+u and v with the weight-4 count as cost, keeps f at the least number of
+combinations (26), and then lowers the weight-6 count without raising the
+weight-4 count. The search is not exhaustive, and its runs are limited in
+time, so a rerun gives other tables. Six runs from random tables (about 3.7
+million evaluated tables) and two runs continued from the best result (about
+3.0 million) reached 2,376 and no lower. The tables above come from
+``python3 -m model.search --seed 2``.
+
+The channel is BPSK over AWGN, bit 0 sent as +1, with noise variance
+1/(2 R Eb/N0) and R = 3,329/4,096. The LLR of a received value y is
+floor(8 y + 0.5), saturated to -8 to +7 (the loader stores -8 as -7).
+
+The correction threshold is the Eb/N0 at which eight iterations with early
+stop off correct every one of 100 frames, while 0.25 dB less fails at least
+one. ``python3 -m model.threshold`` steps down from 7 dB in steps of
+0.25 dB with random codewords and a fixed seed. It corrects all frames from
+7 dB down to 6.50 dB and fails one frame at 6.25 dB. The decode workload runs
+at the threshold.
 
 Decoding
 ========
@@ -141,7 +363,9 @@ write that it depends on.
 
 Prelude (64 slots): row x of the LLR banks is written to region V, half 0,
 row x, as V(0) = LLR. It is issued as a row pass whose row message is zero
-and whose decisions are not used.
+and whose decisions are not used, and every prelude slot, Hamming rows
+included, takes the SPC path and its latency L_SPC. The prelude of a frame
+starts only after the last read of the previous frame's output pass.
 
 Row pass (64 slots): row x in slot x. Rows 0 to 31 go to the two Hamming
 processors (half 0 and half 1), rows 32 to 63 to the four SPC processors
@@ -212,7 +436,9 @@ Stop and output
 
 Decoding stops after the row pass of iteration N, or, when cfg_early_stop is
 set, at the first row pass that is satisfied. Issue stops in the first slot
-after the satisfied result is known; passes in progress are abandoned. After
+after the satisfied result is known, except that the second half of a tile
+group whose first half has been issued is still issued; passes in progress
+are abandoned. After
 the pipeline drains, the output pass reads, for x = 0 to 63, region V of the
 stopping row pass (port A) and region C of the half that this row pass read
 (port B; zero for iteration 1), and sends row x as one 64-bit beat:
@@ -270,7 +496,7 @@ bank samples a read address (edge 0):
    * - 3
      - variable adders (row pass in = sat7(LLR + C)); tile-mode lane permutation
    * - 4 to 3 + L
-     - processor, latency L: L_SPC = 5 for every SPC slot (row and tile mode, prelude), L_HAM = 10
+     - processor, latency L: L_SPC = 5 for every SPC slot (row and tile mode, prelude), L_HAM = 7
    * - 4 + L
      - LLR add (row pass V = sat7(LLR + R), decisions), inverse lane permutation (tile pass)
    * - 5 + L
@@ -281,7 +507,7 @@ bank samples a read address (edge 0):
      - banks sample the write
                                                      
 A message read therefore reaches write-back in 7 + L cycles: 12 for SPC work
-and 17 for Hamming work, within the limit of 18. The LLR and C of a row-pass
+and 14 for Hamming work, within the limit of 18. The LLR and C of a row-pass
 lane are delayed alongside the processors to the LLR-add stage.
 
 Write-slot reservation
@@ -291,7 +517,7 @@ Every slot writes one word to each of the eight banks in one cycle, so two
 slots may never write in the same cycle. At issue, the scheduler reserves
 the write cycle issue + (7 + L) in a reservation register; a slot whose
 cycle is taken is not issued in that cycle (stall). Only a switch from
-Hamming rows to SPC work stalls, by L_HAM - L_SPC = 5 slots, at most once per
+Hamming rows to SPC work stalls, by L_HAM - L_SPC = 2 slots, at most once per
 row pass. The write arbiter takes, in each cycle, the one path whose result
 is due, and settles in one cycle. An assertion fails if two paths present a
 write in the same cycle, and another if any write comes later than 18 cycles
@@ -320,13 +546,13 @@ Frame timing
    * - Eight iterations, 16 passes of 64 slots
      - 1,024
    * - Stalls, one switch per row pass
-     - 40
+     - 16
    * - Drain before output
      - 18
    * - Output pass
      - 64
    * - Frame, at most
-     - about 1,210 of the 1,400 allowed
+     - about 1,190 of the 1,400 allowed
 
 The next frame is loaded during decoding (256 beats), so throughput is one
 frame per frame time when input is never starved and output always ready.
@@ -393,35 +619,162 @@ pass and nothing is lost. Row 63 carries dec_last and the status word.
 Memory BIST
 ===========
 
-The BIST controller runs a march over all sixteen macros through their
-own BIST ports, with addresses and data backgrounds broadcast and read data
-compared in each bank wrapper. Each macro has its own fail flag.
+The controller ``gldpc_bist`` (instance ``u_bist`` in ``gldpc_memories``)
+tests all sixteen macros at once through the macros' own BIST ports, so the
+functional paths carry no test multiplexer. Every cycle it broadcasts one
+march operation to all wrappers. Each wrapper registers the operation next
+to its macro and drives the macro's BIST pins from these registers. The
+macro's BIST clock pins are connected to clk, like its functional clock
+pins. A read returns through the wrapper's own read register, and two
+cycles after the macro sampled the read the wrapper compares that register
+with the expected word. A mismatch sets the wrapper's sticky fail flag.
 
-The sequence is March C- (the March test family cited in the test-screening
-documents), extended by two operations that the SRAM defect-screening
-documents describe for resistive opens and stability faults: a read right
-after each write (write-then-read), and each read element doubled as a read
-equivalent stress. The elements, over every address (up = 0 to the last,
-down = the last to 0), with data D and its complement ~D:
+Sequence
+--------
 
-1. any order: w D, r D
-2. up: r D, r D, w ~D, r ~D
-3. up: r ~D, r ~D, w D, r D
-4. down: r D, r D, w ~D, r ~D
-5. down: r ~D, r ~D, w D, r D
-6. any order: r D, r D
+The sequence is March C-, a member of the March test family (*Stability
+Fault analysis in Sub-threshold SRAM using Wavelet transform*, sections I
+and II.B; *IDDT-Based Fault Detection and Localization in 10-T
+Sub-Threshold SRAM Memory Array*, section 4). It is extended by two
+operations:
 
-The march runs for D = all zeros and D = 0x5555 (checkerboard by bit)
-backgrounds, first through port A and then through port B of each
-two-port macro (a single-port macro runs the same sequence both times).
-The 64-word macros ignore addresses 64 and above. A run takes about 21,000
-cycles. (Citations by title and section are in `Test`_.)
+* A read of the same address right after every write, which is the
+  write-then-read operation (W+R) of *IDDT-Based Fault Detection and
+  Localization in 10-T Sub-Threshold SRAM Memory Array*, section 4, and
+  *Stability Fault analysis in Sub-threshold SRAM using Wavelet transform*,
+  section II.B. It is aimed at the resistive opens in the write path of
+  *Cost-Effective Test Screening Method on 40-nm Embedded SRAMs for
+  Low-power MCUs*, section II.
+* Every read that opens an element is doubled, which is the read equivalent
+  stress (RES) of *IDDT-Based Fault Detection and Localization in 10-T
+  Sub-Threshold SRAM Memory Array*, section 2, and *Stability Fault analysis
+  in Sub-threshold SRAM using Wavelet transform*, section II.B.
 
-bist_start (a one-cycle pulse) is accepted only while sts_idle is high. The
-flags are cleared at start. bist_busy is high from start to the end,
-bist_done rises at the end and stays high until the next start, and
-bist_fail[n] is set at the first mismatch of macro n: LLR banks are 0 to 7,
-message banks 8 to 15.
+The stress conditions of those documents (lowered word line, biased bit
+lines, changed supply) need circuits that the kit's macros do not have, so
+only the operation sequence is taken over.
+
+With D the data background and ~D its complement, every element runs all
+its operations on one address before it moves to the next. Up is address 0
+to 255, down is 255 to 0. The two elements that March C- leaves in any
+order run up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations per address
+   * - 1
+     - up
+     - w D, r D
+   * - 2
+     - up
+     - r D, r D, w ~D, r ~D
+   * - 3
+     - up
+     - r ~D, r ~D, w D, r D
+   * - 4
+     - down
+     - r D, r D, w ~D, r ~D
+   * - 5
+     - down
+     - r ~D, r ~D, w D, r D
+   * - 6
+     - up
+     - r D, r D
+
+The six elements form one pass of 20 operations per address. Four passes
+run in this order: port A with D all zeros, port A with D = 0x5555...
+(bit i is 1 for even i), then port B with the same two backgrounds. Every
+operation takes one cycle. The message banks are tested through one port
+at a time, the other port stays idle. An LLR bank has 64 words and one
+port: its wrapper ignores the operations at addresses 64 to 255 and serves
+every pass through port A, so it sees each background twice. When the run
+ends, every word of every macro holds 0x5555... .
+
+Control
+-------
+
+bist_start is a one-cycle pulse. ``gldpc_core`` passes it to
+``gldpc_memories`` only while sts_idle is high, and the controller ignores
+it while bist_busy is high. Counted from the edge S that takes bist_start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - S
+     - bist_busy rises, bist_done falls
+   * - S + 2
+     - fail flags cleared, and BIST_EN of every macro rises after this edge
+   * - S + 7
+     - first march operation sampled by the macros
+   * - S + 20,486
+     - last march operation sampled by the macros
+   * - S + 20,488
+     - last compare, the fail flags are final
+   * - S + 20,489
+     - BIST_EN of every macro falls after this edge
+   * - S + 20,492
+     - bist_busy falls, bist_done rises and stays high until the next start
+
+A run therefore takes 20,492 cycles (20,480 operations and the guard
+cycles), 154 us at 133 MHz. The guard cycles keep every macro idle for at
+least three edges before and after each change of BIST_EN.
+
+No functional enable of ``gldpc_memories`` may be high at an edge while
+bist_busy is high, from edge S + 1 to edge S + 20,492. A unit that took
+work at edge S (for example a beat accepted by the loader) holds it until
+bist_busy falls. The memory contents are not kept across a run.
+
+bist_fail[n] is set at the first mismatch of macro n and holds until the
+next start. LLR bank n sets bit n and message bank b bit 8 + b. Macro n has
+passed when bist_done is high and bist_fail[n] is low. A decoder reset
+during a run stops it and clears bist_busy, bist_done and the flags.
+
+March broadcast
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - march_enable
+     - 1
+     - BIST_EN of every macro port, one cycle later through the wrapper
+   * - march_clear
+     - 1
+     - clears the fail flags
+   * - march_port
+     - 1
+     - 0 port A, 1 port B (ignored by the LLR banks)
+   * - march_read, march_write
+     - 1, 1
+     - operation of this cycle
+   * - march_addr
+     - 8
+     - address (the LLR banks take bits 5:0 when bits 7:6 are zero)
+   * - march_background
+     - 1
+     - 0 all zeros, 1 0x5555...
+   * - march_invert
+     - 1
+     - the word is the complement of the background
+
+Assertions
+----------
+
+The simulation stops with an error on any of these:
+
+* a read and a write on port B of a message bank in the same cycle
+* a read and a write of an LLR bank in the same cycle
+* a functional enable of ``gldpc_memories`` at an edge while bist_busy is
+  high
+* an access to a macro at the edge before or after a change of its BIST_EN
 
 Clocks, resets and modes
 ========================
@@ -467,12 +820,14 @@ Clocks, resets and modes
      - the partition
 
 Both external resets assert asynchronously and release through two-flop
-synchronizers of their own clock. The registers that drive cfg_ and bist_
-towards the decoder, and the power-down request, use an AXI reset whose
+synchronizers of their own clock. Every AXI register that core_clk logic reads
+(CTRL, PD_WAIT and the BIST start) uses an AXI reset whose
 assertion is also synchronized to axi_clk, so they change only on an
 axi_clk edge and the decoder's frame-start copy sees either the complete
 old or the complete reset configuration. The AXI handshake flops use the
-asynchronous assertion, so no AXI channel accepts a transfer in reset.
+asynchronous assertion, so no AXI channel accepts a transfer in reset; both
+groups release on the same axi_clk edge, so a write in the first cycle after
+the reset is taken.
 
 What a reset of one domain alone does:
 
@@ -491,8 +846,9 @@ What a reset of one domain alone does:
   `Always-on strip`_), and closes an open output frame with an aborted beat.
 
 No port accepts a transfer while the logic behind it is in reset: llr_ready
-and dec_valid are low while the core reset or the decoder reset is active,
-and the AXI ready outputs are low during the AXI reset.
+is low while the core reset or the decoder reset is active, dec_valid is low
+during the core reset and offers only the strip's closing beats during a
+decoder reset, and the AXI ready outputs are low during the AXI reset.
 
 Timing modes are func_on (decoder powered), func_off (isolation on, decoder
 clock stopped) and shift (scan_en and scan_mode high). The partition has
@@ -520,7 +876,9 @@ Power sequencing
      - VSS
      - shared ground, joined in metal
 
-Sequencer states (core_clk, in the strip):
+Sequencer states (core_clk, in the strip). Rail loss below means the
+synchronized output of the rail-loss flop; from every state other than OFF
+it leads to OFF.
 
 .. list-table::
    :header-rows: 1
@@ -534,55 +892,63 @@ Sequencer states (core_clk, in the strip):
      - stopped
      - asserted
      - on
-     - synchronized rail_good is high and no power-down request is pending
+     - the rail-loss flop is clear, synchronized rail_good is high and no power-down request is pending (to RESET)
    * - RESET
      - running
      - asserted (8 cycles)
      - on
-     - count done
+     - count done (to WAKE)
    * - WAKE
      - running
      - released
      - on
-     - 2 cycles later (reset release settles)
+     - 2 cycles later (to ON)
    * - ON
      - running
      - released
      - off
-     - power-down request (to STOP_IN), or rail loss (to OFF)
+     - power-down request (to STOP_IN)
    * - STOP_IN
      - running
      - released
      - off
-     - input stopped: at once if no input frame is open, else after the llr_last beat, or when the wait bound expires
+     - input stopped (to DRAIN): at once if no input frame is open after this edge's beat, else after the llr_last beat, or when the wait bound expires; request withdrawn (to ON)
    * - DRAIN
      - running
      - released
      - off
-     - core idle and output frame closed, or the wait bound expires
+     - core idle, no frame owed and the output port empty, or the wait bound expires (to DOWN); request withdrawn (to ON)
    * - DOWN
      - stopped
      - asserted
      - on
-     - request withdrawn (to RESET) with rail_good high
+     - request withdrawn with synchronized rail_good high (to OFF, which then leaves at once)
 
 DOWN reports that the rail may drop (STATUS.rail_off_ok). The sequence into
 DOWN raises isolation, then stops the decoder clock, then asserts the
 decoder reset, one cycle apart. The wait bound (PD_WAIT register, core_clk
-cycles, default 4,096) is counted separately in STOP_IN and DRAIN; when it
-expires the partial input frame is abandoned (its beats counted as
-discarded) and an output frame still open is closed by the strip with an
-aborted beat.
+cycles, default 4,096) is counted separately in STOP_IN and DRAIN. When it
+expires in STOP_IN, input stops at once and the partial input frame is
+abandoned. When it expires in DRAIN, every frame still owed is closed by
+the strip with an aborted beat.
 
 rail_good is asynchronous. Its fall sets the rail-loss flop asynchronously,
-which raises isolation at once. The flop is cleared only after the
-sequencer, seeing the synchronized rail_good low, has entered OFF and
-asserted the decoder reset, so a dip shorter than a clock period still
-resets the decoder. llr_ready and dec_valid at the ports change only on
-core_clk edges: they follow the synchronized rail-loss state, never the
-asynchronous flop. Output beats pass through a delay line in the strip as
-long as the synchronizer, and beats that entered it while isolation was on
-are dropped; an offered beat is held until accepted.
+which raises isolation at once. The sequencer follows the flop through a
+two-flop synchronizer and goes to OFF from any state. The flop is cleared in
+OFF, once the decoder reset has been asserted for a cycle, so a dip shorter
+than a clock period still resets the decoder. OFF is left only with the flop
+clear and synchronized rail_good high.
+
+llr_ready and dec_valid at the ports change only on core_clk edges. They
+follow the synchronized rail-loss state, never the asynchronous flop. Every
+partition output (the output beats and the sts_ and bist_ signals) passes a
+delay line in the strip one stage longer than the synchronizer, and what
+entered it in the cycle before the synchronized rail-loss state rose, or
+later, is dropped, so a beat or pulse caught by the clamp in its setup
+window never reaches a port, a counter or the sequencer. A beat already in
+the port flop is held until accepted. The core side of the output path is
+flow-controlled by the free space of the strip's output buffer, so no beat
+is lost in the delay line.
 
 Clamps (ordinary gates on VDD_AON, forcing the value while isolation is on):
 
@@ -615,11 +981,23 @@ The strip registers every port of the slice. On the input side a frame-open
 bit is set by an accepted beat without llr_last and cleared by an accepted
 beat with llr_last. After rst_n, and after a decoder reset while the bit is
 set, the strip accepts and drops input beats through the next llr_last and
-counts each in DISCARDED; it does so only while the sequencer is in ON. On
-the output side an output-frame-open bit is set by a beat sent without
-dec_last and cleared by dec_last. When the decoder is reset while it is set,
-the strip sends one closing beat: dec_last = 1, dec_data = 0 and
-dec_status with aborted = 1, iterations = 0.
+counts each in DISCARDED. It does so only while the sequencer is in ON or
+STOP_IN. A partial input frame cut by a decoder reset or by the wait bound
+produces no output, and its beats that had already been passed on are not
+counted.
+
+On the output side the strip counts the frames owed: complete input frames
+passed to the partition (an accepted llr_last beat) less frames whose
+dec_last beat has been loaded into the output port flop. When the decoder is
+reset, the strip sends one closing beat for each frame owed (at most three),
+in order: dec_last = 1, dec_data = 0 and dec_status with aborted = 1 and
+iterations = 0. The first closing beat also ends an output frame that was
+cut. The strip's closing beats are offered while the decoder is in reset or
+off; beats of the partition are not. The sequence field counts every frame
+whose dec_last beat is loaded into the port flop, from 0 for the first frame
+after rst_n. The BIST result (done, pass and the sixteen fail flags) is held
+in the strip when bist_done rises and cleared when a BIST start is accepted,
+so it survives a power-down.
 
 Counters (core_clk, 32 bits, wrapping, cleared by rst_n): FRAMES (frames
 sent), UNCORRECTED (frames sent with converged = 0 and aborted = 0),

@@ -469,19 +469,33 @@ module gldpc_datapath
   assign issue_spc_row = iss_valid && (iss_kind == KIND_PRELUDE || (iss_kind == KIND_ROW && iss_row[5]));
   assign issue_tile = iss_valid && iss_kind == KIND_TILE;
 
+  // $past reaches back across a reset, so the write checks wait for a full loop after it
+  logic [4:0] reset_age;
+  logic settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_age <= '0;
+    end else if (!settled) begin
+      reset_age <= reset_age + 5'd1;
+    end
+  end
+
+  assign settled = reset_age > 5'(WRITE_DELAY_HAM);
+
   a_ham_write: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(issue_ham, WRITE_DELAY_HAM)
+    settled && $past(issue_ham, WRITE_DELAY_HAM)
     |-> wr_en == '1 && wr_addr[0][5:0] == $past(iss_row, WRITE_DELAY_HAM));
 
   a_spc_row_write: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(issue_spc_row, WRITE_DELAY_SPC)
+    settled && $past(issue_spc_row, WRITE_DELAY_SPC)
     |-> wr_en == '1 && wr_addr[0][5:0] == $past(iss_row, WRITE_DELAY_SPC));
 
   a_tile_write: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(issue_tile, WRITE_DELAY_SPC) |-> wr_en == '1 && wr_addr[0][6]);
+    settled && $past(issue_tile, WRITE_DELAY_SPC) |-> wr_en == '1 && wr_addr[0][6]);
 
   a_write_from_read: assert property (@(posedge clk) disable iff (!rst_n)
-    wr_en != '0
+    settled && wr_en != '0
     |-> $past(issue_ham, WRITE_DELAY_HAM) || $past(issue_spc_row || issue_tile, WRITE_DELAY_SPC));
 
   // tile halves

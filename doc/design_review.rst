@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+after two changes: the second set of cases (S) came from reading the plan and
+the requirements, and the third (C) from reading the changed specification.
+Each finding below gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Where the covering run is not yet built, the row says so.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - One-read tile checks with slots (c+b) and (c+b+4) mod 8 give 14,336 weight-4 codewords (row 36, word 1, columns 1, 9, 33 and 41).
+     - Superseded by S2: tile checks span a tile group of two reads and take one bit of each of its sixteen rows.
+     - Model rule checks and low-weight search (``model/tests``), which fail on a broken table.
+   * - R2
+     - medium
+     - Early stop checked sign(LLR + R(i) + C(i-1)) but the output pass sent sign(V + C(i)); with LLRs +5 and two bits at -4 both leave wrong.
+     - The sent word is the stopping row pass's decision: the output pass reads V(i) and C(i-1).
+     - Model assertion that the sent word equals the checked word; bench run ``early_stop`` with the worked frame.
+   * - R3
+     - medium
+     - The decode workload never streams at full rate, so the always-on strip's peak power is never simulated.
+     - Two power runs: the decode workload for gldpc_core, the streaming workload for gldpc_slice.
+     - Sign-off power and IR at both levels (``designs/gldpc_core.json`` bench, ``[power]`` of the slice); not yet run.
+   * - R4
+     - medium
+     - rail_good falls 50 ps before a clock edge and a clamped dec_valid is captured by the port flop.
+     - Isolation is asynchronous; the handshakes change only on clk edges, behind a delay line (see S3 and C2).
+     - Unit test ``rail_phases`` (seven phases by six beat positions); clamp simulation; bench run ``rail``.
+   * - R5
+     - medium
+     - After rst_n the sequencer holds the decoder in reset and isolation blanks scan_out, so shift fails.
+     - In scan_mode the resets follow the pins and isolation is held off; the shift constraints state this as case analysis.
+     - Unit test ``scan``; scan shift simulation through every chain not yet built.
+   * - R6
+     - medium
+     - A 5 ns dip between two clk edges is never seen; a withdrawn power-down request never powers up.
+     - The rail-loss flop holds isolation until the decoder reset has been asserted; power-up starts on synchronized rail_good high with no request pending.
+     - Unit tests ``short_dip`` and ``withdraw``; bench run ``power``.
+   * - R7
+     - medium
+     - A reset after beat 99 makes the loader store beat 100 as beat 0, and every later frame is misaligned.
+     - Input stops only after llr_last; after a reset input is discarded through the next llr_last and counted.
+     - Bench run ``midload``; unit test ``frame_open``.
+   * - R8
+     - medium
+     - axi_aresetn asserts in the setup window of the core_clk flops in iteration 6.
+     - The scheduler copies the configuration at frame start; the registers it reads reset with a synchronized assertion.
+     - Unit test ``axi_reset``; bench run ``config``.
+   * - R9
+     - medium
+     - The reference documents give no complete march sequence.
+     - March C- with a read after each write and doubled reads as read equivalent stress.
+     - ``tests/bist``: nine faulty-macro cases, each flagging exactly its macro; BIST on the final netlist not yet run.
+   * - R10
+     - medium
+     - Cells sized without scan put the planned core at 51.6%.
+     - The outline is derived from the first synthesis with scan-flop area (``doc/floorplan.rst``).
+     - ``scripts/check_floorplan.py`` in CI.
+   * - R11
+     - medium
+     - A 40 um channel gives fewer than 190 free tracks for about 275 nets of a bank pair.
+     - Channels derived from the pin count.
+     - First global route; not yet run.
+   * - R12
+     - medium
+     - SRAM input hold of up to 1.07 ns at slow exceeds a register's clock-to-output.
+     - Macro clock pins on their own early branch, delay cells for the rest.
+     - Hold at slow and fast in sign-off timing; not yet run.
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - The line fails after beat 100; a power-down request waits forever for llr_last.
+     - The wait for llr_last and for the output frame is bounded by PD_WAIT; the partial frame is abandoned.
+     - Unit tests ``pd_no_last`` and ``pd_output_stalled``; bench run ``power``.
+   * - S2
+     - medium
+     - With one-read tile checks, every single-parity row has 32 tile checks on six segment pairs, so at least 2,240 weight-4 codewords exist with any slot table.
+     - Tile checks span a tile group of two consecutive reads and take one bit of each of sixteen rows; each tile offset k has its own row map.
+     - Model low-weight search; counts in the specification, Code properties.
+   * - S3
+     - medium
+     - rail_good clears llr_ready in the framer's setup window.
+     - Handshakes follow the synchronized rail-loss state on clk edges; an offered beat is held until taken.
+     - Unit test ``rail_phases``; bench run ``rail``.
+   * - S4
+     - medium
+     - A normal power cycle discards the next complete frame.
+     - A frame-open bit in the strip; after a decoder reset input is discarded only if a frame was open.
+     - Unit test ``power_cycle``; bench run ``power``.
+   * - S5
+     - medium
+     - An AXI reset in the setup window of the frame-start copy mixes old and reset configuration.
+     - Registers that core_clk logic reads reset with an assertion synchronized to axi_clk.
+     - Unit test ``axi_reset`` (fails with an asynchronous assertion).
+   * - S6
+     - medium
+     - A decoder reset during output leaves a frame without dec_last.
+     - The strip closes it with an aborted dec_last beat; after rst_n the receiver drops its partial frame.
+     - Unit test ``closing_beat``; bench run ``rail``.
+
+Review of the changed specification
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A dip between two clk edges sets the rail-loss flop, which only OFF could clear, and no state led there.
+     - The sequencer follows the synchronized flop to OFF from every state and clears it there after the decoder reset.
+     - Unit test ``short_dip``.
+   * - C2
+     - medium
+     - A delay line as long as the synchronizer lets a beat caught at the clamp edge reach the port.
+     - The line is one stage longer than the synchronizer.
+     - Reasoned only: a zero-delay simulation cannot place an edge inside a setup window.
+   * - C3
+     - medium
+     - sts_discard caught by the clamp makes the DISCARDED counter's enable metastable.
+     - Every partition output passes the same delay line, and what entered it during the window is dropped.
+     - Unit tests of the strip's second round.
+   * - C4
+     - medium
+     - A beat held at the port when the rail dips gives a 65-beat frame or a spurious closing beat.
+     - The output frame state is tracked on the beat loaded into the port flop.
+     - Unit tests of the strip's second round.
+   * - C5
+     - medium
+     - Frames accepted but not yet sent vanish at a decoder reset.
+     - One aborted closing beat for each frame owed.
+     - Unit tests of the strip's second round; bench run ``rail``.
+   * - C6
+     - medium
+     - Eight segment pairs per group word on eight tile checks force at least four repeated pairs per group, so at least 128 weight-4 codewords remain.
+     - The bound is stated; the construction search minimizes the count.
+     - Model low-weight search.
+   * - C7
+     - medium
+     - Early stop at iteration 1 can end issue between the two halves of a tile group.
+     - Issue stops at a group boundary.
+     - SPC processor assertion; bench run ``streaming``.
+   * - C8
+     - medium
+     - PD_WAIT, read by core_clk logic, resets asynchronously.
+     - Every AXI register read by core_clk logic is in the synchronized-assertion group.
+     - Unit tests of the strip's second round.
+   * - C9
+     - low
+     - The tile pass of an even last iteration writes C(N), which nothing reads.
+     - Not adopted: the frame stays within 1,400 cycles; the pass costs about one sixteenth of the decode energy and is listed open.
+     - None.
+   * - C10
+     - low
+     - A reset one cycle after a march write trips the BIST_EN guard assertion.
+     - Memory contents are undefined after a reset during BIST; the assertion is not armed in reset.
+     - Memory unit bench.
+   * - C11
+     - low
+     - With eleven rows in flight, eight output credits stretch the output pass.
+     - The output slot's loop is five cycles, inside the eight credits.
+     - Bench figure ``frame_cycles``.
