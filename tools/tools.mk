@@ -1,0 +1,2 @@
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -threads $(THREADS) -no_splash -exit
