@@ -1,0 +1,93 @@
+THREADS ?= 4
+BUILD ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlh* sg13g2_dll*
+RTL ?= rtl/gldpc_pkg.sv $(filter-out rtl/gldpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW = $(wildcard flow/*.tcl)
+
+CORE_SDC ?= constraints/gldpc_core.func_on.sdc
+CORE_UNITS = gldpc_loader gldpc_scheduler gldpc_datapath gldpc_spc_proc gldpc_ham_proc gldpc_dp_syndrome gldpc_output gldpc_bist gldpc_llr_ram gldpc_msg_ram
+SLICE_SDC ?= constraints/gldpc_slice.func_on.sdc
+SLICE_UNITS = gldpc_axi_regs gldpc_power_seq gldpc_port_in gldpc_port_out gldpc_clamp gldpc_aon_counters
+
+include tools/tools.mk
+
+export PLATFORM_DIR SRAM_DIR MACROS DONT_USE THREADS
+
+.PHONY: synth-core floorplan-core place-core abstract-core check-core image-core synth-slice floorplan-slice place-slice check-slice image-slice check-cases FORCE
+
+synth-core: $(BUILD)/gldpc_core/synth/gldpc_core.v
+floorplan-core: $(BUILD)/gldpc_core/2_floorplan.odb
+place-core: $(BUILD)/gldpc_core/3_place.odb
+abstract-core: $(BUILD)/gldpc_core/gldpc_core.lef
+check-core: check-gldpc_core
+image-core: $(BUILD)/gldpc_core/layout_place.png
+synth-slice: $(BUILD)/gldpc_slice/synth/gldpc_slice.v
+floorplan-slice: $(BUILD)/gldpc_slice/2_floorplan.odb
+place-slice: $(BUILD)/gldpc_slice/3_place.odb
+check-slice: check-gldpc_slice
+image-slice: $(BUILD)/gldpc_slice/layout_place.png
+
+# the floorplan check must pass the good case and fail the faulty one
+check-cases:
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --settings tests/cases/floorplan/settings.tcl
+
+# a stage is redone only when the content of its inputs changes: each sum file keeps its
+# date unless the checksum of the inputs differs from the one it holds
+define sum
+	@mkdir -p $(@D)
+	@{ echo '$(SUM_TEXT)'; cat $(filter-out FORCE,$^); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# LEVEL, SDC, UNITS, BLACKBOX, BLOCK_LEFS, BLOCK_LIBS, CHECK_OPTIONS
+define level
+$(BUILD)/$(1)/synth.sum: SUM_TEXT = $(RTL) $(2) $(3) $(4) $(DONT_USE)
+$(BUILD)/$(1)/synth.sum: $(RTL) tools/synth.tcl $(2) FORCE
+	$$(sum)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
+	@mkdir -p $$(@D)
+	printf '%s\n' $(RTL) > $(BUILD)/$(1)/files.txt
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES=$(BUILD)/$(1)/files.txt SYNTH_SDC=$(2) \
+	SYNTH_UNITS="$(3)" SYNTH_BLACKBOX="$(4)" \
+	  /usr/bin/time -f "synthesis %e s" $(SYNTH) > $(BUILD)/$(1)/synth.log 2>&1
+
+$(BUILD)/$(1)/floorplan.sum: SUM_TEXT = $(2)
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(2) $(FLOW) flow/settings/$(1).tcl flow/pins/$(1).txt $(5) FORCE
+	$$(sum)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	  /usr/bin/time -f "floorplan %e s" $(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1
+
+$(BUILD)/$(1)/place.sum: SUM_TEXT = $(2)
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_floorplan.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+	$$(sum)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/2_floorplan.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	  /usr/bin/time -f "placement %e s" $(PNR) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_place.odb
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/3_place.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	  /usr/bin/time -f "abstract %e s" $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1
+
+$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/$(1).lef
+
+check-$(1): $(BUILD)/$(1)/3_place.odb
+	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7)
+	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7)
+
+$(BUILD)/$(1)/layout_place.png: $(BUILD)/$(1)/3_place.odb
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/3_place.def IMAGE=$$@ \
+	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1
+endef
+
+$(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))
+$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(BUILD)/gldpc_core/gldpc_core.lef,$(BUILD)/gldpc_core/gldpc_core.lib,--lef $(BUILD)/gldpc_core/gldpc_core.lef --block-def $(BUILD)/gldpc_core/3_place.def))
+
+FORCE:

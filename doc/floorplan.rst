@@ -1,0 +1,276 @@
+=========
+Floorplan
+=========
+
+The slice is a rectangle of 2800.32 x 1750.14 um, 1.6:1 with its long side
+south. An always-on strip 83.16 um tall (22 rows) runs along the whole south
+edge and holds the port flops, clamps, sequencer and AXI4-Lite registers. The
+decoder partition ``gldpc_core`` is the rectangle north of it, 2800.32 x
+1666.98 um, and is hardened on its own. Every signal pin of both levels lies on
+the south edge.
+
+Outline
+=======
+
+The outline is sized for 48% starting utilization of the slice: standard cells
+with scan flops, plus macros, over the core area at the floorplan. The figures
+come from the synthesis of both levels at the slow corner that set the outline
+(the units are listed in *Cell count of both levels*). Every
+register is a flop with reset and becomes ``sg13g2_sdfrbpq_1`` (63.50 um2) in
+place of ``sg13g2_dfrbpq_1`` (48.99 um2), so each adds 14.52 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Partition cells as synthesized
+     - 46,415
+     - 893,998
+   * - Partition scan swap
+     - 11,797 flops
+     - 171,234
+   * - Strip cells with scan flops
+     - 4,027 (1,123 flops)
+     - 96,966
+   * - Message banks, 702.83 x 136.97 um
+     - 8
+     - 770,133
+   * - LLR banks, 784.48 x 64.36 um
+     - 8
+     - 403,913
+   * - Total
+     -
+     - 2,336,246
+
+At 48% this needs 4,867,179 um2 of core. The core spans the full width W and
+the height H less the 11.34 um below the strip's first row, so with W = 1.6 H
+
+    1.6 H (H - 11.34) = 4,867,179, H = 1749.81 um.
+
+H is rounded up to 463 rows of 3.78 um (1750.14 um) and W = 1.6 H to 5,834
+sites of 0.48 um (2800.32 um). The slice then sits at 48.0%.
+
+The partition keeps margins of 11.52 um (east and west) and 11.34 um (north
+and south) inside its own outline, so its core is 2777.28 x 1644.30 um and its
+starting utilization is 49.0%. The floorplan check allows the partition 47% to
+50% at the floorplan and up to 54% once placement has added its buffers.
+
+The partition has 60% more cells than the plan's estimate of 29,000. The
+outline follows that count, and the lane count is left to the architecture.
+
+The outline is derived again only when a synthesis moves the partition's
+starting utilization out of 47% to 50%. A later synthesis (49,071 partition
+cells, same registers) puts the partition at 49.6% and the slice at 48.5%, so
+the outline stands.
+
+Partition
+=========
+
+Macro columns
+-------------
+
+Above a macro only Metal5 is left for signals, and it runs east-west. The
+sixteen banks therefore form two columns at the west and east edges, and each
+bank's lanes leave along a horizontal channel under its pin edge towards the
+datapath spine in the middle. The pins of both macros lie on one long edge
+(south in R0). Banks are placed as facing pairs: the lower bank mirrored (MX)
+and the upper one in R0, so that both pin rows face one shared channel that
+also holds the bank registers and the BIST comparators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, north to south
+     - West column
+     - East column
+     - Lower edge of the pair (um)
+   * - 1
+     - message banks 0 (MX), 1 (R0)
+     - message banks 4 (MX), 5 (R0)
+     - 1256.96
+   * - 2
+     - message banks 2 (MX), 3 (R0)
+     - message banks 6 (MX), 7 (R0)
+     - 854.50
+   * - 3
+     - LLR banks 0 (MX), 4 (R0)
+     - LLR banks 2 (MX), 6 (R0)
+     - 597.26
+   * - 4
+     - LLR banks 1 (MX), 5 (R0)
+     - LLR banks 3 (MX), 7 (R0)
+     - 340.02
+
+The west column carries lanes 0 to 31 (message banks 0 to 3, LLR banks 0, 1,
+4 and 5), the east column the rest. Each LLR pair holds the same columns of the
+two frame buffers, so the frame select sits in the pair's channel. The LLR
+pairs are the southern ones because the loader, which writes them, sits at the
+south end of the spine.
+
+The columns start 18.90 um below the north edge, the pairs are 11.34 um apart
+(non-pin edges facing), and each column stands about 15.4 um in from its side
+after the macro pins are aligned to the routing tracks. Every macro has a
+3.78 um keep-out in which no row is left. Macros are found by their master and
+the bank number in their instance name.
+
+Channel height
+--------------
+
+A message pair brings 2 x 123 functional nets to the spine (32-bit read data of
+both ports, 32-bit write data, three 8-bit addresses and three enables) plus
+the BIST broadcast and the two fail flags, about 275 nets in all. They run
+east-west on Metal3 and Metal5, each with a track pitch of 0.42 um, which gives
+4.76 tracks per um of channel height. Half of them are kept for the wiring of
+the registers and comparators in the channel and for the Metal5 supply straps,
+so the channel needs 275 / 2.38 = 115.5 um, rounded up to 31 rows (117.18 um).
+LLR pairs use the same height.
+
+A trial global route after placement, with 30% of every layer's tracks held
+back, finds no gcell edge short of tracks. 47 edges exceed the reduced
+capacity by one track each, all of them in the channels at the spine ends,
+most where the southern west channel (LLR banks 1 and 5) opens into
+the spine and the west LLR lanes meet the loader's write data. That corner is
+the first to watch when the routes are real.
+
+Spine
+-----
+
+Between the columns the spine is 1200 um wide at the LLR pairs and 1364 um at
+the message pairs. The datapath, processors and crossbars are placed there by
+the placer, and they follow the lanes: Hamming processor 0 and SPC processors
+0 and 1 land west of the centre line, Hamming processor 1 and SPC processors 2
+and 3 east of it. Below the southern pairs a band of 328 um across the whole
+width takes the loader, next to the strip and the input pins.
+
+No unit is held in place. The output unit lands north of the spine's centre,
+beside the datapath's decision stage and the scheduler, and the BIST
+controller near the west message banks. Holding the loader, the output unit or
+the BIST controller in the south band, alone or together, raised the
+congested gcell edges of the trial route tenfold at the mouths of the second
+message pair's channels, so the output unit's dec_data bus runs south to the
+pins instead.
+
+Always-on strip
+===============
+
+The strip has 18 rows between the slice's south margin (11.34 um) and a
+3.78 um keep-out below the partition. Its cells (97,000 um2) fill half of its
+197,000 um2 of rows, so the port flops can sit right under the pins. The slice
+places ``u_core`` at (0, 83.16) in R0.
+
+Pins
+====
+
+All 281 signal pins of the slice and the 197 of the partition lie on the south
+edge on Metal2, 4.80 um apart with a 24 um gap between groups, centred on the
+die. The order is given in *GLDPC slice: pin order*. The partition's pins
+follow the same groups, so the wires between the strip and the partition stay
+short.
+
+Power grid
+==========
+
+Both levels use Metal1 rails along the rows, Metal5 straps east-west and
+TopMetal1 straps north-south. TopMetal2 belongs to the chip. Signals use
+Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - 0.44
+     - 3.78
+     - rails of the cell rows
+   * - Metal5
+     - 2.20
+     - 52.92
+     - east-west straps, one supply and one ground strap per pitch
+   * - Metal5 over macros
+     - 1.80
+     - 15.12
+     - across the macros' Metal4 supply pins
+   * - TopMetal1
+     - 3.60
+     - 75.60
+     - north-south straps, the level's supply pins
+
+The rails are joined to TopMetal1 by via stacks. Because the Metal5 straps run
+parallel to the rails, each strap is centred on a rail of its own net (the
+pitch is a multiple of two rows and the two nets' straps are seven rows
+apart), so no via stack to TopMetal1 passes through a strap of the other net.
+
+The macros' supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4 stripes,
+and VDDARRAY! covers only 18.9 um of an LLR bank's height. The macro straps are
+therefore 15.12 um apart, so that at least one strap of each net crosses each
+pin region in either orientation. The Metal5 straps are the grid's only
+signal-layer use over the macros and leave most of Metal5 for lanes.
+
+The macro straps stop 1 um outside each macro, inside the 3.78 um keep-out of
+the rows, so the first rail beside a macro still has its vias to TopMetal1.
+
+In the partition all of this is on VDD_DEC and VSS. Its TopMetal1 straps run
+from the south to the north edge and are the partition's supply pins, VSS at
+x = 41.52 + 75.60 k um and VDD_DEC 37.80 um east of each.
+
+In the slice the strip's grid is on VDD_AON and VSS. Its ground straps lie at
+the same x as the partition's and run up to the partition's south edge, where
+they abut, so the two grounds are joined in metal. Its VDD_AON straps lie
+18.90 um east of each ground strap, between the partition's straps, and end
+inside the strip. No slice metal runs over the partition: VDD_DEC reaches the
+partition's TopMetal1 straps only from the chip's TopMetal2 taps, because
+TopMetal2 belongs to the chip.
+
+Scan
+====
+
+After the floorplan every flop is replaced in place by the scan flop, and all
+scan enables are joined to ``scan_en``. After the first global placement the
+flops are stitched by location, one set of chains per clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops per chain
+   * - gldpc_core
+     - 0 to 7
+     - clk
+     - 1,474 or 1,475
+   * - gldpc_slice
+     - 8
+     - clk
+     - 1,059
+   * - gldpc_slice
+     - 9
+     - axi_aclk
+     - 64
+
+In the slice, chains 0 to 7 pass from ``scan_in`` through the partition and
+its clamps to ``scan_out``. Each chain takes a vertical stripe of equal flop
+count. It runs north through the stripe's west half and back south through its
+east half, in bands of 20 um with alternating direction, so it starts and ends
+near the south edge. The first stage of a synchronizer never ends a chain,
+because its output may go metastable. The scan enable net gets its buffer tree
+during placement repair, with at most eight loads per net.
+
+Placement
+=========
+
+Global placement is timing-driven at a target density of 0.60 (0.40 in the
+strip). Design repair and setup repair then run with placement estimates and
+ideal clocks, followed by detailed placement. Hold is left to the clock tree
+stage.
+
+The placed layout and the flow's settings are held to the targets above by the
+floorplan check: utilization, macro keep-outs, orientations R0 and MX only,
+every signal pin on the south edge, the chains (complete, one clock each,
+balanced, no synchronizer at the end, every scan flop in a chain) and the
+layers of signals and grid.

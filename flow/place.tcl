@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_dont_use $dont_use
+
+# global placement, then the chains by location
+global_placement -timing_driven -density $place_density
+source $flow_dir/scan_stitch.tcl
+write_db $results/3_1_global.odb
+
+# scan_en and other wide nets get their buffer trees here
+estimate_parasitics -placement
+repair_design
+
+# design repair sizes the reset net for slew and fanout alone, so setup repair follows it
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+source $flow_dir/report.tcl
+
+# trial global route for the channels' congestion, after the database is saved; the clock
+# nets have no tree yet, so nets of more than 1,000 pins are left out
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route -congestion_report_file $results/reports/place_congestion.rpt -allow_congestion -skip_large_fanout_nets 1000

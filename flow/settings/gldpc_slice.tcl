@@ -1,0 +1,53 @@
+set top gldpc_slice
+
+# outline: the partition fills the die north of the strip, so the core area reaches the die's sides and top
+set die_width 2800.32
+set die_height 1750.14
+set strip_height 83.16
+set core_margin_x 0.00
+set core_margin_y 11.34
+set core_top $die_height
+set target_utilization 48
+
+# macros
+set macro_script macros_slice.tcl
+set llr_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set message_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set block_master gldpc_core
+set block_instance u_core
+set macro_halo 3.78
+
+# pins
+set pin_order pins/gldpc_slice.txt
+set pin_layer Metal2
+set pin_pitch 4.80
+set group_gap 24.00
+
+# grid
+set grid_script grid_slice.tcl
+set power_net VDD_AON
+set block_power_net VDD_DEC
+set ground_net VSS
+set grid_pin_layer TopMetal1
+set rail_width 0.44
+set metal5_width 2.20
+set metal5_pitch 52.92
+set metal5_offset 22.68
+set metal5_spacing 24.26
+set topmetal1_width 3.60
+set topmetal1_pitch 75.60
+set topmetal1_offset 41.52
+set topmetal1_spacing 15.30
+
+# counts
+set split_units {}
+
+# placement
+set place_density 0.40
+set routing_layers Metal2-Metal5
+set route_adjustment 0.30
+set scan_master sg13g2_sdfrbpq_1
+set plain_master sg13g2_dfrbpq_1
+set scan_chains {clk {8} axi_aclk {9}}
+set synchronizer_first_stage {*_sync.meta* *_sync.stages?0?*}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll*}

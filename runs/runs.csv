@@ -1,0 +1,14 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+core-place-1,2026-12-22,gldpc_core,place,-0.024,-0.024,-0.564,0.0985,,,"partition 2902.08 x 1731.24 um, 47,810 cells; no setup repair; worst path bist_start to u_loader.pending[9], depth 20"
+core-place-2,2026-12-22,gldpc_core,place,-0.668,-17.410,-0.609,,,,"RTL update, 47,834 cells; no setup repair; rst_n recovery to u_msg_bank_6 read registers, depth 27"
+core-place-3,2026-12-22,gldpc_core,place,0.982,0.000,-0.609,,,,"as core-place-2 with setup repair after design repair"
+core-place-4,2026-12-22,gldpc_core,place,1.216,0.000,-0.553,0.0988,,2302166,"outline re-derived: partition 2800.32 x 1666.98 um, 46,415 cells; setup repair"
+core-place-4a,2026-12-22,gldpc_core,place,0.182,0.000,-0.578,0.0988,,2306645,"as core-place-4 without setup repair, for comparison"
+core-place-5,2026-12-22,gldpc_core,place,1.149,0.000,-0.542,0.0995,,2300763,"macro grid halo 1 um, TopMetal1 straps to the die edges; grid connected on both nets"
+slice-place-1,2026-12-22,gldpc_slice,place,0.877,0.000,0.286,0.0996,,4766999,"slice 2800.32 x 1750.14 um, strip 3,970 cells, partition as its placed abstract (estimate); strip ground apart from the partition's"
+slice-place-2,2026-12-22,gldpc_slice,place,1.323,0.000,0.279,0.0990,,4771261,"strip 4,027 cells; ground straps joined to the partition's; worst path u_core/dec_status[2] to u_port_out (estimate)"
+core-place-6,2026-12-22,gldpc_core,place,1.274,0.000,-0.656,0.0994,,2329763,"RTL update, 49,071 cells, same outline; trial global route with 30% of tracks held back: 54 edges over the reduced capacity, none short of tracks"
+slice-place-3,2026-12-22,gldpc_slice,place,0.024,0.000,0.293,0.0997,,4770139,"with the core-place-6 abstract (estimate); worst path u_core/dec_status[0] to u_port_out.line_status[0], depth 4"
+core-place-7,2026-12-22,gldpc_core,place,0.850,0.000,-0.644,,,,"loader, output unit and BIST held south of the spine: 616 edges over the trial route's reduced capacity; region dropped"
+core-place-8,2026-12-22,gldpc_core,place,-0.832,-0.832,-0.603,0.0976,,,"as core-place-6 with placement seed 7: u_scheduler.state[0] to msg_rd_a_addr[0], depth 18; 126 edges over the reduced capacity"
+core-place-9,2026-12-22,gldpc_core,place,1.274,0.000,-0.656,0.0994,,2329763,"flow as committed: no unit held in place, trial route without the clock net: 47 edges over the reduced capacity, none short of tracks"
