@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# functional mode: scan shift off
+# scan_en is held low in functional operation, so the scan multiplexers pass data
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -24,8 +24,9 @@ set stream_in [get_ports {llr_data* llr_valid llr_last dec_ready}]
 set static_in [get_ports {cfg_* bist_start rst_n}]
 set_input_delay {*}$outside -max 2.5 [concat $stream_in $static_in]
 set_input_delay {*}$outside -min 0.0 [concat $stream_in $static_in]
-set_output_delay {*}$outside -max 2.5 [get_ports {llr_ready dec_* sts_* bist_busy bist_done bist_fail*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {llr_ready dec_* sts_* bist_busy bist_done bist_fail*}]
+set stream_out [get_ports {llr_ready dec_data* dec_valid dec_last dec_status* sts_* bist_busy bist_done bist_fail*}]
+set_output_delay {*}$outside -max 2.5 $stream_out
+set_output_delay {*}$outside -min 0.0 $stream_out
 
 # scan ports carry no functional data but are timed like the strip's chains
 set_input_delay {*}$outside -max 2.5 [get_ports {scan_in*}]

@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks shift]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode
+# scan_en is held high while chains shift, so only scan paths are timed
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks shift]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode: resets follow the pins, isolation off, clock gate transparent
+# scan_en is held high while chains shift, so only scan paths are timed
 set_case_analysis 1 [get_ports scan_en]
+# scan_mode is held high, so resets follow the pins, isolation is off and the clock gate is transparent
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

@@ -49,6 +49,7 @@ module gldpc_slice (
 
   // sequencer
   logic        isolate;
+  logic        isolate_request;
   logic        decoder_clock_enable;
   logic        decoder_clk;
   logic        decoder_rst_n;
@@ -160,7 +161,7 @@ module gldpc_slice (
     .output_empty         (output_empty),
     .core_idle            (core_idle),
     .core_bist_busy       (bist_busy),
-    .isolate              (isolate),
+    .isolate              (isolate_request),
     .decoder_clock_enable (decoder_clock_enable),
     .decoder_rst_n        (decoder_rst_n),
     .decoder_in_reset     (decoder_in_reset),
@@ -176,6 +177,12 @@ module gldpc_slice (
     .decoder_on           (decoder_on),
     .rail_off_ok          (rail_off_ok),
     .isolation_status     (isolation_status)
+  );
+
+  // named driver of the isolation enable, the control point of the func_off constraints and the UPF
+  sg13g2_buf_4 u_isolation_driver (
+    .A (isolate_request),
+    .X (isolate)
   );
 
   gldpc_clock_gate u_decoder_clock_gate (

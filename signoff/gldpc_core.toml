@@ -2,9 +2,17 @@ include = "signoff/gldpc_core.limits.toml"
 design = "designs/gldpc_core.json"
 
 [files]
-synth = "build/gldpc_core/synth/gldpc_core.v"
-def = "build/gldpc_core/final/gldpc_core.def"
-gds = "build/gldpc_core/final/gldpc_core.gds"
+synth = "build/flow/gldpc_core/synth/gldpc_core.v"
+def = "build/flow/gldpc_core/final/gldpc_core.def"
+gds = "build/flow/gldpc_core/final/gldpc_core.gds"
+
+[[timing.port]]
+name = "*"
+modes = ["func_on"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func_on"

@@ -3,9 +3,9 @@ design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/gldpc_slice/synth/gldpc_slice.v"
-def = "build/gldpc_slice/final/gldpc_slice.def"
-gds = "build/gldpc_slice/final/gldpc_slice.gds"
+synth = "build/flow/gldpc_slice/synth/gldpc_slice.v"
+def = "build/flow/gldpc_slice/final/gldpc_slice.def"
+gds = "build/flow/gldpc_slice/final/gldpc_slice.gds"
 
 [[mode]]
 name = "func_on"
@@ -27,9 +27,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "gldpc_core"
-lef = "build/gldpc_core/views/gldpc_core.lef"
-gds = "build/gldpc_core/final/gldpc_core.gds"
-lib = { slow = "build/gldpc_core/views/gldpc_core_slow.lib", typical = "build/gldpc_core/views/gldpc_core_typ.lib", fast = "build/gldpc_core/views/gldpc_core_fast.lib" }
+lef = "build/flow/gldpc_core/views/gldpc_core.lef"
+gds = "build/flow/gldpc_core/final/gldpc_core.gds"
+lib = { slow = "build/flow/gldpc_core/views/gldpc_core_slow.lib", typical = "build/flow/gldpc_core/views/gldpc_core_typ.lib", fast = "build/flow/gldpc_core/views/gldpc_core_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,7 +7,7 @@ STRIP_RTL := $(addprefix $(RTL_DIR)/, \
   gldpc_sync.sv gldpc_reset_sync.sv gldpc_clock_gate.sv gldpc_clamp.sv \
   gldpc_power_seq.sv gldpc_port_in.sv gldpc_port_out.sv gldpc_aon_counters.sv \
   gldpc_axi_regs.sv gldpc_slice.sv)
-BENCH := gldpc_core_standin.sv sg13g2_slgcp_1.sv tb_aon.sv
+BENCH := gldpc_core_standin.sv sg13g2_slgcp_1.sv sg13g2_buf_4.sv tb_aon.sv
 
 TESTS := registers stream power_cycle pd_no_last pd_output_stalled closing_beat \
   rail_phases frame_open core_reset axi_reset short_dip withdraw bist scan minimum_resets \
@@ -54,12 +54,12 @@ run: $(BINARY)
 
 build-core: $(CORE_BINARY)
 
-$(CORE_BINARY): $(STRIP_RTL) $(CORE_RTL) sg13g2_slgcp_1.sv tb_aon.sv
+$(CORE_BINARY): $(STRIP_RTL) $(CORE_RTL) sg13g2_slgcp_1.sv sg13g2_buf_4.sv tb_aon.sv
 	mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -j 2 --threads 1 --timescale 1ps/1ps --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY +define+FUNCTIONAL +define+REAL_CORE \
 	  --top-module tb_aon --Mdir $(CORE_BUILD)/obj_dir -o tb_aon \
-	  $(CORE_RTL) $(filter-out $(RTL_DIR)/gldpc_pkg.sv,$(STRIP_RTL)) $(SRAM_MODELS) sg13g2_slgcp_1.sv tb_aon.sv
+	  $(CORE_RTL) $(filter-out $(RTL_DIR)/gldpc_pkg.sv,$(STRIP_RTL)) $(SRAM_MODELS) sg13g2_slgcp_1.sv sg13g2_buf_4.sv tb_aon.sv
 
 run-core: $(CORE_BINARY)
 	@fails=0; \
