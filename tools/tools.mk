@@ -1,2 +1,5 @@
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+SIM ?= poppy sim --seed 1
+SIM4 ?= poppy sim --top gldpc_tb --threads 1 --build-threads 2
+export SIM SIM4
