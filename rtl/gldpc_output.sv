@@ -1,0 +1,96 @@
+module gldpc_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        out_valid,
+  input  logic [5:0]  out_row,
+  input  logic [63:0] out_bits,
+
+  input  logic [3:0]  result_iter,
+  input  logic        result_converged,
+  output logic        out_pop,
+
+  output logic [63:0] dec_data,
+  output logic        dec_valid,
+  output logic        dec_last,
+  output logic [15:0] dec_status,
+  input  logic        dec_ready,
+
+  output logic        sts_frame_done,
+  output logic        sts_converged
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0][63:0] fifo_data;
+  logic [DEPTH-1:0]       fifo_last;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [3:0]             count;
+  logic [3:0]             status_iter;
+  logic                   status_converged;
+  logic                   push;
+  logic                   pop;
+
+  assign push = out_valid;
+  assign pop = dec_valid && dec_ready;
+  assign out_pop = pop;
+
+  // row fifo
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_data <= '0;
+      fifo_last <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        fifo_data[write_pointer] <= out_bits;
+        fifo_last[write_pointer] <= (out_row == 6'd63);
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // frame status, taken with row 63
+  // Only one closing row can wait in the fifo, because a frame has 64 rows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_iter <= '0;
+      status_converged <= 1'b0;
+    end else if (push && (out_row == 6'd63)) begin
+      status_iter <= result_iter;
+      status_converged <= result_converged;
+    end
+  end
+
+  assign dec_valid = (count != 4'd0);
+  assign dec_data = fifo_data[read_pointer];
+  assign dec_last = dec_valid && fifo_last[read_pointer];
+  assign dec_status = dec_last ? {8'h00, 3'b000, status_converged, status_iter} : 16'h0000;
+
+  // frame pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_frame_done <= 1'b0;
+      sts_converged <= 1'b0;
+    end else begin
+      sts_frame_done <= pop && dec_last;
+      sts_converged <= pop && dec_last && status_converged;
+    end
+  end
+
+`ifndef SYNTHESIS
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> ((count < 4'(DEPTH)) || pop));
+
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> (count != 4'd0));
+`endif
+
+endmodule
