@@ -13,20 +13,28 @@ SLICE_SDC ?= constraints/gldpc_slice.func_on.sdc
 SLICE_UNITS = gldpc_axi_regs gldpc_power_seq gldpc_port_in gldpc_port_out gldpc_clamp gldpc_aon_counters
 
 include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
 
 export PLATFORM_DIR SRAM_DIR MACROS DONT_USE THREADS
 
-.PHONY: synth-core floorplan-core place-core abstract-core check-core image-core synth-slice floorplan-slice place-slice check-slice image-slice check-cases FORCE
+.PHONY: synth-core floorplan-core place-core cts-core route-core final-core views-core abstract-core check-core image-core synth-slice floorplan-slice place-slice cts-slice route-slice final-slice check-slice image-slice check-cases FORCE
 
 synth-core: $(BUILD)/gldpc_core/synth/gldpc_core.v
 floorplan-core: $(BUILD)/gldpc_core/2_floorplan.odb
 place-core: $(BUILD)/gldpc_core/3_place.odb
-abstract-core: $(BUILD)/gldpc_core/gldpc_core.lef
+cts-core: $(BUILD)/gldpc_core/4_cts.odb
+route-core: $(BUILD)/gldpc_core/5_route.odb
+final-core: $(BUILD)/gldpc_core/final/gldpc_core.gds
+views-core: $(BUILD)/gldpc_core/views/gldpc_core.lef
+abstract-core: views-core
 check-core: check-gldpc_core
 image-core: $(BUILD)/gldpc_core/layout_place.png
 synth-slice: $(BUILD)/gldpc_slice/synth/gldpc_slice.v
 floorplan-slice: $(BUILD)/gldpc_slice/2_floorplan.odb
 place-slice: $(BUILD)/gldpc_slice/3_place.odb
+cts-slice: $(BUILD)/gldpc_slice/4_cts.odb
+route-slice: $(BUILD)/gldpc_slice/5_route.odb
+final-slice: $(BUILD)/gldpc_slice/final/gldpc_slice.gds
 check-slice: check-gldpc_slice
 image-slice: $(BUILD)/gldpc_slice/layout_place.png
 
@@ -43,7 +51,7 @@ define sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# LEVEL, SDC, UNITS, BLACKBOX, BLOCK_LEFS, BLOCK_LIBS, CHECK_OPTIONS
+# LEVEL, SDC, UNITS, BLACKBOX, BLOCK_LEFS, BLOCK_LIBS, CHECK_OPTIONS, BLOCK_GDS
 define level
 $(BUILD)/$(1)/synth.sum: SUM_TEXT = $(RTL) $(2) $(3) $(4) $(DONT_USE)
 $(BUILD)/$(1)/synth.sum: $(RTL) tools/synth.tcl $(2) FORCE
@@ -72,11 +80,39 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/2_floorplan.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
 	  /usr/bin/time -f "placement %e s" $(PNR) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_place.odb
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/3_place.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
-	  /usr/bin/time -f "abstract %e s" $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1
+$(BUILD)/$(1)/cts.sum: SUM_TEXT = $(2)
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+	$$(sum)
 
-$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/$(1).lef
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/3_place.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
+	  /usr/bin/time -f "clock tree %e s" $(PNR) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
+
+$(BUILD)/$(1)/route.sum: SUM_TEXT = $(2)
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+	$$(sum)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/4_cts.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
+	  /usr/bin/time -f "routing %e s" $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds_merge.py
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" BLOCK_GDS="$(8)" CORNERS="slow fast" \
+	  /usr/bin/time -f "final %e s" $(PNR) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
+	python3 flow/gds_merge.py $(BUILD)/$(1)/final/$(1)_raw.gds $$@ >> $(BUILD)/$(1)/final.log 2>&1
+
+# one session a corner, so each view keeps its own corner's delays
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/5_route.odb flow/views.tcl
+	for corner in typ fast slow; do \
+	  LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) CORNERS=$$$$corner \
+	    $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/layout_route.png: $(BUILD)/$(1)/5_route.odb
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/5_route.def IMAGE=$$@ \
+	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image_route.log 2>&1
 
 check-$(1): $(BUILD)/$(1)/3_place.odb
 	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7)
@@ -87,7 +123,8 @@ $(BUILD)/$(1)/layout_place.png: $(BUILD)/$(1)/3_place.odb
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1
 endef
 
+CORE_VIEWS = $(BUILD)/gldpc_core/views
 $(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))
-$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(BUILD)/gldpc_core/gldpc_core.lef,$(BUILD)/gldpc_core/gldpc_core.lib,--lef $(BUILD)/gldpc_core/gldpc_core.lef --block-def $(BUILD)/gldpc_core/3_place.def))
+$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef --block-def $(BUILD)/gldpc_core/final/gldpc_core.def,$(BUILD)/gldpc_core/final/gldpc_core.gds))
 
 FORCE:

@@ -1,0 +1,34 @@
+CI_OUT ?= build/ci
+SIGNOFF ?= signoff
+
+.PHONY: test test-model test-units test-bench test-flow test-early check-placed-core signoff
+
+# what CI runs, from a clean checkout
+test: test-model test-units test-bench test-flow test-early
+
+test-model:
+	python3 -m pytest -q model/tests
+
+test-units:
+	$(MAKE) -C tests/unit/ham test
+	$(MAKE) -C tests/unit/dp test
+	$(MAKE) -C tests/unit/mem
+	$(MAKE) -C tests/bist
+	$(MAKE) -C tests/unit/aon run
+
+test-bench:
+	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
+
+# the flow through global placement of the partition, its checks and its equivalence
+test-flow: place-core check-core check-placed-core check-cases equiv-core
+
+check-placed-core: $(BUILD)/gldpc_core/3_place.odb
+	LEVEL=gldpc_core DEF=$(BUILD)/gldpc_core/3_place.def SDC=$(CORE_SDC) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/check_placed.tcl > $(BUILD)/gldpc_core/check_placed.log 2>&1 \
+	  || { grep -v '^\[INFO' $(BUILD)/gldpc_core/check_placed.log | tail -40; exit 1; }
+	tail -1 $(BUILD)/gldpc_core/check_placed.log
+
+test-early: place-core place-slice
+	$(SIGNOFF) run signoff/gldpc_core.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
+	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/3_place.def --out $(CI_OUT)/slice_early

@@ -1,0 +1,946 @@
+// background framer
+
+int send_queue[$];
+bit sender_busy;
+int sender_gap;
+bit ready_random;
+int ready_percent;
+int stall_after_beats;
+
+task automatic sender_loop();
+  forever begin
+    if (send_queue.size() > 0) begin
+      sender_busy = 1'b1;
+      send_frame(send_queue.pop_front(), sender_gap);
+    end else begin
+      sender_busy = 1'b0;
+      next_cycle();
+    end
+  end
+endtask
+
+always @(posedge clk) begin
+  if (ready_random)
+    dec_ready <= (int'($urandom_range(99)) < ready_percent);
+  else if (stall_after_beats >= 0 && output_count >= stall_after_beats)
+    dec_ready <= 1'b0;
+end
+
+task automatic queue_frames(input int first, input int count);
+  for (int frame = first; frame < first + count; frame++)
+    send_queue.push_back(frame);
+endtask
+
+task automatic wait_sender(input int limit);
+  longint start;
+
+  start = cycle;
+  while (send_queue.size() > 0 || sender_busy) begin
+    if (cycle - start > limit) begin
+      fail($sformatf("framer still sending after %0d cycles", limit));
+      return;
+    end
+    next_cycle();
+  end
+
+  // monitors take the last beat
+  next_cycle();
+endtask
+
+task automatic wait_cycles(input int count);
+  repeat (count) next_cycle();
+endtask
+
+// wait for an open output frame while an input frame is in its middle
+task automatic wait_traffic(input int output_low, input int output_high, input int input_low, input int input_high,
+                            input int limit);
+  longint start;
+
+  start = cycle;
+  forever begin
+    next_cycle();
+    if (output_count >= output_low && output_count <= output_high && discard_state == DISCARD_OFF &&
+        assemble_count >= input_low && assemble_count <= input_high)
+      return;
+    if (cycle - start > limit) begin
+      fail("traffic point for the reset not reached");
+      return;
+    end
+  end
+endtask
+
+task automatic wait_input_beats(input int count, input int limit);
+  longint start;
+
+  start = cycle;
+  while (input_beats < count) begin
+    if (cycle - start > limit) begin
+      fail($sformatf("only %0d of %0d input beats taken", input_beats, count));
+      return;
+    end
+    next_cycle();
+  end
+endtask
+
+// resets of their minimum length, asserted and released between clock edges
+task automatic core_reset(input int length);
+  real phase;
+
+  phase = period_ns * (0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+  @(posedge clk);
+  #(phase);
+  rst_n = 1'b0;
+  note_core_reset();
+  repeat (length) @(posedge clk);
+  #(phase);
+  rst_n = 1'b1;
+endtask
+
+task automatic axi_reset(input int length);
+  real phase;
+
+  phase = period_ns * (0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+  @(posedge axi_aclk);
+  #(phase);
+  axi_aresetn = 1'b0;
+  repeat (length) @(posedge axi_aclk);
+  #(phase);
+  axi_aresetn = 1'b1;
+endtask
+
+// After every core reset the strip drops input through the next llr_last, so
+// the framer ends that discard with a single beat carrying llr_last.
+task automatic sync_input();
+  send_beats(streaming_case.first, 255, 1, 255);
+endtask
+
+task automatic startup(input bit sync = 1'b1);
+  note_core_reset();
+  rst_n = 1'b0;
+  axi_aresetn = 1'b0;
+  rail_good = 1'b1;
+  repeat (8) @(posedge clk);
+  #(period_ns * 0.3);
+  rst_n = 1'b1;
+  axi_aresetn = 1'b1;
+  port_checks = 1'b1;
+  fork
+    sender_loop();
+  join_none
+  wait_on(400);
+  if (sync)
+    sync_input();
+endtask
+
+task automatic set_case_ctrl(input vector_case_t vectors);
+  set_ctrl(cfg_max_iter(vectors.first), cfg_early_stop(vectors.first));
+endtask
+
+task automatic check_all_output(input int expected_frames);
+  if (output_frames != expected_frames)
+    fail($sformatf("%0d frames decoded, expected %0d", output_frames, expected_frames));
+  if (lost_frames != 0)
+    fail($sformatf("%0d frames lost", lost_frames));
+endtask
+
+// workload
+
+task automatic run_workload();
+  longint figure;
+
+  watchdog_limit = 20000;
+  startup();
+  dec_ready = 1'b1;
+  set_case_ctrl(workload_case);
+  for (int frame = workload_case.first; frame < workload_case.first + workload_case.count; frame++)
+    if (cfg_table[frame] !== cfg_table[workload_case.first])
+      fail("workload frames differ in configuration");
+  queue_frames(workload_case.first, workload_case.count);
+  wait_sender(12000);
+  wait_drained(3000);
+  check_all_output(workload_case.count);
+  check_counters();
+
+  figure = 0;
+  for (int index = 1; index < first_beat_cycles.size(); index++)
+    if (first_beat_cycles[index] - first_beat_cycles[index - 1] > figure)
+      figure = first_beat_cycles[index] - first_beat_cycles[index - 1];
+  if (first_beat_cycles.size() < 2)
+    fail("fewer than two frames for frame_cycles");
+  $display("FIGURE frame_cycles %0d", figure);
+  if (figure >= 1400)
+    fail($sformatf("frame_cycles %0d not under 1,400", figure));
+endtask
+
+task automatic run_streaming();
+  watchdog_limit = 12000;
+  startup();
+  dec_ready = 1'b1;
+  set_case_ctrl(streaming_case);
+  queue_frames(streaming_case.first, streaming_case.count);
+  wait_sender(6000);
+  wait_drained(2000);
+  check_all_output(streaming_case.count);
+  check_counters();
+endtask
+
+// early stop, iteration limits and uncorrectable frames, one configuration per frame
+
+task automatic run_early_stop();
+  int total;
+
+  watchdog_limit = 30000;
+  startup();
+  dec_ready = 1'b1;
+  total = 0;
+  for (int frame = stop_case.first; frame < iterations_case.first + iterations_case.count; frame++) begin
+    set_ctrl(cfg_max_iter(frame), cfg_early_stop(frame));
+    queue_frames(frame, 1);
+    wait_sender(2000);
+    wait_drained(2000);
+    total++;
+  end
+  set_case_ctrl(weak_case);
+  queue_frames(weak_case.first, weak_case.count);
+  total += weak_case.count;
+  wait_sender(8000);
+  wait_drained(3000);
+  check_all_output(total);
+  check_counters();
+  if (model_uncorrected == 0)
+    fail("no uncorrected frame seen");
+endtask
+
+// random output backpressure and input gaps
+
+task automatic run_backpressure();
+  int beats;
+
+  watchdog_limit = 30000;
+  startup();
+  set_case_ctrl(streaming_case);
+  ready_random = 1'b1;
+  ready_percent = 50;
+  sender_gap = 30;
+  queue_frames(streaming_case.first, 4);
+  wait_sender(6000);
+
+  // output stopped until both buffers are full and the input stalls
+  ready_percent = 0;
+  sender_gap = 0;
+  queue_frames(streaming_case.first + 4, 4);
+  wait_cycles(1500);
+  beats = input_beats;
+  wait_cycles(200);
+  if (input_beats != beats)
+    fail("input still taken with the output stopped");
+  if (llr_ready !== 1'b0)
+    fail("llr_ready high with the output stopped");
+
+  ready_percent = 70;
+  sender_gap = 10;
+  wait_sender(6000);
+  wait_drained(3000);
+  check_all_output(8);
+  check_counters();
+endtask
+
+// resets alone and together
+
+bit axi_traffic;
+
+task automatic axi_traffic_loop();
+  logic [31:0] data;
+  bit ok;
+
+  while (axi_traffic) begin
+    axi_write_full(ADDR_PD_WAIT, $urandom_range(32'hffff), 4'hf, $urandom_range(2), $urandom_range(2),
+                   $urandom_range(2), ok);
+    axi_read_full(8'(4 * $urandom_range(10)), $urandom_range(2), data, ok);
+  end
+endtask
+
+task automatic run_resets();
+  logic [31:0] data;
+  int state;
+  bit ok;
+  int frames_before;
+  longint seen;
+
+  watchdog_limit = 40000;
+  startup();
+  dec_ready = 1'b1;
+  set_ctrl(8, 1'b1);
+
+  // core reset alone in mid-traffic, then an access in the first cycle after it
+  queue_frames(streaming_case.first, 4);
+  wait_traffic(10, 40, 20, 200, 3000);
+  core_reset(4);
+  check_register(ADDR_CTRL, 32'h18);
+  check_register(ADDR_FRAMES, 0);
+  check_register(ADDR_LAST_STATUS, 0);
+  wait_sender(4000);
+  wait_drained(2000);
+  if (model_frames == 0)
+    fail("no frame decoded after the core reset");
+  check_counters();
+
+  // axi reset alone, the frame loading during it decoding with the reset configuration
+  frames_before = output_frames;
+  queue_frames(streaming_case.first + 4, 2);
+  wait_input_beats(input_beats + 256 + 60, 2000);
+  frame_iterations[streaming_case.first + 5] = 8;
+  axi_reset(4);
+  check_register(ADDR_CTRL, CTRL_RESET);
+  check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+  wait_sender(2000);
+  wait_drained(3000);
+  frame_iterations[streaming_case.first + 5] = int'(status_table[streaming_case.first + 5][3:0]);
+  if (output_frames != frames_before + 2)
+    fail("frames lost across the axi reset");
+  check_counters();
+  set_ctrl(8, 1'b1);
+
+  // decoder reset through a power cycle in mid-traffic, losing nothing
+  frames_before = output_frames;
+  lost_frames = 0;
+  queue_frames(streaming_case.first + 6, 2);
+  wait_input_beats(input_beats + 100, 1000);
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DOWN, 3000, seen);
+  rail_good = 1'b0;
+  wait_cycles(40);
+  rail_good = 1'b1;
+  wait_cycles(10);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  wait_sender(3000);
+  wait_drained(2000);
+  if (output_frames != frames_before + 2 || lost_frames != 0)
+    fail("frames lost across a power cycle");
+  check_counters();
+
+  // axi reset in each cycle of a write and of a read
+  for (int offset = 0; offset < 7; offset++) begin
+    fork
+      axi_write_full(ADDR_PD_WAIT, 32'h0000_0123, 4'hf, offset % 2, 0, 1, ok);
+      begin
+        repeat (offset) @(posedge axi_aclk);
+        axi_reset(4);
+      end
+    join
+    check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+    fork
+      axi_read_full(ADDR_ID, 1, data, ok);
+      begin
+        repeat (offset) @(posedge axi_aclk);
+        axi_reset(4);
+      end
+    join
+    if (ok && data !== ID_VALUE)
+      fail($sformatf("read of ID cut by the axi reset returned %h", data));
+    check_register(ADDR_ID, ID_VALUE);
+  end
+
+  // core reset in each cycle of a power-down request and its crossing
+  for (int offset = 0; offset < 12; offset++) begin
+    fork
+      begin
+        axi_write_full(ADDR_CTRL, 32'h0000_0118, 4'hf, 0, 0, 0, ok);
+        if (!ok)
+          fail("write cut by a core reset");
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset(4);
+      end
+    join
+    wait_cycles(60);
+    read_state(state, data);
+    if (state == STATE_ON || data[3] !== 1'b0)
+      fail($sformatf("decoder powered up with a power-down request pending (STATUS %h)", data));
+    check_register(ADDR_CTRL, 32'h0000_0118);
+    set_ctrl(8, 1'b1, 1'b0);
+    wait_on();
+  end
+
+  // every reset together from random points of random traffic
+  repeat (3) begin
+    sender_gap = 20;
+    ready_random = 1'b1;
+    ready_percent = 60;
+    queue_frames(streaming_case.first + $urandom_range(3), 3);
+    axi_traffic = 1'b1;
+    fork
+      axi_traffic_loop();
+    join_none
+    wait_cycles(300 + $urandom_range(900));
+    all_resets();
+    check_register(ADDR_CTRL, CTRL_RESET);
+    check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+    check_register(ADDR_BIST_FAIL, 0);
+    check_register(ADDR_FRAMES, 0);
+    check_register(ADDR_ABORTED, 0);
+    check_register(ADDR_LAST_STATUS, 0);
+    set_ctrl(8, 1'b1);
+    wait_on();
+    queue_frames(streaming_case.first + 4 + $urandom_range(2), 2);
+    ready_random = 1'b0;
+    dec_ready = 1'b1;
+    sender_gap = 0;
+    wait_sender(4000);
+    wait_drained(4000);
+    if (model_frames == 0)
+      fail("no frame decoded after all resets");
+    check_counters();
+  end
+endtask
+
+task automatic all_resets();
+  real phase;
+
+  phase = period_ns * (0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+  @(posedge clk);
+  #(phase);
+  rst_n = 1'b0;
+  axi_aresetn = 1'b0;
+  rail_good = 1'b0;
+  axi_traffic = 1'b0;
+  note_core_reset();
+  repeat (8) @(posedge clk);
+  #(phase);
+  rail_good = 1'b1;
+  rst_n = 1'b1;
+  axi_aresetn = 1'b1;
+endtask
+
+// power sequencing
+
+task automatic run_power();
+  longint start;
+  longint seen;
+  int beats;
+  int frame;
+
+  watchdog_limit = 30000;
+  startup();
+  dec_ready = 1'b1;
+  set_ctrl(8, 1'b1);
+  frame = streaming_case.first;
+
+  // power-down with a frame loading, which completes
+  beats = input_beats;
+  queue_frames(frame, 4);
+  wait_input_beats(beats + 2 * 256 + 100, 3000);
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DOWN, 3000, seen);
+  if (input_beats - beats != 3 * 256)
+    fail($sformatf("input stopped after %0d beats, expected at the end of the third frame", input_beats));
+  if (output_frames != 3 || output_count != 0)
+    fail($sformatf("%0d frames and %0d beats out at DOWN, expected 3 whole frames", output_frames, output_count));
+  check_register(ADDR_STATUS, 32'h0000_0076, 32'h0000_007f);
+  beats = input_beats;
+  rail_good = 1'b0;
+  wait_cycles(80);
+  check_register(ADDR_STATUS, 32'h0000_0020, 32'h0000_0068);
+  if (input_beats != beats)
+    fail("input taken while the decoder is down");
+  rail_good = 1'b1;
+  wait_cycles(10);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  wait_sender(2000);
+  wait_drained(2000);
+  check_all_output(4);
+  check_counters();
+
+  // power-down with the framer stopped in mid-frame, ended by the wait bound
+  axi_write(ADDR_PD_WAIT, 300);
+  send_beats(frame + 4, 0, 100, 255);
+  set_ctrl(8, 1'b1, 1'b1);
+  start = cycle;
+  wait_state(STATE_DOWN, 1500, seen);
+  if (seen - start < 300)
+    fail($sformatf("DOWN %0d cycles after the request, before the wait bound", seen - start));
+  note_decoder_reset();
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  send_beats(frame + 4, 100, 156, 255);
+  queue_frames(frame + 5, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  check_all_output(5);
+  check_counters();
+
+  // power-down with the output stalled, closed by the wait bound
+  stall_after_beats = 10;
+  queue_frames(frame + 6, 2);
+  wait_sender(3000);
+  wait_cycles(300);
+  set_ctrl(8, 1'b1, 1'b1);
+  start = cycle;
+  wait_state(STATE_DOWN, 1500, seen);
+  if (seen - start < 300)
+    fail($sformatf("DOWN %0d cycles after the request, before the wait bound", seen - start));
+  note_decoder_reset();
+  stall_after_beats = -1;
+  dec_ready = 1'b1;
+  wait_cycles(40);
+  if (closing_required)
+    fail("no closing beat for the stalled output frame");
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  queue_frames(frame, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  if (model_aborted == 0)
+    fail("stalled frame not closed as aborted");
+  check_counters();
+
+  // power-down request withdrawn without a rail drop
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DOWN, 500, seen);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  lost_frames = 0;
+  beats = output_frames;
+  queue_frames(frame + 1, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  if (output_frames != beats + 1 || lost_frames != 0)
+    fail("no frame decoded after a withdrawn power-down");
+  check_counters();
+endtask
+
+// rail loss
+
+task automatic rail_drop(input real phase, input int length);
+  @(posedge clk);
+  #(phase);
+  rail_good = 1'b0;
+  note_decoder_reset();
+  repeat (length) @(posedge clk);
+  #(period_ns * 0.5);
+  rail_good = 1'b1;
+endtask
+
+task automatic run_rail();
+  int frames_before;
+  real phases [3];
+
+  watchdog_limit = 30000;
+  startup();
+  dec_ready = 1'b1;
+  set_ctrl(8, 1'b1);
+
+  // dip shorter than a clock period, between two edges
+  frames_before = output_frames;
+  queue_frames(streaming_case.first, 4);
+  wait_traffic(10, 40, 20, 200, 3000);
+  @(posedge clk);
+  #(period_ns * 0.3);
+  rail_good = 1'b0;
+  note_decoder_reset();
+  #(period_ns * 0.4);
+  rail_good = 1'b1;
+  wait_cycles(200);
+  if (closing_required)
+    fail("no closing beat after a short rail dip");
+  wait_on();
+  wait_sender(3000);
+  wait_drained(2000);
+  if (model_aborted != 1)
+    fail("short rail dip did not reset the decoder");
+  if (output_frames == frames_before)
+    fail("no frame decoded after the dip");
+  check_counters();
+
+  // rail loss during output, falling in several phases of a beat
+  phases[0] = period_ns * 0.02;
+  phases[1] = period_ns * 0.5;
+  phases[2] = period_ns * 0.97;
+  foreach (phases[index]) begin
+    frames_before = output_frames;
+    queue_frames(streaming_case.first + 4, 3);
+    wait_traffic(5, 40, 20, 200, 3000);
+    if (index == 1)
+      dec_ready = 1'b0;
+    fork
+      rail_drop(phases[index], 150);
+      begin
+        wait_cycles(8);
+        check_register(ADDR_STATUS, 32'h0000_0020, 32'h0000_006f);
+        repeat (100) begin
+          @(posedge clk);
+          if (llr_ready !== 1'b0)
+            fail("llr_ready high with the rail down");
+        end
+      end
+    join
+    dec_ready = 1'b1;
+    wait_cycles(40);
+    if (closing_required)
+      fail("no closing beat after rail loss during output");
+    wait_on();
+    wait_sender(3000);
+    wait_drained(2000);
+    if (output_frames == frames_before)
+      fail("no frame decoded after rail loss");
+  end
+  if (model_aborted != 4)
+    fail($sformatf("%0d aborted frames, expected 4", model_aborted));
+  check_counters();
+endtask
+
+// resets and power cycles in mid-load, malformed frames
+
+task automatic run_midload();
+  int first;
+  int frames_before;
+  longint seen;
+
+  watchdog_limit = 30000;
+  startup();
+  dec_ready = 1'b1;
+  set_ctrl(8, 1'b1);
+  first = streaming_case.first;
+
+  // core reset at beat 100
+  queue_frames(first, 3);
+  wait_input_beats(input_beats + 256 + 100, 2000);
+  core_reset(4);
+  wait_sender(2000);
+  wait_drained(2000);
+  check_counters();
+
+  // rail loss at beat 100
+  queue_frames(first + 3, 2);
+  wait_input_beats(input_beats + 100, 2000);
+  rail_drop(period_ns * 0.6, 30);
+  wait_on();
+  wait_sender(2000);
+  wait_drained(2000);
+  check_counters();
+
+  // power-down request at beat 100, the frame completing
+  frames_before = output_frames;
+  lost_frames = 0;
+  queue_frames(first + 5, 2);
+  wait_input_beats(input_beats + 100, 2000);
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DOWN, 2000, seen);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  wait_sender(2000);
+  wait_drained(2000);
+  if (output_frames != frames_before + 2 || lost_frames != 0)
+    fail("frames lost across a power cycle in mid-load");
+  check_counters();
+
+  // malformed frames, short then long
+  send_beats(first + 7, 0, 100, 99);
+  send_beats(first + 7, 0, 300, 299);
+  frames_before = output_frames;
+  queue_frames(first + 7, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  if (output_frames != frames_before + 1)
+    fail("frame after malformed frames not decoded");
+  check_counters();
+endtask
+
+// configuration changes during iteration 6 act on the next frame
+
+task automatic config_change(input int first, input bit axi_reset_change);
+  longint change_cycle;
+  longint loaded_cycle;
+  int frame_index;
+
+  frame_index = output_frames;
+  queue_frames(first, 2);
+  wait_input_beats(input_beats + 256, 2000);
+  loaded_cycle = llr_last_cycle;
+  while (cycle < loaded_cycle + 720)
+    next_cycle();
+  if (axi_reset_change) begin
+    axi_reset(4);
+    check_register(ADDR_CTRL, CTRL_RESET);
+  end else begin
+    set_ctrl(3, 1'b0);
+  end
+  change_cycle = cycle;
+  wait_sender(2000);
+  wait_drained(4000);
+  if (output_frames != frame_index + 2)
+    fail("frames missing around the configuration change");
+  else if (first_beat_cycles[frame_index] < change_cycle + 100)
+    fail($sformatf("frame out %0d cycles after the change, so the change was not in iteration 6",
+                   first_beat_cycles[frame_index] - change_cycle));
+endtask
+
+task automatic run_config();
+  int first;
+
+  watchdog_limit = 20000;
+  startup();
+  dec_ready = 1'b1;
+  first = streaming_case.first;
+
+  // clean frames decode to the codeword at any iteration count
+  set_ctrl(8, 1'b0);
+  frame_iterations[first] = 8;
+  frame_iterations[first + 1] = 3;
+  config_change(first, 1'b0);
+
+  set_ctrl(7, 1'b0);
+  frame_iterations[first + 2] = 7;
+  frame_iterations[first + 3] = 8;
+  config_change(first + 2, 1'b1);
+  check_counters();
+endtask
+
+// memory bist
+
+bit watch_armed;
+longint watch_cycle;
+
+always @(posedge clk)
+  if (watch_armed && llr_valid === 1'b1 && llr_ready === 1'b1) begin
+    watch_cycle = cycle;
+    watch_armed = 1'b0;
+  end
+
+task automatic wait_status_bit(input int bit_index, input logic value, input int limit, output longint seen);
+  logic [31:0] status;
+  longint start;
+
+  start = cycle;
+  seen = -1;
+  forever begin
+    axi_read(ADDR_STATUS, status);
+    if (status[bit_index] === value) begin
+      seen = cycle;
+      return;
+    end
+    if (cycle - start > limit) begin
+      fail($sformatf("STATUS bit %0d not %b after %0d cycles", bit_index, value, limit));
+      return;
+    end
+  end
+endtask
+
+task automatic run_bist();
+  longint start;
+  longint busy_seen;
+  longint done_seen;
+  longint duration;
+  longint seen;
+
+  watchdog_limit = 80000;
+  startup();
+  dec_ready = 1'b1;
+  set_ctrl(8, 1'b1);
+
+  // bist from idle, with a frame offered during it
+  start = cycle;
+  axi_write(ADDR_BIST, 1);
+  wait_status_bit(8, 1'b1, 100, busy_seen);
+  queue_frames(streaming_case.first, 1);
+
+  // The skid buffer may take the beats in flight at the start, and the end
+  // is seen only at the next STATUS read.
+  wait_cycles(8);
+  watch_cycle = -1;
+  watch_armed = 1'b1;
+  wait_status_bit(9, 1'b1, 40000, done_seen);
+  watch_armed = 1'b0;
+  duration = done_seen - start;
+  $display("bist took %0d cycles", duration);
+  if (watch_cycle >= 0 && watch_cycle < done_seen - 24)
+    fail($sformatf("input beat taken during bist at cycle %0d, bist seen done at %0d", watch_cycle, done_seen));
+  check_register(ADDR_STATUS, 32'h0000_0600, 32'h0000_0700);
+  check_register(ADDR_BIST_FAIL, 0);
+  check_register(ADDR_BIST, 0);
+  wait_sender(2000);
+  wait_drained(2000);
+  check_register(ADDR_STATUS, 32'h0000_0600, 32'h0000_0700);
+
+  // start while decoding is ignored
+  queue_frames(streaming_case.first + 1, 1);
+  wait_input_beats(input_beats + 256, 1000);
+  wait_cycles(20);
+  axi_write(ADDR_BIST, 1);
+  repeat (4) check_register(ADDR_STATUS, 32'h0000_0600, 32'h0000_0700);
+  wait_drained(2000);
+
+  // start while busy is ignored, and power-down waits for the end
+  start = cycle;
+  axi_write(ADDR_BIST, 1);
+  wait_status_bit(8, 1'b1, 100, busy_seen);
+  while (cycle < start + duration / 3)
+    next_cycle();
+  axi_write(ADDR_BIST, 1);
+  while (cycle < start + 2 * duration / 3)
+    next_cycle();
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DOWN, int'(duration), seen);
+  if (seen < start + duration - 40 || seen > start + duration + 200)
+    fail($sformatf("DOWN %0d cycles after a bist start, bist alone takes %0d", seen - start, duration));
+
+  // start while the decoder is off is ignored
+  axi_write(ADDR_BIST, 1);
+  check_register(ADDR_STATUS, 32'h0000_0006, 32'h0000_0107);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  repeat (4) check_register(ADDR_STATUS, 32'h0000_0003, 32'h0000_0107);
+  queue_frames(streaming_case.first + 2, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  check_all_output(3);
+  check_counters();
+endtask
+
+// registers
+
+task automatic run_registers();
+  logic [31:0] data;
+  logic [31:0] write_data;
+  bit ok;
+  bit met;
+  longint seen;
+
+  watchdog_limit = 20000;
+  startup(1'b0);
+  dec_ready = 1'b1;
+
+  // reset values
+  check_register(ADDR_ID, ID_VALUE);
+  check_register(ADDR_CTRL, CTRL_RESET);
+  check_register(ADDR_STATUS, 32'h0000_004b, 32'h0000_037f);
+  check_register(ADDR_BIST, 0);
+  check_register(ADDR_BIST_FAIL, 0);
+  check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+  check_register(ADDR_FRAMES, 0);
+  check_register(ADDR_UNCORRECTED, 0);
+  check_register(ADDR_ABORTED, 0);
+  check_register(ADDR_DISCARDED, 0);
+  check_register(ADDR_LAST_STATUS, 0);
+
+  // unmapped addresses and address bits 1:0
+  for (int index = 8'h2c; index < 256; index += 4)
+    check_register(8'(index), 0);
+  check_register(8'h01, ID_VALUE);
+  check_register(8'h03, ID_VALUE);
+  check_register(8'h06, CTRL_RESET);
+  axi_write(8'h2c, '1);
+  axi_write(8'h80, '1);
+  axi_write(8'hfc, '1);
+  check_register(8'h2c, 0);
+  check_register(8'h80, 0);
+  check_register(8'hfc, 0);
+
+  // read-only registers ignore writes
+  axi_write(ADDR_ID, 0);
+  axi_write(ADDR_STATUS, '1);
+  axi_write(ADDR_BIST_FAIL, '1);
+  axi_write(ADDR_UNCORRECTED, '1);
+  axi_write(ADDR_ABORTED, '1);
+  axi_write(ADDR_DISCARDED, '1);
+  axi_write(ADDR_LAST_STATUS, '1);
+  check_register(ADDR_ID, ID_VALUE);
+  check_register(ADDR_STATUS, 32'h0000_004b, 32'h0000_037f);
+  check_register(ADDR_BIST_FAIL, 0);
+  check_register(ADDR_UNCORRECTED, 0);
+  check_register(ADDR_ABORTED, 0);
+  check_register(ADDR_DISCARDED, 0);
+  check_register(ADDR_LAST_STATUS, 0);
+  check_register(ADDR_CTRL, CTRL_RESET);
+  check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+
+  // read-write fields and byte strobes
+  axi_write(ADDR_CTRL, 32'h0000_001f);
+  check_register(ADDR_CTRL, 32'h0000_001f);
+  axi_write(ADDR_CTRL, 32'hffff_feff);
+  check_register(ADDR_CTRL, 32'h0000_001f);
+  axi_write(ADDR_CTRL, 32'hffff_ff13, 4'b0001);
+  check_register(ADDR_CTRL, 32'h0000_0013);
+  axi_write(ADDR_CTRL, 32'h0000_0100, 4'b0001);
+  check_register(ADDR_CTRL, 32'h0000_0000);
+  axi_write(ADDR_CTRL, 32'h0000_01ff, 4'b0000);
+  check_register(ADDR_CTRL, 32'h0000_0000);
+  axi_write(8'h07, 32'h0000_0005);
+  check_register(ADDR_CTRL, 32'h0000_0005);
+  axi_write(ADDR_PD_WAIT, 32'h0000_1234);
+  check_register(ADDR_PD_WAIT, 32'h0000_1234);
+  axi_write(ADDR_PD_WAIT, 32'h0000_ab00, 4'b0010);
+  check_register(ADDR_PD_WAIT, 32'h0000_ab34);
+  axi_write(ADDR_PD_WAIT, 32'hffff_ffff, 4'b1100);
+  check_register(ADDR_PD_WAIT, 32'h0000_ab34);
+  axi_write(8'h15, 32'h0000_0056, 4'b0001);
+  check_register(ADDR_PD_WAIT, 32'h0000_ab56);
+  axi_write(ADDR_PD_WAIT, 32'hffff_ffff);
+  check_register(ADDR_PD_WAIT, 32'h0000_ffff);
+  axi_write(ADDR_BIST, 0);
+  check_register(ADDR_STATUS, 32'h0000_004b, 32'h0000_037f);
+
+  // address before data, data before address, late response ready
+  axi_write_full(ADDR_PD_WAIT, 32'h0000_0100, 4'hf, 0, 3, 2, ok);
+  check_register(ADDR_PD_WAIT, 32'h0000_0100);
+  axi_write_full(ADDR_PD_WAIT, 32'h0000_0200, 4'hf, 4, 0, 0, ok);
+  axi_read_full(ADDR_PD_WAIT, 3, data, ok);
+  if (data !== 32'h0000_0200)
+    fail($sformatf("PD_WAIT %h after a write with late address", data));
+
+  // read and write of one register in one cycle
+  met = 1'b0;
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    axi_write(ADDR_PD_WAIT, 32'h0000_0300 + attempt);
+    write_data = 32'h0000_0400 + attempt;
+    fork
+      axi_write_full(ADDR_PD_WAIT, write_data, 4'hf, 0, 0, 0, ok);
+      axi_read_full(ADDR_PD_WAIT, 0, data, ok);
+    join
+    if (read_accept_cycle == write_accept_cycle) begin
+      met = 1'b1;
+      if (data !== 32'h0000_0300 + attempt)
+        fail($sformatf("read in the cycle of a write returned %h, expected the old value", data));
+    end else if (read_accept_cycle < write_accept_cycle && data !== 32'h0000_0300 + attempt) begin
+      fail($sformatf("read before a write returned %h", data));
+    end else if (read_accept_cycle > write_accept_cycle && data !== write_data) begin
+      fail($sformatf("read after a write returned %h", data));
+    end
+    check_register(ADDR_PD_WAIT, write_data);
+  end
+  if (!met)
+    fail("read and write never accepted in one cycle");
+
+  // power-down request acts at once
+  axi_write(ADDR_CTRL, 32'h0000_0118);
+  check_register(ADDR_STATUS, 32'h0000_0000, 32'h0000_0008);
+  wait_state(STATE_DOWN, 200, seen);
+  axi_write(ADDR_CTRL, 32'h0000_0018);
+  wait_on();
+
+  // max_iter 0 and 9 to 15 act as 8
+  sync_input();
+  frame_iterations[streaming_case.first] = 8;
+  frame_iterations[streaming_case.first + 1] = 8;
+  axi_write(ADDR_CTRL, 32'h0000_0000);
+  queue_frames(streaming_case.first, 1);
+  wait_sender(1000);
+  wait_drained(2000);
+  axi_write(ADDR_CTRL, 32'h0000_000c);
+  queue_frames(streaming_case.first + 1, 1);
+  wait_sender(1000);
+  wait_drained(2000);
+  check_all_output(2);
+  check_counters();
+  axi_write(ADDR_FRAMES, 0);
+  check_register(ADDR_FRAMES, 2);
+
+  // axi reset keeps the counters
+  axi_reset(4);
+  check_register(ADDR_CTRL, CTRL_RESET);
+  check_register(ADDR_PD_WAIT, PD_WAIT_RESET);
+  check_counters();
+endtask

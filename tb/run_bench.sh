@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# usage: tb/run_bench.sh [--four-state] [run ...]
+# The runs are built and run in Verilator. With --four-state they run in the
+# simulator that $SIM4 names instead, a command taking a file list after -f and
+# then plusargs, which tools/tools.mk sets. BENCH_ARGS adds plusargs to every
+# run (+seed=N, +verbose, +cases=DIR).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+four_state=0
+if [ "${1:-}" = "--four-state" ]; then
+  four_state=1
+  shift
+fi
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload streaming early_stop backpressure resets power rail midload config bist registers)
+fi
+period_ns=${PERIOD_NS:-7.518}
+build=build/tb
+mkdir -p "$build/logs"
+
+# sources, package first
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+{
+  echo "+define+FUNCTIONAL"
+  echo "rtl/gldpc_pkg.sv"
+  ls rtl/*.sv | grep -v '^rtl/gldpc_pkg.sv$'
+  echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  echo "tb/gldpc_tb.sv"
+} > "$build/sources.f"
+
+if [ $four_state -eq 0 ]; then
+  verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module gldpc_tb --Mdir "$build/obj" -o gldpc_tb -f "$build/sources.f" \
+    > "$build/logs/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -30 "$build/logs/build.log"
+    echo "bench build failed"
+    exit 1
+  fi
+  simulate() { "$build/obj/gldpc_tb" "$@"; }
+else
+  if [ -z "${SIM4:-}" ]; then
+    echo "SIM4 is not set: include tools/tools.mk or set it to the four-state simulator command"
+    exit 1
+  fi
+  simulate() { $SIM4 -f "$build/sources.f" "$@"; }
+fi
+
+# runs
+failed=0
+start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log="$build/logs/$run.log"
+  run_start=$(date +%s.%N)
+  simulate "+test=$run" ${BENCH_ARGS:-} "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    result=pass
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %-5s %6.2f s  %s\n' "$run" "$result" "$seconds" "$(grep -m1 'BENCH FAIL\|FIGURE' "$log")"
+done
+total=$(echo "$(date +%s.%N) - $start" | bc)
+printf 'total %.2f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
+[ $failed -eq 0 ]
