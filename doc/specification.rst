@@ -834,7 +834,8 @@ What a reset of one domain alone does:
 * rst_n alone: the strip's core_clk logic returns to its reset state, the
   sequencer to OFF: isolation on, decoder clock stopped, decoder reset
   asserted, so the partition is reset too. After the release the sequencer
-  powers the decoder up from OFF as usual. AXI registers keep their values. The
+  powers the decoder up from OFF as usual, or goes to DOWN if a power-down
+  request is still set in CTRL. AXI registers keep their values. The
   input stream discards beats through the next llr_last, because a frame may
   have been cut. An output frame that was being sent is dropped without a
   closing beat: the receiver drops its partial frame after a reset of the slice.
@@ -843,7 +844,8 @@ What a reset of one domain alone does:
   and the change acts on the next frame. Decoding and streaming go on.
 * decoder reset alone (power cycle or rail loss): the partition restarts.
   The strip discards input only if a frame was open at the input (see
-  `Always-on strip`_), and closes an open output frame with an aborted beat.
+  `Always-on strip`_), and answers every frame owed with one aborted
+  closing beat, the first also ending an output frame that was cut.
 
 No port accepts a transfer while the logic behind it is in reset: llr_ready
 is low while the core reset or the decoder reset is active, dec_valid is low
@@ -878,7 +880,7 @@ Power sequencing
 
 Sequencer states (core_clk, in the strip). Rail loss below means the
 synchronized output of the rail-loss flop; from every state other than OFF
-it leads to OFF.
+and DOWN it leads to OFF.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +894,7 @@ it leads to OFF.
      - stopped
      - asserted
      - on
-     - the rail-loss flop is clear, synchronized rail_good is high and no power-down request is pending (to RESET)
+     - a power-down request is pending (to DOWN); else the rail-loss flop is clear and synchronized rail_good is high (to RESET)
    * - RESET
      - running
      - asserted (8 cycles)
@@ -926,18 +928,25 @@ it leads to OFF.
 
 DOWN reports that the rail may drop (STATUS.rail_off_ok). The sequence into
 DOWN raises isolation, then stops the decoder clock, then asserts the
-decoder reset, one cycle apart. The wait bound (PD_WAIT register, core_clk
-cycles, default 4,096) is counted separately in STOP_IN and DRAIN. When it
-expires in STOP_IN, input stops at once and the partial input frame is
-abandoned. When it expires in DRAIN, every frame still owed is closed by
-the strip with an aborted beat.
+decoder reset, one cycle apart. OFF already holds all three, so with a
+request pending it goes to DOWN in one cycle. A request that is still set
+after rst_n (CTRL keeps its value) or after a rail loss during a power-down
+therefore ends in DOWN with rail_off_ok reported. The wait bound (PD_WAIT
+register, core_clk cycles, default 4,096) is counted separately in STOP_IN
+and DRAIN. When it expires in STOP_IN, input stops at once and the partial
+input frame is abandoned. When it expires in DRAIN, every frame still owed
+is closed by the strip with one aborted beat of its own, also a frame whose
+output has not begun, and the first of these beats ends a cut output frame.
 
 rail_good is asynchronous. Its fall sets the rail-loss flop asynchronously,
 which raises isolation at once. The sequencer follows the flop through a
-two-flop synchronizer and goes to OFF from any state. The flop is cleared in
-OFF, once the decoder reset has been asserted for a cycle, so a dip shorter
-than a clock period still resets the decoder. OFF is left only with the flop
-clear and synchronized rail_good high.
+two-flop synchronizer and goes to OFF from any state but DOWN, where the
+decoder is already held in reset. The flop is cleared in OFF, once the
+decoder reset has been asserted for a cycle, so a dip shorter than a clock
+period still resets the decoder. OFF is left for RESET only with the flop
+clear and synchronized rail_good high. A pending request takes OFF to DOWN
+whatever the flop holds, and a flop still set then is cleared in the OFF
+that follows the withdrawal.
 
 llr_ready and dec_valid at the ports change only on core_clk edges. They
 follow the synchronized rail-loss state, never the asynchronous flop. Every

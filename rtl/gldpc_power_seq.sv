@@ -102,7 +102,11 @@ module gldpc_power_seq (
     count_next = 16'd0;
     case (state)
       OFF: begin
-        if (rail_good_seen && !loss_seen && !pd_req_seen) begin
+        // with a request pending, go straight to DOWN, since the decoder is already reset, isolated and unclocked
+        if (pd_req_seen) begin
+          state_next = DOWN;
+          count_next = 16'd2;
+        end else if (rail_good_seen && !loss_seen) begin
           state_next = RESET;
         end
       end

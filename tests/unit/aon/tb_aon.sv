@@ -1366,11 +1366,117 @@ module tb_aon;
     expect_discarded(0, "DISCARDED");
   endtask
 
+  task automatic test_pd_cut_frame();
+    power_up();
+    axi_write(ADDR_PD_WAIT, 200);
+    ready_row_limit = 16;
+    ready_mode = READY_UNTIL_ROW;
+    send_frames(1);
+    wait_sent(2000);
+    wait (dec_valid && !dec_ready);
+    repeat (50) @(posedge clk);
+    expect_equal("rows taken before the stall", rx_row, 16);
+
+    // the wait bound cuts the only frame owed
+    axi_write(ADDR_CTRL, 32'h108);
+    wait_state(S_DOWN, 2 * 200 + 40, "power-down with the output stalled");
+    repeat (10) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    repeat (40) @(posedge clk);
+    expect_events('{-1}, "one closing beat for the one frame owed");
+    expect_closing_rows('{21}, "rows taken and held in the strip before the closing beat");
+    expect_register(ADDR_ABORTED, 1, "ABORTED");
+    expect_register(ADDR_FRAMES, 1, "FRAMES");
+    expect_register(ADDR_LAST_STATUS, 32'h0020, "LAST_STATUS of the closing beat");
+
+    // nothing more is queued while down, at a rail drop there or at the power-up
+    repeat (300) @(posedge clk);
+    rail_good = 1'b0;
+    repeat (40) @(posedge clk);
+    rail_good = 1'b1;
+    repeat (20) @(posedge clk);
+    expect_events('{-1}, "no second closing beat while down");
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up");
+    send_frames(1);
+    wait_frames(1, 5000);
+    expect_events('{-1, 1}, "frame after the closing beat");
+    expect_equal("sequence after the closing beat", rx_status[0][15:8], 1);
+    expect_register(ADDR_ABORTED, 1, "ABORTED after the power-up");
+    expect_register(ADDR_FRAMES, 2, "FRAMES after the power-up");
+    expect_discarded(0, "DISCARDED");
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #1000;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1000;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_pd_core_reset();
+    logic [31:0] value;
+    int clock_edges;
+    bit reset_released;
+    power_up();
+    send_frames(1);
+    wait_frames(1, 5000);
+    clock_edges = 0;
+    reset_released = 1'b0;
+
+    // a request written just before a core reset outlives it
+    axi_write(ADDR_CTRL, 32'h108);
+    pulse_core_reset();
+    fork
+      forever begin
+        @(posedge dut.decoder_clk);
+        clock_edges = clock_edges + 1;
+      end
+      forever begin
+        @(posedge dut.u_core.rst_n);
+        reset_released = 1'b1;
+      end
+    join_none
+    wait_state(S_DOWN, 20, "down after a core reset with the request pending");
+    repeat (4) @(posedge clk);
+    expect_true("rail_off_ok after the core reset", dut.rail_off_ok);
+    expect_register(ADDR_STATUS, 32'd6 | (32'd1 << 4) | (32'd1 << 5) | (32'd1 << 6), "STATUS down after the core reset");
+
+    // a core reset while down with the rail already off
+    rail_good = 1'b0;
+    repeat (20) @(posedge clk);
+    pulse_core_reset();
+    wait_state(S_DOWN, 20, "down after a core reset with the rail off");
+    repeat (4) @(posedge clk);
+    expect_register(ADDR_STATUS, 32'd6 | (32'd1 << 4) | (32'd1 << 5), "STATUS down with the rail off");
+    rail_good = 1'b1;
+    repeat (20) @(posedge clk);
+    expect_equal("down while the request stands", dut.u_power_seq.state, S_DOWN);
+    expect_true("rail_off_ok with the rail back", dut.rail_off_ok);
+    expect_equal("decoder clock edges since the first core reset", clock_edges, 0);
+    expect_true("decoder reset held since the first core reset", !reset_released);
+    disable fork;
+
+    // withdrawal powers up, and input is dropped through the next llr_last as after any rst_n
+    axi_write(ADDR_CTRL, 32'h008);
+    wait_state(S_ON, 60, "power-up after the request is withdrawn");
+    send_frames(2);
+    wait_frames(2, 10000);
+    expect_events('{0, 2}, "frames around the core resets");
+    expect_equal("sequence restarts after rst_n", rx_status[1][15:8], 0);
+    expect_register(ADDR_DISCARDED, FRAME_BEATS, "DISCARDED after the core resets");
+    expect_register(ADDR_ABORTED, 0, "ABORTED");
+  endtask
+
 `ifndef REAL_CORE
   task automatic test_clamp_window();
     int phases[3] = '{1500, 5000, 7300};
     logic [31:0] value;
-    bit down_seen;
+    bit drain_to_down;
+    bit off_seen;
+    int previous_state;
     foreach (phases[p]) begin
       for (int late = 0; late < 2; late++) begin
         power_up();
@@ -1383,17 +1489,26 @@ module tb_aon;
         axi_write(ADDR_CTRL, 32'h108);
         wait_state(S_DRAIN, 300, "drain");
         repeat (5) @(posedge clk);
-        down_seen = 1'b0;
+        drain_to_down = 1'b0;
+        off_seen = 1'b0;
+        previous_state = S_DRAIN;
         fork
-          begin
-            wait (int'(dut.u_power_seq.state) == S_DOWN);
-            down_seen = 1'b1;
+          forever begin
+            @(dut.u_power_seq.state);
+            if ((int'(dut.u_power_seq.state) == S_DOWN) && (previous_state == S_DRAIN)) begin
+              drain_to_down = 1'b1;
+            end
+            if (int'(dut.u_power_seq.state) == S_OFF) begin
+              off_seen = 1'b1;
+            end
+            previous_state = int'(dut.u_power_seq.state);
           end
         join_none
         clamp_window(phases[p], late[0]);
-        wait_state(S_OFF, 10, "off after the rail loss");
+        wait_state(S_DOWN, 10, "down after the rail loss, the request standing");
         repeat (20) @(posedge clk);
-        expect_true($sformatf("no DOWN from a caught sts_idle, phase %0d late %0d", phases[p], late), !down_seen);
+        expect_true("the rail loss led through OFF", off_seen);
+        expect_true($sformatf("no DOWN from a caught sts_idle, phase %0d late %0d", phases[p], late), !drain_to_down);
         disable fork;
         expect_equal("beats at the port", rx_beats, 0);
         expect_discarded(100, "DISCARDED counts only the abandoned beats");
@@ -1402,8 +1517,9 @@ module tb_aon;
         axi_read(ADDR_STATUS, value);
         expect_equal("STATUS bist bits after the window", value[10:8], 3'b010);
 
-        // the request still stands, so the decoder stays off until it is withdrawn
-        expect_equal("off while the request stands", dut.u_power_seq.state, S_OFF);
+        // the request still stands, so the decoder stays down until it is withdrawn
+        expect_equal("down while the request stands", dut.u_power_seq.state, S_DOWN);
+        expect_true("rail_off_ok while the request stands", dut.rail_off_ok);
         axi_write(ADDR_CTRL, 32'h008);
         wait_state(S_ON, 60, "power-up");
         expect_register(ADDR_BIST_FAIL, 32'h0204, "BIST_FAIL after the power cycle");
@@ -1436,6 +1552,8 @@ module tb_aon;
       "minimum_resets": test_minimum_resets();
       "held_last": test_held_last();
       "withdraw_early": test_withdraw_early();
+      "pd_cut_frame": test_pd_cut_frame();
+      "pd_core_reset": test_pd_core_reset();
 `ifndef REAL_CORE
       "bist": test_bist();
       "owed_rail": test_owed_rail();
