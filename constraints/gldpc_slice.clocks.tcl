@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 0.226 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.452 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
-set_clock_uncertainty -setup 0.226 -from [get_clocks axi_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -setup 0.226 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.452 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup 0.452 -from [get_clocks core_clk] -to [get_clocks axi_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -31,6 +31,7 @@ check-placed-core: $(BUILD)/gldpc_core/3_place.odb
 	  || { grep -v '^\[INFO' $(BUILD)/gldpc_core/check_placed.log | tail -40; exit 1; }
 	tail -1 $(BUILD)/gldpc_core/check_placed.log
 
-test-early: place-core place-slice
+# the partition on its placed DEF, the top, which CI does not place, on its synthesized netlist
+test-early: place-core synth-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
-	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/3_place.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/synth/gldpc_slice.v --out $(CI_OUT)/slice_early

@@ -14,6 +14,14 @@ output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func_on"
 sdc = ["constraints/gldpc_core.func_on.sdc"]
@@ -33,3 +41,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
+
+# the chip's TopMetal2 taps, each on the partition's nearest TopMetal1 strap of its net (slice coordinates less the strip's 83.16 um in y)
+[power]
+sources.VDD_DEC = [["TopMetal1", 381.72, 1229.445], ["TopMetal1", 1062.12, 1229.445], ["TopMetal1", 1742.52, 1229.445], ["TopMetal1", 2422.92, 1229.445]]
+sources.VSS = [["TopMetal1", 495.12, 791.91], ["TopMetal1", 1402.32, 791.91], ["TopMetal1", 2309.52, 791.91]]
+
+# the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
+[decks]
+extra_rules = false

@@ -7,6 +7,28 @@ synth = "build/flow/gldpc_slice/synth/gldpc_slice.v"
 def = "build/flow/gldpc_slice/final/gldpc_slice.def"
 gds = "build/flow/gldpc_slice/final/gldpc_slice.gds"
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func_on", "func_off"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func_on"
 sdc = ["constraints/gldpc_slice.func_on.sdc"]
@@ -47,5 +69,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
+# the chip's TopMetal2 taps, each on the nearest TopMetal1 strap of its net: the strip's own straps
+# in the middle of the strip, the partition's supply pins elsewhere
 [power]
 workload = "test=streaming"
+sources.VDD_AON = [["TopMetal1", 362.82, 41.58], ["TopMetal1", 1043.22, 41.58], ["TopMetal1", 1723.62, 41.58], ["TopMetal1", 2479.62, 41.58]]
+sources.VSS = [["TopMetal1", 495.12, 41.58], ["TopMetal1", 1402.32, 41.58], ["TopMetal1", 2309.52, 41.58], ["TopMetal1", 495.12, 875.07], ["TopMetal1", 1402.32, 875.07], ["TopMetal1", 2309.52, 875.07]]
+sources.VDD_DEC = [["TopMetal1", 381.72, 1312.605], ["TopMetal1", 1062.12, 1312.605], ["TopMetal1", 1742.52, 1312.605], ["TopMetal1", 2422.92, 1312.605]]
+
+# the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
+[decks]
+extra_rules = false
