@@ -136,7 +136,7 @@ Ports of gldpc_slice
      - in/out
      - 10
      - shift
-     - chains 0 to 7 in the partition, 8 (clk) and 9 (axi_aclk) in the strip
+     - chains 0 to 7 in the partition, 8 (clk) and 9 (axi_aclk) in the strip; scan_out[7:0] are low while scan_mode is low
 
 Streams
 -------

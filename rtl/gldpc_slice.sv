@@ -363,6 +363,7 @@ module gldpc_slice (
   );
 
   // chains 8 and 9 are stitched in the strip after placement
-  assign scan_out = {2'b00, clamp_scan_out};
+  // the partition's chains end in flops without reset, so their outputs are held low outside scan mode
+  assign scan_out = {2'b00, clamp_scan_out & {8{scan_mode}}};
 
 endmodule
