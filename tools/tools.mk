@@ -6,3 +6,4 @@ export SIM SIM4
 SIM4_CHECKS ?= poppy sim --threads 1 --build-threads 2
 SIM4_NETLIST ?= -nospecify
 export SIM4_CHECKS SIM4_NETLIST
+include tools/equiv.mk
