@@ -23,7 +23,7 @@ test-bench:
 	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
 
 # the flow through global placement of the partition, its checks and its equivalence
-test-flow: place-core check-core check-placed-core check-cases
+test-flow: place-core check-core check-placed-core check-cases equiv-core equiv-core-fault
 
 check-placed-core: $(BUILD)/gldpc_core/3_place.odb
 	LEVEL=gldpc_core DEF=$(BUILD)/gldpc_core/3_place.def SDC=$(CORE_SDC) \
