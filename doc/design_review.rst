@@ -102,8 +102,8 @@ Second review of the plan
    * - S2
      - medium
      - With one-read tile checks, every single-parity row has 32 tile checks on six segment pairs, so at least 2,240 weight-4 codewords exist with any slot table.
-     - Tile checks span a tile group of two consecutive reads and take one bit of each of sixteen rows; each tile offset k has its own row map.
-     - Model low-weight search; counts in the specification, Code properties.
+     - Tile checks span a tile group of two consecutive reads and take one bit of each of sixteen rows; each tile offset k has its own row map. The weight-4 count falls from 8,562 (one valid table of the one-read construction) to 2,376; the minimum distance stays 4.
+     - Model low-weight search (``python3 -m model.properties``); counts in the specification, Code properties.
    * - S3
      - medium
      - rail_good clears llr_ready in the framer's setup window.
@@ -165,8 +165,8 @@ Review of the changed specification
    * - C6
      - medium
      - Eight segment pairs per group word on eight tile checks force at least four repeated pairs per group, so at least 128 weight-4 codewords remain.
-     - The bound is stated; the construction search minimizes the count.
-     - Model low-weight search.
+     - The bound is stated. Groups (m, q) and (m+4, q) hold the same sixteen rows, which raises the floor of this construction to 1,664; the search reached 2,376. Row maps with f_{q+4} other than f_q + 4 are not yet explored and are listed open.
+     - Model low-weight search and the rule checks in ``model/tests``.
    * - C7
      - medium
      - Early stop at iteration 1 can end issue between the two halves of a tile group.
