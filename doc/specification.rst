@@ -378,7 +378,7 @@ Row check: offset min-sum
 -------------------------
 
 For the inputs x_1 to x_n of one single-parity check (n = 16), with
-a_j = |x_j| and s_j = 1 when x_j < 0:
+a_j = abs(x_j) and s_j = 1 when x_j < 0:
 
 * min1 = smallest a_j; idx = the lowest j with a_j = min1;
   min2 = smallest a_j over j != idx.
@@ -401,7 +401,7 @@ y_p = 1 is zero (5-bit syndrome S) and the XOR of all y_p is zero (parity Q).
 
 Decoding of one check:
 
-1. h_p = 1 when x_p < 0; a_p = |x_p|.
+1. h_p = 1 when x_p < 0; a_p = abs(x_p).
 2. The two least reliable positions: l1 = position of the smallest a_p, l2 =
    position of the smallest a_p over p != l1 (ties go to the lower p).
 3. Four test patterns t = 0 to 3 flip y = h XOR (t[0] at l1) XOR (t[1] at l2).
@@ -419,7 +419,8 @@ Decoding of one check:
    D_p = M'_p - M* + a_p when d_p != h_p. The output is sat7(+D_p) if
    d_p = 0 and sat7(-D_p) if d_p = 1.
 
-BETA is given in the construction tables.
+BETA is given in the construction tables. D_p can be negative, so an
+output can point against its own decision; the rule is applied as written.
 
 Decisions and syndrome
 ----------------------
@@ -570,13 +571,13 @@ Memories
      - Organization
    * - LLR bank
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - u_llr_bank[0..7]
+     - u_memories.u_llr_bank_0 to _7
      - frame buffer f (0, 1) uses banks 4f to 4f+3; bank 4f+j holds columns
        16j to 16j+15 of every row, address = row, LLR n of the word in bits
        4n+3:4n (column 16j+n)
    * - Message bank
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - u_msg_bank[0..7]
+     - u_memories.u_msg_bank_0 to _7
      - address {parity, region, row}; word k of row x in bank (x+k) mod 8;
        message of lane i in bits 4i+3:4i
 
@@ -950,7 +951,7 @@ that follows the withdrawal.
 
 llr_ready and dec_valid at the ports change only on core_clk edges. They
 follow the synchronized rail-loss state, never the asynchronous flop. Every
-partition output (the output beats and the sts_ and bist_ signals) passes a
+partition output (the output beats and the ``sts_`` and ``bist_`` signals) passes a
 delay line in the strip one stage longer than the synchronizer, and what
 entered it in the cycle before the synchronized rail-loss state rose, or
 later, is dropped, so a beat or pulse caught by the clamp in its setup
