@@ -28,7 +28,7 @@ add_pst_state func_off -pst slice_states -state {ON OFF GND}
 # isolation of every partition output, built in the RTL as gates on VDD_AON (gldpc_clamp)
 set_isolation iso_dec_low -domain PD_DEC -applies_to outputs \
   -isolation_power_net VDD_AON -isolation_ground_net VSS -clamp_value 0 \
-  -elements {u_core/llr_ready u_core/dec_data u_core/dec_valid u_core/dec_last u_core/dec_status u_core/sts_frame_done u_core/sts_converged u_core/sts_discard u_core/bist_busy u_core/bist_done u_core/bist_fail u_core/scan_out}
+  -elements {u_core/llr_ready u_core/dec_data u_core/dec_valid u_core/dec_last u_core/dec_status u_core/sts_discard u_core/bist_busy u_core/bist_done u_core/bist_fail u_core/scan_out}
 set_isolation_control iso_dec_low -domain PD_DEC \
   -isolation_signal u_isolation_driver/X -isolation_sense high -location parent
 

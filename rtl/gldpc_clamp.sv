@@ -5,10 +5,8 @@ module gldpc_clamp (
   input  logic [63:0] core_dec_data,
   input  logic        core_dec_valid,
   input  logic        core_dec_last,
-  input  logic [15:0] core_dec_status,
+  input  logic [7:0]  core_dec_status,
   input  logic        core_sts_idle,
-  input  logic        core_sts_frame_done,
-  input  logic        core_sts_converged,
   input  logic        core_sts_discard,
   input  logic        core_bist_busy,
   input  logic        core_bist_done,
@@ -19,10 +17,8 @@ module gldpc_clamp (
   output logic [63:0] dec_data,
   output logic        dec_valid,
   output logic        dec_last,
-  output logic [15:0] dec_status,
+  output logic [7:0]  dec_status,
   output logic        sts_idle,
-  output logic        sts_frame_done,
-  output logic        sts_converged,
   output logic        sts_discard,
   output logic        bist_busy,
   output logic        bist_done,
@@ -39,9 +35,7 @@ module gldpc_clamp (
   assign dec_data = core_dec_data & {64{pass}};
   assign dec_valid = core_dec_valid & pass;
   assign dec_last = core_dec_last & pass;
-  assign dec_status = core_dec_status & {16{pass}};
-  assign sts_frame_done = core_sts_frame_done & pass;
-  assign sts_converged = core_sts_converged & pass;
+  assign dec_status = core_dec_status & {8{pass}};
   assign sts_discard = core_sts_discard & pass;
   assign bist_busy = core_bist_busy & pass;
   assign bist_done = core_bist_done & pass;

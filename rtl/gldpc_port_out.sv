@@ -5,7 +5,7 @@ module gldpc_port_out (
   input  logic [63:0] core_dec_data,
   input  logic        core_dec_valid,
   input  logic        core_dec_last,
-  input  logic [15:0] core_dec_status,
+  input  logic [7:0]  core_dec_status,
   output logic        core_dec_ready,
 
   output logic [63:0] dec_data,

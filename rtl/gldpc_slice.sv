@@ -74,8 +74,6 @@ module gldpc_slice (
   logic        core_dec_last;
   logic [15:0] core_dec_status;
   logic        core_sts_idle;
-  logic        core_sts_frame_done;
-  logic        core_sts_converged;
   logic        core_sts_discard;
   logic        core_bist_busy;
   logic        core_bist_done;
@@ -87,10 +85,8 @@ module gldpc_slice (
   logic [63:0] clamp_dec_data;
   logic        clamp_dec_valid;
   logic        clamp_dec_last;
-  logic [15:0] clamp_dec_status;
+  logic [7:0]  clamp_dec_status;
   logic        clamp_sts_idle;
-  logic        clamp_sts_frame_done;
-  logic        clamp_sts_converged;
   logic        clamp_sts_discard;
   logic        clamp_bist_busy;
   logic        clamp_bist_done;
@@ -207,8 +203,8 @@ module gldpc_slice (
     .cfg_max_iter   (cfg_max_iter),
     .cfg_early_stop (cfg_early_stop),
     .sts_idle       (core_sts_idle),
-    .sts_frame_done (core_sts_frame_done),
-    .sts_converged  (core_sts_converged),
+    .sts_frame_done (),
+    .sts_converged  (),
     .sts_discard    (core_sts_discard),
     .bist_start     (bist_start),
     .bist_busy      (core_bist_busy),
@@ -225,10 +221,8 @@ module gldpc_slice (
     .core_dec_data       (core_dec_data),
     .core_dec_valid      (core_dec_valid),
     .core_dec_last       (core_dec_last),
-    .core_dec_status     (core_dec_status),
+    .core_dec_status     (core_dec_status[7:0]),
     .core_sts_idle       (core_sts_idle),
-    .core_sts_frame_done (core_sts_frame_done),
-    .core_sts_converged  (core_sts_converged),
     .core_sts_discard    (core_sts_discard),
     .core_bist_busy      (core_bist_busy),
     .core_bist_done      (core_bist_done),
@@ -240,8 +234,6 @@ module gldpc_slice (
     .dec_last            (clamp_dec_last),
     .dec_status          (clamp_dec_status),
     .sts_idle            (clamp_sts_idle),
-    .sts_frame_done      (clamp_sts_frame_done),
-    .sts_converged       (clamp_sts_converged),
     .sts_discard         (clamp_sts_discard),
     .bist_busy           (clamp_bist_busy),
     .bist_done           (clamp_bist_done),
