@@ -38,7 +38,7 @@ mkdir -p "$out/empty"
 FLAT_CORE_SPEF=$out/empty case_fails missing_spef "$out/empty/$corner.spef"
 
 # both clocks faster than the specification's
-FLAT_SDC=tests/flat/short_period.sdc case_fails short_period setup
+FLAT_SDC=tests/cases/flat/short_period.sdc case_fails short_period setup
 
 # an output without its delay, and the partition's dec_valid net taken out of its parasitics
 mkdir -p "$out/broken_spef"
@@ -52,6 +52,6 @@ if cmp -s "$core_spef/$corner.spef" "$out/broken_spef/$corner.spef"; then
   echo "FAIL flat fault: dec_valid is not in $core_spef/$corner.spef"
   exit 1
 fi
-FLAT_SDC=tests/flat/no_output_delay.sdc FLAT_CORE_SPEF=$out/broken_spef case_fails broken_inputs unconstrained unannotated
+FLAT_SDC=tests/cases/flat/no_output_delay.sdc FLAT_CORE_SPEF=$out/broken_spef case_fails broken_inputs unconstrained unannotated
 
 exit $status
