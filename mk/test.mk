@@ -35,3 +35,17 @@ check-placed-core: $(BUILD)/gldpc_core/3_place.odb
 test-early: place-core synth-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
 	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/synth/gldpc_slice.v --out $(CI_OUT)/slice_early
+
+# every level to GDS and the full sign-off, then the project's own checks on the final layouts
+FINAL_CORE = $(BUILD)/gldpc_core/final/gldpc_core.def
+FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
+
+signoff: final-core views-core final-slice
+	$(SIGNOFF) run signoff/gldpc_core.toml
+	$(SIGNOFF) run signoff/gldpc_slice.toml
+	$(MAKE) check-flat
+	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
+	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
+	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
+	SIM="$(SIM)" tests/clamp/run_clamp.sh
+	$(MAKE) check-gldpc_core check-gldpc_slice
