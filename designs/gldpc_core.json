@@ -51,7 +51,17 @@
     "seconds": 40,
     "instance": "dut.u_core",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=streaming",
+      "+test=early_stop",
+      "+test=backpressure +seed=1",
+      "+test=resets +seed=1",
+      "+test=power",
+      "+test=rail",
+      "+test=midload",
+      "+test=config",
+      "+test=bist",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
