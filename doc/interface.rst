@@ -154,9 +154,12 @@ The slice never drops a complete input frame silently. After rst_n it
 accepts and discards input beats through the next llr_last, because a frame
 may have been cut; the first frame sent after rst_n is therefore the second
 one that ends. A power cycle or rail loss restarts the decoder: every
-complete frame that was accepted but not yet sent is answered, in order, by
-one closing beat (dec_last high, data zero, aborted set, iterations zero),
-which also ends a frame whose output was cut. Input that was cut mid-frame
+complete frame that had passed into the partition but was not yet sent is
+answered, in order, by one closing beat (dec_last high, data zero, aborted
+set, iterations zero), which also ends a frame whose output was cut. A frame
+whose llr_last is taken at the port on the edge just before a rail loss
+never reaches the partition; it is discarded whole and counted in DISCARDED,
+with no closing beat. Input that was cut mid-frame
 is discarded through the next llr_last and counted in DISCARDED. A beat
 offered at the output port stays offered until it is taken, whatever the
 rail does.

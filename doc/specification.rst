@@ -993,8 +993,8 @@ beat with llr_last. After rst_n, and after a decoder reset while the bit is
 set, the strip accepts and drops input beats through the next llr_last and
 counts each in DISCARDED. It does so only while the sequencer is in ON or
 STOP_IN. A partial input frame cut by a decoder reset or by the wait bound
-produces no output, and its beats that had already been passed on are not
-counted.
+produces no output, and every one of its beats is counted in DISCARDED,
+those already passed on included.
 
 On the output side the strip counts the frames owed: complete input frames
 passed to the partition (an accepted llr_last beat) less frames whose

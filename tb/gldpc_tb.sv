@@ -22,6 +22,8 @@ module gldpc_tb;
   localparam logic [31:0] PD_WAIT_RESET = 32'h00001000;
 
   localparam int STATE_ON = 3;
+  localparam int STATE_STOP_IN = 4;
+  localparam int STATE_DRAIN = 5;
   localparam int STATE_DOWN = 6;
 
   // ports
@@ -245,6 +247,7 @@ module gldpc_tb;
       fail("unknown axi handshake");
   end
 
+  `include "tb/gldpc_tb_model.svh"
   `include "tb/gldpc_tb_runs.svh"
 
   initial begin
@@ -284,8 +287,9 @@ module gldpc_tb;
     assemble_clean = 1'b0;
     input_beats = 0;
     llr_last_cycle = 0;
+    queued_cycle = -1;
     output_frames = 0;
-    lost_frames = 0;
+    owed_total = 0;
     hold_pending = 1'b0;
     hold_epoch = 0;
     reset_epoch = 0;

@@ -139,8 +139,6 @@ endtask
 task automatic check_all_output(input int expected_frames);
   if (output_frames != expected_frames)
     fail($sformatf("%0d frames decoded, expected %0d", output_frames, expected_frames));
-  if (lost_frames != 0)
-    fail($sformatf("%0d frames lost", lost_frames));
 endtask
 
 // workload
@@ -184,12 +182,139 @@ task automatic run_streaming();
   check_counters();
 endtask
 
+// noisy frames, decoded by the bench model
+
+function automatic real gaussian();
+  real first;
+  real second;
+
+  first = (real'($urandom) + 1.0) / 4294967296.0;
+  second = real'($urandom) / 4294967296.0;
+  return $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second);
+endfunction
+
+// BPSK over AWGN from a codeword of the vectors, LLR = floor(8 y + 0.5)
+task automatic make_frame(input int frame, input int codeword, input real ebn0_db);
+  real sigma;
+  real received;
+  int llr;
+  bit value;
+
+  sigma = $sqrt(1.0 / (2.0 * (3329.0 / 4096.0) * (10.0 ** (ebn0_db / 10.0))));
+  for (int beat = 0; beat < frame_beats; beat++)
+    for (int j = 0; j < check_size; j++) begin
+      value = out_table[codeword * 64 + beat / 4][16 * (beat % 4) + j];
+      received = (value ? -1.0 : 1.0) + sigma * gaussian();
+      llr = int'($floor(8.0 * received + 0.5));
+      if (llr > 7)
+        llr = 7;
+      if (llr < -8)
+        llr = -8;
+      llr_table[frame * 256 + beat][4 * j +: 4] = 4'(llr);
+    end
+endtask
+
+function automatic void set_llr(input int frame, input int row, input int column, input int llr);
+  llr_table[frame * 256 + 4 * row + column / 16][4 * (column % 16) +: 4] = 4'(llr);
+endfunction
+
+// Every Hamming check of an all-zero word gets two errors. The least reliable
+// bit is correct and lies in the upper block of one merge level (2 to 16
+// positions), and the second, an error, ties with a correct bit of that block.
+// The word is corrected in one row pass only when the tie goes to the lower
+// position.
+task automatic make_chase_frame(input int frame);
+  int span;
+  int base;
+  int column;
+  int other;
+
+  for (int beat = 0; beat < frame_beats; beat++)
+    llr_table[frame * 256 + beat] = {16{4'h7}};
+  for (int check = 0; check < 2 * half_side; check++) begin
+    span = 2 << ((check / 2) % 4);
+    base = 2 * span * ((check / 8) % (16 / span));
+    column = 32 * (check % 2);
+    other = (span == 16) ? base ^ 8 : base ^ 16;
+    set_llr(frame, check / 2, column + base, -2);
+    set_llr(frame, check / 2, column + base + span, 1);
+    set_llr(frame, check / 2, column + base + span + 1, 2);
+    set_llr(frame, check / 2, column + other, -3);
+  end
+endtask
+
+int noisy_frames;
+int noisy_iterations [0:8];
+
+typedef struct {
+  int max_iter;
+  bit early_stop;
+  real ebn0_db;
+  int count;
+} noisy_batch_t;
+
+noisy_batch_t noisy_batches [5] = '{
+  '{max_iter: 8, early_stop: 1'b1, ebn0_db: 4.5, count: 6},
+  '{max_iter: 8, early_stop: 1'b0, ebn0_db: 3.0, count: 6},
+  '{max_iter: 3, early_stop: 1'b1, ebn0_db: 5.0, count: 3},
+  '{max_iter: 2, early_stop: 1'b0, ebn0_db: 6.0, count: 2},
+  '{max_iter: 1, early_stop: 1'b1, ebn0_db: 5.0, count: 2}
+};
+
+task automatic decode_noisy(input int max_iter, input bit early_stop, input real ebn0_db, input int count);
+  int frame;
+  int codeword;
+
+  set_ctrl(max_iter, early_stop);
+  for (int index = 0; index < count; index++) begin
+    if (frames_loaded >= FRAME_LIMIT) begin
+      fail("no room for another noisy frame");
+      return;
+    end
+    frame = frames_loaded++;
+    codeword = streaming_case.first + $urandom_range(streaming_case.count - 1);
+    make_frame(frame, codeword, ebn0_db);
+    run_model(frame, max_iter, early_stop);
+    for (int x = 0; x < side; x++)
+      out_table[frame * 64 + x] = model_rows[x];
+    status_table[frame] = model_status;
+    frame_iterations[frame] = int'(model_status[3:0]);
+    frame_converged[frame] = model_status[4];
+    noisy_iterations[frame_iterations[frame]]++;
+    noisy_frames++;
+    queue_frames(frame, 1);
+  end
+  wait_sender(count * 1500);
+  wait_drained(3000);
+endtask
+
+task automatic decode_chase_frame();
+  int frame;
+
+  set_ctrl(1, 1'b1);
+  frame = frames_loaded++;
+  make_chase_frame(frame);
+  run_model(frame, 1, 1'b1);
+  if (model_status !== 16'h0011)
+    fail($sformatf("bench: Hamming tie frame gives status %h in the model, not 0011", model_status));
+  for (int x = 0; x < side; x++)
+    out_table[frame * 64 + x] = model_rows[x];
+  status_table[frame] = model_status;
+  frame_iterations[frame] = 1;
+  frame_converged[frame] = 1'b1;
+  queue_frames(frame, 1);
+  wait_sender(1500);
+  wait_drained(3000);
+endtask
+
 // early stop, iteration limits and uncorrectable frames, one configuration per frame
 
 task automatic run_early_stop();
   int total;
+  int spread;
 
-  watchdog_limit = 30000;
+  watchdog_limit = 60000;
+  check_model();
   startup();
   dec_ready = 1'b1;
   total = 0;
@@ -209,6 +334,26 @@ task automatic run_early_stop();
   check_counters();
   if (model_uncorrected == 0)
     fail("no uncorrected frame seen");
+
+  // noisy frames near the threshold, mixed limits
+  noisy_frames = 0;
+  foreach (noisy_iterations[index])
+    noisy_iterations[index] = 0;
+  foreach (noisy_batches[index])
+    decode_noisy(noisy_batches[index].max_iter, noisy_batches[index].early_stop, noisy_batches[index].ebn0_db,
+                 noisy_batches[index].count);
+  total += noisy_frames;
+  decode_chase_frame();
+  total++;
+  check_all_output(total);
+  check_counters();
+  spread = 0;
+  foreach (noisy_iterations[index])
+    if (noisy_iterations[index] > 0)
+      spread++;
+  $display("noisy frames by iterations: %p", noisy_iterations);
+  if (spread < 4)
+    fail($sformatf("noisy frames stopped at only %0d iteration counts", spread));
 endtask
 
 // random output backpressure and input gaps
@@ -303,7 +448,6 @@ task automatic run_resets();
 
   // decoder reset through a power cycle in mid-traffic, losing nothing
   frames_before = output_frames;
-  lost_frames = 0;
   queue_frames(streaming_case.first + 6, 2);
   wait_input_beats(input_beats + 100, 1000);
   set_ctrl(8, 1'b1, 1'b1);
@@ -316,7 +460,7 @@ task automatic run_resets();
   wait_on();
   wait_sender(3000);
   wait_drained(2000);
-  if (output_frames != frames_before + 2 || lost_frames != 0)
+  if (output_frames != frames_before + 2 || model_aborted != 0)
     fail("frames lost across a power cycle");
   check_counters();
 
@@ -421,6 +565,7 @@ task automatic run_power();
   longint seen;
   int beats;
   int frame;
+  int unsigned aborted;
 
   watchdog_limit = 30000;
   startup();
@@ -472,11 +617,15 @@ task automatic run_power();
   check_all_output(5);
   check_counters();
 
-  // power-down with the output stalled, closed by the wait bound
+  // power-down with the output stalled, closed by the wait bound: the cut
+  // frame and the frame behind it each get a closing beat
   stall_after_beats = 10;
   queue_frames(frame + 6, 2);
   wait_sender(3000);
   wait_cycles(300);
+  aborted = model_aborted;
+  if (expected_queue.size() != 2)
+    fail($sformatf("%0d frames owed before the power-down, expected 2", expected_queue.size()));
   set_ctrl(8, 1'b1, 1'b1);
   start = cycle;
   wait_state(STATE_DOWN, 1500, seen);
@@ -486,15 +635,15 @@ task automatic run_power();
   stall_after_beats = -1;
   dec_ready = 1'b1;
   wait_cycles(40);
-  if (closing_required)
-    fail("no closing beat for the stalled output frame");
+  if (owed_frames() > 0)
+    fail($sformatf("%0d owed frames not closed at DOWN", owed_frames()));
   set_ctrl(8, 1'b1, 1'b0);
   wait_on();
   queue_frames(frame, 1);
   wait_sender(2000);
   wait_drained(2000);
-  if (model_aborted == 0)
-    fail("stalled frame not closed as aborted");
+  if (model_aborted != aborted + 2)
+    fail($sformatf("%0d frames closed as aborted, expected 2", model_aborted - aborted));
   check_counters();
 
   // power-down request withdrawn without a rail drop
@@ -502,13 +651,62 @@ task automatic run_power();
   wait_state(STATE_DOWN, 500, seen);
   set_ctrl(8, 1'b1, 1'b0);
   wait_on();
-  lost_frames = 0;
   beats = output_frames;
   queue_frames(frame + 1, 1);
   wait_sender(2000);
   wait_drained(2000);
-  if (output_frames != beats + 1 || lost_frames != 0)
+  if (output_frames != beats + 1)
     fail("no frame decoded after a withdrawn power-down");
+  check_counters();
+
+  // request withdrawn while an input frame is open, then rail loss there with
+  // the request still set, which ends in DOWN
+  axi_write(ADDR_PD_WAIT, 32'h0000_ffff);
+  send_beats(frame + 2, 0, 60, 255);
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_STOP_IN, 200, seen);
+  wait_cycles(50);
+  check_register(ADDR_STATUS, STATE_STOP_IN, 32'h0000_0007);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_STOP_IN, 200, seen);
+  rail_drop(period_ns * 0.5, 30);
+  wait_state(STATE_DOWN, 500, seen);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  send_beats(frame + 2, 60, 196, 255);
+  queue_frames(frame + 3, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  check_counters();
+
+  // request withdrawn while the output is stalled, then rail loss there
+  stall_after_beats = 10;
+  queue_frames(frame + 4, 1);
+  wait_sender(2000);
+  wait_cycles(300);
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DRAIN, 200, seen);
+  wait_cycles(50);
+  check_register(ADDR_STATUS, STATE_DRAIN, 32'h0000_0007);
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  set_ctrl(8, 1'b1, 1'b1);
+  wait_state(STATE_DRAIN, 200, seen);
+  aborted = model_aborted;
+  rail_drop(period_ns * 0.5, 30);
+  stall_after_beats = -1;
+  dec_ready = 1'b1;
+  wait_state(STATE_DOWN, 500, seen);
+  wait_cycles(40);
+  if (model_aborted != aborted + 1)
+    fail("stalled frame not closed after rail loss in the drain");
+  set_ctrl(8, 1'b1, 1'b0);
+  wait_on();
+  queue_frames(frame + 5, 1);
+  wait_sender(2000);
+  wait_drained(2000);
   check_counters();
 endtask
 
@@ -526,6 +724,9 @@ endtask
 
 task automatic run_rail();
   int frames_before;
+  int unsigned discarded;
+  int unsigned aborted;
+  int owed;
   real phases [3];
 
   watchdog_limit = 30000;
@@ -544,13 +745,13 @@ task automatic run_rail();
   #(period_ns * 0.4);
   rail_good = 1'b1;
   wait_cycles(200);
-  if (closing_required)
-    fail("no closing beat after a short rail dip");
+  if (owed_frames() > 0)
+    fail($sformatf("%0d owed frames not closed after a short rail dip", owed_frames()));
   wait_on();
   wait_sender(3000);
   wait_drained(2000);
-  if (model_aborted != 1)
-    fail("short rail dip did not reset the decoder");
+  if (owed_total == 0 || model_aborted != owed_total)
+    fail($sformatf("%0d frames closed after a short rail dip, %0d owed", model_aborted, owed_total));
   if (output_frames == frames_before)
     fail("no frame decoded after the dip");
   check_counters();
@@ -579,16 +780,81 @@ task automatic run_rail();
     join
     dec_ready = 1'b1;
     wait_cycles(40);
-    if (closing_required)
-      fail("no closing beat after rail loss during output");
+    if (owed_frames() > 0)
+      fail($sformatf("%0d owed frames not closed after rail loss during output", owed_frames()));
     wait_on();
     wait_sender(3000);
     wait_drained(2000);
     if (output_frames == frames_before)
       fail("no frame decoded after rail loss");
   end
-  if (model_aborted != 4)
-    fail($sformatf("%0d aborted frames, expected 4", model_aborted));
+  if (model_aborted != owed_total)
+    fail($sformatf("%0d frames closed as aborted, %0d owed", model_aborted, owed_total));
+  check_counters();
+
+  // rail bouncing during the power-up sequence, in each of its cycles
+  for (int delay = 2; delay < 18; delay++) begin
+    rail_drop(period_ns * 0.3, 10);
+    wait_cycles(delay);
+    rail_drop(period_ns * 0.6, 10);
+    wait_on();
+  end
+  frames_before = output_frames;
+  queue_frames(streaming_case.first + 3, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  if (output_frames != frames_before + 1)
+    fail("no frame decoded after the rail bounced");
+  check_counters();
+
+  // rail loss just after the edge that takes llr_last, so the frame never
+  // reaches the decoder and is discarded whole without a closing beat
+  frames_before = output_frames;
+  discarded = model_discarded;
+  queue_frames(streaming_case.first, 1);
+  wait_input_beats(input_beats + 256, 2000);
+  rail_good = 1'b0;
+  note_decoder_reset();
+  wait_cycles(30);
+  rail_good = 1'b1;
+  wait_on();
+  queue_frames(streaming_case.first + 1, 1);
+  wait_sender(2000);
+  wait_drained(2000);
+  if (model_discarded != discarded + 256 || output_frames != frames_before + 1)
+    fail("frame cut in the port flop by rail loss not discarded whole");
+  check_counters();
+
+  // rail loss while a frame decodes and no output has begun
+  set_ctrl(8, 1'b0);
+  aborted = model_aborted;
+  queue_frames(streaming_case.first + 2, 1);
+  wait_input_beats(input_beats + 256, 2000);
+  wait_cycles(300);
+  rail_drop(period_ns * 0.4, 30);
+  wait_cycles(40);
+  if (model_aborted != aborted + 1)
+    fail("frame decoding at a rail loss not closed by one aborted beat");
+  set_ctrl(8, 1'b1);
+  wait_on();
+
+  // rail loss with the output stopped and every buffer full
+  aborted = model_aborted;
+  dec_ready = 1'b0;
+  queue_frames(streaming_case.first + 3, 4);
+  wait_cycles(2500);
+  owed = expected_queue.size();
+  if (owed < 2)
+    fail($sformatf("only %0d frames owed with the output stopped", owed));
+  rail_drop(period_ns * 0.7, 30);
+  wait_cycles(20);
+  dec_ready = 1'b1;
+  wait_cycles(40);
+  if (model_aborted != aborted + owed)
+    fail($sformatf("%0d of %0d owed frames closed", model_aborted - aborted, owed));
+  wait_on();
+  wait_sender(4000);
+  wait_drained(3000);
   check_counters();
 endtask
 
@@ -624,7 +890,6 @@ task automatic run_midload();
 
   // power-down request at beat 100, the frame completing
   frames_before = output_frames;
-  lost_frames = 0;
   queue_frames(first + 5, 2);
   wait_input_beats(input_beats + 100, 2000);
   set_ctrl(8, 1'b1, 1'b1);
@@ -633,12 +898,13 @@ task automatic run_midload();
   wait_on();
   wait_sender(2000);
   wait_drained(2000);
-  if (output_frames != frames_before + 2 || lost_frames != 0)
+  if (output_frames != frames_before + 2)
     fail("frames lost across a power cycle in mid-load");
   check_counters();
 
   // malformed frames, short then long
   send_beats(first + 7, 0, 100, 99);
+  send_beats(first + 7, 0, 27, 26);
   send_beats(first + 7, 0, 300, 299);
   frames_before = output_frames;
   queue_frames(first + 7, 1);

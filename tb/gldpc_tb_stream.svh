@@ -10,7 +10,7 @@ typedef struct {
   int frame;
   int iterations;
   bit converged;
-  bit droppable;
+  bit owed;
 } expected_frame_t;
 
 expected_frame_t expected_queue[$];
@@ -36,15 +36,15 @@ int assemble_count;
 bit assemble_clean;
 int input_beats;
 longint llr_last_cycle;
+longint queued_cycle;
 
 // output side
 logic [63:0] output_beats [0:63];
 longint output_beat_cycle [0:63];
 int output_count;
 int output_frames;
-int lost_frames;
-bit closing_allowed;
-bit closing_required;
+bit closing_started;
+int unsigned owed_total;
 longint first_beat_cycles[$];
 int frame_iterations [0:FRAME_LIMIT-1];
 bit frame_converged [0:FRAME_LIMIT-1];
@@ -66,8 +66,8 @@ task automatic clear_model();
   model_last_status = '0;
   model_sequence = '0;
   output_count = 0;
-  closing_allowed = 1'b0;
-  closing_required = 1'b0;
+  closing_started = 1'b0;
+  owed_total = 0;
 endtask
 
 // input driver
@@ -126,7 +126,8 @@ function automatic void input_beat(int frame, int beat, bit last);
           if (verbose)
             $display("cycle %0d: frame %0d loaded", cycle, frame);
           expected_queue.push_back('{frame: frame, iterations: frame_iterations[frame],
-                                     converged: frame_converged[frame], droppable: 1'b0});
+                                     converged: frame_converged[frame], owed: 1'b0});
+          queued_cycle = cycle;
         end else
           fail($sformatf("bench: frame %0d assembled from a broken beat order", frame));
         assemble_count = 0;
@@ -146,8 +147,8 @@ task automatic note_core_reset();
   discard_state = DISCARD_ON;
   frame_open = 1'b0;
   output_count = 0;
-  closing_allowed = 1'b0;
-  closing_required = 1'b0;
+  closing_started = 1'b0;
+  owed_total = 0;
   model_frames = 0;
   model_uncorrected = 0;
   model_aborted = 0;
@@ -156,19 +157,41 @@ task automatic note_core_reset();
   model_sequence = '0;
 endtask
 
-// After a decoder reset (rail loss or the power-down bound) pending frames may
-// be lost, and every beat of an open input frame counts as discarded, those
-// taken before the reset and those dropped after it through llr_last. A beat
-// already in the strip's delay line can still open an output frame, so a
-// closing beat is allowed even when no beat had been taken yet.
+function automatic int owed_frames();
+  int count;
+
+  count = 0;
+  foreach (expected_queue[index])
+    if (expected_queue[index].owed)
+      count++;
+  return count;
+endfunction
+
+// Every frame passed to the decoder and not yet sent when the decoder is reset
+// is owed a closing beat. Beats already in the strip's delay line can still
+// finish the head frame or add to it, so an owed frame may yet end whole before
+// the first closing beat. Every beat of an input frame cut by the reset counts
+// as discarded, those taken before the reset and those dropped after it
+// through llr_last.
 task automatic note_decoder_reset();
   if (verbose)
-    $display("cycle %0d: decoder reset, input frame open %b at beat %0d, output beat %0d", cycle, frame_open,
-             assemble_count, output_count);
+    $display("cycle %0d: decoder reset, input frame open %b at beat %0d, output beat %0d, %0d frames owed", cycle,
+             frame_open, assemble_count, output_count, expected_queue.size());
+
+  // An llr_last beat taken at the last edge is still in the port flop, and
+  // isolation keeps it from the decoder, so its frame is cut.
+  if (expected_queue.size() > 0 && queued_cycle == cycle - 1) begin
+    if (verbose)
+      $display("cycle %0d: frame %0d cut in the port flop", cycle, expected_queue[$].frame);
+    void'(expected_queue.pop_back());
+    model_discarded += 256;
+  end
+
+  if (owed_frames() == 0)
+    closing_started = 1'b0;
+  owed_total += expected_queue.size() - owed_frames();
   foreach (expected_queue[index])
-    expected_queue[index].droppable = 1'b1;
-  closing_allowed = 1'b1;
-  closing_required = (output_count > 0);
+    expected_queue[index].owed = 1'b1;
   if (frame_open && discard_state == DISCARD_OFF) begin
     model_discarded += assemble_count;
     discard_state = DISCARD_ON;
@@ -192,82 +215,71 @@ function automatic int first_mismatch(int frame, int count);
   return -1;
 endfunction
 
-function automatic void take_expected(int count, output expected_frame_t head, output bit found);
-  found = 1'b0;
-  while (expected_queue.size() > 0) begin
-    head = expected_queue[0];
-    if (!head.droppable || first_mismatch(head.frame, count) < 0) begin
-      found = 1'b1;
-      void'(expected_queue.pop_front());
-      return;
-    end
-    void'(expected_queue.pop_front());
-    lost_frames++;
-  end
-endfunction
-
-function automatic void complete_frame();
-  expected_frame_t head;
-  bit found;
+function automatic void complete_frame(input expected_frame_t head, input logic [15:0] status);
   int beat;
-  logic [15:0] status;
 
-  status = dec_status;
-  take_expected(64, head, found);
-  if (!found) begin
-    fail($sformatf("unexpected output frame (beat 0 %h)", output_beats[0]));
-  end else begin
-    beat = first_mismatch(head.frame, 64);
-    if (beat >= 0)
-      fail($sformatf("frame %0d beat %0d at cycle %0d: expected %h, got %h", head.frame, beat,
-                     output_beat_cycle[beat], out_table[head.frame * 64 + beat], output_beats[beat]));
-    if (int'(status[3:0]) != head.iterations || status[4] !== head.converged)
-      fail($sformatf("frame %0d status %h: expected iterations %0d converged %0d", head.frame, status,
-                     head.iterations, head.converged));
+  if (output_count != 64) begin
+    fail($sformatf("frame %0d ended after %0d beats (status %h)", head.frame, output_count, status));
+    return;
   end
-  if (status[5] !== 1'b0 || status[7:6] !== 2'b00)
-    fail($sformatf("status %h of a complete frame: aborted or reserved bits set", status));
-  if (status[15:8] !== model_sequence)
-    fail($sformatf("status %h: sequence expected %0d", status, model_sequence));
+  beat = first_mismatch(head.frame, 64);
+  if (beat >= 0)
+    fail($sformatf("frame %0d beat %0d at cycle %0d: expected %h, got %h", head.frame, beat,
+                   output_beat_cycle[beat], out_table[head.frame * 64 + beat], output_beats[beat]));
+  if (int'(status[3:0]) != head.iterations || status[4] !== head.converged)
+    fail($sformatf("frame %0d status %h: expected iterations %0d converged %0d", head.frame, status,
+                   head.iterations, head.converged));
+  if (status[7:5] !== 3'b000)
+    fail($sformatf("frame %0d status %h: aborted or reserved bits set", head.frame, status));
   if (verbose)
     $display("cycle %0d: frame %0d out, status %h", cycle, head.frame, status);
-  if (closing_required)
-    fail($sformatf("frame %0d complete where a closing beat was expected", head.frame));
-  closing_allowed = 1'b0;
   first_beat_cycles.push_back(output_beat_cycle[0]);
   output_frames++;
-  model_frames++;
   if (!status[4])
     model_uncorrected++;
-  model_last_status = status;
-  model_sequence++;
 endfunction
 
-function automatic void closing_beat();
+function automatic void closing_beat(input expected_frame_t head, input logic [15:0] status);
+  int cut;
+
+  cut = output_count - 1;
+  if (verbose)
+    $display("cycle %0d: frame %0d closed after %0d beats, status %h", cycle, head.frame, cut, status);
+  if (closing_started && cut != 0)
+    fail($sformatf("frame %0d closed after %0d beats, though only the first closing beat ends a cut frame",
+                   head.frame, cut));
+  if (first_mismatch(head.frame, cut) >= 0)
+    fail($sformatf("frame %0d cut after %0d beats: beats before the cut differ", head.frame, cut));
+  if (dec_data !== '0)
+    fail($sformatf("closing beat of frame %0d: data %h", head.frame, dec_data));
+  if (status[7:0] !== 8'h20)
+    fail($sformatf("closing beat of frame %0d: status %h, expected %h", head.frame, status,
+                   {model_sequence, 8'h20}));
+  closing_started = 1'b1;
+  model_aborted++;
+endfunction
+
+// A dec_last beat ends the frame at the head of the queue: whole when the frame
+// is not owed, else by a closing beat unless it ends whole before any closing.
+function automatic void frame_end();
   expected_frame_t head;
-  bit found;
   logic [15:0] status;
 
   status = dec_status;
-  if (verbose)
-    $display("cycle %0d: closing beat after %0d beats, status %h", cycle, output_count - 1, status);
-  if (!closing_allowed)
-    fail($sformatf("unexpected closing beat after %0d beats", output_count - 1));
-  if (output_count == 1)
-    fail("closing beat without an open frame");
-  closing_allowed = 1'b0;
-  closing_required = 1'b0;
-  take_expected(output_count - 1, head, found);
-  if (!found)
-    fail("closing beat with no frame in flight");
-  else if (first_mismatch(head.frame, output_count - 1) >= 0)
-    fail($sformatf("frame %0d cut after %0d beats: beats before the cut differ", head.frame, output_count - 1));
-  if (dec_data !== '0)
-    fail($sformatf("closing beat data %h", dec_data));
-  if (status[7:0] !== 8'h20 || status[15:8] !== model_sequence)
-    fail($sformatf("closing beat status %h, expected %h", status, {model_sequence, 8'h20}));
+  if (expected_queue.size() == 0) begin
+    fail($sformatf("output frame of %0d beats with none expected (status %h)", output_count, status));
+  end else begin
+    head = expected_queue.pop_front();
+    if (head.owed && !closing_started && output_count == 64 && status[5] === 1'b0)
+      head.owed = 1'b0;
+    if (head.owed)
+      closing_beat(head, status);
+    else
+      complete_frame(head, status);
+  end
+  if (status[15:8] !== model_sequence)
+    fail($sformatf("status %h: sequence expected %0d", status, model_sequence));
   model_frames++;
-  model_aborted++;
   model_last_status = status;
   model_sequence++;
 endfunction
@@ -289,10 +301,7 @@ always @(posedge clk) begin
     output_beat_cycle[output_count] = cycle;
     output_count++;
     if (dec_last === 1'b1) begin
-      if (output_count == 64)
-        complete_frame();
-      else
-        closing_beat();
+      frame_end();
       output_count = 0;
     end else begin
       if (dec_status !== '0)
@@ -313,10 +322,7 @@ task automatic wait_drained(input int limit);
   start = cycle;
   next_cycle();
   forever begin
-    pending = (output_count != 0) || closing_required;
-    foreach (expected_queue[index])
-      if (!expected_queue[index].droppable)
-        pending = 1'b1;
+    pending = (output_count != 0) || (expected_queue.size() > 0);
     if (!pending)
       break;
     if (cycle - start > limit) begin
@@ -325,7 +331,6 @@ task automatic wait_drained(input int limit);
     end
     next_cycle();
   end
-  lost_frames += expected_queue.size();
   expected_queue.delete();
 endtask
 

@@ -3,7 +3,8 @@
 # The runs are built and run in Verilator. With --four-state they run in the
 # simulator that $SIM4 names instead, a command taking a file list after -f and
 # then plusargs, which tools/tools.mk sets. BENCH_ARGS adds plusargs to every
-# run (+seed=N, +verbose, +cases=DIR).
+# run (+seed=N, +verbose, +cases=DIR), and BENCH_BUILD names the build folder
+# (build/tb).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +19,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload streaming early_stop backpressure resets power rail midload config bist registers)
 fi
 period_ns=${PERIOD_NS:-7.518}
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
 # sources, package first
