@@ -19,7 +19,7 @@ test-units:
 	$(MAKE) -C tests/unit/aon run
 
 test-bench:
-	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
 
 # the flow through global placement of the partition, its checks and its equivalence
