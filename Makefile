@@ -5,7 +5,12 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlh* sg13g2_dll*
 RTL ?= rtl/gldpc_pkg.sv $(filter-out rtl/gldpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW = $(wildcard flow/*.tcl)
+FLOORPLAN_FLOW = flow/setup.tcl flow/floorplan.tcl flow/macros_core.tcl flow/macros_slice.tcl flow/pins.tcl flow/scan_swap.tcl flow/cell_count.tcl flow/grid_core.tcl flow/grid_slice.tcl
+PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_FLOW = flow/setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/clock_report.tcl
+ROUTE_FLOW = flow/setup.tcl flow/route.tcl flow/block_antennas.tcl
+
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 CORE_SDC ?= constraints/gldpc_core.func_on.sdc
 CORE_UNITS = gldpc_loader gldpc_scheduler gldpc_datapath gldpc_spc_proc gldpc_ham_proc gldpc_dp_syndrome gldpc_output gldpc_bist gldpc_llr_ram gldpc_msg_ram
@@ -28,7 +33,7 @@ final-core: $(BUILD)/gldpc_core/final/gldpc_core.gds
 views-core: $(BUILD)/gldpc_core/views/gldpc_core.lef
 abstract-core: views-core
 check-core: check-gldpc_core
-image-core: $(BUILD)/gldpc_core/layout_place.png
+image-core: $(BUILD)/gldpc_core/layout_place.png $(BUILD)/gldpc_core/layout_route.png $(BUILD)/gldpc_core/congestion.png
 synth-slice: $(BUILD)/gldpc_slice/synth/gldpc_slice.v
 floorplan-slice: $(BUILD)/gldpc_slice/2_floorplan.odb
 place-slice: $(BUILD)/gldpc_slice/3_place.odb
@@ -36,7 +41,7 @@ cts-slice: $(BUILD)/gldpc_slice/4_cts.odb
 route-slice: $(BUILD)/gldpc_slice/5_route.odb
 final-slice: $(BUILD)/gldpc_slice/final/gldpc_slice.gds
 check-slice: check-gldpc_slice
-image-slice: $(BUILD)/gldpc_slice/layout_place.png
+image-slice: $(BUILD)/gldpc_slice/layout_place.png $(BUILD)/gldpc_slice/layout_route.png $(BUILD)/gldpc_slice/congestion.png
 
 # the floorplan check must pass the good case and fail the faulty one
 check-cases:
@@ -65,7 +70,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	  /usr/bin/time -f "synthesis %e s" $(SYNTH) > $(BUILD)/$(1)/synth.log 2>&1
 
 $(BUILD)/$(1)/floorplan.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(2) $(FLOW) flow/settings/$(1).tcl flow/pins/$(1).txt $(5) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(2) $(FLOORPLAN_FLOW) flow/settings/$(1).tcl flow/pins/$(1).txt $(5) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
@@ -73,7 +78,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	  /usr/bin/time -f "floorplan %e s" $(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1
 
 $(BUILD)/$(1)/place.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_floorplan.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_floorplan.odb $(2) $(PLACE_FLOW) flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
@@ -81,7 +86,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
 	  /usr/bin/time -f "placement %e s" $(PNR) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 
 $(BUILD)/$(1)/cts.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb $(2) $(CTS_FLOW) flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
@@ -89,26 +94,29 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
 	  /usr/bin/time -f "clock tree %e s" $(PNR) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
 
 $(BUILD)/$(1)/route.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb $(2) $(FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb $(2) $(ROUTE_FLOW) flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/4_cts.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "routing %e s" $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds_merge.py
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/final.tcl $(8)
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" BLOCK_GDS="$(8)" CORNERS="slow fast" \
 	  /usr/bin/time -f "final %e s" $(PNR) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
-	python3 flow/gds_merge.py $(BUILD)/$(1)/final/$(1)_raw.gds $$@ >> $(BUILD)/$(1)/final.log 2>&1
 
 # one session a corner, so each view keeps its own corner's delays
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/5_route.odb flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/views.tcl
 	for corner in typ fast slow; do \
 	  LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) CORNERS=$$$$corner \
 	    $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 
 $(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/5_route.odb flow/congestion_picture.py
+	python3 flow/congestion_picture.py $(BUILD)/$(1)/reports/route_congestion.rpt $(BUILD)/$(1)/4_cts.def $$@ $(CELL_LEFS) $(5) \
+	  > $(BUILD)/$(1)/congestion.log 2>&1
 
 $(BUILD)/$(1)/layout_route.png: $(BUILD)/$(1)/5_route.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/5_route.def IMAGE=$$@ \
@@ -125,6 +133,6 @@ endef
 
 CORE_VIEWS = $(BUILD)/gldpc_core/views
 $(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))
-$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef --block-def $(BUILD)/gldpc_core/final/gldpc_core.def,$(BUILD)/gldpc_core/final/gldpc_core.gds))
+$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef --block-def $(BUILD)/gldpc_core/3_place.def,$(BUILD)/gldpc_core/final/gldpc_core.gds))
 
 FORCE:

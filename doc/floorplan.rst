@@ -188,7 +188,7 @@ Metal2 to Metal5.
      - 3.78
      - rails of the cell rows
    * - Metal5
-     - 2.20
+     - 3.30 (2.20 in the strip)
      - 52.92
      - east-west straps, one supply and one ground strap per pitch
    * - Metal5 over macros
@@ -197,13 +197,17 @@ Metal2 to Metal5.
      - across the macros' Metal4 supply pins
    * - TopMetal1
      - 3.60
-     - 75.60
+     - 37.80 (75.60 in the strip)
      - north-south straps, the level's supply pins
 
 The rails are joined to TopMetal1 by via stacks. Because the Metal5 straps run
 parallel to the rails, each strap is centred on a rail of its own net (the
 pitch is a multiple of two rows and the two nets' straps are seven rows
 apart), so no via stack to TopMetal1 passes through a strap of the other net.
+Where a Metal5 strap crosses a TopMetal1 strap of its net, the rail's via
+stack already lands on it, so the strap's own via to TopMetal1 has a single
+row of cuts in line with the stack's. A second row would abut the stack's
+cuts.
 
 The macros' supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4 stripes,
 and VDDARRAY! covers only 18.9 um of an LLR bank's height. The macro straps are
@@ -216,15 +220,97 @@ the rows, so the first rail beside a macro still has its vias to TopMetal1.
 
 In the partition all of this is on VDD_DEC and VSS. Its TopMetal1 straps run
 from the south to the north edge and are the partition's supply pins, VSS at
-x = 41.52 + 75.60 k um and VDD_DEC 37.80 um east of each.
+x = 41.52 + 37.80 k um and VDD_DEC 18.90 um east of each. The first grid had
+straps of 2.20 um on Metal5 and half as many TopMetal1 straps. Fed at the
+supply taps alone, both grids exceed the partition's share of the static drop
+budget (1.2%), this one by less than 0.05% (see *Sign-off of gldpc_core*).
 
 In the slice the strip's grid is on VDD_AON and VSS. Its ground straps lie at
-the same x as the partition's and run up to the partition's south edge, where
-they abut, so the two grounds are joined in metal. Its VDD_AON straps lie
-18.90 um east of each ground strap, between the partition's straps, and end
-inside the strip. No slice metal runs over the partition: VDD_DEC reaches the
-partition's TopMetal1 straps only from the chip's TopMetal2 taps, because
-TopMetal2 belongs to the chip.
+every second x of the partition's ground straps (41.52 + 75.60 k um) and run
+up to the partition's south edge, where they abut, so the two grounds are
+joined in metal. Its VDD_AON straps lie 18.90 um east of each ground strap and
+end 3.28 um below the partition. No slice metal runs over the partition:
+VDD_DEC reaches the partition's TopMetal1 straps only from the chip's
+TopMetal2 taps, because TopMetal2 belongs to the chip.
+
+Supply taps
+-----------
+
+The chip feeds the slice at fixed TopMetal2 taps, and the static drop of each
+level is computed with its supplies fed at these points alone. A tap lies
+over TopMetal1, so each is taken on the nearest TopMetal1 strap of its net,
+at most 18.9 um from the tap (37.8 um for the strip's straps). W and H are the
+slice's die (2800.32 x 1750.14 um). The partition's coordinates are the
+slice's less 83.16 um in y, the height of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Taps in the slice
+     - Feed points, slice (um)
+     - Feed points, partition (um)
+   * - VDD_DEC
+     - x = W/8, 3W/8, 5W/8, 7W/8 at y = 3H/4
+     - x = 362.82, 1043.22, 1761.42, 2441.82 at y = 1312.605
+     - the same x at y = 1229.445
+   * - VSS
+     - x = W/6, W/2, 5W/6 at y = H/2
+     - x = 457.32, 1402.32, 2347.32 at y = 875.07
+     - the same x at y = 791.91
+   * - VSS
+     - x = W/6, W/2, 5W/6 in the middle of the strip
+     - x = 495.12, 1402.32, 2309.52 at y = 41.58
+     - outside the partition
+   * - VDD_AON
+     - x = W/8, 3W/8, 5W/8, 7W/8 in the middle of the strip
+     - x = 362.82, 1043.22, 1723.62, 2479.62 at y = 41.58
+     - outside the partition
+
+Clock tree
+==========
+
+The core clock enters the partition at its south edge, and the sixteen SRAMs
+sit at its west and east edges, as far from the pin as any register. Their 48
+clock pins (A_CLK, B_CLK and the BIST clocks) have a tree of their own, built
+from a root buffer at the clock pin before the register tree exists, so the
+tree builder does not balance it against the registers. The register tree is
+then built with at most eight loads per buffer (the library's fanout limit)
+and a slew target of 0.20 ns at the slow corner.
+
+The SRAMs hold their inputs for up to 1.07 ns after the clock at the slow
+corner and 0.42 ns at the fast one. The macro tree alone reaches the SRAMs at
+about the time that the register tree reaches the registers, so the register
+tree starts behind delay cells (sg13g2_dlygate4sd1_1, about 0.19 ns each at
+the slow corner) until the SRAMs lead the registers by at least 0.70 ns at
+the slow corner. The delay lies on the path common to every register, so it
+adds no skew and moves the port budgets only by the mean arrival that the
+constraints follow. At the fast corner the lead is smaller, and hold cells
+cover the remainder.
+
+In the slice, the partition's clock pin is a sink whose insertion delay comes
+from the partition's timing view, and the strip's registers are balanced to
+it. The AXI clock is synchronous to the core clock, and its 64 registers
+would otherwise be clocked about 2.3 ns before the strip's core clock
+registers at the slow corner. Its tree therefore also starts behind delay
+cells, until its registers' mean arrival is within 0.10 ns of the core
+clock's (twelve cells).
+
+Routing
+=======
+
+After the tree, the constraints are read again with the tree built, and setup
+and hold are repaired at the slow and fast corners together, with 0.05 ns
+more hold margin at the SRAM inputs. Global routing holds back 50%, 40%, 30%
+and 20% of the tracks of Metal2 to Metal5 and must end without overflow.
+Antennas are repaired on the global routes, and the rows are filled with
+sg13g2_fill cells before detailed routing, without decap cells, which break
+rule M1.b.
+
+In the slice every net that crosses the partition's edge gets an
+sg13g2_antennanp diode beside the partition's input pin, or beside each gate
+that the partition's output drives, because the partition's abstract carries
+no antenna values.
 
 Scan
 ====
@@ -265,9 +351,12 @@ Placement
 =========
 
 Global placement is timing-driven at a target density of 0.60 (0.40 in the
-strip). Design repair and setup repair then run with placement estimates and
-ideal clocks, followed by detailed placement. Hold is left to the clock tree
-stage.
+strip). Every output port that switches then gets a buffer, including the
+slice's scan outputs behind their scan_mode gate and ports driven straight
+from the partition. Design repair and setup repair then run with placement
+estimates and ideal clocks, followed by detailed placement. Hold is left to
+the clock tree stage. In the slice, the isolation driver and the decoder
+clock gate, which the constraints name, are kept as instantiated.
 
 The placed layout and the flow's settings are held to the targets above by the
 floorplan check: utilization, macro keep-outs, orientations R0 and MX only,

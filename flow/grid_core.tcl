@@ -18,7 +18,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset -spacing $metal5_spacing
 add_pdn_stripe -grid straps -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+# one row of cuts, the same as the rails' via stacks to TopMetal1 where the strap lies over a rail
+# of its own net; two rows there would abut the stack's cuts (cut short)
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1} -max_rows 1
 
 # macros: Metal5 across their Metal4 supply pins, close enough to meet each of VDD!, VDDARRAY! and VSS!
 define_pdn_grid -name macros -macro -cells [list $llr_master $message_master] -halo $macro_grid_halo -voltage_domains CORE

@@ -17,7 +17,8 @@ add_pdn_connect -grid strip -layers {Metal1 TopMetal1}
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset -spacing $metal5_spacing
 add_pdn_stripe -grid straps -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset -spacing $topmetal1_spacing
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+# one row of cuts, the same as the rails' via stacks, which would otherwise abut (cut short)
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1} -max_rows 1
 
 pdngen
 

@@ -1,12 +1,32 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_dont_use $dont_use
 
+# cells that the constraints name stay as instantiated
+if {[llength $kept_cells] > 0} {
+  set_dont_touch [get_cells $kept_cells]
+}
+
 # global placement, then the chains by location
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 write_db $results/3_1_global.odb
 
-# scan_en and other wide nets get their buffer trees here
+# a buffer at every port that switches; buffer_ports leaves out ports that a block's pin drives and
+# outputs that the functional mode holds constant, such as scan_out behind its scan_mode gate
+buffer_ports
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "OUTPUT" && ([$master isBlock] || ![regexp {^sg13g2_(buf|tie)} [$master getName]])} {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

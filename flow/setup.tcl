@@ -2,12 +2,13 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/$::env(LEVEL).tcl
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
+set block_gds [expr {[info exists ::env(BLOCK_GDS)] ? $::env(BLOCK_GDS) : {}}]
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set results $::env(RESULTS)
 file mkdir $results/reports
 
-# technology, cells and macros at the slow corner
+# technology, cells and macros
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro [list $llr_master $message_master] {
@@ -16,12 +17,23 @@ foreach macro [list $llr_master $message_master] {
 foreach lef $block_lefs {
   read_lef $lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro [list $llr_master $message_master] {
-  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+
+# one corner, or several timed together; a block's views are named by corner
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set cell_libraries {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_libraries {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $block_libs {
-  read_liberty $lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope $platform/lib/sg13g2_stdcell_[dict get $cell_libraries $corner].lib
+  foreach macro [list $llr_master $message_master] {
+    read_liberty {*}$scope $sram/lib/${macro}_[dict get $sram_libraries $corner].lib
+  }
+  foreach lib $block_libs {
+    read_liberty {*}$scope [string map [list _slow.lib _$corner.lib] $lib]
+  }
 }
 
 # design

@@ -12,3 +12,12 @@ slice-place-3,2026-12-22,gldpc_slice,place,0.024,0.000,0.293,0.0997,,4770139,"wi
 core-place-7,2026-12-22,gldpc_core,place,0.850,0.000,-0.644,,,,"loader, output unit and BIST held south of the spine: 616 edges over the trial route's reduced capacity; region dropped"
 core-place-8,2026-12-22,gldpc_core,place,-0.832,-0.832,-0.603,0.0976,,,"as core-place-6 with placement seed 7: u_scheduler.state[0] to msg_rd_a_addr[0], depth 18; 126 edges over the reduced capacity"
 core-place-9,2026-12-22,gldpc_core,place,1.274,0.000,-0.656,0.0994,,2329763,"flow as committed: no unit held in place, trial route without the clock net: 47 edges over the reduced capacity, none short of tracks"
+core-cts-1,2026-12-22,gldpc_core,cts,1.270,0.000,0.054,,,,"SRAM clock pins on their own tree, register tree behind 4 delay cells: SRAMs lead by 0.779 ns at slow, 0.202 at fast; 510 hold cells (estimates)"
+core-route-1,2026-12-22,gldpc_core,route,0.983,0.000,-0.005,0,9768,,"global route without overflow; the router's final check found 9768 abutting TopVia1 cuts where rail stacks and two-row strap vias meet"
+core-route-2,2026-12-22,gldpc_core,route,1.666,0.000,0.006,0,0,,"strap vias of one row: clean route; 246 edges over the reduced capacity; flow's extraction"
+core-signoff-1,2026-12-22,gldpc_core,signoff,1.348,0.000,-0.010,0,0,2356746,"drc and lvs pass; ir 1.67% VDD_DEC and 1.46% VSS (limit 1.2); hold at fast scan_in[2] to u_loader; 34 unbuffered ports; 173.9 mW"
+core-route-3,2026-12-23,gldpc_core,route,1.369,0.000,0.069,0,0,2357082,"Metal5 straps 3.30 um, TopMetal1 straps every 37.8 um, port buffers, hold margin 0.06 ns; 574 hold cells; SRAMs lead by 0.729 ns at slow; 412 edges over the reduced capacity"
+slice-route-1,2026-12-23,gldpc_slice,route,0.801,0.000,-1.135,0,0,,"sign-off timing and layout checks alone: AXI tree 1.6 ns before the core clock's, unbuffered scan_out, isolation driver removed"
+slice-route-2,2026-12-23,gldpc_slice,route,0.944,0.000,0.042,0,0,4777890,"AXI tree behind 12 delay cells, port buffers, kept cells: sign-off's slack, clocks, electrical, sdc, routing, antenna, grid and macros checks pass"
+core-signoff-2,2026-12-23,gldpc_core,signoff,0.892,0.000,0.054,0,0,2357086,"layout checks pass but ir: 1.25% VDD_DEC, 1.21% VSS (limit 1.2); drc, lvs, routing, antenna, slack, clocks, electrical pass; 174.5 mW; FAIL on bench, coverage and mutants too"
+slice-signoff-1,2026-12-23,gldpc_slice,signoff,0.944,0.000,0.042,0,0,4777890,"slack, clocks, electrical, routing, antenna, grid, equiv pass; structure and crossings fail on unlisted AXI constants, unread inputs and the rail-loss flop (now listed); drop, drc and lvs had not ended at the record"

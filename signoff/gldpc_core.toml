@@ -22,6 +22,14 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func_on"
 sdc = ["constraints/gldpc_core.func_on.sdc"]
@@ -36,6 +44,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "constant_output"
+names = ["dec_status[5]", "dec_status[6]", "dec_status[7]", "dec_status[8]", "dec_status[9]", "dec_status[10]", "dec_status[11]", "dec_status[12]", "dec_status[13]", "dec_status[14]", "dec_status[15]"]
+reason = "the strip's output port fills in the aborted bit and the sequence number of the status word, so the partition drives bits 15 to 5 low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -44,8 +57,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 
 # the chip's TopMetal2 taps, each on the partition's nearest TopMetal1 strap of its net (slice coordinates less the strip's 83.16 um in y)
 [power]
-sources.VDD_DEC = [["TopMetal1", 381.72, 1229.445], ["TopMetal1", 1062.12, 1229.445], ["TopMetal1", 1742.52, 1229.445], ["TopMetal1", 2422.92, 1229.445]]
-sources.VSS = [["TopMetal1", 495.12, 791.91], ["TopMetal1", 1402.32, 791.91], ["TopMetal1", 2309.52, 791.91]]
+sources.VDD_DEC = [["TopMetal1", 362.82, 1229.445], ["TopMetal1", 1043.22, 1229.445], ["TopMetal1", 1761.42, 1229.445], ["TopMetal1", 2441.82, 1229.445]]
+sources.VSS = [["TopMetal1", 457.32, 791.91], ["TopMetal1", 1402.32, 791.91], ["TopMetal1", 2347.32, 791.91]]
 
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]

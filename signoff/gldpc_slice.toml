@@ -53,6 +53,16 @@ lef = "build/flow/gldpc_core/views/gldpc_core.lef"
 gds = "build/flow/gldpc_core/final/gldpc_core.gds"
 lib = { slow = "build/flow/gldpc_core/views/gldpc_core_slow.lib", typical = "build/flow/gldpc_core/views/gldpc_core_typ.lib", fast = "build/flow/gldpc_core/views/gldpc_core_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte address bits 1 to 0 and the protection bits are ignored, and no register field lies above bit 15, so byte strobes 3 and 2 and data bits 31 to 16 are never read"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rail_good"]
@@ -62,6 +72,18 @@ reason = "the rail monitor is asynchronous to every clock"
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 reason = "both resets assert asynchronously and release through synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rail_good"]
+to = ["u_power_seq.loss"]
+reason = "the fall of rail_good sets the rail-loss flop asynchronously, so isolation rises at once; only the sequencer clears it, and the flop is read through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.dec_status"]
+to = ["u_port_out.line_status"]
+reason = "the partition drives bits 15 to 5 of the status word low at all times, and the timing view gives constant outputs no clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -74,8 +96,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [power]
 workload = "test=streaming"
 sources.VDD_AON = [["TopMetal1", 362.82, 41.58], ["TopMetal1", 1043.22, 41.58], ["TopMetal1", 1723.62, 41.58], ["TopMetal1", 2479.62, 41.58]]
-sources.VSS = [["TopMetal1", 495.12, 41.58], ["TopMetal1", 1402.32, 41.58], ["TopMetal1", 2309.52, 41.58], ["TopMetal1", 495.12, 875.07], ["TopMetal1", 1402.32, 875.07], ["TopMetal1", 2309.52, 875.07]]
-sources.VDD_DEC = [["TopMetal1", 381.72, 1312.605], ["TopMetal1", 1062.12, 1312.605], ["TopMetal1", 1742.52, 1312.605], ["TopMetal1", 2422.92, 1312.605]]
+sources.VSS = [["TopMetal1", 495.12, 41.58], ["TopMetal1", 1402.32, 41.58], ["TopMetal1", 2309.52, 41.58], ["TopMetal1", 457.32, 875.07], ["TopMetal1", 1402.32, 875.07], ["TopMetal1", 2347.32, 875.07]]
+sources.VDD_DEC = [["TopMetal1", 362.82, 1312.605], ["TopMetal1", 1043.22, 1312.605], ["TopMetal1", 1761.42, 1312.605], ["TopMetal1", 2441.82, 1312.605]]
 
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]

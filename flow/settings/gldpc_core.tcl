@@ -33,12 +33,12 @@ set power_net VDD_DEC
 set ground_net VSS
 set grid_pin_layer TopMetal1
 set rail_width 0.44
-set metal5_width 2.20
+set metal5_width 3.30
 set metal5_pitch 52.92
 set metal5_offset 22.68
-set metal5_spacing 24.26
+set metal5_spacing 23.16
 set topmetal1_width 3.60
-set topmetal1_pitch 75.60
+set topmetal1_pitch 37.80
 set topmetal1_offset 30.00
 set macro_strap_width 1.80
 set macro_strap_pitch 15.12
@@ -49,6 +49,8 @@ set macro_grid_halo 1.00
 set split_units {u_datapath u_memories}
 
 # placement
+set kept_cells {}
+set port_buffer sg13g2_buf_2
 set place_density 0.60
 set routing_layers Metal2-Metal5
 set route_adjustment 0.30
@@ -57,3 +59,30 @@ set plain_master sg13g2_dfrbpq_1
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set synchronizer_first_stage {*_sync.meta* *_sync.stages?0?*}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll*}
+
+# clock tree
+set clock_port clk
+set early_clock_masters [list $llr_master $message_master]
+set cts_cluster_size 8
+set main_clock core_clk
+set balanced_clocks {}
+set balance_tolerance 0.10
+set cts_max_slew 0.20
+set cts_max_skew 0.15
+set macro_clock_root sg13g2_buf_16
+set macro_root_offset 10.0
+set macro_clock_lead 0.70
+set register_delay_cell sg13g2_dlygate4sd1_1
+set register_delay_limit 8
+set macro_hold_margin 0.05
+set cts_setup_margin 0.10
+set cts_hold_margin 0.05
+
+# routing
+set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.30 Metal5 0.20}
+set route_setup_margin 0.05
+set route_hold_margin 0.06
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600

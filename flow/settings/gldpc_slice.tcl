@@ -43,6 +43,8 @@ set topmetal1_spacing 15.30
 set split_units {}
 
 # placement
+set kept_cells {u_isolation_driver u_decoder_clock_gate.u_cell}
+set port_buffer sg13g2_buf_2
 set place_density 0.40
 set routing_layers Metal2-Metal5
 set route_adjustment 0.30
@@ -51,3 +53,28 @@ set plain_master sg13g2_dfrbpq_1
 set scan_chains {clk {8} axi_aclk {9}}
 set synchronizer_first_stage {*_sync.meta* *_sync.stages?0?*}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll*}
+
+# clock tree: the partition is a sink whose own tree the timing view gives
+set clock_port clk
+set early_clock_masters {}
+set cts_cluster_size 8
+set main_clock core_clk
+set balanced_clocks {axi_aclk axi_clk}
+set balance_tolerance 0.10
+set cts_max_slew 0.20
+set cts_max_skew 0.15
+set cts_setup_margin 0.10
+set cts_hold_margin 0.05
+set macro_hold_margin 0.05
+set register_delay_cell sg13g2_dlygate4sd1_1
+set register_delay_limit 16
+
+# routing
+set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.30 Metal5 0.20}
+set route_setup_margin 0.05
+set route_hold_margin 0.06
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_offset 8.0
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600

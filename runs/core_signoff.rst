@@ -1,0 +1,101 @@
+======================
+Sign-off of gldpc_core
+======================
+
+Two whole sign-off runs were made of the routed partition, core-signoff-1 on
+core-route-2 and core-signoff-2 on core-route-3, both with
+``signoff run signoff/gldpc_core.toml -j 4`` (the second with ``--record``).
+The layout passes every check of its own in core-signoff-2 except the static
+drop, which misses the partition's share of the budget by a few hundredths of
+a percent.
+
+Cause
+=====
+
+core-signoff-1 failed, besides the checks of the bench and the RTL:
+
+::
+
+  FAIL  structure    fail constant_output: 11 constant outputs not listed under [[allow]] what = "constant_output": dec_status[10], ...
+  FAIL  electrical   fail port_buffers: 34 ports meet logic with no buffer or pad between: bist_busy, bist_done, bist_fail[2], ...
+  FAIL  slack        fail hold/func_on/fast_1p32V_m40C: -0.009826 ns (at least 0), scan_in[2] to u_loader.skid_data[107]$_DFFE_PN0P_/SCD
+  FAIL  sdc          fail input_delay/shift: ... no [[timing.port]] gives input_ns (the SDC has [0, 10] ns ...)
+  FAIL  ir           fail drop/VDD_DEC: 1.6717 % (at most 1.2), 20.1 mV at clkbuf_leaf_255_clk (1407.34, 98.726)
+                     fail drop/VSS: 1.4584 % (at most 1.2), 17.5 mV at clkbuf_5_26_0_clk (1823.76, 1289.37)
+
+The partition drives bits 15 to 5 of dec_status low by design, because the
+strip's output port fills in the aborted bit and the sequence number. The
+placement step put no buffer on ports that registers drive directly. The one
+hold miss was an input path at the fast corner, within the router's hold
+margin of 0.03 ns. The shift mode had no port budget in the configuration.
+
+Fix
+===
+
+The constant outputs are listed with that reason, every switching port gets a
+buffer at placement, the routing stage repairs hold to 0.06 ns, and the shift
+mode's port budget (10 ns each way, the shift constraints' quarter period) is
+given. The grid got twice the TopMetal1 straps and wider Metal5 straps
+(*Routing of gldpc_core*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - core-signoff-1
+     - core-signoff-2
+   * - setup slack, slow (ns)
+     - 1.348
+     - 0.892
+   * - hold slack, fast (ns)
+     - -0.010
+     - +0.054
+   * - clock slew at the registers, typical (ps)
+     - 115.5
+     - 111.7
+   * - port register skew, slow (ns)
+     - 0.105
+     - 0.079
+   * - static drop VDD_DEC (%)
+     - 1.672
+     - 1.250
+   * - static drop VSS (%)
+     - 1.458
+     - 1.214
+   * - power of the workload run, typical (mW)
+     - 173.9
+     - 174.5
+   * - cell area (um2)
+     - 1,182,700
+     - 1,183,040
+   * - router markers, drc, lvs
+     - 0, pass, pass
+     - 0, pass, pass
+
+The worst setup path of core-signoff-2 runs inside a bank wrapper, from
+u_memories.u_llr_bank_7.expect_captured[0] to its bist_fail flag. The SRAM
+inputs meet hold at both corners, and the worst hold path is a scan input at
+the fast corner.
+
+What is open
+============
+
+The static drop is still over 1.2% on both nets (1.25% and 1.21%), at the
+south edge below the spine, the farthest point from the taps and the place
+of the clock root and its delay cells. The same activity, read into the
+router's own analysis, gives 1.48% and 1.56% on this grid and 1.36% and 1.43%
+with 4.40 um Metal5 straps, so that grid should reach about 1.15% and 1.11%.
+It is routed without faults but has not been signed off.
+
+The bench's gate-level runs stop in the first cycle on both netlists (axi
+handshake active in axi reset), the branch coverage is 84% and the mutants
+are caught at 27% and 50%. These are listed in signoff/pending with the
+drop. The verdict of core-signoff-2 is FAIL, not OPEN, because its pending
+rows were added while it ran. The committed flow rebuilds this layout
+exactly (the same DEF, GDS, LEF and Liberty views).
+
+Not checked
+===========
+
+The extra rules of the kit's deck (``[decks] extra_rules = false``) and the
+density rules. Flat timing of the slice with the partition's netlist.
