@@ -228,9 +228,23 @@ module gldpc_tb;
     return cfg_table[frame][4];
   endfunction
 
+  // A reset asserted from time 0 has no falling edge, so flops keep their start
+  // state until the first clock edge under reset. Outputs are judged from the
+  // edge after that one.
+  bit core_reset_seen;
+  bit axi_reset_seen;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      core_reset_seen <= 1'b1;
+
+  always @(posedge axi_aclk)
+    if (axi_aresetn === 1'b0)
+      axi_reset_seen <= 1'b1;
+
   // port rules
   always @(posedge clk) begin
-    if (rst_n === 1'b0 && (llr_ready !== 1'b0 || dec_valid !== 1'b0))
+    if (core_reset_seen && rst_n === 1'b0 && (llr_ready !== 1'b0 || dec_valid !== 1'b0))
       fail($sformatf("llr_ready %b dec_valid %b in core reset", llr_ready, dec_valid));
     if (port_checks && $isunknown({llr_ready, dec_valid}))
       fail($sformatf("llr_ready %b dec_valid %b unknown", llr_ready, dec_valid));
@@ -239,7 +253,7 @@ module gldpc_tb;
   end
 
   always @(posedge axi_aclk) begin
-    if (axi_aresetn === 1'b0 &&
+    if (axi_reset_seen && axi_aresetn === 1'b0 &&
         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
       fail($sformatf("axi handshake active in axi reset (aw %b w %b ar %b b %b r %b)", s_axi_awready,
                      s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -254,6 +268,8 @@ module gldpc_tb;
     cycle = 0;
     axi_cycle = 0;
     errors = 0;
+    core_reset_seen = 1'b0;
+    axi_reset_seen = 1'b0;
     port_checks = 1'b0;
     watchdog_limit = 100000;
     seed = 1;
@@ -305,6 +321,7 @@ module gldpc_tb;
     axi_traffic = 1'b0;
     watch_armed = 1'b0;
     watch_cycle = -1;
+    tables_built = 1'b0;
     clear_model();
 
     // inputs change a tenth of a period after the edge, so every simulator

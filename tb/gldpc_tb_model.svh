@@ -314,10 +314,9 @@ endtask
 int model_frame;
 int model_max_iter;
 bit model_early_stop;
-bit model_request;
+bit model_request = 1'b0;
 
 initial begin
-  model_request = 1'b0;
   forever begin
     wait (model_request);
     model_decode(model_frame, model_max_iter, model_early_stop);

@@ -200,7 +200,7 @@ task automatic note_decoder_reset();
 endtask
 
 always @(posedge clk) begin
-  if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+  if (core_reset_seen && llr_valid === 1'b1 && llr_ready === 1'b1) begin
     if (rst_n !== 1'b1)
       fail("input beat accepted in core reset");
     input_beat(drive_frame, drive_beat, llr_last);
@@ -288,13 +288,13 @@ always @(posedge clk) begin
   if (hold_pending && hold_epoch == reset_epoch &&
       (dec_valid !== 1'b1 || dec_data !== hold_data || dec_last !== hold_last || dec_status !== hold_status))
     fail("offered output beat withdrawn or changed before it was taken");
-  hold_pending = (dec_valid === 1'b1 && dec_ready !== 1'b1);
+  hold_pending = core_reset_seen && dec_valid === 1'b1 && dec_ready !== 1'b1;
   hold_data = dec_data;
   hold_last = dec_last;
   hold_status = dec_status;
   hold_epoch = reset_epoch;
 
-  if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
+  if (core_reset_seen && dec_valid === 1'b1 && dec_ready === 1'b1) begin
     if (rst_n !== 1'b1)
       fail("output beat taken in core reset");
     output_beats[output_count] = dec_data;

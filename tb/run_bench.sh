@@ -3,8 +3,9 @@
 # The runs are built and run in Verilator. With --four-state they run in the
 # simulator that $SIM4 names instead, a command taking a file list after -f and
 # then plusargs, which tools/tools.mk sets. BENCH_ARGS adds plusargs to every
-# run (+seed=N, +verbose, +cases=DIR), and BENCH_BUILD names the build folder
-# (build/tb).
+# run (+seed=N, +verbose, +cases=DIR), BENCH_BUILD names the build folder
+# (build/tb), and BENCH_BUILD_ARGS adds options to the Verilator build
+# (--x-initial unique for a random start state).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +39,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 } > "$build/sources.f"
 
 if [ $four_state -eq 0 ]; then
-  verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style ${BENCH_BUILD_ARGS:-} \
     --top-module gldpc_tb --Mdir "$build/obj" -o gldpc_tb -f "$build/sources.f" \
     > "$build/logs/build.log" 2>&1
   if [ $? -ne 0 ]; then
