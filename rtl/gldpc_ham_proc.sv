@@ -88,7 +88,7 @@ module gldpc_ham_proc
   // a -8 input would give a magnitude of 0, so the inputs must be saturated
 `ifndef SYNTHESIS
   for (genvar p = 0; p < 32; p++) begin : range_check
-    input_in_range: assert property (@(posedge clk) in_valid |-> in_msg[p] != 4'b1000)
+    input_in_range: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_msg[p] != 4'b1000)
       else $error("in_msg[%0d] is -8", p);
   end
 `endif

@@ -393,7 +393,16 @@ module gldpc_scheduler
   output_after_writes: assert property (@(posedge clk) disable iff (!rst_n)
     issue_output |-> (reserve[RESERVE_W-1:1] == '0));
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  // from a random start the credits mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= 4'd8);
 `endif
 
