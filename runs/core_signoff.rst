@@ -99,3 +99,27 @@ Not checked
 
 The extra rules of the kit's deck (``[decks] extra_rules = false``) and the
 density rules. Flat timing of the slice with the partition's netlist.
+
+Bench checks after core-signoff-2
+=================================
+
+The gate-level failure came from the bench, which judged the AXI handshake
+at the first edge, before the asynchronous reset held from time 0 had acted
+on flops that start at random. The bench now waits for the first clock edge
+of each domain with its reset asserted, and the partition's bench checks
+were run again alone on the same netlists:
+
+::
+
+  signoff run signoff/gldpc_core.toml --only gatesim
+    22 of 22 runs pass: synthesized and final netlist, three random starts and all ones
+  signoff run signoff/gldpc_core.toml --only bench,coverage,mutants
+    lines 98.9% (906 of 916), branches 98.4% (302 of 307)
+    mutants 26 of 30 (bar 26) and 19 of 20 (bar 14)
+
+The branch figure rose from 84% because the partition now runs all eleven
+bench runs, not only the workload. Of the four surviving mutants, one is
+equivalent by reasoning (a syndrome bit flipped an even number of times per
+row pass), and three need a faulty macro, which the bench may not plant; the
+BIST benches in ``tests/bist`` and ``tests/bist_netlist`` cover those faults.
+No whole sign-off run of the partition has been made since.
