@@ -151,17 +151,17 @@ Review of the changed specification
      - medium
      - sts_discard caught by the clamp makes the DISCARDED counter's enable metastable.
      - Every partition output passes the same delay line, and what entered it during the window is dropped.
-     - Unit tests of the strip's second round.
+     - Unit test ``clamp_window`` (fails with a two-stage status line).
    * - C4
      - medium
      - A beat held at the port when the rail dips gives a 65-beat frame or a spurious closing beat.
      - The output frame state is tracked on the beat loaded into the port flop.
-     - Unit tests of the strip's second round.
+     - Unit test ``held_last``.
    * - C5
      - medium
      - Frames accepted but not yet sent vanish at a decoder reset.
      - One aborted closing beat for each frame owed.
-     - Unit tests of the strip's second round; bench run ``rail``.
+     - Unit tests ``owed_rail`` and ``owed_drain``; bench runs ``rail`` and ``power``.
    * - C6
      - medium
      - Eight segment pairs per group word on eight tile checks force at least four repeated pairs per group, so at least 128 weight-4 codewords remain.
@@ -171,12 +171,12 @@ Review of the changed specification
      - medium
      - Early stop at iteration 1 can end issue between the two halves of a tile group.
      - Issue stops at a group boundary.
-     - SPC processor assertion; bench run ``streaming``.
+     - SPC processor and scheduler assertions (half 1 follows half 0); bench runs ``streaming`` and ``early_stop``.
    * - C8
      - medium
      - PD_WAIT, read by core_clk logic, resets asynchronously.
      - Every AXI register read by core_clk logic is in the synchronized-assertion group.
-     - Unit tests of the strip's second round.
+     - Unit test ``axi_reset``; PD_WAIT is in the synchronized-assertion group of ``gldpc_axi_regs``.
    * - C9
      - low
      - The tile pass of an even last iteration writes C(N), which nothing reads.
