@@ -777,6 +777,10 @@ The simulation stops with an error on any of these:
   high
 * an access to a macro at the edge before or after a change of its BIST_EN
 
+A decoder reset during a run stops it and clears busy, done and the flags.
+The macros' contents are undefined after such a reset, and the wrappers'
+checks on BIST_EN are not armed while the reset is asserted.
+
 Clocks, resets and modes
 ========================
 
