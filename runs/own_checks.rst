@@ -26,3 +26,22 @@ sign-off run core-signoff-2 judged), with
 The simulations use the kit's cell models without delays. The slice-level
 runs of these checks, the four-state reset check on the stitched slice and
 the flat timing check are recorded with the slice's sign-off run.
+
+Routed slice
+============
+
+On the routed slice of run slice-route-2 with the routed partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset check, netlist
+     - pass: every control output known for 400 clk cycles after the shortest resets (scan_out now gated by scan_mode)
+   * - Four-state reset check with one reset removed
+     - fails as it must (llr_ready unknown from clk cycle 17)
+   * - Scan trace, slice
+     - fails: chain 0 ends after the partition's last flop of the chain, where it leaves through the clamp and the scan_mode gate; open
+   * - Gate-level simulation of the slice, ``signoff run --only gatesim``
+     - 22 of 22 runs pass, synthesized and final netlist, three random starts and all ones
