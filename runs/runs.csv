@@ -21,3 +21,4 @@ slice-route-1,2026-12-23,gldpc_slice,route,0.801,0.000,-1.135,0,0,,"sign-off tim
 slice-route-2,2026-12-23,gldpc_slice,route,0.944,0.000,0.042,0,0,4777890,"AXI tree behind 12 delay cells, port buffers, kept cells: sign-off's slack, clocks, electrical, sdc, routing, antenna, grid and macros checks pass"
 core-signoff-2,2026-12-23,gldpc_core,signoff,0.892,0.000,0.054,0,0,2357086,"layout checks pass but ir: 1.25% VDD_DEC, 1.21% VSS (limit 1.2); drc, lvs, routing, antenna, slack, clocks, electrical pass; 174.5 mW; FAIL on bench, coverage and mutants too"
 slice-signoff-1,2026-12-23,gldpc_slice,signoff,0.944,0.000,0.042,0,0,4777890,"slack, clocks, electrical, routing, antenna, grid, equiv pass; structure and crossings fail on unlisted AXI constants, unread inputs and the rail-loss flop (now listed); drop, drc and lvs had not ended at the record"
+slice-signoff-1,2026-12-23,gldpc_slice,signoff,,,,0,,,"no verdict: ended in the power check after 75 minutes; slack 66/66, clocks, electrical, routing, antenna, grid, macros, equiv, rtl pass; structure and crossings failed on unlisted items, since listed"

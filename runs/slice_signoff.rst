@@ -35,3 +35,17 @@ Not checked
 The drop, DRC, LVS, gate-level, coverage and mutant checks of this run had
 not ended when this record was written. The levels check cannot pass while
 the partition's own run ends FAIL (*Sign-off of gldpc_core*).
+
+End of the run
+==============
+
+The run ended without a verdict: its power check, which reads the streaming
+workload's activity of the routed slice, had written no result after 75
+minutes when the run's process was gone, and no report.json was written. The
+checks printed before that are the ones above. Static drop, DRC, LVS, power
+and the levels check of the slice are therefore not measured. Gate-level
+simulation (22 of 22), coverage (99.0% lines, 98.3% branches) and mutants
+(27 of 30, 18 of 20) were measured by separate runs of those checks, and flat
+timing of both levels passes (*Flat timing of both levels*). The bench's
+power run failed in this run because the run read a bench that was being
+changed at the time; the bench as committed passes all eleven runs.
