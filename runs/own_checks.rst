@@ -41,7 +41,11 @@ On the routed slice of run slice-route-2 with the routed partition:
      - pass: every control output known for 400 clk cycles after the shortest resets (scan_out now gated by scan_mode)
    * - Four-state reset check with one reset removed
      - fails as it must (llr_ready unknown from clk cycle 17)
-   * - Scan trace, slice
-     - fails: chain 0 ends after the partition's last flop of the chain, where it leaves through the clamp and the scan_mode gate; open
+   * - Scan trace, slice (first form)
+     - failed: chain 0 ended after the partition's last flop of the chain, where it leaves through the clamp (nor2b) and the scan_mode gate (and2); the trace crossed only one gate to the scan output
+   * - Scan shift, slice, after the trace allows two gates at the slice
+     - pass: 10 chains (8 of 1,474 or 1,475 flops through the partition, 1,059 and 64 in the strip), all 12,920 scan flops on a chain, pattern out unchanged after 1,731 shift cycles
+   * - Scan check on a re-wired strip chain
+     - fails as it must, in the trace and in the shift (chain 8)
    * - Gate-level simulation of the slice, ``signoff run --only gatesim``
      - 22 of 22 runs pass, synthesized and final netlist, three random starts and all ones

@@ -13,9 +13,11 @@ if [ -z "${SIM4_CHECKS:-}" ]; then
   echo "FAIL scan: SIM4_CHECKS is not set (tools/tools.mk sets it)"
   exit 1
 fi
+# the gates that a chain's last flop passes to its scan output: the port buffer's gate alone in the
+# partition; the isolation clamp and the scan_mode gate at the slice
 case $level in
-  gldpc_core) chains=8 ;;
-  gldpc_slice) chains=10 ;;
+  gldpc_core) chains=8; end_gates=1 ;;
+  gldpc_slice) chains=10; end_gates=2 ;;
   *) echo "FAIL scan: unknown level $level"; exit 1 ;;
 esac
 if [ "$level" = gldpc_slice ] && [ -z "$partition" ]; then
@@ -37,7 +39,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # chain lengths from the netlist
 status=0
-python3 tests/scan/trace_chains.py --top "$level" --chains $chains --cells "$cells/sg13g2_stdcell.v" \
+python3 tests/scan/trace_chains.py --top "$level" --chains $chains --end-gates $end_gates --cells "$cells/sg13g2_stdcell.v" \
   $(printf -- '--netlist %s ' "${netlists[@]}") \
   --table "$out/chains.txt" --plusargs "$out/lengths.f" | tee "$out/trace.log"
 if [ "${PIPESTATUS[0]}" -ne 0 ]; then

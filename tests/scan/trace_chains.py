@@ -275,8 +275,9 @@ class Design:
         return self.find(name)
 
 
-def next_stop(design, start, end_net, through_gates):
-    # scan inputs and the scan output reached from start through buffers and inverters, and one gate if allowed
+def next_stop(design, start, end_net, end_gates):
+    # scan inputs and the scan output reached from start through buffers and inverters, and up to end_gates
+    # gates on the way to the scan output
     found = []
     seen = {start}
     queue = [(start, 0, 0)]
@@ -295,10 +296,10 @@ def next_stop(design, start, end_net, through_gates):
             if model["single"]:
                 step = 1 if model["inverting"] else 0
                 used = gates
-            elif through_gates and gates == 0:
+            elif gates < end_gates:
                 # gates are crossed only on the way to the scan output, such as the isolation clamp
                 step = 0
-                used = 1
+                used = gates + 1
             else:
                 continue
             output = design.drives.get(instance, {}).get(model["output"])
@@ -309,7 +310,7 @@ def next_stop(design, start, end_net, through_gates):
     return found
 
 
-def trace(design, chain):
+def trace(design, chain, end_gates):
     scan_in = design.port(f"scan_in[{chain}]")
     scan_out = design.port(f"scan_out[{chain}]")
     flops = []
@@ -317,9 +318,9 @@ def trace(design, chain):
     net = scan_in
     visited = set()
     while True:
-        found = next_stop(design, net, scan_out, False)
+        found = next_stop(design, net, scan_out, 0)
         if not found:
-            found = [item for item in next_stop(design, net, scan_out, True) if item[0] == "port"]
+            found = [item for item in next_stop(design, net, scan_out, end_gates) if item[0] == "port"]
         if len(found) != 1:
             where = flops[-1] if flops else f"scan_in[{chain}]"
             places = ", ".join(item[1] or f"scan_out[{chain}]" for item in found) or "nothing"
@@ -345,6 +346,8 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--cells", action="append", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--end-gates", type=int, default=1,
+                        help="gates that the last flop of a chain may pass on its way to the scan output")
     parser.add_argument("--table", required=True, help="chain members, one per line")
     parser.add_argument("--plusargs", required=True, help="chain lengths for the testbench")
     arguments = parser.parse_args()
@@ -367,7 +370,7 @@ def main():
 
         chains = []
         for chain in range(arguments.chains):
-            flops, inverted = trace(design, chain)
+            flops, inverted = trace(design, chain, arguments.end_gates)
             chains.append((chain, flops, inverted))
             print(f"chain {chain}: {len(flops)} flops, {'inverted' if inverted else 'not inverted'}, "
                   f"{flops[0] if flops else '-'} to {flops[-1] if flops else '-'}")
