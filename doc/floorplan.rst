@@ -188,7 +188,7 @@ Metal2 to Metal5.
      - 3.78
      - rails of the cell rows
    * - Metal5
-     - 3.30 (2.20 in the strip)
+     - 4.40 (2.20 in the strip)
      - 52.92
      - east-west straps, one supply and one ground strap per pitch
    * - Metal5 over macros
@@ -196,7 +196,7 @@ Metal2 to Metal5.
      - 15.12
      - across the macros' Metal4 supply pins
    * - TopMetal1
-     - 3.60
+     - 4.50 (3.60 in the strip)
      - 37.80 (75.60 in the strip)
      - north-south straps, the level's supply pins
 
@@ -219,19 +219,27 @@ The macro straps stop 1 um outside each macro, inside the 3.78 um keep-out of
 the rows, so the first rail beside a macro still has its vias to TopMetal1.
 
 In the partition all of this is on VDD_DEC and VSS. Its TopMetal1 straps run
-from the south to the north edge and are the partition's supply pins, VSS at
-x = 41.52 + 37.80 k um and VDD_DEC 18.90 um east of each. The first grid had
-straps of 2.20 um on Metal5 and half as many TopMetal1 straps. Fed at the
-supply taps alone, both grids exceed the partition's share of the static drop
-budget (1.2%), this one by less than 0.05% (see *Sign-off of gldpc_core*).
+from the south to the north edge and are the partition's supply pins, VSS
+centred at x = 41.97 + 37.80 k um and VDD_DEC 18.90 um east of each. The first
+grid had straps of 2.20 um on Metal5 and half as many TopMetal1 straps, the
+second 3.30 um Metal5 and 3.60 um TopMetal1 straps. Fed at the supply taps
+alone, both exceeded the partition's share of the static drop budget (1.2%),
+the second by less than 0.05% (see *Sign-off of gldpc_core*). Wider straps
+on both layers lower the drop where it is worst, at the south edge below the
+spine; 5.40 um TopMetal1 straps lowered it further, but their via stacks
+took so many Metal2 to Metal4 tracks that four times as many routing edges
+were over the trial route's reduced capacity, so 4.50 um stands.
 
 In the slice the strip's grid is on VDD_AON and VSS. Its ground straps lie at
 every second x of the partition's ground straps (41.52 + 75.60 k um) and run
 up to the partition's south edge, where they abut, so the two grounds are
 joined in metal. Its VDD_AON straps lie 18.90 um east of each ground strap and
-end 3.28 um below the partition. No slice metal runs over the partition:
-VDD_DEC reaches the partition's TopMetal1 straps only from the chip's
-TopMetal2 taps, because TopMetal2 belongs to the chip.
+end 3.28 um below the partition. No slice metal runs over the partition but
+a landing pad at each tap over it: VDD_DEC reaches the partition's TopMetal1
+straps only from the chip's TopMetal2 taps, because TopMetal2 belongs to the
+chip. Each pad is the width of the partition's strap under the tap and
+10.08 um tall, on the same net, so the slice's own analysis is fed there
+(the flow writes the taps and pads to ``reports/taps.rpt``).
 
 Supply taps
 -----------
@@ -252,11 +260,11 @@ slice's less 83.16 um in y, the height of the strip.
      - Feed points, partition (um)
    * - VDD_DEC
      - x = W/8, 3W/8, 5W/8, 7W/8 at y = 3H/4
-     - x = 362.82, 1043.22, 1761.42, 2441.82 at y = 1312.605
+     - x = 363.27, 1043.67, 1761.87, 2442.27 at y = 1312.605
      - the same x at y = 1229.445
    * - VSS
      - x = W/6, W/2, 5W/6 at y = H/2
-     - x = 457.32, 1402.32, 2347.32 at y = 875.07
+     - x = 457.77, 1402.77, 2347.77 at y = 875.07
      - the same x at y = 791.91
    * - VSS
      - x = W/6, W/2, 5W/6 in the middle of the strip

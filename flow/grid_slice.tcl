@@ -39,5 +39,53 @@ foreach join $joins {
   odb::dbSBox_create $wire $layer $x0 $y0 $x1 $partition_edge STRIPE
 }
 puts "grid: [llength $joins] ground straps joined to the partition"
+
+# the chip's taps over the partition land on its TopMetal1 supply pins: a pad of the net on the pin
+# nearest each planned tap, so that the slice's analysis can be fed there and nowhere else
+set inst [$block findInst $block_instance]
+lassign [$inst getLocation] block_x block_y
+set die [$block getDieArea]
+set die_x [$die dx]
+set die_y [$die dy]
+set half_pad [expr {round($tap_pad_height * [$block getDefUnits] / 2.0)}]
+file mkdir $results/reports
+set tap_report [open $results/reports/taps.rpt w]
+foreach {net points} $partition_taps {
+  set pins {}
+  foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend pins [list [expr {[$box xMin] + $block_x}] [expr {[$box yMin] + $block_y}] \
+          [expr {[$box xMax] + $block_x}] [expr {[$box yMax] + $block_y}]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach {fx fy} $points {
+    set x [expr {round($fx * $die_x)}]
+    set y [expr {round($fy * $die_y)}]
+    set best {}
+    foreach pin $pins {
+      lassign $pin x0 y0 x1 y1
+      if {$y - $half_pad < $y0 || $y + $half_pad > $y1} {
+        continue
+      }
+      set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 $x1]
+      }
+    }
+    if {$best eq {}} {
+      error "grid: no TopMetal1 pin of $net under the tap at ($x, $y)"
+    }
+    lassign $best distance x0 x1
+    odb::dbSBox_create $wire $layer $x0 [expr {$y - $half_pad}] $x1 [expr {$y + $half_pad}] STRIPE
+    set units [$block getDefUnits]
+    puts $tap_report [format "%s tap %.3f %.3f feed %.3f %.3f" $net [expr {double($x) / $units}] [expr {double($y) / $units}] \
+      [expr {($x0 + $x1) / 2.0 / $units}] [expr {double($y) / $units}]]
+  }
+}
+close $tap_report
+puts "grid: landing pads at [expr {[llength [join [dict values $partition_taps]]] / 2}] taps over the partition"
 check_power_grid -net $ground_net
 check_power_grid -net $power_net

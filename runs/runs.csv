@@ -22,3 +22,9 @@ slice-route-2,2026-12-23,gldpc_slice,route,0.944,0.000,0.042,0,0,4777890,"AXI tr
 core-signoff-2,2026-12-23,gldpc_core,signoff,0.892,0.000,0.054,0,0,2357086,"layout checks pass but ir: 1.25% VDD_DEC, 1.21% VSS (limit 1.2); drc, lvs, routing, antenna, slack, clocks, electrical pass; 174.5 mW; FAIL on bench, coverage and mutants too"
 slice-signoff-1,2026-12-23,gldpc_slice,signoff,0.944,0.000,0.042,0,0,4777890,"slack, clocks, electrical, routing, antenna, grid, equiv pass; structure and crossings fail on unlisted AXI constants, unread inputs and the rail-loss flop (now listed); drop, drc and lvs had not ended at the record"
 slice-signoff-1,2026-12-23,gldpc_slice,signoff,,,,0,,,"no verdict: ended in the power check after 75 minutes; slack 66/66, clocks, electrical, routing, antenna, grid, macros, equiv, rtl pass; structure and crossings failed on unlisted items, since listed"
+core-grid-K,2026-12-23,gldpc_core,route,0.819,0.000,0.012,0,0,,"Metal5 straps 4.40 um, TopMetal1 3.60 um; router's drop 1.36% VDD_DEC, 1.43% VSS (estimate 1.15%, 1.11% at sign-off); 324 edges over the reduced capacity"
+core-grid-L,2026-12-23,gldpc_core,route,1.014,0.000,-0.008,0,30,,"TopMetal1 5.40 um: 30 TopVia1 cut faults on one ground strap beside the west message banks; router's drop 1.06%, 1.28%"
+core-grid-L2,2026-12-23,gldpc_core,route,1.361,0.000,0.018,0,0,,"TopMetal1 5.40 um moved 0.9 um east: clean; router's drop 1.09%, 1.37%; 1,370 edges over the reduced capacity"
+core-grid-M,2026-12-23,gldpc_core,route,1.068,0.000,0.010,0,0,,"adopted: Metal5 4.40 um, TopMetal1 4.50 um with west edges kept; router's drop 1.19%, 1.33% (estimate 1.01%, 1.03%); 335 edges over the reduced capacity"
+core-ir-3,2026-12-23,gldpc_core,signoff,,,,,,,"signoff --only power,ir on core-grid-M as rebuilt by the committed flow: drop 1.01% VDD_DEC, 0.99% VSS (limit 1.2); 175.1 mW"
+slice-ir-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only power,ir on the slice with landing pads at the partition's taps: drop 0.26% with the strip's 8.9 mW alone, since the partition's own run was not yet on the new GDS"

@@ -57,8 +57,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 
 # the chip's TopMetal2 taps, each on the partition's nearest TopMetal1 strap of its net (slice coordinates less the strip's 83.16 um in y)
 [power]
-sources.VDD_DEC = [["TopMetal1", 362.82, 1229.445], ["TopMetal1", 1043.22, 1229.445], ["TopMetal1", 1761.42, 1229.445], ["TopMetal1", 2441.82, 1229.445]]
-sources.VSS = [["TopMetal1", 457.32, 791.91], ["TopMetal1", 1402.32, 791.91], ["TopMetal1", 2347.32, 791.91]]
+sources.VDD_DEC = [["TopMetal1", 363.27, 1229.445], ["TopMetal1", 1043.67, 1229.445], ["TopMetal1", 1761.87, 1229.445], ["TopMetal1", 2442.27, 1229.445]]
+sources.VSS = [["TopMetal1", 457.77, 791.91], ["TopMetal1", 1402.77, 791.91], ["TopMetal1", 2347.77, 791.91]]
 
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]

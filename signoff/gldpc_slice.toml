@@ -96,8 +96,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [power]
 workload = "test=streaming"
 sources.VDD_AON = [["TopMetal1", 362.82, 41.58], ["TopMetal1", 1043.22, 41.58], ["TopMetal1", 1723.62, 41.58], ["TopMetal1", 2479.62, 41.58]]
-sources.VSS = [["TopMetal1", 495.12, 41.58], ["TopMetal1", 1402.32, 41.58], ["TopMetal1", 2309.52, 41.58], ["TopMetal1", 457.32, 875.07], ["TopMetal1", 1402.32, 875.07], ["TopMetal1", 2347.32, 875.07]]
-sources.VDD_DEC = [["TopMetal1", 362.82, 1312.605], ["TopMetal1", 1043.22, 1312.605], ["TopMetal1", 1761.42, 1312.605], ["TopMetal1", 2441.82, 1312.605]]
+sources.VSS = [["TopMetal1", 495.12, 41.58], ["TopMetal1", 1402.32, 41.58], ["TopMetal1", 2309.52, 41.58], ["TopMetal1", 457.77, 875.07], ["TopMetal1", 1402.77, 875.07], ["TopMetal1", 2347.77, 875.07]]
+sources.VDD_DEC = [["TopMetal1", 363.27, 1312.605], ["TopMetal1", 1043.67, 1312.605], ["TopMetal1", 1761.87, 1312.605], ["TopMetal1", 2442.27, 1312.605]]
 
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]

@@ -33,13 +33,13 @@ set power_net VDD_DEC
 set ground_net VSS
 set grid_pin_layer TopMetal1
 set rail_width 0.44
-set metal5_width 3.30
+set metal5_width 4.40
 set metal5_pitch 52.92
 set metal5_offset 22.68
-set metal5_spacing 23.16
-set topmetal1_width 3.60
+set metal5_spacing 22.06
+set topmetal1_width 4.50
 set topmetal1_pitch 37.80
-set topmetal1_offset 30.00
+set topmetal1_offset 30.45
 set macro_strap_width 1.80
 set macro_strap_pitch 15.12
 set macro_strap_offset 2.00

@@ -38,6 +38,12 @@ set topmetal1_width 3.60
 set topmetal1_pitch 75.60
 set topmetal1_offset 41.52
 set topmetal1_spacing 15.30
+# the chip's taps over the partition, as fractions of the die (x y), and the height of each landing pad
+set partition_taps {
+  VDD_DEC {0.125 0.75 0.375 0.75 0.625 0.75 0.875 0.75}
+  VSS {0.1666667 0.5 0.5 0.5 0.8333333 0.5}
+}
+set tap_pad_height 10.08
 
 # counts
 set split_units {}
