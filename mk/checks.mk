@@ -1,6 +1,6 @@
 # both levels unless LEVEL names one, whose NETLIST and PARTITION_NETLIST are each a DEF or Verilog
 CHECKS_LEVELS = $(or $(LEVEL),gldpc_core gldpc_slice)
-CHECKS_SIM = SIM4_CHECKS="$(SIM4_CHECKS)" SIM4_NETLIST="$(SIM4_NETLIST)" PARTITION_LEF="$(BUILD)/gldpc_core/gldpc_core.lef"
+CHECKS_SIM = SIM4_CHECKS="$(SIM4_CHECKS)" SIM4_NETLIST="$(SIM4_NETLIST)" PARTITION_LEF="$(BUILD)/gldpc_core/views/gldpc_core.lef"
 
 .PHONY: check-scan check-reset4 check-bist-netlist checks-variables
 

@@ -26,7 +26,7 @@ if [ "$level" = gldpc_slice ]; then
     exit 1
   fi
   tests/scan/to_verilog.sh "$partition" "$out/gldpc_core.v" || exit 1
-  tests/scan/to_verilog.sh "$netlist" "$out/$level.v" "${PARTITION_LEF:-build/flow/gldpc_core/gldpc_core.lef}" || exit 1
+  tests/scan/to_verilog.sh "$netlist" "$out/$level.v" "${PARTITION_LEF:-build/flow/gldpc_core/views/gldpc_core.lef}" || exit 1
   netlists+=("$out/gldpc_core.v")
 else
   tests/scan/to_verilog.sh "$netlist" "$out/$level.v" || exit 1

@@ -36,7 +36,7 @@ options=""
       ;;
     netlist)
       tests/scan/to_verilog.sh "${3:?partition netlist}" "$out/gldpc_core.v" >&2 || exit 1
-      tests/scan/to_verilog.sh "${2:?slice netlist}" "$out/gldpc_slice.v" "${PARTITION_LEF:-build/flow/gldpc_core/gldpc_core.lef}" >&2 || exit 1
+      tests/scan/to_verilog.sh "${2:?slice netlist}" "$out/gldpc_slice.v" "${PARTITION_LEF:-build/flow/gldpc_core/views/gldpc_core.lef}" >&2 || exit 1
       echo "$out/gldpc_slice.v"
       echo "$out/gldpc_core.v"
       ;;

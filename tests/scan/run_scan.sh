@@ -28,7 +28,7 @@ fi
 netlists=("$out/$level.v")
 if [ "$level" = gldpc_slice ]; then
   tests/scan/to_verilog.sh "$partition" "$out/gldpc_core.v" || exit 1
-  tests/scan/to_verilog.sh "$netlist" "$out/$level.v" "${PARTITION_LEF:-build/flow/gldpc_core/gldpc_core.lef}" || exit 1
+  tests/scan/to_verilog.sh "$netlist" "$out/$level.v" "${PARTITION_LEF:-build/flow/gldpc_core/views/gldpc_core.lef}" || exit 1
   netlists+=("$out/gldpc_core.v")
 else
   tests/scan/to_verilog.sh "$netlist" "$out/$level.v" || exit 1
