@@ -123,3 +123,64 @@ equivalent by reasoning (a syndrome bit flipped an even number of times per
 row pass), and three need a faulty macro, which the bench may not plant; the
 BIST benches in ``tests/bist`` and ``tests/bist_netlist`` cover those faults.
 No whole sign-off run of the partition has been made since.
+
+core-signoff-3: the partition signed off
+=========================================
+
+``signoff run signoff/gldpc_core.toml -j 8 --record`` on the partition rebuilt
+by the committed flow with the third grid (*Third power grid of the
+partition*), with an empty pending list. It ended ``SIGNOFF PASS gldpc_core:
+28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``
+in 14 minutes. Excerpt of its log (checks, in the order they ended):
+
+::
+
+  PASS  bench        14 of 14 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  power        3 of 3 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  drc          3 of 3 items passed
+  figures: bench_frame_cycles=1183 synth_cells=49055 cell_area_um2=1.1822e+06
+    power_mw=175.07 period_ns=7.518 setup_slack_ns=1.0097 hold_slack_ns=0.072732
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - core-signoff-2
+     - core-signoff-3
+   * - setup slack, slow (ns)
+     - 0.892
+     - 1.010
+   * - hold slack, fast (ns)
+     - +0.054
+     - +0.073
+   * - static drop VDD_DEC (%)
+     - 1.250
+     - 1.006
+   * - static drop VSS (%)
+     - 1.214
+     - 0.99
+   * - power of the workload run, typical (mW)
+     - 174.5
+     - 175.1
+   * - clock skew / slew at the registers (ns / ps)
+     - 0.13 / 111.7
+     - 0.142 / 106.9
+   * - lines / branches covered (%)
+     - failed in the run
+     - 98.9 / 98.4
+   * - mutants caught (all / control)
+     - failed in the run
+     - 26 of 30 / 19 of 20
+   * - drc, lvs
+     - 0, pass
+     - 0, pass
+
+The worst setup path is the same as before, inside the LLR bank 7 wrapper
+(expect_captured[0] to bist_fail). Not checked, as before: the kit deck's
+extra rules (``[decks] extra_rules = false``) and the density rules.
