@@ -358,8 +358,9 @@ when N is odd, the tile pass of iteration N is not run. Full order for N = 8:
 
     prelude, R1, T1, T2, R2, R3, T3, T4, R4, R5, T5, T6, R6, R7, T7, T8, R8
 
-Each read comes at least one full pass (64 issue slots) after the last
-write that it depends on.
+Each read comes at least 56 cycles after the write that it depends on (a
+row pass reading the C half that the tile pass before it wrote), and at least
+58 cycles in a tile pass, so no pass waits for the one before it to drain.
 
 Prelude (64 slots): row x of the LLR banks is written to region V, half 0,
 row x, as V(0) = LLR. It is issued as a row pass whose row message is zero
@@ -548,12 +549,12 @@ Frame timing
      - 1,024
    * - Stalls, one switch per row pass
      - 16
-   * - Drain before output
-     - 18
+   * - Drain before output and turn to the next prelude
+     - 15
    * - Output pass
      - 64
-   * - Frame, at most
-     - about 1,190 of the 1,400 allowed
+   * - Frame
+     - 1,183 of the 1,400 allowed (bench run workload)
 
 The next frame is loaded during decoding (256 beats), so throughput is one
 frame per frame time when input is never starved and output always ready.
