@@ -126,12 +126,13 @@ Against the plan
 ================
 
 The plan estimated 31,000 instances, 29,000 of them in the partition and about
-2,000 in the strip. The partition has 46,415 (60% over) and the strip 4,027
-(101% over). The partition's excess is in the datapath, where 4,096 of the
+2,000 in the strip. The partition has 46,415 instances, of them 46,399 cells
+and 16 macros (60% over), and the strip 4,027 (101% over). The partition's excess is in the datapath, where 4,096 of the
 6,215 flops delay the LLR and the column message of every lane alongside the
 processors, and in the Hamming processors (4,665 cells each). The plan's rule
 for a count more than 25% over the estimate (a 48-lane processor side,
-reviewed as an architecture change) therefore applies. The outline in the
+reviewed as an architecture change) therefore applies; the study is in *A
+48-lane processor side*. The outline in the
 floorplan is sized on these counts and must be derived again if the processor
 side changes.
 
