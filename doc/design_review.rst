@@ -45,7 +45,7 @@ Plan review
      - medium
      - After rst_n the sequencer holds the decoder in reset and isolation blanks scan_out, so shift fails.
      - In scan_mode the resets follow the pins and isolation is held off; the shift constraints state this as case analysis.
-     - Unit test ``scan``; scan shift simulation through every chain not yet built.
+     - Unit test ``scan``; scan shift after a reset pulse through every chain of both routed levels (``make check-scan``, *Own checks on the routed partition*).
    * - R6
      - medium
      - A 5 ns dip between two clk edges is never seen; a withdrawn power-down request never powers up.
@@ -65,7 +65,7 @@ Plan review
      - medium
      - The reference documents give no complete march sequence.
      - March C- with a read after each write and doubled reads as read equivalent stress.
-     - ``tests/bist``: nine faulty-macro cases, each flagging exactly its macro; BIST on the final netlist not yet run.
+     - ``tests/bist``: nine faulty-macro cases, each flagging exactly its macro; BIST on the routed netlists of both levels (``make check-bist-netlist``).
    * - R10
      - medium
      - Cells sized without scan put the planned core at 51.6%.
@@ -75,12 +75,12 @@ Plan review
      - medium
      - A 40 um channel gives fewer than 190 free tracks for about 275 nets of a bank pair.
      - Channels derived from the pin count.
-     - First global route; not yet run.
+     - Global and detailed route of the partition without overflow or faults (runs core-route-2 onwards).
    * - R12
      - medium
      - SRAM input hold of up to 1.07 ns at slow exceeds a register's clock-to-output.
      - Macro clock pins on their own early branch, delay cells for the rest.
-     - Hold at slow and fast in sign-off timing; not yet run.
+     - Hold at slow and fast in sign-off timing: passes in core-signoff-3 (+0.073 ns at fast).
 
 Second review of the plan
 =========================

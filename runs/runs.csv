@@ -29,3 +29,4 @@ core-grid-M,2026-12-23,gldpc_core,route,1.068,0.000,0.010,0,0,,"adopted: Metal5 
 core-ir-3,2026-12-23,gldpc_core,signoff,,,,,,,"signoff --only power,ir on core-grid-M as rebuilt by the committed flow: drop 1.01% VDD_DEC, 0.99% VSS (limit 1.2); 175.1 mW"
 slice-ir-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only power,ir on the slice with landing pads at the partition's taps: drop 0.26% with the strip's 8.9 mW alone, since the partition's own run was not yet on the new GDS"
 core-signoff-3,2026-12-23,gldpc_core,signoff,1.010,0.000,0.073,0,0,1182200,"SIGNOFF PASS, 28 checks: drop 1.01% VDD_DEC, 0.99% VSS; 175.1 mW; mutants 26 of 30 and 19 of 20; lines 98.9%, branches 98.4%; gatesim 22 of 22; 14 min at 8 cores"
+flat-3,2026-12-23,gldpc_slice,flat,0.893,0.000,0.011,,,,"make check-flat on core-signoff-3 and slice-signoff-2 outputs: 9 of 9 mode and corner runs pass; hold +0.011 ns at fast inside the strip"
