@@ -31,3 +31,34 @@ check-bist-netlist: $(addprefix check-bist-netlist-,$(CHECKS_LEVELS))
 check-bist-netlist-%: checks-variables
 	$(CHECKS_SIM) tests/bist_netlist/run_bist_netlist.sh $* $(or $(NETLIST),$(BUILD)/$*/synth/$*.v) \
 	  $(or $(PARTITION_NETLIST),$(BUILD)/gldpc_core/synth/gldpc_core.v)
+
+# static drop of the strip's own supplies, the partition's current left to its own run
+IR_POWERS ?= build/signoff/gldpc_slice/power/instances.tsv
+GRID_ANALYSIS ?= openroad -no_splash -exit -threads $(THREADS)
+IR_STRIP_RUN = LEVEL=gldpc_slice DEF=$(BUILD)/gldpc_slice/final/gldpc_slice.def \
+  MACRO_LEFS="$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CORE_VIEWS)/gldpc_core.lef"
+
+.PHONY: check-ir-strip check-ir-strip-fault
+
+define ir_strip
+	mkdir -p $(1)
+	python3 scripts/ir_strip.py prepare --config signoff/gldpc_slice.toml --powers $(IR_POWERS) --exclude u_core \
+	  --net VSS --net VDD_AON $(2) --out $(1)/inputs.tcl
+	$(IR_STRIP_RUN) RESULTS=$(1) IR_INPUTS=$(1)/inputs.tcl $(GRID_ANALYSIS) flow/ir_strip.tcl > $(1)/ir.log 2>&1 \
+	  || { tail -20 $(1)/ir.log; exit 1; }
+endef
+
+check-ir-strip:
+	$(call ir_strip,$(BUILD)/gldpc_slice/ir_strip,)
+	python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml --log $(BUILD)/gldpc_slice/ir_strip/ir.log \
+	  --net VSS --net VDD_AON
+
+# two of the four always-on taps left out, and a log without results: the check must fail on both
+check-ir-strip-fault:
+	$(call ir_strip,$(BUILD)/gldpc_slice/ir_strip_fault,--drop-source VDD_AON:1 --drop-source VDD_AON:2)
+	! python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml \
+	  --log $(BUILD)/gldpc_slice/ir_strip_fault/ir.log --net VSS --net VDD_AON
+	printf 'no results\n' > $(BUILD)/gldpc_slice/ir_strip_fault/empty.log
+	! python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml \
+	  --log $(BUILD)/gldpc_slice/ir_strip_fault/empty.log --net VSS
+	@echo "PASS ir strip fault: the check fails with two always-on taps left out and on a log without results"

@@ -44,6 +44,9 @@ set partition_taps {
   VSS {0.1666667 0.5 0.5 0.5 0.8333333 0.5}
 }
 set tap_pad_height 10.08
+# the strip's own drop check feeds each tap over a square of this size
+set supply_voltage 1.20
+set tap_size 3.60
 
 # counts
 set split_units {}

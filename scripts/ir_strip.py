@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+import tomllib
+
+
+def sources_of(config, nets):
+    power = tomllib.load(open(config, "rb")).get("power", {}).get("sources", {})
+    missing = [net for net in nets if net not in power]
+    if missing:
+        raise SystemExit(f"FAIL ir strip: no power.sources for {', '.join(missing)} in {config}")
+    return {net: [(x, y) for _, x, y in power[net]] for net in nets}
+
+
+def limit_of(limits):
+    value = tomllib.load(open(limits, "rb")).get("limits", {}).get("ir_drop_pct")
+    if value is None:
+        raise SystemExit(f"FAIL ir strip: no [limits] ir_drop_pct in {limits}")
+    return float(value)
+
+
+def prepare(arguments):
+    sources = sources_of(arguments.config, arguments.net)
+    with open(arguments.out, "w") as script:
+        for net, points in sources.items():
+            for index, (x, y) in enumerate(points):
+                if f"{net}:{index}" in arguments.drop_source:
+                    continue
+                script.write(f"lappend sources({net}) [list {x} {y}]\n")
+        count = 0
+        with open(arguments.powers) as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                name = row["instance"]
+                watts = 0.0 if name in arguments.exclude else float(row["total_w"])
+                script.write(f"lappend powers [list {{{name}}} {watts!r}]\n")
+                count += 1
+        if count == 0:
+            raise SystemExit(f"FAIL ir strip: no instance in {arguments.powers}")
+    return 0
+
+
+def judge(arguments):
+    limit = limit_of(arguments.limits)
+    pattern = re.compile(r"^drop (\S+) ([0-9.eE+-]+) % at (.*)$")
+    found = {}
+    for line in open(arguments.log):
+        match = pattern.match(line.strip())
+        if match:
+            found[match.group(1)] = (float(match.group(2)), match.group(3))
+    status = 0
+    for net in arguments.net:
+        if net not in found:
+            print(f"FAIL ir strip: {net}: no result in {arguments.log}")
+            status = 1
+            continue
+        drop, where = found[net]
+        verdict = "PASS" if drop <= limit else "FAIL"
+        status |= verdict == "FAIL"
+        print(f"{verdict} ir strip: {net} {drop:.3f} % (at most {limit}) at {where}")
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="static drop of the strip's own supplies")
+    commands = parser.add_subparsers(dest="command", required=True)
+    prepare_parser = commands.add_parser("prepare")
+    prepare_parser.add_argument("--config", required=True)
+    prepare_parser.add_argument("--powers", required=True, help="per-instance power table of a sign-off run")
+    prepare_parser.add_argument("--exclude", action="append", default=[], help="instance whose power is left out")
+    prepare_parser.add_argument("--net", action="append", required=True)
+    prepare_parser.add_argument("--drop-source", action="append", default=[],
+                                help="NET:INDEX of a source to leave out, for the fault case")
+    prepare_parser.add_argument("--out", required=True)
+    judge_parser = commands.add_parser("judge")
+    judge_parser.add_argument("--limits", required=True)
+    judge_parser.add_argument("--log", required=True)
+    judge_parser.add_argument("--net", action="append", required=True)
+    arguments = parser.parse_args()
+    return prepare(arguments) if arguments.command == "prepare" else judge(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
