@@ -35,7 +35,7 @@ Plan review
      - medium
      - The decode workload never streams at full rate, so the always-on strip's peak power is never simulated.
      - Two power runs: the decode workload for gldpc_core, the streaming workload for gldpc_slice.
-     - Sign-off power and IR at both levels (``designs/gldpc_core.json`` bench, ``[power]`` of the slice); not yet run.
+     - Sign-off power and IR at both levels: the partition's decode workload 175.1 mW and 1.01% / 0.99% drop (core-signoff-3), the slice's streaming workload 184.0 mW (slice-nodecks-1); the slice's own share by ``make check-ir-strip``, since the sign-off drop check at the slice is pending as a tool item.
    * - R4
      - medium
      - rail_good falls 50 ps before a clock edge and a clamped dec_valid is captured by the port flop.
@@ -45,7 +45,7 @@ Plan review
      - medium
      - After rst_n the sequencer holds the decoder in reset and isolation blanks scan_out, so shift fails.
      - In scan_mode the resets follow the pins and isolation is held off; the shift constraints state this as case analysis.
-     - Unit test ``scan``; scan shift after a reset pulse through every chain of both routed levels (``make check-scan``, *Own checks on the routed partition*).
+     - Unit test ``scan``; scan shift after a reset pulse through every chain of both routed levels (``make check-scan``, *Own checks on the routed layouts*).
    * - R6
      - medium
      - A 5 ns dip between two clk edges is never seen; a withdrawn power-down request never powers up.

@@ -1,51 +1,60 @@
 =====================================
-Own checks on the routed partition
+Own checks on the routed layouts
 =====================================
 
-The project's own checks were run on the routed partition of run core-route-3
-(``build/flow/gldpc_core/final/gldpc_core.def``, the layout that the
-sign-off run core-signoff-2 judged), with
-``make check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=build/flow/gldpc_core/final/gldpc_core.def``.
+The project's own checks were run on the routed layouts that core-signoff-3
+and slice-signoff-2 judged (``build/flow/gldpc_core/final/gldpc_core.def`` and
+``build/flow/gldpc_slice/final/gldpc_slice.def``, with the third partition
+grid), with the commands of ``make signoff``:
+
+::
+
+  make check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=build/flow/gldpc_core/final/gldpc_core.def
+  make check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=build/flow/gldpc_slice/final/gldpc_slice.def \
+    PARTITION_NETLIST=build/flow/gldpc_core/final/gldpc_core.def
+  make check-reset4 LEVEL=gldpc_slice NETLIST=build/flow/gldpc_slice/final/gldpc_slice.def \
+    PARTITION_NETLIST=build/flow/gldpc_core/final/gldpc_core.def
+  tests/clamp/run_clamp.sh
+  make check-gldpc_core check-gldpc_slice
+
+The simulations use the kit's cell models without delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - Scan shift, every chain
+   * - Scan shift, partition
      - pass: 8 chains of 1,474 or 1,475 flops, all 11,797 scan flops on a chain, pattern out unchanged after 1,731 shift cycles
-   * - Scan check on a re-wired chain
-     - fails as it must
-   * - Memory BIST on the netlist
-     - pass: all sixteen flags clear after 20,492 cycles
-   * - BIST with a faulty message bank 5 and LLR bank 2
-     - flags 2000 and 0004, exactly the faulty macro
-   * - BIST bench with an unexpected faulty macro
-     - fails as it must, on bist_fail 0200
-
-The simulations use the kit's cell models without delays. The slice-level
-runs of these checks, the four-state reset check on the stitched slice and
-the flat timing check are recorded with the slice's sign-off run.
-
-Routed slice
-============
-
-On the routed slice of run slice-route-2 with the routed partition:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Four-state reset check, netlist
-     - pass: every control output known for 400 clk cycles after the shortest resets (scan_out now gated by scan_mode)
-   * - Four-state reset check with one reset removed
-     - fails as it must (llr_ready unknown from clk cycle 17)
-   * - Scan trace, slice (first form)
-     - failed: chain 0 ended after the partition's last flop of the chain, where it leaves through the clamp (nor2b) and the scan_mode gate (and2); the trace crossed only one gate to the scan output
-   * - Scan shift, slice, after the trace allows two gates at the slice
-     - pass: 10 chains (8 of 1,474 or 1,475 flops through the partition, 1,059 and 64 in the strip), all 12,920 scan flops on a chain, pattern out unchanged after 1,731 shift cycles
+   * - Scan check on a re-wired partition chain
+     - fails as it must, in the trace and in the shift (chain 0)
+   * - Scan shift, slice
+     - pass: 10 chains (8 through the partition, 1,059 and 64 flops in the strip), all 12,920 scan flops on a chain, pattern out unchanged after 1,731 shift cycles
    * - Scan check on a re-wired strip chain
      - fails as it must, in the trace and in the shift (chain 8)
-   * - Gate-level simulation of the slice, ``signoff run --only gatesim``
-     - 22 of 22 runs pass, synthesized and final netlist, three random starts and all ones
+   * - Memory BIST on the netlist, partition and slice
+     - pass: all sixteen flags clear
+   * - BIST with a faulty message bank 5 and LLR bank 2, both levels
+     - flags 2000 and 0004, exactly the faulty macro
+   * - Four-state reset check, RTL and slice netlist
+     - pass: every control output known for 400 clk cycles after the shortest resets
+   * - Four-state reset check with one reset removed
+     - fails as it must (llr_ready unknown from clk cycle 17)
+   * - Clamp simulation with the partition's outputs unknown
+     - pass: 11,740 checks, 708 with isolation on, 9 frames sent, 2 aborted
+   * - Floorplan and pin checks of both levels
+     - pass
+
+Slice scan trace
+================
+
+On the routed slice of slice-route-2 the trace of chain 0 first stopped after
+the partition's last flop of the chain. There the chain leaves through the
+isolation clamp (``sg13g2_nor2b_1``) and the scan_mode gate
+(``sg13g2_and2_1``) in series, and the trace crossed one gate only on its way
+to the scan output. It now allows two gates at the slice and one in the
+partition, and all ten chains pass; the re-wired strip chain still fails.
+
+The slice's scan, BIST and reset checks read the partition's pins from an
+abstract of an early placement, which no rule builds any more. They now read
+the routed partition's LEF view.

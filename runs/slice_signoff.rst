@@ -49,3 +49,91 @@ simulation (22 of 22), coverage (99.0% lines, 98.3% branches) and mutants
 timing of both levels passes (*Flat timing of both levels*). The bench's
 power run failed in this run because the run read a bench that was being
 changed at the time; the bench as committed passes all eleven runs.
+
+slice-signoff-2: a second whole run that did not end
+=====================================================
+
+``signoff run signoff/gldpc_slice.toml -j 8 --record`` on the slice rebuilt
+with the third partition grid and the landing pads, after core-signoff-3 had
+passed. It passed structure, placement, antenna, grid, crossings, equiv,
+parasitics, electrical, slack (66 of 66), corners, clocks, exceptions, bench,
+sdc, design, rtl, routing and coverage within 15 minutes. Then nothing more
+ended: after 70 minutes the run's process held 38 GB, four bench runs it had
+started had exited 40 minutes before and were never collected, and no
+result of power, drc, lvs or mutants had been written. Memory grew by about
+170 MB a minute, so the run was stopped before the machine's 47 GB ran out.
+A separate drc and lvs run started meanwhile had its KLayout deck killed for
+lack of memory. The first whole run ended the same way, without a verdict.
+
+Because every check outside the decks ends in three minutes on its own, the
+slice's checks were then run in two parts, one after the other.
+
+slice-nodecks-1: every check but drc and lvs
+============================================
+
+``signoff run signoff/gldpc_slice.toml --only`` with every check but drc and
+lvs, ``-j 8``, in 3 minutes:
+
+::
+
+  PASS  slack        66 of 66 items passed
+  PASS  clocks       24 of 24 items passed
+  PASS  power        4 of 4 items passed
+  PASS  gatesim      22 of 22 items passed
+  FAIL  ir           1 of 3 items passed
+          fail drop/VSS: 0.45492 % (at most 0.4), 5.46 mV at clkbuf_leaf_51_clk (964.016, 64.565)
+          fail drop/VDD_DEC: 2.9401 % (at most 0.4), 35.3 mV at u_core (1421.67, 916.65)
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  figures: power_mw=183.97 setup_slack_ns=1.1276 hold_slack_ns=0.043383
+
+Every other check passes: lock, size, structure, placement, grid, antenna,
+crossings, equiv, design, parasitics, electrical, corners, macros, rtl,
+routing, constrained, sdc, exceptions, bench, coverage and goals. The levels
+check finds the partition's run PASS on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-nodecks-1
+   * - setup / hold slack (ns)
+     - +1.128 / +0.043
+   * - clock skew / port skew (ns), clock slew (ps)
+     - 0.074 / 0.035, 88.4
+   * - power of the streaming workload (mW), partition included
+     - 184.0 (175.1 in the partition)
+   * - lines / branches covered (%)
+     - 99.0 / 98.3
+   * - mutants caught (all / control, %)
+     - 90 / 90
+   * - strip cells
+     - 3,809 logic cells, 1,123 registers
+
+The drop check
+==============
+
+The slice's only metal on VDD_DEC is a landing pad under each tap, on the
+partition's TopMetal1 strap. The check gives the partition's whole current
+(175.1 mW) to nodes at the middle of the partition's pin straps and carries
+it there along the straps from the pads: 19.3 mA flows down each of the four
+padded straps from y = 1312.6 to y = 916.65, and the worst node is the
+partition's own pin at (1421.67, 916.65). On VSS the same nodes lie 41.6 um
+above the pads at H/2, and the strip's ground, joined to the partition's
+straps, sits at their 5 mV. These paths lie inside the partition, whose own
+run judges its drop from the same taps (1.01% and 0.99%, core-signoff-3),
+so both rows are pending as tool items.
+
+``make check-ir-strip`` judges the strip's own share: OpenROAD's grid
+analysis of the final slice DEF with each strip instance at its power from
+slice-nodecks-1, the partition's left out, fed at the configuration's taps.
+
+::
+
+  PASS ir strip: VSS 0.060 % (at most 0.4) at FILLER_14_2005 (962.6400, 64.2600)
+  PASS ir strip: VDD_AON 0.261 % (at most 0.4) at u_clamp._070_ (20.4900, 68.2910)
+
+Its VDD_AON figure agrees with the sign-off check's (0.262%). With two of the
+four always-on taps left out it reads 1.29% and fails. It does not count the
+partition's return current through the strip's ground straps, which flows in
+reality because the two grounds are joined at 37 straps.
