@@ -30,3 +30,6 @@ core-ir-3,2026-12-23,gldpc_core,signoff,,,,,,,"signoff --only power,ir on core-g
 slice-ir-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only power,ir on the slice with landing pads at the partition's taps: drop 0.26% with the strip's 8.9 mW alone, since the partition's own run was not yet on the new GDS"
 core-signoff-3,2026-12-23,gldpc_core,signoff,1.010,0.000,0.073,0,0,1182200,"SIGNOFF PASS, 28 checks: drop 1.01% VDD_DEC, 0.99% VSS; 175.1 mW; mutants 26 of 30 and 19 of 20; lines 98.9%, branches 98.4%; gatesim 22 of 22; 14 min at 8 cores"
 flat-3,2026-12-23,gldpc_slice,flat,0.893,0.000,0.011,,,,"make check-flat on core-signoff-3 and slice-signoff-2 outputs: 9 of 9 mode and corner runs pass; hold +0.011 ns at fast inside the strip"
+slice-signoff-2,2026-12-23,gldpc_slice,signoff,,,,,,,"whole run on the rebuilt slice: 18 checks passed in 15 min, then no check ended for an hour with 38 GB held and bench runs uncollected; stopped, no verdict"
+slice-nodecks-1,2026-12-23,gldpc_slice,signoff,1.128,0.000,0.043,,,109350,"signoff --only every check but drc and lvs: all pass but ir (VDD_DEC 2.94%, VSS 0.455% with the partition's current at its pin straps' middle; VDD_AON 0.26%); 184.0 mW; levels PASS; 3 min"
+ir-strip-1,2026-12-23,gldpc_slice,check,,,,,,,"make check-ir-strip on slice-nodecks-1 powers, partition left out: VSS 0.060%, VDD_AON 0.261% (limit 0.4); fails at 1.29% with two always-on taps left out"
