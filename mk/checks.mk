@@ -62,3 +62,26 @@ check-ir-strip-fault:
 	! python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml \
 	  --log $(BUILD)/gldpc_slice/ir_strip_fault/empty.log --net VSS
 	@echo "PASS ir strip fault: the check fails with two always-on taps left out and on a log without results"
+
+# the kit's main DRC deck on the slice's GDS, hierarchical, and on a clip with one rule broken
+DRC_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+# the deck writes its report relative to the GDS unless the paths are absolute
+DRC_OUT = $(abspath $(BUILD)/gldpc_slice/drc)
+DRC_RUN = klayout -b -r $(DRC_DECK) -rd run_mode=deep -rd threads=$(THREADS)
+
+.PHONY: check-drc-slice check-drc-fault
+
+check-drc-slice:
+	mkdir -p $(DRC_OUT)
+	$(DRC_RUN) -rd input=$(abspath $(BUILD)/gldpc_slice/final/gldpc_slice.gds) -rd topcell=gldpc_slice \
+	  -rd report=$(DRC_OUT)/slice.lyrdb > $(DRC_OUT)/slice.log 2>&1 || { tail -20 $(DRC_OUT)/slice.log; exit 1; }
+	python3 scripts/drc_markers.py $(DRC_OUT)/slice.lyrdb --log $(DRC_OUT)/slice.log
+
+check-drc-fault:
+	mkdir -p $(DRC_OUT)
+	$(PYTHON_EXE) scripts/drc_fault.py --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --cell sg13g2_inv_1 --out $(DRC_OUT)/fault.gds
+	$(DRC_RUN) -rd input=$(DRC_OUT)/fault.gds -rd topcell=fault -rd report=$(DRC_OUT)/fault.lyrdb > $(DRC_OUT)/fault.log 2>&1
+	! python3 scripts/drc_markers.py $(DRC_OUT)/fault.lyrdb --log $(DRC_OUT)/fault.log > $(DRC_OUT)/fault.txt
+	cat $(DRC_OUT)/fault.txt
+	grep -q "^marker M1" $(DRC_OUT)/fault.txt
+	@echo "PASS drc fault: the check fails on a cell with a Metal1 sliver"
