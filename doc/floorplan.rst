@@ -160,6 +160,12 @@ The strip has 18 rows between the slice's south margin (11.34 um) and a
 197,000 um2 of rows, so the port flops can sit right under the pins. The slice
 places ``u_core`` at (0, 83.16) in R0.
 
+The strip's rows run to the die's west and east edges, so the NWell of the
+cells at the row ends reaches 0.24 um beyond the die on both sides (y = 13.1
+to 77.6 um). Slices that abut on the chip would join these wells; a margin of
+one site at each end of the strip's rows would keep them inside. This is not
+yet changed.
+
 Pins
 ====
 

@@ -67,15 +67,25 @@ check-ir-strip-fault:
 DRC_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
 # the deck writes its report relative to the GDS unless the paths are absolute
 DRC_OUT = $(abspath $(BUILD)/gldpc_slice/drc)
-DRC_RUN = klayout -b -r $(DRC_DECK) -rd run_mode=deep -rd threads=$(THREADS)
+# every table of the deck but the filler ones: the layout holds no filler shapes, which the check
+# asserts from the deck's log, and on this die the Activ filler table alone outgrew 33 GB
+DRC_TABLES = psd cont contbar nwell pwellblock nbulay activ thickgateox gatpoly npnsubstratetie schottkydiode latchup \
+  metal1 metaln via1 vian topvia1 topmetal1 topvia2 topmetal2 passiv sealring mim copperpillar pad solderbump \
+  metalslits lbe forbidden offgrid angle pin
+DRC_RUN = klayout -b -r $(DRC_DECK) -rd run_mode=deep -rd threads=$(THREADS) -rd no_feol=true -rd no_beol=true \
+  -rd tables="$(DRC_TABLES)"
 
-.PHONY: check-drc-slice check-drc-fault
+.PHONY: check-drc-slice check-drc-slice-report check-drc-fault
 
 check-drc-slice:
 	mkdir -p $(DRC_OUT)
 	$(DRC_RUN) -rd input=$(abspath $(BUILD)/gldpc_slice/final/gldpc_slice.gds) -rd topcell=gldpc_slice \
 	  -rd report=$(DRC_OUT)/slice.lyrdb > $(DRC_OUT)/slice.log 2>&1 || { tail -20 $(DRC_OUT)/slice.log; exit 1; }
-	python3 scripts/drc_markers.py $(DRC_OUT)/slice.lyrdb --log $(DRC_OUT)/slice.log
+	python3 scripts/drc_markers.py $(DRC_OUT)/slice.lyrdb --log $(DRC_OUT)/slice.log --no-filler --kit-cells 'RM_IHPSG13_.*'
+
+# the judge alone, on the report of an earlier check-drc-slice
+check-drc-slice-report:
+	python3 scripts/drc_markers.py $(DRC_OUT)/slice.lyrdb --log $(DRC_OUT)/slice.log --no-filler --kit-cells 'RM_IHPSG13_.*'
 
 check-drc-fault:
 	mkdir -p $(DRC_OUT)
@@ -84,4 +94,6 @@ check-drc-fault:
 	! python3 scripts/drc_markers.py $(DRC_OUT)/fault.lyrdb --log $(DRC_OUT)/fault.log > $(DRC_OUT)/fault.txt
 	cat $(DRC_OUT)/fault.txt
 	grep -q "^marker M1" $(DRC_OUT)/fault.txt
-	@echo "PASS drc fault: the check fails on a cell with a Metal1 sliver"
+	sed 's/activ_filler has 0 polygons/activ_filler has 12 polygons/' $(DRC_OUT)/fault.log > $(DRC_OUT)/filled.log
+	! python3 scripts/drc_markers.py $(DRC_OUT)/fault.lyrdb --log $(DRC_OUT)/filled.log --no-filler
+	@echo "PASS drc fault: the check fails on a cell with a Metal1 sliver and on a log that shows filler shapes"

@@ -33,3 +33,6 @@ flat-3,2026-12-23,gldpc_slice,flat,0.893,0.000,0.011,,,,"make check-flat on core
 slice-signoff-2,2026-12-23,gldpc_slice,signoff,,,,,,,"whole run on the rebuilt slice: 18 checks passed in 15 min, then no check ended for an hour with 38 GB held and bench runs uncollected; stopped, no verdict"
 slice-nodecks-1,2026-12-23,gldpc_slice,signoff,1.128,0.000,0.043,,,109350,"signoff --only every check but drc and lvs: all pass but ir (VDD_DEC 2.94%, VSS 0.455% with the partition's current at its pin straps' middle; VDD_AON 0.26%); 184.0 mW; levels PASS; 3 min"
 ir-strip-1,2026-12-23,gldpc_slice,check,,,,,,,"make check-ir-strip on slice-nodecks-1 powers, partition left out: VSS 0.060%, VDD_AON 0.261% (limit 0.4); fails at 1.29% with two always-on taps left out"
+slice-decks-0,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs beside slice-signoff-2, on the same GDS files: every lvs item passes but inside/gldpc_core (the partition's run had not yet passed); drc held the GDS to the database, then two decks were killed for lack of memory"
+slice-decks-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs after core-signoff-3: 34 GB within 30 min, growing 170 MB a minute, no result after 36 min; stopped"
+drc-slice-1,2026-12-23,gldpc_slice,check,,,,,0,,"make check-drc-slice: the kit's main deck, hierarchical, filler tables left out (no filler shapes): no marker outside the kit's SRAM cells, 16 Metal1 pin off-grid markers inside RM_IHPSG13_1P_BLDRV; 67 min at 8 threads"

@@ -137,3 +137,41 @@ Its VDD_AON figure agrees with the sign-off check's (0.262%). With two of the
 four always-on taps left out it reads 1.29% and fails. It does not count the
 partition's return current through the strip's ground straps, which flows in
 reality because the two grounds are joined at 37 straps.
+
+The decks
+=========
+
+Three runs of drc and lvs alone were made on the same GDS files (slice
+b970b891, partition 66723f06, the files that core-signoff-3 and
+slice-nodecks-1 judged):
+
+- slice-decks-0, ``--only drc,lvs -j 4``, started before core-signoff-3 had
+  ended. Its lvs items all passed but one: opens, shorts, ports, devices,
+  cell pins, the macro's edge, the GDS held to the database, and the top
+  compared at 13,823 instances, 5,441 nets and 283 ports. The one that
+  failed, inside/gldpc_core, found no passed run of the partition on its
+  GDS, since core-signoff-3 had not yet ended. Its drc held the GDS to the
+  database without a fault, then the kernel killed two of its KLayout decks
+  for lack of memory while slice-signoff-2 held 34 GB beside it.
+- slice-signoff-2, above.
+- slice-decks-1, ``--only drc,lvs -j 4``, after core-signoff-3 had passed,
+  with only ``make test`` beside it for its first 14 minutes. Its process held 1 GB for 25 minutes, then
+  34 GB within five more, growing by 170 MB a minute, and had written no
+  result after 36 minutes, when it was stopped.
+
+Both deck rows are pending as tool items. ``make check-drc-slice`` stands in
+for drc: the kit's main deck in KLayout, hierarchical (run_mode deep),
+on the slice's GDS with the partition and the SRAMs inside (drc-slice-1). It
+ran 67 minutes at 8 threads, 9.8 GB at its peak, and found no marker in the
+slice's or the partition's layout. It found 16 Metal1 pin off-grid markers
+inside the kit's SRAM cell RM_IHPSG13_1P_BLDRV, pin corners 1 nm off the
+grid, which the check lists and does not count, because the sign-off deck
+check takes the kit's macros as black boxes. The deck's filler tables are
+left out: the layout has no shape on any of its 14 filler layers, which the
+check asserts from the deck's log, and a first attempt with every table had
+its Activ filler table alone past 33 GB when it was stopped.
+``make check-drc-fault`` runs the same deck on a kit inverter with a 0.10 um
+Metal1 sliver beside it, and the check fails on its M1.a marker. The kit's
+extra rules and density rules are not run, as in the partition's sign-off.
+For lvs, slice-decks-0 and the partition's own lvs in core-signoff-3 stand
+in, both on these files.
