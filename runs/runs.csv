@@ -36,3 +36,4 @@ ir-strip-1,2026-12-23,gldpc_slice,check,,,,,,,"make check-ir-strip on slice-node
 slice-decks-0,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs beside slice-signoff-2, on the same GDS files: every lvs item passes but inside/gldpc_core (the partition's run had not yet passed); drc held the GDS to the database, then two decks were killed for lack of memory"
 slice-decks-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs after core-signoff-3: 34 GB within 30 min, growing 170 MB a minute, no result after 36 min; stopped"
 drc-slice-1,2026-12-23,gldpc_slice,check,,,,,0,,"make check-drc-slice: the kit's main deck, hierarchical, filler tables left out (no filler shapes): no marker outside the kit's SRAM cells, 16 Metal1 pin off-grid markers inside RM_IHPSG13_1P_BLDRV; 67 min at 8 threads"
+slice-nodecks-2,2026-12-23,gldpc_slice,signoff,1.128,0.000,0.043,,,109350,"signoff --only every check but drc and lvs, with the tool rows pending: SIGNOFF PARTIAL, 27 passed, open: ir; the run that make signoff makes; 3 min"

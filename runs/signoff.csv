@@ -12,3 +12,17 @@ gldpc_core,setup_slack_ns,1.00972
 gldpc_core,synth_cells,49055
 gldpc_core,timed_endpoints,56772
 gldpc_core,wire_length_um,5.17824e+06
+gldpc_slice,bench_frame_cycles,1183
+gldpc_slice,cell_area_um2,109350
+gldpc_slice,core_area_um2,190534
+gldpc_slice,die_area_um2,4.90095e+06
+gldpc_slice,excepted_endpoints,2292
+gldpc_slice,exceptions,12
+gldpc_slice,hold_slack_ns,0.043383
+gldpc_slice,max_delays_ns,47.518
+gldpc_slice,period_ns,7.518
+gldpc_slice,power_mw,183.97
+gldpc_slice,setup_slack_ns,1.12763
+gldpc_slice,synth_cells,4019
+gldpc_slice,timed_endpoints,10546
+gldpc_slice,wire_length_um,408470

@@ -66,7 +66,7 @@ A separate drc and lvs run started meanwhile had its KLayout deck killed for
 lack of memory. The first whole run ended the same way, without a verdict.
 
 Because every check outside the decks ends in three minutes on its own, the
-slice's checks were then run in two parts, one after the other.
+slice's checks were then run in parts, one after the other.
 
 slice-nodecks-1: every check but drc and lvs
 ============================================
@@ -175,3 +175,21 @@ Metal1 sliver beside it, and the check fails on its M1.a marker. The kit's
 extra rules and density rules are not run, as in the partition's sign-off.
 For lvs, slice-decks-0 and the partition's own lvs in core-signoff-3 stand
 in, both on these files.
+
+slice-nodecks-2: the part that make signoff runs
+================================================
+
+With the four tool rows in ``signoff/pending``, the same run of every check
+but drc and lvs (``-j 8 --record``, the command that ``make signoff`` now
+makes) ends:
+
+::
+
+  OPEN  ir           1 of 3 items passed
+  SIGNOFF PARTIAL gldpc_slice (not signed off): 27 passed; open: ir;
+    not applicable: frozen, rebuilt, faults, record; not run: drc, lvs
+
+``make signoff`` then runs ``make check-ir-strip``, ``make check-drc-slice``
+and their fault cases. The lvs stand-in, slice-decks-0, came from a run made
+before the partition's run had passed, and ``make signoff`` does not repeat
+it.
