@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-# decoder partition, estimated at 29,000 cells plus sixteen SRAM macros
+# ceiling: twice the decoder partition's planned 29,000 cells, sixteen SRAM macros aside
 cells = 58000
 
 [limits]
@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 48% starting utilization with scan flops, fixed at RTL freeze: 2800.32 x 1666.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 4621000
+max = 4669000

@@ -22,14 +22,6 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 [[mode]]
 name = "func_on"
 sdc = ["constraints/gldpc_core.func_on.sdc"]

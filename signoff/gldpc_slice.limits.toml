@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-# always-on strip alone, estimated at 2,000 cells; the partition counts at its own level
+# ceiling: twice the always-on strip's planned 2,000 cells; the partition counts at its own level
 cells = 4000
 
 [limits]
@@ -56,3 +56,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1400
+
+# outline at 48% starting utilization with scan flops, fixed at RTL freeze: 2800.32 x 1750.14 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 4852000
+max = 4901000
