@@ -57,8 +57,8 @@ and south) inside its own outline, so its core is 2777.28 x 1644.30 um and its
 starting utilization is 49.0%. The floorplan check allows the partition 47% to
 50% at the floorplan and up to 54% once placement has added its buffers.
 
-The partition has 60% more cells than the plan's estimate of 29,000. The
-outline follows that count, and the lane count is left to the architecture.
+The outline follows the corrected size of about 46,000 partition cells at 64
+lanes (*GLDPC decoder slice: specification*, section Sizing).
 
 The outline is derived again only when a synthesis moves the partition's
 starting utilization out of 47% to 50%. A later synthesis (49,071 partition

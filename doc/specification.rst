@@ -1019,6 +1019,25 @@ sent), UNCORRECTED (frames sent with converged = 0 and aborted = 0),
 ABORTED (aborted frames), DISCARDED (input beats discarded by the loader or
 the strip).
 
+Sizing
+======
+
+The processor side has 64 lanes. The planned size is about 46,000 standard
+cells in the partition and 4,000 in the strip, sixteen SRAM macros aside.
+The plan's first estimate of 31,000 instances, about 2,000 of them in the
+strip, was corrected to the count of the first synthesis at 64 lanes
+(45,991 logic cells in the partition in run core-signoff-3, 3,809 in the
+strip in run slice-nodecks-2).
+
+That count is 59% over the first estimate, which calls for a study of a
+48-lane processor side (*A 48-lane processor side*). It puts a
+48-lane partition at about 43,600 cells, still 50% over, because the row-pass
+delay lines (4,096 flops) and the Hamming processors' candidate logic do not
+scale with the lane count. The saving of about 5% is smaller than the spread
+between synthesis settings and costs 23% of the throughput, so 64 lanes
+stand. The cell ceilings of the sign-off limits are twice the first
+estimates (58,000 and 4,000), and the size check passes at both levels.
+
 Units
 =====
 
