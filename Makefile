@@ -22,7 +22,7 @@ include $(sort $(wildcard mk/*.mk))
 
 export PLATFORM_DIR SRAM_DIR MACROS DONT_USE THREADS
 
-.PHONY: synth-core floorplan-core place-core cts-core route-core final-core views-core abstract-core check-core image-core synth-slice floorplan-slice place-slice cts-slice route-slice final-slice check-slice image-slice check-cases FORCE
+.PHONY: synth-core floorplan-core place-core cts-core route-core final-core views-core abstract-core check-core check-final-core image-core synth-slice floorplan-slice place-slice cts-slice route-slice final-slice check-slice check-final-slice image-slice slice-picture check-cases FORCE
 
 synth-core: $(BUILD)/gldpc_core/synth/gldpc_core.v
 floorplan-core: $(BUILD)/gldpc_core/2_floorplan.odb
@@ -33,6 +33,7 @@ final-core: $(BUILD)/gldpc_core/final/gldpc_core.gds
 views-core: $(BUILD)/gldpc_core/views/gldpc_core.lef
 abstract-core: views-core
 check-core: check-gldpc_core
+check-final-core: check-final-gldpc_core
 image-core: $(BUILD)/gldpc_core/layout_place.png $(BUILD)/gldpc_core/layout_route.png $(BUILD)/gldpc_core/congestion.png
 synth-slice: $(BUILD)/gldpc_slice/synth/gldpc_slice.v
 floorplan-slice: $(BUILD)/gldpc_slice/2_floorplan.odb
@@ -41,12 +42,22 @@ cts-slice: $(BUILD)/gldpc_slice/4_cts.odb
 route-slice: $(BUILD)/gldpc_slice/5_route.odb
 final-slice: $(BUILD)/gldpc_slice/final/gldpc_slice.gds
 check-slice: check-gldpc_slice
+check-final-slice: check-final-gldpc_slice
 image-slice: $(BUILD)/gldpc_slice/layout_place.png $(BUILD)/gldpc_slice/layout_route.png $(BUILD)/gldpc_slice/congestion.png
+slice-picture: $(BUILD)/gldpc_slice/slice_layout.png
 
-# the floorplan check must pass the good case and fail the faulty one
+# the floorplan check must pass the good cases and fail the faulty ones, the GDS one on its overhanging well
+CASES_OUT = $(BUILD)/floorplan_cases
 check-cases:
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --settings tests/cases/floorplan/settings.tcl
+	python3 tests/cases/floorplan/make_outline_cases.py --out $(CASES_OUT)
+	python3 scripts/check_floorplan.py --stage final --def tests/cases/floorplan/good.def --gds $(CASES_OUT)/good.gds \
+	  --settings tests/cases/floorplan/settings.tcl
+	! python3 scripts/check_floorplan.py --stage final --def tests/cases/floorplan/good.def --gds $(CASES_OUT)/bad.gds \
+	  --settings tests/cases/floorplan/settings.tcl > $(CASES_OUT)/bad.txt
+	cat $(CASES_OUT)/bad.txt
+	grep -q "^FAIL inside die: .* 31/0 0.240 um west" $(CASES_OUT)/bad.txt
 
 # a stage is redone only when the content of its inputs changes: each sum file keeps its
 # date unless the checksum of the inputs differs from the one it holds
@@ -126,10 +137,21 @@ check-$(1): $(BUILD)/$(1)/3_place.odb
 	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7)
 	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7)
 
+# every shape of the final GDS, the cells' included, inside the die
+check-final-$(1): $(BUILD)/$(1)/final/$(1).gds
+	python3 scripts/check_floorplan.py --stage final --def $(BUILD)/$(1)/final/$(1).def --gds $(BUILD)/$(1)/final/$(1).gds \
+	  --settings flow/settings/$(1).tcl
+
 $(BUILD)/$(1)/layout_place.png: $(BUILD)/$(1)/3_place.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/3_place.def IMAGE=$$@ \
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1
 endef
+
+# the whole slice from its GDS, with the partition's cells and macros, 1000 px wide; doc/slice_layout.png is a copy
+$(BUILD)/gldpc_slice/slice_layout.png: $(BUILD)/gldpc_slice/final/gldpc_slice.gds flow/slice_picture.py
+	python3 flow/slice_picture.py --gds $< --width 1000 --out $@ > $(BUILD)/gldpc_slice/slice_picture.log 2>&1 \
+	  || { cat $(BUILD)/gldpc_slice/slice_picture.log; exit 1; }
+	cat $(BUILD)/gldpc_slice/slice_picture.log
 
 CORE_VIEWS = $(BUILD)/gldpc_core/views
 $(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))

@@ -157,14 +157,18 @@ Always-on strip
 
 The strip has 18 rows between the slice's south margin (11.34 um) and a
 3.78 um keep-out below the partition. Its cells (97,000 um2) fill half of its
-197,000 um2 of rows, so the port flops can sit right under the pins. The slice
+190,300 um2 of rows, so the port flops can sit right under the pins. The slice
 places ``u_core`` at (0, 83.16) in R0.
 
-The strip's rows run to the die's west and east edges, so the NWell of the
-cells at the row ends reaches 0.24 um beyond the die on both sides (y = 13.1
-to 77.6 um). Slices that abut on the chip would join these wells; a margin of
-one site at each end of the strip's rows would keep them inside. This is not
-yet changed.
+The core area of the slice spans the whole die width, because the partition
+does, but the strip's rows end three sites (1.44 um) inside the die's west and
+east sides, and their Metal1 rails end with them. The kit's cells draw their
+NWell 0.24 um beyond their outline, so the wells of the end cells stay 1.20 um
+inside the die. Two abutting slices then keep their wells 2.40 um apart, more
+than the 1.80 um that the kit's layout rules ask between wells on different
+nets (NW.b1). Rows that reached the die's sides would put the end cells' NWell
+and pSD 0.24 um and 0.07 um beyond it, where abutting slices would join the
+wells. The partition's rows lie 11.52 um inside its own sides.
 
 Pins
 ====
@@ -246,6 +250,16 @@ straps only from the chip's TopMetal2 taps, because TopMetal2 belongs to the
 chip. Each pad is the width of the partition's strap under the tap and
 10.08 um tall, on the same net, so the slice's own analysis is fed there
 (the flow writes the taps and pads to ``reports/taps.rpt``).
+
+Because the grounds are joined, part of the partition's ground current returns
+through the strip's ground straps to the strip's VSS taps. The strip's drop
+check therefore adds the partition's power from the partition's own sign-off
+run, in equal shares at the 37 places where a strip strap ends on a partition
+ground pin, to the strip's own cells. The grid analysis joins all pin shapes of
+an instance at one node, so in that check the partition's pins also lead part
+of the current to the landing pads over the partition without resistance. With
+the partition's pins and pads left out, all of it would return through the
+strip, which overstates the strip's VSS drop.
 
 Supply taps
 -----------
@@ -376,4 +390,7 @@ The placed layout and the flow's settings are held to the targets above by the
 floorplan check: utilization, macro keep-outs, orientations R0 and MX only,
 every signal pin on the south edge, the chains (complete, one clock each,
 balanced, no synchronizer at the end, every scan flop in a chain) and the
-layers of signals and grid.
+layers of signals and grid. On the final layout of each level
+(``make check-final-core`` and ``make check-final-slice``) it also holds every
+layer of the GDS, with all the cells below the top cell, inside the die
+outline of the final DEF.

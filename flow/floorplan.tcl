@@ -14,6 +14,32 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 set_routing_layers -signal $routing_layers
 
 source $flow_dir/$macro_script
+
+# rows end whole sites inside the die's sides
+if {[info exists row_end_margin]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin [expr {round($row_end_margin * [$block getDefUnits])}]
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set box [$row getBBox]
+    set west [expr {max(0, [$die xMin] + $margin - [$box xMin])}]
+    set east [expr {max(0, [$box xMax] - [$die xMax] + $margin)}]
+    if {$west == 0 && $east == 0} {
+      continue
+    }
+    set west_sites [expr {($west + $site_width - 1) / $site_width}]
+    set east_sites [expr {($east + $site_width - 1) / $site_width}]
+    set sites [expr {[$row getSiteCount] - $west_sites - $east_sites}]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$x + $west_sites * $site_width}] $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
 source $flow_dir/pins.tcl
 source $flow_dir/scan_swap.tcl
 source $flow_dir/cell_count.tcl

@@ -32,36 +32,50 @@ check-bist-netlist-%: checks-variables
 	$(CHECKS_SIM) tests/bist_netlist/run_bist_netlist.sh $* $(or $(NETLIST),$(BUILD)/$*/synth/$*.v) \
 	  $(or $(PARTITION_NETLIST),$(BUILD)/gldpc_core/synth/gldpc_core.v)
 
-# static drop of the strip's own supplies, the partition's current left to its own run
+# static drop of the strip's own supplies, with the partition's power from its own sign-off run returning
+# on VSS where the strip's ground straps end on the partition
 IR_POWERS ?= build/signoff/gldpc_slice/power/instances.tsv
+IR_PARTITION_REPORT ?= build/signoff/gldpc_core/report.json
 GRID_ANALYSIS ?= openroad -no_splash -exit -threads $(THREADS)
 IR_STRIP_RUN = LEVEL=gldpc_slice DEF=$(BUILD)/gldpc_slice/final/gldpc_slice.def \
   MACRO_LEFS="$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CORE_VIEWS)/gldpc_core.lef"
+IR_JUDGE = python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml
 
 .PHONY: check-ir-strip check-ir-strip-fault
 
 define ir_strip
 	mkdir -p $(1)
 	python3 scripts/ir_strip.py prepare --config signoff/gldpc_slice.toml --powers $(IR_POWERS) --exclude u_core \
-	  --net VSS --net VDD_AON $(2) --out $(1)/inputs.tcl
+	  --partition-report $(IR_PARTITION_REPORT) --net VSS --net VDD_AON $(2) --out $(1)/inputs.tcl
 	$(IR_STRIP_RUN) RESULTS=$(1) IR_INPUTS=$(1)/inputs.tcl $(GRID_ANALYSIS) flow/ir_strip.tcl > $(1)/ir.log 2>&1 \
 	  || { tail -20 $(1)/ir.log; exit 1; }
 endef
 
 check-ir-strip:
 	$(call ir_strip,$(BUILD)/gldpc_slice/ir_strip,)
-	python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml --log $(BUILD)/gldpc_slice/ir_strip/ir.log \
-	  --net VSS --net VDD_AON
+	$(IR_JUDGE) --log $(BUILD)/gldpc_slice/ir_strip/ir.log --net VSS --net VDD_AON --returned VSS
 
-# two of the four always-on taps left out, and a log without results: the check must fail on both
+# Two of the four always-on taps left out, a log without results, a partition report without its power and
+# a log without the partition's current: the check must fail on each.
+IR_FAULT = $(BUILD)/gldpc_slice/ir_strip_fault
 check-ir-strip-fault:
-	$(call ir_strip,$(BUILD)/gldpc_slice/ir_strip_fault,--drop-source VDD_AON:1 --drop-source VDD_AON:2)
-	! python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml \
-	  --log $(BUILD)/gldpc_slice/ir_strip_fault/ir.log --net VSS --net VDD_AON
-	printf 'no results\n' > $(BUILD)/gldpc_slice/ir_strip_fault/empty.log
-	! python3 scripts/ir_strip.py judge --limits signoff/gldpc_slice.limits.toml \
-	  --log $(BUILD)/gldpc_slice/ir_strip_fault/empty.log --net VSS
-	@echo "PASS ir strip fault: the check fails with two always-on taps left out and on a log without results"
+	$(call ir_strip,$(IR_FAULT),--drop-source VDD_AON:1 --drop-source VDD_AON:2)
+	! $(IR_JUDGE) --log $(IR_FAULT)/ir.log --net VSS --net VDD_AON --returned VSS > $(IR_FAULT)/taps.txt
+	cat $(IR_FAULT)/taps.txt
+	grep -q "^FAIL ir strip: VDD_AON" $(IR_FAULT)/taps.txt
+	printf 'no results\n' > $(IR_FAULT)/empty.log
+	! $(IR_JUDGE) --log $(IR_FAULT)/empty.log --net VSS
+	printf '{"figures": {"setup_slack_ns": 0.1}}\n' > $(IR_FAULT)/no_power.json
+	! python3 scripts/ir_strip.py prepare --config signoff/gldpc_slice.toml --powers $(IR_POWERS) --exclude u_core \
+	  --partition-report $(IR_FAULT)/no_power.json --net VSS --out $(IR_FAULT)/no_power.tcl > $(IR_FAULT)/no_power.txt 2>&1
+	cat $(IR_FAULT)/no_power.txt
+	grep -q "no figures.power_mw" $(IR_FAULT)/no_power.txt
+	grep -v '^returned ' $(IR_FAULT)/ir.log > $(IR_FAULT)/no_return.log
+	! $(IR_JUDGE) --log $(IR_FAULT)/no_return.log --net VSS --returned VSS > $(IR_FAULT)/no_return.txt
+	cat $(IR_FAULT)/no_return.txt
+	grep -q "^FAIL ir strip: VSS: the partition's return current" $(IR_FAULT)/no_return.txt
+	@echo "PASS ir strip fault: the check fails with two always-on taps left out, on a log without results," \
+	  "on a partition report without power_mw and on a log without the partition's current"
 
 # the kit's main DRC deck on the slice's GDS, hierarchical, and on a clip with one rule broken
 DRC_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed layout, its final GDS and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -26,6 +26,7 @@ GRID_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 ASPECT = 1.6
 # the partition sits a little above the slice's figure, and a placed layout grows by its repair buffers
 UTILIZATION_GROWTH = {"floorplan": (-1.0, 2.0), "place": (-1.0, 6.0)}
+STAGES = ["floorplan", "place", "final"]
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
@@ -102,6 +103,23 @@ def read_def(path):
                 continue
             parse_statement(design, section, statement)
             statement = []
+    return design
+
+
+def read_die(path):
+    design = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = numbers[:4]
+            elif words[0] in ("ROW", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                break
     return design
 
 
@@ -300,6 +318,49 @@ def check_layers(check, design, settings):
                  f"{grid}, wanted Metal5 and TopMetal1 straps with rails on Metal1")
 
 
+def check_extent(check, design, gds_path, top):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(gds_path)
+    tops = sorted(cell.name for cell in layout.top_cells())
+    check.expect(tops == [top], "top cell", f"top cells {tops}, wanted {top} alone")
+    cell = layout.cell(top)
+    if cell is None:
+        raise RuntimeError(f"{gds_path} has no cell {top}")
+
+    # the die in the GDS's units
+    scale = 1.0 / (design["dbu"] * layout.dbu)
+    die = klayout.db.Box(*(round(value * scale) for value in design["die"]))
+    layers = 0
+    outside = []
+    for index in layout.layer_indexes():
+        extent = cell.bbox(index)
+        if extent.empty():
+            continue
+        layers += 1
+        if die.contains(extent.p1) and die.contains(extent.p2):
+            continue
+        beyond = [
+            ("west", die.left - extent.left, klayout.db.Box(extent.left, extent.bottom, die.left, extent.top)),
+            ("east", extent.right - die.right, klayout.db.Box(die.right, extent.bottom, extent.right, extent.top)),
+            ("south", die.bottom - extent.bottom, klayout.db.Box(extent.left, extent.bottom, extent.right, die.bottom)),
+            ("north", extent.top - die.top, klayout.db.Box(extent.left, die.top, extent.right, extent.top)),
+        ]
+        for side, overhang, strip in beyond:
+            if overhang <= 0:
+                continue
+            shapes = klayout.db.Region(cell.begin_shapes_rec_touching(index, strip)) & klayout.db.Region(strip)
+            part = shapes.bbox() if not shapes.is_empty() else strip
+            outside.append(f"{layout.get_info(index)} {overhang * layout.dbu:.3f} um {side}"
+                           f" ({part.left * layout.dbu:.3f}, {part.bottom * layout.dbu:.3f})"
+                           f" to ({part.right * layout.dbu:.3f}, {part.top * layout.dbu:.3f})")
+    if layers == 0:
+        raise RuntimeError(f"{top} in {gds_path} holds no shape")
+    check.expect(not outside, "inside die", f"{layers} layers of {top} and its cells, past the die in {len(outside)} places"
+                 + (": " + "; ".join(outside) if outside else ""))
+
+
 def check_chains(check, design, settings, level):
     components = design["components"]
     pin_net = {}
@@ -417,9 +478,10 @@ def check_chains(check, design, settings, level):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or floorplan DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="floorplan, placed or final DEF")
     parser.add_argument("--settings", required=True, help="flow settings of the level (Tcl)")
-    parser.add_argument("--stage", choices=sorted(UTILIZATION_GROWTH), default="place")
+    parser.add_argument("--stage", choices=STAGES, default="place")
+    parser.add_argument("--gds", help="final GDS of the level, at the final stage")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beside the kit's")
     parser.add_argument("--block-def", help="placed DEF of the partition, for a level above it")
     args = parser.parse_args()
@@ -432,6 +494,16 @@ def main():
         level = settings.get("top")
         if level not in TARGETS:
             raise RuntimeError(f"settings name no known level: top = {level}")
+        if args.stage == "final":
+            if not args.gds:
+                raise RuntimeError("the final stage needs the level's GDS (--gds)")
+            design = read_die(args.def_file)
+            for name in ("dbu", "die"):
+                if name not in design:
+                    raise RuntimeError(f"{args.def_file} has no {name}")
+            check_outline(check, design, settings, level)
+            check_extent(check, design, args.gds, level)
+            return report(check)
         lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
         lefs += [os.path.join(sram, "lef", settings[name] + ".lef") for name in ("llr_master", "message_master")]
         sizes, classes = read_lef_sizes(lefs + args.lef)
@@ -447,9 +519,13 @@ def main():
         check_layers(check, design, settings)
         if args.stage == "place":
             check_chains(check, design, settings, level)
-    except (OSError, KeyError, ValueError, RuntimeError) as error:
+    except (OSError, KeyError, ValueError, RuntimeError, ImportError) as error:
         print(f"FAIL check: {type(error).__name__} {error}")
         return 1
+    return report(check)
+
+
+def report(check):
     for line in check.lines:
         print(line)
     print(f"{len(check.lines) - len(check.failures)} passed, {len(check.failures)} failed")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import re
 import sys
 import tomllib
@@ -21,9 +22,22 @@ def limit_of(limits):
     return float(value)
 
 
+def partition_power_of(report):
+    try:
+        value = json.load(open(report)).get("figures", {}).get("power_mw")
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"FAIL ir strip: the partition's report {report} does not read: {error}")
+    if not isinstance(value, (int, float)) or value <= 0:
+        raise SystemExit(f"FAIL ir strip: no figures.power_mw in the partition's report {report}")
+    return float(value)
+
+
 def prepare(arguments):
     sources = sources_of(arguments.config, arguments.net)
+    partition_mw = partition_power_of(arguments.partition_report) if arguments.partition_report else None
     with open(arguments.out, "w") as script:
+        if partition_mw is not None:
+            script.write(f"set partition_power {partition_mw / 1000.0!r}\n")
         for net, points in sources.items():
             for index, (x, y) in enumerate(points):
                 if f"{net}:{index}" in arguments.drop_source:
@@ -44,12 +58,24 @@ def prepare(arguments):
 def judge(arguments):
     limit = limit_of(arguments.limits)
     pattern = re.compile(r"^drop (\S+) ([0-9.eE+-]+) % at (.*)$")
+    returned_pattern = re.compile(r"^returned (\S+) ([0-9.]+) mW at (\d+) strap ends")
     found = {}
+    returned = {}
     for line in open(arguments.log):
         match = pattern.match(line.strip())
         if match:
             found[match.group(1)] = (float(match.group(2)), match.group(3))
+        match = returned_pattern.match(line.strip())
+        if match:
+            returned[match.group(1)] = (float(match.group(2)), int(match.group(3)))
     status = 0
+    for net in arguments.returned:
+        milliwatts, ends = returned.get(net, (0.0, 0))
+        if milliwatts <= 0 or ends == 0:
+            print(f"FAIL ir strip: {net}: the partition's return current is not in {arguments.log}")
+            status = 1
+        else:
+            print(f"with the partition's return current on {net}: {milliwatts:.2f} mW over {ends} strap ends")
     for net in arguments.net:
         if net not in found:
             print(f"FAIL ir strip: {net}: no result in {arguments.log}")
@@ -72,11 +98,14 @@ def main():
     prepare_parser.add_argument("--net", action="append", required=True)
     prepare_parser.add_argument("--drop-source", action="append", default=[],
                                 help="NET:INDEX of a source to leave out, for the fault case")
+    prepare_parser.add_argument("--partition-report", help="sign-off report of the partition, whose power_mw returns on ground")
     prepare_parser.add_argument("--out", required=True)
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("--limits", required=True)
     judge_parser.add_argument("--log", required=True)
     judge_parser.add_argument("--net", action="append", required=True)
+    judge_parser.add_argument("--returned", action="append", default=[],
+                              help="net that must carry the partition's return current")
     arguments = parser.parse_args()
     return prepare(arguments) if arguments.command == "prepare" else judge(arguments)
 

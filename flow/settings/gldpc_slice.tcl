@@ -8,6 +8,9 @@ set core_margin_x 0.00
 set core_margin_y 11.34
 set core_top $die_height
 set target_utilization 48
+# The strip's rows end three sites inside the die's sides. The end cells' NWell reaches 0.24 um
+# past the cell, so it stays 1.20 um inside the die and abutting slices keep NW.b1 (1.80 um).
+set row_end_margin 1.44
 
 # macros
 set macro_script macros_slice.tcl
