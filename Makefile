@@ -1,6 +1,8 @@
 THREADS ?= 4
 BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+# the Python that holds the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlh* sg13g2_dll*
@@ -112,9 +114,18 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/4_cts.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "routing %e s" $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/final.tcl $(8)
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" BLOCK_GDS="$(8)" CORNERS="slow fast" \
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/final.tcl
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "final %e s" $(PNR) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
+
+# the GDS holds each cell once: the kit's, the macros' and a partition's own layouts fill the DEF's cells
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/stream_gds.py $(8)
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $$< --lyt $(PLATFORM_DIR)/sg13g2.lyt --top $(1) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(5)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) $(addprefix --gds ,$(8)) \
+	  --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*' --out $$@ > $(BUILD)/$(1)/stream.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/stream.log; rm -f $$@; exit 1; }
+	cat $(BUILD)/$(1)/stream.log
 
 # one session a corner, so each view keeps its own corner's delays
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/views.tcl

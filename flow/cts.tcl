@@ -66,8 +66,10 @@ if {[llength $balanced_clocks] > 0} {
 write_clock_report $results/reports/clock_arrival.rpt
 
 # setup and hold at both corners
+keep_block_outputs 1
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+keep_block_outputs 0
 detailed_placement
 check_placement -verbose
 

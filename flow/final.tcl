@@ -9,12 +9,6 @@ file mkdir $final
 write_def $final/$top.def
 write_verilog $final/$top.v
 write_sdc $final/$top.sdc
-set cells [list $platform/gds/sg13g2_stdcell.gds $sram/gds/$llr_master.gds $sram/gds/$message_master.gds]
-foreach gds $block_gds {
-  lappend cells $gds
-}
-# the kit's SRAM layouts leave their edge and corner cells empty
-write_gds -tech $platform/sg13g2.lyt -cells $cells -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} $final/$top.gds
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -6,7 +6,8 @@ if {[llength $kept_cells] > 0} {
   set_dont_touch [get_cells $kept_cells]
 }
 
-# global placement, then the chains by location
+# global placement, whose timing repair buffers too, then the chains by location
+keep_block_outputs 1
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 write_db $results/3_1_global.odb
@@ -32,6 +33,7 @@ repair_design
 
 # design repair sizes the reset net for slew and fanout alone, so setup repair follows it
 repair_timing -setup -setup_margin 0.0
+keep_block_outputs 0
 detailed_placement
 check_placement -verbose
 write_db $results/3_place.odb

@@ -34,8 +34,10 @@ report_worst_slack -max -digits 3 > $results/reports/global_route_slack.rpt
 report_worst_slack -min -digits 3 >> $results/reports/global_route_slack.rpt
 
 # repair on global routes, at both corners
+keep_block_outputs 1
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+keep_block_outputs 0
 detailed_placement
 
 # antennas on global routes, then plain fill cells, since decap cells break M1.b

@@ -2,7 +2,6 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/$::env(LEVEL).tcl
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
-set block_gds [expr {[info exists ::env(BLOCK_GDS)] ? $::env(BLOCK_GDS) : {}}]
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set results $::env(RESULTS)
@@ -43,7 +42,31 @@ if {[info exists ::env(NETLIST)]} {
   read_sdc $::env(SDC)
 } else {
   read_db $::env(DATABASE)
-  read_sdc $::env(SDC)
+  # a script that writes views reads constraints of its own, without the ports' driving cells
+  if {![info exists own_constraints]} {
+    read_sdc $::env(SDC)
+  }
   set_routing_layers -signal $routing_layers
 }
 source $platform/setRC.tcl
+
+# A partition's outputs reach their clamps with no cell on the way, since a buffer on the always-on
+# rail would have a floating input while the decoder is off. Repair runs with these nets kept.
+proc keep_block_outputs {keep} {
+  if {![info exists ::isolated_block]} {
+    return
+  }
+  set nets {}
+  foreach iterm [[[ord::get_db_block] findInst $::isolated_block] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  if {$keep} {
+    set_dont_touch [get_nets $nets]
+    puts "repair: [llength $nets] nets from $::isolated_block to its clamps kept"
+  } else {
+    unset_dont_touch [get_nets $nets]
+  }
+}

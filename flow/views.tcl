@@ -1,3 +1,4 @@
+set own_constraints 1
 source [file join [file dirname [info script]] setup.tcl]
 set views $results/views
 file mkdir $views

@@ -56,6 +56,7 @@ set split_units {}
 
 # placement
 set kept_cells {u_isolation_driver u_decoder_clock_gate.u_cell}
+set isolated_block u_core
 set port_buffer sg13g2_buf_2
 set place_density 0.40
 set routing_layers Metal2-Metal5
