@@ -1,0 +1,237 @@
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/h_handoff
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SUPPLY_LAYER = TopMetal1
+HANDOFF_PIN_LAYER = Metal2
+# the views are read back by the open timer, which the chip's integration uses, not by the tool that wrote them
+LIBERTY_READER ?= openroad -no_splash -exit -threads 1
+
+# the sign-off runs name their parasitics by the libraries' corners
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+HANDOFF_SDC = gldpc_slice.func_on.sdc gldpc_slice.func_off.sdc gldpc_slice.shift.sdc gldpc_core.func_on.sdc gldpc_core.shift.sdc
+HANDOFF_SOURCED = $(sort $(notdir $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(addprefix constraints/,$(HANDOFF_SDC)))))
+CORE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_core/views
+
+.PHONY: handoff check-upf check-upf-fault check-handoff-faults pin-order
+
+define handoff_newline
+
+
+endef
+
+# LEVEL, SDC, POWER_NETS, GROUND_NETS, BLOCK_LEFS, BLOCK_LIBS, PIN_ORDER_OPTIONS, SIGNOFF_CONFIG
+define handoff_level
+$(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/views/$(1)_$(corner).lib) &: \
+  $(BUILD)/$(1)/5_route.odb $(2) flow/setup.tcl flow/handoff_views.tcl $(5) $(6)
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	for view in abstract $(HANDOFF_CORNERS); do \
+	  kind=liberty; corner=$$$$view; \
+	  if [ $$$$view = abstract ]; then kind=abstract; corner=slow; fi; \
+	  LEVEL=$(1) RESULTS=$(HANDOFF_WORK)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb VIEW_SDC=$(2) VIEW=$$$$kind CORNERS=$$$$corner \
+	  BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" /usr/bin/time -f "$(1) $$$$view %e s" \
+	    $(PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$$$$view.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/views_$$$$view.log; exit 1; }; \
+	  tail -1 $(HANDOFF_WORK)/$(1)/views_$$$$view.log; \
+	done
+
+$(HANDOFF)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/views/$(1)_%.lib $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv \
+  scripts/handoff_liberty.py flow/handoff_liberty_check.tcl
+	mkdir -p $(HANDOFF_WORK)/$(1)/checked $$(@D)
+	python3 scripts/handoff_liberty.py annotate $$< $(HANDOFF_WORK)/$(1)/checked/$$(@F) \
+	  --supplies $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv $(foreach net,$(3),--power $(net)) $(foreach net,$(4),--ground $(net))
+	python3 scripts/handoff_liberty.py check $(HANDOFF_WORK)/$(1)/checked/$$(@F) \
+	  --supplies $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv $(foreach net,$(3) $(4),--require $(net))
+	LIBERTY=$(HANDOFF_WORK)/$(1)/checked/$$(@F) LEVEL=$(1) SUPPLY_PINS="$(3) $(4)" \
+	  $(LIBERTY_READER) flow/handoff_liberty_check.tcl > $(HANDOFF_WORK)/$(1)/read_$$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/read_$$*.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/$(1)/read_$$*.log
+	cp $(HANDOFF_WORK)/$(1)/checked/$$(@F) $$@
+
+$(HANDOFF)/$(1).lef: $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv $(8) \
+  scripts/handoff_lef.py scripts/pin_order.py flow/pins/$(1).txt doc/pin_order.rst doc/pin_order.csv
+	mkdir -p $(HANDOFF_WORK)/$(1)/checked $$(@D)
+	python3 scripts/handoff_lef.py annotate $$< $(HANDOFF_WORK)/$(1)/checked/$(1).lef --config $(8) \
+	  --shapes $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv --layer $(HANDOFF_SUPPLY_LAYER) $(foreach net,$(4),--ground $(net))
+	python3 scripts/handoff_lef.py check $(HANDOFF_WORK)/$(1)/checked/$(1).lef --config $(8) --layer $(HANDOFF_SUPPLY_LAYER) \
+	  --shapes $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv
+	python3 scripts/pin_order.py check $(HANDOFF_WORK)/$(1)/checked/$(1).lef --order flow/pins/$(1).txt \
+	  --layer $(HANDOFF_PIN_LAYER) $(7)
+	cp $(HANDOFF_WORK)/$(1)/checked/$(1).lef $$@
+
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/final/$(1).gds flow/setup.tcl \
+  flow/handoff_netlist.tcl scripts/handoff_files.py $(HANDOFF)/$(1).lef $(5) $(6)
+	mkdir -p $(HANDOFF_WORK)/$(1) $$(@D)
+	LEVEL=$(1) RESULTS=$(HANDOFF_WORK)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	  NETLIST_OUT=$(HANDOFF_WORK)/$(1)/netlist /usr/bin/time -f "$(1) netlist %e s" \
+	  $(PNR) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
+	python3 scripts/handoff_files.py netlist --level $(1) --verilog $(HANDOFF_WORK)/$(1)/netlist/$(1).v \
+	  --pg-verilog $(HANDOFF_WORK)/$(1)/netlist/$(1).pg.v --lef $(HANDOFF)/$(1).lef --final $(BUILD)/$(1)/final/$(1).v
+	cp $(HANDOFF_WORK)/$(1)/netlist/$(1).v $(HANDOFF_WORK)/$(1)/netlist/$(1).pg.v $$(@D)
+
+# parasitics of the sign-off run, which extracted exactly this layout at each corner
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final/$(1).gds scripts/handoff_files.py \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+	mkdir -p $(HANDOFF)
+	python3 scripts/handoff_files.py spef --level $(1) --final-def $(BUILD)/$(1)/final/$(1).def \
+	  --signoff-def $(SIGNOFF_OUT)/$(1)/layout/final.def --order $(HANDOFF_CORNERS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
+endef
+
+$(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core.toml))
+$(eval $(call handoff_level,gldpc_slice,$(SLICE_SDC),VDD_AON VDD_DEC,VSS,$(CORE_WORK_VIEWS)/gldpc_core.lef,$(CORE_WORK_VIEWS)/gldpc_core_slow.lib,--rst doc/pin_order.rst --csv doc/pin_order.csv,signoff/gldpc_slice.toml))
+
+# The flow's GDS already holds the partition and the kit's cells. The kit's SRAM layouts leave
+# their edge and corner cells empty.
+HANDOFF_GDS_CHECK = $(PYTHON_EXE) scripts/handoff_files.py gds --top gldpc_slice --once gldpc_core \
+  $(foreach macro,$(MACROS),--cell $(macro)=8) --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*'
+
+$(HANDOFF)/gldpc_slice.gds: $(BUILD)/gldpc_slice/final/gldpc_slice.gds scripts/handoff_files.py
+	mkdir -p $(@D)
+	$(HANDOFF_GDS_CHECK) $<
+	cp $< $@
+	cmp $< $@
+
+$(HANDOFF)/gldpc_slice.upf: constraints/gldpc_slice.upf
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/constraints/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the order file is checked against the LEF in the LEF's rule
+$(HANDOFF)/pin_order.csv: doc/pin_order.csv $(HANDOFF)/gldpc_slice.lef
+	cp $< $@
+
+$(HANDOFF)/pin_order.rst: doc/pin_order.rst $(HANDOFF)/gldpc_slice.lef
+	cp $< $@
+
+# the order file is written from the final layout only on request, so that the LEF's check finds a stale one
+pin-order: $(BUILD)/gldpc_slice/final/gldpc_slice.gds
+	python3 scripts/pin_order.py write --def $(BUILD)/gldpc_slice/final/gldpc_slice.def --order flow/pins/gldpc_slice.txt \
+	  --out doc/pin_order.csv
+
+define HANDOFF_ENTRIES
+gldpc_slice.gds | a copy, checked by scripts/handoff_files.py gds | $(BUILD)/gldpc_slice/final/gldpc_slice.gds
+gldpc_slice.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py, scripts/pin_order.py | $(BUILD)/gldpc_slice/5_route.odb
+gldpc_core.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py, scripts/pin_order.py | $(BUILD)/gldpc_core/5_route.odb
+$(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib | flow/handoff_views.tcl (VIEW=liberty CORNERS=$(corner)), scripts/handoff_liberty.py | $(BUILD)/$(level)/5_route.odb$(handoff_newline)))
+$(foreach level,gldpc_slice gldpc_core,$(level).v | flow/handoff_netlist.tcl (write_verilog) | $(BUILD)/$(level)/5_route.odb$(handoff_newline)$(level).pg.v | flow/handoff_netlist.tcl (write_verilog -include_pwr_gnd) | $(BUILD)/$(level)/5_route.odb$(handoff_newline))
+$(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef | a copy, checked by scripts/handoff_files.py spef | $(SIGNOFF_OUT)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef$(handoff_newline)))
+gldpc_slice.upf | a copy, held to the final database by make check-upf | constraints/gldpc_slice.upf
+$(foreach file,$(HANDOFF_SDC) $(HANDOFF_SOURCED),constraints/$(file) | a copy | constraints/$(file)$(handoff_newline))
+pin_order.csv | make pin-order (scripts/pin_order.py write), checked against gldpc_slice.lef | $(BUILD)/gldpc_slice/final/gldpc_slice.def
+pin_order.rst | a copy, checked against gldpc_slice.lef | doc/pin_order.rst
+endef
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,gldpc_slice.gds gldpc_slice.upf pin_order.csv pin_order.rst \
+  $(foreach level,gldpc_slice gldpc_core,$(level).lef $(level).v $(level).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
+  $(addprefix constraints/,$(HANDOFF_SDC) $(HANDOFF_SOURCED)))
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
+	mkdir -p $(HANDOFF_WORK)
+	$(file >$(HANDOFF_WORK)/manifest.txt,$(HANDOFF_ENTRIES))
+	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
+
+# every view, then the final database held to the UPF
+handoff: $(HANDOFF)/MANIFEST.txt check-upf
+
+# Each check of the views must fail on a bad input. The inputs are the tool's own abstract, whose
+# supply pins miss three taps, a landing pad grown past its metal, two pins swapped, the tool's own
+# timing model without VDD_DEC, the partition's GDS in place of the slice's, a netlist without the
+# VDD_DEC port, the corners' parasitics swapped and a manifest that lists a missing file.
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+SLICE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_slice/views
+SIGNOFF_SLICE_SPEF = $(SIGNOFF_OUT)/gldpc_slice/parasitics
+
+check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds
+	mkdir -p $(HANDOFF_FAULTS)
+	! python3 scripts/handoff_lef.py check $(SLICE_WORK_VIEWS)/gldpc_slice.lef --config signoff/gldpc_slice.toml \
+	  --layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_FAULTS)/lef_taps.txt
+	grep -F -m 1 "lies on no shape of pin VSS" $(HANDOFF_FAULTS)/lef_taps.txt
+	sed 's/1317.645/1317.7/' $(HANDOFF)/gldpc_slice.lef > $(HANDOFF_FAULTS)/grown.lef
+	! python3 scripts/handoff_lef.py check $(HANDOFF_FAULTS)/grown.lef --config signoff/gldpc_slice.toml \
+	  --layer $(HANDOFF_SUPPLY_LAYER) --shapes $(SLICE_WORK_VIEWS)/gldpc_slice_supply_shapes.tsv > $(HANDOFF_FAULTS)/lef_shapes.txt
+	grep -F -m 1 "lies on no metal of VDD_DEC" $(HANDOFF_FAULTS)/lef_shapes.txt
+	sed 's/\<llr_valid\>/swapped_pin/g; s/\<llr_last\>/llr_valid/g; s/swapped_pin/llr_last/g' $(HANDOFF)/gldpc_slice.lef \
+	  > $(HANDOFF_FAULTS)/swapped.lef
+	! python3 scripts/pin_order.py check $(HANDOFF_FAULTS)/swapped.lef --order flow/pins/gldpc_slice.txt --layer $(HANDOFF_PIN_LAYER) \
+	  --rst doc/pin_order.rst --csv doc/pin_order.csv > $(HANDOFF_FAULTS)/pin_order.txt
+	grep -F -m 1 "where the order has" $(HANDOFF_FAULTS)/pin_order.txt
+	! python3 scripts/handoff_liberty.py check $(SLICE_WORK_VIEWS)/gldpc_slice_slow.lib --supplies $(SLICE_WORK_VIEWS)/gldpc_slice_ports.tsv \
+	  --require VDD_AON --require VDD_DEC --require VSS > $(HANDOFF_FAULTS)/liberty.txt
+	grep -F -m 1 "no pg_pin VDD_DEC" $(HANDOFF_FAULTS)/liberty.txt
+	! LIBERTY=$(SLICE_WORK_VIEWS)/gldpc_slice_slow.lib LEVEL=gldpc_slice SUPPLY_PINS="VDD_AON VDD_DEC VSS" \
+	  $(LIBERTY_READER) flow/handoff_liberty_check.tcl > $(HANDOFF_FAULTS)/liberty_read.txt 2>&1
+	grep -F -m 1 "finds no supply pin VDD_DEC" $(HANDOFF_FAULTS)/liberty_read.txt
+	! $(HANDOFF_GDS_CHECK) $(BUILD)/gldpc_core/final/gldpc_core.gds > $(HANDOFF_FAULTS)/gds.txt
+	grep -F -m 1 "top cells gldpc_core" $(HANDOFF_FAULTS)/gds.txt
+	grep -v "inout VDD_DEC;" $(HANDOFF)/gldpc_slice.pg.v > $(HANDOFF_FAULTS)/gldpc_slice.pg.v
+	! python3 scripts/handoff_files.py netlist --level gldpc_slice --verilog $(HANDOFF)/gldpc_slice.v \
+	  --pg-verilog $(HANDOFF_FAULTS)/gldpc_slice.pg.v --lef $(HANDOFF)/gldpc_slice.lef > $(HANDOFF_FAULTS)/netlist.txt
+	grep -F -m 1 "differ in ['VDD_DEC']" $(HANDOFF_FAULTS)/netlist.txt
+	! python3 scripts/handoff_files.py spef --level gldpc_slice --final-def $(BUILD)/gldpc_slice/final/gldpc_slice.def \
+	  --signoff-def $(SIGNOFF_OUT)/gldpc_slice/layout/final.def --order $(HANDOFF_CORNERS) \
+	  --corner slow=$(SIGNOFF_SLICE_SPEF)/$(SIGNOFF_CORNER_fast).spef --corner typ=$(SIGNOFF_SLICE_SPEF)/$(SIGNOFF_CORNER_typ).spef \
+	  --corner fast=$(SIGNOFF_SLICE_SPEF)/$(SIGNOFF_CORNER_slow).spef > $(HANDOFF_FAULTS)/spef.txt
+	grep -F -m 1 "is not slow typ fast" $(HANDOFF_FAULTS)/spef.txt
+	mkdir -p $(HANDOFF_FAULTS)/manifest
+	printf 'absent.lef | a rule | a database\n' > $(HANDOFF_FAULTS)/manifest_entries.txt
+	! python3 scripts/handoff_files.py manifest --root $(HANDOFF_FAULTS)/manifest --entries $(HANDOFF_FAULTS)/manifest_entries.txt \
+	  --out $(HANDOFF_FAULTS)/manifest/MANIFEST.txt > $(HANDOFF_FAULTS)/manifest.txt
+	grep -F -m 1 "absent.lef is listed but missing" $(HANDOFF_FAULTS)/manifest.txt
+	@echo "PASS handoff faults: every check of the views fails on its bad input"
+
+# the UPF read into a database, written back as the database holds it, and held to the netlist
+UPF_CHECK = python3 scripts/check_upf.py --partition-def $(BUILD)/gldpc_core/final/gldpc_core.def --block u_core \
+  --block-domain PD_DEC --clamps u_clamp --clamp-domain PD_AON --antenna-cell sg13g2_antennanp
+
+# DATABASE, UPF, OUT
+define upf_facts
+	mkdir -p $(3)
+	LEVEL=gldpc_slice RESULTS=$(HANDOFF_WORK)/upf DATABASE=$(1) SDC=$(SLICE_SDC) BLOCK_LEFS=$(CORE_WORK_VIEWS)/gldpc_core.lef \
+	  BLOCK_LIBS=$(CORE_WORK_VIEWS)/gldpc_core_slow.lib UPF=$(2) UPF_OUT=$(3) \
+	  $(PNR) flow/handoff_upf.tcl > $(3)/read.log 2>&1 || { tail -20 $(3)/read.log; exit 1; }
+endef
+
+check-upf: $(BUILD)/gldpc_slice/5_route.odb $(CORE_WORK_VIEWS)/gldpc_core.lef $(CORE_WORK_VIEWS)/gldpc_core_slow.lib
+	$(call upf_facts,$(BUILD)/gldpc_slice/5_route.odb,constraints/gldpc_slice.upf,$(HANDOFF_WORK)/upf/final)
+	$(UPF_CHECK) --facts $(HANDOFF_WORK)/upf/final/facts.tsv > $(HANDOFF_WORK)/upf/final/check.txt; \
+	  status=$$?; cat $(HANDOFF_WORK)/upf/final/check.txt; exit $$status
+
+# Each planted UPF must fail for its own reason: an element that names no pin, the clamps put in the
+# decoder domain, a clamp value that the clamp cell cannot hold, and an output left out of every rule.
+UPF_FAULTS = element domain value missing
+UPF_EDIT_element = s|u_core/dec_data |u_core/dec_dta |
+UPF_EXPECT_element = element u_core/dec_dta names no pin of u_core
+UPF_EDIT_domain = s|-elements {u_core}|-elements {u_core u_clamp}|
+UPF_EXPECT_domain = lies in PD_DEC, not in PD_AON
+UPF_EDIT_value = s|-clamp_value 1|-clamp_value 0|
+UPF_EXPECT_value = gives [1] when isolated, the rule's clamp value is 0
+UPF_EDIT_missing = s|{u_core/llr_ready |{|
+UPF_EXPECT_missing = u_core/llr_ready leaves PD_DEC without an isolation rule
+
+define upf_fault
+	mkdir -p $(HANDOFF_WORK)/upf/fault_$(1)
+	sed '$(UPF_EDIT_$(1))' constraints/gldpc_slice.upf > $(HANDOFF_WORK)/upf/fault_$(1)/planted.upf
+	! cmp -s constraints/gldpc_slice.upf $(HANDOFF_WORK)/upf/fault_$(1)/planted.upf
+	$(call upf_facts,$(BUILD)/gldpc_slice/5_route.odb,$(HANDOFF_WORK)/upf/fault_$(1)/planted.upf,$(HANDOFF_WORK)/upf/fault_$(1))
+	! $(UPF_CHECK) --facts $(HANDOFF_WORK)/upf/fault_$(1)/facts.tsv > $(HANDOFF_WORK)/upf/fault_$(1)/check.txt
+	grep -F -m 1 "$(UPF_EXPECT_$(1))" $(HANDOFF_WORK)/upf/fault_$(1)/check.txt
+endef
+
+# the good UPF also passes on the floorplan, which has no repair buffers yet, so the check can pass
+check-upf-fault: $(BUILD)/gldpc_slice/5_route.odb $(BUILD)/gldpc_slice/2_floorplan.odb $(CORE_WORK_VIEWS)/gldpc_core.lef \
+  $(CORE_WORK_VIEWS)/gldpc_core_slow.lib
+	$(foreach fault,$(UPF_FAULTS),$(call upf_fault,$(fault))$(handoff_newline))
+	$(call upf_facts,$(BUILD)/gldpc_slice/2_floorplan.odb,constraints/gldpc_slice.upf,$(HANDOFF_WORK)/upf/floorplan)
+	$(UPF_CHECK) --facts $(HANDOFF_WORK)/upf/floorplan/facts.tsv
+	@echo "PASS upf fault: each planted UPF fails for its own reason"
