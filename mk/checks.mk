@@ -111,3 +111,74 @@ check-drc-fault:
 	sed 's/activ_filler has 0 polygons/activ_filler has 12 polygons/' $(DRC_OUT)/fault.log > $(DRC_OUT)/filled.log
 	! python3 scripts/drc_markers.py $(DRC_OUT)/fault.lyrdb --log $(DRC_OUT)/filled.log --no-filler
 	@echo "PASS drc fault: the check fails on a cell with a Metal1 sliver and on a log that shows filler shapes"
+
+# LVS of the strip at device level against the slice's final netlist, with the partition as a black box
+# of its pin shapes and its Metal5 and TopMetal1 grid
+LVS_OUT = $(abspath build/lvs_slice)
+LVS_SLICE = $(abspath $(BUILD)/gldpc_slice/final/gldpc_slice)
+LVS_ABSTRACT = $(abspath $(CORE_VIEWS)/gldpc_core.lef)
+LVS_CDL ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+LVS_TIMEOUT ?= 600
+LVS_LAYOUT = $(KLAYOUT_PYTHON) scripts/lvs_slice.py layout --gds $(LVS_SLICE).gds --lef $(LVS_ABSTRACT) \
+  --def $(LVS_SLICE).def
+LVS_JUDGE = python3 scripts/lvs_slice.py judge --cdl $(LVS_CDL) --lef $(LVS_ABSTRACT)
+LVS_RUN = LVS_RULE_DECKS=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/rule_decks \
+  /usr/bin/time -v -o $(1)/time.txt timeout $(4) klayout -b -r scripts/lvs_slice.lvs \
+  -rd input=$(2) -rd schematic=$(3) -rd topcell=gldpc_slice -rd partition=gldpc_core -rd threads=$(THREADS) \
+  -rd report=$(1)/slice.lvsdb -rd target_netlist=$(1)/extracted.cir -rd summary=$(1)/summary.txt \
+  -rd unmatched=$(1)/unmatched.txt > $(1)/lvs.log 2>&1
+LVS_CLEAN = $(LVS_OUT)/slice
+LVS_FAULT = $(LVS_OUT)/fault
+
+.PHONY: check-lvs-slice check-lvs-slice-fault
+
+check-lvs-slice:
+	mkdir -p $(LVS_CLEAN)
+	rm -f $(LVS_CLEAN)/summary.txt $(LVS_CLEAN)/unmatched.txt $(LVS_CLEAN)/lvs.log
+	python3 scripts/lvs_slice.py schematic --verilog $(LVS_SLICE).v --def $(LVS_SLICE).def \
+	  --upf constraints/gldpc_slice.upf --cdl $(LVS_CDL) --lef $(LVS_ABSTRACT) --out $(LVS_CLEAN)/schematic.cir
+	/usr/bin/time -f "layout %e s, %M kB" $(LVS_LAYOUT) --out $(LVS_CLEAN)/layout.gds
+	$(call LVS_RUN,$(LVS_CLEAN),$(LVS_CLEAN)/layout.gds,$(LVS_CLEAN)/schematic.cir,$(LVS_TIMEOUT)) \
+	  || { tail -20 $(LVS_CLEAN)/lvs.log; exit 1; }
+	grep -E "Elapsed|Maximum resident" $(LVS_CLEAN)/time.txt
+	$(LVS_JUDGE) --log $(LVS_CLEAN)/lvs.log --summary $(LVS_CLEAN)/summary.txt --schematic $(LVS_CLEAN)/schematic.cir \
+	  > $(LVS_CLEAN)/judge.txt; status=$$?; cat $(LVS_CLEAN)/judge.txt; exit $$status
+
+# A Metal3 bridge between two strip nets and a Via2 cut taken out must each fail on the nets that they
+# touch. A schematic that cannot be read, a run past its time-out and a summary without devices must
+# fail too.
+check-lvs-slice-fault: check-lvs-slice
+	mkdir -p $(LVS_FAULT)/short $(LVS_FAULT)/open $(LVS_FAULT)/unread $(LVS_FAULT)/timeout
+	for fault in short open; do \
+	  rm -f $(LVS_FAULT)/$$fault/summary.txt $(LVS_FAULT)/$$fault/unmatched.txt; \
+	  $(LVS_LAYOUT) --plant $$fault --planted $(LVS_FAULT)/$$fault/planted.txt --out $(LVS_FAULT)/$$fault/layout.gds \
+	    || exit 1; \
+	done
+	$(call LVS_RUN,$(LVS_FAULT)/short,$(LVS_FAULT)/short/layout.gds,$(LVS_CLEAN)/schematic.cir,$(LVS_TIMEOUT))
+	! $(LVS_JUDGE) --log $(LVS_FAULT)/short/lvs.log --summary $(LVS_FAULT)/short/summary.txt \
+	  --schematic $(LVS_CLEAN)/schematic.cir > $(LVS_FAULT)/short/judge.txt
+	grep -F "FAIL lvs: the netlists do not match" $(LVS_FAULT)/short/judge.txt
+	grep -i -w -F -f $(LVS_FAULT)/short/planted.txt $(LVS_FAULT)/short/unmatched.txt
+	$(call LVS_RUN,$(LVS_FAULT)/open,$(LVS_FAULT)/open/layout.gds,$(LVS_CLEAN)/schematic.cir,$(LVS_TIMEOUT))
+	! $(LVS_JUDGE) --log $(LVS_FAULT)/open/lvs.log --summary $(LVS_FAULT)/open/summary.txt \
+	  --schematic $(LVS_CLEAN)/schematic.cir > $(LVS_FAULT)/open/judge.txt
+	grep -F "FAIL lvs: the netlists do not match" $(LVS_FAULT)/open/judge.txt
+	grep -i -w -F -f $(LVS_FAULT)/open/planted.txt $(LVS_FAULT)/open/unmatched.txt
+	rm -f $(LVS_FAULT)/unread/summary.txt
+	! $(call LVS_RUN,$(LVS_FAULT)/unread,$(LVS_CLEAN)/layout.gds,$(LVS_FAULT)/unread/missing.cir,$(LVS_TIMEOUT))
+	! $(LVS_JUDGE) --log $(LVS_FAULT)/unread/lvs.log --summary $(LVS_FAULT)/unread/summary.txt \
+	  --schematic $(LVS_CLEAN)/schematic.cir > $(LVS_FAULT)/unread/judge.txt
+	grep -F "FAIL lvs: no summary" $(LVS_FAULT)/unread/judge.txt
+	rm -f $(LVS_FAULT)/timeout/summary.txt
+	! $(call LVS_RUN,$(LVS_FAULT)/timeout,$(LVS_CLEAN)/layout.gds,$(LVS_CLEAN)/schematic.cir,10)
+	grep -F "status 124" $(LVS_FAULT)/timeout/time.txt
+	! $(LVS_JUDGE) --log $(LVS_FAULT)/timeout/lvs.log --summary $(LVS_FAULT)/timeout/summary.txt \
+	  --schematic $(LVS_CLEAN)/schematic.cir > $(LVS_FAULT)/timeout/judge.txt
+	grep -F "FAIL lvs: no summary" $(LVS_FAULT)/timeout/judge.txt
+	sed 's/^layout_devices .*/layout_devices 0/' $(LVS_CLEAN)/summary.txt > $(LVS_FAULT)/no_devices.txt
+	! $(LVS_JUDGE) --log $(LVS_CLEAN)/lvs.log --summary $(LVS_FAULT)/no_devices.txt \
+	  --schematic $(LVS_CLEAN)/schematic.cir > $(LVS_FAULT)/no_devices_judge.txt
+	grep -F "FAIL lvs: 0 devices extracted" $(LVS_FAULT)/no_devices_judge.txt
+	grep -H "^FAIL" $(LVS_FAULT)/*/judge.txt $(LVS_FAULT)/no_devices_judge.txt > $(LVS_FAULT)/report.txt
+	cat $(LVS_FAULT)/report.txt
+	@echo "PASS lvs fault: the check fails on a short, an open, an unread schematic, a time-out and no devices"

@@ -40,14 +40,13 @@ test-early: place-core synth-slice
 FINAL_CORE = $(BUILD)/gldpc_core/final/gldpc_core.def
 FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
 
-# The slice's deck checks do not end once the partition's run has passed (see signoff/pending), so the
-# slice runs every other check, and the kit's deck and the strip's drop check stand in.
-SLICE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
-
 signoff: final-core views-core final-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice.toml --only $(SLICE_CHECKS) -j $(THREADS)
-	$(MAKE) check-ir-strip check-ir-strip-fault check-drc-slice check-drc-fault
+	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
+	$(MAKE) check-ir-strip check-ir-strip-fault
+	$(MAKE) check-lvs-slice check-lvs-slice-fault
+	$(MAKE) check-upf check-upf-fault
+	$(MAKE) check-final-core check-final-slice
 	$(MAKE) check-flat
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
