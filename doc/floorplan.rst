@@ -206,7 +206,7 @@ Metal2 to Metal5.
      - 15.12
      - across the macros' Metal4 supply pins
    * - TopMetal1
-     - 4.50 (3.60 in the strip)
+     - 4.50 (3.60 in the strip, 9.00 under its ground taps)
      - 37.80 (75.60 in the strip)
      - north-south straps, the level's supply pins
 
@@ -260,6 +260,27 @@ an instance at one node, so in that check the partition's pins also lead part
 of the current to the landing pads over the partition without resistance. With
 the partition's pins and pads left out, all of it would return through the
 strip, which overstates the strip's VSS drop.
+
+The returning current enters the strip at the partition's edge and runs almost
+entirely down the three ground straps under the strip's VSS taps. Every other
+path is far weaker. A 2.20 um Metal5 strap has about 3.5 ohm over one strap
+pitch, so the Metal5 strap and the straps away from the taps carry less than
+1 mA each. The partition's edge, and with it the ground of the whole strip,
+therefore sits at the current of a tap strap times the resistance of its stub
+from the edge down to the tap. A 3.60 um stub of 41.58 um has
+0.021 x 41.58 / 3.60 = 0.243 ohm and carried about 20 mA, so the edge sat at
+5.0 mV and the worst cell at 5.5 mV (0.46%), against 4.8 mV for the slice's
+share. The pads over the partition take the rest of the current, so the edge
+voltage is the partition's current over the sum of the stubs' and the pads'
+conductance. The three tap straps are therefore 9.00 um wide up to 3.15 um
+below the partition, which more than doubles the stubs' conductance
+(0.021 x 38.43 / 9.00 + 0.021 x 3.15 / 3.60 = 0.108 ohm). The join above keeps
+the strap's 3.60 um, because the router reports a short where a wider box
+touches the partition's obstruction outside its pin. Each stub then carries
+about 30 mA, the edge sits at 3.3 mV and the worst cell at 3.9 mV (0.325% in
+the sign-off analysis, 0.303% in the strip's drop check). The rails' via stacks
+keep the 3.60 um width, so the wider straps take no routing tracks, and
+12.60 um remain to the VDD_AON strap east of each.
 
 Supply taps
 -----------
@@ -321,8 +342,11 @@ from the partition's timing view, and the strip's registers are balanced to
 it. The AXI clock is synchronous to the core clock, and its 64 registers
 would otherwise be clocked about 2.3 ns before the strip's core clock
 registers at the slow corner. Its tree therefore also starts behind delay
-cells, until its registers' mean arrival is within 0.10 ns of the core
-clock's (twelve cells).
+cells, until the flow's estimate of its registers' mean arrival is within
+0.10 ns of the core clock's (thirteen cells in the final layout). The sign-off
+run's extracted arrivals differ from that estimate by about 0.1 ns (run
+slice-nodecks-2: 3.397 ns against 3.510 ns at the slow corner), which the port
+budgets absorb.
 
 Routing
 =======

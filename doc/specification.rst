@@ -618,6 +618,16 @@ dec_status towards the strip. The scheduler does not issue an output-pass
 read unless a FIFO entry is free for it, counting the rows in flight, so dec_ready low stalls the output
 pass and nothing is lost. Row 63 carries dec_last and the status word.
 
+dec_data carries a row only while dec_valid is high. It always shows the
+FIFO entry at the read pointer, so while dec_valid is low it shows the
+empty entry that the next row will be written into. That entry is zero if
+no row has been written into it since the last decoder reset, and otherwise
+still holds the row written into it eight rows before (row 56 of the last
+frame once a whole frame has left). dec_last and dec_status are zero while
+dec_valid is low. The strip takes the output only on an edge where dec_valid
+and dec_ready are both high, so what dec_data shows between beats never
+reaches a slice port.
+
 Memory BIST
 ===========
 
@@ -980,7 +990,7 @@ Clamps (ordinary gates on VDD_AON, forcing the value while isolation is on):
      - 0
    * - sts_idle
      - 1
-   * - sts_frame_done, sts_converged, sts_discard
+   * - sts_discard
      - 0
    * - bist_busy, bist_done
      - 0
@@ -988,6 +998,10 @@ Clamps (ordinary gates on VDD_AON, forcing the value while isolation is on):
      - 0
    * - scan_out
      - 0 (isolation is held off in scan_mode)
+
+sts_frame_done, sts_converged and bits 15 to 8 of dec_status have no load
+in the strip, which counts frames from the port's own dec_last beats, so
+they have no clamp. The partition drives dec_status bits 15 to 5 low.
 
 Always-on strip
 ===============

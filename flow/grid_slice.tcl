@@ -24,30 +24,62 @@ pdngen
 
 # the strip's ground straps run up to the partition's, which end on its south edge
 set block [ord::get_db_block]
-set partition_edge [expr {round($strip_height * [$block getDefUnits])}]
+set units [$block getDefUnits]
+set partition_edge [expr {round($strip_height * $units)}]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
-set joins {}
+set straps {}
 foreach wire [[$block findNet $ground_net] getSWires] {
   foreach box [$wire getWires] {
     if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX] && [$box yMax] < $partition_edge} {
-      lappend joins [list $wire [$box xMin] [$box yMax] [$box xMax]]
+      lappend straps [list $wire $box]
     }
   }
 }
-foreach join $joins {
-  lassign $join wire x0 y0 x1
-  odb::dbSBox_create $wire $layer $x0 $y0 $x1 $partition_edge STRIPE
+
+# The partition's ground current that returns through the strip runs down the straps under the
+# chip's strip taps, so each of those is widened. The join above it keeps the strap's width, because
+# the router takes a wider box that touches the partition outside its pin for a short.
+set die [$block getDieArea]
+set die_x [$die dx]
+set widened {}
+foreach fraction $strip_ground_taps {
+  set x [expr {round($fraction * $die_x)}]
+  set best {}
+  foreach strap $straps {
+    set box [lindex $strap 1]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $strap]
+    }
+  }
+  if {$best eq {}} {
+    error "grid: no TopMetal1 strap of $ground_net under the strip tap at x = $x"
+  }
+  lappend widened [lindex $best 1]
 }
-puts "grid: [llength $joins] ground straps joined to the partition"
+
+set half_width [expr {round($tap_strap_width * $units / 2.0)}]
+foreach strap $straps {
+  lassign $strap wire box
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$strap in $widened} {
+    set center [expr {($x0 + $x1) / 2}]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $wire $layer [expr {$center - $half_width}] $y0 [expr {$center + $half_width}] $y1 STRIPE
+  }
+  odb::dbSBox_create $wire $layer $x0 $y1 $x1 $partition_edge STRIPE
+}
+puts "grid: [llength $straps] ground straps joined to the partition, [llength $widened] under the strip taps $tap_strap_width um wide"
 
 # the chip's taps over the partition land on its TopMetal1 supply pins: a pad of the net on the pin
 # nearest each planned tap, so that the slice's analysis can be fed there and nowhere else
 set inst [$block findInst $block_instance]
 lassign [$inst getLocation] block_x block_y
-set die [$block getDieArea]
-set die_x [$die dx]
 set die_y [$die dy]
-set half_pad [expr {round($tap_pad_height * [$block getDefUnits] / 2.0)}]
+set half_pad [expr {round($tap_pad_height * $units / 2.0)}]
 file mkdir $results/reports
 set tap_report [open $results/reports/taps.rpt w]
 foreach {net points} $partition_taps {
@@ -80,7 +112,6 @@ foreach {net points} $partition_taps {
     }
     lassign $best distance x0 x1
     odb::dbSBox_create $wire $layer $x0 [expr {$y - $half_pad}] $x1 [expr {$y + $half_pad}] STRIPE
-    set units [$block getDefUnits]
     puts $tap_report [format "%s tap %.3f %.3f feed %.3f %.3f" $net [expr {double($x) / $units}] [expr {double($y) / $units}] \
       [expr {($x0 + $x1) / 2.0 / $units}] [expr {double($y) / $units}]]
   }

@@ -47,6 +47,10 @@ set partition_taps {
   VSS {0.1666667 0.5 0.5 0.5 0.8333333 0.5}
 }
 set tap_pad_height 10.08
+# the chip's ground taps in the middle of the strip, as fractions of the die's width, and the width
+# of the strip's ground strap under each
+set strip_ground_taps {0.1666667 0.5 0.8333333}
+set tap_strap_width 9.00
 # the strip's own drop check feeds each tap over a square of this size
 set supply_voltage 1.20
 set tap_size 3.60
