@@ -61,6 +61,7 @@
       "+test=midload",
       "+test=config",
       "+test=bist",
+      "+test=bist_faults +fault_bank=u_llr_bank_5,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7 +fault_kind=deceptive,nowrite,disturb,port_b_read +fault_addr=41,200,77,128 +fault_bit=22,0,5,17 +expect_fail=a020",
       "+test=registers"
     ]
   },

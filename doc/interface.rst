@@ -66,7 +66,8 @@ Ports of gldpc_slice
      - out
      - 64
      - clk
-     - decoded row; bit c is column c of the row
+     - decoded row; bit c is column c of the row. While dec_valid is low it
+       holds the last beat offered (zero after rst_n)
    * - dec_valid
      - out
      - 1
@@ -282,7 +283,9 @@ Ports of gldpc_core
    * - dec_data, dec_valid, dec_last, dec_status / dec_ready
      - out / in
      - 64, 1, 1, 16 / 1
-     - output stream towards the strip
+     - output stream towards the strip; dec_data carries a row only while
+       dec_valid is high (what it shows otherwise is given in *GLDPC
+       decoder slice: specification*, section Output unit)
    * - cfg_max_iter, cfg_early_stop
      - in
      - 4, 1

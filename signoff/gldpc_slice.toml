@@ -43,9 +43,11 @@ sdc = ["constraints/gldpc_slice.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tests/bist/faulty_sram_1p.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/bist/faulty_sram_2p.sv"]
 
 [[macro]]
 name = "gldpc_core"

@@ -350,6 +350,7 @@ module gldpc_tb;
       "midload": run_midload();
       "config": run_config();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       "registers": run_registers();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase

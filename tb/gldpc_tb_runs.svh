@@ -1066,6 +1066,48 @@ task automatic run_bist();
   check_counters();
 endtask
 
+// memory bist with faulty macros
+
+// The SRAM models take their faults from the +fault_ plusargs and the run its
+// expected fail flags from +expect_fail, so the two are given together.
+localparam int BIST_CYCLES = 20492;
+
+task automatic bist_once(input logic [15:0] expected);
+  longint busy_seen;
+  longint done_seen;
+  longint busy_cycles;
+
+  axi_write(ADDR_BIST, 1);
+  wait_status_bit(8, 1'b1, 100, busy_seen);
+  check_register(ADDR_BIST_FAIL, 0);
+  wait_status_bit(9, 1'b1, 40000, done_seen);
+  busy_cycles = done_seen - busy_seen;
+  $display("bist with faulty macros: busy seen for %0d cycles, BIST_FAIL expected %h", busy_cycles, expected);
+
+  // both ends are seen by polling STATUS, a few reads late at most
+  if (busy_cycles < BIST_CYCLES - 40 || busy_cycles > BIST_CYCLES + 40)
+    fail($sformatf("bist busy for about %0d cycles, a run takes %0d", busy_cycles, BIST_CYCLES));
+  check_register(ADDR_STATUS, (expected == 16'h0000) ? 32'h0000_0600 : 32'h0000_0200, 32'h0000_0700);
+  check_register(ADDR_BIST_FAIL, {16'h0000, expected});
+endtask
+
+task automatic run_bist_faults();
+  logic [15:0] expected;
+
+  watchdog_limit = 50000;
+  if (!$test$plusargs("fault_bank=") || !$value$plusargs("expect_fail=%h", expected)) begin
+    fail("the faulty-macro run needs +fault_bank and +expect_fail");
+    return;
+  end
+  startup();
+  dec_ready = 1'b1;
+
+  // exactly the expected macros fail, and a second start clears the flags
+  // until its own run has found the same faults again
+  bist_once(expected);
+  bist_once(expected);
+endtask
+
 // registers
 
 task automatic run_registers();

@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # usage: tb/run_bench.sh [--four-state] [run ...]
-# The runs are built and run in Verilator. With --four-state they run in the
-# simulator that $SIM4 names instead, a command taking a file list after -f and
-# then plusargs, which tools/tools.mk sets. BENCH_ARGS adds plusargs to every
-# run (+seed=N, +verbose, +cases=DIR), BENCH_BUILD names the build folder
-# (build/tb), and BENCH_BUILD_ARGS adds options to the Verilator build
-# (--x-initial unique for a random start state).
+# The runs are those of design.json (all, or those whose +test= names them),
+# built and run in Verilator with the SRAM models of the sign-off
+# configurations. With --four-state they run in the simulator that $SIM4
+# names instead, a command taking a file list after -f and then plusargs,
+# which tools/tools.mk sets. BENCH_ARGS adds plusargs to every run (+seed=N,
+# +verbose, +cases=DIR), ahead of the run's own so that they take precedence,
+# BENCH_BUILD names the build folder (build/tb), and BENCH_BUILD_ARGS adds
+# options to the Verilator build (--x-initial unique for a random start
+# state).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,24 +18,36 @@ if [ "${1:-}" = "--four-state" ]; then
   shift
 fi
 
-runs=("$@")
-if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload streaming early_stop backpressure resets power rail midload config bist registers)
+mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=()
+if [ $# -eq 0 ]; then
+  runs=("${listed[@]}")
+else
+  for name in "$@"; do
+    found=0
+    for entry in "${listed[@]}"; do
+      if [ "${entry%% *}" = "+test=$name" ]; then
+        runs+=("$entry")
+        found=1
+      fi
+    done
+    if [ $found -eq 0 ]; then
+      echo "no run +test=$name in design.json"
+      exit 1
+    fi
+  done
 fi
 period_ns=${PERIOD_NS:-7.518}
 build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
 # sources, package first
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 {
   echo "+define+FUNCTIONAL"
   echo "rtl/gldpc_pkg.sv"
   ls rtl/*.sv | grep -v '^rtl/gldpc_pkg.sv$'
-  echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "tests/bist/faulty_sram_1p.sv"
+  echo "tests/bist/faulty_sram_2p.sv"
   echo "-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "tb/gldpc_tb.sv"
@@ -59,10 +74,12 @@ fi
 # runs
 failed=0
 start=$(date +%s.%N)
-for run in "${runs[@]}"; do
+for entry in "${runs[@]}"; do
+  run=${entry%% *}
+  run=${run#+test=}
   log="$build/logs/$run.log"
   run_start=$(date +%s.%N)
-  simulate "+test=$run" ${BENCH_ARGS:-} "+period_ns=$period_ns" > "$log" 2>&1
+  simulate ${BENCH_ARGS:-} $entry "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)

@@ -12,13 +12,15 @@ verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps 
 	--x-assign unique --x-initial unique --top-module tb_bist -o tb_bist
 simulate := +verilator+rand+reset+2 +verilator+seed+1
 
-cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b llr_stuck1 llr_nowrite llr_deceptive no_fault_model
+cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b msg_disturb llr_stuck1 llr_nowrite llr_deceptive \
+	no_fault_model several
 logs := $(addprefix $(build)/,$(addsuffix .log,$(cases)))
 
 .PHONY: all clean
-all: $(logs) $(build)/bench_misses_fault.log
-	@grep -h -e "^PASS" -e "^FIGURE" $(logs)
-	@echo "all $(words $(cases)) BIST cases pass, and the bench reports an unexpected flag"
+all: $(logs) $(build)/bench_misses_fault.log $(build)/unknown_bank.log $(build)/model_match.log $(build)/model_mismatch.log
+	@grep -h -e "^PASS" -e "^FIGURE" $(logs) $(build)/model_match.log
+	@echo "all $(words $(cases)) BIST cases pass, the bench reports an unexpected flag and the model an unknown bank"
+	@echo "the faulty models without a fault match the kit's, and a copy with an unmasked write does not"
 
 # the kit's models, and each with one of the two types replaced by a faulty model
 $(build)/kit/tb_bist: $(bench) $(kit_1p) $(kit_2p)
@@ -32,6 +34,10 @@ $(build)/fault_2p/tb_bist: $(bench) $(kit_1p) $(here)/faulty_sram_2p.sv
 $(build)/fault_1p/tb_bist: $(bench) $(here)/faulty_sram_1p.sv $(kit_2p)
 	mkdir -p $(build)
 	$(verilate) -Mdir $(build)/fault_1p $(here)/faulty_sram_1p.sv $(kit_2p) $(bench)
+
+$(build)/fault_both/tb_bist: $(bench) $(here)/faulty_sram_1p.sv $(here)/faulty_sram_2p.sv
+	mkdir -p $(build)
+	$(verilate) -Mdir $(build)/fault_both $(here)/faulty_sram_1p.sv $(here)/faulty_sram_2p.sv $(bench)
 
 # every case must end with exactly the expected flags
 $(build)/clean.log: $(build)/kit/tb_bist
@@ -58,6 +64,13 @@ $(build)/msg_port_b.log: $(build)/fault_2p/tb_bist
 	$< $(simulate) +expect_fail=8000 +fault_bank=u_msg_bank_7 +fault_kind=port_b_read +fault_addr=255 +fault_bit=31 > $@.run
 	mv $@.run $@
 
+# the march never reads both ports of a message bank in one cycle, so a cell
+# that only such reads upset must pass
+$(build)/msg_disturb.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_6 +fault_kind=disturb +fault_addr=77 +fault_bit=5 > $@.run
+	grep -q "^fault disturb at address 77 bit 5 in .*u_msg_bank_6" $@.run
+	mv $@.run $@
+
 $(build)/llr_stuck1.log: $(build)/fault_1p/tb_bist
 	$< $(simulate) +expect_fail=0080 +fault_bank=u_llr_bank_7 +fault_kind=stuck1 +fault_addr=63 +fault_bit=63 > $@.run
 	mv $@.run $@
@@ -70,10 +83,58 @@ $(build)/llr_deceptive.log: $(build)/fault_1p/tb_bist
 	$< $(simulate) +expect_fail=0010 +fault_bank=u_llr_bank_4 +fault_kind=deceptive +fault_addr=10 +fault_bit=0 > $@.run
 	mv $@.run $@
 
+# faults in four macros of both types, as in the sign-off bench
+$(build)/several.log: $(build)/fault_both/tb_bist
+	$< $(simulate) +expect_fail=a020 +fault_bank=u_llr_bank_5,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7 \
+	  +fault_kind=deceptive,nowrite,disturb,port_b_read +fault_addr=41,200,77,128 +fault_bit=22,0,5,17 > $@.run
+	test $$(grep -c "^fault " $@.run) -eq 4
+	mv $@.run $@
+
 # the bench itself must fail when a macro is flagged that it does not expect
 $(build)/bench_misses_fault.log: $(build)/fault_2p/tb_bist
 	! $< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_1 +fault_kind=stuck1 +fault_addr=9 +fault_bit=0 > $@.run 2>&1
 	grep -q "ERROR run 1: bist_fail 0200, expected 0000" $@.run
+	mv $@.run $@
+
+# a misspelt bank must stop the run rather than leave every macro clean
+$(build)/unknown_bank.log: $(build)/fault_both/tb_bist
+	! $< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank6 +fault_kind=stuck1 +fault_addr=9 +fault_bit=0 > $@.run 2>&1
+	grep -q "no bank u_msg_bank6 in the design" $@.run
+	mv $@.run $@
+
+# the faulty models with no fault asked for against the kit's, on random operations of every pin
+match := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
+	--top-module tb_model_match -o tb_model_match
+rename_2p := sed 's/^module RM_IHPSG13_2P_256x32_c2_bm_bist (/module own_2p (/'
+rename_1p := sed 's/^module RM_IHPSG13_1P_64x64_c2_bm_bist (/module own_1p (/'
+
+$(build)/match/tb_model_match: $(here)/verilator.vlt $(here)/tb_model_match.sv $(here)/faulty_sram_1p.sv \
+	  $(here)/faulty_sram_2p.sv $(kit_1p) $(kit_2p)
+	mkdir -p $(build)/match
+	$(rename_1p) $(here)/faulty_sram_1p.sv > $(build)/match/own_1p.sv
+	$(rename_2p) $(here)/faulty_sram_2p.sv > $(build)/match/own_2p.sv
+	$(match) -Mdir $(build)/match $(here)/verilator.vlt $(kit_1p) $(kit_2p) $(build)/match/own_1p.sv \
+	  $(build)/match/own_2p.sv $(here)/tb_model_match.sv
+
+$(build)/model_match.log: $(build)/match/tb_model_match
+	$< $(simulate) > $@.run
+	grep -q "^PASS model match" $@.run
+	mv $@.run $@
+
+# the same comparison must fail on a copy whose port b writes ignore the mask
+$(build)/mismatch/tb_model_match: $(here)/verilator.vlt $(here)/tb_model_match.sv $(here)/faulty_sram_1p.sv \
+	  $(here)/faulty_sram_2p.sv $(kit_1p) $(kit_2p)
+	mkdir -p $(build)/mismatch
+	$(rename_1p) $(here)/faulty_sram_1p.sv > $(build)/mismatch/own_1p.sv
+	$(rename_2p) $(here)/faulty_sram_2p.sv | sed 's/memory\[b_addr\] <= (memory\[b_addr\] & ~b_mask) | (b_data & b_mask);/memory[b_addr] <= b_data;/' \
+	  > $(build)/mismatch/own_2p.sv
+	grep -q "memory\[b_addr\] <= b_data;" $(build)/mismatch/own_2p.sv
+	$(match) -Mdir $(build)/mismatch $(here)/verilator.vlt $(kit_1p) $(kit_2p) $(build)/mismatch/own_1p.sv \
+	  $(build)/mismatch/own_2p.sv $(here)/tb_model_match.sv
+
+$(build)/model_mismatch.log: $(build)/mismatch/tb_model_match
+	! $< $(simulate) > $@.run 2>&1
+	grep -q "FAIL model match" $@.run
 	mv $@.run $@
 
 clean:

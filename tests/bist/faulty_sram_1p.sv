@@ -20,11 +20,15 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   logic [63:0] memory [64];
 
-  // fault of this instance, chosen by plusargs
-  logic  faulty = 1'b0;
-  string kind = "";
-  int    fault_addr = 0;
-  int    fault_bit = 0;
+  // fault of this instance
+  // Each of +fault_bank, +fault_kind, +fault_addr and +fault_bit holds a
+  // comma-separated list, and entry n of each list describes fault n.
+  logic       stuck0 = 1'b0;
+  logic       stuck1 = 1'b0;
+  logic       nowrite = 1'b0;
+  logic       deceptive = 1'b0;
+  logic [5:0] fault_addr = '0;
+  logic [5:0] fault_bit = '0;
 
   function automatic bit path_holds(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -35,33 +39,102 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  initial begin
-    string bank;
-    if ($value$plusargs("fault_bank=%s", bank)) begin
-      faulty = path_holds($sformatf("%m"), {".", bank, "."});
+  function automatic int entries(input string list);
+    int count = 1;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        count++;
+      end
     end
-    void'($value$plusargs("fault_kind=%s", kind));
-    void'($value$plusargs("fault_addr=%d", fault_addr));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    if (faulty) begin
-      $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+    return count;
+  endfunction
+
+  function automatic string entry(input string list, input int index);
+    int start = 0;
+    int count = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (count == index) begin
+          return list.substr(start, i - 1);
+        end
+        count++;
+        start = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  // a bank name must be one the design has, so a misspelt one cannot go unused
+  function automatic bit known_bank(input string bank);
+    return bank.len() == 12 && (bank.substr(0, 10) == "u_llr_bank_" || bank.substr(0, 10) == "u_msg_bank_")
+           && bank[11] >= "0" && bank[11] <= "7";
+  endfunction
+
+  // module-level, so that %m names the macro instance
+  string banks;
+  string kinds;
+  string addrs;
+  string bits;
+  string kind;
+  int    count;
+  int    number;
+  int    index;
+
+  initial begin
+    if ($value$plusargs("fault_bank=%s", banks)) begin
+      kinds = "";
+      addrs = "";
+      bits = "";
+      void'($value$plusargs("fault_kind=%s", kinds));
+      void'($value$plusargs("fault_addr=%s", addrs));
+      void'($value$plusargs("fault_bit=%s", bits));
+      count = entries(banks);
+      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)) begin
+        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s", banks, kinds, addrs, bits);
+      end
+      for (index = 0; index < count; index++) begin
+        if (!known_bank(entry(banks, index))) begin
+          $error("no bank %s in the design", entry(banks, index));
+        end
+        if (path_holds($sformatf("%m"), {".", entry(banks, index), "."})) begin
+          kind = entry(kinds, index);
+          number = entry(addrs, index).atoi();
+          if (number < 0 || number > 63) begin
+            $error("fault address %0d outside the macro", number);
+          end
+          fault_addr = 6'(number);
+          number = (bits == "") ? 0 : entry(bits, index).atoi();
+          if (number < 0 || number > 63) begin
+            $error("fault bit %0d outside the word", number);
+          end
+          fault_bit = 6'(number);
+          stuck0 = (kind == "stuck0");
+          stuck1 = (kind == "stuck1");
+          nowrite = (kind == "nowrite");
+          deceptive = (kind == "deceptive");
+          if (!(stuck0 || stuck1 || nowrite || deceptive)) begin
+            $error("unknown fault kind %s for a single-port macro", kind);
+          end
+          $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+        end
+      end
     end
   end
 
   function automatic logic [63:0] read_word(input logic [5:0] location);
     logic [63:0] word;
     word = memory[location];
-    if (faulty && location == 6'(fault_addr)) begin
-      if (kind == "stuck0") begin
+    if (location == fault_addr) begin
+      if (stuck0) begin
         word[fault_bit] = 1'b0;
-      end else if (kind == "stuck1") begin
+      end else if (stuck1) begin
         word[fault_bit] = 1'b1;
       end
     end
     return word;
   endfunction
 
-  // functional or BIST pins
+  // BIST multiplexer
   logic        clock;
   logic        enable;
   logic        write;
@@ -70,28 +143,28 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   logic [63:0] data;
   logic [63:0] mask;
 
-  assign clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-  assign enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
-  assign write = A_BIST_EN ? A_BIST_WEN : A_WEN;
-  assign read = A_BIST_EN ? A_BIST_REN : A_REN;
-  assign addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  assign mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  assign clock = (A_BIST_EN == 1'b1) ? A_BIST_CLK : A_CLK;
+  assign enable = (A_BIST_EN == 1'b1) ? A_BIST_MEN : A_MEN;
+  assign write = (A_BIST_EN == 1'b1) ? A_BIST_WEN : A_WEN;
+  assign read = (A_BIST_EN == 1'b1) ? A_BIST_REN : A_REN;
+  assign addr = (A_BIST_EN == 1'b1) ? A_BIST_ADDR : A_ADDR;
+  assign data = (A_BIST_EN == 1'b1) ? A_BIST_DIN : A_DIN;
+  assign mask = (A_BIST_EN == 1'b1) ? A_BIST_BM : A_BM;
 
   always @(posedge clock) begin
     if (enable && !A_DLY) begin
       $error("A_DLY must be tied high");
     end
-    if (enable && write) begin
-      if (!(faulty && kind == "nowrite" && addr == 6'(fault_addr))) begin
+    if (enable == 1'b1 && write == 1'b1) begin
+      if (!(nowrite && addr == fault_addr)) begin
         memory[addr] <= (memory[addr] & ~mask) | (data & mask);
       end
-      if (read) begin
+      if (read == 1'b1) begin
         A_DOUT <= (memory[addr] & ~mask) | (data & mask);
       end
-    end else if (enable && read) begin
+    end else if (enable == 1'b1 && read == 1'b1) begin
       A_DOUT <= read_word(addr);
-      if (faulty && kind == "deceptive" && addr == 6'(fault_addr)) begin
+      if (deceptive && addr == fault_addr) begin
         memory[addr][fault_bit] <= ~memory[addr][fault_bit];
       end
     end

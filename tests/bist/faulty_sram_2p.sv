@@ -37,11 +37,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   logic [31:0] memory [256];
 
-  // fault of this instance, chosen by plusargs
-  logic  faulty = 1'b0;
-  string kind = "";
-  int    fault_addr = 0;
-  int    fault_bit = 0;
+  // fault of this instance
+  // Each of +fault_bank, +fault_kind, +fault_addr and +fault_bit holds a
+  // comma-separated list, and entry n of each list describes fault n.
+  logic       stuck0 = 1'b0;
+  logic       stuck1 = 1'b0;
+  logic       nowrite = 1'b0;
+  logic       deceptive = 1'b0;
+  logic       port_b_read = 1'b0;
+  logic       disturb = 1'b0;
+  logic [7:0] fault_addr = '0;
+  logic [4:0] fault_bit = '0;
 
   function automatic bit path_holds(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -52,43 +58,106 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  initial begin
-    string bank;
-    if ($value$plusargs("fault_bank=%s", bank)) begin
-      faulty = path_holds($sformatf("%m"), {".", bank, "."});
+  function automatic int entries(input string list);
+    int count = 1;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        count++;
+      end
     end
-    void'($value$plusargs("fault_kind=%s", kind));
-    void'($value$plusargs("fault_addr=%d", fault_addr));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    if (faulty) begin
-      $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+    return count;
+  endfunction
+
+  function automatic string entry(input string list, input int index);
+    int start = 0;
+    int count = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (count == index) begin
+          return list.substr(start, i - 1);
+        end
+        count++;
+        start = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  // a bank name must be one the design has, so a misspelt one cannot go unused
+  function automatic bit known_bank(input string bank);
+    return bank.len() == 12 && (bank.substr(0, 10) == "u_llr_bank_" || bank.substr(0, 10) == "u_msg_bank_")
+           && bank[11] >= "0" && bank[11] <= "7";
+  endfunction
+
+  // module-level, so that %m names the macro instance
+  string banks;
+  string kinds;
+  string addrs;
+  string bits;
+  string kind;
+  int    count;
+  int    number;
+  int    index;
+
+  initial begin
+    if ($value$plusargs("fault_bank=%s", banks)) begin
+      kinds = "";
+      addrs = "";
+      bits = "";
+      void'($value$plusargs("fault_kind=%s", kinds));
+      void'($value$plusargs("fault_addr=%s", addrs));
+      void'($value$plusargs("fault_bit=%s", bits));
+      count = entries(banks);
+      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)) begin
+        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s", banks, kinds, addrs, bits);
+      end
+      for (index = 0; index < count; index++) begin
+        if (!known_bank(entry(banks, index))) begin
+          $error("no bank %s in the design", entry(banks, index));
+        end
+        if (path_holds($sformatf("%m"), {".", entry(banks, index), "."})) begin
+          kind = entry(kinds, index);
+          number = entry(addrs, index).atoi();
+          if (number < 0 || number > 255) begin
+            $error("fault address %0d outside the macro", number);
+          end
+          fault_addr = 8'(number);
+          number = (bits == "") ? 0 : entry(bits, index).atoi();
+          if (number < 0 || number > 31) begin
+            $error("fault bit %0d outside the word", number);
+          end
+          fault_bit = 5'(number);
+          stuck0 = (kind == "stuck0");
+          stuck1 = (kind == "stuck1");
+          nowrite = (kind == "nowrite");
+          deceptive = (kind == "deceptive");
+          port_b_read = (kind == "port_b_read");
+          disturb = (kind == "disturb");
+          if (!(stuck0 || stuck1 || nowrite || deceptive || port_b_read || disturb)) begin
+            $error("unknown fault kind %s", kind);
+          end
+          $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+        end
+      end
     end
   end
 
   function automatic logic [31:0] read_word(input bit port_b, input logic [7:0] addr);
     logic [31:0] word;
     word = memory[addr];
-    if (faulty && addr == 8'(fault_addr)) begin
-      if (kind == "stuck0") begin
+    if (addr == fault_addr) begin
+      if (stuck0) begin
         word[fault_bit] = 1'b0;
-      end else if (kind == "stuck1") begin
+      end else if (stuck1) begin
         word[fault_bit] = 1'b1;
-      end else if (kind == "port_b_read" && port_b) begin
+      end else if (port_b_read && port_b) begin
         word[fault_bit] = ~word[fault_bit];
       end
     end
     return word;
   endfunction
 
-  function automatic bit write_lost(input logic [7:0] addr);
-    return faulty && kind == "nowrite" && addr == 8'(fault_addr);
-  endfunction
-
-  function automatic bit read_flips(input logic [7:0] addr);
-    return faulty && kind == "deceptive" && addr == 8'(fault_addr);
-  endfunction
-
-  // port a, functional or BIST pins
+  // BIST multiplexer
   logic        a_clock;
   logic        a_enable;
   logic        a_write;
@@ -96,35 +165,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [7:0]  a_addr;
   logic [31:0] a_data;
   logic [31:0] a_mask;
-
-  assign a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-  assign a_enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
-  assign a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
-  assign a_read = A_BIST_EN ? A_BIST_REN : A_REN;
-  assign a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign a_data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  assign a_mask = A_BIST_EN ? A_BIST_BM : A_BM;
-
-  always @(posedge a_clock) begin
-    if (a_enable && !A_DLY) begin
-      $error("A_DLY must be tied high");
-    end
-    if (a_enable && a_write) begin
-      if (!write_lost(a_addr)) begin
-        memory[a_addr] <= (memory[a_addr] & ~a_mask) | (a_data & a_mask);
-      end
-      if (a_read) begin
-        A_DOUT <= (memory[a_addr] & ~a_mask) | (a_data & a_mask);
-      end
-    end else if (a_enable && a_read) begin
-      A_DOUT <= read_word(1'b0, a_addr);
-      if (read_flips(a_addr)) begin
-        memory[a_addr][fault_bit] <= ~memory[a_addr][fault_bit];
-      end
-    end
-  end
-
-  // port b, functional or BIST pins
   logic        b_clock;
   logic        b_enable;
   logic        b_write;
@@ -133,28 +173,67 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] b_data;
   logic [31:0] b_mask;
 
-  assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
-  assign b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
-  assign b_write = B_BIST_EN ? B_BIST_WEN : B_WEN;
-  assign b_read = B_BIST_EN ? B_BIST_REN : B_REN;
-  assign b_addr = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
-  assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
-  assign b_mask = B_BIST_EN ? B_BIST_BM : B_BM;
+  assign a_clock = (A_BIST_EN == 1'b1) ? A_BIST_CLK : A_CLK;
+  assign a_enable = (A_BIST_EN == 1'b1) ? A_BIST_MEN : A_MEN;
+  assign a_write = (A_BIST_EN == 1'b1) ? A_BIST_WEN : A_WEN;
+  assign a_read = (A_BIST_EN == 1'b1) ? A_BIST_REN : A_REN;
+  assign a_addr = (A_BIST_EN == 1'b1) ? A_BIST_ADDR : A_ADDR;
+  assign a_data = (A_BIST_EN == 1'b1) ? A_BIST_DIN : A_DIN;
+  assign a_mask = (A_BIST_EN == 1'b1) ? A_BIST_BM : A_BM;
+  assign b_clock = (B_BIST_EN == 1'b1) ? B_BIST_CLK : B_CLK;
+  assign b_enable = (B_BIST_EN == 1'b1) ? B_BIST_MEN : B_MEN;
+  assign b_write = (B_BIST_EN == 1'b1) ? B_BIST_WEN : B_WEN;
+  assign b_read = (B_BIST_EN == 1'b1) ? B_BIST_REN : B_REN;
+  assign b_addr = (B_BIST_EN == 1'b1) ? B_BIST_ADDR : B_ADDR;
+  assign b_data = (B_BIST_EN == 1'b1) ? B_BIST_DIN : B_DIN;
+  assign b_mask = (B_BIST_EN == 1'b1) ? B_BIST_BM : B_BM;
 
+  // The disturb fault is the upset of a dual-port cell whose word lines are
+  // both on in one cycle (Cost-Effective Test Screening Method on 40-nm
+  // Embedded SRAMs for Low-power MCUs, section III.A). It is modelled for two
+  // reads of the word in one cycle, one on each port: both return the stored
+  // value and the bit is inverted after them. Only port b's process changes
+  // the word, so the two processes never update it on the same edge.
+  logic both_read;
+
+  assign both_read = disturb && a_enable && a_read && !a_write && b_enable && b_read && !b_write
+                     && a_addr == fault_addr && b_addr == fault_addr;
+
+  // port a
+  always @(posedge a_clock) begin
+    if (a_enable && !A_DLY) begin
+      $error("A_DLY must be tied high");
+    end
+    if (a_enable == 1'b1 && a_write == 1'b1) begin
+      if (!(nowrite && a_addr == fault_addr)) begin
+        memory[a_addr] <= (memory[a_addr] & ~a_mask) | (a_data & a_mask);
+      end
+      if (a_read == 1'b1) begin
+        A_DOUT <= (memory[a_addr] & ~a_mask) | (a_data & a_mask);
+      end
+    end else if (a_enable == 1'b1 && a_read == 1'b1) begin
+      A_DOUT <= read_word(1'b0, a_addr);
+      if (deceptive && a_addr == fault_addr) begin
+        memory[a_addr][fault_bit] <= ~memory[a_addr][fault_bit];
+      end
+    end
+  end
+
+  // port b
   always @(posedge b_clock) begin
     if (b_enable && !B_DLY) begin
       $error("B_DLY must be tied high");
     end
-    if (b_enable && b_write) begin
-      if (!write_lost(b_addr)) begin
+    if (b_enable == 1'b1 && b_write == 1'b1) begin
+      if (!(nowrite && b_addr == fault_addr)) begin
         memory[b_addr] <= (memory[b_addr] & ~b_mask) | (b_data & b_mask);
       end
-      if (b_read) begin
+      if (b_read == 1'b1) begin
         B_DOUT <= (memory[b_addr] & ~b_mask) | (b_data & b_mask);
       end
-    end else if (b_enable && b_read) begin
+    end else if (b_enable == 1'b1 && b_read == 1'b1) begin
       B_DOUT <= read_word(1'b1, b_addr);
-      if (read_flips(b_addr)) begin
+      if ((deceptive && b_addr == fault_addr) || both_read) begin
         memory[b_addr][fault_bit] <= ~memory[b_addr][fault_bit];
       end
     end

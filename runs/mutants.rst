@@ -1,0 +1,268 @@
+=======================================
+Surviving mutants of the sign-off bench
+=======================================
+
+core-signoff-3 caught 26 of 30 drawn mutants and 19 of 20 control mutants of
+the partition. Three of the survivors sit in the memory BIST (17 and 19 of
+the draw over all modules, 90 of the control draw), one removes the reset of
+the output FIFO's data (9), and one sticks a bit of the syndrome unit's
+tile-check contribution (25). This record covers the bench run that now
+catches the three BIST mutants, and the proofs that the other two change
+nothing that the slice reads.
+
+Faulty macros in the bench
+==========================
+
+Cause
+-----
+
+Every run of the bench used the kit's SRAM models, so the BIST only ever
+found sixteen clean macros and all three mutants passed:
+
+* 17 reads port A of message bank 6 in every read of the port B passes.
+* 19 holds the fail flag of message bank 7 at zero.
+* 90 drives march_read in the write steps instead of the read steps, so no
+  compare ever sees a stored word.
+
+Fix
+---
+
+The [[macro]] entries of both sign-off configurations now name the
+single-port and two-port models of ``tests/bist`` as the macros' models.
+With no fault asked for they behave as the kit's functional model (the same
+BIST multiplexer, masked writes, write-through on a write with read enable),
+and they also stop the run when a macro is accessed with A_DLY or B_DLY low.
+``make -C tests/bist`` drives both models and the kit's with the same random
+operations on every pin for 200,000 cycles and finds the outputs equal. The
+two ports are kept on different words in each cycle, because the kit's model
+leaves a write there to the order of its port processes. The same
+comparison fails in 196,123 of 200,000 cycles on a copy whose port B writes
+ignore the mask.
+
+Each of +fault_bank, +fault_kind, +fault_addr and +fault_bit takes a
+comma-separated list, entry n of each describing fault n, and a bank name
+that the design does not have, or lists of unequal length, stop the run.
+
+The new run ``+test=bist_faults`` starts the BIST through the BIST register,
+waits for bist_done in STATUS, and checks STATUS.bist_pass and BIST_FAIL
+against +expect_fail, then does the same a second time. It also checks that
+BIST_FAIL reads zero once the second start has been taken, and that busy
+lasts the specification's 20,492 cycles (within 40 cycles, since both ends
+are seen by polling). No frame is decoded in this run, because the faults
+stay in the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Fault
+     - Flag
+     - Mutants it catches
+   * - LLR bank 5
+     - deceptive read at address 41, bit 22 (the read returns the stored
+       bit and then inverts it)
+     - set
+     - 90, and 8 of the slice's draw
+   * - message bank 5
+     - write of address 200 lost
+     - set
+     - 90, and 27 of the slice's draw
+   * - message bank 6
+     - disturb at address 77, bit 5
+     - clear
+     - 17
+   * - message bank 7
+     - port B reads of address 128 return bit 17 inverted
+     - set
+     - 19, 90
+
+The expected flags are therefore 0xA020.
+
+No fault that the specified march flags can catch mutant 17. In the port B
+passes a message bank compares port B's read register whatever port A does,
+and the port A passes, which come first, are the same with and without the
+mutant, so any fault flagged by one is flagged by both. What the mutant adds
+is a read of the same word on port A in the cycle of every read on port B.
+*Cost-Effective Test Screening Method on 40-nm Embedded SRAMs for Low-power
+MCUs*, section III.A, describes the disturbance of a dual-port cell whose
+word lines are both on in one cycle. The disturb fault models that case for
+two reads of one word, which invert the bit after both have returned the
+stored value. The specification tests one port at a time with the other
+idle, so bank 6 must read clean, and with mutant 17 it is flagged. The same
+run catches 19 by bank 7's flag and 90 by every flag.
+
+Runs by hand
+------------
+
+The mutants' own bench of ``--out build/signoff/core_bist`` was run from its
+.cmd lines with the same plusargs and ``+signoff_mutant=N``:
+
+::
+
+  no mutant             BENCH PASS
+  mutant 17             register 0x10: expected 0000a020 (mask ffffffff), got 0000e020
+  mutant 19             register 0x10: expected 0000a020 (mask ffffffff), got 00002020
+  mutant 90             register 0x08: expected 00000200 (mask 00000700), got 0000064b
+                        register 0x10: expected 0000a020 (mask ffffffff), got 00000000
+  +expect_fail=a010     register 0x10: expected 0000a010 (mask ffffffff), got 0000a020
+
+The last line is the design as written with LLR bank 4 expected in place of
+bank 5, so the run fails when the expected bank is wrong. Without
++fault_bank the run fails at once ("the faulty-macro run needs +fault_bank
+and +expect_fail").
+
+Results
+-------
+
+``signoff run signoff/gldpc_core.toml --only design,bench,coverage,mutants
+-j 4`` and the same for ``signoff/gldpc_slice.toml``, before (core-signoff-3
+and the slice's last whole run) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gldpc_core before
+     - gldpc_core after
+     - gldpc_slice before
+     - gldpc_slice after
+   * - bench runs
+     - 11
+     - 12
+     - 11
+     - 12
+   * - simulation time of all runs, rtl_simulation_s (s)
+     - 2.72
+     - 2.68
+     - 1.74
+     - 1.83
+   * - lines covered (%)
+     - 98.9 (910 of 920)
+     - 99.3 (914 of 920)
+     - 99.0 (1,235 of 1,247)
+     - 99.4 (1,239 of 1,247)
+   * - branches covered (%)
+     - 98.4 (304 of 309)
+     - 99.0 (306 of 309)
+     - 98.3 (458 of 466)
+     - 98.7 (460 of 466)
+   * - mutants caught, all
+     - 26 of 30
+     - 28 of 30
+     - 27 of 30
+     - 29 of 30
+   * - mutants caught, control
+     - 19 of 20
+     - 20 of 20
+     - 18 of 20
+     - 18 of 20
+
+The partition's survivors are now 9 and 25 alone. The slice's draw keeps 23
+(a constant of the SPC processor's offset compare), 107 (a constant of the
+power sequencer's reset decode) and 108 (u_bist.port inverted). Mutant 108
+only changes the order of the four passes to port B, A, A, B with the
+backgrounds zero, 0x5555, zero, 0x5555: every port still sees both
+backgrounds, the run keeps its length and the macros end on 0x5555, so no
+fault whose effect does not depend on the order of the passes can show it.
+
+``signoff run signoff/gldpc_core.toml --only gatesim -j 4`` passes 24 of 24
+items. On both netlists the four faults land in exactly the four macros
+(for example ``fault disturb at address 77 bit 5 in
+gldpc_tb.dut.u_core.u_u_memories.u_msg_bank_6.u_sram``), and the run passes
+from all four starts. ``make -C tests/bist`` passes its 11 BIST cases,
+among them the same four faults and a disturb fault alone that the march
+must pass, and a misspelt bank stops the run there. ``make
+check-bist-netlist`` passes at both levels on the synthesized netlists.
+
+fifo_data without its reset (mutant 9)
+======================================
+
+The output unit drives dec_data from the FIFO entry at its read pointer in
+every cycle. Without the reset of fifo_data that entry can hold a row of the
+frame before a decoder reset, while the unit as written shows zero. The
+partition's dec_data port differs, but only while dec_valid is low, so
+signoff's own proof, which compares the partition's ports in every cycle,
+cannot set it aside. The specification now
+says what dec_data shows while dec_valid is low.
+
+The strip reads the partition's dec_data only through its clamp into the
+output port's delay line, and it uses a line stage only while that stage's
+line_valid bit is set, which it is only for a beat taken on an edge with
+dec_valid and dec_ready high. So no slice port and no bench can see the
+mutant, and the proof is by an invariant over both copies:
+
+* every register of the two output units except fifo_data is equal, count
+  is at most eight and the write pointer is the read pointer plus count;
+* the FIFO entries between the read pointer and the write pointer (the
+  occupied ones) are equal, and before the first decoder reset all entries
+  are;
+* every register of the two output ports is equal except line_data, and
+  every line stage whose line_valid bit is set holds equal data.
+
+dec_valid high implies count above zero, so the entry shown is occupied and
+equal, and the beat that the port takes is the same in both copies.
+
+``tb/prove_mutants.sh`` proves this with Yosys: both output units, each with
+its own clamp and ``gldpc_port_out``, on free clocks for the partition and
+the strip (``clk2fflogic``), with free resets, isolation and port inputs,
+from a start of zeros, and ``sat -tempinduct``. The one assumption is the
+scheduler's guarantee that no row enters a full FIFO without a pop in the
+same cycle, which the unit's assertion fifo_no_overflow checks in every
+bench run. The result is "proved, induction length 1" in 16 s. All outputs
+of both ports and of both units are asserted equal (dec_data of the unit
+only while dec_valid is high).
+
+With the fault option the mutant is replaced by a read pointer that is
+never reset, which the port does see, and the proof fails in its base case
+at step 4.
+
+Syndrome contribution bit (mutant 25)
+=====================================
+
+The mutant sets bit 3 of the first term before the second XOR of
+contribution entry 8q + m (entry 17 of the drawn netlist, q = 2, m = 1).
+Word q + 4 lies in group m_(q+4) = x[5:3] - F_MAP[q][x[2:0]] - 4 and word q
+in m_(q+4) + 4, so the two never share a group. In a row whose word q + 4
+lies in group m the first term is therefore zero and the mutant inverts bit
+3 of the tile-check accumulator, and in every other row it changes nothing,
+whatever the decisions. For each x[2:0] exactly one x[5:3] puts word q + 4
+in group m, so a complete row pass inverts the bit eight times, and the
+accumulator that synd_ok is taken from at the last row is the same as in the
+unit as written. The scheduler reads synd_ok only with synd_valid.
+
+This needs every row pass to reach the unit as rows 0 to 63 in order, once
+each, with in_first on row 0 and in_last on row 63. The scheduler's slot
+counter issues the rows of a row pass in that order and starts again at
+slot 0 after a reset or a drain. The Hamming rows 0 to 31 take the longer
+path, but the write-slot reservation delays the first SPC row until no SPC
+result can arrive before the last Hamming result, so the order is kept at
+the unit. A pass cut by early stop or a reset never reaches row 63 and
+gives no synd_valid, and the next row 0 clears the accumulation.
+
+``tb/prove_mutants.sh`` proves the unit's part with Yosys: both units fed by
+a source that sends rows in that order with idle cycles, cuts and resets
+anywhere, and free decisions, from a start of zeros, and ``sat
+-tempinduct``. The invariant is that the copies differ only in the one
+accumulator bit, which equals the parity of the flips over the rows taken
+since row 0, together with the order of the rows in the pipeline. The drawn
+mutant is proved at induction length 3 in 50 s, and ``--all-groups`` proves
+the same bit in each of the 32 groups, each at induction length 3 (30 to
+117 s each, 25 minutes in all). With the fault option the second term takes
+word q in place of word q + 4, and the proof does not complete within six
+steps, so the script fails.
+
+The row order at the unit is a property of the scheduler and the
+datapath's two path lengths. It is argued above and not proved formally, so
+the proof for mutant 25 is complete for the syndrome unit and incomplete for
+the order in which the rows reach it. A checker bound to the unit's inputs
+in a separate simulation, which is not kept because the bench may not reach
+inside the design, saw the rows in this order in all 286 complete row
+passes of the nine decoding runs, and it reports a wrong order when its own
+expectation is changed.
+
+Not checked
+===========
+
+signoff still counts 9 and 25 as survivors, since its own proof looks at
+the partition's ports. The proofs are not part of the sign-off command or
+of CI. The gate-level runs of the slice's configuration were not made.
