@@ -182,3 +182,10 @@ check-lvs-slice-fault: check-lvs-slice
 	grep -H "^FAIL" $(LVS_FAULT)/*/judge.txt $(LVS_FAULT)/no_devices_judge.txt > $(LVS_FAULT)/report.txt
 	cat $(LVS_FAULT)/report.txt
 	@echo "PASS lvs fault: the check fails on a short, an open, an unread schematic, a time-out and no devices"
+
+# The output FIFO's data without reset and the stuck syndrome bit change nothing that the slice reads:
+# both are proved by induction, and the proofs must fail on mutants that the slice does see.
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	OUT=$(BUILD)/mutant_proofs tb/prove_mutants.sh
+	OUT=$(BUILD)/mutant_proofs_fault tb/prove_mutants.sh --fault

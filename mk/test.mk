@@ -46,6 +46,7 @@ signoff: final-core views-core final-slice
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault
 	$(MAKE) check-upf check-upf-fault
+	$(MAKE) check-mutant-proofs
 	$(MAKE) check-final-core check-final-slice
 	$(MAKE) check-flat
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)

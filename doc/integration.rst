@@ -1,0 +1,804 @@
+==============================
+GLDPC slice: integration notes
+==============================
+
+The slice is integrated as one hard block, ``gldpc_slice``, of 2800.32 x
+1750.14 um with its long side south. Inside it the decoder partition
+``gldpc_core`` (2800.32 x 1666.98 um, placed at (0, 83.16) um) sits on the
+switched rail VDD_DEC, and an always-on strip 83.16 um tall along the south
+edge sits on VDD_AON. All signal pins lie on the south edge. The chip
+provides two synchronous clocks, two resets, the rail-good signal of VDD_DEC
+and the three supplies at fixed TopMetal2 taps. All other traffic passes the
+LLR input stream, the decoded output stream and the AXI4-Lite port, which
+are described in *GLDPC slice: interface*.
+
+The figures below name the run that measured them, as listed in the project's
+run table, or the section of *GLDPC decoder slice: specification* that sets
+them. The partition is signed off (core-signoff-3). The slice is not yet
+signed off (`Open items`_).
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+their final layouts, and ``build/handoff/MANIFEST.txt`` lists every file with
+its checksum and the database it was written from. None of these files is
+committed. The pin order is also kept in the repository as
+``doc/pin_order.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - gldpc_slice
+     - gldpc_core
+   * - GDS
+     - top cell gldpc_slice, with the cell gldpc_core and the kit's SRAM
+       cells merged in
+     - top cell gldpc_core, with the SRAM cells
+   * - LEF abstract
+     - signal pins on the south edge, VDD_DEC, VDD_AON and VSS on TopMetal1
+       at the taps, obstructions
+     - signal pins on its south edge, VDD_DEC and VSS on its TopMetal1 straps
+   * - Liberty, slow, typical and fast
+     - pg_pin VDD_DEC, VDD_AON and VSS, and the related supply of each
+       signal pin
+     - pg_pin VDD_DEC and VSS
+   * - Netlist
+     - final netlist with and without supply pins, u_core as an instance of
+       gldpc_core
+     - final netlist with and without supply pins
+   * - SPEF
+     - slow, typical and fast
+     - slow, typical and fast
+   * - SDC
+     - func_on, func_off and shift
+     - func_on and shift
+   * - UPF
+     - both power domains, the supplies and the isolation
+     -
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Extraction
+     - Used for
+   * - slow_1p08V_125C
+     - 1.08 V, 125 C
+     - maximum RC
+     - setup
+   * - typ_1p20V_25C
+     - 1.20 V, 25 C
+     - nominal RC
+     - power and static drop
+   * - fast_1p32V_m40C
+     - 1.32 V, -40 C (SRAM macros at 1.32 V, -55 C, the kit's only fast view)
+     - minimum RC
+     - hold
+
+Integration as a hard block
+---------------------------
+
+A chip that places the slice as a macro uses the LEF and Liberty of
+gldpc_slice, merges the slice's GDS at stream-out and loads the UPF at the
+slice's instance. The netlist with supply pins serves the chip's LVS. The
+views of gldpc_core are not needed. The slice's GDS already holds the cell
+gldpc_core, so merging the partition's GDS as well would define that cell
+twice.
+
+The Liberty views are written from the func_on constraints. The func_off and
+shift modes were timed at the slice itself, where slack passes in all three
+modes at the three corners (66 of 66 items, slice-nodecks-2), and flat across
+both levels (flat-3).
+
+Flat integration
+----------------
+
+For timing or power analysis across the slice boundary, the chip links the
+final netlists of both levels, reads the partition's SPEF under the instance
+path of u_core and the slice's SPEF under the slice's instance, and applies
+the SDC of the mode. Run flat-3 timed the slice in this way in all three modes
+at the three corners, with setup slack +0.893 ns (func_on, slow) and hold slack
++0.011 ns (fast, inside the strip). The partition's LEF and Liberty are the
+views with which the slice was placed, routed and signed off. They time the
+slice's netlist with the partition as a block.
+
+Layout
+------
+
+The slice uses Metal1 to TopMetal1. TopMetal2 is left to the chip, which
+routes nothing below TopMetal2 over the slice. The layout has no metal fill,
+and no shape lies on any of the kit's filler layers (drc-slice-1). The chip's
+fill must cover the slice. The density rules were not run at either level.
+The kit's SRAM layouts contain empty edge and corner cells
+(``RM_IHPSG13_?P_BITKIT_16x2_*``), which a GDS merge may report.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Count
+     - Place
+   * - signal pins
+     - Metal2
+     - 281
+     - south edge, 4.80 um apart with a further 24 um between groups, centres
+       from x = 680.16 to 2120.16 um
+   * - VDD_DEC
+     - TopMetal1
+     - 4
+     - over the partition, at the taps
+   * - VSS
+     - TopMetal1
+     - 6
+     - three over the partition, three in the strip, at the taps
+   * - VDD_AON
+     - TopMetal1
+     - 4
+     - in the strip, at the taps
+
+The order of the signal pins and the x of each group are given in *GLDPC
+slice: pin order*, and ``doc/pin_order.csv`` lists each pin. The taps are
+given in `Supplies and static drop`_.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period (ns)
+     - Modes
+     - Relation
+   * - core_clk
+     - clk
+     - 7.518
+     - func_on, func_off
+     -
+   * - axi_clk
+     - axi_aclk
+     - 15.036
+     - func_on, func_off
+     - clk divided by two, rising edges aligned
+   * - shift
+     - clk
+     - 40.0
+     - shift
+     - tester clock, 25 MHz
+   * - shift_axi
+     - axi_aclk
+     - 40.0
+     - shift
+     - the same tester clock
+
+The slice has no clock divider. The chip must deliver axi_aclk at the
+boundary as clk divided by two from the same source, with each rising edge of
+axi_aclk on a rising edge of clk at the slice's pins. In the chip's
+constraints axi_aclk is therefore a clock generated from the chip's core clock
+and divided by two. The slice's constraints declare both clocks at their ports
+with rising edges at time zero, and they add an uncertainty of 0.452 ns for
+setup and 0.05 ns for hold between them. Both clocks are expected to run
+whenever VDD_AON is up. Stopping either is not covered by the specification.
+
+The paths between the two clocks (configuration registers into the sequencer
+and the partition, status and counters into the AXI read data) are timed as
+synchronous. An offset between clk and axi_aclk at the pins is taken directly
+from their slack. The offset that the slice tolerates has not been measured. In
+the endpoint report of slice-nodecks-2 the worst crossing endpoints have a hold
+slack of 0.199 ns (axi_clk to core_clk) and 0.233 ns (core_clk to axi_clk) at
+the fast corner, and a setup slack of 1.648 ns (axi_clk to core_clk) at the
+slow corner. That report keeps only the worst path of each endpoint, so a
+crossing path behind a worse path of its endpoint is not counted.
+
+Insertion delay and skew
+------------------------
+
+The core clock reaches the partition through the decoder clock gate, and the
+strip's core_clk registers are balanced to the partition's registers, whose
+insertion delay the partition's timing view gives. The AXI clock's tree starts
+behind delay cells (thirteen in the layout of slice-nodecks-2) to bring its
+registers close to the core clock's (*Layout of gldpc_slice*). Mean arrivals
+at the strip's registers and the skew of the port registers, measured in
+slice-nodecks-2 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - core_clk, mean arrival
+     - 3.510
+     - 2.195
+     - 1.470
+   * - axi_clk, mean arrival
+     - 3.397
+     - 2.140
+     - 1.442
+   * - core_clk, port register skew (530 registers)
+     - 0.035
+     - 0.021
+     - 0.014
+   * - axi_clk, port register skew (60 registers)
+     - 0.008
+     - 0.006
+     - 0.005
+
+The limit on the port register skew is 0.5 ns. Inside the partition the
+port register skew is 0.075 ns at slow, 0.077 ns at typical and 0.069 ns at
+fast over 2,532 port registers, and the clock reaches its registers 2.360 ns
+(slow) after its clock pin (core-signoff-3).
+
+Port timing
+===========
+
+The budgets count from the mean arrival of the port's clock at the slice's
+port registers, not from the clock pin. They therefore hold as signed off
+when the chip clocks the framer's and the AXI master's registers at the same
+time as these registers, with its tree balanced to the insertion delays that
+the Liberty views carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min / max (ns)
+     - Output delay, min / max (ns)
+   * - llr_data, llr_valid, llr_last, dec_ready
+     - core_clk
+     - 0 / 3.4
+     -
+   * - llr_ready, dec_data, dec_valid, dec_last, dec_status
+     - core_clk
+     -
+     - 0 / 3.4
+   * - s_axi_awaddr, s_axi_awprot, s_axi_awvalid, s_axi_wdata, s_axi_wstrb,
+       s_axi_wvalid, s_axi_bready, s_axi_araddr, s_axi_arprot, s_axi_arvalid,
+       s_axi_rready
+     - axi_clk
+     - 0 / 8.3
+     -
+   * - s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid,
+       s_axi_arready, s_axi_rdata, s_axi_rresp, s_axi_rvalid
+     - axi_clk
+     -
+     - 0 / 8.3
+   * - scan_in[8:0], scan_out[8:0] in func_on and func_off
+     - core_clk
+     - 0 / 3.4
+     - 0 / 3.4
+   * - scan_in[9], scan_out[9] in func_on and func_off
+     - axi_clk
+     - 0 / 8.3
+     - 0 / 8.3
+   * - all data ports in shift
+     - shift or shift_axi
+     - 0 / 10.0
+     - 0 / 10.0
+   * - rail_good, rst_n, axi_aresetn
+     - asynchronous
+     - at most 7.518 ns to the first flop (40 ns in shift), no hold check
+     -
+   * - scan_en, scan_mode
+     - constant
+     - 0 in func_on and func_off, 1 in shift, not timed
+     -
+
+The framer and AXI budgets are the specification's limits in
+``signoff/gldpc_slice.limits.toml``, and the scan and shift budgets are set
+in ``signoff/gldpc_slice.toml``. The inputs, clocks included, were timed as
+driven by sg13g2_buf_4, and the outputs with a load of 10 fF. A weaker driver
+or a heavier load must be timed with the Liberty views.
+
+Slack beyond the budgets in func_on, from the endpoint report of
+slice-nodecks-2 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, slow
+     - Hold slack, fast
+   * - framer inputs
+     - 1.211 (dec_ready)
+     - 0.057 (llr_data[15])
+   * - framer outputs
+     - 1.519 (dec_data[61])
+     - 0.157 (dec_data[41])
+   * - AXI inputs
+     - 2.430 (s_axi_araddr[2])
+     - 0.072 (s_axi_wdata[9])
+   * - AXI outputs
+     - 4.638 (s_axi_rdata[30])
+     - 0.156 (s_axi_wready)
+   * - scan inputs
+     - 1.128 (scan_in[0])
+     - 0.043 (scan_in[9])
+
+The partition is budgeted at 2.5 ns each way against its mean arrival in
+func_on and 10 ns in shift. It applies only between the strip and the
+partition, and flat-3 times that boundary directly (into u_core at the fast
+corner, hold +0.062 ns).
+
+Supplies and static drop
+========================
+
+The chip feeds the slice at fixed TopMetal2 taps. Each tap is taken on the
+nearest TopMetal1 strap of its net, and the slice's pin there is the feed
+point below. Coordinates are from the die's south-west corner, with W =
+2800.32 um and H = 1750.14 um. The feed points are those of the sign-off
+configuration (``signoff/gldpc_slice.toml``, table power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tap
+     - Tap point (um)
+     - Feed point on TopMetal1 (um)
+     - Strap width (um)
+   * - VDD_DEC
+     - x = W/8, 3W/8, 5W/8, 7W/8 at y = 3H/4
+     - x = 350.04, 1050.12, 1750.20, 2450.28 at y = 1312.605
+     - x = 363.27, 1043.67, 1761.87, 2442.27 at y = 1312.605
+     - 4.50
+   * - VSS
+     - x = W/6, W/2, 5W/6 at y = H/2
+     - x = 466.72, 1400.16, 2333.60 at y = 875.07
+     - x = 457.77, 1402.77, 2347.77 at y = 875.07
+     - 4.50
+   * - VSS
+     - x = W/6, W/2, 5W/6 in the middle of the strip
+     - x = 466.72, 1400.16, 2333.60 at y = 41.58
+     - x = 495.12, 1402.32, 2309.52 at y = 41.58
+     - 3.60
+   * - VDD_AON
+     - x = W/8, 3W/8, 5W/8, 7W/8 in the middle of the strip
+     - x = 350.04, 1050.12, 1750.20, 2450.28 at y = 41.58
+     - x = 362.82, 1043.22, 1723.62, 2479.62 at y = 41.58
+     - 3.60
+
+A feed point lies at most 18.9 um from its tap over the partition and 37.8 um
+in the strip (*Floorplan*, Supply taps). Over the partition each feed point
+is a landing pad as wide as the strap under it and 10.08 um tall. The
+chip's TopMetal2 must reach the pad or strap at each feed point. VDD_DEC
+enters the partition only at its four pads, because the slice carries no
+other VDD_DEC metal. The grounds of the strip and the partition are joined in
+metal at 37 straps along the partition's south edge.
+
+The drop of each level was computed with its supplies fed at these points
+alone and held ideal there, and the chip's drop up to the taps comes on top.
+Fewer taps raise the drop. With two of the four VDD_AON taps left out, the
+strip's check reads 1.29% against its share of 0.4% (ir-strip-1).
+
+Drop budget
+-----------
+
+The requirement of at most 2% per rail at 1.25 times peak power is 1.6% at
+the workload's peak power, since a static drop scales with the current. The
+limits in ``signoff/gldpc_core.limits.toml`` and
+``signoff/gldpc_slice.limits.toml`` share it as 1.2% for gldpc_core and 0.4%
+for gldpc_slice, because the drops of the two levels add. Figures are in
+percent of 1.20 V at the typical corner, the partition at its decode workload
+(175.1 mW) and the strip at its streaming workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - gldpc_core (share 1.2%)
+     - gldpc_slice (share 0.4%)
+     - Sum (of 1.6%)
+   * - VDD_DEC
+     - 1.006% (12.1 mV), core-signoff-3
+     - no VDD_DEC metal but the landing pads, not measured separately
+     - 1.006% and the pads
+   * - VSS
+     - 0.985% (11.8 mV), core-signoff-3
+     - 0.060%, without the partition's return current (ir-strip-1)
+     - 1.045%, see `Open items`_
+   * - VDD_AON
+     - no load
+     - 0.262% (3.15 mV), slice-nodecks-2
+     - 0.262%
+
+The worst points of the partition lie at its south edge below the spine, at
+(1449.1, 120.5) um on VDD_DEC and (1172.9, 132.7) um on VSS in the
+partition's coordinates (core-signoff-3). The power figures come from
+simulations without cell delays and leave out glitch power.
+
+The chip's taps carry the following currents, computed from the powers of
+the same runs at 1.20 V. The split between the taps of one net has not been
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Power (mW)
+     - Current (mA)
+     - At 1.25 times (mA)
+   * - VDD_DEC
+     - 175.1 (core-signoff-3)
+     - 175.1 / 1.20 = 145.9
+     - 182.4
+   * - VDD_AON
+     - 184.0 - 175.1 = 8.9 (slice-nodecks-2)
+     - 8.9 / 1.20 = 7.4
+     - 9.3
+   * - VSS
+     - 184.0 (slice-nodecks-2)
+     - 184.0 / 1.20 = 153.3
+     - 191.7
+
+Power-down and power-up
+=======================
+
+The board switches VDD_DEC, and the die has no power switch. The UPF
+(``constraints/gldpc_slice.upf``) places everything but u_core in PD_AON on
+VDD_AON and u_core in PD_DEC on VDD_DEC, both with VSS as ground. Its power
+state table allows two states, both rails on (func_on) and VDD_DEC off
+(func_off), so VDD_AON must come up before VDD_DEC and go down after it. Both
+rails are at the same voltage and need no level shifter. Nothing in the
+partition is retained.
+
+rail_good is high while VDD_DEC is within its limits. The chip's monitor must
+lower it before VDD_DEC leaves its limits and raise it only after VDD_DEC is
+back within them.
+
+The sequencer in the strip is controlled through these registers (the full
+map is in *GLDPC slice: interface*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Field
+     - Use
+   * - CTRL
+     - 0x04
+     - [8] pd_req
+     - 1 requests power-down, 0 withdraws the request
+   * - PD_WAIT
+     - 0x14
+     - [15:0]
+     - bound of each wait of the power-down sequence, clk cycles, reset 4,096
+   * - STATUS
+     - 0x08
+     - [2:0] state, [3] decoder on, [4] rail_off_ok, [5] isolation, [6]
+       rail_good synchronized
+     - states 0 OFF, 1 RESET, 2 WAKE, 3 ON, 4 STOP_IN, 5 DRAIN, 6 DOWN
+
+Power-down
+----------
+
+#. Software sets CTRL.pd_req. The request acts within three clk cycles. A
+   memory BIST run that is in progress is finished first.
+#. In STOP_IN, input stops at once if no input frame is open, else after the
+   beat with llr_last. If PD_WAIT cycles pass first, input stops and the
+   partial frame is abandoned and counted in DISCARDED.
+#. In DRAIN, the sequencer waits until the partition is idle, no frame is
+   owed and the output port is empty. If PD_WAIT cycles pass first, each
+   frame still owed is closed by the strip with one aborted beat.
+#. In DOWN, isolation is raised, then the decoder clock stops, then the
+   decoder reset is asserted, one cycle apart. STATUS then shows state 6 and
+   rail_off_ok.
+#. The board may drop VDD_DEC. The fall of rail_good changes nothing in DOWN.
+
+PD_WAIT is counted separately in STOP_IN and DRAIN, so with the default of
+4,096 cycles the two waits last at most 2 x 4,096 = 8,192 cycles, 61.6 us at
+7.518 ns, and at the largest value 2 x 65,535 = 131,070 cycles, 985.4 us. The
+request's synchronizer and the two steps of DOWN add a few cycles, and a BIST
+run in progress up to 20,492 cycles (154.1 us). The output wait ends early
+only if the framer takes the decoded beats.
+
+Power-up
+--------
+
+#. The board brings VDD_DEC up and raises rail_good.
+#. Software clears CTRL.pd_req. DOWN waits for the synchronized rail_good
+   and then goes through OFF to RESET, which runs the decoder clock with the
+   decoder reset held for 8 cycles, and on to WAKE, which releases the reset
+   and keeps isolation on for 2 more cycles.
+#. In ON, isolation is released and input is accepted. STATUS shows state 3 and
+   decoder on.
+
+The order of the first two steps is free, since DOWN waits for both. A
+request withdrawn before the rail drops takes STOP_IN or DRAIN straight back
+to ON, and DOWN back through OFF. The number of cycles from the write to
+STATUS.decoder_on has not been measured.
+
+Rail loss
+---------
+
+A fall of rail_good without a request sets the rail-loss flop
+asynchronously, which raises isolation at once. llr_ready and dec_valid at
+the ports change only on clk edges, and a beat already offered at the output
+port stays offered until it is taken. The sequencer goes to OFF and resets
+the decoder, even after a dip shorter than one clock period. Each frame that
+was owed (at most three) is closed in order by one aborted beat, and a
+partial input frame is discarded through the next llr_last. When rail_good
+is high again and no request is pending, the sequencer powers the decoder up
+as above, without software (*GLDPC decoder slice: specification*, Power
+sequencing and Always-on strip).
+
+Clamps
+------
+
+The clamps are ordinary gates on VDD_AON in the RTL (``gldpc_clamp``), driven
+by the isolation enable ``u_isolation_driver/X``, which is active high. The UPF
+names this pin as the isolation signal, located in the parent. A chip flow that
+reads the UPF must accept these gates as the isolation and add no isolation
+cells. The partition's inputs come from always-on drivers and have no
+isolation. Clamp values (*GLDPC decoder slice: specification*, Power
+sequencing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition output
+     - Clamp value
+     - UPF strategy
+   * - llr_ready, dec_valid, dec_last
+     - 0
+     - iso_dec_low
+   * - dec_data, dec_status[7:0]
+     - 0
+     - iso_dec_low
+   * - sts_discard
+     - 0
+     - iso_dec_low
+   * - bist_busy, bist_done, bist_fail
+     - 0
+     - iso_dec_low
+   * - scan_out
+     - 0, isolation held off in scan_mode
+     - iso_dec_low
+   * - sts_idle
+     - 1
+     - iso_dec_high
+
+sts_frame_done, sts_converged and dec_status[15:8] have no load in the slice
+and therefore no clamp. Sign-off does not judge the UPF. The isolation is
+verified by a four-state simulation of the slice with the partition's
+outputs unknown (11,740 checks, 708 of them with isolation on, *Own checks on
+the routed layouts*).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Minimum length
+     - Clears
+   * - core reset
+     - rst_n, active low
+     - 4 clk cycles
+     - core_clk logic of the strip, and the partition through the sequencer
+   * - AXI reset
+     - axi_aresetn, active low
+     - 4 axi_aclk cycles
+     - AXI registers and handshake
+   * - decoder reset
+     - internal, the rst_n pin of u_core
+     - held 8 clk cycles by the sequencer
+     - the partition
+
+Both external resets assert asynchronously and release through two-flop
+synchronizers of their own clock and need no timing relation to the clocks. The
+minimum lengths count edges of the running clock. With these lengths all
+control outputs of the slice are known for the 400 clk cycles after release, on
+the RTL and on the slice's netlist (*Own checks on the routed layouts*).
+
+A reset of one domain alone (*GLDPC decoder slice: specification*, Clocks,
+resets and modes):
+
+* rst_n resets the strip's core_clk logic and the counters, and the sequencer
+  returns to OFF with the partition reset. After the release the sequencer
+  powers the decoder up from OFF as usual, or goes to DOWN if CTRL.pd_req is
+  still set. The AXI registers keep their values. An output frame that was
+  being sent is dropped without a closing beat, and the receiver must drop its
+  partial frame.
+* axi_aresetn returns the AXI registers to their reset values, which
+  withdraws a power-down request and restores the default configuration for
+  the next frame. Decoding and streaming go on. A write in the first cycle
+  after the release is taken.
+* The decoder reset alone, from a power cycle or a rail loss, restarts the
+  partition. The strip discards input only if a frame was open, and closes
+  each frame owed with an aborted beat.
+
+No port accepts a transfer while the logic behind it is in reset. After
+rst_n the strip discards input beats through the next llr_last, because a
+frame may have been cut. The first frame sent is then the second one that
+ends. A framer that starts at a frame boundary can end the discard with one
+beat that has llr_last set. Discarded beats are counted in DISCARDED.
+
+Scan
+====
+
+Scan flops are mux-D flops with reset (sg13g2_sdfrbpq_1). No chain crosses a
+power domain or a clock, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (scan_in and scan_out bit)
+     - Level
+     - Domain
+     - Clock port
+     - Flops
+   * - 0 to 7
+     - gldpc_core
+     - PD_DEC
+     - clk
+     - 1,474 or 1,475 (11,797 in all)
+   * - 8
+     - strip
+     - PD_AON
+     - clk
+     - 1,059
+   * - 9
+     - strip
+     - PD_AON
+     - axi_aclk
+     - 64
+
+To shift, both rails are on and scan_mode is held high for the whole test.
+rst_n and axi_aresetn are pulsed low once and then held high, scan_en is high
+while the chains shift, and both clock pins carry one tester clock at 25 MHz
+(40 ns). In scan_mode the internal resets follow rst_n, the AXI-side resets
+follow axi_aresetn, isolation is held off whatever rail_good does and the
+decoder clock gate is transparent. Chains 0 to 7 then pass through the clamps
+and a scan_mode gate to scan_out[7:0]. Outside scan_mode these outputs are
+low. A load of the longest chain takes 1,475 shift cycles, 59.0 us at 40 ns.
+
+The shift simulation passes on the routed netlists of both levels, with all
+12,920 scan flops on a chain and the pattern unchanged after 1,731 shift
+cycles (*Own checks on the routed layouts*). Capture, with scan_mode high and
+scan_en low, is not a timing mode, and scan_en is held constant by case
+analysis in each mode. Neither is timed. No test patterns and no fault
+coverage figure are delivered.
+
+Memory BIST
+===========
+
+The BIST tests all sixteen SRAM macros at once through the macros' BIST ports.
+It runs March C-, extended by a read after each write and by a doubled read
+at the start of each read element, 20 operations per address in four passes
+(*GLDPC decoder slice: specification*, Memory BIST). The added operations are
+the write-then-read and read equivalent stress operations of *IDDT-Based
+Fault Detection and Localization in 10-T Sub-Threshold SRAM Memory Array*,
+sections 2 and 4, and *Stability Fault analysis in Sub-threshold SRAM using
+Wavelet transform*, section II.B. Only their operation sequence is applied,
+because their stress conditions need circuits that the kit's macros lack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Field
+     - Use
+   * - BIST
+     - 0x0C
+     - [0], write only
+     - write 1 to start a run
+   * - STATUS
+     - 0x08
+     - [8] bist_busy, [9] bist_done, [10] bist_pass
+     - progress and result
+   * - BIST_FAIL
+     - 0x10
+     - [15:0]
+     - fail flag of each macro
+
+A start is taken only while the sequencer is in ON, the decoder is idle, no
+power-down request is pending and no run is in progress. Otherwise it is
+ignored and STATUS.bist_done does not change. Software therefore reads
+STATUS.bist_busy after the write to see that the run has begun. During the
+run llr_ready is low and an offered frame waits. A run takes 20,492 clk
+cycles (154.1 us) from the edge at which the partition takes the start. The
+bench run bist of slice-nodecks-2 measured 20,510 clk cycles from the start
+of the AXI write to the STATUS read that showed bist_done. The memory
+contents are not kept, which does not matter because a run starts only with
+the decoder idle.
+
+A macro has passed when bist_done is high and its flag is low, and bist_pass is
+set when bist_done is high and all sixteen flags are low. A flag is set at the
+first mismatch of its macro and holds until the next start. It names the macro
+only, not the address, bit, element or port. The strip holds done, pass and the
+flags from the end of a run until the next accepted start, also across a power-
+down. A rail loss during a run stops it and leaves bist_done low, and the run
+must be started again after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST_FAIL bits
+     - Instances under u_core.u_memories
+     - Macro
+   * - 0 to 7
+     - u_llr_bank_0 to u_llr_bank_7
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+   * - 8 to 15
+     - u_msg_bank_0 to u_msg_bank_7
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+
+Where each bank sits is given in *Floorplan*, Macro columns. The BIST passes
+on the routed netlists of both levels, and with a faulty message bank 5 and
+a faulty LLR bank 2 it reports 0x2000 and 0x0004, the faulty macro alone
+(*Own checks on the routed layouts*).
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Item
+     - Figure
+     - Run or record
+   * - Whole sign-off of the slice
+     - Two whole runs ended without a verdict. The checks run in parts give
+       SIGNOFF PARTIAL with 27 checks passed and only the static drop open,
+       with drc and lvs not run.
+     - slice-signoff-1, slice-signoff-2, slice-nodecks-2
+   * - Static drop at the slice
+     - The sign-off check puts the partition's current at the middle of its
+       pin straps and reads 2.94% on VDD_DEC and 0.455% on VSS against 0.4%.
+       The partition's run judges those paths at 1.01% and 0.99%.
+     - slice-nodecks-2, core-signoff-3
+   * - Strip's VSS share
+     - 0.060% without the partition's return current through the 37 joined
+       ground straps, which flows in the real layout
+     - ir-strip-1
+   * - Deck checks at the slice
+     - The sign-off drc and lvs held 34 GB within 30 minutes without a
+       result. The kit's main deck finds no marker outside the kit's SRAM
+       cells, and 16 off-grid Metal1 pin markers inside
+       RM_IHPSG13_1P_BLDRV. Every lvs item but the one that waited for the
+       partition's run passed on the same GDS (13,823 instances, 5,441 nets,
+       283 ports).
+     - slice-decks-1, drc-slice-1, slice-decks-0
+   * - Rules not run
+     - the kit deck's extra rules and the density rules, at both levels
+     - core-signoff-3, drc-slice-1
+   * - Antennas through the partition's edge
+     - The partition's abstract has no antenna values. Each net that
+       crosses the partition's edge has a diode, and the stricter deck that
+       looks through the abstract was not run.
+     - *Layout of gldpc_slice*
+   * - NWell beyond the die
+     - The strip's rows reach the west and east edges, and the NWell of the
+       end cells lies 0.24 um outside the die at y = 13.1 to 77.6 um.
+       Abutting slices would join their wells.
+     - *Floorplan*, Always-on strip
+   * - Bench mutants of the partition
+     - 26 of 30 caught. Three BIST mutants need a faulty macro, which the
+       bench does not have, and one is judged equivalent by reasoning.
+     - core-signoff-3
+   * - Rail loss inside a setup window
+     - The delay line that drops a beat caught by the clamp in a port flop's
+       setup window is verified by reasoning only.
+     - *Design review*, C2
+   * - Abstract timing
+     - The Liberty views of the slice have not been compared with flat
+       timing.
+     - not measured
