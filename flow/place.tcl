@@ -6,9 +6,52 @@ if {[llength $kept_cells] > 0} {
   set_dont_touch [get_cells $kept_cells]
 }
 
+# Each clamp stands in the row below the partition pin that it isolates, since the unbuffered net
+# from the pin would otherwise run to wherever its registers pull it.
+set clamps {}
+if {[info exists isolated_block]} {
+  set block [ord::get_db_block]
+  set partition [$block findInst $isolated_block]
+  lassign [$partition getLocation] partition_x partition_y
+  set top_row {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {[[$row getBBox] yMax] <= $partition_y && ($top_row eq {} || $row_y > [lindex $top_row 1])} {
+      set top_row [list $row $row_y]
+    }
+  }
+  lassign $top_row row row_y
+  set site_width [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $partition || [$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$row_x + round(($pin_x - $width / 2.0 - $row_x) / double($site_width)) * $site_width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lappend clamps $inst
+    }
+  }
+  puts "place: [llength $clamps] clamps below the pins of $isolated_block"
+}
+
 # global placement, whose timing repair buffers too, then the chains by location
 keep_block_outputs 1
 global_placement -timing_driven -density $place_density
+foreach inst $clamps {
+  $inst setPlacementStatus PLACED
+}
 source $flow_dir/scan_stitch.tcl
 write_db $results/3_1_global.odb
 
