@@ -410,6 +410,18 @@ estimates and ideal clocks, followed by detailed placement. Hold is left to
 the clock tree stage. In the slice, the isolation driver and the decoder
 clock gate, which the constraints name, are kept as instantiated.
 
+Each of the 103 clamps stands in the strip's top row right below the
+partition pin that it isolates. The clamps are fixed there during global
+placement and legalized after it. The 113 nets from the partition's outputs
+are kept from every repair, because a buffer on VDD_AON between a pin and its
+clamp would have a floating input while the decoder is off. Timing-driven
+placement had put 23 such buffers in, and without them a clamp placed near
+its port flops loaded its partition pin with 313 fF against the 300 fF of the
+partition's view (first whole run of the slice, closure-1). After
+legalization each clamp lies at most 146 um from its pin (dec_data[51]),
+since detailed placement moves the clamps along the row among the other
+cells there.
+
 The placed layout and the flow's settings are held to the targets above by the
 floorplan check: utilization, macro keep-outs, orientations R0 and MX only,
 every signal pin on the south edge, the chains (complete, one clock each,

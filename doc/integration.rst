@@ -14,8 +14,8 @@ are described in *GLDPC slice: interface*.
 
 The figures below name the run that measured them, as listed in the project's
 run table, or the section of *GLDPC decoder slice: specification* that sets
-them. The partition is signed off (core-signoff-3). The slice is not yet
-signed off (`Open items`_).
+them. The partition is signed off (core-signoff-3, closure-2). The slice's whole
+run ends SIGNOFF OPEN with one tool item (`Open items`_).
 
 Views
 =====
@@ -380,7 +380,7 @@ metal at 37 straps along the partition's south edge.
 The drop of each level was computed with its supplies fed at these points
 alone and held ideal there, and the chip's drop up to the taps comes on top.
 Fewer taps raise the drop. With two of the four VDD_AON taps left out, the
-strip's check reads 1.29% against its share of 0.4% (ir-strip-1).
+strip's check reads 1.31% against its share of 0.4% (closure-2).
 
 Drop budget
 -----------
@@ -406,12 +406,14 @@ percent of 1.20 V at the typical corner, the partition at its decode workload
      - 1.006% and the pads
    * - VSS
      - 0.985% (11.8 mV), core-signoff-3
-     - 0.060%, without the partition's return current (ir-strip-1)
-     - 1.045%, see `Open items`_
+     - 0.318% (3.81 mV) by the sign-off check, closure-2; 0.307% with the
+       partition's return current at the joined straps (``make
+       check-ir-strip``, closure-2)
+     - 1.303%
    * - VDD_AON
      - no load
-     - 0.262% (3.15 mV), slice-nodecks-2
-     - 0.262%
+     - 0.263% (3.16 mV), closure-2
+     - 0.263%
 
 The worst points of the partition lie at its south edge below the spine, at
 (1449.1, 120.5) um on VDD_DEC and (1172.9, 132.7) um on VSS in the
@@ -756,44 +758,27 @@ Open items
      - Figure
      - Run or record
    * - Whole sign-off of the slice
-     - Two whole runs ended without a verdict. The checks run in parts give
-       SIGNOFF PARTIAL with 27 checks passed and only the static drop open,
-       with drc and lvs not run.
-     - slice-signoff-1, slice-signoff-2, slice-nodecks-2
-   * - Static drop at the slice
+     - SIGNOFF OPEN, 30 checks passed, drc and lvs among them; only the
+       static drop on VDD_DEC is open, as a tool item
+     - closure-2
+   * - Static drop on VDD_DEC at the slice
      - The sign-off check puts the partition's current at the middle of its
-       pin straps and reads 2.94% on VDD_DEC and 0.455% on VSS against 0.4%.
-       The partition's run judges those paths at 1.01% and 0.99%.
-     - slice-nodecks-2, core-signoff-3
-   * - Strip's VSS share
-     - 0.060% without the partition's return current through the 37 joined
-       ground straps, which flows in the real layout
-     - ir-strip-1
-   * - Deck checks at the slice
-     - The sign-off drc and lvs held 34 GB within 30 minutes without a
-       result. The kit's main deck finds no marker outside the kit's SRAM
-       cells, and 16 off-grid Metal1 pin markers inside
-       RM_IHPSG13_1P_BLDRV. Every lvs item but the one that waited for the
-       partition's run passed on the same GDS (13,823 instances, 5,441 nets,
-       283 ports).
-     - slice-decks-1, drc-slice-1, slice-decks-0
+       pin straps and reads 2.94% against 0.4%. The partition's own run
+       judges that path from the same taps at 1.006%.
+     - closure-2
    * - Rules not run
-     - the kit deck's extra rules and the density rules, at both levels
-     - core-signoff-3, drc-slice-1
+     - the density rules at both levels, and the kit deck's extra rules in
+       the partition (they run at the slice, where the strip has 5,311 cells)
+     - closure-2
    * - Antennas through the partition's edge
      - The partition's abstract has no antenna values. Each net that
-       crosses the partition's edge has a diode, and the stricter deck that
-       looks through the abstract was not run.
-     - *Layout of gldpc_slice*
-   * - NWell beyond the die
-     - The strip's rows reach the west and east edges, and the NWell of the
-       end cells lies 0.24 um outside the die at y = 13.1 to 77.6 um.
-       Abutting slices would join their wells.
-     - *Floorplan*, Always-on strip
+       crosses the partition's edge has a diode, and the stricter antenna
+       deck of the sign-off notes finds no marker in the whole slice's GDS.
+     - antenna-strict-1
    * - Bench mutants of the partition
-     - 26 of 30 caught. Three BIST mutants need a faulty macro, which the
-       bench does not have, and one is judged equivalent by reasoning.
-     - core-signoff-3
+     - 28 of 30 caught; the other two are proved to change nothing that the
+       slice reads, one proof resting on an argued row order
+     - closure-2, *Surviving mutants of the sign-off bench*
    * - Rail loss inside a setup window
      - The delay line that drops a beat caught by the clamp in a port flop's
        setup window is verified by reasoning only.

@@ -184,3 +184,78 @@ in 14 minutes. Excerpt of its log (checks, in the order they ended):
 The worst setup path is the same as before, inside the LLR bank 7 wrapper
 (expect_captured[0] to bist_fail). Not checked, as before: the kit deck's
 extra rules (``[decks] extra_rules = false``) and the density rules.
+
+closure-2: the partition in a clean run
+=======================================
+
+``make signoff`` from a clean checkout of commit ecdc4b8 rebuilt the
+partition from synthesis. Its final DEF equals the one that core-signoff-3
+judged byte for byte; its GDS is now streamed by KLayout, each cell once,
+where the router's GDS held every standard cell's shapes twice. The twelfth
+bench run (``bist_faults``, four faulty macros) is new. The whole run:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 10 s
+  PASS  structure    7 of 7 items passed, 23 s
+  PASS  bench        15 of 15 items passed, 58 s
+  PASS  crossings    2 of 2 items passed, 95 s
+  PASS  antenna      1 of 1 items passed, 105 s
+  PASS  equiv        6 of 6 items passed, 121 s
+  PASS  placement    3 of 3 items passed, 122 s
+  PASS  parasitics   3 of 3 items passed, 130 s
+  PASS  electrical   19 of 19 items passed, 131 s
+  PASS  corners      12 of 12 items passed, 132 s
+  PASS  slack        42 of 42 items passed, 134 s
+  PASS  grid         7 of 7 items passed, 160 s
+  PASS  coverage     3 of 3 items passed, 176 s
+  PASS  rtl          6 of 6 items passed, 202 s
+  PASS  exceptions   3 of 3 items passed, 240 s
+  PASS  constrained  19 of 19 items passed, 241 s
+  PASS  clocks       10 of 10 items passed, 241 s
+  PASS  sdc          20 of 20 items passed, 242 s
+  PASS  macros       11 of 11 items passed, 274 s
+  PASS  gatesim      24 of 24 items passed, 297 s
+  PASS  power        3 of 3 items passed, 324 s
+  PASS  routing      6 of 6 items passed, 413 s
+  PASS  ir           2 of 2 items passed, 531 s
+  PASS  mutants      2 of 2 items passed, 631 s
+  PASS  lvs          11 of 11 items passed, 702 s
+  PASS  drc          3 of 3 items passed, 788 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       15 of 15 items passed, 0 s
+  PASS  lock         2 of 2 items passed, 0 s
+  SIGNOFF PASS gldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Goals (die area) and record (figures within 2% of ``runs/signoff.csv``) now
+apply and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - core-signoff-3
+     - closure-2
+   * - setup / hold slack (ns)
+     - +1.010 / +0.073
+     - +1.010 / +0.073
+   * - drop VDD_DEC / VSS (%)
+     - 1.01 / 0.99
+     - 1.006 / 0.985
+   * - power (mW)
+     - 175.1
+     - 175.07
+   * - mutants caught (all / control)
+     - 26 of 30 / 19 of 20
+     - 28 of 30 / 20 of 20
+   * - lines / branches covered (%)
+     - 98.9 / 98.4
+     - 99.35 / 99.03
+   * - gate-level runs
+     - 22 of 22
+     - 24 of 24
+
+The two mutants that still survive are proved to change nothing that the
+slice reads (*Surviving mutants of the sign-off bench*).

@@ -2,6 +2,19 @@
 Own checks on the routed layouts
 =====================================
 
+The latest run of every own check is that of closure-2, ``make signoff``
+from a clean checkout of commit ecdc4b8, on the final layouts of both levels
+(*Sign-off of gldpc_slice*, closure-2). All pass there, with their fault
+cases: the strip's drop with the partition's return current (VSS 0.307%,
+VDD_AON 0.262%), the strip's LVS (68,148 devices, 5,371 nets, 188 partition
+nets), the UPF check, the two mutant proofs, every shape inside its die, flat
+timing (9 of 9), scan shift (8 and 10 chains of up to 1,475 flops, 1,731
+shift cycles), BIST on both final netlists (3 cases each), the four-state
+reset check and the clamp simulation (11,740 checks). The stricter antenna
+deck of the sign-off notes found no marker on the same slice layout in
+18 minutes (antenna-strict-1). The rest of this record is from the earlier
+layouts.
+
 The project's own checks were run on the routed layouts that core-signoff-3
 and slice-signoff-2 judged (``build/flow/gldpc_core/final/gldpc_core.def`` and
 ``build/flow/gldpc_slice/final/gldpc_slice.def``, with the third partition

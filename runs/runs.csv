@@ -37,3 +37,11 @@ slice-decks-0,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs besid
 slice-decks-1,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc,lvs after core-signoff-3: 34 GB within 30 min, growing 170 MB a minute, no result after 36 min; stopped"
 drc-slice-1,2026-12-23,gldpc_slice,check,,,,,0,,"make check-drc-slice: the kit's main deck, hierarchical, filler tables left out (no filler shapes): no marker outside the kit's SRAM cells, 16 Metal1 pin off-grid markers inside RM_IHPSG13_1P_BLDRV; 67 min at 8 threads"
 slice-nodecks-2,2026-12-23,gldpc_slice,signoff,1.128,0.000,0.043,,,109350,"signoff --only every check but drc and lvs, with the tool rows pending: SIGNOFF PARTIAL, 27 passed, open: ir; the run that make signoff makes; 3 min"
+slice-drc-2,2026-12-23,gldpc_slice,signoff,,,,,,,"signoff --only drc -j 1 on the router's GDS: the command's own process grew to 34.4 GB in 30.7 min after the shape trace, wrote no deck input; stopped"
+slice-drc-empty,2026-12-23,gldpc_slice,signoff,,,,,,,"diagnostic: the same with the partition's cell emptied: deck input written 24 s after the shape trace; lvs in 51 s, all items but gds/macros pass"
+slice-decks-merged,2026-12-23,gldpc_slice,signoff,,,,,,,"diagnostic: both levels streamed by KLayout: drc deck input in under 3 min, wells and front 0 markers, 10.6 GB at most, extra deck not ended after 40 min at one thread (stopped); lvs in 89 s, all items but inside/gldpc_core pass"
+slice-route-3,2026-12-23,gldpc_slice,route,1.039,0.000,0.053,0,0,,"rows three sites inside the die, partition outputs unbuffered up to their clamps, tap straps of VSS 9 um; router 0 violations; UPF check passes"
+ir-strip-2,2026-12-23,gldpc_slice,check,,,,,,,"make check-ir-strip with the partition's return current: VSS 0.440% before the wide tap straps (a miss), 0.303% after; VDD_AON 0.278%; sign-off analysis on a diagnostic build 0.462% -> 0.325%"
+closure-1,2026-12-23,gldpc_slice,signoff,0.989,0.000,0.033,,0,,"make signoff from a clean checkout at c7e4e49, 19 min at 8 threads: gldpc_core SIGNOFF PASS (30 passed); gldpc_slice whole run ends for the first time, drc and lvs pass, SIGNOFF FAIL on electrical (dec_data[62] 313.2 fF, clamp 1.46 mm from its pin), ir open"
+closure-2,2026-12-23,gldpc_slice,signoff,1.071,0.000,0.056,,0,109850,"make signoff from a clean checkout at ecdc4b8, 32 min at 8 threads, exit 0: gldpc_core SIGNOFF PASS (30 passed, setup +1.010, hold +0.073); gldpc_slice SIGNOFF OPEN (30 passed, open: ir drop/VDD_DEC 2.94%, tool item); VSS 0.318%, VDD_AON 0.263%; every own check and fault case passes; flat 9 of 9"
+antenna-strict-1,2026-12-23,gldpc_slice,check,,,,,0,,"the stricter antenna deck of the sign-off notes on the final slice GDS of closure-2's layout (same DEF): 0 markers, 17 min 54 s, 3.8 GB, one thread"

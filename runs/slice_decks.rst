@@ -61,4 +61,27 @@ router writes no GDS.
 Runs on the final layout
 ========================
 
-To be completed with the whole runs of both levels.
+closure-1 is ``make signoff`` from a clean checkout on an empty build folder
+at commit c7e4e49, 19 minutes in all at 8 threads. The partition's whole
+run ended ``SIGNOFF PASS gldpc_core: 30 passed``. The slice's whole run
+ended for the first time, in about 8 minutes, with both deck checks passed:
+
+::
+
+  PASS  lvs          10 of 10 items passed, 162 s
+  PASS  drc          3 of 3 items passed, 268 s
+  SIGNOFF FAIL gldpc_slice (not signed off): 29 passed; failed: electrical; open: ir
+
+The one failure was new: the partition's output dec_data[62] loaded its pin
+with 313.2 fF (at most 300), because its clamp was placed 1.46 mm away
+(*Floorplan*, Placement). The clamps now stand below their pins, and the
+second clean run, closure-2, is recorded in *Sign-off of gldpc_slice*.
+
+The diagnostic runs at one thread shared the machine with other jobs, and
+their deck ran the extra rules (``sg13g2_maximal.drc``) in one piece on one
+core, which had not ended after 40 minutes when it was stopped. In the whole
+run at 8 threads the command split the extra rules into six parts run side by
+side. Its drc report ran 862 rules with no marker and notes three things: the
+partition is a black box, not checked inside, since its own run passed on
+that GDS; ``extra_rules = false`` holds only over 10,000 cells and the strip
+has 5,311, so the extra rules were run; density was not checked.

@@ -193,3 +193,100 @@ makes) ends:
 and their fault cases. The lvs stand-in, slice-decks-0, came from a run made
 before the partition's run had passed, and ``make signoff`` does not repeat
 it.
+
+closure-2: the slice's whole run ends OPEN
+==========================================
+
+``make signoff`` from a clean checkout of commit ecdc4b8 on an empty build
+folder, at 8 threads, 32 minutes in all, exit 0. Both levels were rebuilt
+from synthesis, both GDS streamed by ``flow/stream_gds.py``
+(*The slice's deck checks: the third try*), and the partition's whole run
+(``SIGNOFF PASS gldpc_core: 30 passed``) came first. The slice's whole run,
+in the order the checks ended:
+
+::
+
+  PASS  size         2 of 2 items passed, 1 s
+  PASS  structure    7 of 7 items passed, 4 s
+  PASS  placement    3 of 3 items passed, 9 s
+  PASS  antenna      1 of 1 items passed, 16 s
+  PASS  grid         9 of 9 items passed, 18 s
+  PASS  crossings    8 of 8 items passed, 19 s
+  PASS  parasitics   3 of 3 items passed, 29 s
+  PASS  equiv        6 of 6 items passed, 41 s
+  PASS  corners      15 of 15 items passed, 41 s
+  PASS  electrical   28 of 28 items passed, 42 s
+  PASS  slack        66 of 66 items passed, 42 s
+  PASS  design       14 of 14 items passed, 43 s
+  PASS  rtl          6 of 6 items passed, 47 s
+  PASS  macros       7 of 7 items passed, 48 s
+  PASS  constrained  26 of 26 items passed, 48 s
+  PASS  clocks       24 of 24 items passed, 48 s
+  PASS  exceptions   3 of 3 items passed, 49 s
+  PASS  sdc          30 of 30 items passed, 49 s
+  PASS  routing      6 of 6 items passed, 53 s
+  PASS  bench        16 of 16 items passed, 137 s
+  PASS  coverage     3 of 3 items passed, 140 s
+  PASS  power        4 of 4 items passed, 140 s
+  PASS  gatesim      24 of 24 items passed, 143 s
+  OPEN  ir           2 of 3 items passed, 157 s
+  PASS  lvs          10 of 10 items passed, 165 s
+  PASS  drc          3 of 3 items passed, 263 s
+  PASS  mutants      2 of 2 items passed, 289 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+          fail drop/VDD_DEC: 2.9401 % (at most 0.4), 35.3 mV at u_core (1421.67, 916.65) [open: tool: ...]
+  SIGNOFF OPEN gldpc_slice (not signed off): 30 passed; open: ir; not applicable: frozen, rebuilt, faults
+
+The only open item is the tool row of ``signoff/pending``. Both deck checks
+pass (drc: 862 rules, no marker, the partition a black box checked by its
+own run; lvs: 13,765 instances, 5,410 nets and 283 ports compared), and the
+strip's VSS drop is under its share with the wider tap straps (*Floorplan*,
+Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-nodecks-2
+     - closure-2
+   * - setup / hold slack (ns)
+     - +1.128 / +0.043
+     - +1.071 / +0.056
+   * - clock skew / port skew (ns), clock slew (ps)
+     - 0.074 / 0.035, 88.4
+     - 0.050 / 0.029, 87.2
+   * - power of the streaming workload (mW), partition included
+     - 184.0
+     - 184.05 (175.07 in the partition)
+   * - drop VSS / VDD_AON / VDD_DEC (%)
+     - 0.455 / 0.262 / 2.94
+     - 0.318 / 0.263 / 2.94 (tool item)
+   * - drc, lvs
+     - not ended
+     - pass, pass
+   * - mutants caught (all / control)
+     - 90% / 90%
+     - 29 of 30 / 18 of 20
+   * - lines / branches covered (%)
+     - 99.0 / 98.3
+     - 99.36 / 98.71
+   * - strip cells (logic / placed)
+     - 3,809 / 5,367
+     - 3,809 / 5,335
+
+The same run's own checks on the final layouts (the ``make signoff`` lines
+after the sign-off runs) all pass, each with its fault case failing as it
+must: ``check-ir-strip`` (VSS 0.307% with the partition's return current,
+VDD_AON 0.262%), ``check-lvs-slice`` (68,148 devices and 5,371 nets matched,
+188 nets reach their partition pins), ``check-upf``, ``check-mutant-proofs``,
+``check-final-core`` and ``check-final-slice``, flat timing (9 of 9, setup
++0.893 ns, hold +0.028 ns), scan shift (8 and 10 chains), BIST on both final
+netlists, the four-state reset check, the clamp simulation (11,740 checks)
+and the floorplan checks.
+
+closure-1, the clean run before it at commit c7e4e49, ended the slice with
+``SIGNOFF FAIL`` on electrical alone: the clamp of dec_data[62] stood 1.46 mm
+from its partition pin, whose load reached 313.2 fF against 300 fF. Its own
+checks did not run, because make stops on that verdict.
