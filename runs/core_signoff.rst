@@ -259,3 +259,17 @@ apply and pass.
 
 The two mutants that still survive are proved to change nothing that the
 slice reads (*Surviving mutants of the sign-off bench*).
+
+core-release-1: the partition at the release bars
+=================================================
+
+``signoff run signoff/gldpc_core.toml --release -j 8`` in the build of
+closure-2 (commit ecdc4b8) ended ``SIGNOFF PASS gldpc_core: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with the same checks and item
+counts as closure-2. The bar that it adds here is that nothing may be open,
+and nothing was. Its drc notes that the kit's extra rules are not run on a
+release of over 10,000 cells, as the whole runs leave them out with
+``extra_rules = false``; the partition has no extra benches, which a release
+would not count. Every figure equals
+closure-2's (setup +1.010 ns, hold +0.073 ns, 175.07 mW, drop 1.006% and
+0.985%, mutants 28 of 30 and 20 of 20). Nothing was open.
