@@ -46,3 +46,4 @@ closure-1,2026-12-23,gldpc_slice,signoff,0.989,0.000,0.033,,0,,"make signoff fro
 closure-2,2026-12-23,gldpc_slice,signoff,1.071,0.000,0.056,,0,109850,"make signoff from a clean checkout at ecdc4b8, 32 min at 8 threads, exit 0: gldpc_core SIGNOFF PASS (30 passed, setup +1.010, hold +0.073); gldpc_slice SIGNOFF OPEN (30 passed, open: ir drop/VDD_DEC 2.94%, tool item); VSS 0.318%, VDD_AON 0.263%; every own check and fault case passes; flat 9 of 9"
 antenna-strict-1,2026-12-23,gldpc_slice,check,,,,,0,,"the stricter antenna deck of the sign-off notes on the final slice GDS of closure-2's layout (same DEF): 0 markers, 17 min 54 s, 3.8 GB, one thread"
 core-release-1,2026-12-23,gldpc_core,signoff,1.010,0.000,0.073,,0,1182200,"signoff --release -j 8 in the build of closure-2 (ecdc4b8): SIGNOFF PASS, 30 passed, same items as closure-2, nothing open; the kit's extra DRC rules not run over 10,000 cells"
+release-1,2026-12-23,gldpc_slice,signoff,1.071,0.000,0.056,,0,109850,"make signoff from a clean checkout of 114dfe8, 30 min, exit 0, then make handoff and check-handoff-faults: gldpc_core SIGNOFF PASS 30 passed; gldpc_slice SIGNOFF OPEN, only ir drop/VDD_DEC (tool item); every figure equals closure-2"
