@@ -51,6 +51,9 @@ reason = "scan flops are swapped in and chained after the floorplan"
 
 # the chip's TopMetal2 taps, each on the partition's nearest TopMetal1 strap of its net (slice coordinates less the strip's 83.16 um in y)
 [power]
+# over the decoder's steady state, from the first frame's output to the last's
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD_DEC = [["TopMetal1", 363.27, 1229.445], ["TopMetal1", 1043.67, 1229.445], ["TopMetal1", 1761.87, 1229.445], ["TopMetal1", 2442.27, 1229.445]]
 sources.VSS = [["TopMetal1", 457.77, 791.91], ["TopMetal1", 1402.77, 791.91], ["TopMetal1", 2347.77, 791.91]]
 

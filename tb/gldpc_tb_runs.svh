@@ -141,6 +141,19 @@ task automatic check_all_output(input int expected_frames);
     fail($sformatf("%0d frames decoded, expected %0d", output_frames, expected_frames));
 endtask
 
+// power window
+// From the first output beat of the first frame to that of the last, so the
+// decoder and the strip are busy throughout and reset, the first load and the
+// drain of the last frame stay outside.
+task automatic print_power_window();
+  if (first_beat_ns.size() < 3) begin
+    fail("fewer than three frames for the power window");
+    return;
+  end
+  $display("FIGURE window_start_ns %0d", longint'(first_beat_ns[0]));
+  $display("FIGURE window_end_ns %0d", longint'(first_beat_ns[first_beat_ns.size() - 1]));
+endtask
+
 // workload
 
 task automatic run_workload();
@@ -168,6 +181,7 @@ task automatic run_workload();
   $display("FIGURE frame_cycles %0d", figure);
   if (figure >= 1400)
     fail($sformatf("frame_cycles %0d not under 1,400", figure));
+  print_power_window();
 endtask
 
 task automatic run_streaming();
@@ -180,6 +194,7 @@ task automatic run_streaming();
   wait_drained(2000);
   check_all_output(streaming_case.count);
   check_counters();
+  print_power_window();
 endtask
 
 // noisy frames, decoded by the bench model

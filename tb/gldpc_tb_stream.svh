@@ -46,6 +46,8 @@ int output_frames;
 bit closing_started;
 int unsigned owed_total;
 longint first_beat_cycles[$];
+realtime output_first_ns;
+realtime first_beat_ns[$];
 int frame_iterations [0:FRAME_LIMIT-1];
 bit frame_converged [0:FRAME_LIMIT-1];
 
@@ -234,6 +236,7 @@ function automatic void complete_frame(input expected_frame_t head, input logic 
   if (verbose)
     $display("cycle %0d: frame %0d out, status %h", cycle, head.frame, status);
   first_beat_cycles.push_back(output_beat_cycle[0]);
+  first_beat_ns.push_back(output_first_ns);
   output_frames++;
   if (!status[4])
     model_uncorrected++;
@@ -297,6 +300,8 @@ always @(posedge clk) begin
   if (core_reset_seen && dec_valid === 1'b1 && dec_ready === 1'b1) begin
     if (rst_n !== 1'b1)
       fail("output beat taken in core reset");
+    if (output_count == 0)
+      output_first_ns = $realtime;
     output_beats[output_count] = dec_data;
     output_beat_cycle[output_count] = cycle;
     output_count++;
