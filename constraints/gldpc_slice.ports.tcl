@@ -22,7 +22,8 @@ set_input_delay {*}$axi_outside -min 0.0 $axi_in
 set_output_delay {*}$axi_outside -max 8.3 $axi_out
 set_output_delay {*}$axi_outside -min 0.0 $axi_out
 
-# scan chains: chain 9 shifts on the AXI clock, the others on the core clock
+# chains 0 to 8 shift on the core clock and take the streams' 3.4 ns, while chain 9 shifts on the
+# AXI clock, so its ports take the 8.3 ns of the other ports on that clock
 set_input_delay {*}$core_outside -max 3.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$axi_outside -max 8.3 [get_ports {scan_in[9]}]

@@ -17,9 +17,9 @@ connect_supply_net VSS -ports VSS
 set_domain_supply_net PD_AON -primary_power_net VDD_AON -primary_ground_net VSS
 set_domain_supply_net PD_DEC -primary_power_net VDD_DEC -primary_ground_net VSS
 
-# states: the board switches VDD_DEC, there is no switch on the die
-add_port_state VDD_AON -state {ON 1.08}
-add_port_state VDD_DEC -state {ON 1.08} -state {OFF off}
+# states at the nominal supply: the board switches VDD_DEC, there is no switch on the die
+add_port_state VDD_AON -state {ON 1.20}
+add_port_state VDD_DEC -state {ON 1.20} -state {OFF off}
 add_port_state VSS -state {GND 0}
 create_pst slice_states -supplies {VDD_AON VDD_DEC VSS}
 add_pst_state func_on -pst slice_states -state {ON ON GND}

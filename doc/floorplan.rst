@@ -52,18 +52,64 @@ the height H less the 11.34 um below the strip's first row, so with W = 1.6 H
 H is rounded up to 463 rows of 3.78 um (1750.14 um) and W = 1.6 H to 5,834
 sites of 0.48 um (2800.32 um). The slice then sits at 48.0%.
 
-The partition keeps margins of 11.52 um (east and west) and 11.34 um (north
-and south) inside its own outline, so its core is 2777.28 x 1644.30 um and its
-starting utilization is 49.0%. The floorplan check allows the partition 47% to
-50% at the floorplan and up to 54% once placement has added its buffers.
-
 The outline follows the corrected size of about 46,000 partition cells at 64
 lanes (*GLDPC decoder slice: specification*, section Sizing).
 
-The outline is derived again only when a synthesis moves the partition's
-starting utilization out of 47% to 50%. A later synthesis (49,071 partition
-cells, same registers) puts the partition at 49.6% and the slice at 48.5%, so
-the outline stands.
+Partition utilization
+---------------------
+
+The 48% setting (``target_utilization`` in the flow settings of both levels)
+is the slice's figure. The die is fixed by the outline above, so the setting
+sizes nothing and is only held to the target. The floorplan check of the
+partition counts the partition's own cells and macros over its own core,
+which is 2777.28 x 1644.30 um (4,566,682 um2) because the partition keeps
+margins of 11.52 um (east and west) and 11.34 um (north and south) inside its
+outline. Both figures count the scan flops as swapped at the floorplan and the
+tie cells (43 cells, 312 um2). Neither subtracts the macros' keep-outs or
+counts rows, so these add nothing to the difference.
+
+On the partition's floorplan of release-1 the check reads 49.56% (1,089,095
+um2 of cells and 1,174,046 um2 of macros over 4,566,682 um2). The 1.56 points
+above the setting are made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Utilization (%)
+     - Change (points)
+   * - Setting
+     - 48.00
+     -
+   * - Slice at the outline's synthesis (table above), on the outline rounded
+       to whole rows and sites (4,869,196 um2 of core)
+     - 47.98
+     - -0.02
+   * - Slice with the synthesis of release-1: 49,071 partition cells of
+       917,860 um2 before the scan swap (23,863 um2 more), strip 97,056 um2
+     - 48.47
+     - +0.49
+   * - The partition's margin ring (101,396 um2, no cells) left out of the
+       core
+     - 49.50
+     - +1.03
+   * - The strip's band (201,119 um2, filled to 48.26%) and its cells left out
+     - 49.56
+     - +0.06
+
+The margin ring is fixed by the outline and keeps the partition about 1.1
+points above the slice for any synthesis. The rest follows the synthesis.
+The slice's own check counts the partition's placed layout, with its repair
+buffers, and reads 49.90% on the slice's floorplan of release-1.
+
+The check allows the partition 47% to 50% at the floorplan, one point below
+the setting and two above it. The upper two points hold the 1.1 points of the
+margin ring and about one point of growth in synthesis. The partition sat at
+49.04% with the outline's synthesis, and release-1 leaves 0.44 points below
+the upper end (20,200 um2, 1.9% of the partition's cell area). A synthesis
+that takes the partition out of the band gets a new outline, derived as above.
+After placement the check allows up to 54%, because placement adds buffers
+(51.08% in release-1).
 
 Partition
 =========

@@ -136,8 +136,8 @@ Ports of gldpc_slice
    * - scan_in, scan_out
      - in/out
      - 10
-     - shift
-     - chains 0 to 7 in the partition, 8 (clk) and 9 (axi_aclk) in the strip; scan_out[7:0] are low while scan_mode is low
+     - shift (chains 0 to 8), shift_axi (chain 9)
+     - chains 0 to 7 in the partition, 8 (clk) and 9 (axi_aclk) in the strip; scan_out[7:0] are low while scan_mode is low, and scan_out[9] carries an AXI register's output in functional operation
 
 Streams
 -------

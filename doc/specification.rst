@@ -811,9 +811,13 @@ Clocks, resets and modes
      - 15.036 ns, synchronous, rising edges aligned with core_clk
      - AXI4-Lite registers and their handshake
    * - shift
-     - clk and axi_aclk
+     - clk
      - 40 ns
-     - every scan flop
+     - scan flops of chains 0 to 8 (the partition and the core_clk side of the strip)
+   * - shift_axi
+     - axi_aclk
+     - 40 ns, the same tester clock as shift
+     - scan flops of chain 9 (the AXI4-Lite registers)
 
 .. list-table::
    :header-rows: 1

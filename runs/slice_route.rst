@@ -37,11 +37,14 @@ scan_mode gate.
 Fix
 ===
 
-The AXI tree now starts behind delay cells until its registers' mean arrival
-is within 0.10 ns of the core clock's at the slow corner (twelve
-sg13g2_dlygate4sd1_1 cells). The isolation driver and the decoder clock gate
-are kept as instantiated, and every output port whose driver is not a buffer
-gets one.
+The AXI tree now starts behind delay cells (sg13g2_dlygate4sd1_1) until its
+registers' mean arrival is within 0.10 ns of the core clock's at the slow
+corner. slice-route-2 needed twelve of them. The count follows the
+partition's insertion delay, and the final layout of release-1 has fourteen
+(``axi_aclk_delay_1`` to ``axi_aclk_delay_14``, 0.026 ns behind the core
+clock). Its 23 other cells of that type were added by hold repair and port
+buffering. The isolation driver and the decoder clock gate are kept as
+instantiated, and every output port whose driver is not a buffer gets one.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +71,14 @@ check passes. The strip's clock tree is deep (5 to 20 levels), because its regis
 for the partition's own tree. The partition's clock pin is reached at
 1.00 ns and the strip's registers at 3.21 ns on average at the slow corner.
 
-The partition's 197 nets get an antenna diode each, beside the partition's
-input pin or beside the gate that its output drives. The router then finds
-no antenna fault, but the partition's abstract has no antenna values, so the
-stricter antenna deck that looks through it was not run.
+A net at the partition's signal pins gets an antenna diode beside the
+partition's input pin, or beside each gate that the partition's output drives.
+Of the 197 pins, ten outputs (dec_status[15:8], sts_frame_done and
+sts_converged) drive no gate in the strip, so the final layout of release-1
+holds 187 of these diodes, and one more (``ANTENNA_1``) from the router's own
+antenna repair. The router then finds no antenna fault, but the partition's abstract
+has no antenna values, so the stricter antenna deck that looks through it was
+not run.
 
 Not checked
 ===========

@@ -8,6 +8,20 @@ def = "build/flow/gldpc_slice/final/gldpc_slice.def"
 gds = "build/flow/gldpc_slice/final/gldpc_slice.gds"
 
 [[timing.port]]
+name = "scan_in[9]"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func_on", "func_off"]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func_on", "func_off"]
 input_ns = [0.0, 3.4]

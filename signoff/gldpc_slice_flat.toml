@@ -15,6 +15,20 @@ def = "build/flow/gldpc_slice_flat/final/gldpc_slice_flat.def"
 gds = "build/flow/gldpc_slice_flat/final/gldpc_slice_flat.gds"
 
 [[timing.port]]
+name = "scan_in[9]"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func_on", "func_off"]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func_on", "func_off"]
 input_ns = [0.0, 3.4]
@@ -82,11 +96,8 @@ from = ["rail_good"]
 to = ["u_power_seq.loss"]
 reason = "the fall of rail_good sets the rail-loss flop asynchronously, so isolation rises at once; only the sequencer clears it, and the flop is read through a two-flop synchronizer"
 
-[[crossing]]
-scheme = "static"
-from = ["u_core.dec_status"]
-to = ["u_port_out.line_status"]
-reason = "the partition drives bits 15 to 5 of the status word low at all times, and the timing view gives constant outputs no clock"
+# gldpc_slice's static entry on u_core.dec_status has nothing to name here: flat, status bits
+# 15 to 5 are tie cells and bits 4 to 0 come from core_clk registers, so no crossing remains
 
 [[inserted]]
 hold = { scan_en = 0 }
