@@ -71,7 +71,7 @@
       "+test=midload",
       "+test=config",
       "+test=bist",
-      "+test=bist_faults +fault_bank=u_llr_bank_5,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7 +fault_kind=deceptive,nowrite,disturb,port_b_read +fault_addr=41,200,77,128 +fault_bit=22,0,5,17 +expect_fail=a020",
+      "+test=bist_faults +fault_bank=u_llr_bank_5,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7,u_msg_bank_2 +fault_kind=deceptive,nowrite,disturb,port_b_read,cross_port +fault_addr=41,200,77,128,128 +fault_bit=22,0,5,17,9 +expect_fail=a020",
       "+test=registers"
     ]
   },

@@ -159,11 +159,8 @@ and the slice's last whole run) and after:
 
 The partition's survivors are now 9 and 25 alone. The slice's draw keeps 23
 (a constant of the SPC processor's offset compare), 107 (a constant of the
-power sequencer's reset decode) and 108 (u_bist.port inverted). Mutant 108
-only changes the order of the four passes to port B, A, A, B with the
-backgrounds zero, 0x5555, zero, 0x5555: every port still sees both
-backgrounds, the run keeps its length and the macros end on 0x5555, so no
-fault whose effect does not depend on the order of the passes can show it.
+power sequencer's reset decode) and 108 (u_bist.port inverted), which the
+section on the slice's survivors below covers.
 
 ``signoff run signoff/gldpc_core.toml --only gatesim -j 4`` passes 24 of 24
 items. On both netlists the four faults land in exactly the four macros
@@ -260,9 +257,155 @@ inside the design, saw the rows in this order in all 286 complete row
 passes of the nine decoding runs, and it reports a wrong order when its own
 expectation is changed.
 
+The slice's survivors 23, 107 and 108
+=====================================
+
+Port select of the BIST (mutant 108)
+------------------------------------
+
+The mutant inverts every read of ``u_bist.port``, the register's own hold
+included, so in a run the register toggles in every cycle and each march
+operation goes to the other port from the one before. The pass end test
+still falls on the fourth pass, so the run keeps its 20,492 cycles. Writes
+and reads of both backgrounds and both polarities reach both ports, so
+every fault kind of the bench was flagged as before, and the port B read
+fault of bank 7 too. What the mutant adds is a read of a word on one port in
+the cycle after the other port wrote it, in every write-then-read pair.
+
+The two-port model takes a new fault kind, ``cross_port``: a read of the
+word on one port in the cycle after a write of it on the other port returns
+the fault bit inverted, as a collision window between the ports longer than
+a cycle would. The specification tests one port at a time with the other
+idle, so the march must pass such a word. The bench run ``bist_faults`` now
+also places this fault in message bank 2 at address 128, bit 9, with the
+expected flags still 0xA020. A new run was not possible, because the design
+check allows at most 12 runs. ``make -C tests/bist`` has the same fault
+alone as the case msg_cross_port, which passes with no flag.
+
+``make check-mutant-tests`` (``tb/mutant_tests.sh``) writes the mutant as
+a copy of rtl/ under ``build/flow/mutant_tests/108`` and runs
+``bist_faults`` on it, which must fail::
+
+  mutant 108: caught by +test=bist_faults
+    bist_faults FAIL: register 0x10: expected 0000a020 (mask ffffffff), got 0000a420
+  PASS mutant tests: 1 of 1 mutants caught
+
+The partition's draw (``signoff run signoff/gldpc_core.toml --only
+design,bench,mutants -j 4``) still catches 28 of 30 and 20 of 20, with 9
+and 25 the survivors.
+
+Offset compare of the SPC processor (mutant 23)
+-----------------------------------------------
+
+The mutant changes ``magnitude > 3'(OFFSET)`` to ``magnitude > 0`` and
+leaves the subtraction as it is. With OFFSET 1 the two differ only at
+magnitude 1, where both give zero (1 - 1 in the mutant, the clamp in the
+design), so the processor's outputs are equal for every input. No frame can
+change the decoded word, the iteration count or the status, and a search
+with the reference model would find none. The sign-off proof runs on the
+whole slice and stops at its time limit, so the mutant stays a survivor.
+
+``tb/prove_mutants.sh`` now also writes the mutated processor and proves
+it equal to ``gldpc_spc_proc`` with Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_induct``): all 331 matched registers and outputs are proven in
+under a second. With the fault option the constant's bit 1 is inverted in
+its place (``magnitude > 3``), and 128 output bits stay unproven, so the
+script fails for that proof.
+
+Reset decode of the sequencer (mutant 107)
+------------------------------------------
+
+The mutant drops RESET from the states that assert the decoder reset, so
+the partition leaves reset on the edge that starts its clock, eight cycles
+early. It still spends ten clocked cycles idle and isolated before ON, as
+against two. Every partition register has an asynchronous reset or is a
+data register read only under a valid bit that has one, and the strip's
+own use of decoder_in_reset (the abandoned-beat count and the hand-over of
+owed frames) has already acted in OFF, so with the reset acting on its
+level nothing at the ports changes.
+
+The difference that simulation can show comes from the edge of the reset.
+A partition register resets on the falling edge of its reset or on a clock
+edge while the reset is low. At time zero the decoder reset may start low
+without an edge, and with the clock gated off in OFF the partition then
+keeps its start state. The design clears it in RESET with the clock
+running. The mutant never clocks it in reset, so it runs from that start
+state. A copy of the bench built with ``--x-initial unique`` showed this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start state (+verilator+rand+reset)
+     - Run
+     - Design
+     - Mutant 107
+   * - 0 (zeros)
+     - registers
+     - pass
+     - pass
+   * - 1 (ones, as the sign-off runs)
+     - registers
+     - pass
+     - pass
+   * - 2, seeds 1 to 6, assertions off
+     - registers
+     - pass
+     - fails with seed 5 (DISCARDED reads 0x291, expected 1)
+   * - 2, seed 5
+     - registers
+     - pass
+     - a_spc_latency fails in cycle 14
+   * - 2, seed 3
+     - streaming
+     - pass
+     - an assertion of the loader fails
+
+The sign-off mutant runs start from ones, where the simulator sees a
+falling edge at time zero, so no bench run catches the mutant there, and
+no proof that compares the two copies can hold for the edge-based model.
+The mutant is left as a survivor. Either a bench that starts the partition
+from a random state without a reset edge, or a proof of the partition's
+idle state after its reset, would settle it.
+
+Results
+-------
+
+``signoff run signoff/gldpc_slice.toml --only mutants -j 4`` and ``--only
+design,bench,coverage -j 4``, before (the release's whole run) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - mutants caught, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - mutants caught, control
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+   * - survivors
+     - 23, 107, 108
+     - 23, 107
+   * - bench runs
+     - 12
+     - 12
+   * - simulation time of all runs, rtl_simulation_s (s)
+     - 1.83
+     - 2.12
+   * - lines covered (%)
+     - 99.4 (1,239 of 1,247)
+     - 99.4 (1,239 of 1,247)
+   * - branches covered (%)
+     - 98.7 (460 of 466)
+     - 98.7 (460 of 466)
+
 Not checked
 ===========
 
-signoff still counts 9 and 25 as survivors, since its own proof looks at
-the partition's ports. The proofs are not part of the sign-off command or
-of CI. The gate-level runs of the slice's configuration were not made.
+signoff still counts 9, 25 and 23 as survivors, since its own proof looks
+at the whole design's ports and stops at its time limit, and 107 is not
+caught. The proofs and the mutant tests are not part of the sign-off
+command or of CI. The gate-level runs of the slice's configuration were not
+made.

@@ -59,6 +59,13 @@ syndrome = replace(syndrome, "          contribution[8*q + m] = contribution[8*q
                    "            contribution[8*q + m] = contribution[8*q + m] ^ checked_bits[q + 4];\n"
                    "          end\n")
 open(f"{out}/gldpc_dp_syndrome_flip.sv", "w").write(syndrome)
+
+# bit 0 of the offset compare's constant inverted; a visible mutant inverts bit 1
+spc = open("rtl/gldpc_spc_proc.sv").read()
+spc = replace(spc, "module gldpc_spc_proc\n", "module gldpc_spc_proc_offset\n")
+mask = "3'd2" if fault else "3'd1"
+spc = replace(spc, "value = (magnitude > 3'(OFFSET)) ?", f"value = (magnitude > (3'(OFFSET) ^ {mask})) ?")
+open(f"{out}/gldpc_spc_proc_offset.sv", "w").write(spc)
 EOF
 
 # prove NAME SCRIPT: yosys exits 0 only on a completed proof
@@ -92,6 +99,31 @@ syndrome_script() {
     sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6 -verify"
 }
 
+# match NAME SCRIPT: every register and output of the two copies proved equal
+match() {
+  local name=$1
+  local script=$2
+  local log=$out/$name.log
+  local start
+  start=$(date +%s)
+  timeout 600 yosys -q -l "$log" -p "$script" > /dev/null 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - start ))
+  local summary
+  summary=$(grep -o "Of those cells [0-9]* are proven and 0 are unproven" "$log")
+  if [ $status -eq 0 ] && [ -n "$summary" ]; then
+    echo "$name: proved, ${summary#Of those cells } ($seconds s)"
+    return 0
+  fi
+  echo "$name: not proved (yosys exit $status after $seconds s), see $log"
+  return 1
+}
+
+spc_script="read_slang -DSYNTHESIS --ignore-assertions rtl/gldpc_pkg.sv rtl/gldpc_spc_proc.sv $out/gldpc_spc_proc_offset.sv \
+  --top gldpc_spc_proc --top gldpc_spc_proc_offset; proc; async2sync; opt_clean;
+  equiv_make gldpc_spc_proc gldpc_spc_proc_offset spc_offset_equiv; hierarchy -top spc_offset_equiv;
+  equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert"
+
 groups=(17)
 if [ $all_groups -eq 1 ]; then
   groups=($(seq 0 31))
@@ -103,6 +135,7 @@ if prove fifo_data "$fifo_script"; then proved=$((proved + 1)); else failed=$((f
 for group in "${groups[@]}"; do
   if prove "contribution_$group" "$(syndrome_script "$group")"; then proved=$((proved + 1)); else failed=$((failed + 1)); fi
 done
+if match spc_offset "$spc_script"; then proved=$((proved + 1)); else failed=$((failed + 1)); fi
 
 if [ $fault -eq 1 ]; then
   if [ $proved -ne 0 ]; then

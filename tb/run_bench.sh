@@ -6,9 +6,9 @@
 # names instead, a command taking a file list after -f and then plusargs,
 # which tools/tools.mk sets. BENCH_ARGS adds plusargs to every run (+seed=N,
 # +verbose, +cases=DIR), ahead of the run's own so that they take precedence,
-# BENCH_BUILD names the build folder (build/tb), and BENCH_BUILD_ARGS adds
-# options to the Verilator build (--x-initial unique for a random start
-# state).
+# BENCH_BUILD names the build folder (build/tb), BENCH_RTL the RTL folder
+# (rtl, or a mutated copy), and BENCH_BUILD_ARGS adds options to the Verilator
+# build (--x-initial unique for a random start state).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,13 +39,14 @@ else
 fi
 period_ns=${PERIOD_NS:-7.518}
 build=${BENCH_BUILD:-build/tb}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p "$build/logs"
 
 # sources, package first
 {
   echo "+define+FUNCTIONAL"
-  echo "rtl/gldpc_pkg.sv"
-  ls rtl/*.sv | grep -v '^rtl/gldpc_pkg.sv$'
+  echo "$rtl/gldpc_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "/gldpc_pkg.sv$"
   echo "tests/bist/faulty_sram_1p.sv"
   echo "tests/bist/faulty_sram_2p.sv"
   echo "-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -71,12 +72,17 @@ else
   simulate() { $SIM4 -f "$build/sources.f" "$@"; }
 fi
 
-# runs
+# runs; a second run of one name logs as NAME_2
 failed=0
 start=$(date +%s.%N)
+declare -A seen_runs
 for entry in "${runs[@]}"; do
   run=${entry%% *}
   run=${run#+test=}
+  seen_runs[$run]=$(( ${seen_runs[$run]:-0} + 1 ))
+  if [ "${seen_runs[$run]}" -gt 1 ]; then
+    run="${run}_${seen_runs[$run]}"
+  fi
   log="$build/logs/$run.log"
   run_start=$(date +%s.%N)
   simulate ${BENCH_ARGS:-} $entry "+period_ns=$period_ns" > "$log" 2>&1

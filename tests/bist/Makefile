@@ -12,7 +12,7 @@ verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps 
 	--x-assign unique --x-initial unique --top-module tb_bist -o tb_bist
 simulate := +verilator+rand+reset+2 +verilator+seed+1
 
-cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b msg_disturb llr_stuck1 llr_nowrite llr_deceptive \
+cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b msg_disturb msg_cross_port llr_stuck1 llr_nowrite llr_deceptive \
 	no_fault_model several
 logs := $(addprefix $(build)/,$(addsuffix .log,$(cases)))
 
@@ -69,6 +69,13 @@ $(build)/msg_port_b.log: $(build)/fault_2p/tb_bist
 $(build)/msg_disturb.log: $(build)/fault_2p/tb_bist
 	$< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_6 +fault_kind=disturb +fault_addr=77 +fault_bit=5 > $@.run
 	grep -q "^fault disturb at address 77 bit 5 in .*u_msg_bank_6" $@.run
+	mv $@.run $@
+
+# nor does it use one port right after the other on a word, so a word whose
+# read just after a write on the other port is wrong must pass
+$(build)/msg_cross_port.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_2 +fault_kind=cross_port +fault_addr=128 +fault_bit=9 > $@.run
+	grep -q "^fault cross_port at address 128 bit 9 in .*u_msg_bank_2" $@.run
 	mv $@.run $@
 
 $(build)/llr_stuck1.log: $(build)/fault_1p/tb_bist

@@ -46,6 +46,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic       deceptive = 1'b0;
   logic       port_b_read = 1'b0;
   logic       disturb = 1'b0;
+  logic       cross_port = 1'b0;
   logic [7:0] fault_addr = '0;
   logic [4:0] fault_bit = '0;
 
@@ -133,7 +134,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
           deceptive = (kind == "deceptive");
           port_b_read = (kind == "port_b_read");
           disturb = (kind == "disturb");
-          if (!(stuck0 || stuck1 || nowrite || deceptive || port_b_read || disturb)) begin
+          cross_port = (kind == "cross_port");
+          if (!(stuck0 || stuck1 || nowrite || deceptive || port_b_read || disturb || cross_port)) begin
             $error("unknown fault kind %s", kind);
           end
           $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
@@ -141,6 +143,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       end
     end
   end
+
+  // The cross_port fault stands for a collision window between the ports
+  // longer than a cycle: a read of the word on one port in the cycle after a
+  // write of it on the other port returns the fault bit inverted. The march
+  // tests one port at a time with the other idle, so it must pass such a word.
+  logic a_wrote;
+  logic b_wrote;
 
   function automatic logic [31:0] read_word(input bit port_b, input logic [7:0] addr);
     logic [31:0] word;
@@ -151,6 +160,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       end else if (stuck1) begin
         word[fault_bit] = 1'b1;
       end else if (port_b_read && port_b) begin
+        word[fault_bit] = ~word[fault_bit];
+      end else if (cross_port && (port_b ? a_wrote : b_wrote)) begin
         word[fault_bit] = ~word[fault_bit];
       end
     end
@@ -201,6 +212,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // port a
   always @(posedge a_clock) begin
+    a_wrote <= cross_port && a_enable && a_write && a_addr == fault_addr;
     if (a_enable && !A_DLY) begin
       $error("A_DLY must be tied high");
     end
@@ -221,6 +233,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // port b
   always @(posedge b_clock) begin
+    b_wrote <= cross_port && b_enable && b_write && b_addr == fault_addr;
     if (b_enable && !B_DLY) begin
       $error("B_DLY must be tied high");
     end
