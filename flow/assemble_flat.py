@@ -25,11 +25,14 @@ class Library:
         self.pins = {}
         self.layers = set()
         self.vias = set()
+        self.via_layers = {}
+        self.widths = {}
+        self.routing = set()
         for path in paths:
             self.read(path)
 
     def read(self, path):
-        macro = pin = None
+        macro = pin = layer = via = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -37,9 +40,20 @@ class Library:
                     continue
                 keyword = words[0].upper()
                 if keyword == "LAYER" and macro is None and len(words) == 2:
-                    self.layers.add(words[1])
+                    layer, via = words[1], None
+                    self.layers.add(layer)
+                elif keyword == "LAYER" and via is not None and len(words) >= 2:
+                    self.via_layers[via].append(words[1])
+                elif keyword == "TYPE" and layer is not None and words[1] == "ROUTING":
+                    self.routing.add(layer)
+                elif keyword == "WIDTH" and layer is not None and len(words) == 3 and words[2] == ";":
+                    self.widths.setdefault(layer, round(float(words[1]) * 1000))
                 elif keyword == "VIA" and macro is None and len(words) >= 2:
                     self.vias.add(words[1])
+                    layer, via = None, words[1]
+                    self.via_layers[via] = []
+                elif keyword == "END" and len(words) == 2 and words[1] in (layer, via):
+                    layer = via = None
                 elif keyword == "MACRO":
                     macro = words[1]
                     self.supplies[macro] = {}
@@ -207,6 +221,66 @@ class Net:
                 index += 1
             else:
                 fail(f"{where}: '{' '.join(tokens[index:index + 3])}' in net {self.name} is not handled")
+
+
+# points of regular wiring that lie on a layer, with * resolved and vias changing the layer
+def layer_points(statements, layer, via_layers):
+    found = []
+    for statement in statements:
+        current = statement[0]
+        x = y = None
+        index = 1
+        while index < len(statement):
+            token = statement[index]
+            if token == "(":
+                x = x if statement[index + 1] == "*" else int(statement[index + 1])
+                y = y if statement[index + 2] == "*" else int(statement[index + 2])
+                if current == layer:
+                    found.append((x, y))
+                index += 4
+            elif token == "RECT":
+                index += 7
+            else:
+                layers = via_layers.get(token, [])
+                if current in layers:
+                    other = [name for name in layers if name != current and name in via_layers["__metal__"]]
+                    if len(other) != 1:
+                        fail(f"via {token} joins {' '.join(layers)}, which is not read")
+                    current = other[0]
+                    if current == layer:
+                        found.append((x, y))
+                index += 1
+    return found
+
+
+# The router ends each level's wire somewhere inside the partition pin, so the two are joined inside the
+# pin's own shape by a wire of the layer's default width; the shape itself stays as a RECT of the net.
+def bridge(net, rectangle, top_wiring, block_wiring, library):
+    layer, x1, y1, x2, y2 = rectangle
+    via_layers = dict(library.via_layers, __metal__=library.routing)
+
+    def inside(points):
+        return [(x, y) for x, y in points if x1 <= x <= x2 and y1 <= y <= y2]
+
+    top_points = inside(layer_points(top_wiring, layer, via_layers))
+    block_points = inside(layer_points(block_wiring, layer, via_layers))
+    if not top_wiring or not block_wiring:
+        return None
+    if not top_points or not block_points:
+        fail(f"net {net}: no wire of {'the slice' if not top_points else 'the partition'} ends inside its pin shape")
+    (px, py), (qx, qy) = min(((a, b) for a in top_points for b in block_points),
+                             key=lambda pair: (abs(pair[0][0] - pair[1][0]) + abs(pair[0][1] - pair[1][1]), pair))
+    if (px, py) == (qx, qy):
+        return None
+    half = library.widths[layer] // 2
+    if min(px, qx) - half < x1 or max(px, qx) + half > x2 or min(py, qy) - half < y1 or max(py, qy) + half > y2:
+        fail(f"net {net}: a {layer} wire from ({px} {py}) to ({qx} {qy}) would leave the pin shape")
+    statement = [layer, "(", str(px), str(py), ")"]
+    if qx != px:
+        statement += ["(", str(qx), "*", ")"]
+    if qy != py:
+        statement += ["(", "*", str(qy), ")"]
+    return statement
 
 
 def write_net(out, name, connections, attributes, wiring):
@@ -624,18 +698,29 @@ def assemble(args):
         fail(f"block nets {' '.join(sorted(missing))} of the block pins are not in the block's NETS")
 
     pin_shapes = defaultdict(list)
+    pin_rectangles = defaultdict(list)
     for pin in block_pins.values():
         if pin.special:
             continue
         for layer, x1, y1, x2, y2, x, y in pin.rectangles(dx, dy):
             pin_shapes[joins[pin.net]].append([layer, "(", str(x), str(y), ")", "RECT",
                                                "(", str(x1 - x), str(y1 - y), str(x2 - x), str(y2 - y), ")"])
+            pin_rectangles[joins[pin.net]].append((layer, x1, y1, x2, y2))
+    bridges = 0
     for net in top_nets:
         connections_out = [connection for connection in net.connections if connection[0] != instance]
         wiring = [regular_statement(statement, library, via_names, 0, 0, net.where) for statement in net.wiring]
+        top_wiring = list(wiring)
+        block_side = []
         for renamed, block_wiring in held.get(net.name, []):
             connections_out += renamed
             wiring += block_wiring
+            block_side += block_wiring
+        for rectangle in pin_rectangles.get(net.name, []):
+            statement = bridge(net.name, rectangle, top_wiring, block_side, library)
+            if statement:
+                wiring.append(statement)
+                bridges += 1
         wiring += pin_shapes.get(net.name, [])
         write_net(out, net.name, connections_out, net.attributes, wiring)
     out.write("END NETS\nEND DESIGN\n")
@@ -656,6 +741,7 @@ def assemble(args):
         f"pins_joined {signal_pins}",
         f"supply_pins_joined {len(block_pins) - signal_pins}",
         f"pin_shapes {sum(len(shapes) for shapes in pin_shapes.values())}",
+        f"pin_bridges {bridges}",
         f"rows {len(top_rows) + len(block_rows)}",
         f"vias {len(vias)}",
     ]
