@@ -53,8 +53,8 @@ committed. The pin order is also kept in the repository as
      - slow, typical and fast
      - slow, typical and fast
    * - SDC
-     - func_on, func_off and shift
-     - func_on and shift
+     - func_on, func_off and shift, one standalone file a corner
+     - func_on and shift, one standalone file a corner
    * - UPF
      - both power domains, the supplies and the isolation
      -
@@ -94,6 +94,164 @@ shift modes were timed at the slice itself, where slack passes in all three
 modes at the three corners (66 of 66 items, slice-nodecks-2), and flat across
 both levels (flat-3).
 
+Constraints
+-----------
+
+Each hand-off SDC (``constraints/LEVEL.MODE.CORNER.sdc``) is written by
+``scripts/handoff_sdc.py`` from the committed constraints of the mode, with the
+project's sourced files inlined. The port budgets count from the port register
+nearest the mean clock arrival, and this register differs between corners, so
+each file names the register of its corner as the ``-reference_pin`` of every
+port delay. Drivers, loads, uncertainties and derates are those of the
+committed constraints, and every clock is propagated.
+
+``make check-handoff-sdc`` reads each file in OpenSTA with the hand-off netlist
+and SPEF of its level, the kit's libraries of the corner and, for gldpc_slice,
+the Liberty views of gldpc_core that the slice's sign-off read, so that only
+the constraints can differ. The constraints that the timer then holds must
+equal those of the sign-off session line for line, and the worst setup and
+hold slack must lie within 2 ps of the sign-off figures. All 15 files (9 of
+gldpc_slice, 6 of gldpc_core) met both with no difference, for example
+gldpc_slice func_on slow at +1.071 ns setup and +0.267 ns hold, measured on
+the build of commit 2347866 from the release-1 layout and sign-off runs.
+``make check-handoff-sdc-fault`` shows the check failing on a file that
+sources a missing helper.
+
+Liberty views against flat timing
+---------------------------------
+
+The Liberty views of both levels are written by ``flow/handoff_views.tcl``, one
+session a corner, from the sign-off's SPEF of that corner and from the
+constraints without their set_driving_cell lines. The slice's session reads
+the hand-off views of gldpc_core, which are written the same way.
+
+``make check-views-flat`` times the slice's slow and fast views under a
+wrapper, and both levels' netlists and SPEF flat, with the same func_on
+constraints. Every port budget counts from the clock pin, moved by the late
+clock arrival at the sign-off's reference register. Data inputs are driven by
+sg13g2_buf_4 and outputs loaded with 10 fF. A port at which a view gives more
+than 10 ps more slack than flat timing fails the check, and
+``make check-views-flat-fault`` shows it failing on the fast view read at the
+slow corner.
+
+Three kinds of path are compared in a form that a view can express, and the
+check prints each of them with its reason.
+
+- The clock pins (clk, axi_aclk) take the slew that the SDC's sg13g2_buf_4
+  gives them in flat timing, 0.200 ns rise and 0.166 ns fall on clk at the
+  slow corner and 0.068 ns and 0.055 ns at the fast corner, in place of the
+  driving cell. A Liberty pin is one lumped capacitance (0.118 pF on clk), and
+  a driver's delay into it differs from its delay into the pin's wire. With
+  the driving cell kept on the clock pins, the view is up to 19.8 ps (slow)
+  and 14.5 ps (fast) more optimistic than flat at the core_clk ports. The
+  chip's timing with the view should allow this margin at those ports.
+- rst_n, axi_aresetn and rail_good are bounded to 7.518 ns by set_max_delay
+  with the clock latency ignored. A view folds the clock's insertion delay into
+  its arc to the register, so both sessions time these bounds with the
+  latency counted. The chip must hold the bound itself, since the view cannot
+  show it.
+- In flat timing, the same bound also ends on the A1 pins of three reset
+  multiplexers (_540_, _541_ and _542_), which case analysis shuts in func_on.
+  No arc of a view reaches such a pin, so these ends are left out. Their flat
+  slack is +6.32 ns (slow) and +7.04 ns (fast).
+
+Measured on the build of commit 2347866 from the release-1 layout, with the
+views written by make handoff (worst slack of the group in ns, and the
+difference view minus flat in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Slow, view / flat
+     - Slow, difference
+     - Fast, view / flat
+     - Fast, difference
+   * - ``llr_*`` inputs
+     - setup / hold
+     - 1.208 / 1.209, 0.637 / 0.636
+     - -1, +1
+     - 2.820 / 2.822, 0.219 / 0.217
+     - -2, +2
+   * - llr_ready
+     - setup / hold
+     - 2.402 / 2.409, 0.926 / 0.927
+     - -7, -2
+     - 3.336 / 3.336, 0.303 / 0.306
+     - 0, -3
+   * - dec_ready
+     - setup / hold
+     - 1.333 / 1.334, 0.698 / 0.697
+     - -1, +1
+     - 2.856 / 2.858, 0.254 / 0.252
+     - -2, +2
+   * - ``dec_*`` outputs
+     - setup / hold
+     - 1.726 / 1.730, 0.153 / 0.158
+     - -4, -5
+     - 3.111 / 3.110, 0.037 / 0.040
+     - +1, -3
+   * - ``s_axi_*`` inputs
+     - setup / hold
+     - 2.675 / 2.682, 0.460 / 0.460
+     - -7, 0
+     - 4.970 / 4.974, 0.148 / 0.148
+     - -5, 0
+   * - ``s_axi_*`` outputs
+     - setup / hold
+     - 4.464 / 4.468, 0.196 / 0.198
+     - -4, -2
+     - 5.632 / 5.631, 0.054 / 0.055
+     - 0, 0
+   * - scan_in
+     - setup / hold
+     - 1.092 / 1.094, 0.487 / 0.487
+     - -2, 0
+     - 2.961 / 2.963, 0.136 / 0.136
+     - -2, 0
+   * - scan_out
+     - setup / hold
+     - 2.442 / 2.446, 0.705 / 0.705
+     - -4, 0
+     - 3.357 / 3.356, 0.217 / 0.218
+     - +1, 0
+   * - rst_n, axi_aresetn, rail_good
+     - setup
+     - 9.023 / 9.026
+     - -3
+     - 7.923 / 7.924
+     - -1
+
+At a single port the view is at most 3.3 ps (slow, s_axi_awaddr[6] hold) and
+2.7 ps (fast, scan_in[0] hold) more optimistic than flat timing.
+
+Views written from the router's own extraction gave up to 242 ps more slack
+than flat timing (dec_data[48], setup, slow), and 157 ps at the scan inputs
+into the partition's chains, which pass the partition's view. Note that the
+slice's sign-off still reads the partition's views of the layout flow, which
+are written from that extraction. With the hand-off views of gldpc_core in
+their place, the slice's sign-off timing gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow's views of gldpc_core
+     - Hand-off views of gldpc_core
+   * - setup slack, func_on, slow
+     - +1.071 ns
+     - +1.027 ns
+   * - setup slack, func_on, typical
+     - +2.185 ns
+     - +2.187 ns
+   * - every other setup and hold figure
+     - as the sign-off
+     - unchanged
+
+Both were measured by the sign-off's timing group alone, on copies of the
+slice's configuration that differ only in the partition's Liberty views.
+
 Flat integration
 ----------------
 
@@ -112,7 +270,86 @@ Layout
 The slice uses Metal1 to TopMetal1. TopMetal2 is left to the chip, which
 routes nothing below TopMetal2 over the slice. The layout has no metal fill,
 and no shape lies on any of the kit's filler layers (drc-slice-1). The chip's
-fill must cover the slice. The density rules were not run at either level.
+fill must cover the slice.
+
+``make density-slice`` runs the kit's density deck (``run_drc.py
+--density_only``) on the merged GDS and writes each layer's density over the
+die and the number of 800 x 800 um windows, stepped 400 um, that break the
+deck's window rules (AFil.g2 and AFil.g3 for Activ, MnFil.h and MnFil.k for
+Metal1 to Metal5). The same windows are also measured directly on the GDS.
+The deck took 712 s on 4 threads and counts the die as the layout's
+extent, 2800.32 x 1750.14 um. Measured on the release-1 GDS, with the build of
+commit 2347866:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Die (%)
+     - Die limits (%)
+     - Windows (%)
+     - Window limits (%)
+     - Windows below the limit
+   * - Activ
+     - 33.45
+     - 35 to 55
+     - 30.6 to 36.1
+     - 25 to 65
+     - 0
+   * - GatPoly
+     - 24.08
+     - 15 or more
+     -
+     -
+     -
+   * - Metal1
+     - 25.49
+     - 35 to 60
+     - 21.1 to 29.6
+     - 25 to 75
+     - 7
+   * - Metal2
+     - 13.96
+     - 35 to 60
+     - 7.4 to 25.6
+     - 25 to 75
+     - 25
+   * - Metal3
+     - 18.01
+     - 35 to 60
+     - 12.4 to 31.1
+     - 25 to 75
+     - 19
+   * - Metal4
+     - 16.64
+     - 35 to 60
+     - 10.3 to 29.1
+     - 25 to 75
+     - 22
+   * - Metal5
+     - 25.05
+     - 35 to 60
+     - 21.2 to 32.4
+     - 25 to 75
+     - 8
+   * - TopMetal1
+     - 22.75
+     - 25 to 70
+     -
+     -
+     -
+   * - TopMetal2
+     - 0.00
+     - 25 to 70
+     -
+     -
+     -
+
+The chip's fill must bring up Activ, Metal1 to Metal5 and TopMetal1 over the
+slice, and Metal2 to Metal4 most, since they lie furthest below both the
+die's 35% and the windows' 25%. TopMetal2 is the chip's own layer above the
+slice. No layer exceeds an upper limit, and GatPoly meets its minimum. This is
+a measurement for the chip's fill and not an item of the sign-off.
 The kit's SRAM layouts contain empty edge and corner cells
 (``RM_IHPSG13_?P_BITKIT_16x2_*``), which a GDS merge may report.
 
@@ -452,7 +689,9 @@ The board switches VDD_DEC, and the die has no power switch. The UPF
 VDD_AON and u_core in PD_DEC on VDD_DEC, both with VSS as ground. Its power
 state table allows two states, both rails on (func_on) and VDD_DEC off
 (func_off), so VDD_AON must come up before VDD_DEC and go down after it. Both
-rails are at the same voltage and need no level shifter. Nothing in the
+rails are at the same voltage and need no level shifter. The supply states
+give the nominal 1.20 V of the typical corner, and the slow (1.08 V) and fast
+(1.32 V) corners of the table of corners bound each rail. Nothing in the
 partition is retained.
 
 rail_good is high while VDD_DEC is within its limits. The chip's monitor must
@@ -784,6 +1023,10 @@ Open items
        setup window is verified by reasoning only.
      - *Design review*, C2
    * - Abstract timing
-     - The Liberty views of the slice have not been compared with flat
-       timing.
-     - not measured
+     - The slice's views agree with flat timing within 3.3 ps at every port
+       group. With the clock pins driven by a cell, the view is up to 19.8 ps
+       optimistic at the core_clk ports, and the reset bounds without clock
+       latency are not expressed by a view. The slice's sign-off reads the
+       partition's views of the layout flow, 44 ps optimistic in func_on
+       setup at the slow corner.
+     - `Liberty views against flat timing`_

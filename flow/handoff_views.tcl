@@ -41,7 +41,9 @@ set block [ord::get_db_block]
 set view $::env(VIEW)
 if {$view eq "liberty"} {
   set corner [lindex $corners 0]
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  # The sign-off's parasitics of this corner, which flat timing reads too. The router's own extraction
+  # made the slice's view up to 242 ps more optimistic than flat.
+  read_spef $::env(SPEF)
   write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 } elseif {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef

@@ -16,7 +16,15 @@ HANDOFF_SDC = gldpc_slice.func_on.sdc gldpc_slice.func_off.sdc gldpc_slice.shift
 HANDOFF_SOURCED = $(sort $(notdir $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(addprefix constraints/,$(HANDOFF_SDC)))))
 CORE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_core/views
 
-.PHONY: handoff check-upf check-upf-fault check-handoff-faults pin-order
+# the kit's SRAM views at each corner; the fast one is characterized at -55 C
+HANDOFF_SRAM_CORNER_slow = slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ = typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast = fast_1p32V_m55C
+# an open timer that reads the hand-off files as the chip will
+HANDOFF_TIMER ?= sta -no_splash -exit -threads 1
+
+.PHONY: handoff check-upf check-upf-fault check-handoff-faults pin-order check-handoff-sdc check-handoff-sdc-fault \
+  check-views-flat check-views-flat-fault
 
 define handoff_newline
 
@@ -27,13 +35,15 @@ endef
 define handoff_level
 $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/views/$(1)_$(corner).lib) &: \
-  $(BUILD)/$(1)/5_route.odb $(2) flow/setup.tcl flow/handoff_views.tcl $(5) $(6)
+  $(BUILD)/$(1)/5_route.odb $(2) flow/setup.tcl flow/handoff_views.tcl $(5) $(6) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 	mkdir -p $(HANDOFF_WORK)/$(1)
 	for view in abstract $(HANDOFF_CORNERS); do \
 	  kind=liberty; corner=$$$$view; \
 	  if [ $$$$view = abstract ]; then kind=abstract; corner=slow; fi; \
+	  spef=$(SIGNOFF_OUT)/$(1)/parasitics/$$$$(case $$$$corner in slow) echo $(SIGNOFF_CORNER_slow);; typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
 	  LEVEL=$(1) RESULTS=$(HANDOFF_WORK)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb VIEW_SDC=$(2) VIEW=$$$$kind CORNERS=$$$$corner \
-	  BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" /usr/bin/time -f "$(1) $$$$view %e s" \
+	  SPEF=$$$$spef BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" /usr/bin/time -f "$(1) $$$$view %e s" \
 	    $(PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$$$$view.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1)/views_$$$$view.log; exit 1; }; \
 	  tail -1 $(HANDOFF_WORK)/$(1)/views_$$$$view.log; \
@@ -118,6 +128,142 @@ pin-order: $(BUILD)/gldpc_slice/final/gldpc_slice.gds
 	python3 scripts/pin_order.py write --def $(BUILD)/gldpc_slice/final/gldpc_slice.def --order flow/pins/gldpc_slice.txt \
 	  --out doc/pin_order.csv
 
+# Each mode's constraints are handed off as one standalone SDC a corner, because the reference pin of
+# the port budgets, the port register nearest the mean clock arrival, differs between the corners.
+HANDOFF_SDC_MODES_gldpc_slice = func_on func_off shift
+HANDOFF_SDC_MODES_gldpc_core = func_on shift
+HANDOFF_SDC_RUNS = $(foreach level,gldpc_slice gldpc_core,$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_STANDALONE_SDC = $(foreach run,$(HANDOFF_SDC_RUNS),constraints/$(run).sdc)
+HANDOFF_SDC_WORK = $(HANDOFF_WORK)/sdc
+handoff_sdc_source = $(SIGNOFF_OUT)/$(call handoff_run_word,$(1),1)/timing/$(call handoff_run_word,$(1),2)/$(SIGNOFF_CORNER_$(call handoff_run_word,$(1),3))/effective.sdc
+
+# The partition is timed in the slice's runs through the Liberty views that the slice's sign-off read,
+# so that only the constraints differ. The hand-off's own views of the partition are written from the
+# partition's sign-off parasitics and give the slice up to 44 ps less setup slack.
+SIGNOFF_CORE_VIEWS = $(BUILD)/gldpc_core/views
+HANDOFF_SDC_LIBS_gldpc_slice = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SIGNOFF_CORNER_$(1)).lib $(SIGNOFF_CORE_VIEWS)/gldpc_core_$(1).lib
+HANDOFF_SDC_LIBS_gldpc_core = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SIGNOFF_CORNER_$(1)).lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
+
+# LEVEL, MODE, CORNER
+define handoff_sdc_run
+$(HANDOFF)/constraints/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(addprefix constraints/,$(HANDOFF_SOURCED)) \
+  scripts/handoff_sdc.py $(call handoff_sdc_source,$(1).$(2).$(3))
+	python3 scripts/handoff_sdc.py write --sdc constraints/$(1).$(2).sdc --corner $(3) \
+	  --effective $(call handoff_sdc_source,$(1).$(2).$(3)) --out $$@
+
+.PHONY: handoff-sdc-$(1).$(2).$(3)
+handoff-sdc-$(1).$(2).$(3): $(HANDOFF)/constraints/$(1).$(2).$(3).sdc $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef \
+  $(if $(filter gldpc_slice,$(1)),$(SIGNOFF_CORE_VIEWS)/gldpc_core_$(3).lib) flow/handoff_sdc_check.tcl
+	mkdir -p $(HANDOFF_SDC_WORK)/$(1).$(2).$(3)
+	OUT=$(HANDOFF_SDC_WORK)/$(1).$(2).$(3) TOP=$(1) NETLIST=$(HANDOFF)/$(1).v SPEF=$(HANDOFF)/$(1)_$(3).spef \
+	  SDC=$(HANDOFF)/constraints/$(1).$(2).$(3).sdc LIBERTY="$(call HANDOFF_SDC_LIBS_$(1),$(3))" \
+	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(HANDOFF_SDC_WORK)/$(1).$(2).$(3)/session.log 2>&1; \
+	  tail -1 $(HANDOFF_SDC_WORK)/$(1).$(2).$(3)/session.log
+endef
+handoff_run_word = $(word $(2),$(subst ., ,$(1)))
+$(foreach run,$(HANDOFF_SDC_RUNS),$(eval $(call handoff_sdc_run,$(call handoff_run_word,$(run),1),$(call handoff_run_word,$(run),2),$(call handoff_run_word,$(run),3))))
+
+handoff_comma := ,
+handoff_sdc_compare = python3 scripts/handoff_sdc.py compare --signoff $(SIGNOFF_OUT) \
+  $(foreach run,$(1),--run $(subst .,$(handoff_comma),$(run)),$(SIGNOFF_CORNER_$(call handoff_run_word,$(run),3)),$(2)/$(run),$(call handoff_sdc_source,$(run)))
+
+# a session that fails leaves its reason in its log, where the comparison reads it
+check-handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_SDC_RUNS))
+	$(call handoff_sdc_compare,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_WORK)) --out $(HANDOFF_SDC_WORK)/summary.txt
+
+# a hand-off SDC that still sources the sign-off's helper, from a place where the chip has none
+HANDOFF_SDC_FAULT = $(HANDOFF_SDC_WORK)/fault
+check-handoff-sdc-fault: $(HANDOFF)/constraints/gldpc_slice.func_on.slow.sdc $(HANDOFF)/gldpc_slice.v $(HANDOFF)/gldpc_slice_slow.spef \
+  $(SIGNOFF_CORE_VIEWS)/gldpc_core_slow.lib
+	rm -rf $(HANDOFF_SDC_FAULT)
+	mkdir -p $(HANDOFF_SDC_FAULT)/gldpc_slice.func_on.slow
+	{ echo "source $(abspath $(HANDOFF_SDC_FAULT))/absent/sdc.tcl"; cat $<; } > $(HANDOFF_SDC_FAULT)/planted.sdc
+	! OUT=$(HANDOFF_SDC_FAULT)/gldpc_slice.func_on.slow TOP=gldpc_slice NETLIST=$(HANDOFF)/gldpc_slice.v \
+	  SPEF=$(HANDOFF)/gldpc_slice_slow.spef SDC=$(HANDOFF_SDC_FAULT)/planted.sdc LIBERTY="$(call HANDOFF_SDC_LIBS_gldpc_slice,slow)" \
+	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(HANDOFF_SDC_FAULT)/gldpc_slice.func_on.slow/session.log 2>&1
+	! $(call handoff_sdc_compare,gldpc_slice.func_on.slow,$(HANDOFF_SDC_FAULT)) > $(HANDOFF_SDC_FAULT)/compare.txt
+	cat $(HANDOFF_SDC_FAULT)/compare.txt
+	grep -F -m 1 "absent/sdc.tcl" $(HANDOFF_SDC_FAULT)/compare.txt
+	@echo "PASS handoff SDC fault: an SDC that sources a missing file fails the check"
+
+# The slice's Liberty views against both levels' netlists and parasitics timed flat, in func_on at the
+# slow and fast corners. Both sessions read the same constraints, with each port budget counted from
+# the clock pin, and a view more than VIEWS_FLAT_LIMIT_PS more optimistic than flat at a port fails.
+# A first pair of sessions keeps the SDC's driving cell on the clock pins. Its flat session gives the
+# slew at each clock pin, which the held pair takes instead, because the driver's delay into the
+# view's lumped pin capacitance is not its delay into the pin's wire.
+VIEWS_FLAT_CORNERS = slow fast
+VIEWS_FLAT_LIMIT_PS ?= 10
+VIEWS_FLAT_WORK = $(HANDOFF_WORK)/views_flat
+VIEWS_FLAT_FLAT_LIBS = $(call HANDOFF_SDC_LIBS_gldpc_core,$(1))
+
+# SIDE, CORNER, VIEW_LIBRARY, OUT, SDC
+define views_flat_session
+	mkdir -p $(4)
+	SIDE=$(1) OUT=$(4) SDC=$(5) \
+	  $(if $(filter view,$(1)),TOP=gldpc_slice_view_top NETLISTS=$(VIEWS_FLAT_WORK)/wrapper.v \
+	    LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SIGNOFF_CORNER_$(2)).lib $(3)",\
+	  TOP=gldpc_slice NETLISTS="$(HANDOFF)/gldpc_core.v $(HANDOFF)/gldpc_slice.v" LIBERTY="$(call VIEWS_FLAT_FLAT_LIBS,$(2))" \
+	    SLICE_SPEF=$(HANDOFF)/gldpc_slice_$(2).spef CORE_SPEF=$(HANDOFF)/gldpc_core_$(2).spef) \
+	  $(HANDOFF_TIMER) flow/views_flat.tcl > $(4)/session.log 2>&1; tail -1 $(4)/session.log
+endef
+
+$(VIEWS_FLAT_WORK)/wrapper.v: $(HANDOFF)/gldpc_slice.v scripts/views_flat.py
+	mkdir -p $(@D)
+	python3 scripts/views_flat.py wrapper --netlist $< --top gldpc_slice --out $@
+
+$(VIEWS_FLAT_WORK)/boundary_driven_%.sdc: $(HANDOFF)/constraints/gldpc_slice.func_on.%.sdc scripts/views_flat.py
+	mkdir -p $(@D)
+	python3 scripts/views_flat.py constraints --sdc $< --out $@ \
+	  --facts $(SIGNOFF_OUT)/gldpc_slice/timing/func_on/$(SIGNOFF_CORNER_$*)/sta.tsv
+
+# a session that fails writes no slews, and the constraints then fail for the missing file
+$(VIEWS_FLAT_WORK)/flat_driven_%/clock_slews.tsv: $(VIEWS_FLAT_WORK)/boundary_driven_%.sdc $(HANDOFF)/gldpc_core.v \
+  $(HANDOFF)/gldpc_slice.v $(HANDOFF)/gldpc_slice_%.spef $(HANDOFF)/gldpc_core_%.spef flow/views_flat.tcl
+	rm -f $@
+	$(call views_flat_session,flat,$*,,$(@D),$<)
+
+$(VIEWS_FLAT_WORK)/boundary_%.sdc: $(HANDOFF)/constraints/gldpc_slice.func_on.%.sdc $(VIEWS_FLAT_WORK)/flat_driven_%/clock_slews.tsv \
+  scripts/views_flat.py
+	mkdir -p $(@D)
+	python3 scripts/views_flat.py constraints --sdc $< --out $@ --clock-slews $(VIEWS_FLAT_WORK)/flat_driven_$*/clock_slews.tsv \
+	  --facts $(SIGNOFF_OUT)/gldpc_slice/timing/func_on/$(SIGNOFF_CORNER_$*)/sta.tsv
+
+VIEWS_FLAT_INPUTS = $(VIEWS_FLAT_WORK)/wrapper.v $(foreach corner,$(VIEWS_FLAT_CORNERS),$(VIEWS_FLAT_WORK)/boundary_$(corner).sdc \
+  $(VIEWS_FLAT_WORK)/boundary_driven_$(corner).sdc $(VIEWS_FLAT_WORK)/flat_driven_$(corner)/clock_slews.tsv \
+  $(HANDOFF)/gldpc_slice_$(corner).lib $(HANDOFF)/gldpc_slice_$(corner).spef $(HANDOFF)/gldpc_core_$(corner).spef) \
+  $(HANDOFF)/gldpc_core.v flow/views_flat.tcl
+
+# a session that fails leaves its reason in its log, where the comparison reads it
+check-views-flat: $(VIEWS_FLAT_INPUTS)
+	$(foreach corner,$(VIEWS_FLAT_CORNERS),\
+	  $(call views_flat_session,view,$(corner),$(HANDOFF)/gldpc_slice_$(corner).lib,$(VIEWS_FLAT_WORK)/view_driven_$(corner),$(VIEWS_FLAT_WORK)/boundary_driven_$(corner).sdc)$(handoff_newline)\
+	  $(call views_flat_session,view,$(corner),$(HANDOFF)/gldpc_slice_$(corner).lib,$(VIEWS_FLAT_WORK)/view_$(corner),$(VIEWS_FLAT_WORK)/boundary_$(corner).sdc)$(handoff_newline)\
+	  $(call views_flat_session,flat,$(corner),,$(VIEWS_FLAT_WORK)/flat_$(corner),$(VIEWS_FLAT_WORK)/boundary_$(corner).sdc)$(handoff_newline))
+	python3 scripts/views_flat.py compare --limit-ps $(VIEWS_FLAT_LIMIT_PS) --out $(VIEWS_FLAT_WORK)/summary.txt \
+	  $(foreach corner,$(VIEWS_FLAT_CORNERS),--corner $(corner),$(VIEWS_FLAT_WORK)/view_$(corner),$(VIEWS_FLAT_WORK)/flat_$(corner) \
+	    --driven $(corner),$(VIEWS_FLAT_WORK)/view_driven_$(corner),$(VIEWS_FLAT_WORK)/flat_driven_$(corner) \
+	    --notes $(VIEWS_FLAT_WORK)/boundary_$(corner).sdc)
+
+# The same comparison with the clock pins driven by the SDC's cell, held to the limit. It fails: the view's
+# clock pin is one lumped capacitance, so the driver's delay into it puts the view's clock up to 20 ps
+# later than flat timing at the core_clk ports. It stays out of make handoff as a listed miss.
+.PHONY: check-views-flat-driven
+check-views-flat-driven: check-views-flat
+	python3 scripts/views_flat.py compare --limit-ps $(VIEWS_FLAT_LIMIT_PS) --out $(VIEWS_FLAT_WORK)/summary_driven.txt \
+	  $(foreach corner,$(VIEWS_FLAT_CORNERS),--corner $(corner),$(VIEWS_FLAT_WORK)/view_driven_$(corner),$(VIEWS_FLAT_WORK)/flat_driven_$(corner))
+
+# the fast view read in place of the slow one must fail at the slow corner
+check-views-flat-fault: $(VIEWS_FLAT_INPUTS)
+	$(call views_flat_session,view,slow,$(HANDOFF)/gldpc_slice_fast.lib,$(VIEWS_FLAT_WORK)/fault/view_slow,$(VIEWS_FLAT_WORK)/boundary_slow.sdc)
+	$(call views_flat_session,flat,slow,,$(VIEWS_FLAT_WORK)/fault/flat_slow,$(VIEWS_FLAT_WORK)/boundary_slow.sdc)
+	! python3 scripts/views_flat.py compare --limit-ps $(VIEWS_FLAT_LIMIT_PS) \
+	  --corner slow,$(VIEWS_FLAT_WORK)/fault/view_slow,$(VIEWS_FLAT_WORK)/fault/flat_slow > $(VIEWS_FLAT_WORK)/fault/compare.txt
+	grep -F -m 1 "more optimistic than flat" $(VIEWS_FLAT_WORK)/fault/compare.txt
+	@echo "PASS views against flat fault: the fast view read at the slow corner fails"
+
 define HANDOFF_ENTRIES
 gldpc_slice.gds | a copy, checked by scripts/handoff_files.py gds | $(BUILD)/gldpc_slice/final/gldpc_slice.gds
 gldpc_slice.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py, scripts/pin_order.py | $(BUILD)/gldpc_slice/5_route.odb
@@ -126,7 +272,7 @@ $(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(lev
 $(foreach level,gldpc_slice gldpc_core,$(level).v | flow/handoff_netlist.tcl (write_verilog) | $(BUILD)/$(level)/5_route.odb$(handoff_newline)$(level).pg.v | flow/handoff_netlist.tcl (write_verilog -include_pwr_gnd) | $(BUILD)/$(level)/5_route.odb$(handoff_newline))
 $(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef | a copy, checked by scripts/handoff_files.py spef | $(SIGNOFF_OUT)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef$(handoff_newline)))
 gldpc_slice.upf | a copy, held to the final database by make check-upf | constraints/gldpc_slice.upf
-$(foreach file,$(HANDOFF_SDC) $(HANDOFF_SOURCED),constraints/$(file) | a copy | constraints/$(file)$(handoff_newline))
+$(foreach run,$(HANDOFF_SDC_RUNS),constraints/$(run).sdc | scripts/handoff_sdc.py write, checked by make check-handoff-sdc | $(call handoff_sdc_source,$(run))$(handoff_newline))
 pin_order.csv | make pin-order (scripts/pin_order.py write), checked against gldpc_slice.lef | $(BUILD)/gldpc_slice/final/gldpc_slice.def
 pin_order.rst | a copy, checked against gldpc_slice.lef | doc/pin_order.rst
 endef
@@ -134,15 +280,15 @@ endef
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,gldpc_slice.gds gldpc_slice.upf pin_order.csv pin_order.rst \
   $(foreach level,gldpc_slice gldpc_core,$(level).lef $(level).v $(level).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
-  $(addprefix constraints/,$(HANDOFF_SDC) $(HANDOFF_SOURCED)))
+  $(HANDOFF_STANDALONE_SDC))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
 	mkdir -p $(HANDOFF_WORK)
 	$(file >$(HANDOFF_WORK)/manifest.txt,$(HANDOFF_ENTRIES))
 	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
 
-# every view, then the final database held to the UPF
-handoff: $(HANDOFF)/MANIFEST.txt check-upf
+# every view, then the final database held to the UPF and each standalone SDC timed against the sign-off
+handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat
 
 # Each check of the views must fail on a bad input. The inputs are the tool's own abstract, whose
 # supply pins miss three taps, a landing pad grown past its metal, two pins swapped, the tool's own
@@ -152,7 +298,7 @@ HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 SLICE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_slice/views
 SIGNOFF_SLICE_SPEF = $(SIGNOFF_OUT)/gldpc_slice/parasitics
 
-check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds
+check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds check-handoff-sdc-fault check-views-flat-fault
 	mkdir -p $(HANDOFF_FAULTS)
 	! python3 scripts/handoff_lef.py check $(SLICE_WORK_VIEWS)/gldpc_slice.lef --config signoff/gldpc_slice.toml \
 	  --layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_FAULTS)/lef_taps.txt
@@ -235,3 +381,36 @@ check-upf-fault: $(BUILD)/gldpc_slice/5_route.odb $(BUILD)/gldpc_slice/2_floorpl
 	$(call upf_facts,$(BUILD)/gldpc_slice/2_floorplan.odb,constraints/gldpc_slice.upf,$(HANDOFF_WORK)/upf/floorplan)
 	$(UPF_CHECK) --facts $(HANDOFF_WORK)/upf/floorplan/facts.tsv
 	@echo "PASS upf fault: each planted UPF fails for its own reason"
+
+# Layer density of the merged slice GDS by the kit's density deck, with each layer's figures over the
+# die and in the deck's 800 um windows. A measurement for the chip's fill, not a sign-off item. The
+# deck took about 12 minutes on 4 threads.
+DENSITY_OUT ?= $(HANDOFF_WORK)/density
+DENSITY_THREADS ?= 4
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_LYRDB = $(DENSITY_OUT)/deck/gldpc_slice_gldpc_slice_density.lyrdb
+
+# The deck exits 1 whenever a density rule is broken, as on any block without fill, so a run is
+# judged finished by its own closing line and a crash still fails in the report's step.
+$(DENSITY_LYRDB): $(HANDOFF)/gldpc_slice.gds
+	rm -rf $(DENSITY_OUT)/deck
+	mkdir -p $(DENSITY_OUT)
+	/usr/bin/time -f "density deck %e s" timeout 90m $(KLAYOUT_PYTHON) $(DENSITY_DECK) --path=$(abspath $<) \
+	  --topcell=gldpc_slice --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(DENSITY_OUT))/deck \
+	  > $(DENSITY_OUT)/deck.log 2>&1; tail -1 $(DENSITY_OUT)/deck.log
+	test -f $@ || { tail -5 $(DENSITY_OUT)/deck.log; exit 1; }
+
+.PHONY: density-slice
+density-slice: $(DENSITY_LYRDB) scripts/density.py
+	$(KLAYOUT_PYTHON) scripts/density.py --log $(DENSITY_OUT)/deck.log --lyrdb $(DENSITY_LYRDB) \
+	  --gds $(HANDOFF)/gldpc_slice.gds --top gldpc_slice --out $(DENSITY_OUT)/report.txt
+
+# a deck log that stops before the deck's closing line must fail the report
+.PHONY: density-slice-fault
+density-slice-fault: $(DENSITY_LYRDB) scripts/density.py
+	mkdir -p $(DENSITY_OUT)/fault
+	sed '/Completed running Density checks/,$$d' $(DENSITY_OUT)/deck.log > $(DENSITY_OUT)/fault/deck.log
+	! $(KLAYOUT_PYTHON) scripts/density.py --log $(DENSITY_OUT)/fault/deck.log --lyrdb $(DENSITY_LYRDB) \
+	  --out $(DENSITY_OUT)/fault/report.txt > $(DENSITY_OUT)/fault/check.txt
+	grep -F -m 1 "the deck did not finish" $(DENSITY_OUT)/fault/check.txt
+	@echo "PASS density fault: a deck log cut short fails the report"
