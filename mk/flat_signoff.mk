@@ -110,3 +110,12 @@ check-flat-db-fault: $(BUILD)/gldpc_slice/final/gldpc_slice.def $(BUILD)/gldpc_c
 	cat $(FLAT_DB_FAULT)/blockage.log
 	grep -q "'BLOCKAGES 1 ;' before SPECIALNETS is not handled" $(FLAT_DB_FAULT)/blockage.log
 	@echo "PASS flat db fault: the assembly stops on a flipped partition and on a section that it does not read"
+
+# the flat runs' figures beside the levels' runs and the project's flat timing
+SIGNOFF_RUNS ?= build/signoff
+.PHONY: compare-flat
+compare-flat:
+	python3 scripts/compare_runs.py --flat $(SIGNOFF_RUNS)/gldpc_slice_flat-workload/report.json \
+	  --streaming $(SIGNOFF_RUNS)/gldpc_slice_flat-streaming/report.json --core $(SIGNOFF_RUNS)/gldpc_core/report.json \
+	  --slice $(SIGNOFF_RUNS)/gldpc_slice/report.json --flat-timing $(FLAT_OUT)/summary.txt > build/flat_compare.rst
+	grep -c "^   \* - " build/flat_compare.rst

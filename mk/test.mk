@@ -21,6 +21,9 @@ test-units:
 test-bench:
 	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml --only lock,design --out $(CI_OUT)/flat_function
+	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat.json --macro gldpc_core
+	! python3 scripts/check_design_files.py design.json design.json --macro gldpc_core
 
 # the flow through global placement of the partition, its checks and its equivalence
 test-flow: place-core check-core check-placed-core check-cases equiv-core equiv-core-fault
@@ -43,12 +46,16 @@ FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
 signoff: final-core views-core final-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
+	$(MAKE) flat-db check-flat-db-fault
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only power,ir -j $(THREADS)
+	$(MAKE) check-flat-xor check-flat-xor-fault
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault
 	$(MAKE) check-upf check-upf-fault
-	$(MAKE) check-mutant-proofs
+	$(MAKE) check-mutant-proofs check-mutant-tests
 	$(MAKE) check-final-core check-final-slice
-	$(MAKE) check-flat
+	$(MAKE) check-flat compare-flat
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)

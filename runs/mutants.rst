@@ -361,11 +361,21 @@ state. A copy of the bench built with ``--x-initial unique`` showed this:
      - an assertion of the loader fails
 
 The sign-off mutant runs start from ones, where the simulator sees a
-falling edge at time zero, so no bench run catches the mutant there, and
-no proof that compares the two copies can hold for the edge-based model.
-The mutant is left as a survivor. Either a bench that starts the partition
-from a random state without a reset edge, or a proof of the partition's
-idle state after its reset, would settle it.
+falling edge at time zero, so no bench run catches the mutant there. None of
+the behaviour that the specification gives differs either. The power-up
+timing at the ports, the status and counters read over AXI, the strip's use
+of decoder_in_reset and a rail loss in RESET or WAKE act the same in both
+copies, because the partition is isolated, its input is closed and
+dec_ready and bist_start are low until ON.
+
+With the reset acting on its level, the copies differ inside the partition
+only in the banks' read registers, which load the macro's held output in
+RESET in the mutant and in WAKE in the design, and in what follows them. A
+bounded comparison of two copies of the whole slice from the first RESET
+cycle to ON was tried in Yosys and gave no valid result: its one
+counterexample starts in ON, so the start constraint on the sequencer did
+not hold, and each run took about ten minutes. It is not part of the
+repository. There is no proof, and the mutant is left as a survivor.
 
 Results
 -------

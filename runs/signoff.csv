@@ -7,7 +7,7 @@ gldpc_core,excepted_endpoints,0
 gldpc_core,exceptions,2
 gldpc_core,hold_slack_ns,0.072732
 gldpc_core,period_ns,7.518
-gldpc_core,power_mw,175.073
+gldpc_core,power_mw,182.849
 gldpc_core,setup_slack_ns,1.00972
 gldpc_core,synth_cells,49055
 gldpc_core,timed_endpoints,56772
@@ -26,3 +26,20 @@ gldpc_slice,setup_slack_ns,1.12763
 gldpc_slice,synth_cells,4019
 gldpc_slice,timed_endpoints,10546
 gldpc_slice,wire_length_um,408470
+gldpc_slice_flat-streaming,power_mw,139.561
+gldpc_slice_flat-workload,bench_frame_cycles,1183
+gldpc_slice_flat-workload,bench_window_end_ns,55163
+gldpc_slice_flat-workload,bench_window_start_ns,10694
+gldpc_slice_flat-workload,cell_area_um2,1.29208e+06
+gldpc_slice_flat-workload,core_area_um2,4.83247e+06
+gldpc_slice_flat-workload,die_area_um2,4.90095e+06
+gldpc_slice_flat-workload,excepted_endpoints,7338
+gldpc_slice_flat-workload,exceptions,12
+gldpc_slice_flat-workload,hold_slack_ns,0.056012
+gldpc_slice_flat-workload,max_delays_ns,47.518
+gldpc_slice_flat-workload,period_ns,7.518
+gldpc_slice_flat-workload,power_mw,190.971
+gldpc_slice_flat-workload,setup_slack_ns,1.00974
+gldpc_slice_flat-workload,synth_cells,53074
+gldpc_slice_flat-workload,timed_endpoints,66947
+gldpc_slice_flat-workload,wire_length_um,5.58549e+06
