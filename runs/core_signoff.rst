@@ -273,3 +273,14 @@ release of over 10,000 cells, as the whole runs leave them out with
 would not count. Every figure equals
 closure-2's (setup +1.010 ns, hold +0.073 ns, 175.07 mW, drop 1.006% and
 0.985%, mutants 28 of 30 and 20 of 20). Nothing was open.
+
+Power window
+============
+
+Since release 1.0 the partition's power is taken between the bench's FIGURE
+lines window_start_ns and window_end_ns of the workload run (10,694 to
+55,163 ns), so reset, the first load and the drain are left out. Run
+core-window-1 (``--only power,ir --record`` on the layout of release-1)
+reads 182.85 mW, 4.4% above the 175.07 mW of the whole run, and a drop of
+1.040% on VDD_DEC and 1.021% on VSS (1.006% and 0.985% before), within the
+limit of 1.2%.

@@ -1,0 +1,156 @@
+============================
+Flat sign-off of gldpc_slice
+============================
+
+The hierarchical run of gldpc_slice ends SIGNOFF OPEN on one tool item: its
+drop check puts the partition's 175.07 mW at one node of u_core and feeds it
+over the partition's TopMetal1 pin straps alone, without the partition's
+Metal5 mesh, and reads 2.94% on VDD_DEC. The released layout is therefore
+also signed off flat, as gldpc_slice_flat, from a database that
+``make flat-db`` assembles from the two final layouts. No cell, wire or
+shape is new: ``make check-flat-xor`` finds the flat GDS and the merged
+hand-off GDS equal on all 29 layers.
+
+The configuration runs at the decoder's peak (the bench run ``workload``:
+eight iterations at the correction threshold, early stop off) by default,
+and at the strip's peak with ``-D workload=streaming`` (the run
+``streaming``: noise-free frames at the full input rate). An
+eight-iteration frame takes 1,183 cycles for 256 input beats, so the two
+peaks can't occur in one run. Each run's power is taken between the bench's
+FIGURE lines window_start_ns and window_end_ns, the first output beats of
+the first and the last frame, so reset, the first load and the drain of the
+last frame are left out.
+
+Runs
+====
+
+flat-1 is ``signoff run signoff/gldpc_slice_flat.toml -j 6 --record`` on the
+layout of release-1, under ``scripts/memsample.py`` (one sample a minute).
+It ended ``SIGNOFF PASS gldpc_slice_flat-workload: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` in 19 min 6 s. The process tree held
+at most 16.9 GB, and the largest single process 8.4 GB. flat-streaming-1 is
+``-D workload=streaming --only power,ir --record``: power 4 of 4 and ir 3 of
+3 pass.
+
+Before these runs, ``--only`` runs found two faults, both fixed at their
+cause:
+
+- parasitics failed on 187 nets with partial parasitics, the nets joined at
+  partition pins. Each level's router ends its wire somewhere inside the
+  partition pin, and the pin's own shape, kept as metal of the net, joins
+  nothing in the wire graph. The assembly now adds a wire of the layer's
+  default width between the two nearest wire points inside each pin shape
+  and stops if such a wire would leave the shape. The XOR is unchanged.
+- crossings failed on gldpc_slice's static entry for u_core.dec_status,
+  which named nothing. Flat, status bits 15 to 5 are constants and bits 4 to
+  0 come from core_clk registers, so no crossing remains, and the flat
+  configuration leaves the entry out with that reason.
+
+In func_off the decoder clock gate is held closed by case analysis. The
+constrained, clocks and slack items of that mode were run first with
+``--only`` and passed (constrained 26 of 26, no unclocked register or
+unconstrained endpoint reported), so no item needed a reason of its own.
+
+Comparison
+==========
+
+``make compare-flat`` (``scripts/compare_runs.py``) sets the flat runs'
+figures beside the levels' runs and the project's flat timing
+(``make check-flat``). Figures below are from flat-1, flat-streaming-1,
+gldpc_core's run over the same window and gldpc_slice's whole run of
+release-1.
+
+.. list-table:: Worst slack in ns
+   :header-rows: 1
+
+   * - Mode and corner
+     - Flat run, setup / hold
+     - Project's flat timing
+     - gldpc_slice run
+   * - func_on slow
+     - 1.010 / 0.220
+     - 0.893 / 0.207
+     - 1.071 / 0.267
+   * - func_on fast
+     - 2.779 / 0.056
+     - 2.706 / 0.028
+     - 2.779 / 0.056
+   * - func_off slow
+     - 1.141 / 0.267
+     - 1.015 / 0.207
+     - 1.141 / 0.267
+   * - shift slow
+     - 25.033 / 0.220
+     - 24.931 / 0.207
+     - 25.033 / 0.267
+
+No slack differs from the project's flat timing by more than 2% of the
+period. The largest difference, 117 ps of setup at func_on slow (1.6% of
+7.518 ns), comes from the libraries: the project's flat timing reads the
+kit's Liberty under ``$PDK_ROOT``, while the sign-off reads the flow
+platform's copies, whose tables differ. The flat run's worst setup path lies
+inside the partition (the partition's own run gives 1.010 ns), which the
+hierarchical slice run times only through the partition's views.
+
+.. list-table:: Power and drop
+   :header-rows: 1
+
+   * - Figure
+     - Flat, decoder peak
+     - Flat, streaming
+     - gldpc_core
+     - gldpc_slice
+   * - Power (mW)
+     - 190.97
+     - 139.56
+     - 182.85
+     - 184.05
+   * - Drop VDD_DEC (%)
+     - 1.040
+     - 0.819
+     - 1.040
+     - 2.940 (tool item)
+   * - Drop VSS (%)
+     - 0.812
+     - 0.625
+     - 1.021
+     - 0.318
+   * - Drop VDD_AON (%)
+     - 0.256
+     - 0.267
+     -
+     - 0.263
+
+Differences over 2%:
+
+- Power, flat at the decoder's peak against gldpc_core (+4.4%): the flat
+  run adds the strip, 8.12 mW at that workload. The slice's run (184.05 mW)
+  counts the partition at its own run's power over the whole workload run
+  (175.07 mW) and the strip at the streaming run (8.98 mW).
+- VDD_DEC is the same 1.040% as in the partition's run: the rail is the
+  partition's own grid, fed at the same four taps. The slice's 2.94% is the
+  tool item above.
+- VSS, flat against gldpc_core (-20%): the flat run feeds VSS at the slice's
+  six taps, three of them on the strip's straps, where the partition's run
+  has only its own three.
+- VSS, flat against gldpc_slice (+155%): the slice's run lumps the
+  partition's return current at u_core, so its VSS figure is the strip's own.
+  Flat, the worst VSS node lies inside the partition (u_core.clkbuf_8_139__f_clk).
+- VDD_AON at the decoder's peak against the slice's streaming run (-2.7%):
+  the strip's own activity is lower while the decoder is busy. At the
+  streaming peak, flat reads 0.267% (+1.5%).
+- Streaming against the decoder's peak: one iteration a frame, so the
+  partition draws 139.56 mW and both partition rails drop less.
+
+Cells add up exactly: synthesis 53,074 = 49,055 + 4,019, logic cells
+49,800 = 45,991 + 3,809, placed cells 66,641 = 61,306 + 5,335, against the
+limit of 62,000 (93,000 allowed at synthesis).
+
+Not checked
+===========
+
+The flat run's drc leaves the kit's extra rules out (decks.extra_rules is
+false, as at both levels) and checks no density; density is measured by
+``make density-slice`` (*GLDPC slice: integration notes*). The streaming run
+judges power and ir only; every other item of the configuration is the same
+in both runs. The two SRAM macros are the kit's black boxes.
