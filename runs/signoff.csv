@@ -1,5 +1,7 @@
 name,figure,value
 gldpc_core,bench_frame_cycles,1183
+gldpc_core,bench_window_end_ns,55163
+gldpc_core,bench_window_start_ns,10694
 gldpc_core,cell_area_um2,1.18222e+06
 gldpc_core,core_area_um2,4.56668e+06
 gldpc_core,die_area_um2,4.66808e+06
@@ -13,6 +15,8 @@ gldpc_core,synth_cells,49055
 gldpc_core,timed_endpoints,56772
 gldpc_core,wire_length_um,5.17824e+06
 gldpc_slice,bench_frame_cycles,1183
+gldpc_slice,bench_window_end_ns,16934
+gldpc_slice,bench_window_start_ns,3462
 gldpc_slice,cell_area_um2,109350
 gldpc_slice,core_area_um2,190534
 gldpc_slice,die_area_um2,4.90095e+06
