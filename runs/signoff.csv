@@ -25,7 +25,7 @@ gldpc_slice,exceptions,12
 gldpc_slice,hold_slack_ns,0.043383
 gldpc_slice,max_delays_ns,47.518
 gldpc_slice,period_ns,7.518
-gldpc_slice,power_mw,183.97
+gldpc_slice,power_mw,191.827
 gldpc_slice,setup_slack_ns,1.12763
 gldpc_slice,synth_cells,4019
 gldpc_slice,timed_endpoints,10546
