@@ -3,9 +3,10 @@ Flat sign-off of gldpc_slice
 ============================
 
 The hierarchical run of gldpc_slice ends SIGNOFF OPEN on one tool item: its
-drop check puts the partition's 175.07 mW at one node of u_core and feeds it
-over the partition's TopMetal1 pin straps alone, without the partition's
-Metal5 mesh, and reads 2.94% on VDD_DEC. The released layout is therefore
+drop check puts the partition's whole power at one node of u_core and feeds
+it over the partition's TopMetal1 pin straps alone, without the partition's
+Metal5 mesh, and reads 3.07% on VDD_DEC (2.94% before the partition's power
+was taken over the bench's window). The released layout is therefore
 also signed off flat, as gldpc_slice_flat, from a database that
 ``make flat-db`` assembles from the two final layouts. No cell, wire or
 shape is new: ``make check-flat-xor`` finds the flat GDS and the merged
@@ -56,9 +57,9 @@ Comparison
 
 ``make compare-flat`` (``scripts/compare_runs.py``) sets the flat runs'
 figures beside the levels' runs and the project's flat timing
-(``make check-flat``). Figures below are from flat-1, flat-streaming-1,
-gldpc_core's run over the same window and gldpc_slice's whole run of
-release-1.
+(``make check-flat``). Figures below are from release-2, whose flat runs repeat
+flat-1 and flat-streaming-1 figure for figure, with gldpc_core's and
+gldpc_slice's whole runs of the same build.
 
 .. list-table:: Worst slack in ns
    :header-rows: 1
@@ -104,17 +105,17 @@ hierarchical slice run times only through the partition's views.
      - 190.97
      - 139.56
      - 182.85
-     - 184.05
+     - 191.83
    * - Drop VDD_DEC (%)
      - 1.040
      - 0.819
      - 1.040
-     - 2.940 (tool item)
+     - 3.071 (tool item)
    * - Drop VSS (%)
      - 0.812
      - 0.625
      - 1.021
-     - 0.318
+     - 0.329
    * - Drop VDD_AON (%)
      - 0.256
      - 0.267
@@ -124,16 +125,16 @@ hierarchical slice run times only through the partition's views.
 Differences over 2%:
 
 - Power, flat at the decoder's peak against gldpc_core (+4.4%): the flat
-  run adds the strip, 8.12 mW at that workload. The slice's run (184.05 mW)
-  counts the partition at its own run's power over the whole workload run
-  (175.07 mW) and the strip at the streaming run (8.98 mW).
+  run adds the strip, 8.12 mW at that workload. The slice's run (191.83 mW)
+  counts the partition at its own run's power (182.85 mW) and the strip at
+  the streaming run.
 - VDD_DEC is the same 1.040% as in the partition's run: the rail is the
-  partition's own grid, fed at the same four taps. The slice's 2.94% is the
+  partition's own grid, fed at the same four taps. The slice's 3.07% is the
   tool item above.
 - VSS, flat against gldpc_core (-20%): the flat run feeds VSS at the slice's
   six taps, three of them on the strip's straps, where the partition's run
   has only its own three.
-- VSS, flat against gldpc_slice (+155%): the slice's run lumps the
+- VSS, flat against gldpc_slice (+147%): the slice's run lumps the
   partition's return current at u_core, so its VSS figure is the strip's own.
   Flat, the worst VSS node lies inside the partition (u_core.clkbuf_8_139__f_clk).
 - VDD_AON at the decoder's peak against the slice's streaming run (-2.7%):

@@ -1,6 +1,91 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of the slice is commit aa642b1. Run release-2 is ``make
+signoff`` from a clean checkout of that commit on an empty build folder at 8
+threads (71 min 36 s, exit 0), then ``make handoff`` and ``make
+check-handoff-faults`` (6 min 17 s, exit 0) and ``make density-slice`` in
+the same build. The layout equals release-1's: every final DEF is byte for
+byte the same.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS gldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF OPEN gldpc_slice (not signed off): 30 passed; open: ir; not applicable: frozen, rebuilt, faults
+          fail drop/VDD_DEC: 3.0707 % (at most 0.4), 36.8 mV at u_core (1421.67, 916.65) [open: tool: ...]
+  SIGNOFF PASS gldpc_slice_flat-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PARTIAL gldpc_slice_flat-streaming (not signed off): 2 passed (power, ir)
+
+Every own check of ``make signoff`` and of the hand-off passed with its fault
+case: the flat assembly, the XOR (29 layers equal), the strip's drop and LVS,
+the UPF, the mutant proofs and tests, every shape inside its die, the
+project's flat timing (9 of 9), scan, memory BIST, the four-state reset
+check, the clamp simulation, the floorplan checks, the standalone SDC (15 of
+15 equal to the sign-off) and the views against flat timing (34 port checks
+within 10 ps). The flat runs' figures equal flat-1's and flat-streaming-1's,
+and ``make compare-flat`` gives the tables of *Flat sign-off of
+gldpc_slice*. The slice's power and drop rose with the partition's windowed
+power (191.83 mW, VSS 0.329%, VDD_DEC 3.07% against 184.05 mW, 0.318% and
+2.94% in release-1). Each figure of the README's targets table and status
+was compared with these reports.
+
+Hand-off manifest
+-----------------
+
+``build/handoff/MANIFEST.txt`` of release-2 (SHA-1 4f8db0e4c2a6), file,
+bytes and SHA-1. Each SDC now stands alone, one file a mode and corner, and
+the Liberty views are written from the sign-off parasitics.
+
+::
+
+  constraints/gldpc_core.func_on.fast.sdc         2433  f54dff6f8983b74140584c9baab1d08338319d70
+  constraints/gldpc_core.func_on.slow.sdc         2297  4964ff666a0f54dfcd60975236e1c0b7e97215e9
+  constraints/gldpc_core.func_on.typ.sdc          2320  fa0224f2d4f338721978ba38cf490c16c6a5da86
+  constraints/gldpc_core.shift.fast.sdc           1466  d91d238bb807af029eb173ce2f8ee05e31bc1089
+  constraints/gldpc_core.shift.slow.sdc           1398  54596198cec20f1a3ce2e64066692aeabd8814ed
+  constraints/gldpc_core.shift.typ.sdc            1409  f1572c8476103fac08f9c722cc894aa733993c9a
+  constraints/gldpc_slice.func_off.fast.sdc       5294  a855890e89318591f0f12feeed24661ce9c1a729
+  constraints/gldpc_slice.func_off.slow.sdc       5270  1b89caf2136ebc123c23ab9ff85b652a9edd4ee3
+  constraints/gldpc_slice.func_off.typ.sdc        5293  8f4c062dd9214d016c1eaeaa18253e1387571145
+  constraints/gldpc_slice.func_on.fast.sdc        5008  c14bc591de52a986ccf6aa8b7ae76ae2c5bd3194
+  constraints/gldpc_slice.func_on.slow.sdc        4984  7018cb54f42d4f367deca31bf3bc70fad3706948
+  constraints/gldpc_slice.func_on.typ.sdc         5007  9b862006096dd5b147a829fd5cd2a6ac32e26909
+  constraints/gldpc_slice.shift.fast.sdc          3129  b0f7c94ffa4a7618e8f3849fc97d3fd954f32feb
+  constraints/gldpc_slice.shift.slow.sdc          3117  591839138bf7bfaf5bfa295697a60eb44affaf15
+  constraints/gldpc_slice.shift.typ.sdc           3128  697dd59fb1c35dbe56974bb15184428ebcaf4d88
+  gldpc_core.lef                                 95455  6b30a6f940eab85a42f09615830f4778f05db411
+  gldpc_core.pg.v                             24526358  f1e3cb7f1e3c6f71137c6288aab77f22710ad454
+  gldpc_core.v                                17590616  bc4368d6bbd186d7600057d92569c3fa423727fc
+  gldpc_core_fast.lib                           586541  b899ff2d3a7a5f53eb2eea7bc2d1951e75b12cbe
+  gldpc_core_fast.spef                        76676250  f807b0ab03dadd7c1826134978ecfbb5a44bdc40
+  gldpc_core_slow.lib                           588850  1bf7743ecc3b06c0e333899d64dbfebfede59d53
+  gldpc_core_slow.spef                        76676250  59488929a60734636a6b640a2c06d848a72677b2
+  gldpc_core_typ.lib                            587303  1223a08a9d02f0a539485c89b927b12b1743f5f7
+  gldpc_core_typ.spef                         76676247  5ed522255a3912dd666470c29efde180ffda1fbf
+  gldpc_slice.gds                             96856948  b2e1ff73b772f6315f2af3f133c3e736022588f9
+  gldpc_slice.lef                               133100  62bd95ccc40feed539b1bd3e1ad9099fb03fa1f2
+  gldpc_slice.pg.v                             1490178  96c26b6b6be65b196ecfbe71798008c78e8cc51c
+  gldpc_slice.upf                                 2020  3ba6fe926da4475e82f7ff957be9884d64984e11
+  gldpc_slice.v                                1072659  c08f29fc73ff3750a57041fe4b04af1d72504ecb
+  gldpc_slice_fast.lib                          806363  317ef4fb2e91fcbe72331254d329c681eb3f04af
+  gldpc_slice_fast.spef                        5431289  ca64b8d01d9a7dee7c0cae9c8526a578ca36e234
+  gldpc_slice_slow.lib                          779598  3c906fd2c07dfd2510f3b783d22b9f1b210b17d0
+  gldpc_slice_slow.spef                        5431289  7719c4c8aa121b1fd34e0965f578fb664145b46f
+  gldpc_slice_typ.lib                           809418  3d1b4683277aca28a506db4063d3abefa1f34391
+  gldpc_slice_typ.spef                         5431286  d125292af7b8f2d54bc8caf9a66d681efe19e5a3
+  pin_order.csv                                  14474  d84d8b02c6623ad10702564b3bdbfd93f7647b8c
+  pin_order.rst                                   2296  a8d3ee9e074cf8f6b9d75fb201e8933a651a4475
+
 Release 1.0
 ===========
+
 
 Release 1.0 of the slice is commit 114dfe8. Run release-1 is ``make signoff``
 from a clean checkout of that commit on an empty build folder at 8 threads
@@ -8,7 +93,7 @@ from a clean checkout of that commit on an empty build folder at 8 threads
 in the same build (both exit 0).
 
 Verdicts
-========
+--------
 
 ::
 
@@ -54,7 +139,7 @@ own checks' output of release-1:
      - 1,183
 
 Hand-off manifest
-=================
+-----------------
 
 ``build/handoff/MANIFEST.txt`` of release-1 (SHA-1 ef01536662c7), file,
 bytes and SHA-1. The netlists, LEF and Liberty files are byte for byte those

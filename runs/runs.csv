@@ -50,3 +50,4 @@ release-1,2026-12-23,gldpc_slice,signoff,1.071,0.000,0.056,,0,109850,"make signo
 core-window-1,2026-12-23,gldpc_core,signoff,,,,,,,"signoff --only power,ir --record on release-1's layout with the bench's power window (first to last frame's first output beat): 182.85 mW (was 175.07 over the whole run), drop VDD_DEC 1.040%, VSS 1.021% (were 1.006%, 0.985%)"
 flat-1,2026-12-23,gldpc_slice_flat,signoff,1.010,0.000,0.056,,0,1292080,"signoff run signoff/gldpc_slice_flat.toml -j 6 --record on release-1's layout assembled flat (commit 0123c8b's flow): SIGNOFF PASS, 29 passed, 19 min 6 s, at most 16.9 GB; 190.97 mW at the decoder's peak; drop VDD_DEC 1.040%, VSS 0.812%, VDD_AON 0.256%; mutants 29 of 30, 19 of 20"
 flat-streaming-1,2026-12-23,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming --only power,ir --record: power 4 of 4 and ir 3 of 3 pass; 139.56 mW; drop VDD_DEC 0.819%, VSS 0.625%, VDD_AON 0.267%"
+release-2,2026-12-23,gldpc_slice_flat,signoff,1.010,0.000,0.056,,0,1292080,"make signoff from a clean checkout of aa642b1 (release 1.1), 71 min 36 s at 8 threads, exit 0: gldpc_core SIGNOFF PASS 30 passed; gldpc_slice SIGNOFF OPEN, only ir drop/VDD_DEC 3.07% (tool item); gldpc_slice_flat-workload SIGNOFF PASS 30 passed; streaming power and ir pass; every own check and fault case passes; then make handoff and check-handoff-faults, exit 0; final DEFs equal release-1's"
