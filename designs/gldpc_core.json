@@ -13,7 +13,8 @@
     "rtl/gldpc_memories.sv",
     "rtl/gldpc_llr_ram.sv",
     "rtl/gldpc_msg_ram.sv",
-    "rtl/gldpc_bist.sv"
+    "rtl/gldpc_bist.sv",
+    "rtl/gldpc_clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,7 +35,6 @@
     "files": [
       "rtl/gldpc_sync.sv",
       "rtl/gldpc_reset_sync.sv",
-      "rtl/gldpc_clock_gate.sv",
       "rtl/gldpc_clamp.sv",
       "rtl/gldpc_aon_counters.sv",
       "rtl/gldpc_axi_regs.sv",

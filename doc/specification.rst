@@ -358,6 +358,14 @@ when N is odd, the tile pass of iteration N is not run. Full order for N = 8:
 
     prelude, R1, T1, T2, R2, R3, T3, T4, R4, R5, T5, T6, R6, R7, T7, T8, R8
 
+When N is even, the tile pass of iteration N (T8 above) would write C(N),
+which nothing reads. Its 64 slots keep their place in the frame, one cycle
+each, but none is issued, so no bank is read or written and no processor
+works in them. The writes of the tile pass before it still land in the
+slots' first cycles. With early stop, only a pass of the configured last
+iteration is left out in this way, so the frame timing is the same as with
+the pass run.
+
 Each read comes at least 56 cycles after the write that it depends on (a
 row pass reading the C half that the tile pass before it wrote), and at least
 58 cycles in a tile pass, so no pass waits for the one before it to drain.
@@ -792,6 +800,154 @@ A decoder reset during a run stops it and clears busy, done and the flags.
 The macros' contents are undefined after such a reset, and the wrappers'
 checks on BIST_EN are not armed while the reset is asserted.
 
+Clock gating
+============
+
+Every register group of the partition that captures only with valid data
+has a clock gate of its own (``gldpc_clock_gate``). A gate opens in the cycle
+before the edge at which its group must capture, on the valid bit of the
+stage that feeds the group, never on the issue schedule, because data
+outlive their pass by the 12 to 14 cycles of the message loop. The valid
+bits, the state registers and the pulse registers that clear every cycle
+(synd_valid, wr_en, llr_wr_en, sts_discard, buf_release, march_clear and
+the wrappers' bist_clear) are clocked freely, 288 registers in all. The
+partition has no scan_mode port, so the gates' test pin takes scan_en:
+every chain shifts through its gates, and capture uses the conditions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Gates
+     - Registers
+     - Open in the cycle when
+   * - scheduler
+     - slot descriptor, port A and LLR read addresses
+     - 1
+     - 91
+     - a slot is issued
+   * - scheduler
+     - port B read addresses
+     - 1
+     - 64
+     - an output slot is issued
+   * - datapath
+     - sampled and fetched descriptors
+     - 2
+     - 46
+     - iss_valid, sampled_valid
+   * - datapath
+     - read rotation (descriptor, offsets, words)
+     - 1
+     - 300
+     - fetched_valid of a prelude, row or tile slot
+   * - datapath
+     - LLR of the read rotation
+     - 1
+     - 256
+     - fetched_valid of a prelude or row slot
+   * - datapath
+     - output-pass decisions
+     - 1
+     - 70
+     - fetched_valid of an output slot
+   * - datapath
+     - lane messages
+     - 1
+     - 256
+     - rotated_valid
+   * - datapath
+     - delay line stage n, descriptor
+     - 8
+     - 160
+     - the slot entering stage n is valid
+   * - datapath
+     - delay line stage n, LLR
+     - 8
+     - 2,048
+     - as above, for a prelude or row slot, and past stage L_SPC for a Hamming row
+   * - datapath
+     - delay line stage n, column message
+     - 8
+     - 2,048
+     - as above, for a row slot, and past stage L_SPC for a Hamming row
+   * - datapath
+     - tile offsets at the due tap
+     - 1
+     - 24
+     - delay_valid[L_SPC - 1] of a tile slot
+   * - datapath
+     - LLR add and inverse permutation; decisions
+     - 2
+     - 340
+     - the write of this slot is reserved three cycles ahead; decisions only for a row slot
+   * - datapath
+     - return to bank order; write registers
+     - 2
+     - 640
+     - the write is reserved two and one cycles ahead
+   * - SPC processor (each)
+     - stages 1 to 5
+     - 6
+     - 242
+     - the stage before holds a valid check; the whole checks of stage 4 stay closed for half 1 of a tile group
+   * - Hamming processor (each)
+     - stages 1 to 7
+     - 7
+     - 856
+     - the stage before holds a valid check
+   * - syndrome
+     - word offsets; checked row; tile-check accumulator
+     - 3
+     - 400
+     - a row slot is due a cycle ahead; its decisions arrive; checked_valid
+   * - output unit
+     - FIFO entry (each)
+     - 8
+     - 520
+     - a row is written into that entry
+   * - output unit
+     - pointers and count
+     - 1
+     - 10
+     - a row arrives or the FIFO holds one
+   * - loader
+     - skid entry (each); bank write registers
+     - 3
+     - 200
+     - a beat is accepted into that entry; a beat is written to a bank
+   * - bank wrappers (each)
+     - BIST registers and expected values
+     - 16
+     - 320
+     - bist_busy
+   * - bank wrappers (each)
+     - read registers, per port
+     - 24
+     - 1,024
+     - bist_busy, or a read of that port at the edge before
+   * - BIST controller
+     - state, sequence and broadcast
+     - 1
+     - 36
+     - bist_start or bist_busy
+
+The write reservation register therefore also opens the write side, and an
+assertion checks that every reserved write comes and no other. BIST_EN is
+itself a wrapper register that rises two cycles after bist_start, so the
+BIST groups open on bist_busy, which rises with the flag clear and falls
+after the last expected value has been compared.
+
+The Hamming processors' inputs are held at zero in every cycle without a
+Hamming slot, so their first stage stays still during prelude, SPC and
+tile work.
+
+Each gate's enable is compared with its condition in this table by an
+assertion in every simulation of the RTL, in both directions: a gate that
+stays closed in a cycle in which its group must capture fails, and so does
+a gate that opens in any other cycle.
+
 Clocks, resets and modes
 ========================
 
@@ -1081,8 +1237,8 @@ Units
      - top
      - isolation gates with their clamp values
    * - gldpc_clock_gate
-     - top
-     - wrapper of the kit's clock gate sg13g2_slgcp_1 (test pin = scan_mode)
+     - both
+     - wrapper of the kit's clock gate sg13g2_slgcp_1; the test pin takes scan_mode at the top and scan_en in the partition
    * - gldpc_sync
      - both
      - two-flop synchronizer wrapper

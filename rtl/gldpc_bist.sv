@@ -1,6 +1,7 @@
 module gldpc_bist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       bist_start,
   output logic       bist_busy,
@@ -68,17 +69,32 @@ module gldpc_bist (
   assign first_step = (element == 3'd0) ? 2'd2 : 2'd0;
   assign next_first_step = (next_element == 3'd0) ? 2'd2 : 2'd0;
 
-  // control
+  // the controller runs only from a start to the end of busy
+  logic run_open;
+  logic run_clk;
+
+  assign run_open = bist_start || bist_busy;
+
+  gldpc_clock_gate u_run_gate (.clk(clk), .enable(run_open), .test_enable(scan_en), .gated_clk(run_clk));
+
+  // flag clear, a pulse at the start
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      march_clear <= 1'b0;
+    end else begin
+      march_clear <= (state == IDLE) && bist_start;
+    end
+  end
+
+  // control
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       guard <= '0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       march_enable <= 1'b0;
-      march_clear <= 1'b0;
     end else begin
-      march_clear <= 1'b0;
       case (state)
         IDLE: begin
           if (bist_start) begin
@@ -86,7 +102,6 @@ module gldpc_bist (
             guard <= '0;
             bist_busy <= 1'b1;
             bist_done <= 1'b0;
-            march_clear <= 1'b1;
           end
         end
         ENTER: begin
@@ -123,7 +138,7 @@ module gldpc_bist (
   end
 
   // sequence counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       port <= 1'b0;
       background <= 1'b0;
@@ -155,7 +170,7 @@ module gldpc_bist (
   end
 
   // broadcast operation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       march_port <= 1'b0;
       march_read <= 1'b0;
@@ -172,5 +187,9 @@ module gldpc_bist (
       march_invert <= op_invert;
     end
   end
+
+`ifndef SYNTHESIS
+  a_gate_run: assert property (@(posedge clk) disable iff (!rst_n) u_run_gate.enable == (bist_start || bist_busy));
+`endif
 
 endmodule

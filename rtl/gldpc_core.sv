@@ -26,9 +26,10 @@ module gldpc_core (
   output logic        bist_done,
   output logic [15:0] bist_fail,
 
-  // chains are stitched after placement, so the scan inputs have no load here
-  /* verilator lint_off UNUSEDSIGNAL */
+  // chains are stitched after placement, so the scan inputs have no load here; scan_en also
+  // opens every clock gate
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -69,6 +70,7 @@ module gldpc_core (
   logic [7:0]        llr_wr_en;
   logic [5:0]        llr_wr_addr;
   logic [63:0]       llr_wr_data;
+  logic [3:1]        write_reserved;
 
   // datapath results
   logic              out_valid;
@@ -86,6 +88,7 @@ module gldpc_core (
   gldpc_loader u_loader (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .llr_data    (llr_data),
     .llr_valid   (llr_valid),
     .llr_last    (llr_last),
@@ -103,6 +106,7 @@ module gldpc_core (
   gldpc_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_max_iter     (cfg_max_iter),
     .cfg_early_stop   (cfg_early_stop),
     .buf_full         (buf_full),
@@ -124,6 +128,7 @@ module gldpc_core (
     .msg_rd_b_addr    (msg_rd_b_addr),
     .llr_rd_en        (llr_rd_en),
     .llr_rd_addr      (llr_rd_addr),
+    .write_reserved   (write_reserved),
     .synd_valid       (synd_valid),
     .synd_ok          (synd_ok),
     .synd_iter        (synd_iter),
@@ -140,6 +145,7 @@ module gldpc_core (
   gldpc_datapath u_datapath (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .iss_valid  (iss_valid),
     .iss_kind   (iss_kind),
     .iss_row    (iss_row),
@@ -150,6 +156,7 @@ module gldpc_core (
     .iss_first  (iss_first),
     .iss_last   (iss_last),
     .iss_fbuf   (iss_fbuf),
+    .write_reserved (write_reserved),
     .msg_rd_a   (msg_rd_a_data),
     .msg_rd_b   (msg_rd_b_data),
     .llr_rd     (llr_rd_data),
@@ -167,6 +174,7 @@ module gldpc_core (
   gldpc_output u_output (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .out_valid        (out_valid),
     .out_row          (out_row),
     .out_bits         (out_bits),
@@ -185,6 +193,7 @@ module gldpc_core (
   gldpc_memories u_memories (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .msg_rd_a_en   (msg_rd_a_en),
     .msg_rd_a_addr (msg_rd_a_addr),
     .msg_rd_b_en   (msg_rd_b_en),

@@ -3,6 +3,7 @@ module gldpc_datapath
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // slot descriptor
   input  logic             iss_valid,
@@ -15,6 +16,9 @@ module gldpc_datapath
   input  logic             iss_first,
   input  logic             iss_last,
   input  logic             iss_fbuf,
+
+  // write cycles reserved by the scheduler, bit n: bank write n cycles ahead
+  input  logic [3:1]       write_reserved,
 
   // read data
   input  logic [7:0][31:0] msg_rd_a,
@@ -106,7 +110,11 @@ module gldpc_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sampled_clk;
+
+  gldpc_clock_gate u_sampled_gate (.clk(clk), .enable(iss_valid), .test_enable(scan_en), .gated_clk(sampled_clk));
+
+  always_ff @(posedge sampled_clk) begin
     sampled_slot.kind <= iss_kind;
     sampled_slot.row <= iss_row;
     sampled_slot.m <= iss_m;
@@ -133,7 +141,11 @@ module gldpc_datapath
   end
 
   // word k of the slot sits in bank (shift + k) mod 8
-  always_ff @(posedge clk) begin
+  logic fetched_clk;
+
+  gldpc_clock_gate u_fetched_gate (.clk(clk), .enable(sampled_valid), .test_enable(scan_en), .gated_clk(fetched_clk));
+
+  always_ff @(posedge fetched_clk) begin
     fetched_slot <= sampled_slot;
     if (sampled_slot.kind == KIND_TILE) begin
       fetched_shift <= {sampled_slot.half, sampled_slot.q};
@@ -174,8 +186,21 @@ module gldpc_datapath
     end
   end
 
+  // the LLR rides along with prelude and row slots only
+  logic rotated_open;
+  logic rotated_llr_open;
+  logic rotated_clk;
+  logic rotated_llr_clk;
+
+  assign rotated_open = fetched_valid && fetched_slot.kind != KIND_OUTPUT;
+  assign rotated_llr_open = fetched_valid && (fetched_slot.kind == KIND_ROW || fetched_slot.kind == KIND_PRELUDE);
+
+  gldpc_clock_gate u_rotated_gate (.clk(clk), .enable(rotated_open), .test_enable(scan_en), .gated_clk(rotated_clk));
+  gldpc_clock_gate u_rotated_llr_gate (.clk(clk), .enable(rotated_llr_open), .test_enable(scan_en),
+    .gated_clk(rotated_llr_clk));
+
   // a row pass of iteration 1 reads no column messages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotated_clk) begin
     rotated_slot <= fetched_slot;
     for (int b = 0; b < 8; b++) begin
       rotated_offset[b] <= group_offset(fetched_slot.half, 3'(b), fetched_slot.m, fetched_slot.q);
@@ -185,6 +210,9 @@ module gldpc_datapath
     end else begin
       rotated_words <= read_a;
     end
+  end
+
+  always_ff @(posedge rotated_llr_clk) begin
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 8; i++) begin
         rotated_llr[k][i] <= llr_rd[{fetched_slot.frame, 2'(i >> 1)}][4*(k + 8*(i % 2)) +: 4];
@@ -193,7 +221,14 @@ module gldpc_datapath
   end
 
   // output pass: d = V + C < 0 in column order
-  always_ff @(posedge clk) begin
+  logic decided_open;
+  logic decided_clk;
+
+  assign decided_open = fetched_valid && fetched_slot.kind == KIND_OUTPUT;
+
+  gldpc_clock_gate u_decided_gate (.clk(clk), .enable(decided_open), .test_enable(scan_en), .gated_clk(decided_clk));
+
+  always_ff @(posedge decided_clk) begin
     out_row <= fetched_slot.row;
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 8; i++) begin
@@ -246,7 +281,11 @@ module gldpc_datapath
   end
 
   // the prelude sends zero messages, so its row message is zero
-  always_ff @(posedge clk) begin
+  logic lane_clk;
+
+  gldpc_clock_gate u_lane_gate (.clk(clk), .enable(rotated_valid), .test_enable(scan_en), .gated_clk(lane_clk));
+
+  always_ff @(posedge lane_clk) begin
     case (rotated_slot.kind)
       KIND_ROW: lane_msg <= row_inputs;
       KIND_TILE: lane_msg <= tile_inputs;
@@ -268,10 +307,61 @@ module gldpc_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
-    delay_slot <= {delay_slot[L_HAM-1:0], rotated_slot};
-    delay_llr <= {delay_llr[L_HAM-1:0], rotated_llr};
-    delay_column <= {delay_column[L_HAM-1:0], rotated_words};
+  // Each stage opens only for the slots that read it further down: the LLR for prelude and row
+  // slots, the column message for row slots, past L_SPC for Hamming rows. The descriptor moves
+  // with every slot, since the Hamming tap tells the due path from it.
+  logic   [L_HAM:0] delay_in_valid;
+  slot_t  [L_HAM:0] delay_in_slot;
+  words_t [L_HAM:0] delay_in_llr;
+  words_t [L_HAM:0] delay_in_column;
+  logic   [L_HAM:0] delay_slot_open;
+  logic   [L_HAM:0] delay_llr_open;
+  logic   [L_HAM:0] delay_column_open;
+
+  assign delay_in_valid = {delay_valid[L_HAM-1:0], rotated_valid};
+  assign delay_in_slot = {delay_slot[L_HAM-1:0], rotated_slot};
+  assign delay_in_llr = {delay_llr[L_HAM-1:0], rotated_llr};
+  assign delay_in_column = {delay_column[L_HAM-1:0], rotated_words};
+
+  for (genvar n = 0; n <= L_HAM; n++) begin : delay_stage
+    logic slot_clk;
+    logic llr_clk;
+    logic column_clk;
+
+    if (n <= L_SPC) begin : shared
+      assign delay_slot_open[n] = delay_in_valid[n];
+      assign delay_llr_open[n] = delay_in_valid[n] && delay_in_slot[n].kind != KIND_TILE;
+      assign delay_column_open[n] = delay_in_valid[n] && delay_in_slot[n].kind == KIND_ROW;
+    end else begin : hamming_only
+      assign delay_slot_open[n] = delay_in_valid[n];
+      assign delay_llr_open[n] = delay_in_valid[n] && hamming_path(delay_in_slot[n]);
+      assign delay_column_open[n] = delay_in_valid[n] && hamming_path(delay_in_slot[n]);
+    end
+
+    gldpc_clock_gate u_slot_gate (.clk(clk), .enable(delay_slot_open[n]), .test_enable(scan_en), .gated_clk(slot_clk));
+    gldpc_clock_gate u_llr_gate (.clk(clk), .enable(delay_llr_open[n]), .test_enable(scan_en), .gated_clk(llr_clk));
+    gldpc_clock_gate u_column_gate (.clk(clk), .enable(delay_column_open[n]), .test_enable(scan_en),
+      .gated_clk(column_clk));
+
+    slot_t  slot_stage;
+    words_t llr_stage;
+    words_t column_stage;
+
+    always_ff @(posedge slot_clk) begin
+      slot_stage <= delay_in_slot[n];
+    end
+
+    always_ff @(posedge llr_clk) begin
+      llr_stage <= delay_in_llr[n];
+    end
+
+    always_ff @(posedge column_clk) begin
+      column_stage <= delay_in_column[n];
+    end
+
+    assign delay_slot[n] = slot_stage;
+    assign delay_llr[n] = llr_stage;
+    assign delay_column[n] = column_stage;
   end
 
   // processors
@@ -285,10 +375,12 @@ module gldpc_datapath
   words_t                 spc_result;
 
   // position p of half h is word p mod 8, lane 4h + p div 8
+  // The Hamming inputs are held at zero outside Hamming slots, so that the first stage's
+  // comparators stay still during the SPC and tile work that makes up most of a frame.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int p = 0; p < 32; p++) begin
-        ham_in_msg[h][p] = lane_msg[p % 8][4*h + p / 8];
+        ham_in_msg[h][p] = lane_ham_valid ? lane_msg[p % 8][4*h + p / 8] : 4'd0;
         ham_result[p % 8][4*h + p / 8] = ham_out_msg[h][p];
       end
     end
@@ -308,6 +400,7 @@ module gldpc_datapath
     gldpc_ham_proc u_ham (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (lane_ham_valid),
       .in_msg    (ham_in_msg[h]),
       .out_valid (ham_out_valid[h]),
@@ -319,6 +412,7 @@ module gldpc_datapath
     gldpc_spc_proc u_spc (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (lane_spc_valid),
       .in_mode   (lane_mode),
       .in_msg    (spc_in_msg[s]),
@@ -347,7 +441,14 @@ module gldpc_datapath
   end
 
   // tile slots take only the SPC path, so their offsets come from its tap
-  always_ff @(posedge clk) begin
+  logic offset_open;
+  logic offset_clk;
+
+  assign offset_open = delay_valid[L_SPC-1] && delay_slot[L_SPC-1].kind == KIND_TILE;
+
+  gldpc_clock_gate u_offset_gate (.clk(clk), .enable(offset_open), .test_enable(scan_en), .gated_clk(offset_clk));
+
+  always_ff @(posedge offset_clk) begin
     for (int b = 0; b < 8; b++) begin
       due_offset[b] <= group_offset(delay_slot[L_SPC-1].half, 3'(b), delay_slot[L_SPC-1].m, delay_slot[L_SPC-1].q);
     end
@@ -372,18 +473,43 @@ module gldpc_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the write side opens on the reservation register, decisions only for row slots
+  logic      added_clk;
+  logic      decision_open;
+  logic      decision_clk;
+  words_t    due_variable;
+
+  assign decision_open = write_reserved[3] && due_slot.kind == KIND_ROW;
+
+  gldpc_clock_gate u_added_gate (.clk(clk), .enable(write_reserved[3]), .test_enable(scan_en), .gated_clk(added_clk));
+  gldpc_clock_gate u_decision_gate (.clk(clk), .enable(decision_open), .test_enable(scan_en),
+    .gated_clk(decision_clk));
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        due_variable[b][i] = saturate(widen(due_llr[b][i]) + widen(due_result[b][i]));
+      end
+    end
+  end
+
+  always_ff @(posedge added_clk) begin
     added_slot <= due_slot;
     for (int b = 0; b < 8; b++) begin
       for (int i = 0; i < 8; i++) begin
-        logic [3:0] variable;
-        variable = saturate(widen(due_llr[b][i]) + widen(due_result[b][i]));
         if (due_slot.kind == KIND_TILE) begin
           added_words[b][i] <= due_result[b][SIGMA[due_slot.half][b][i] + due_offset[b]];
         end else begin
-          added_words[b][i] <= variable;
+          added_words[b][i] <= due_variable[b][i];
         end
-        added_decision[b][i] <= (widen(variable) + widen(due_column[b][i])) < 5'sd0;
+      end
+    end
+  end
+
+  always_ff @(posedge decision_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        added_decision[b][i] <= (widen(due_variable[b][i]) + widen(due_column[b][i])) < 5'sd0;
       end
     end
   end
@@ -405,7 +531,12 @@ module gldpc_datapath
   end
 
   // a tile word b goes to bank (b + k) mod 8 at its own row
-  always_ff @(posedge clk) begin
+  logic returned_clk;
+
+  gldpc_clock_gate u_returned_gate (.clk(clk), .enable(write_reserved[2]), .test_enable(scan_en),
+    .gated_clk(returned_clk));
+
+  always_ff @(posedge returned_clk) begin
     for (int n = 0; n < 8; n++) begin
       logic [2:0] b;
       logic [2:0] band;
@@ -429,7 +560,11 @@ module gldpc_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  gldpc_clock_gate u_write_gate (.clk(clk), .enable(write_reserved[1]), .test_enable(scan_en), .gated_clk(write_clk));
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= returned_addr;
     wr_data <= returned_data;
   end
@@ -438,6 +573,8 @@ module gldpc_datapath
   gldpc_dp_syndrome u_syndrome (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .ahead_valid  (decision_open),
     .in_valid     (added_valid && added_slot.kind == KIND_ROW),
     .ahead_row    (due_slot.row),
     .in_row       (added_slot.row),
@@ -497,6 +634,68 @@ module gldpc_datapath
   a_write_from_read: assert property (@(posedge clk) disable iff (!rst_n)
     settled && wr_en != '0
     |-> $past(issue_ham, WRITE_DELAY_HAM) || $past(issue_spc_row || issue_tile, WRITE_DELAY_SPC));
+
+`ifndef SYNTHESIS
+  // clock gates open exactly in the cycles in which their registers must capture
+  a_gate_sampled: assert property (@(posedge clk) disable iff (!rst_n)
+    u_sampled_gate.enable == iss_valid);
+
+  a_gate_fetched: assert property (@(posedge clk) disable iff (!rst_n)
+    u_fetched_gate.enable == sampled_valid);
+
+  a_gate_rotated: assert property (@(posedge clk) disable iff (!rst_n)
+    u_rotated_gate.enable == (fetched_valid && (fetched_slot.kind == KIND_PRELUDE || fetched_slot.kind == KIND_ROW || fetched_slot.kind == KIND_TILE)));
+
+  a_gate_rotated_llr: assert property (@(posedge clk) disable iff (!rst_n)
+    u_rotated_llr_gate.enable == (fetched_valid && (fetched_slot.kind == KIND_PRELUDE || fetched_slot.kind == KIND_ROW)));
+
+  a_gate_decided: assert property (@(posedge clk) disable iff (!rst_n)
+    u_decided_gate.enable == (fetched_valid && fetched_slot.kind == KIND_OUTPUT));
+
+  a_gate_lane: assert property (@(posedge clk) disable iff (!rst_n)
+    u_lane_gate.enable == rotated_valid);
+
+  for (genvar n = 0; n <= L_HAM; n++) begin : delay_check
+    logic entering;
+    logic hamming_entering;
+
+    assign entering = (n == 0) ? rotated_valid : delay_valid[n > 0 ? n - 1 : 0];
+    assign hamming_entering = entering && delay_in_slot[n].kind == KIND_ROW && delay_in_slot[n].row < 6'd32;
+
+    a_gate_delay_slot: assert property (@(posedge clk) disable iff (!rst_n)
+      delay_stage[n].u_slot_gate.enable == entering);
+
+    a_gate_delay_llr: assert property (@(posedge clk) disable iff (!rst_n)
+      delay_stage[n].u_llr_gate.enable
+      == ((n > L_SPC) ? hamming_entering : entering && (delay_in_slot[n].kind == KIND_PRELUDE || delay_in_slot[n].kind == KIND_ROW)));
+
+    a_gate_delay_column: assert property (@(posedge clk) disable iff (!rst_n)
+      delay_stage[n].u_column_gate.enable
+      == ((n > L_SPC) ? hamming_entering : entering && delay_in_slot[n].kind == KIND_ROW));
+  end
+
+  a_gate_offset: assert property (@(posedge clk) disable iff (!rst_n)
+    u_offset_gate.enable == (delay_valid[L_SPC-1] && delay_slot[L_SPC-1].kind == KIND_TILE));
+
+  a_gate_added: assert property (@(posedge clk) disable iff (!rst_n)
+    u_added_gate.enable == (spc_due || ham_due));
+
+  a_gate_decision: assert property (@(posedge clk) disable iff (!rst_n)
+    u_decision_gate.enable == ((spc_due || ham_due) && due_slot.kind == KIND_ROW));
+
+  a_gate_returned: assert property (@(posedge clk) disable iff (!rst_n)
+    u_returned_gate.enable == added_valid);
+
+  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n)
+    u_write_gate.enable == returned_valid);
+
+  // every reserved write happens, and no other
+  a_reserved_write: assert property (@(posedge clk) disable iff (!rst_n)
+    settled |-> write_reserved == {spc_due || ham_due, added_valid, returned_valid});
+
+  a_hamming_isolated: assert property (@(posedge clk) disable iff (!rst_n)
+    !lane_ham_valid |-> ham_in_msg == '0);
+`endif
 
   // tile halves
   a_tile_half1: assert property (@(posedge clk) disable iff (!rst_n)

@@ -3,6 +3,8 @@ module gldpc_dp_syndrome
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            ahead_valid,
   input  logic            in_valid,
   input  logic [5:0]      ahead_row,
   input  logic [5:0]      in_row,
@@ -23,8 +25,11 @@ module gldpc_dp_syndrome
   logic [7:0][2:0] word_m;
   logic [7:0][2:0] word_offset;
   logic [7:0][7:0] word_checks;
+  logic            word_clk;
 
-  always_ff @(posedge clk) begin
+  gldpc_clock_gate u_word_gate (.clk(clk), .enable(ahead_valid), .test_enable(scan_en), .gated_clk(word_clk));
+
+  always_ff @(posedge word_clk) begin
     for (int k = 0; k < 8; k++) begin
       logic [2:0] b;
       logic [2:0] m;
@@ -87,7 +92,11 @@ module gldpc_dp_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic checked_clk;
+
+  gldpc_clock_gate u_checked_gate (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(checked_clk));
+
+  always_ff @(posedge checked_clk) begin
     checked_first <= in_first;
     checked_last <= in_last;
     checked_iteration <= in_iteration;
@@ -121,11 +130,14 @@ module gldpc_dp_syndrome
   assign row_failed_next = (checked_first ? 1'b0 : row_failed) | checked_row_fail;
 
   // edge 6 + L
-  always_ff @(posedge clk) begin
-    if (checked_valid) begin
-      accumulator <= accumulator_next;
-      row_failed <= row_failed_next;
-    end
+  logic accumulator_clk;
+
+  gldpc_clock_gate u_accumulator_gate (.clk(clk), .enable(checked_valid), .test_enable(scan_en),
+    .gated_clk(accumulator_clk));
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= accumulator_next;
+    row_failed <= row_failed_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,5 +152,23 @@ module gldpc_dp_syndrome
     synd_ok <= !row_failed_next && accumulator_next == '0;
     synd_iter <= checked_iteration;
   end
+
+`ifndef SYNTHESIS
+  // the word offsets open a cycle ahead of the row's decisions, the rest with them
+  logic ahead_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_seen <= 1'b0;
+    end else begin
+      ahead_seen <= ahead_valid;
+    end
+  end
+
+  a_gate_word: assert property (@(posedge clk) disable iff (!rst_n) ahead_seen == in_valid);
+  a_gate_checked: assert property (@(posedge clk) disable iff (!rst_n) u_checked_gate.enable == in_valid);
+  a_gate_accumulator: assert property (@(posedge clk) disable iff (!rst_n)
+    u_accumulator_gate.enable == checked_valid);
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module gldpc_ham_proc
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [31:0][3:0] in_msg,
   output logic             out_valid,
@@ -85,6 +86,16 @@ module gldpc_ham_proc
 
   assign out_valid = valid_pipe[L_HAM-1];
 
+  // stage n captures in the cycle after its input was valid
+  logic [L_HAM-1:0] stage_open;
+  logic [L_HAM-1:0] stage_clk;
+
+  assign stage_open = {valid_pipe[L_HAM-2:0], in_valid};
+
+  for (genvar n = 0; n < L_HAM; n++) begin : stage
+    gldpc_clock_gate u_gate (.clk(clk), .enable(stage_open[n]), .test_enable(scan_en), .gated_clk(stage_clk[n]));
+  end
+
   // a -8 input would give a magnitude of 0, so the inputs must be saturated
 `ifndef SYNTHESIS
   for (genvar p = 0; p < 32; p++) begin : range_check
@@ -142,7 +153,7 @@ module gldpc_ham_proc
   logic             s1_parity;
   least_pair_t      s1_quad_least [0:7];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s1_hard <= hard;
     s1_magnitude <= magnitude;
     s1_syndrome <= syndrome;
@@ -170,7 +181,7 @@ module gldpc_ham_proc
   logic             s2_parity;
   least_pair_t      s2_half_least [0:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     s2_hard <= s1_hard;
     s2_magnitude <= s1_magnitude;
     s2_syndrome <= s1_syndrome;
@@ -206,10 +217,9 @@ module gldpc_ham_proc
   // candidate stages
   candidates_t candidate_pipe [0:CANDIDATE_STAGES-1];
 
-  always_ff @(posedge clk) begin
-    candidate_pipe[0] <= found;
-    for (int i = 1; i < CANDIDATE_STAGES; i++) begin
-      candidate_pipe[i] <= candidate_pipe[i-1];
+  for (genvar i = 0; i < CANDIDATE_STAGES; i++) begin : candidate
+    always_ff @(posedge stage_clk[2 + i]) begin
+      candidate_pipe[i] <= (i == 0) ? found : candidate_pipe[i > 0 ? i - 1 : 0];
     end
   end
 
@@ -236,7 +246,7 @@ module gldpc_ham_proc
   logic             scored_equal_first;
   logic             scored_equal_second;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2 + CANDIDATE_STAGES]) begin
     scored_hard <= delayed.hard;
     scored_parity <= delayed.parity;
     scored_position <= {delayed.error_position, delayed.second_position, delayed.first_position};
@@ -278,7 +288,7 @@ module gldpc_ham_proc
   logic [3:0]      decided_flipped;
   logic            decided_identical;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3 + CANDIDATE_STAGES]) begin
     decided_hard <= scored_hard;
     decided_position <= scored_position;
     decided_magnitude <= scored_magnitude;
@@ -313,7 +323,7 @@ module gldpc_ham_proc
   logic [3:0][3:0] graded_soft_one;
   logic            graded_identical;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4 + CANDIDATE_STAGES]) begin
     graded_hard <= decided_hard;
     graded_position <= decided_position;
     graded_soft_zero <= soft_zero;
@@ -336,8 +346,19 @@ module gldpc_ham_proc
   end
 
   // output stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5 + CANDIDATE_STAGES]) begin
     out_msg <= message;
   end
+
+`ifndef SYNTHESIS
+  // stage n's gate opens exactly when stage n - 1 holds a valid check
+  a_gate_first: assert property (@(posedge clk) disable iff (!rst_n)
+    stage[0].u_gate.enable == in_valid);
+
+  for (genvar n = 1; n < L_HAM; n++) begin : gate_check
+    a_gate_stage: assert property (@(posedge clk) disable iff (!rst_n)
+      stage[n].u_gate.enable == valid_pipe[n-1]);
+  end
+`endif
 
 endmodule

@@ -1,6 +1,8 @@
 module gldpc_llr_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bist_busy,
 
   input  logic        rd_en,
   input  logic [5:0]  rd_addr,
@@ -39,10 +41,22 @@ module gldpc_llr_ram (
   // the march runs over 256 addresses, of which this macro has the first 64
   assign in_range = (march_addr[7:6] == 2'b00);
 
+  // BIST_EN is one of these registers, so the group opens on the controller's busy flag
+  logic bist_clk;
+
+  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(scan_en), .gated_clk(bist_clk));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
       bist_clear <= 1'b0;
+    end else begin
+      bist_clear <= march_clear;
+    end
+  end
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
       bist_read <= 1'b0;
       bist_write <= 1'b0;
       bist_addr <= '0;
@@ -50,7 +64,6 @@ module gldpc_llr_ram (
       bist_invert <= 1'b0;
     end else begin
       bist_enable <= march_enable;
-      bist_clear <= march_clear;
       bist_read <= march_read && in_range;
       bist_write <= march_write && in_range;
       bist_addr <= march_addr[5:0];
@@ -88,7 +101,23 @@ module gldpc_llr_ram (
   );
 
   // read register, nothing between macro and flop
+  logic read_pending;
+  logic read_open;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= rd_en;
+    end
+  end
+
+  assign read_open = bist_busy || read_pending;
+
+  gldpc_clock_gate u_read_gate (.clk(clk), .enable(read_open), .test_enable(scan_en), .gated_clk(read_clk));
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
     end else begin
@@ -102,7 +131,7 @@ module gldpc_llr_ram (
   logic       read_captured;
   logic [1:0] expect_captured;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
       expect_sampled <= '0;
@@ -134,6 +163,19 @@ module gldpc_llr_ram (
   end
 
 `ifndef SYNTHESIS
+  logic read_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_seen <= 1'b0;
+    end else begin
+      read_seen <= rd_en;
+    end
+  end
+
+  a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
+  a_gate_read: assert property (@(posedge clk) disable iff (!rst_n) u_read_gate.enable == (bist_busy || read_seen));
+
   logic macro_access;
 
   assign macro_access = access || bist_read || bist_write;

@@ -1,6 +1,7 @@
 module gldpc_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] llr_data,
   input  logic        llr_valid,
@@ -22,8 +23,8 @@ module gldpc_loader (
   localparam int FRAME_BEATS = 256;
   localparam int PENDING_W = 10;
 
-  logic [1:0][63:0]      skid_data;
-  logic [1:0]            skid_last;
+  logic [63:0]           skid_data [2];
+  logic                  skid_last [2];
   logic                  skid_head;
   logic                  skid_tail;
   logic [1:0]            skid_count;
@@ -86,17 +87,38 @@ module gldpc_loader (
   // skid buffer
   assign skid_count_next = skid_count + {1'b0, accept} - {1'b0, take};
 
+  logic [1:0] skid_open;
+  logic [1:0] skid_clk;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : skid
+    assign skid_open[entry] = accept && skid_tail == 1'(entry);
+
+    gldpc_clock_gate u_gate (.clk(clk), .enable(skid_open[entry]), .test_enable(scan_en), .gated_clk(skid_clk[entry]));
+
+    logic [63:0] data;
+    logic        last;
+
+    always_ff @(posedge skid_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+        last <= 1'b0;
+      end else begin
+        data <= llr_data;
+        last <= llr_last;
+      end
+    end
+
+    assign skid_data[entry] = data;
+    assign skid_last[entry] = last;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_data <= '0;
-      skid_last <= '0;
       skid_head <= 1'b0;
       skid_tail <= 1'b0;
       skid_count <= '0;
     end else begin
       if (accept) begin
-        skid_data[skid_tail] <= llr_data;
-        skid_last[skid_tail] <= llr_last;
         skid_tail <= !skid_tail;
       end
       if (take) begin
@@ -142,18 +164,28 @@ module gldpc_loader (
   end
 
   // bank write
+  logic write_clk;
+
+  gldpc_clock_gate u_write_gate (.clk(clk), .enable(write), .test_enable(scan_en), .gated_clk(write_clk));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_wr_en <= '0;
-      llr_wr_addr <= '0;
-      llr_wr_data <= '0;
     end else begin
       llr_wr_en <= '0;
       if (write) begin
         llr_wr_en[{write_buf, beat_count[1:0]}] <= 1'b1;
-        llr_wr_addr <= beat_count[7:2];
-        llr_wr_data <= clipped;
       end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_wr_addr <= '0;
+      llr_wr_data <= '0;
+    end else begin
+      llr_wr_addr <= beat_count[7:2];
+      llr_wr_data <= clipped;
     end
   end
 
@@ -177,6 +209,26 @@ module gldpc_loader (
   assign loader_idle = (skid_count == 2'd0) && (beat_count == '0) && !discarding && (llr_wr_en == '0) && (discarded == '0) && (pending == '0);
 
 `ifndef SYNTHESIS
+  // a skid entry opens for the beat that it takes, the write registers a cycle ahead of each bank write
+  logic write_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+    end else begin
+      write_seen <= u_write_gate.enable;
+    end
+  end
+
+  a_gate_skid0: assert property (@(posedge clk) disable iff (!rst_n)
+    skid[0].u_gate.enable == (llr_valid && llr_ready && !skid_tail));
+
+  a_gate_skid1: assert property (@(posedge clk) disable iff (!rst_n)
+    skid[1].u_gate.enable == (llr_valid && llr_ready && skid_tail));
+
+  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n)
+    write_seen == (llr_wr_en != '0));
+
   skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(accept && (skid_count == 2'd2) && !take));
 

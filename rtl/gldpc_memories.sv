@@ -1,6 +1,7 @@
 module gldpc_memories (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [7:0]           msg_rd_a_en,
   input  logic [7:0][7:0]      msg_rd_a_addr,
@@ -38,6 +39,7 @@ module gldpc_memories (
   gldpc_bist u_bist (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),
@@ -56,6 +58,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_0 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[0]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[0]),
@@ -75,6 +79,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[1]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[1]),
@@ -94,6 +100,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_2 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[2]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[2]),
@@ -113,6 +121,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_3 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[3]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[3]),
@@ -132,6 +142,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_4 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[4]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[4]),
@@ -151,6 +163,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_5 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[5]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[5]),
@@ -170,6 +184,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_6 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[6]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[6]),
@@ -189,6 +205,8 @@ module gldpc_memories (
   gldpc_llr_ram u_llr_bank_7 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_en            (llr_rd_en[7]),
     .rd_addr          (llr_rd_addr),
     .rd_data          (llr_rd_data[7]),
@@ -210,6 +228,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_0 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[0]),
     .rd_a_addr        (msg_rd_a_addr[0]),
     .rd_a_data        (msg_rd_a_data[0]),
@@ -233,6 +253,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[1]),
     .rd_a_addr        (msg_rd_a_addr[1]),
     .rd_a_data        (msg_rd_a_data[1]),
@@ -256,6 +278,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_2 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[2]),
     .rd_a_addr        (msg_rd_a_addr[2]),
     .rd_a_data        (msg_rd_a_data[2]),
@@ -279,6 +303,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_3 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[3]),
     .rd_a_addr        (msg_rd_a_addr[3]),
     .rd_a_data        (msg_rd_a_data[3]),
@@ -302,6 +328,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_4 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[4]),
     .rd_a_addr        (msg_rd_a_addr[4]),
     .rd_a_data        (msg_rd_a_data[4]),
@@ -325,6 +353,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_5 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[5]),
     .rd_a_addr        (msg_rd_a_addr[5]),
     .rd_a_data        (msg_rd_a_data[5]),
@@ -348,6 +378,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_6 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[6]),
     .rd_a_addr        (msg_rd_a_addr[6]),
     .rd_a_data        (msg_rd_a_data[6]),
@@ -371,6 +403,8 @@ module gldpc_memories (
   gldpc_msg_ram u_msg_bank_7 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .bist_busy        (bist_busy),
     .rd_a_en          (msg_rd_a_en[7]),
     .rd_a_addr        (msg_rd_a_addr[7]),
     .rd_a_data        (msg_rd_a_data[7]),

@@ -1,6 +1,8 @@
 module gldpc_msg_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bist_busy,
 
   input  logic        rd_a_en,
   input  logic [7:0]  rd_a_addr,
@@ -41,10 +43,22 @@ module gldpc_msg_ram (
   logic       bist_background;
   logic       bist_invert;
 
+  // BIST_EN is one of these registers, so the group opens on the controller's busy flag
+  logic bist_clk;
+
+  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(scan_en), .gated_clk(bist_clk));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
       bist_clear <= 1'b0;
+    end else begin
+      bist_clear <= march_clear;
+    end
+  end
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
       bist_read_a <= 1'b0;
       bist_write_a <= 1'b0;
       bist_read_b <= 1'b0;
@@ -54,7 +68,6 @@ module gldpc_msg_ram (
       bist_invert <= 1'b0;
     end else begin
       bist_enable <= march_enable;
-      bist_clear <= march_clear;
       bist_read_a <= march_read && !march_port;
       bist_write_a <= march_write && !march_port;
       bist_read_b <= march_read && march_port;
@@ -112,12 +125,41 @@ module gldpc_msg_ram (
   );
 
   // read registers, nothing between macro and flop
+  logic read_a_pending;
+  logic read_b_pending;
+  logic read_a_open;
+  logic read_b_open;
+  logic read_a_clk;
+  logic read_b_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_a_pending <= 1'b0;
+      read_b_pending <= 1'b0;
+    end else begin
+      read_a_pending <= rd_a_en;
+      read_b_pending <= rd_b_en;
+    end
+  end
+
+  assign read_a_open = bist_busy || read_a_pending;
+  assign read_b_open = bist_busy || read_b_pending;
+
+  gldpc_clock_gate u_read_a_gate (.clk(clk), .enable(read_a_open), .test_enable(scan_en), .gated_clk(read_a_clk));
+  gldpc_clock_gate u_read_b_gate (.clk(clk), .enable(read_b_open), .test_enable(scan_en), .gated_clk(read_b_clk));
+
+  always_ff @(posedge read_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_a_data <= '0;
-      rd_b_data <= '0;
     end else begin
       rd_a_data <= dout_a;
+    end
+  end
+
+  always_ff @(posedge read_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_b_data <= '0;
+    end else begin
       rd_b_data <= dout_b;
     end
   end
@@ -130,7 +172,7 @@ module gldpc_msg_ram (
   logic       port_captured;
   logic [1:0] expect_captured;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
       port_sampled <= 1'b0;
@@ -168,6 +210,25 @@ module gldpc_msg_ram (
   end
 
 `ifndef SYNTHESIS
+  logic read_a_seen;
+  logic read_b_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_a_seen <= 1'b0;
+      read_b_seen <= 1'b0;
+    end else begin
+      read_a_seen <= rd_a_en;
+      read_b_seen <= rd_b_en;
+    end
+  end
+
+  a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
+  a_gate_read_a: assert property (@(posedge clk) disable iff (!rst_n)
+    u_read_a_gate.enable == (bist_busy || read_a_seen));
+  a_gate_read_b: assert property (@(posedge clk) disable iff (!rst_n)
+    u_read_b_gate.enable == (bist_busy || read_b_seen));
+
   logic macro_access;
 
   assign macro_access = rd_a_en || b_access || bist_read_a || bist_write_a || bist_read_b || bist_write_b;

@@ -1,6 +1,7 @@
 module gldpc_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        out_valid,
   input  logic [5:0]  out_row,
@@ -22,8 +23,8 @@ module gldpc_output (
 
   localparam int DEPTH = 8;
 
-  logic [DEPTH-1:0][63:0] fifo_data;
-  logic [DEPTH-1:0]       fifo_last;
+  logic [63:0]            fifo_data [DEPTH];
+  logic                   fifo_last [DEPTH];
   logic [2:0]             write_pointer;
   logic [2:0]             read_pointer;
   logic [3:0]             count;
@@ -36,18 +37,48 @@ module gldpc_output (
   assign pop = dec_valid && dec_ready;
   assign out_pop = pop;
 
-  // row fifo
-  always_ff @(posedge clk or negedge rst_n) begin
+  // row fifo, a gate for each entry
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : row
+    assign entry_open[entry] = push && write_pointer == 3'(entry);
+
+    gldpc_clock_gate u_gate (.clk(clk), .enable(entry_open[entry]), .test_enable(scan_en),
+      .gated_clk(entry_clk[entry]));
+
+    logic [63:0] data;
+    logic        last;
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+        last <= 1'b0;
+      end else begin
+        data <= out_bits;
+        last <= (out_row == 6'd63);
+      end
+    end
+
+    assign fifo_data[entry] = data;
+    assign fifo_last[entry] = last;
+  end
+
+  // pointers, open while the fifo holds a row or one arrives
+  logic pointer_open;
+  logic pointer_clk;
+
+  assign pointer_open = push || dec_valid;
+
+  gldpc_clock_gate u_pointer_gate (.clk(clk), .enable(pointer_open), .test_enable(scan_en), .gated_clk(pointer_clk));
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_data <= '0;
-      fifo_last <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        fifo_data[write_pointer] <= out_bits;
-        fifo_last[write_pointer] <= (out_row == 6'd63);
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
@@ -86,6 +117,14 @@ module gldpc_output (
   end
 
 `ifndef SYNTHESIS
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_check
+    a_gate_entry: assert property (@(posedge clk) disable iff (!rst_n)
+      row[entry].u_gate.enable == (out_valid && write_pointer == 3'(entry)));
+  end
+
+  a_gate_pointer: assert property (@(posedge clk) disable iff (!rst_n)
+    u_pointer_gate.enable == (out_valid || count != 4'd0));
+
   fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> ((count < 4'(DEPTH)) || pop));
 

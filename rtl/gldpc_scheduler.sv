@@ -3,6 +3,7 @@ module gldpc_scheduler
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [3:0]      cfg_max_iter,
   input  logic            cfg_early_stop,
@@ -28,6 +29,7 @@ module gldpc_scheduler
   output logic [7:0][7:0] msg_rd_b_addr,
   output logic [7:0]      llr_rd_en,
   output logic [5:0]      llr_rd_addr,
+  output logic [3:1]      write_reserved,
 
   input  logic            synd_valid,
   input  logic            synd_ok,
@@ -89,6 +91,8 @@ module gldpc_scheduler
   logic                   stop_now;
   logic                   half_owed;
   logic                   issue_pass;
+  logic                   dead_slot;
+  logic                   skip_pass;
   logic                   issue_output;
   logic                   issue;
   logic                   last_pass;
@@ -139,7 +143,11 @@ module gldpc_scheduler
                       && ((synd_iter == max_iter) || (early_stop && synd_ok));
 
   // issue
-  assign issue_pass = (state == PASS) && slot_free && (!stop_now || half_owed);
+  // The tile pass of an even last iteration writes C(N), which nothing reads: its slots pass
+  // without issue, and the row pass that follows keeps its place in the frame.
+  assign dead_slot = (state == PASS) && !prelude && !row_pass && (iteration == max_iter);
+  assign skip_pass = dead_slot && !stop_now;
+  assign issue_pass = (state == PASS) && slot_free && !dead_slot && (!stop_now || half_owed);
   assign issue_output = (state == OUTPUT) && (credits != 4'd0);
   assign issue = issue_pass || issue_output;
 
@@ -214,7 +222,7 @@ module gldpc_scheduler
           end
           if (stop_now && !half_owed) begin
             state <= DRAIN;
-          end else if (issue_pass) begin
+          end else if (issue_pass || skip_pass) begin
             slot <= slot + 6'd1;
             if (stop_now) begin
               state <= DRAIN;
@@ -260,6 +268,8 @@ module gldpc_scheduler
     end
   end
 
+  assign write_reserved = reserve[3:1];
+
   // reservation and output credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,10 +295,52 @@ module gldpc_scheduler
     end
   end
 
-  // descriptor and read addresses
+  // read enables, one cycle each
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iss_valid <= 1'b0;
+      msg_rd_a_en <= '0;
+      msg_rd_b_en <= '0;
+      llr_rd_en <= '0;
+    end else begin
+      iss_valid <= issue;
+      msg_rd_a_en <= '0;
+      msg_rd_b_en <= '0;
+      llr_rd_en <= '0;
+
+      if (issue) begin
+        case (slot_kind)
+          KIND_PRELUDE: begin
+            llr_rd_en <= frame_buf ? 8'hf0 : 8'h0f;
+          end
+
+          KIND_ROW: begin
+            llr_rd_en <= frame_buf ? 8'hf0 : 8'h0f;
+            msg_rd_a_en <= (iteration == 4'd1) ? 8'h00 : 8'hff;
+          end
+
+          KIND_TILE: begin
+            msg_rd_a_en <= 8'hff;
+          end
+
+          default: begin
+            msg_rd_a_en <= 8'hff;
+            msg_rd_b_en <= (result_iter == 4'd1) ? 8'h00 : 8'hff;
+          end
+        endcase
+      end
+    end
+  end
+
+  // descriptor and read addresses, loaded at issue
+  logic descriptor_clk;
+  logic port_b_clk;
+
+  gldpc_clock_gate u_descriptor_gate (.clk(clk), .enable(issue), .test_enable(scan_en), .gated_clk(descriptor_clk));
+  gldpc_clock_gate u_port_b_gate (.clk(clk), .enable(issue_output), .test_enable(scan_en), .gated_clk(port_b_clk));
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
       iss_kind <= KIND_PRELUDE;
       iss_row <= '0;
       iss_m <= '0;
@@ -298,60 +350,52 @@ module gldpc_scheduler
       iss_first <= 1'b0;
       iss_last <= 1'b0;
       iss_fbuf <= 1'b0;
-      msg_rd_a_en <= '0;
       msg_rd_a_addr <= '0;
-      msg_rd_b_en <= '0;
-      msg_rd_b_addr <= '0;
-      llr_rd_en <= '0;
       llr_rd_addr <= '0;
     end else begin
-      iss_valid <= issue;
-      msg_rd_a_en <= '0;
-      msg_rd_b_en <= '0;
-      llr_rd_en <= '0;
+      iss_kind <= slot_kind;
+      iss_row <= slot;
+      iss_m <= slot[3:1];
+      iss_q <= slot[5:4];
+      iss_half <= slot[0];
+      iss_first <= (slot == 6'd0);
+      iss_last <= (slot == 6'd63);
+      iss_fbuf <= frame_buf;
+      llr_rd_addr <= slot;
 
-      if (issue) begin
-        iss_kind <= slot_kind;
-        iss_row <= slot;
-        iss_m <= slot[3:1];
-        iss_q <= slot[5:4];
-        iss_half <= slot[0];
-        iss_first <= (slot == 6'd0);
-        iss_last <= (slot == 6'd63);
-        iss_fbuf <= frame_buf;
-        llr_rd_addr <= slot;
+      case (slot_kind)
+        KIND_PRELUDE: begin
+          iss_iter <= '0;
+        end
 
-        case (slot_kind)
-          KIND_PRELUDE: begin
-            iss_iter <= '0;
-            llr_rd_en <= frame_buf ? 8'hf0 : 8'h0f;
+        KIND_ROW: begin
+          iss_iter <= iteration;
+          for (int bank = 0; bank < 8; bank++) begin
+            msg_rd_a_addr[bank] <= {!iteration[0], REGION_C, slot};
           end
+        end
 
-          KIND_ROW: begin
-            iss_iter <= iteration;
-            llr_rd_en <= frame_buf ? 8'hf0 : 8'h0f;
-            msg_rd_a_en <= (iteration == 4'd1) ? 8'h00 : 8'hff;
-            for (int bank = 0; bank < 8; bank++) begin
-              msg_rd_a_addr[bank] <= {!iteration[0], REGION_C, slot};
-            end
-          end
+        KIND_TILE: begin
+          iss_iter <= iteration;
+          msg_rd_a_addr <= tile_addr;
+        end
 
-          KIND_TILE: begin
-            iss_iter <= iteration;
-            msg_rd_a_en <= 8'hff;
-            msg_rd_a_addr <= tile_addr;
+        default: begin
+          iss_iter <= result_iter;
+          for (int bank = 0; bank < 8; bank++) begin
+            msg_rd_a_addr[bank] <= {result_iter[0], REGION_V, slot};
           end
+        end
+      endcase
+    end
+  end
 
-          default: begin
-            iss_iter <= result_iter;
-            msg_rd_a_en <= 8'hff;
-            msg_rd_b_en <= (result_iter == 4'd1) ? 8'h00 : 8'hff;
-            for (int bank = 0; bank < 8; bank++) begin
-              msg_rd_a_addr[bank] <= {result_iter[0], REGION_V, slot};
-              msg_rd_b_addr[bank] <= {!result_iter[0], REGION_C, slot};
-            end
-          end
-        endcase
+  always_ff @(posedge port_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msg_rd_b_addr <= '0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        msg_rd_b_addr[bank] <= {!result_iter[0], REGION_C, slot};
       end
     end
   end
@@ -376,6 +420,20 @@ module gldpc_scheduler
   end
 
 `ifndef SYNTHESIS
+  a_gate_descriptor: assert property (@(posedge clk) disable iff (!rst_n)
+    u_descriptor_gate.enable == (((state == PASS) && slot_free && !dead_slot && (!stop_now || half_owed))
+                                 || ((state == OUTPUT) && credits != 4'd0)));
+
+  a_gate_port_b: assert property (@(posedge clk) disable iff (!rst_n)
+    u_port_b_gate.enable == ((state == OUTPUT) && credits != 4'd0));
+
+  // no slot of the tile pass of the last iteration is issued, and that pass still takes its 64 cycles
+  a_dead_pass: assert property (@(posedge clk) disable iff (!rst_n)
+    iss_valid && iss_kind == KIND_TILE |-> iss_iter != max_iter);
+
+  a_dead_pass_length: assert property (@(posedge clk) disable iff (!rst_n)
+    dead_slot && !stop_now |=> slot == $past(slot) + 6'd1);
+
   no_double_write: assert property (@(posedge clk) disable iff (!rst_n)
     issue_pass |-> !reserve[(hamming_slot ? LAT_HAM : LAT_SPC) + 1]);
 

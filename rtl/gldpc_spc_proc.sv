@@ -3,6 +3,7 @@ module gldpc_spc_proc
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [1:0]       in_mode,
   input  logic [15:0][3:0] in_msg,
@@ -79,7 +80,11 @@ module gldpc_spc_proc
   end
 
   // -8 never arrives, it is read as -7 to keep the magnitude in three bits
-  always_ff @(posedge clk) begin
+  logic stage1_clk;
+
+  gldpc_clock_gate u_stage1_gate (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(stage1_clk));
+
+  always_ff @(posedge stage1_clk) begin
     for (int n = 0; n < 16; n++) begin
       stage1_sign[n] <= in_msg[n][3];
       if (in_msg[n] == 4'b1000) begin
@@ -108,7 +113,11 @@ module gldpc_spc_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage2_clk;
+
+  gldpc_clock_gate u_stage2_gate (.clk(clk), .enable(stage1_valid), .test_enable(scan_en), .gated_clk(stage2_clk));
+
+  always_ff @(posedge stage2_clk) begin
     stage2_group[0] <= group_stats(stage1_magnitude[7:0], stage1_sign[7:0]);
     stage2_group[1] <= group_stats(stage1_magnitude[15:8], stage1_sign[15:8]);
     stage2_sign <= stage1_sign;
@@ -130,7 +139,11 @@ module gldpc_spc_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage3_clk;
+
+  gldpc_clock_gate u_stage3_gate (.clk(clk), .enable(stage2_valid), .test_enable(scan_en), .gated_clk(stage3_clk));
+
+  always_ff @(posedge stage3_clk) begin
     stage3_group <= stage2_group;
     stage3_sign <= stage2_sign;
   end
@@ -156,12 +169,24 @@ module gldpc_spc_proc
   assign upper_a = (stage3_mode == MODE_ROW) ? stage3_group[1] : stage2_group[0];
 
   // half 1 keeps the checks that half 0 completed one cycle earlier
-  always_ff @(posedge clk) begin
+  logic stage4_sign_clk;
+  logic stage4_check_open;
+  logic stage4_check_clk;
+
+  assign stage4_check_open = stage3_valid && stage3_mode != MODE_HALF1;
+
+  gldpc_clock_gate u_stage4_sign_gate (.clk(clk), .enable(stage3_valid), .test_enable(scan_en),
+    .gated_clk(stage4_sign_clk));
+  gldpc_clock_gate u_stage4_check_gate (.clk(clk), .enable(stage4_check_open), .test_enable(scan_en),
+    .gated_clk(stage4_check_clk));
+
+  always_ff @(posedge stage4_sign_clk) begin
     stage4_sign <= stage3_sign;
-    if (stage3_mode != MODE_HALF1) begin
-      stage4_check_a <= merge(stage3_group[0], upper_a, 4'd8);
-      stage4_check_b <= merge(stage3_group[1], stage2_group[1], 4'd8);
-    end
+  end
+
+  always_ff @(posedge stage4_check_clk) begin
+    stage4_check_a <= merge(stage3_group[0], upper_a, 4'd8);
+    stage4_check_b <= merge(stage3_group[1], stage2_group[1], 4'd8);
   end
 
   // stage 5: offset, magnitude and sign of every output
@@ -176,7 +201,11 @@ module gldpc_spc_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage5_clk;
+
+  gldpc_clock_gate u_stage5_gate (.clk(clk), .enable(stage4_valid), .test_enable(scan_en), .gated_clk(stage5_clk));
+
+  always_ff @(posedge stage5_clk) begin
     for (int n = 0; n < 16; n++) begin
       check_stats_t check;
       logic [3:0]   position;
@@ -197,6 +226,18 @@ module gldpc_spc_proc
 
   assign out_valid = stage5_valid;
   assign out_msg = stage5_msg;
+
+`ifndef SYNTHESIS
+  // each stage's gate opens exactly when the stage before holds a valid check; a tile group's
+  // half 1 leaves the whole checks of half 0 in place
+  a_gate_stage1: assert property (@(posedge clk) disable iff (!rst_n) u_stage1_gate.enable == in_valid);
+  a_gate_stage2: assert property (@(posedge clk) disable iff (!rst_n) u_stage2_gate.enable == stage1_valid);
+  a_gate_stage3: assert property (@(posedge clk) disable iff (!rst_n) u_stage3_gate.enable == stage2_valid);
+  a_gate_stage4_sign: assert property (@(posedge clk) disable iff (!rst_n) u_stage4_sign_gate.enable == stage3_valid);
+  a_gate_stage4_check: assert property (@(posedge clk) disable iff (!rst_n)
+    u_stage4_check_gate.enable == (stage3_valid && (stage3_mode == MODE_ROW || stage3_mode == MODE_HALF0)));
+  a_gate_stage5: assert property (@(posedge clk) disable iff (!rst_n) u_stage5_gate.enable == stage4_valid);
+`endif
 
   // tile halves come in pairs
   a_half1_after_half0: assert property (@(posedge clk) disable iff (!rst_n)
