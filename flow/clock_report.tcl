@@ -44,3 +44,57 @@ proc write_clock_report {file} {
   }
   close $report
 }
+
+# register clock pins behind a clock gate, through the buffers and inverters of its tree
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?dfrbpq?_} $master]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# arrival at the registers behind each clock gate, and at the free registers
+proc write_gated_report {file} {
+  global corners
+  set report [open $file w]
+  puts $report [format "%-6s %-56s %6s %8s %8s %8s" corner group count min_ns mean_ns max_ns]
+  set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+  foreach corner $corners {
+    array unset behind
+    foreach gate $gates {
+      set pins [get_pins -quiet [gated_clock_pins [[ord::get_db_block] findInst [get_full_name $gate]]]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      foreach pin $pins {
+        set behind([get_full_name $pin]) 1
+      }
+      puts $report [format "%-6s %-56s %6d %8.3f %8.3f %8.3f" $corner [get_full_name $gate] {*}[arrival_mean $pins $corner]]
+    }
+    set free [lmap pin [register_clock_pins] {
+      set name [get_full_name $pin]
+      if {[info exists behind($name)]} continue
+      set name
+    }]
+    puts $report [format "%-6s %-56s %6d %8.3f %8.3f %8.3f" $corner free {*}[arrival_mean [get_pins $free] $corner]]
+  }
+  close $report
+}

@@ -3,12 +3,24 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 source $flow_dir/clock_report.tcl
 
+# the clock gates' outputs, whose trees are balanced against the free registers
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net ne "NULL" && [$inst getName] ni $kept_cells} {
+      lappend gated_nets [$gated_net getName]
+    }
+  }
+}
+puts "clock: [llength $gated_nets] gated clock nets"
+
 # the SRAMs' tree first, then the register tree with at most eight loads a buffer
 set sram_clock_pins {}
 if {[llength $early_clock_masters] > 0} {
   source $flow_dir/macro_clock.tcl
-  clock_tree_synthesis -clk_nets $clock_port -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew \
-    -max_skew $cts_max_skew -apply_ndr none
+  clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -max_skew $cts_max_skew \
+    -apply_ndr none
   [$macro_root findITerm A] connect $clock_net
 } else {
   estimate_parasitics -placement
@@ -78,6 +90,7 @@ write_def $results/4_cts.def
 
 estimate_parasitics -placement
 write_clock_report $results/reports/clock_arrival_repaired.rpt
+write_gated_report $results/reports/clock_arrival_gated.rpt
 report_worst_slack -max -digits 3 > $results/reports/cts_slack.rpt
 report_tns -digits 3 >> $results/reports/cts_slack.rpt
 report_worst_slack -min -digits 3 >> $results/reports/cts_slack.rpt
