@@ -5,21 +5,26 @@ build := $(root)/build/unit_mem/bist
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_1p := $(kit)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 kit_2p := $(kit)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-rtl := $(addprefix $(root)/rtl/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv)
+cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl := $(addprefix $(root)/rtl/,gldpc_clock_gate.sv gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv)
 bench := $(here)/verilator.vlt $(rtl) $(here)/tb_bist.sv
 
-verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
-	--x-assign unique --x-initial unique --top-module tb_bist -o tb_bist
+# the kit's cell models hold specify blocks, which Verilator reports while parsing
+verilate := verilator --binary --timing --assert -Wall -Wno-SPECIFYIGN -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
+	--x-assign unique --x-initial unique --top-module tb_bist -o tb_bist -v $(cells)/sg13g2_udp.v -v $(cells)/sg13g2_stdcell.v
 simulate := +verilator+rand+reset+2 +verilator+seed+1
 
 cases := clean msg_stuck0 msg_nowrite msg_deceptive msg_port_b msg_disturb msg_cross_port llr_stuck1 llr_nowrite llr_deceptive \
-	no_fault_model several
+	no_fault_model several back_to_back start_while_busy reset_mid_march reset_in_guard
 logs := $(addprefix $(build)/,$(addsuffix .log,$(cases)))
+bench_faults := bench_misses_fault bench_keeps_old_flags bench_misses_reset bench_wrong_length
 
 .PHONY: all clean
-all: $(logs) $(build)/bench_misses_fault.log $(build)/unknown_bank.log $(build)/model_match.log $(build)/model_mismatch.log
+all: $(logs) $(addprefix $(build)/,$(addsuffix .log,$(bench_faults))) $(build)/unknown_bank.log $(build)/model_match.log \
+	  $(build)/model_mismatch.log
 	@grep -h -e "^PASS" -e "^FIGURE" $(logs) $(build)/model_match.log
 	@echo "all $(words $(cases)) BIST cases pass, the bench reports an unexpected flag and the model an unknown bank"
+	@echo "the bench also fails on old flags in a second run, on a flag missing at a reset and on a wrong busy length"
 	@echo "the faulty models without a fault match the kit's, and a copy with an unmasked write does not"
 
 # the kit's models, and each with one of the two types replaced by a faulty model
@@ -97,10 +102,67 @@ $(build)/several.log: $(build)/fault_both/tb_bist
 	test $$(grep -c "^fault " $@.run) -eq 4
 	mv $@.run $@
 
+# A second start in the first cycle after bist_done. The fault of run 1 is
+# gone in run 2 and a new one appears in run 3, so each run must show only its
+# own flags.
+back_to_back_faults := +fault_bank=u_msg_bank_5,u_llr_bank_3 +fault_kind=stuck0,nowrite +fault_addr=167,20 \
+	+fault_bit=13,0 +fault_run=1,3
+
+$(build)/back_to_back.log: $(build)/fault_both/tb_bist
+	$< $(simulate) +expect_fail=2000,0000,0008 +gap=0 $(back_to_back_faults) > $@.run
+	test $$(grep -c "^fault .*, BIST run [13] only" $@.run) -eq 2
+	test $$(grep -c "^run [123]: bist_fail .* after 20492 cycles" $@.run) -eq 3
+	mv $@.run $@
+
+# starts while busy are ignored, the last one at the edge where bist_busy
+# falls; the one at cycle 10000 comes after the flag is set, so a restart
+# would clear it
+$(build)/start_while_busy.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0800 +busy_starts=2,10000,20492 +fault_bank=u_msg_bank_3 +fault_kind=deceptive \
+	  +fault_addr=200 +fault_bit=7 > $@.run
+	test $$(grep -c "^run [12]: bist_start at cycle [0-9]* while busy" $@.run) -eq 6
+	mv $@.run $@
+
+# decoder reset in pass 2 of run 1, with the flag of run 1 already set; run 2
+# starts in the first cycle after the reset and must pass clean
+$(build)/reset_mid_march.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=2000,0000 +reset_run=1 +reset_at=10000 +gap=0 +fault_bank=u_msg_bank_5 \
+	  +fault_kind=stuck0 +fault_addr=167 +fault_bit=13 +fault_run=1 > $@.run
+	grep -q "^run 1: reset at cycle 10000 with bist_fail 2000" $@.run
+	mv $@.run $@
+
+# decoder reset after BIST_EN has fallen and before bist_busy falls, then
+# three idle cycles in which bist_done must stay low
+$(build)/reset_in_guard.log: $(build)/fault_2p/tb_bist
+	$< $(simulate) +expect_fail=0100,0000 +reset_run=1 +reset_at=20490 +gap=3 +fault_bank=u_msg_bank_0 \
+	  +fault_kind=nowrite +fault_addr=0 +fault_run=1 > $@.run
+	grep -q "^run 1: reset at cycle 20490 with bist_fail 0100" $@.run
+	mv $@.run $@
+
 # the bench itself must fail when a macro is flagged that it does not expect
 $(build)/bench_misses_fault.log: $(build)/fault_2p/tb_bist
 	! $< $(simulate) +expect_fail=0000 +fault_bank=u_msg_bank_1 +fault_kind=stuck1 +fault_addr=9 +fault_bit=0 > $@.run 2>&1
 	grep -q "ERROR run 1: bist_fail 0200, expected 0000" $@.run
+	mv $@.run $@
+
+# a second run that kept the flags of the first must fail
+$(build)/bench_keeps_old_flags.log: $(build)/fault_both/tb_bist
+	! $< $(simulate) +expect_fail=2000,2000,2008 +gap=0 $(back_to_back_faults) > $@.run 2>&1
+	grep -q "ERROR run 2: bist_fail 0000, expected 2000" $@.run
+	grep -q "ERROR run 3: bist_fail 0008, expected 2008" $@.run
+	mv $@.run $@
+
+# a reset case whose flag is not yet set at the reset proves nothing, so the
+# bench must fail when the flag at the reset differs
+$(build)/bench_misses_reset.log: $(build)/fault_2p/tb_bist
+	! $< $(simulate) +expect_fail=0000,0000 +reset_run=1 +reset_at=10000 +gap=0 +fault_bank=u_msg_bank_5 \
+	  +fault_kind=stuck0 +fault_addr=167 +fault_bit=13 +fault_run=1 > $@.run 2>&1
+	grep -q "ERROR run 1: bist_fail 2000 at the reset, expected 0000" $@.run
+	mv $@.run $@
+
+$(build)/bench_wrong_length.log: $(build)/kit/tb_bist
+	! $< $(simulate) +expect_fail=0000 +run_cycles=20491 > $@.run 2>&1
+	grep -q "ERROR run 1: busy for 20492 cycles, expected 20491" $@.run
 	mv $@.run $@
 
 # a misspelt bank must stop the run rather than leave every macro clean

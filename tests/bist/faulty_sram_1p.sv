@@ -21,14 +21,17 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   logic [63:0] memory [64];
 
   // fault of this instance
-  // Each of +fault_bank, +fault_kind, +fault_addr and +fault_bit holds a
-  // comma-separated list, and entry n of each list describes fault n.
+  // Each of +fault_bank, +fault_kind, +fault_addr, +fault_bit and +fault_run
+  // holds a comma-separated list, and entry n of each list describes fault n.
+  // A fault with a run number is present only in that BIST run of the macro,
+  // and one without it, or with run 0, in every run.
   logic       stuck0 = 1'b0;
   logic       stuck1 = 1'b0;
   logic       nowrite = 1'b0;
   logic       deceptive = 1'b0;
   logic [5:0] fault_addr = '0;
   logic [5:0] fault_bit = '0;
+  int         fault_run = 0;
 
   function automatic bit path_holds(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -75,6 +78,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   string kinds;
   string addrs;
   string bits;
+  string runs;
   string kind;
   int    count;
   int    number;
@@ -85,12 +89,15 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       kinds = "";
       addrs = "";
       bits = "";
+      runs = "";
       void'($value$plusargs("fault_kind=%s", kinds));
       void'($value$plusargs("fault_addr=%s", addrs));
       void'($value$plusargs("fault_bit=%s", bits));
+      void'($value$plusargs("fault_run=%s", runs));
       count = entries(banks);
-      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)) begin
-        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s", banks, kinds, addrs, bits);
+      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)
+          || (runs != "" && entries(runs) != count)) begin
+        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s, run %s", banks, kinds, addrs, bits, runs);
       end
       for (index = 0; index < count; index++) begin
         if (!known_bank(entry(banks, index))) begin
@@ -108,6 +115,11 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
             $error("fault bit %0d outside the word", number);
           end
           fault_bit = 6'(number);
+          number = (runs == "") ? 0 : entry(runs, index).atoi();
+          if (number < 0 || (runs != "" && $sformatf("%0d", number) != entry(runs, index))) begin
+            $error("fault run %s is not a run number", entry(runs, index));
+          end
+          fault_run = number;
           stuck0 = (kind == "stuck0");
           stuck1 = (kind == "stuck1");
           nowrite = (kind == "nowrite");
@@ -115,16 +127,40 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
           if (!(stuck0 || stuck1 || nowrite || deceptive)) begin
             $error("unknown fault kind %s for a single-port macro", kind);
           end
-          $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+          if (fault_run == 0) begin
+            $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+          end else begin
+            $display("fault %s at address %0d bit %0d in %m, BIST run %0d only", kind, fault_addr, fault_bit, fault_run);
+          end
         end
       end
     end
   end
 
+  // BIST runs of this macro, counted by the rises of BIST_EN
+  int   run;
+  logic enable_seen;
+  logic fault_on;
+
+  // an enable already high at the first edge is not a rise
+  initial begin
+    run = 0;
+    enable_seen = 1'b1;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    enable_seen <= A_BIST_EN;
+    if (A_BIST_EN === 1'b1 && enable_seen === 1'b0) begin
+      run <= run + 1;
+    end
+  end
+
+  assign fault_on = (fault_run == 0) || (fault_run == run);
+
   function automatic logic [63:0] read_word(input logic [5:0] location);
     logic [63:0] word;
     word = memory[location];
-    if (location == fault_addr) begin
+    if (fault_on && location == fault_addr) begin
       if (stuck0) begin
         word[fault_bit] = 1'b0;
       end else if (stuck1) begin
@@ -156,7 +192,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       $error("A_DLY must be tied high");
     end
     if (enable == 1'b1 && write == 1'b1) begin
-      if (!(nowrite && addr == fault_addr)) begin
+      if (!(nowrite && fault_on && addr == fault_addr)) begin
         memory[addr] <= (memory[addr] & ~mask) | (data & mask);
       end
       if (read == 1'b1) begin
@@ -164,7 +200,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       end
     end else if (enable == 1'b1 && read == 1'b1) begin
       A_DOUT <= read_word(addr);
-      if (deceptive && addr == fault_addr) begin
+      if (deceptive && fault_on && addr == fault_addr) begin
         memory[addr][fault_bit] <= ~memory[addr][fault_bit];
       end
     end

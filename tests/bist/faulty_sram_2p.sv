@@ -38,8 +38,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] memory [256];
 
   // fault of this instance
-  // Each of +fault_bank, +fault_kind, +fault_addr and +fault_bit holds a
-  // comma-separated list, and entry n of each list describes fault n.
+  // Each of +fault_bank, +fault_kind, +fault_addr, +fault_bit and +fault_run
+  // holds a comma-separated list, and entry n of each list describes fault n.
+  // A fault with a run number is present only in that BIST run of the macro,
+  // and one without it, or with run 0, in every run.
   logic       stuck0 = 1'b0;
   logic       stuck1 = 1'b0;
   logic       nowrite = 1'b0;
@@ -49,6 +51,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic       cross_port = 1'b0;
   logic [7:0] fault_addr = '0;
   logic [4:0] fault_bit = '0;
+  int         fault_run = 0;
 
   function automatic bit path_holds(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -95,6 +98,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   string kinds;
   string addrs;
   string bits;
+  string runs;
   string kind;
   int    count;
   int    number;
@@ -105,12 +109,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       kinds = "";
       addrs = "";
       bits = "";
+      runs = "";
       void'($value$plusargs("fault_kind=%s", kinds));
       void'($value$plusargs("fault_addr=%s", addrs));
       void'($value$plusargs("fault_bit=%s", bits));
+      void'($value$plusargs("fault_run=%s", runs));
       count = entries(banks);
-      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)) begin
-        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s", banks, kinds, addrs, bits);
+      if (entries(kinds) != count || entries(addrs) != count || (bits != "" && entries(bits) != count)
+          || (runs != "" && entries(runs) != count)) begin
+        $error("fault lists of unequal length: bank %s, kind %s, addr %s, bit %s, run %s", banks, kinds, addrs, bits, runs);
       end
       for (index = 0; index < count; index++) begin
         if (!known_bank(entry(banks, index))) begin
@@ -128,6 +135,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             $error("fault bit %0d outside the word", number);
           end
           fault_bit = 5'(number);
+          number = (runs == "") ? 0 : entry(runs, index).atoi();
+          if (number < 0 || (runs != "" && $sformatf("%0d", number) != entry(runs, index))) begin
+            $error("fault run %s is not a run number", entry(runs, index));
+          end
+          fault_run = number;
           stuck0 = (kind == "stuck0");
           stuck1 = (kind == "stuck1");
           nowrite = (kind == "nowrite");
@@ -138,11 +150,35 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
           if (!(stuck0 || stuck1 || nowrite || deceptive || port_b_read || disturb || cross_port)) begin
             $error("unknown fault kind %s", kind);
           end
-          $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+          if (fault_run == 0) begin
+            $display("fault %s at address %0d bit %0d in %m", kind, fault_addr, fault_bit);
+          end else begin
+            $display("fault %s at address %0d bit %0d in %m, BIST run %0d only", kind, fault_addr, fault_bit, fault_run);
+          end
         end
       end
     end
   end
+
+  // BIST runs of this macro, counted by the rises of BIST_EN
+  int   run;
+  logic enable_seen;
+  logic fault_on;
+
+  // an enable already high at the first edge is not a rise
+  initial begin
+    run = 0;
+    enable_seen = 1'b1;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    enable_seen <= A_BIST_EN || B_BIST_EN;
+    if ((A_BIST_EN || B_BIST_EN) === 1'b1 && enable_seen === 1'b0) begin
+      run <= run + 1;
+    end
+  end
+
+  assign fault_on = (fault_run == 0) || (fault_run == run);
 
   // The cross_port fault stands for a collision window between the ports
   // longer than a cycle: a read of the word on one port in the cycle after a
@@ -154,7 +190,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   function automatic logic [31:0] read_word(input bit port_b, input logic [7:0] addr);
     logic [31:0] word;
     word = memory[addr];
-    if (addr == fault_addr) begin
+    if (fault_on && addr == fault_addr) begin
       if (stuck0) begin
         word[fault_bit] = 1'b0;
       end else if (stuck1) begin
@@ -207,17 +243,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // the word, so the two processes never update it on the same edge.
   logic both_read;
 
-  assign both_read = disturb && a_enable && a_read && !a_write && b_enable && b_read && !b_write
+  assign both_read = disturb && fault_on && a_enable && a_read && !a_write && b_enable && b_read && !b_write
                      && a_addr == fault_addr && b_addr == fault_addr;
 
   // port a
   always @(posedge a_clock) begin
-    a_wrote <= cross_port && a_enable && a_write && a_addr == fault_addr;
+    a_wrote <= cross_port && fault_on && a_enable && a_write && a_addr == fault_addr;
     if (a_enable && !A_DLY) begin
       $error("A_DLY must be tied high");
     end
     if (a_enable == 1'b1 && a_write == 1'b1) begin
-      if (!(nowrite && a_addr == fault_addr)) begin
+      if (!(nowrite && fault_on && a_addr == fault_addr)) begin
         memory[a_addr] <= (memory[a_addr] & ~a_mask) | (a_data & a_mask);
       end
       if (a_read == 1'b1) begin
@@ -225,7 +261,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       end
     end else if (a_enable == 1'b1 && a_read == 1'b1) begin
       A_DOUT <= read_word(1'b0, a_addr);
-      if (deceptive && a_addr == fault_addr) begin
+      if (deceptive && fault_on && a_addr == fault_addr) begin
         memory[a_addr][fault_bit] <= ~memory[a_addr][fault_bit];
       end
     end
@@ -233,12 +269,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // port b
   always @(posedge b_clock) begin
-    b_wrote <= cross_port && b_enable && b_write && b_addr == fault_addr;
+    b_wrote <= cross_port && fault_on && b_enable && b_write && b_addr == fault_addr;
     if (b_enable && !B_DLY) begin
       $error("B_DLY must be tied high");
     end
     if (b_enable == 1'b1 && b_write == 1'b1) begin
-      if (!(nowrite && b_addr == fault_addr)) begin
+      if (!(nowrite && fault_on && b_addr == fault_addr)) begin
         memory[b_addr] <= (memory[b_addr] & ~b_mask) | (b_data & b_mask);
       end
       if (b_read == 1'b1) begin
@@ -246,7 +282,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       end
     end else if (b_enable == 1'b1 && b_read == 1'b1) begin
       B_DOUT <= read_word(1'b1, b_addr);
-      if ((deceptive && b_addr == fault_addr) || both_read) begin
+      if ((deceptive && fault_on && b_addr == fault_addr) || both_read) begin
         memory[b_addr][fault_bit] <= ~memory[b_addr][fault_bit];
       end
     end
