@@ -1,4 +1,5 @@
-include = "signoff/gldpc_slice_flat.limits.toml"
+# the locked limits, and the power goals of the workload that -D picks
+include = ["signoff/gldpc_slice_flat.limits.toml", "signoff/goals/gldpc_slice_flat-$workload.toml"]
 name = "gldpc_slice_flat-$workload"
 design = "designs/gldpc_slice_flat.json"
 # a whole run reads about 62,000 cells flat, the partition's drc included
