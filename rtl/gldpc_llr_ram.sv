@@ -174,6 +174,10 @@ module gldpc_llr_ram (
   end
 
   a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
+
+  // a march leaves the operation registers at rest, so outside BIST they hold zero from reset on
+  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_busy |-> {bist_enable, bist_read, bist_write, bist_addr, bist_background, bist_invert} == '0);
   a_gate_read: assert property (@(posedge clk) disable iff (!rst_n) u_read_gate.enable == (bist_busy || read_seen));
 
   logic macro_access;

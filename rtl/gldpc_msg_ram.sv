@@ -224,6 +224,10 @@ module gldpc_msg_ram (
   end
 
   a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
+
+  // a march leaves the operation registers at rest, so outside BIST they hold zero from reset on
+  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_busy |-> {bist_enable, bist_read_a, bist_write_a, bist_read_b, bist_write_b, bist_addr, bist_background, bist_invert} == '0);
   a_gate_read_a: assert property (@(posedge clk) disable iff (!rst_n)
     u_read_a_gate.enable == (bist_busy || read_a_seen));
   a_gate_read_b: assert property (@(posedge clk) disable iff (!rst_n)

@@ -427,6 +427,10 @@ module gldpc_scheduler
   a_gate_port_b: assert property (@(posedge clk) disable iff (!rst_n)
     u_port_b_gate.enable == ((state == OUTPUT) && credits != 4'd0));
 
+  // a slot leaves the scheduler only in the cycle after its issue, never across a reset
+  a_issue_registered: assert property (@(posedge clk) disable iff (!rst_n)
+    iss_valid == $past(issue));
+
   // no slot of the tile pass of the last iteration is issued, and that pass still takes its 64 cycles
   a_dead_pass: assert property (@(posedge clk) disable iff (!rst_n)
     iss_valid && iss_kind == KIND_TILE |-> iss_iter != max_iter);

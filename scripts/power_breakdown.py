@@ -57,14 +57,14 @@ HIERARCHIES = [
 # datapath registers by name
 DATAPATH_REGISTERS = [
     (r"(sampled|fetched|rotated)_\w+|lane_\w+", "crossbar"),
-    (r"delay_\w+", "delay"),
+    (r"delay_\w+|delay_stage\.(slot|llr|column)_stage", "delay"),
     (r"(spc|ham)_due|due_\w+|added_\w+|returned_\w+|wr_(en|addr|data)", "write"),
     (r"out_(valid|row|bits)", "output"),
 ]
 
 WRAPPER = re.compile(r"u_core\.u_memories\.u_(llr|msg)_bank_\d+\.")
 WRAPPER_REGISTERS = [
-    (r"rd(_a|_b)?_data", "ports"),
+    (r"rd(_a|_b)?_data|read(_a|_b)?_pending", "ports"),
     (r"bist_\w+|(read|port)_(sampled|captured)|expect_(sampled|captured)", "bist"),
 ]
 
@@ -117,7 +117,9 @@ def nearest(start, edges, cells, named, macro_unit):
                 if other not in seen and other in cells and other.startswith(PARTITION):
                     seen.add(other)
                     following.add(other)
-        found = sorted(name for name in following if name in named and cells[name]["kind"] in ("register", "logic"))
+        # a clock gate's enable and test logic ends at the gate, which counts with the clock tree
+        found = sorted(name for name in following
+                       if name in named and cells[name]["kind"] in ("register", "logic", "clock"))
         if found:
             return named[found[0]]
         if macro_unit and any(cells[name]["kind"] == "macro" for name in following):
