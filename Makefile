@@ -8,7 +8,7 @@ MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlh* sg13g2_dll*
 RTL ?= rtl/gldpc_pkg.sv $(filter-out rtl/gldpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOORPLAN_FLOW = flow/setup.tcl flow/floorplan.tcl flow/macros_core.tcl flow/macros_slice.tcl flow/pins.tcl flow/scan_swap.tcl flow/cell_count.tcl flow/grid_core.tcl flow/grid_slice.tcl
-PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_ports.tcl flow/report.tcl
 CTS_FLOW = flow/setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/clock_report.tcl
 ROUTE_FLOW = flow/setup.tcl flow/route.tcl flow/block_antennas.tcl
 

@@ -122,29 +122,36 @@ Liberty views against flat timing
 
 The Liberty views of both levels are written by ``flow/handoff_views.tcl``, one
 session a corner, from the sign-off's SPEF of that corner and from the
-constraints without their set_driving_cell lines. The slice's session reads
-the hand-off views of gldpc_core, which are written the same way.
+constraints without their set_driving_cell lines. The partition's sessions
+read a copy of its sign-off parasitics in
+``build/flow/gldpc_core/signoff_parasitics/``, because every sign-off run
+empties its folder. The copy is taken after the partition's sign-off run, and
+only while the DEF of that run equals the final DEF (``make
+core-signoff-parasitics``). The slice's sessions read these views of
+gldpc_core, and so does the slice's own sign-off (`Partition views at the
+slice`_).
 
 ``make check-views-flat`` times the slice's slow and fast views under a
 wrapper, and both levels' netlists and SPEF flat, with the same func_on
 constraints. Every port budget counts from the clock pin, moved by the late
-clock arrival at the sign-off's reference register. Data inputs are driven by
-sg13g2_buf_4 and outputs loaded with 10 fF. A port at which a view gives more
-than 10 ps more slack than flat timing fails the check, and
+clock arrival at the sign-off's reference register. Data inputs and the clock
+pins are driven by sg13g2_buf_4 and outputs loaded with 10 fF. A port at which
+a view gives more than 10 ps more slack than flat timing fails the check, and
 ``make check-views-flat-fault`` shows it failing on the fast view read at the
-slow corner.
+slow corner. ``make check-views-flat`` also runs the comparison with the slew
+of flat timing at each clock pin in place of its driving cell, and ``make
+handoff`` runs both.
 
-Three kinds of path are compared in a form that a view can express, and the
+A Liberty pin is one lumped capacitance, and a driver's delay into it differs
+from its delay into the wire behind the pin. Each clock port therefore drives
+one buffer at its pin (`Clock ports`_), so the capacitance of the clk pin in
+the view is the buffer's input, 0.018 pF at the slow corner. In release 1.1
+the pin carried its whole net (0.118 pF), and the view was up to 19.8 ps
+(slow) and 14.5 ps (fast) more optimistic than flat at the core_clk ports.
+
+Two kinds of path are compared in a form that a view can express, and the
 check prints each of them with its reason.
 
-- The clock pins (clk, axi_aclk) take the slew that the SDC's sg13g2_buf_4
-  gives them in flat timing, 0.200 ns rise and 0.166 ns fall on clk at the
-  slow corner and 0.068 ns and 0.055 ns at the fast corner, in place of the
-  driving cell. A Liberty pin is one lumped capacitance (0.118 pF on clk), and
-  a driver's delay into it differs from its delay into the pin's wire. With
-  the driving cell kept on the clock pins, the view is up to 19.8 ps (slow)
-  and 14.5 ps (fast) more optimistic than flat at the core_clk ports. The
-  chip's timing with the view should allow this margin at those ports.
 - rst_n, axi_aresetn and rail_good are bounded to 7.518 ns by set_max_delay
   with the clock latency ignored. A view folds the clock's insertion delay into
   its arc to the register, so both sessions time these bounds with the
@@ -153,10 +160,11 @@ check prints each of them with its reason.
 - In flat timing, the same bound also ends on the A1 pins of three reset
   multiplexers (_540_, _541_ and _542_), which case analysis shuts in func_on.
   No arc of a view reaches such a pin, so these ends are left out. Their flat
-  slack is +6.32 ns (slow) and +7.04 ns (fast).
+  slack is +6.21 ns (slow) and +7.00 ns (fast).
 
-Measured on the build of commit 2347866 from the release-1 layout, with the
-views written by make handoff (worst slack of the group in ns, and the
+Measured with the partition of release 1.1 and the slice laid out again with
+its clock port buffers, with the views written by make handoff and the clock
+pins driven by sg13g2_buf_4 (worst slack of the group in ns, and the
 difference view minus flat in ps):
 
 .. list-table::
@@ -170,68 +178,77 @@ difference view minus flat in ps):
      - Fast, difference
    * - ``llr_*`` inputs
      - setup / hold
-     - 1.208 / 1.209, 0.637 / 0.636
-     - -1, +1
-     - 2.820 / 2.822, 0.219 / 0.217
-     - -2, +2
+     - 1.651 / 1.649, 0.349 / 0.352
+     - +2, -3
+     - 2.962 / 2.961, 0.117 / 0.119
+     - +1, -1
    * - llr_ready
      - setup / hold
-     - 2.402 / 2.409, 0.926 / 0.927
-     - -7, -2
-     - 3.336 / 3.336, 0.303 / 0.306
-     - 0, -3
+     - 2.285 / 2.291, 1.054 / 1.052
+     - -6, +2
+     - 3.296 / 3.298, 0.346 / 0.346
+     - -2, 0
    * - dec_ready
      - setup / hold
-     - 1.333 / 1.334, 0.698 / 0.697
-     - -1, +1
-     - 2.856 / 2.858, 0.254 / 0.252
-     - -2, +2
+     - 1.480 / 1.478, 0.646 / 0.648
+     - +2, -2
+     - 2.902 / 2.901, 0.229 / 0.230
+     - +1, -1
    * - ``dec_*`` outputs
      - setup / hold
-     - 1.726 / 1.730, 0.153 / 0.158
-     - -4, -5
-     - 3.111 / 3.110, 0.037 / 0.040
-     - +1, -3
+     - 1.681 / 1.689, 0.306 / 0.305
+     - -8, +1
+     - 3.095 / 3.096, 0.093 / 0.092
+     - -1, +1
    * - ``s_axi_*`` inputs
      - setup / hold
-     - 2.675 / 2.682, 0.460 / 0.460
-     - -7, 0
-     - 4.970 / 4.974, 0.148 / 0.148
-     - -5, 0
+     - 2.708 / 2.713, 0.413 / 0.415
+     - -4, -2
+     - 4.954 / 4.956, 0.137 / 0.138
+     - -3, -1
    * - ``s_axi_*`` outputs
      - setup / hold
-     - 4.464 / 4.468, 0.196 / 0.198
-     - -4, -2
-     - 5.632 / 5.631, 0.054 / 0.055
-     - 0, 0
+     - 4.561 / 4.563, 0.222 / 0.221
+     - -2, 0
+     - 5.662 / 5.663, 0.065 / 0.065
+     - -2, +1
    * - scan_in
      - setup / hold
-     - 1.092 / 1.094, 0.487 / 0.487
-     - -2, 0
-     - 2.961 / 2.963, 0.136 / 0.136
-     - -2, 0
+     - 1.254 / 1.255, 0.518 / 0.519
+     - -1, -2
+     - 2.999 / 2.999, 0.145 / 0.146
+     - 0, -1
    * - scan_out
      - setup / hold
-     - 2.442 / 2.446, 0.705 / 0.705
-     - -4, 0
-     - 3.357 / 3.356, 0.217 / 0.218
-     - +1, 0
+     - 2.542 / 2.545, 0.776 / 0.773
+     - -3, +2
+     - 3.407 / 3.408, 0.227 / 0.226
+     - -1, +1
    * - rst_n, axi_aresetn, rail_good
      - setup
-     - 9.023 / 9.026
-     - -3
-     - 7.923 / 7.924
+     - 8.502 / 8.503
      - -1
+     - 7.722 / 7.722
+     - 0
 
-At a single port the view is at most 3.3 ps (slow, s_axi_awaddr[6] hold) and
-2.7 ps (fast, scan_in[0] hold) more optimistic than flat timing.
+At a single port the view is at most 3.0 ps (slow, dec_status[6] hold) and
+1.5 ps (fast, s_axi_rdata[31] hold) more optimistic than flat timing. With the
+flat slew at the clock pins (0.053 ns rise and 0.043 ns fall on clk at the
+slow corner, 0.023 ns and 0.019 ns at the fast corner) it is at most 2.8 ps
+(slow, s_axi_araddr[2] hold) and 1.5 ps (fast, scan_in[0] hold).
 
-Views written from the router's own extraction gave up to 242 ps more slack
-than flat timing (dec_data[48], setup, slow), and 157 ps at the scan inputs
-into the partition's chains, which pass the partition's view. Note that the
-slice's sign-off still reads the partition's views of the layout flow, which
-are written from that extraction. With the hand-off views of gldpc_core in
-their place, the slice's sign-off timing gives:
+Partition views at the slice
+----------------------------
+
+The slice is placed and routed with the partition's views of the layout flow,
+which ``flow/views.tcl`` writes from the router's own extraction. Views
+written that way gave up to 242 ps more slack than flat timing (dec_data[48],
+setup, slow). The slice's sign-off and the hand-off's timing of the partition
+at the slice (``make check-handoff-sdc``) therefore read the partition's
+hand-off views, written from its sign-off parasitics. ``make signoff`` runs the partition's
+sign-off, copies its parasitics out, writes these views and only then runs the
+slice's sign-off. On the same layout as the table above, the slice's sign-off
+timing gives:
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +257,17 @@ their place, the slice's sign-off timing gives:
      - Flow's views of gldpc_core
      - Hand-off views of gldpc_core
    * - setup slack, func_on, slow
-     - +1.071 ns
-     - +1.027 ns
+     - +1.135 ns
+     - +1.091 ns
    * - setup slack, func_on, typical
-     - +2.185 ns
-     - +2.187 ns
-   * - every other setup and hold figure
-     - as the sign-off
+     - +2.215 ns
+     - +2.282 ns
+   * - every hold figure
+     - +0.049 ns (fast)
      - unchanged
 
-Both were measured by the sign-off's timing group alone, on copies of the
-slice's configuration that differ only in the partition's Liberty views.
+Both were measured by the sign-off's timing group alone, on configurations
+of the slice that differ only in the partition's views.
 
 Flat integration
 ----------------
@@ -261,8 +278,8 @@ path of u_core and the slice's SPEF under the slice's instance, and applies
 the SDC of the mode. Run flat-3 timed the slice in this way in all three modes
 at the three corners, with setup slack +0.893 ns (func_on, slow) and hold slack
 +0.011 ns (fast, inside the strip). The partition's LEF and Liberty are the
-views with which the slice was placed, routed and signed off. They time the
-slice's netlist with the partition as a block.
+views with which the slice was signed off. They time the slice's netlist with
+the partition as a block.
 
 Layout
 ------
@@ -436,16 +453,57 @@ the fast corner, and a setup slack of 1.648 ns (axi_clk to core_clk) at the
 slow corner. That report keeps only the worst path of each endpoint, so a
 crossing path behind a worse path of its endpoint is not counted.
 
+Clock ports
+-----------
+
+Each clock port drives exactly one sg13g2_buf_16 (clk_port_buffer and
+axi_aclk_port_buffer), which ``flow/clock_ports.tcl`` inserts after global
+placement and fixes in the free site of the strip's lowest row nearest the
+pin. The clocks are still declared at the ports, and the tree is built below
+each buffer. The AXI clock's delay cells stand behind its buffer, so no other
+cell loads the pin.
+
+The decoder clock gate lies about 1.3 mm east of clk, and the tree builder
+puts the core clock's root beside it, so clk_port_buffer drives that trunk
+alone. An sg13g2_buf_8 in its place left 0.221 ns of slew at the end of the
+trunk at the slow corner, over the tree's aim of 0.20 ns. Slew on the
+core clock's trunk with the sg13g2_buf_16 and the SDC's driving cell, from the
+sign-off's parasitics (rise, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - clk_port_buffer/A (the clk pin)
+     - 0.053
+     - 0.034
+     - 0.024
+   * - clk_port_buffer/X
+     - 0.088
+     - 0.041
+     - 0.020
+   * - u_decoder_clock_gate.u_cell/CLK and the tree's root
+     - 0.162
+     - 0.127
+     - 0.104
+
+The worst slew at a register's clock pin is 0.093 ns at the typical corner,
+against the limit of 0.15 ns.
+
 Insertion delay and skew
 ------------------------
 
 The core clock reaches the partition through the decoder clock gate, and the
 strip's core_clk registers are balanced to the partition's registers, whose
 insertion delay the partition's timing view gives. The AXI clock's tree starts
-behind delay cells (thirteen in the layout of slice-nodecks-2) to bring its
-registers close to the core clock's (*Layout of gldpc_slice*). Mean arrivals
-at the strip's registers and the skew of the port registers, measured in
-slice-nodecks-2 (ns):
+behind delay cells (thirteen in the layout of slice-nodecks-2, twelve behind
+the port buffer) to bring its registers close to the core clock's (*Layout of
+gldpc_slice*). Mean arrivals at the strip's registers and the skew of the port
+registers, measured in slice-nodecks-2 and then with the clock port buffers on
+the same partition (ns, slice-nodecks-2 / port buffers):
 
 .. list-table::
    :header-rows: 1
@@ -455,21 +513,21 @@ slice-nodecks-2 (ns):
      - Typical
      - Fast
    * - core_clk, mean arrival
-     - 3.510
-     - 2.195
-     - 1.470
+     - 3.510 / 3.283
+     - 2.195 / 2.066
+     - 1.470 / 1.392
    * - axi_clk, mean arrival
-     - 3.397
-     - 2.140
-     - 1.442
+     - 3.397 / 3.150
+     - 2.140 / 1.986
+     - 1.442 / 1.338
    * - core_clk, port register skew (530 registers)
-     - 0.035
-     - 0.021
-     - 0.014
+     - 0.035 / 0.042
+     - 0.021 / 0.023
+     - 0.014 / 0.022
    * - axi_clk, port register skew (60 registers)
-     - 0.008
-     - 0.006
-     - 0.005
+     - 0.008 / 0.007
+     - 0.006 / 0.002
+     - 0.005 / 0.004
 
 The limit on the port register skew is 0.5 ns. Inside the partition the
 port register skew is 0.075 ns at slow, 0.077 ns at typical and 0.069 ns at
@@ -1023,10 +1081,7 @@ Open items
        setup window is verified by reasoning only.
      - *Design review*, C2
    * - Abstract timing
-     - The slice's views agree with flat timing within 3.3 ps at every port
-       group. With the clock pins driven by a cell, the view is up to 19.8 ps
-       optimistic at the core_clk ports, and the reset bounds without clock
-       latency are not expressed by a view. The slice's sign-off reads the
-       partition's views of the layout flow, 44 ps optimistic in func_on
-       setup at the slow corner.
+     - The slice's views are at most 3.0 ps more optimistic than flat
+       timing at any port, with the clock pins driven by the SDC's cell. The
+       reset bounds without clock latency are not expressed by a view.
      - `Liberty views against flat timing`_

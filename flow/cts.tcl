@@ -57,12 +57,20 @@ if {[llength $sram_clock_pins] > 0} {
 
 # synchronous clocks of other ports start behind delay cells until their registers meet the main clock's
 foreach {port clock} $balanced_clocks {
+  # the delay cells go behind the port's own buffer, which stays at its pin
   set port_net [[$block findBTerm $port] getNet]
+  set port_buffer [$block findInst ${port}_port_buffer]
+  if {$port_buffer ne "NULL"} {
+    set port_net [[$port_buffer findITerm X] getNet]
+  }
   set gap [clock_gap $main_clock $clock slow]
   set stage 0
   while {$gap > $balance_tolerance && $stage < $register_delay_limit} {
     incr stage
-    set roots [lmap iterm [$port_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set roots [lmap iterm [$port_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
     insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $roots] \
       -buffer_name ${port}_delay_$stage -net_name ${port}_delay_$stage
     detailed_placement

@@ -55,6 +55,8 @@ foreach inst $clamps {
 source $flow_dir/scan_stitch.tcl
 write_db $results/3_1_global.odb
 
+if {[info exists clock_port_buffers]} { source $flow_dir/clock_ports.tcl }
+
 # a buffer at every port that switches; buffer_ports leaves out ports that a block's pin drives and
 # outputs that the functional mode holds constant, such as scan_out behind its scan_mode gate
 buffer_ports

@@ -16,6 +16,14 @@ HANDOFF_SDC = gldpc_slice.func_on.sdc gldpc_slice.func_off.sdc gldpc_slice.shift
 HANDOFF_SOURCED = $(sort $(notdir $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(addprefix constraints/,$(HANDOFF_SDC)))))
 CORE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_core/views
 
+# Every sign-off run empties its folder, so the partition's parasitics and the DEF that they were
+# extracted from are copied out after its run. The copy is held to the final layout when it is made.
+CORE_SIGNOFF_PARASITICS = $(BUILD)/gldpc_core/signoff_parasitics
+HANDOFF_PARASITICS_gldpc_core = $(CORE_SIGNOFF_PARASITICS)
+HANDOFF_PARASITICS_gldpc_slice = $(SIGNOFF_OUT)/gldpc_slice/parasitics
+HANDOFF_SIGNOFF_DEF_gldpc_core = $(CORE_SIGNOFF_PARASITICS)/final.def
+HANDOFF_SIGNOFF_DEF_gldpc_slice = $(SIGNOFF_OUT)/gldpc_slice/layout/final.def
+
 # the kit's SRAM views at each corner; the fast one is characterized at -55 C
 HANDOFF_SRAM_CORNER_slow = slow_1p08V_125C
 HANDOFF_SRAM_CORNER_typ = typ_1p20V_25C
@@ -24,7 +32,7 @@ HANDOFF_SRAM_CORNER_fast = fast_1p32V_m55C
 HANDOFF_TIMER ?= sta -no_splash -exit -threads 1
 
 .PHONY: handoff check-upf check-upf-fault check-handoff-faults pin-order check-handoff-sdc check-handoff-sdc-fault \
-  check-views-flat check-views-flat-fault
+  check-views-flat check-views-flat-fault core-signoff-parasitics core-signoff-parasitics-fault core-signoff-views
 
 define handoff_newline
 
@@ -36,12 +44,12 @@ define handoff_level
 $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_WORK)/$(1)/views/$(1)_ports.tsv $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/views/$(1)_$(corner).lib) &: \
   $(BUILD)/$(1)/5_route.odb $(2) flow/setup.tcl flow/handoff_views.tcl $(5) $(6) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_$(1))/$(SIGNOFF_CORNER_$(corner)).spef)
 	mkdir -p $(HANDOFF_WORK)/$(1)
 	for view in abstract $(HANDOFF_CORNERS); do \
 	  kind=liberty; corner=$$$$view; \
 	  if [ $$$$view = abstract ]; then kind=abstract; corner=slow; fi; \
-	  spef=$(SIGNOFF_OUT)/$(1)/parasitics/$$$$(case $$$$corner in slow) echo $(SIGNOFF_CORNER_slow);; typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	  spef=$(HANDOFF_PARASITICS_$(1))/$$$$(case $$$$corner in slow) echo $(SIGNOFF_CORNER_slow);; typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
 	  LEVEL=$(1) RESULTS=$(HANDOFF_WORK)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb VIEW_SDC=$(2) VIEW=$$$$kind CORNERS=$$$$corner \
 	  SPEF=$$$$spef BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" /usr/bin/time -f "$(1) $$$$view %e s" \
 	    $(PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$$$$view.log 2>&1 \
@@ -86,15 +94,42 @@ $(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1
 
 # parasitics of the sign-off run, which extracted exactly this layout at each corner
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final/$(1).gds scripts/handoff_files.py \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_$(1))/$(SIGNOFF_CORNER_$(corner)).spef)
 	mkdir -p $(HANDOFF)
 	python3 scripts/handoff_files.py spef --level $(1) --final-def $(BUILD)/$(1)/final/$(1).def \
-	  --signoff-def $(SIGNOFF_OUT)/$(1)/layout/final.def --order $(HANDOFF_CORNERS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
+	  --signoff-def $(HANDOFF_SIGNOFF_DEF_$(1)) --order $(HANDOFF_CORNERS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_PARASITICS_$(1))/$(SIGNOFF_CORNER_$(corner)).spef)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_PARASITICS_$(1))/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
 endef
 
 $(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core.toml))
+
+# the copy is taken only while the sign-off's DEF equals the final one
+CORE_SIGNOFF_SOURCES = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/gldpc_core/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+  $(SIGNOFF_OUT)/gldpc_core/layout/final.def
+$(foreach corner,$(HANDOFF_CORNERS),$(CORE_SIGNOFF_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef) $(HANDOFF_SIGNOFF_DEF_gldpc_core) &: \
+  $(BUILD)/gldpc_core/final/gldpc_core.def scripts/handoff_files.py
+	python3 scripts/handoff_files.py spef --level gldpc_core --final-def $(BUILD)/gldpc_core/final/gldpc_core.def \
+	  --signoff-def $(SIGNOFF_OUT)/gldpc_core/layout/final.def --order $(HANDOFF_CORNERS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/gldpc_core/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+	mkdir -p $(CORE_SIGNOFF_PARASITICS)
+	cp $(CORE_SIGNOFF_SOURCES) $(CORE_SIGNOFF_PARASITICS)
+
+core-signoff-parasitics: $(HANDOFF_SIGNOFF_DEF_gldpc_core)
+
+# an emptied sign-off folder must stop the copy, and leave no copy behind
+core-signoff-parasitics-fault: $(BUILD)/gldpc_core/final/gldpc_core.def
+	rm -rf $(HANDOFF_FAULTS)/emptied
+	mkdir -p $(HANDOFF_FAULTS)/emptied/signoff
+	! $(MAKE) --no-print-directory core-signoff-parasitics SIGNOFF_OUT=$(HANDOFF_FAULTS)/emptied/signoff \
+	  CORE_SIGNOFF_PARASITICS=$(HANDOFF_FAULTS)/emptied/copy > $(HANDOFF_FAULTS)/emptied/copy.txt 2>&1
+	grep -F -m 1 "has not extracted this layout" $(HANDOFF_FAULTS)/emptied/copy.txt
+	test ! -e $(HANDOFF_FAULTS)/emptied/copy
+	@echo "PASS parasitics copy fault: an emptied sign-off folder stops the copy"
+
+# the partition's views that the slice's sign-off reads, written from that copy
+core-signoff-views: $(CORE_WORK_VIEWS)/gldpc_core.lef
+
 $(eval $(call handoff_level,gldpc_slice,$(SLICE_SDC),VDD_AON VDD_DEC,VSS,$(CORE_WORK_VIEWS)/gldpc_core.lef,$(CORE_WORK_VIEWS)/gldpc_core_slow.lib,--rst doc/pin_order.rst --csv doc/pin_order.csv,signoff/gldpc_slice.toml))
 
 # The flow's GDS already holds the partition and the kit's cells. The kit's SRAM layouts leave
@@ -139,9 +174,8 @@ HANDOFF_SDC_WORK = $(HANDOFF_WORK)/sdc
 handoff_sdc_source = $(SIGNOFF_OUT)/$(call handoff_run_word,$(1),1)/timing/$(call handoff_run_word,$(1),2)/$(SIGNOFF_CORNER_$(call handoff_run_word,$(1),3))/effective.sdc
 
 # The partition is timed in the slice's runs through the Liberty views that the slice's sign-off read,
-# so that only the constraints differ. The hand-off's own views of the partition are written from the
-# partition's sign-off parasitics and give the slice up to 44 ps less setup slack.
-SIGNOFF_CORE_VIEWS = $(BUILD)/gldpc_core/views
+# so that only the constraints differ. These are the hand-off's own views of the partition.
+SIGNOFF_CORE_VIEWS = $(CORE_WORK_VIEWS)
 HANDOFF_SDC_LIBS_gldpc_slice = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SIGNOFF_CORNER_$(1)).lib $(SIGNOFF_CORE_VIEWS)/gldpc_core_$(1).lib
 HANDOFF_SDC_LIBS_gldpc_core = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SIGNOFF_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
@@ -247,9 +281,8 @@ check-views-flat: $(VIEWS_FLAT_INPUTS)
 	    --driven $(corner),$(VIEWS_FLAT_WORK)/view_driven_$(corner),$(VIEWS_FLAT_WORK)/flat_driven_$(corner) \
 	    --notes $(VIEWS_FLAT_WORK)/boundary_$(corner).sdc)
 
-# The same comparison with the clock pins driven by the SDC's cell, held to the limit. It fails: the view's
-# clock pin is one lumped capacitance, so the driver's delay into it puts the view's clock up to 20 ps
-# later than flat timing at the core_clk ports. It stays out of make handoff as a listed miss.
+# The same comparison with the clock pins driven by the SDC's cell, held to the limit. A view's clock
+# pin is one lumped capacitance, so each clock port drives one buffer at its pin.
 .PHONY: check-views-flat-driven
 check-views-flat-driven: check-views-flat
 	python3 scripts/views_flat.py compare --limit-ps $(VIEWS_FLAT_LIMIT_PS) --out $(VIEWS_FLAT_WORK)/summary_driven.txt \
@@ -270,7 +303,7 @@ gldpc_slice.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py
 gldpc_core.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py, scripts/pin_order.py | $(BUILD)/gldpc_core/5_route.odb
 $(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib | flow/handoff_views.tcl (VIEW=liberty CORNERS=$(corner)), scripts/handoff_liberty.py | $(BUILD)/$(level)/5_route.odb$(handoff_newline)))
 $(foreach level,gldpc_slice gldpc_core,$(level).v | flow/handoff_netlist.tcl (write_verilog) | $(BUILD)/$(level)/5_route.odb$(handoff_newline)$(level).pg.v | flow/handoff_netlist.tcl (write_verilog -include_pwr_gnd) | $(BUILD)/$(level)/5_route.odb$(handoff_newline))
-$(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef | a copy, checked by scripts/handoff_files.py spef | $(SIGNOFF_OUT)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef$(handoff_newline)))
+$(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef | a copy, checked by scripts/handoff_files.py spef | $(HANDOFF_PARASITICS_$(level))/$(SIGNOFF_CORNER_$(corner)).spef$(handoff_newline)))
 gldpc_slice.upf | a copy, held to the final database by make check-upf | constraints/gldpc_slice.upf
 $(foreach run,$(HANDOFF_SDC_RUNS),constraints/$(run).sdc | scripts/handoff_sdc.py write, checked by make check-handoff-sdc | $(call handoff_sdc_source,$(run))$(handoff_newline))
 pin_order.csv | make pin-order (scripts/pin_order.py write), checked against gldpc_slice.lef | $(BUILD)/gldpc_slice/final/gldpc_slice.def
@@ -288,7 +321,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
 	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
 
 # every view, then the final database held to the UPF and each standalone SDC timed against the sign-off
-handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat
+handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat check-views-flat-driven
 
 # Each check of the views must fail on a bad input. The inputs are the tool's own abstract, whose
 # supply pins miss three taps, a landing pad grown past its metal, two pins swapped, the tool's own
@@ -298,7 +331,8 @@ HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 SLICE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_slice/views
 SIGNOFF_SLICE_SPEF = $(SIGNOFF_OUT)/gldpc_slice/parasitics
 
-check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds check-handoff-sdc-fault check-views-flat-fault
+check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds check-handoff-sdc-fault check-views-flat-fault \
+  core-signoff-parasitics-fault
 	mkdir -p $(HANDOFF_FAULTS)
 	! python3 scripts/handoff_lef.py check $(SLICE_WORK_VIEWS)/gldpc_slice.lef --config signoff/gldpc_slice.toml \
 	  --layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_FAULTS)/lef_taps.txt

@@ -45,6 +45,9 @@ FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
 
 signoff: final-core views-core final-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml -j $(THREADS)
+	rm -rf $(CORE_SIGNOFF_PARASITICS)
+	$(MAKE) core-signoff-parasitics
+	$(MAKE) core-signoff-views
 	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
 	$(MAKE) flat-db check-flat-db-fault
 	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -j $(THREADS)

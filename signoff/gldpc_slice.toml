@@ -65,9 +65,9 @@ model = ["tests/bist/faulty_sram_2p.sv"]
 
 [[macro]]
 name = "gldpc_core"
-lef = "build/flow/gldpc_core/views/gldpc_core.lef"
+lef = "build/h_handoff/gldpc_core/views/gldpc_core.lef"
 gds = "build/flow/gldpc_core/final/gldpc_core.gds"
-lib = { slow = "build/flow/gldpc_core/views/gldpc_core_slow.lib", typical = "build/flow/gldpc_core/views/gldpc_core_typ.lib", fast = "build/flow/gldpc_core/views/gldpc_core_fast.lib" }
+lib = { slow = "build/h_handoff/gldpc_core/views/gldpc_core_slow.lib", typical = "build/h_handoff/gldpc_core/views/gldpc_core_typ.lib", fast = "build/h_handoff/gldpc_core/views/gldpc_core_fast.lib" }
 
 [[allow]]
 what = "constant_output"

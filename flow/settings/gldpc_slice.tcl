@@ -62,6 +62,8 @@ set split_units {}
 set kept_cells {u_isolation_driver u_decoder_clock_gate.u_cell}
 set isolated_block u_core
 set port_buffer sg13g2_buf_2
+set clock_port_buffers {clk axi_aclk}
+set clock_port_buffer sg13g2_buf_16
 set place_density 0.40
 set routing_layers Metal2-Metal5
 set route_adjustment 0.30
