@@ -8,9 +8,12 @@ BUILD = ROOT / "build" / "unit_ctl" / "mutants"
 
 RTL = ["gldpc_pkg.sv", "gldpc_loader.sv", "gldpc_scheduler.sv", "gldpc_output.sv", "gldpc_core.sv"]
 BENCH = ["standin_datapath.sv", "standin_memories.sv", "tb_ctl.sv"]
+CELLS = [ROOT / "rtl" / "gldpc_clock_gate.sv", ROOT / "tests" / "unit" / "aon" / "sg13g2_slgcp_1.sv"]
 
 # Each faulty copy of the control RTL must fail its test: name, file, original
-# text, faulty text, test.
+# text, faulty text, test, and optionally a report that the bench itself must
+# give. Such a run goes on past the RTL's own assertions, which often fire
+# first.
 MUTANTS = [
     ("tile_word_half", "gldpc_scheduler.sv",
      "band = slot[3:1] + F_MAP[slot[5:4]][group] + {slot[0], 2'b00};",
@@ -24,6 +27,16 @@ MUTANTS = [
     ("output_port_b", "gldpc_scheduler.sv",
      "msg_rd_b_addr[bank] <= {!result_iter[0], REGION_C, slot};",
      "msg_rd_b_addr[bank] <= {result_iter[0], REGION_C, slot};", "timing"),
+    ("reservation_early", "gldpc_scheduler.sv",
+     "assign write_reserved = reserve[3:1];",
+     "assign write_reserved = reserve[4:2];", "timing"),
+    ("dead_pass_issued", "gldpc_scheduler.sv",
+     "assign dead_slot = (state == PASS) && !prelude && !row_pass && (iteration == max_iter);",
+     "assign dead_slot = 1'b0;", "timing", "pass kind 2 iteration 8 after kind 2 iteration 7"),
+    ("dead_pass_short", "gldpc_scheduler.sv",
+     "end else if (issue_pass || skip_pass) begin\n            slot <= slot + 6'd1;",
+     "end else if (issue_pass || skip_pass) begin\n            slot <= slot + ((skip_pass && slot < 6'd61) ? 6'd3 : 6'd1);", "timing",
+     "cycles after the last tile slot, expected 65"),
     ("odd_tile_pass", "gldpc_scheduler.sv",
      "end else if (last_pass) begin",
      "end else if (last_pass && !iteration[0]) begin", "early"),
@@ -55,12 +68,12 @@ MUTANTS = [
      "llr_ready <= (skid_count_next <= 2'd1) && !bist_block && (full_next != 2'b11);",
      "llr_ready <= (skid_count_next <= 2'd1) && (full_next != 2'b11);", "bist"),
     ("last_row", "gldpc_output.sv",
-     "fifo_last[write_pointer] <= (out_row == 6'd63);",
-     "fifo_last[write_pointer] <= (out_row == 6'd62);", "timing"),
+     "last <= (out_row == 6'd63);",
+     "last <= (out_row == 6'd62);", "timing"),
 ]
 
 
-def run(name, file, original, faulty, test):
+def run(name, file, original, faulty, test, report=None):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
@@ -72,20 +85,24 @@ def run(name, file, original, faulty, test):
             text = text.replace(original, faulty)
         (folder / rtl).write_text(text)
         sources.append(str(folder / rtl))
-    sources += [str(HERE / bench) for bench in BENCH]
+    sources += [str(cell) for cell in CELLS] + [str(HERE / bench) for bench in BENCH]
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--top-module", "tb_ctl", "-Mdir", str(folder / "obj"), "-o", "Vtb_ctl"] + sources,
         capture_output=True, text=True)
     if build.returncode != 0:
         return f"{name}: build failed\n{build.stderr[-2000:]}"
-    result = subprocess.run([str(folder / "obj" / "Vtb_ctl"), f"+test={test}"],
-                            capture_output=True, text=True, timeout=600)
+    command = [str(folder / "obj" / "Vtb_ctl"), f"+test={test}"]
+    if report:
+        command.append("+verilator+error+limit+100000")
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     output = result.stdout + result.stderr
     (folder / "run.log").write_text(output)
     if result.returncode == 0 or f"{test}: PASS" in output:
         return f"{name}: survived {test}"
-    first = next((line for line in output.splitlines() if "Error" in line), "no error line")
+    if report and report not in output:
+        return f"{name}: failed {test} without the bench's report '{report}'"
+    first = next((line for line in output.splitlines() if (report or "Error") in line), "no error line")
     print(f"{name}: killed by {test}: {first.strip()}")
     return None
 

@@ -3,6 +3,9 @@ module gldpc_datapath
 (
   input  logic             clk,
   input  logic             rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             iss_valid,
   input  logic [1:0]       iss_kind,
@@ -14,6 +17,8 @@ module gldpc_datapath
   input  logic             iss_first,
   input  logic             iss_last,
   input  logic             iss_fbuf,
+
+  input  logic [3:1]       write_reserved,
 
   input  logic [7:0][31:0] msg_rd_a,
   input  logic [7:0][31:0] msg_rd_b,
@@ -76,6 +81,11 @@ module gldpc_datapath
   logic [1:0]       last_kind;
   logic [3:0]       last_iter;
   logic [5:0]       next_position;
+  longint           last_taken;
+
+  // iteration limit of each well-formed frame, in order, pushed by the bench as it sends the frame
+  int               frame_limits[$];
+  int               frame_limit;
 
   // Every message word carries its region, iteration, row and word, so a read
   // of the wrong half, region or row is seen at once.
@@ -97,21 +107,30 @@ module gldpc_datapath
     $error("datapath stand-in: %s", text);
   endtask
 
-  // pass order: prelude R1 T1 T2 R2 R3 T3 ..., output after any row pass
-  task automatic check_order(slot_t slot);
+  // pass order: prelude R1 T1 T2 R2 R3 T3 ..., output after any row pass. The tile pass of an
+  // even last iteration is not issued, and its 64 slots pass empty before the last row pass.
+  task automatic check_order(slot_t slot, longint taken);
     logic ok;
+    logic skipped;
     ok = 1'b0;
+    skipped = (last_kind == 2'd2) && (slot.iter == last_iter + 4'd1) && !slot.iter[0];
     case (slot.kind)
       2'd0: ok = (last_kind == 2'd3);
       2'd1: ok = ((last_kind == 2'd0) && (slot.iter == 4'd1))
               || ((last_kind == 2'd1) && (slot.iter == last_iter + 4'd1) && slot.iter[0])
-              || ((last_kind == 2'd2) && (slot.iter == last_iter) && !slot.iter[0]);
-      2'd2: ok = ((last_kind == 2'd1) && (slot.iter == last_iter) && slot.iter[0])
-              || ((last_kind == 2'd2) && (slot.iter == last_iter + 4'd1) && !slot.iter[0]);
+              || ((last_kind == 2'd2) && (slot.iter == last_iter) && !slot.iter[0])
+              || (skipped && (int'(slot.iter) == frame_limit));
+      2'd2: ok = (((last_kind == 2'd1) && (slot.iter == last_iter) && slot.iter[0])
+              || ((last_kind == 2'd2) && (slot.iter == last_iter + 4'd1) && !slot.iter[0]))
+              && (int'(slot.iter) != frame_limit);
       default: ok = (last_kind == 2'd1) || (last_kind == 2'd2);
     endcase
     if (!ok) begin
-      fail($sformatf("pass kind %0d iteration %0d after kind %0d iteration %0d", slot.kind, slot.iter, last_kind, last_iter));
+      fail($sformatf("pass kind %0d iteration %0d after kind %0d iteration %0d, limit %0d", slot.kind, slot.iter, last_kind,
+                     last_iter, frame_limit));
+    end
+    if (ok && (slot.kind == 2'd1) && skipped && (taken - last_taken != 64'd65)) begin
+      fail($sformatf("last row pass %0d cycles after the last tile slot, expected 65", taken - last_taken));
     end
     last_kind = slot.kind;
     last_iter = slot.iter;
@@ -132,9 +151,18 @@ module gldpc_datapath
 
     // slot order inside a pass
     if (slot.first) begin
-      check_order(slot);
+      if (slot.kind == 2'd0) begin
+        if (frame_limits.size() == 0) begin
+          fail("prelude of a frame that the bench did not send");
+          frame_limit = 8;
+        end else begin
+          frame_limit = frame_limits.pop_front();
+        end
+      end
+      check_order(slot, taken);
       next_position = '0;
     end
+    last_taken = taken;
     if (slot.kind == 2'd2) begin
       if ({slot.q, slot.m, slot.half} != next_position) begin
         fail($sformatf("tile slot q %0d m %0d half %0d out of order", slot.q, slot.m, slot.half));
@@ -249,6 +277,8 @@ module gldpc_datapath
     last_kind = 2'd3;
     last_iter = '0;
     next_position = '0;
+    last_taken = 0;
+    frame_limit = 8;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -266,8 +296,9 @@ module gldpc_datapath
       writes.delete();
       rows.delete();
       synds.delete();
+      frame_limits.delete();
       last_kind = 2'd3;
-      end else begin
+    end else begin
       now <= now + 1;
 
       if (reads.exists(now)) begin
@@ -277,6 +308,14 @@ module gldpc_datapath
       if (iss_valid) begin
         reads[now + 2] = '{kind: iss_kind, row: iss_row, m: iss_m, q: iss_q, half: iss_half,
                            iter: iss_iter, first: iss_first, last: iss_last, fbuf: iss_fbuf};
+      end
+
+      // write_reserved[n] is high n cycles before the cycle in which wr_en presents a write
+      for (int n = 1; n <= 3; n++) begin
+        if (write_reserved[n] !== logic'(writes.exists(now + longint'(n) - 1) != 0)) begin
+          fail($sformatf("write_reserved[%0d] is %b, a write is %0sdue %0d cycles ahead", n, write_reserved[n],
+                         writes.exists(now + longint'(n) - 1) ? "" : "not ", n));
+        end
       end
 
       wr_en <= '0;

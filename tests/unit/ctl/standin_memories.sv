@@ -3,6 +3,9 @@ module gldpc_memories #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [7:0]       msg_rd_a_en,
   input  logic [7:0][7:0]  msg_rd_a_addr,

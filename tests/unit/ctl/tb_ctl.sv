@@ -119,6 +119,7 @@ module tb_ctl;
     frame.converged = (converge != 0) && (converge <= limit);
     frame.iterations = (cfg_early_stop && frame.converged) ? converge : limit;
     expected.push_back(frame);
+    u_dut.u_datapath.frame_limits.push_back(limit);
     frames_sent++;
     if (frame.converged) begin
       converged_expected++;

@@ -72,17 +72,23 @@ class Decoder:
         return 8 * ((m + int(self.row_map[k, b])) % 8) + b
 
     def passes(self, llr, iterations):
-        """Every pass in issue order: (kind, iteration, written array, decisions, satisfied)."""
+        """Every pass in issue order: (kind, iteration, written array, decisions, satisfied).
+
+        The tile pass of an even last iteration writes C(N), which nothing reads, so it is not
+        issued. It stays in the list with kind None because its 64 slots keep their cycles.
+        """
         zero = np.zeros_like(llr)
         variable = {0: llr.copy()}
         column = {0: zero}
         result = [(KIND_PRELUDE, 0, llr.copy(), None, None)]
         for i in range(1, iterations + 1):
             order = ["row", "tile"] if i % 2 == 1 else ["tile", "row"]
-            if i == iterations and i % 2 == 1:
-                order = ["row"]
+            if i == iterations:
+                order = ["row"] if i % 2 == 1 else ["dead", "row"]
             for name in order:
-                if name == "row":
+                if name == "dead":
+                    result.append((None, i, None, None, None))
+                elif name == "row":
                     variable[i], decision, satisfied = self.row_pass(llr, column[i - 1])
                     result.append((KIND_ROW, i, variable[i], decision, satisfied))
                 else:
@@ -165,7 +171,9 @@ def run_frame(bench, decoder, llr, iterations, frame_buffer, trace):
     last_row_pass = max(n for n, entry in enumerate(passes) if entry[0] == KIND_ROW)
     for number, (kind, iteration, written, decision, satisfied) in enumerate(passes):
         trace.append((kind, iteration, satisfied))
-        if kind == KIND_TILE:
+        if kind is None:
+            bench.drain(64)
+        elif kind == KIND_TILE:
             for g in range(32):
                 m, q = g % 8, g // 8
                 for half in range(2):

@@ -13,6 +13,7 @@ module tb_gldpc_datapath;
   logic             iss_first = 1'b0;
   logic             iss_last = 1'b0;
   logic             iss_fbuf = 1'b0;
+  logic [3:1]       write_reserved = '0;
   logic [7:0][31:0] msg_rd_a;
   logic [7:0][31:0] msg_rd_b;
   logic [7:0][63:0] llr_rd;
@@ -29,6 +30,7 @@ module tb_gldpc_datapath;
   gldpc_datapath dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .iss_valid  (iss_valid),
     .iss_kind   (iss_kind),
     .iss_row    (iss_row),
@@ -39,6 +41,7 @@ module tb_gldpc_datapath;
     .iss_first  (iss_first),
     .iss_last   (iss_last),
     .iss_fbuf   (iss_fbuf),
+    .write_reserved (write_reserved),
     .msg_rd_a   (msg_rd_a),
     .msg_rd_b   (msg_rd_b),
     .llr_rd     (llr_rd),
@@ -117,6 +120,38 @@ module tb_gldpc_datapath;
   int        writes = 0;
   int        outputs = 0;
   int        syndromes = 0;
+  int        reservations = 0;
+  int        early_reservation = 0;
+  bit        planted = 1'b0;
+
+  // write cycles taken at issue: issue + 7 + L, with L_HAM for Hamming rows of a row pass
+  bit        reserved [int];
+
+  function automatic int write_delay(stimulus_t slot);
+    if (slot.kind == 2'd1 && slot.row < 6'd32) begin
+      return 7 + L_HAM;
+    end
+    return 7 + L_SPC;
+  endfunction
+
+  task automatic reserve(int cycle);
+    int due;
+    if (stimulus[cycle].valid && stimulus[cycle].kind != 2'd3) begin
+      due = cycle + write_delay(stimulus[cycle]);
+      reservations++;
+      // Only slots issued earlier can reserve the cycle before, so the free cycle found here stays free.
+      if (!planted && early_reservation != 0 && reservations >= early_reservation && !reserved.exists(due - 1)) begin
+        $display("reservation of write %0d planted one cycle early, in cycle %0d instead of %0d", reservations, due - 1,
+                 due);
+        planted = 1'b1;
+        due--;
+      end
+      if (reserved.exists(due)) begin
+        $fatal(1, "bench issues two writes for cycle %0d", due);
+      end
+      reserved[due] = 1'b1;
+    end
+  endtask
 
   task automatic load_files();
     string     folder;
@@ -167,6 +202,16 @@ module tb_gldpc_datapath;
     failed++;
     if (failed <= 12) begin
       $display("error in cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // the datapath must present exactly the writes that were reserved for this cycle
+  task automatic check_reservation(int cycle);
+    if (reserved.exists(cycle) && wr_en !== '1) begin
+      report(cycle, "write reserved for this cycle but not presented");
+    end
+    if (!reserved.exists(cycle) && wr_en !== '0) begin
+      report(cycle, "write presented but not reserved");
     end
   endtask
 
@@ -224,6 +269,10 @@ module tb_gldpc_datapath;
       address_a <= stimulus[cycle].read_a;
       address_b <= stimulus[cycle].read_b;
       address_llr <= stimulus[cycle].llr_row;
+      reserve(cycle);
+      for (int n = 1; n <= 3; n++) begin
+        write_reserved[n] <= reserved.exists(cycle + n) != 0;
+      end
       if (stimulus[cycle].load) begin
         llr_bank[stimulus[cycle].load_bank][stimulus[cycle].load_row] <= stimulus[cycle].load_data;
       end
@@ -234,12 +283,14 @@ module tb_gldpc_datapath;
   always @(negedge clk) begin
     if (driven && cycle < stimulus.size()) begin
       check(cycle);
+      check_reservation(cycle);
       cycle <= cycle + 1;
     end
   end
 
   initial begin
     load_files();
+    void'($value$plusargs("early_reservation=%d", early_reservation));
 
     // banks start with garbage
     for (int n = 0; n < 8; n++) begin
@@ -257,6 +308,9 @@ module tb_gldpc_datapath;
     running = 1'b1;
     wait (cycle == stimulus.size());
 
+    if (writes != reservations) begin
+      report(cycle, $sformatf("%0d writes reserved, %0d presented", reservations, writes));
+    end
     $display("datapath: %0d cycles, %0d writes, %0d output rows, %0d syndromes checked, %0d errors",
              stimulus.size(), writes, outputs, syndromes, failed);
     if (failed != 0 || writes == 0 || outputs == 0 || syndromes == 0) begin

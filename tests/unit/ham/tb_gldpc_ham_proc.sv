@@ -11,6 +11,7 @@ module tb_gldpc_ham_proc;
   gldpc_ham_proc dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_msg    (in_msg),
     .out_valid (out_valid),

@@ -6,8 +6,8 @@ kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_models := $(kit)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(kit)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 faulty_models := $(root)/tests/bist/faulty_sram_1p.sv $(root)/tests/bist/faulty_sram_2p.sv
-rtl := $(addprefix $(root)/rtl/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv)
-bench := $(here)/verilator.vlt $(rtl) $(here)/tb_memories.sv
+rtl := $(addprefix $(root)/rtl/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv gldpc_clock_gate.sv)
+bench := $(here)/verilator.vlt $(rtl) $(root)/tests/unit/aon/sg13g2_slgcp_1.sv $(here)/tb_memories.sv
 
 verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
 	--x-assign unique --x-initial unique --top-module tb_memories -o tb_memories

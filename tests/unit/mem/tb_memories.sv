@@ -38,6 +38,7 @@ module tb_memories;
   gldpc_memories u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .msg_rd_a_en   (msg_rd_a_en),
     .msg_rd_a_addr (msg_rd_a_addr),
     .msg_rd_b_en   (msg_rd_b_en),
@@ -62,6 +63,7 @@ module tb_memories;
   // a lone message bank, driven only to show the BIST_EN assertion firing
   logic        lone_rd_a_en;
   logic        lone_march_enable;
+  logic        lone_bist_busy;
   logic [31:0] lone_rd_a_data;
   logic [31:0] lone_rd_b_data;
   logic        lone_fail;
@@ -69,6 +71,8 @@ module tb_memories;
   gldpc_msg_ram u_lone_bank (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .bist_busy        (lone_bist_busy),
     .rd_a_en          (lone_rd_a_en),
     .rd_a_addr        (8'd0),
     .rd_a_data        (lone_rd_a_data),
@@ -353,6 +357,9 @@ module tb_memories;
       msg_read_a(0, 0);
       tick();
     end else if (kind == "enable") begin
+      // busy comes first, as from the controller, since the bank's BIST registers open on it
+      lone_bist_busy = 1'b1;
+      tick();
       lone_rd_a_en = 1'b1;
       lone_march_enable = 1'b1;
       tick();
@@ -365,9 +372,12 @@ module tb_memories;
   string violation;
 
   initial begin
-    rst_n = 1'b0;
+    // rst_n falls after time zero, since flops behind a closed clock gate are reset only by the edge
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
     lone_rd_a_en = 1'b0;
     lone_march_enable = 1'b0;
+    lone_bist_busy = 1'b0;
     requested = no_reads();
     pending = no_reads();
     msg_rd_a_en = '0;
