@@ -144,9 +144,10 @@ $(BUILD)/$(1)/layout_route.png: $(BUILD)/$(1)/5_route.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/5_route.def IMAGE=$$@ \
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image_route.log 2>&1
 
-check-$(1): $(BUILD)/$(1)/3_place.odb
+check-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/spares_placed.csv
 	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7)
-	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7)
+	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7) \
+	  --spares $(BUILD)/$(1)/spares_placed.csv
 
 # every shape of the final GDS, the cells' included, inside the die
 check-final-$(1): $(BUILD)/$(1)/final/$(1).gds

@@ -967,6 +967,10 @@ decoder clock gate is transparent. Chains 0 to 7 then pass through the clamps
 and a scan_mode gate to scan_out[7:0]. Outside scan_mode these outputs are
 low. A load of the longest chain takes 1,475 shift cycles, 59.0 us at 40 ns.
 
+The spare flops (sg13g2_dfrbpq_1, `Spare cells`_) have no scan input and
+lie on no chain. The scan checks accept them because the spare maps name
+them, and fail on any other flop without a scan input.
+
 The shift simulation passes on the routed netlists of both levels, with all
 12,920 scan flops on a chain and the pattern unchanged after 1,731 shift
 cycles (*Own checks on the routed layouts*). Capture, with scan_mode high and
@@ -1043,6 +1047,172 @@ Where each bank sits is given in *Floorplan*, Macro columns. The BIST passes
 on the routed netlists of both levels, and with a faulty message bank 5 and
 a faulty LLR bank 2 it reports 0x2000 and 0x0004, the faulty macro alone
 (*Own checks on the routed layouts*).
+
+Spare cells
+===========
+
+Both levels hold islands of spare cells in the base layers, so that a later
+logic change can be made in the metal layers alone. An island is one row of
+17 cells, 49.44 um wide and 3.78 um tall, in its level's own rows and power
+domain. Every input of a spare cell is tied low by a tie cell of the same
+island, and every output is open.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Function
+     - Kit cell
+     - Cells
+     - Inputs
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - A
+   * - buffer
+     - sg13g2_buf_1
+     - 2
+     - A
+   * - NAND2
+     - sg13g2_nand2_1
+     - 2
+     - A, B
+   * - NOR2
+     - sg13g2_nor2_1
+     - 2
+     - A, B
+   * - AND-OR, (A1 and A2) or B1
+     - sg13g2_a21o_1
+     - 1
+     - A1, A2, B1
+   * - OR-AND-invert, not ((A1 or A2) and B1)
+     - sg13g2_o21ai_1
+     - 1
+     - A1, A2, B1
+   * - MUX2
+     - sg13g2_mux2_1
+     - 1
+     - A0, A1, S
+   * - XOR2
+     - sg13g2_xor2_1
+     - 1
+     - A, B
+   * - flop with reset, without scan
+     - sg13g2_dfrbpq_1
+     - 1
+     - D, CLK, RESET_B
+   * - tie low
+     - sg13g2_tielo
+     - 4
+     -
+
+The 26 inputs of an island share its four tie cells, seven or fewer on each,
+within the kit's fanout limit of 8. The kit has no OR-AND cell without the
+inversion, so sg13g2_o21ai_1 stands for it. The flop's clock and reset are
+tied low too, so the flop is held in reset and its output is a known 0 in a
+four-state simulation. It is a plain flop, and it lies on no scan chain.
+
+.. list-table:: Islands by level
+   :header-rows: 1
+
+   * - Level
+     - Domain
+     - Islands
+     - Grid
+     - Spare cells and ties
+     - Share of the logic cells
+   * - gldpc_core
+     - PD_DEC (VDD_DEC)
+     - 18
+     - 6 x 3 at 462.9 x 548.1 um
+     - 234 and 72
+     - 0.49% of the 47,887 cells of synthesis, 0.42% of the 55,089 after
+       global placement
+   * - gldpc_slice (strip)
+     - PD_AON (VDD_AON)
+     - 2
+     - 2 x 1 at 1398.7 um
+     - 26 and 8
+     - 0.65% of the strip's 4,019 cells of synthesis, 0.57% of the 4,579
+       after global placement
+
+The islands are created after global placement (``flow/spares.tcl``). The
+grid covers the level's rows, with its pitch and island count set in
+``flow/settings/LEVEL.tcl``. Each island is placed at the free row span
+nearest its grid point. The rows under the macros and under the partition
+were cut at the floorplan, so no island lies over a macro, and at the slice
+every island lies in the strip. Ten of the partition's islands lie within
+0.2 um of their grid points. Four lie 18.9 um away in a macro channel, and
+the four whose grid points fall on a macro lie 45.0 to 60.5 um away, between
+or beside the macros. ``build/flow/LEVEL/reports/spares.rpt`` lists each
+island's grid point and place.
+
+The spare cells are placed FIRM, so the legaliser moves the logic cells out
+of their way and no later stage moves them. The gates and ties are set
+dont-touch, so repair neither sizes, buffers nor removes them. The flops are
+left free, because any step that rewires a pin of a dont-touch cell stops with
+ODB-0370, the clock tree builder among them. The cell counts of placement
+(``build/flow/LEVEL/reports/place_cell_count.rpt``) list the spares and their
+ties as the unit ``(spares)``, apart from the logic cells.
+
+Spare map
+---------
+
+``make spare-maps`` writes ``build/flow/LEVEL/spares.csv`` from each final
+DEF, and ``make handoff`` checks it against that DEF and hands it off as
+``build/handoff/LEVEL_spares.csv``. Its first line says which DEF it was
+generated from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - instance
+     - ``spare_II_KIND_N``, with II the island, numbered row by row from the
+       south-west, and the tie nets named ``spare_II_tie_N``
+   * - master
+     - the kit cell
+   * - x_um, y_um
+     - lower-left corner of the cell in the level's own coordinates, so a
+       spare of the partition lies 83.16 um higher in the slice
+   * - orientation
+     - DEF orientation of the row (N or FS)
+   * - domain
+     - PD_DEC or PD_AON, from the supply net on the cell's VDD pin
+
+``make check-spares`` holds the map written after placement against each
+final DEF. Every spare must be there with the same cell, place, orientation
+and domain, no instance outside the map may carry the prefix, every spare
+input must be on the net of a spare tie with at most 8 loads, and every spare
+output must be open. ``make check-spares-fault`` moves one spare by one site and takes out
+another in copies of the final DEFs, and the check fails on each. The scan
+checks accept a flop without a scan input only where a spare map names it.
+
+Metal-only changes
+------------------
+
+A change that uses spares keeps every layer up to and including the contacts
+(Activ, GatPoly, the wells, the implants and Cont) and redraws Metal1 to Metal5
+with Via1 to Via4. TopMetal1 and the grid are not touched, and TopMetal2 is
+the chip's. A change is made as follows.
+
+#. Take the island nearest the logic to be changed from the map, since each
+   island holds only one flop and one of each complex gate.
+#. For each input that the change uses, cut the tie net's wire at the pin
+   and route the new net to it. Inputs that the change leaves unused stay tied. A tie cell whose
+   loads are all taken stays in place with its output open.
+#. Route the cell's output, which is open, to its loads.
+#. For the flop, cut the ties of D, CLK and RESET_B. Its clock comes from a
+   leaf of the level's clock tree, and its reset from the level's reset net,
+   and it must be timed again with its skew to the other registers.
+#. Rename each cell taken into use out of the ``spare_`` prefix, write the
+   map again from the changed DEF with ``scripts/spare_map.py write`` and hold
+   it to that DEF with ``scripts/spare_map.py check``.
+
+A spare of the partition is on VDD_DEC and loses its state when the rail is
+off, and a signal from it into the strip must pass a clamp like every other
+partition output. A spare flop taken into use has no scan input and lies on no
+chain, and once it is renamed the scan checks report it.
 
 Open items
 ==========

@@ -1,12 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# cells, scan flops and area by unit: the first level of the hierarchy, or the second below the split units
+# cells, scan flops and area by unit: the first level of the hierarchy, or the second below the split
+# units; the spare cells and their ties are a unit of their own, apart from the logic cells
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set parts [split [string map {\\ {}} [$inst getName]] ./]
-  if {[llength $parts] == 1} {
+  if {[string match spare_* [$inst getName]]} {
+    set unit (spares)
+  } elseif {[llength $parts] == 1} {
     set unit (top)
   } elseif {[lindex $parts 0] in $split_units && [llength $parts] > 2} {
     set unit [join [lrange $parts 0 1] /]
@@ -24,7 +27,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $results/reports/cell_count.rpt w]
+# the floorplan's count, or a later one that names its own report
+if {![info exists cell_count_report]} {
+  set cell_count_report cell_count.rpt
+}
+set report [open $results/reports/$cell_count_report w]
 puts $report [format "%-32s %8s %8s %7s %12s" unit cells flops macros area_um2]
 set units [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]]
 foreach unit $units {

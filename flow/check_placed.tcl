@@ -35,10 +35,37 @@ if {$unmatched > 0} {
 }
 
 # every endpoint constrained
-with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks}
 set setup_text [string trim $setup_text]
 if {$setup_text ne ""} {
   fail "check_setup reports:\n$setup_text"
+}
+
+# every register clocked but the spare flops, whose clocks are tied low and which the spare map names
+set spare_flops {}
+if {[info exists ::env(SPARE_MAP)]} {
+  set map [open $::env(SPARE_MAP)]
+  foreach row [split [read $map] \n] {
+    lassign [split $row ,] name master
+    if {[string match sg13g2_dfrbp* $master]} {
+      lappend spare_flops $name
+    }
+  }
+  close $map
+}
+with_output_to_variable clock_text {check_setup -verbose -no_clock}
+set unclocked {}
+foreach line [split [string trim $clock_text] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    continue
+  }
+  if {[file dirname $line] ni $spare_flops} {
+    lappend unclocked $line
+  }
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] unclocked register pins or unread lines beside [llength $spare_flops] spare flops, first [lindex $unclocked 0]"
 }
 
 # macros: placed, inside the core, on the manufacturing grid, apart

@@ -54,6 +54,7 @@ foreach inst $clamps {
 }
 source $flow_dir/scan_stitch.tcl
 write_db $results/3_1_global.odb
+source $flow_dir/spares.tcl
 
 if {[info exists clock_port_buffers]} { source $flow_dir/clock_ports.tcl }
 

@@ -8,13 +8,18 @@ checks-variables:
 	@if [ -n "$(NETLIST)$(PARTITION_NETLIST)" ] && [ -z "$(LEVEL)" ]; then \
 	  echo "a netlist needs LEVEL=gldpc_core or LEVEL=gldpc_slice"; exit 1; fi
 
-# scan shift through every chain after a reset pulse, then the same check on a re-wired chain
+# scan shift through every chain after a reset pulse, then the same check on a re-wired chain; the spare
+# flops lie on no chain, and the spare maps of placement (or SPARE_MAP and PARTITION_SPARE_MAP) name them
 check-scan: $(addprefix check-scan-,$(CHECKS_LEVELS))
 
-check-scan-%: checks-variables
-	$(CHECKS_SIM) tests/scan/run_scan.sh $* $(or $(NETLIST),$(BUILD)/$*/3_place.def) \
+SCAN_SPARE_MAP = $(or $(SPARE_MAP),$(BUILD)/%/spares_placed.csv)
+SCAN_PARTITION_SPARE_MAP = $(or $(PARTITION_SPARE_MAP),$(BUILD)/gldpc_core/spares_placed.csv)
+SCAN_SPARES = SPARE_MAPS="$*=$(subst %,$*,$(SCAN_SPARE_MAP)) $(if $(filter gldpc_slice,$*),gldpc_core=$(SCAN_PARTITION_SPARE_MAP))"
+
+check-scan-%: checks-variables $(SCAN_SPARE_MAP) $(SCAN_PARTITION_SPARE_MAP)
+	$(CHECKS_SIM) $(SCAN_SPARES) tests/scan/run_scan.sh $* $(or $(NETLIST),$(BUILD)/$*/3_place.def) \
 	  $(or $(PARTITION_NETLIST),$(BUILD)/gldpc_core/3_place.def)
-	$(CHECKS_SIM) tests/scan/run_scan_fault.sh $*
+	$(CHECKS_SIM) $(SCAN_SPARES) tests/scan/run_scan_fault.sh $*
 
 # known control outputs after the shortest resets, on the RTL, the netlist and the RTL with a reset removed
 check-reset4: checks-variables

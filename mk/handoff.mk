@@ -308,10 +308,11 @@ gldpc_slice.upf | a copy, held to the final database by make check-upf | constra
 $(foreach run,$(HANDOFF_SDC_RUNS),constraints/$(run).sdc | scripts/handoff_sdc.py write, checked by make check-handoff-sdc | $(call handoff_sdc_source,$(run))$(handoff_newline))
 pin_order.csv | make pin-order (scripts/pin_order.py write), checked against gldpc_slice.lef | $(BUILD)/gldpc_slice/final/gldpc_slice.def
 pin_order.rst | a copy, checked against gldpc_slice.lef | doc/pin_order.rst
+$(foreach level,gldpc_slice gldpc_core,$(level)_spares.csv | scripts/spare_map.py write, checked by scripts/spare_map.py check | $(BUILD)/$(level)/final/$(level).def$(handoff_newline))
 endef
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,gldpc_slice.gds gldpc_slice.upf pin_order.csv pin_order.rst \
-  $(foreach level,gldpc_slice gldpc_core,$(level).lef $(level).v $(level).pg.v \
+  $(foreach level,gldpc_slice gldpc_core,$(level).lef $(level).v $(level).pg.v $(level)_spares.csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
   $(HANDOFF_STANDALONE_SDC))
 

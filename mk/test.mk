@@ -28,8 +28,8 @@ test-bench:
 # the flow through global placement of the partition, its checks and its equivalence
 test-flow: place-core check-core check-placed-core check-cases equiv-core equiv-core-fault
 
-check-placed-core: $(BUILD)/gldpc_core/3_place.odb
-	LEVEL=gldpc_core DEF=$(BUILD)/gldpc_core/3_place.def SDC=$(CORE_SDC) \
+check-placed-core: $(BUILD)/gldpc_core/3_place.odb $(BUILD)/gldpc_core/spares_placed.csv
+	LEVEL=gldpc_core DEF=$(BUILD)/gldpc_core/3_place.def SDC=$(CORE_SDC) SPARE_MAP=$(BUILD)/gldpc_core/spares_placed.csv \
 	  openroad -exit -no_splash -threads $(THREADS) flow/check_placed.tcl > $(BUILD)/gldpc_core/check_placed.log 2>&1 \
 	  || { grep -v '^\[INFO' $(BUILD)/gldpc_core/check_placed.log | tail -40; exit 1; }
 	tail -1 $(BUILD)/gldpc_core/check_placed.log
@@ -58,6 +58,7 @@ signoff: final-core views-core final-slice
 	$(MAKE) check-upf check-upf-fault
 	$(MAKE) check-mutant-proofs check-mutant-tests
 	$(MAKE) check-final-core check-final-slice
+	$(MAKE) check-spares check-spares-fault
 	$(MAKE) check-flat compare-flat
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)

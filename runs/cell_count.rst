@@ -144,4 +144,39 @@ sized on it and was replaced when the count fell.
 A later synthesis of the same day gave 49,071 partition cells with the same
 11,797 registers (2,091,574 um2 with macros), inside the outline's window.
 
+Spare cells
+===========
+
+The spare islands of release 1.2 are created after global placement
+(*GLDPC slice: integration notes*, Spare cells), so the floorplan's counts
+above hold none. ``flow/cell_count.tcl`` puts every instance named
+``spare_*`` into a unit of its own, ``(spares)``, and placement writes that
+count to ``reports/place_cell_count.rpt`` beside the logic cells. The
+figures below come from a placement of the RTL of commit a69a98a, with its
+clock gates, and the spares. The logic cells after global placement include
+the buffers of timing-driven placement, and so exceed the counts of
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells, synthesis / global placement
+     - Spare cells
+     - Ties
+     - Spare area (um2)
+     - Spares over logic cells
+   * - gldpc_core
+     - 47,887 / 55,089
+     - 234
+     - 72
+     - 3,363.9
+     - 0.49% / 0.42%
+   * - gldpc_slice (strip)
+     - 4,019 / 4,579
+     - 26
+     - 8
+     - 373.8
+     - 0.65% / 0.57%
+
 Not checked: the counts rest on the RTL before freeze and change with it.

@@ -361,7 +361,18 @@ def check_extent(check, design, gds_path, top):
                  + (": " + "; ".join(outside) if outside else ""))
 
 
-def check_chains(check, design, settings, level):
+def read_spares(path):
+    # instance names of a spare map of scripts/spare_map.py
+    if not os.path.isfile(path):
+        raise RuntimeError(f"no spare map {path}")
+    with open(path) as table:
+        rows = [line.split(",") for line in table if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][:2] != ["instance", "master"]:
+        raise RuntimeError(f"{path} is not a spare map")
+    return {row[0] for row in rows[1:]}
+
+
+def check_chains(check, design, settings, level, spares):
     components = design["components"]
     pin_net = {}
     for net_name, net in design["nets"].items():
@@ -467,8 +478,10 @@ def check_chains(check, design, settings, level):
     missing = sorted(scan_flops - seen)
     check.expect(not missing, "chain cover", f"{len(scan_flops)} scan flops, {len(missing)} in no chain"
                  + (f", such as {missing[0]}" if missing else ""))
-    plain = sorted(name for name, c in components.items() if re.match(r"^sg13g2_(dfrbp|dlh|dll)", c["master"]))
-    check.expect(not plain, "scan swap", f"{len(plain)} registers without a scan input" + (f", such as {plain[0]}" if plain else ""))
+    registers = {name for name, c in components.items() if re.match(r"^sg13g2_(dfrbp|dlh|dll)", c["master"])}
+    plain = sorted(registers - spares)
+    check.expect(not plain, "scan swap", f"{len(plain)} registers without a scan input beside {len(registers & spares)} spare flops"
+                 + (f", such as {plain[0]}" if plain else ""))
     for clock, indexes in wanted.items():
         counts = [lengths[index] for index in indexes if index in lengths]
         if len(counts) > 1:
@@ -484,6 +497,7 @@ def main():
     parser.add_argument("--gds", help="final GDS of the level, at the final stage")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beside the kit's")
     parser.add_argument("--block-def", help="placed DEF of the partition, for a level above it")
+    parser.add_argument("--spares", help="spare map of the level, whose spare flops have no scan input")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2"))
@@ -518,7 +532,7 @@ def main():
         check_pins(check, design, settings)
         check_layers(check, design, settings)
         if args.stage == "place":
-            check_chains(check, design, settings, level)
+            check_chains(check, design, settings, level, read_spares(args.spares) if args.spares else set())
     except (OSError, KeyError, ValueError, RuntimeError, ImportError) as error:
         print(f"FAIL check: {type(error).__name__} {error}")
         return 1

@@ -86,3 +86,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+
+# spare islands for metal-only changes: 18 of 13 cells, 0.49% of the 47,887 cells of synthesis
+set spare_pitch {463 548}
+set spare_islands 18

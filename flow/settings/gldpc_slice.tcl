@@ -97,3 +97,7 @@ set antenna_margin 10
 set antenna_offset 8.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+
+# spare islands in the strip for metal-only changes: two of 13 cells, 0.65% of the strip's 4,019
+set spare_pitch {1400 72}
+set spare_islands 2

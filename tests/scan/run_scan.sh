@@ -37,10 +37,16 @@ fi
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
+# the spare flops lie on no chain, and SPARE_MAPS (LEVEL=MAP ...) names them
+spares=()
+for map in ${SPARE_MAPS:-}; do
+  spares+=(--spares "$map")
+done
+
 # chain lengths from the netlist
 status=0
 python3 tests/scan/trace_chains.py --top "$level" --chains $chains --end-gates $end_gates --cells "$cells/sg13g2_stdcell.v" \
-  $(printf -- '--netlist %s ' "${netlists[@]}") \
+  $(printf -- '--netlist %s ' "${netlists[@]}") "${spares[@]}" \
   --table "$out/chains.txt" --plusargs "$out/lengths.f" | tee "$out/trace.log"
 if [ "${PIPESTATUS[0]}" -ne 0 ]; then
   status=1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -183,6 +184,7 @@ def read_cells(paths):
                 "single": len(inputs) == 1 and len(outputs) == 1 and not sequential,
                 "inverting": bool(re.search(r"^\s*not\s*\(", body, re.M)),
                 "sequential": sequential,
+                "flop": sequential and "CLK" in inputs and "GCLK" not in outputs,
                 "output": outputs[0] if len(outputs) == 1 else None,
             }
     return cells
@@ -196,6 +198,7 @@ class Design:
         self.loads = {}
         self.drives = {}
         self.scan_flops = []
+        self.plain_flops = []
         self.top = modules[top]
         self.elaborate(self.top, "", {})
         for net, items in list(self.loads.items()):
@@ -255,6 +258,8 @@ class Design:
             ranges = model["ranges"] if model else {}
             if model and "SCD" in direction:
                 self.scan_flops.append(full)
+            elif model and model["flop"]:
+                self.plain_flops.append((full, module.name, instance))
             for pin, value in pins.items():
                 bits = flatten_bits(module, value)
                 if pin in ranges:
@@ -340,6 +345,39 @@ def trace(design, chain, end_gates):
             raise NetlistError(f"chain {chain}: {instance} drives nothing")
 
 
+def read_spares(options):
+    # MODULE=MAP: the spare cells that the spare map of the level MODULE lists, by instance name in MODULE
+    spares = {}
+    for option in options:
+        module, _, path = option.partition("=")
+        if not module or not path:
+            raise NetlistError(f"--spares {option} is not MODULE=MAP")
+        try:
+            lines = [line for line in open(path) if not line.startswith("#")]
+        except OSError as error:
+            raise NetlistError(f"no spare map {path} ({error.strerror})")
+        rows = list(csv.reader(lines))
+        if not rows or rows[0][:2] != ["instance", "master"]:
+            raise NetlistError(f"{path} is not a spare map")
+        for row in rows[1:]:
+            spares[(module, row[0])] = row[1]
+    return spares
+
+
+def check_plain_flops(design, spares):
+    # a flop without a scan input lies on no chain, so it may only be a spare that a map names, and
+    # every spare flop of a map must be such a flop of the netlist
+    named = {(module, instance) for _, module, instance in design.plain_flops}
+    strays = [full for full, module, instance in design.plain_flops if (module, instance) not in spares]
+    if strays:
+        raise NetlistError(f"plain flops in no spare map: {len(strays)}, first {strays[0]}")
+    absent = [f"{instance} of {module}" for (module, instance), master in sorted(spares.items())
+              if design.cells.get(master, {}).get("flop") and (module, instance) not in named]
+    if absent:
+        raise NetlistError(f"spare flops of the maps that are no plain flops of the netlist: {len(absent)}, first {absent[0]}")
+    return len(design.plain_flops), sorted({module for module, _ in spares})
+
+
 def main():
     parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
     parser.add_argument("--top", required=True)
@@ -350,6 +388,8 @@ def main():
                         help="gates that the last flop of a chain may pass on its way to the scan output")
     parser.add_argument("--table", required=True, help="chain members, one per line")
     parser.add_argument("--plusargs", required=True, help="chain lengths for the testbench")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="MODULE=MAP, the spare map of the level MODULE, whose spare flops lie on no chain")
     arguments = parser.parse_args()
 
     try:
@@ -382,6 +422,8 @@ def main():
         if off_chains:
             raise NetlistError(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
         print(f"scan flops: {len(design.scan_flops)}, all on the {arguments.chains} chains")
+        spare_flops, modules = check_plain_flops(design, read_spares(arguments.spares))
+        print(f"plain flops: {spare_flops}, each a spare named by the spare map of {' and '.join(modules) or 'no level'}")
     except NetlistError as error:
         print(f"FAIL scan trace: {error}")
         return 1
