@@ -636,6 +636,15 @@ module gldpc_datapath
     |-> $past(issue_ham, WRITE_DELAY_HAM) || $past(issue_spc_row || issue_tile, WRITE_DELAY_SPC));
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // clock gates open exactly in the cycles in which their registers must capture
   a_gate_sampled: assert property (@(posedge clk) disable iff (!rst_n)
     u_sampled_gate.enable == iss_valid);
@@ -677,20 +686,20 @@ module gldpc_datapath
   a_gate_offset: assert property (@(posedge clk) disable iff (!rst_n)
     u_offset_gate.enable == (delay_valid[L_SPC-1] && delay_slot[L_SPC-1].kind == KIND_TILE));
 
-  a_gate_added: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_added: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     u_added_gate.enable == (spc_due || ham_due));
 
   a_gate_decision: assert property (@(posedge clk) disable iff (!rst_n)
     u_decision_gate.enable == ((spc_due || ham_due) && due_slot.kind == KIND_ROW));
 
-  a_gate_returned: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_returned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     u_returned_gate.enable == added_valid);
 
-  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     u_write_gate.enable == returned_valid);
 
   // every reserved write happens, and no other
-  a_reserved_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reserved_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     settled |-> write_reserved == {spc_due || ham_due, added_valid, returned_valid});
 
   a_hamming_isolated: assert property (@(posedge clk) disable iff (!rst_n)

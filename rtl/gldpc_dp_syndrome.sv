@@ -154,6 +154,15 @@ module gldpc_dp_syndrome
   end
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the word offsets open a cycle ahead of the row's decisions, the rest with them
   logic ahead_seen;
 
@@ -165,7 +174,7 @@ module gldpc_dp_syndrome
     end
   end
 
-  a_gate_word: assert property (@(posedge clk) disable iff (!rst_n) ahead_seen == in_valid);
+  a_gate_word: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ahead_seen == in_valid);
   a_gate_checked: assert property (@(posedge clk) disable iff (!rst_n) u_checked_gate.enable == in_valid);
   a_gate_accumulator: assert property (@(posedge clk) disable iff (!rst_n)
     u_accumulator_gate.enable == checked_valid);

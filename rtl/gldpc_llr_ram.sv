@@ -163,6 +163,15 @@ module gldpc_llr_ram (
   end
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic read_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,9 +185,9 @@ module gldpc_llr_ram (
   a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
 
   // a march leaves the operation registers at rest, so outside BIST they hold zero from reset on
-  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !bist_busy |-> {bist_enable, bist_read, bist_write, bist_addr, bist_background, bist_invert} == '0);
-  a_gate_read: assert property (@(posedge clk) disable iff (!rst_n) u_read_gate.enable == (bist_busy || read_seen));
+  a_gate_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) u_read_gate.enable == (bist_busy || read_seen));
 
   logic macro_access;
 

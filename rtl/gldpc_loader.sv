@@ -209,6 +209,15 @@ module gldpc_loader (
   assign loader_idle = (skid_count == 2'd0) && (beat_count == '0) && !discarding && (llr_wr_en == '0) && (discarded == '0) && (pending == '0);
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a skid entry opens for the beat that it takes, the write registers a cycle ahead of each bank write
   logic write_seen;
 
@@ -226,7 +235,7 @@ module gldpc_loader (
   a_gate_skid1: assert property (@(posedge clk) disable iff (!rst_n)
     skid[1].u_gate.enable == (llr_valid && llr_ready && skid_tail));
 
-  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_seen == (llr_wr_en != '0));
 
   skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)

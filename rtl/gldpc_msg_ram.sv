@@ -210,6 +210,15 @@ module gldpc_msg_ram (
   end
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic read_a_seen;
   logic read_b_seen;
 
@@ -226,11 +235,11 @@ module gldpc_msg_ram (
   a_gate_bist: assert property (@(posedge clk) disable iff (!rst_n) u_bist_gate.enable == bist_busy);
 
   // a march leaves the operation registers at rest, so outside BIST they hold zero from reset on
-  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bist_at_rest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !bist_busy |-> {bist_enable, bist_read_a, bist_write_a, bist_read_b, bist_write_b, bist_addr, bist_background, bist_invert} == '0);
-  a_gate_read_a: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_read_a: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     u_read_a_gate.enable == (bist_busy || read_a_seen));
-  a_gate_read_b: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gate_read_b: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     u_read_b_gate.enable == (bist_busy || read_b_seen));
 
   logic macro_access;

@@ -420,6 +420,15 @@ module gldpc_scheduler
   end
 
 `ifndef SYNTHESIS
+  // from a random start, registers mean nothing until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_gate_descriptor: assert property (@(posedge clk) disable iff (!rst_n)
     u_descriptor_gate.enable == (((state == PASS) && slot_free && !dead_slot && (!stop_now || half_owed))
                                  || ((state == OUTPUT) && credits != 4'd0)));
@@ -428,14 +437,14 @@ module gldpc_scheduler
     u_port_b_gate.enable == ((state == OUTPUT) && credits != 4'd0));
 
   // a slot leaves the scheduler only in the cycle after its issue, never across a reset
-  a_issue_registered: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_registered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     iss_valid == $past(issue));
 
   // no slot of the tile pass of the last iteration is issued, and that pass still takes its 64 cycles
-  a_dead_pass: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dead_pass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     iss_valid && iss_kind == KIND_TILE |-> iss_iter != max_iter);
 
-  a_dead_pass_length: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dead_pass_length: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     dead_slot && !stop_now |=> slot == $past(slot) + 6'd1);
 
   no_double_write: assert property (@(posedge clk) disable iff (!rst_n)
@@ -454,15 +463,6 @@ module gldpc_scheduler
 
   output_after_writes: assert property (@(posedge clk) disable iff (!rst_n)
     issue_output |-> (reserve[RESERVE_W-1:1] == '0));
-
-  // from a random start the credits mean nothing until a reset has acted
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= 4'd8);
