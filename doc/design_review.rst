@@ -180,8 +180,8 @@ Review of the changed specification
    * - C9
      - low
      - The tile pass of an even last iteration writes C(N), which nothing reads.
-     - Not adopted: the frame stays within 1,400 cycles; the pass costs about one sixteenth of the decode energy and is listed open.
-     - None.
+     - Adopted in release 1.2: the pass keeps its 64 slots but issues none of them (*GLDPC decoder slice: specification*, section Schedule).
+     - Scheduler assertions ``a_dead_pass`` and ``a_dead_pass_length``; bench runs ``workload`` and ``early_stop`` (frame 1,183 cycles); mutant test 105.
    * - C10
      - low
      - A reset one cycle after a march write trips the BIST_EN guard assertion.
@@ -192,3 +192,42 @@ Review of the changed specification
      - With eleven rows in flight, eight output credits stretch the output pass.
      - The output slot's loop is five cycles, inside the eight credits.
      - Bench figure ``frame_cycles``.
+
+Review of the power recovery
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - A dead slot that allows no bank access loses the last writes of the tile pass before it, and enables on the issue schedule drop the prelude's V(0) and rows held in the output FIFO.
+     - The dead slot only stops issue. Each group opens on the valid bit of the stage that feeds it, the write side on the reservation register, the output FIFO per entry on its write and its pointers while it holds a row; pulse registers stay free (section Clock gating).
+     - Bench runs ``workload``, ``early_stop`` (limits 1 to 8, with 2, 3 and 5) and ``backpressure`` on the RTL and, through the sign-off's gatesim item, on both final netlists; assertions ``a_reserved_write`` and one per gate in both directions.
+   * - P2
+     - high
+     - Groups opened by BIST_EN, a wrapper register that rises two cycles after bist_start, miss the start, the flag clear and the end of busy.
+     - The BIST controller opens on bist_start or bist_busy, the wrappers' BIST and read registers on bist_busy ORed with their functional enables.
+     - Bench runs ``bist`` and ``bist_faults`` on the RTL and both final netlists; ``make check-bist-netlist``; BIST unit bench cases ``back_to_back``, ``start_while_busy``, ``reset_mid_march`` and ``reset_in_guard``.
+   * - P3
+     - medium
+     - A mutant that holds a gate open changes only power, so the locked bench cannot see it.
+     - Gate conditions are in the specification and checked by assertions in every RTL simulation. The sign-off's mutants item simulates a netlist without assertions, so each power-only survivor is shown caught by its assertion in ``make check-mutant-tests``, and an extra run of the locked bench faults every bank.
+     - The mutants item of all three levels on the first RTL and in the release run; ``make check-mutant-tests`` and ``make check-mutant-proofs``.
+   * - P4
+     - high
+     - A tree built for the clock net alone leaves gated nets unbuffered and gated flops late by the gate's delay.
+     - The tree is built from the clock's source, so the builder traces through every gate and balances the gated branches against the free registers; the gates' enable checks are timed in every mode.
+     - Clocks, electrical and slack items of gldpc_core; arrival by gated group and hold cells in *Clock tree of gldpc_core and the SRAMs*.
+   * - P5
+     - medium
+     - Spares kept from every change include the spare flop, which stops the tree builder; a spare scan flop fails the scan check.
+     - Spares are created after global placement; the gates are dont_touch, the flops, plain reset flops, stay free; a spare map is checked against each final DEF.
+     - ``make check-spares`` and its fault case; ``make check-scan`` on the final DEFs; the tree stage of both levels.
+

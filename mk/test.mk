@@ -25,8 +25,14 @@ test-bench:
 	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat.json --macro gldpc_core
 	! python3 scripts/check_design_files.py design.json design.json --macro gldpc_core
 
-# the flow through global placement of the partition, its checks and its equivalence
-test-flow: place-core check-core check-placed-core check-cases equiv-core equiv-core-fault
+# the flow through the partition's clock tree, its checks and its equivalence
+test-flow: place-core check-core check-placed-core check-spares-cts check-cases equiv-core equiv-core-fault
+
+# the spare flops stay free and every spare keeps its place through the tree builder
+.PHONY: check-spares-cts
+check-spares-cts: $(BUILD)/gldpc_core/4_cts.odb $(BUILD)/gldpc_core/spares_placed.csv
+	python3 scripts/spare_map.py check --map $(BUILD)/gldpc_core/spares_placed.csv --def $(BUILD)/gldpc_core/4_cts.def \
+	  --lef $(SPARE_LEF)
 
 check-placed-core: $(BUILD)/gldpc_core/3_place.odb $(BUILD)/gldpc_core/spares_placed.csv
 	LEVEL=gldpc_core DEF=$(BUILD)/gldpc_core/3_place.def SDC=$(CORE_SDC) SPARE_MAP=$(BUILD)/gldpc_core/spares_placed.csv \

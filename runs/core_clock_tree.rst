@@ -68,3 +68,80 @@ runs judge hold on extracted wires (*Sign-off of gldpc_core*). The first row
 was measured without the extra 0.05 ns of hold margin at the SRAM inputs, so
 its hold cell count is low by comparison, and its lead was not measured
 per corner.
+
+Gated branches (release 1.2)
+============================
+
+Release 1.2 clocks 11,533 of the partition's 11,821 registers through 131
+clock gates (*GLDPC decoder slice: specification*, section Clock gating). The
+tree must give each gated net a tree within the fanout and slew limits and
+balance the gated registers against the 288 free ones. The target is the
+flow's own: a tree skew of at most 0.15 ns (``cts_max_skew``), and every
+register, gated or free, within 0.25 ns of every other at both corners in
+the flow's estimates after the tree, with the macros still leading the
+registers by 0.70 ns at the slow corner.
+
+Named one by one to the tree builder (``-clk_nets`` with the clock port and
+the 131 gate outputs), each gated net got a tree of its own, but nothing
+balanced them against one another or against the free registers: the
+registers arrived between 1.476 and 2.977 ns at the slow corner and between
+0.704 and 1.421 ns at the fast corner, and hold repair took 2,073 cells.
+Built from the clock's source, the builder traces through every gate and
+balances its branch against the rest of the tree, and the committed flow
+does this. Two delay cells then give the macros their lead.
+
+.. list-table:: Arrival at the register clock pins after the tree, committed layout with spare cells (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Slow, min to max
+     - Fast, min to max
+   * - behind the 131 gates
+     - 11,533
+     - 2.275 to 2.399
+     - 1.021 to 1.182
+   * - free
+     - 288
+     - 2.277 to 2.368
+     - 1.027 to 1.157
+   * - all
+     - 11,821
+     - 2.275 to 2.399 (spread 0.124)
+     - 1.021 to 1.182 (spread 0.161)
+   * - SRAM clock pins
+     - 48
+     - 1.426 to 1.519 (lead 0.855)
+     - 0.800 to 0.909 (lead 0.234)
+
+The means of single gated groups lie between 2.279 and 2.396 ns (slow) and
+between 1.024 and 1.180 ns (fast), so no group stands apart.
+``reports/clock_arrival_gated.rpt`` in the build gives every gate's registers
+at both corners. The enable check of each gate (its Liberty setup and hold on
+GATE) is timed like any other check in every mode of the sign-off.
+
+.. list-table:: Hold cells
+   :header-rows: 1
+
+   * - Layout
+     - After the tree
+     - Final
+   * - release 1.1 (commit aa642b1, clean build)
+     - 392
+     - 662
+   * - release 1.2, gates named one by one (trial, before spares)
+     - 2,073
+     - not routed
+   * - release 1.2, tree from the source (trial, before spares)
+     - 514
+     - not counted
+   * - release 1.2, committed, with spare cells
+     - 404
+     - 1,850
+
+The hold cells that routing adds rose from 270 to 1,446. The sign-off's hold
+slack stays positive (*Sign-off of gldpc_core*); the cause of the rise, the
+extracted gated branches against the estimates that the tree was balanced on,
+was not studied further, and the extra cells are counted in the power of the
+release.
+
