@@ -108,6 +108,13 @@ margin ring and about one point of growth in synthesis. The partition sat at
 49.04% with the outline's synthesis, and release-1 leaves 0.44 points below
 the upper end (20,200 um2, 1.9% of the partition's cell area). A synthesis
 that takes the partition out of the band gets a new outline, derived as above.
+
+Release 1.2's clock-gated synthesis reads 49.39% on the partition's
+floorplan (1,081,312 um2 of cells, 7,783 um2 less than release-1): the 131
+clock gates add 4,041 um2, and the enable multiplexers that their gated
+registers no longer need go. The slice's own check reads 49.77% (was
+49.90%). The spare islands are placed after global placement, so they count
+from the placement check on (partition 50.94% at placement).
 After placement the check allows up to 54%, because placement adds buffers
 (51.08% in release-1).
 

@@ -440,6 +440,9 @@ module gldpc_scheduler
   a_issue_registered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     iss_valid == $past(issue));
 
+  a_issue_reset: assert property (@(posedge clk) disable iff (!reset_seen)
+    !rst_n |-> !iss_valid);
+
   // no slot of the tile pass of the last iteration is issued, and that pass still takes its 64 cycles
   a_dead_pass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     iss_valid && iss_kind == KIND_TILE |-> iss_iter != max_iter);

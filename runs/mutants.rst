@@ -411,11 +411,229 @@ design,bench,coverage -j 4``, before (the release's whole run) and after:
      - 98.7 (460 of 466)
      - 98.7 (460 of 466)
 
+Release 1.2: the first clock-gated RTL
+======================================
+
+The design, bench, coverage and mutants checks ran at all three levels on
+the release's first RTL with clock gates (``signoff run CONFIG --only
+design,bench,coverage,mutants -j 4`` for gldpc_core, gldpc_slice and
+gldpc_slice_flat). The mutants check simulates each mutant on a netlist that
+Yosys writes from the RTL without its assertions, so a mutant that only
+opens a gate changes power and nothing else that the bench sees. signoff's
+own proof does not settle such a mutant in its minute at this size, and it
+survives. The slice's two configurations share one draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gldpc_core
+     - gldpc_slice
+     - gldpc_slice_flat
+   * - mutants caught, all
+     - 25 of 30 (83.3%), fails its bar of 85%; 26 of 30 with the extra run below
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - mutants caught, control
+     - 20 of 20
+     - 19 of 20
+     - 19 of 20
+   * - mutants check (s)
+     - 251
+     - 222
+     - 224
+   * - bench check (s)
+     - 29.6
+     - 36.4
+     - 34.7
+   * - simulation time of all runs, rtl_simulation_s (s)
+     - 4.32
+     - 4.03
+     - 4.50
+   * - lines covered (%)
+     - 99.4 (991 of 997)
+     - 99.4 (1,316 of 1,324)
+     - 99.4 (1,316 of 1,324)
+   * - branches covered (%)
+     - 98.8 (340 of 344)
+     - 98.6 (494 of 501)
+     - 98.6 (494 of 501)
+
+Survivors and their answers
+---------------------------
+
+A survivor is answered by an RTL assertion that a bench run trips, or by a
+proof that make runs. Neither the design nor the draw was changed for them.
+The draw reads the RTL without its assertions, so the assertions added since
+leave it as it was, and the tests and proofs below ran on the RTL with them.
+
+Survivor 8 of the partition's draw (u_memories.u_llr_bank_7.read_captured
+stuck at 0, so bank 7's compare never flags) shows a gap of the bench: its
+bist_faults run faults only five banks. The partition's configuration
+therefore has an ``[[extra_bench]]``, a run of the same locked bench with a
+fault of its own in each of the sixteen banks (BIST_FAIL ffff expected),
+which catches it. With it the partition's mutants check passes with 26 of
+30. An extra bench does not count at a ``--release`` run, where the
+design's bench alone gives 25 of 30; the check notes this figure.
+
+Survivor 32 (bit 0 of the constant in the row-pass decision, so a sum of
+zero decides 1) changes only the syndrome, and no frame of the bench's
+vectors reaches it. The datapath unit bench has this mutant among its own
+(``tests/unit/dp/mutants.py``, the decision compare taken as ``<=``) and
+kills it; ``make check-mutant-tests`` runs that set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Answer
+   * - gldpc_core
+     - 7
+     - u_scheduler.iss_valid is never reset
+     - u_scheduler.a_issue_reset in +test=resets
+   * - gldpc_core
+     - 8
+     - u_memories.u_llr_bank_7.read_captured stuck at 0
+     - the extra bench run with a fault in every bank (caught by the sign-off)
+   * - gldpc_core
+     - 32
+     - bit 0 of the constant in the decision compare inverted
+     - the datapath unit bench's mutant set
+   * - gldpc_core
+     - 16
+     - u_datapath.delay_column_open[5] stuck at 1
+     - delay_check[5].a_gate_delay_column in +test=workload
+   * - gldpc_core
+     - 17
+     - u_memories.u_msg_bank_1.read_a_pending stuck at 1 in read_a_open
+     - u_msg_bank_1.a_gate_read_a in +test=registers
+   * - gldpc_slice
+     - 4
+     - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
+     - u_msg_bank_2.a_bist_at_rest in +test=registers
+   * - gldpc_slice
+     - 13
+     - u_core.u_memories.u_bist.run_open stuck at 1
+     - u_bist.a_gate_run in +test=registers
+   * - gldpc_slice
+     - 24
+     - bit 0 of the constant in ``magnitude > 3'(OFFSET)`` inverted
+     - the proof spc_offset (mutant 23 of release 1.1)
+   * - gldpc_slice
+     - 25
+     - ``!slot.row[5]`` stuck at 0 in the logic of u_datapath.lane_spc_valid
+     - u_datapath.a_spc_latency in +test=workload
+   * - gldpc_slice, control
+     - 105
+     - u_scheduler.dead_slot stuck at 0 in ``!dead_slot`` of issue_pass
+     - u_scheduler.a_gate_descriptor in +test=workload
+
+``make check-mutant-tests`` (``tb/mutant_tests.sh``) writes each mutant
+with the change that mutants.csv gives into a copy of rtl/, builds the
+locked bench on it with Verilator and runs the listed run. The build and the
+run take the start state of the sign-off mutant runs (``--x-initial unique``,
+``+verilator+rand+reset+1``), so every register and memory starts at ones,
+which mutant 4 needs. A mutant of a single bank (4 and 17) goes into a copy
+of the wrapper under another module name, which only that bank instantiates.
+The run must fail, and the first failure line of its log must name the
+listed assertion, so an unrelated failure is not counted. The same three
+runs pass on rtl/ as written, built the same way::
+
+  rtl as written: bist_faults registers workload pass
+  mutant 4: caught by +test=registers
+    [169000] %Error: gldpc_msg_ram_mutant.sv:240: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_msg_bank_2.a_bist_at_rest: 'assert' failed.
+  mutant 13: caught by +test=registers
+    [169000] %Error: gldpc_bist.sv:192: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_bist.a_gate_run: 'assert' failed.
+  mutant 16: caught by +test=workload
+    [169000] %Error: gldpc_datapath.sv:681: Assertion failed in gldpc_tb.dut.u_core.u_datapath.delay_check[5].a_gate_delay_column: 'assert' failed.
+  mutant 17: caught by +test=registers
+    [169000] %Error: gldpc_msg_ram_mutant.sv:240: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_msg_bank_1.a_gate_read_a: 'assert' failed.
+  mutant 25: caught by +test=workload
+    [2778000] %Error: gldpc_datapath.sv:597: Assertion failed in gldpc_tb.dut.u_core.u_datapath.a_spc_latency: 'assert' failed.
+  mutant 105: caught by +test=workload
+    [9544000] %Error: gldpc_scheduler.sv:432: Assertion failed in gldpc_tb.dut.u_core.u_scheduler.a_gate_descriptor: 'assert' failed.
+  mutant 108: caught by +test=bist_faults
+    BENCH FAIL cycle 20549 (154484.375 ns): register 0x10: expected 0000a020 (mask ffffffff), got 0000a420
+  PASS mutant tests: 7 of 7 mutants caught
+
+Mutants 4, 13, 16 and 17 fail every one of the twelve runs, and 25 fails
+all but bist_faults. Mutant 108 of the release 1.1 draw still applies to the
+RTL as written and is still caught by the cross-port fault. In the fault
+case mutants 16 and 25 each expect the other's assertion, and both
+failures are rejected. The whole target takes 12 minutes 21 seconds,
+almost all of it in the ten bench builds of about 80 s each, since every run
+takes under a second.
+
+Mutant 105 issues the slots of the dead tile pass. a_gate_descriptor
+fails in the cycle of the first such issue, and the simulation stops
+there, one cycle before a_dead_pass would fail on the issued slot. With
+``+verilator+error+limit+1000`` the workload run reports 384 failures of
+each.
+
+Mutant 7 keeps iss_valid across a reset. The partition clock runs while the
+decoder reset is low, so the register loads issue, which is low in reset, at
+the next edge, and the mutant differs only at clock edges in reset, where
+a_issue_registered is disabled. a_issue_reset, which the reset does not
+disable, fails on it at the first edge in reset, where iss_valid still holds
+its start value of one::
+
+  rtl as written: resets pass
+  mutant 7: caught by +test=resets
+    [109000] %Error: gldpc_scheduler.sv:445: Assertion failed in gldpc_tb.dut.u_core.u_scheduler.a_issue_reset: 'assert' failed.
+  PASS mutant tests: 1 of 1 mutants caught
+
+Proofs on the gated units
+-------------------------
+
+``tb/prove_mutants.sh`` keeps its three proofs and their fault cases. The
+output unit's FIFO is now one gated register per entry, so the fifo_data
+mutant removes the reset of each entry's data register, and the fault case
+still removes the reset of the read pointer. The units' new scan_en input is
+held low, as in function. The syndrome miter drives ahead_valid with the
+row source's valid bit, which is when the datapath's decision_open is
+high.
+
+Both miters now run through ``clk2fflogic``, since a gated register takes
+an edge only when its gate is open. A model of the kit's gating cell (a
+latch open while the clock is low, ANDed with the clock) replaces the cell,
+whose model Yosys cannot read. The syndrome invariant follows the gates, so
+the stage registers are compared with the row that their gate last loaded,
+and two terms were added: added_valid is high only after the first edge,
+and checked_valid only after a row has been loaded. With them the invariant
+closes in one step. The SPC processor's proof keeps ``equiv_make``, with the
+same gate model in both copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Time
+     - Fault case
+   * - fifo_data
+     - proved, induction length 1
+     - 14 s
+     - base case fails at step 4 (22 s)
+   * - contribution_17
+     - proved, induction length 1
+     - 19 s
+     - not proved within six steps (151 s)
+   * - spc_offset
+     - 392 of 392 registers and outputs proven
+     - under 1 s
+     - 128 output bits unproven (2 s)
+
+``make check-mutant-proofs`` takes 3 minutes 29 seconds for both scripts.
+``--all-groups`` proves the syndrome bit in each of the 32 groups at
+induction length 1, 18 to 32 s each and 12.5 minutes in all.
+
 Not checked
 ===========
 
-signoff still counts 9, 25 and 23 as survivors, since its own proof looks
-at the whole design's ports and stops at its time limit, and 107 is not
-caught. The proofs and the mutant tests are not part of the sign-off
-command or of CI. The gate-level runs of the slice's configuration were not
-made.
+signoff still counts every survivor that an assertion or a proof answers,
+since its mutants check runs no RTL assertion, so the partition's draw
+passes its bar only with the extra bench run (26 of 30), and would not at a
+``--release`` run (25 of 30). The proofs and the mutant tests run in ``make
+signoff``, not in the sign-off command or in CI.

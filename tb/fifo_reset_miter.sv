@@ -18,7 +18,7 @@ module fifo_reset_miter (
   input  logic        frame_complete
 );
 
-  // the output unit as written and with fifo_data never reset, each with its own clamp and port
+  // the output unit as written and with its entries' data never reset, each with its own clamp and port
   logic [1:0]        out_pop;
   logic [1:0][63:0]  core_data;
   logic [1:0]        core_valid;
@@ -42,6 +42,7 @@ module fifo_reset_miter (
   gldpc_output u_gold (
     .clk              (decoder_clk),
     .rst_n            (decoder_rst_n),
+    .scan_en          (1'b0),
     .out_valid        (out_valid),
     .out_row          (out_row),
     .out_bits         (out_bits),
@@ -60,6 +61,7 @@ module fifo_reset_miter (
   gldpc_output_unreset u_mutant (
     .clk              (decoder_clk),
     .rst_n            (decoder_rst_n),
+    .scan_en          (1'b0),
     .out_valid        (out_valid),
     .out_row          (out_row),
     .out_bits         (out_bits),

@@ -36,14 +36,14 @@ if fault:
     unit = replace(unit, "      read_pointer <= '0;\n", "")
     unit = replace(unit, "      if (pop) begin\n        read_pointer <= read_pointer + 3'd1;\n      end\n", "")
     unit = replace(unit, "  // frame status, taken with row 63\n",
-                   "  always_ff @(posedge clk) begin\n    if (pop) begin\n      read_pointer <= read_pointer + 3'd1;\n"
+                   "  always_ff @(posedge pointer_clk) begin\n    if (pop) begin\n      read_pointer <= read_pointer + 3'd1;\n"
                    "    end\n  end\n\n  // frame status, taken with row 63\n")
 else:
-    unit = replace(unit, "      fifo_data <= '0;\n", "")
-    unit = replace(unit, "        fifo_data[write_pointer] <= out_bits;\n", "")
-    unit = replace(unit, "  // frame status, taken with row 63\n",
-                   "  always_ff @(posedge clk) begin\n    if (push) begin\n      fifo_data[write_pointer] <= out_bits;\n"
-                   "    end\n  end\n\n  // frame status, taken with row 63\n")
+    unit = replace(unit, "        data <= '0;\n", "")
+    unit = replace(unit, "        data <= out_bits;\n", "")
+    unit = replace(unit, "    assign fifo_data[entry] = data;\n",
+                   "    always_ff @(posedge entry_clk[entry]) begin\n      data <= out_bits;\n    end\n\n"
+                   "    assign fifo_data[entry] = data;\n")
 open(f"{out}/gldpc_output_unreset.sv", "w").write(unit)
 
 syndrome = open("rtl/gldpc_dp_syndrome.sv").read()
@@ -68,6 +68,29 @@ spc = replace(spc, "value = (magnitude > 3'(OFFSET)) ?", f"value = (magnitude > 
 open(f"{out}/gldpc_spc_proc_offset.sv", "w").write(spc)
 EOF
 
+# The gating cell latches its enable while the clock is low. This model
+# stands in for the kit's UDP model, which Yosys cannot read.
+cat > "$out/clock_gate_model.sv" <<'EOF'
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
+EOF
+
 # prove NAME SCRIPT: yosys exits 0 only on a completed proof
 prove() {
   local name=$1
@@ -88,14 +111,20 @@ prove() {
   return 1
 }
 
+# A gated register takes an edge only when its gate is open, so the miters run
+# through clk2fflogic. The equivalence steps every register in every cycle,
+# which is stronger, since the two copies' gates are matched and proven too.
+gates="rtl/gldpc_clock_gate.sv $out/clock_gate_model.sv"
+
 fifo_script="read_slang -DSYNTHESIS rtl/gldpc_output.sv $out/gldpc_output_unreset.sv rtl/gldpc_clamp.sv \
-  rtl/gldpc_port_out.sv tb/fifo_reset_miter.sv --top fifo_reset_miter; hierarchy -top fifo_reset_miter; proc; flatten;
-  chformal -lower; clk2fflogic; opt_clean; sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6 -verify"
+  rtl/gldpc_port_out.sv $gates tb/fifo_reset_miter.sv --top fifo_reset_miter; hierarchy -top fifo_reset_miter;
+  proc; flatten; chformal -lower; clk2fflogic; opt_clean;
+  sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6 -verify"
 
 syndrome_script() {
-  echo "read_slang -DSYNTHESIS rtl/gldpc_pkg.sv rtl/gldpc_dp_syndrome.sv $out/gldpc_dp_syndrome_flip.sv \
+  echo "read_slang -DSYNTHESIS rtl/gldpc_pkg.sv rtl/gldpc_dp_syndrome.sv $out/gldpc_dp_syndrome_flip.sv $gates \
     tb/syndrome_flip_miter.sv --top syndrome_flip_miter -G FLIP_INDEX=$1 -G FLIP_BIT=3;
-    hierarchy -top syndrome_flip_miter; proc; flatten; chformal -lower; async2sync; opt_clean;
+    hierarchy -top syndrome_flip_miter; proc; flatten; chformal -lower; clk2fflogic; opt_clean;
     sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6 -verify"
 }
 
@@ -120,7 +149,7 @@ match() {
 }
 
 spc_script="read_slang -DSYNTHESIS --ignore-assertions rtl/gldpc_pkg.sv rtl/gldpc_spc_proc.sv $out/gldpc_spc_proc_offset.sv \
-  --top gldpc_spc_proc --top gldpc_spc_proc_offset; proc; async2sync; opt_clean;
+  $gates --top gldpc_spc_proc --top gldpc_spc_proc_offset; proc; async2sync; opt_clean;
   equiv_make gldpc_spc_proc gldpc_spc_proc_offset spc_offset_equiv; hierarchy -top spc_offset_equiv;
   equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert"
 

@@ -81,6 +81,8 @@ module syndrome_flip_miter
   gldpc_dp_syndrome u_gold (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .ahead_valid  (due_valid),
     .in_valid     (added_valid),
     .ahead_row    (due_row),
     .in_row       (added_row),
@@ -99,6 +101,8 @@ module syndrome_flip_miter
   ) u_mutant (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .ahead_valid  (due_valid),
     .in_valid     (added_valid),
     .ahead_row    (due_row),
     .in_row       (added_row),
@@ -117,16 +121,20 @@ module syndrome_flip_miter
     assert (!synd_valid[0] || (synd_ok[0] == synd_ok[1] && synd_iter[0] == synd_iter[1]));
   end
 
-  // ghost state: cycles since the start, the row of each stage, and the last
-  // row taken into the accumulator since a pass began
-  logic [1:0] warm;
+  // ghost state: the first cycle, the row of each stage as its gate loads it,
+  // and the last row taken into the accumulator since a pass began
+  logic       warm;
+  logic       checked_loaded;
   logic [5:0] checked_row;
   logic [5:0] taken_row;
   logic       started;
 
   always_ff @(posedge clk) begin
-    warm <= (warm == 2'd3) ? warm : warm + 2'd1;
-    checked_row <= added_row;
+    warm <= 1'b1;
+    if (added_valid) begin
+      checked_loaded <= 1'b1;
+      checked_row <= added_row;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,10 +181,12 @@ module syndrome_flip_miter
     assert (synd_iter[0] == synd_iter[1]);
     assert ((difference & ~flip_mask) == '0);
 
-    assert (warm == 2'd0 || (word_m_right == 8'hff && added_first == (added_row == 6'd0)
-                             && added_last == (added_row == 6'd63)));
-    assert (warm < 2'd2 || (checked_m_right == 8'hff && u_gold.checked_first == (checked_row == 6'd0)
-                            && u_gold.checked_last == (checked_row == 6'd63)));
+    assert (!added_valid || warm);
+    assert (!u_gold.checked_valid || checked_loaded);
+    assert (!warm || (added_first == (added_row == 6'd0) && added_last == (added_row == 6'd63)));
+    assert (!added_valid || word_m_right == 8'hff);
+    assert (!checked_loaded || (checked_m_right == 8'hff && u_gold.checked_first == (checked_row == 6'd0)
+                                && u_gold.checked_last == (checked_row == 6'd63)));
 
     assert (!u_gold.checked_valid || u_gold.checked_first || (started && checked_row == taken_row + 6'd1));
     assert (!added_valid || added_first
