@@ -718,8 +718,189 @@ groups above.
 Before and after
 ================
 
-This section will be filled by the same breakdown on the final layout of
-release 1.2, at both workloads.
+The same breakdown ran on the final layout of release 1.2, with the power
+items of the sign-off runs flat-12 and flat-streaming-12 (``make
+power-breakdown`` on their folders). Both totals equal the sign-off figures,
+138.66 mW and 86.78 mW, and every cell found a unit. The spare cells form a
+unit of their own, whose inputs are tied and whose power rounds to zero.
+
+.. list-table:: Power by group, release 1.1 and 1.2 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Decoder's peak, 1.1
+     - Decoder's peak, 1.2
+     - Strip's peak, 1.1
+     - Strip's peak, 1.2
+   * - Clock network
+     - 19.86
+     - 17.07
+     - 19.86
+     - 14.12
+   * - Register internal
+     - 83.33
+     - 46.04
+     - 75.98
+     - 33.96
+   * - Combinational
+     - 29.48
+     - 23.35
+     - 19.71
+     - 14.96
+   * - SRAM macros
+     - 58.28
+     - 52.18
+     - 24.00
+     - 23.72
+   * - Leakage
+     - 0.02
+     - 0.02
+     - 0.02
+     - 0.02
+   * - Total
+     - 190.97
+     - 138.66
+     - 139.56
+     - 86.78
+
+.. list-table:: Power by unit, release 1.1 and 1.2 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Decoder's peak, 1.1
+     - Decoder's peak, 1.2
+     - Strip's peak, 1.1
+     - Strip's peak, 1.2
+   * - Loader
+     - 1.48
+     - 0.59
+     - 2.55
+     - 1.89
+   * - Scheduler
+     - 1.77
+     - 1.53
+     - 1.60
+     - 1.35
+   * - Crossbars (read rotation and lane permutation)
+     - 12.65
+     - 10.99
+     - 9.25
+     - 6.76
+   * - Delay lines
+     - 32.03
+     - 17.30
+     - 28.51
+     - 11.35
+   * - Hamming processor 0
+     - 7.35
+     - 1.74
+     - 5.03
+     - 0.92
+   * - Hamming processor 1
+     - 7.32
+     - 1.71
+     - 5.04
+     - 0.87
+   * - SPC processor 0
+     - 2.09
+     - 1.44
+     - 1.43
+     - 0.68
+   * - SPC processor 1
+     - 2.08
+     - 1.43
+     - 1.44
+     - 0.68
+   * - SPC processor 2
+     - 2.10
+     - 1.42
+     - 1.43
+     - 0.68
+   * - SPC processor 3
+     - 2.06
+     - 1.44
+     - 1.43
+     - 0.68
+   * - Syndrome (u_syndrome)
+     - 4.99
+     - 2.97
+     - 4.32
+     - 1.83
+   * - Write side and arbiter
+     - 14.78
+     - 12.50
+     - 11.43
+     - 7.16
+   * - Output unit
+     - 5.30
+     - 2.05
+     - 4.52
+     - 1.95
+   * - Memory BIST
+     - 2.50
+     - 0.48
+     - 2.32
+     - 0.32
+   * - Bank read registers and port logic
+     - 8.38
+     - 5.85
+     - 8.48
+     - 4.91
+   * - SRAM macros, LLR banks
+     - 4.09
+     - 4.10
+     - 9.81
+     - 9.82
+   * - SRAM macros, message banks
+     - 54.19
+     - 48.08
+     - 14.19
+     - 13.90
+   * - Clock tree of the partition
+     - 17.70
+     - 14.83
+     - 17.70
+     - 11.88
+   * - Clock tree of the strip, decoder clock gate included
+     - 2.16
+     - 2.24
+     - 2.16
+     - 2.24
+   * - Strip, other cells
+     - 5.97
+     - 5.96
+     - 6.93
+     - 6.89
+   * - Total
+     - 190.97
+     - 138.66
+     - 139.56
+     - 86.78
+   * - Spare cells of both levels, with their ties
+     - -
+     - 0.00
+     - -
+     - 0.00
+
+At the decoder's peak the registers' internal power fell from 83.33 to
+46.04 mW, which is the clock gating: the Hamming processors from 14.67 to
+3.45 mW, since they hold data in only a quarter of the cycles, and the
+delay lines from 32.03 to 17.30 mW, since their LLR and column stages now
+open only for the slot kinds that read them. The message banks fell from
+54.19 to 48.08 mW with the dead tile pass, which is more than the 3.2 mW
+that the estimate gave, since the pass also removed the read register and
+write-side work of its 64 cycles. Combinational power fell by 6.13 mW, of it
+the Hamming processors' held inputs and the logic behind closed groups. The
+partition's clock tree fell by 2.87 mW, although it gained 131 gates and the
+leaf buffers behind them, because the gated branches are idle most of the
+time. The write side and the crossbars fell least (by 2.28 and 1.66 mW),
+since a slot is written and rotated in almost every cycle of a frame, and
+the strip is unchanged.
+
+At the strip's peak the same measures give 52.78 mW, more than at the
+decoder's peak, because a frame that stops after its first iteration leaves
+the partition idle for most of the window, and its registers no longer see
+the clock then.
 
 Not checked
 ===========
@@ -727,5 +908,5 @@ Not checked
 Glitch power is left out, because the activity comes from a simulation
 without cell delays, as in the sign-off item. Power is taken at the typical
 corner only, which is the corner of the sign-off's figure. The macros' power
-comes from their Liberty tables alone. The reach table is an estimate that no
-run has checked, and the breakdown has been run on release 1.1's layout only.
+comes from their Liberty tables alone. The reach table is an estimate made
+before the release; the before-and-after tables are measured.

@@ -37,7 +37,10 @@ UNITS = [
     ("clock", "Clock tree of the partition"),
     ("strip_clock", "Clock tree of the strip, decoder clock gate included"),
     ("strip", "Strip, other cells"),
+    ("spares", "Spare cells of both levels, with their ties"),
 ]
+
+SPARE = re.compile(r"(u_core\.)?spare_\d+_")
 
 # units that own a whole hierarchy
 HIERARCHIES = [
@@ -77,6 +80,8 @@ def register_name(instance, prefix):
 
 def named_unit(cell):
     name = cell["instance"]
+    if SPARE.match(name):
+        return "spares"
     if not name.startswith(PARTITION):
         return "strip_clock" if cell["kind"] == "clock" else "strip"
     if cell["kind"] == "clock":
