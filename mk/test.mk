@@ -57,7 +57,7 @@ signoff: final-core views-core final-slice
 	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
 	$(MAKE) flat-db check-flat-db-fault
 	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only power,ir -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
 	$(MAKE) check-flat-xor check-flat-xor-fault
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault

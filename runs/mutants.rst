@@ -539,11 +539,14 @@ which mutant 4 needs. A mutant of a single bank (4 and 17) goes into a copy
 of the wrapper under another module name, which only that bank instantiates.
 The run must fail, and the first failure line of its log must name the
 listed assertion, so an unrelated failure is not counted. The same three
-runs pass on rtl/ as written, built the same way::
+runs pass on rtl/ as written, built the same way (``make check-mutant-tests``
+in the build of the record runs, commit 679ee14)::
 
-  rtl as written: bist_faults registers workload pass
+  rtl as written: bist_faults registers resets workload pass
   mutant 4: caught by +test=registers
     [169000] %Error: gldpc_msg_ram_mutant.sv:240: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_msg_bank_2.a_bist_at_rest: 'assert' failed.
+  mutant 7: caught by +test=resets
+    [109000] %Error: gldpc_scheduler.sv:445: Assertion failed in gldpc_tb.dut.u_core.u_scheduler.a_issue_reset: 'assert' failed.
   mutant 13: caught by +test=registers
     [169000] %Error: gldpc_bist.sv:192: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_bist.a_gate_run: 'assert' failed.
   mutant 16: caught by +test=workload
@@ -556,15 +559,16 @@ runs pass on rtl/ as written, built the same way::
     [9544000] %Error: gldpc_scheduler.sv:432: Assertion failed in gldpc_tb.dut.u_core.u_scheduler.a_gate_descriptor: 'assert' failed.
   mutant 108: caught by +test=bist_faults
     BENCH FAIL cycle 20549 (154484.375 ns): register 0x10: expected 0000a020 (mask ffffffff), got 0000a420
-  PASS mutant tests: 7 of 7 mutants caught
+  PASS mutant tests: 8 of 8 mutants caught
 
 Mutants 4, 13, 16 and 17 fail every one of the twelve runs, and 25 fails
 all but bist_faults. Mutant 108 of the release 1.1 draw still applies to the
 RTL as written and is still caught by the cross-port fault. In the fault
 case mutants 16 and 25 each expect the other's assertion, and both
-failures are rejected. The whole target takes 12 minutes 21 seconds,
-almost all of it in the ten bench builds of about 80 s each, since every run
-takes under a second.
+failures are rejected. With the proofs and the datapath unit bench's 15
+mutants, ``make check-mutant-proofs check-mutant-tests`` took 20 minutes 18
+seconds at 4 threads, almost all of it in bench builds of about 80 s each,
+since every run takes under a second.
 
 Mutant 105 issues the slots of the dead tile pass. a_gate_descriptor
 fails in the cycle of the first such issue, and the simulation stops
@@ -577,12 +581,7 @@ decoder reset is low, so the register loads issue, which is low in reset, at
 the next edge, and the mutant differs only at clock edges in reset, where
 a_issue_registered is disabled. a_issue_reset, which the reset does not
 disable, fails on it at the first edge in reset, where iss_valid still holds
-its start value of one::
-
-  rtl as written: resets pass
-  mutant 7: caught by +test=resets
-    [109000] %Error: gldpc_scheduler.sv:445: Assertion failed in gldpc_tb.dut.u_core.u_scheduler.a_issue_reset: 'assert' failed.
-  PASS mutant tests: 1 of 1 mutants caught
+its start value of one.
 
 Proofs on the gated units
 -------------------------

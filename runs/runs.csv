@@ -51,3 +51,11 @@ core-window-1,2026-12-23,gldpc_core,signoff,,,,,,,"signoff --only power,ir --rec
 flat-1,2026-12-23,gldpc_slice_flat,signoff,1.010,0.000,0.056,,0,1292080,"signoff run signoff/gldpc_slice_flat.toml -j 6 --record on release-1's layout assembled flat (commit 0123c8b's flow): SIGNOFF PASS, 29 passed, 19 min 6 s, at most 16.9 GB; 190.97 mW at the decoder's peak; drop VDD_DEC 1.040%, VSS 0.812%, VDD_AON 0.256%; mutants 29 of 30, 19 of 20"
 flat-streaming-1,2026-12-23,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming --only power,ir --record: power 4 of 4 and ir 3 of 3 pass; 139.56 mW; drop VDD_DEC 0.819%, VSS 0.625%, VDD_AON 0.267%"
 release-2,2026-12-23,gldpc_slice_flat,signoff,1.010,0.000,0.056,,0,1292080,"make signoff from a clean checkout of aa642b1 (release 1.1), 71 min 36 s at 8 threads, exit 0: gldpc_core SIGNOFF PASS 30 passed; gldpc_slice SIGNOFF OPEN, only ir drop/VDD_DEC 3.07% (tool item); gldpc_slice_flat-workload SIGNOFF PASS 30 passed; streaming power and ir pass; every own check and fault case passes; then make handoff and check-handoff-faults, exit 0; final DEFs equal release-1's"
+power-breakdown-1,2026-12-23,gldpc_slice_flat,check,,,,,,,"make power-breakdown on the power items of a clean build of aa642b1 (release 1.1), both workloads: 190.97 mW (register internal 83.33, SRAM 58.28, combinational 29.48, clock 19.86) and 139.56 mW; totals equal the sign-off figures"
+cts-gated-1,2026-12-23,gldpc_core,cts,0.772,0.000,0.051,,,,"first clock-gated RTL, 131 gated nets named to the tree builder (-clk_nets): each got a tree, none balanced; registers 1.476 to 2.977 ns slow, 2,073 hold cells; not routed"
+cts-gated-2,2026-12-23,gldpc_core,cts,0.880,0.000,0.052,,,,"the same with the tree built from the clock's source: registers 2.120 to 2.256 ns slow, 0.970 to 1.174 ns fast, 514 hold cells; committed"
+core-12,2026-12-24,gldpc_core,signoff,1.160,0.000,0.074,,0,1197040,"signoff run signoff/gldpc_core.toml -j 8 --record on the layout of commit b417ef6 (clock gates, dead tile pass, spare cells): SIGNOFF PASS 29 passed; 130.46 mW, drop VDD_DEC 0.689%, VSS 0.734%; mutants 26 of 30 with the extra bench run, 20 of 20; 15 min 24 s"
+slice-12,2026-12-24,gldpc_slice,signoff,1.191,0.000,0.045,,0,110388,"signoff run signoff/gldpc_slice.toml -j 8 --record, partition views from core-12's parasitics: SIGNOFF OPEN, 29 passed, open: ir drop/VDD_DEC 2.19% (tool item); VSS 0.258%, VDD_AON 0.289%; 139.50 mW; 7 min"
+flat-12,2026-12-24,gldpc_slice_flat,signoff,1.160,0.000,0.015,,0,1307420,"signoff run signoff/gldpc_slice_flat.toml -j 8 --record on the same layout: SIGNOFF PASS 29 passed; 138.66 mW (goal 171.9), 1.233 uJ a frame (goal 1.53); drop VDD_DEC 0.689%, VSS 0.607%, VDD_AON 0.250%; hold +0.015 ns at llr_data[31] in func_on fast; 16 min"
+flat-streaming-12,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming --only bench,placement,power,ir,goals -j 4 --record: 5 passed; 86.78 mW (goal 125.6); drop VDD_DEC 0.457%, VSS 0.369%, VDD_AON 0.293%"
+power-breakdown-2,2026-12-24,gldpc_slice_flat,check,,,,,,,"make power-breakdown on flat-12 and flat-streaming-12: 138.66 mW (register internal 46.04, SRAM 52.18, combinational 23.35, clock 17.07) and 86.78 mW; totals equal the sign-off figures"

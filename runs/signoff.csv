@@ -2,48 +2,56 @@ name,figure,value
 gldpc_core,bench_frame_cycles,1183
 gldpc_core,bench_window_end_ns,55163
 gldpc_core,bench_window_start_ns,10694
-gldpc_core,cell_area_um2,1.18222e+06
+gldpc_core,cell_area_um2,1.19704e+06
 gldpc_core,core_area_um2,4.56668e+06
 gldpc_core,die_area_um2,4.66808e+06
 gldpc_core,excepted_endpoints,0
 gldpc_core,exceptions,2
-gldpc_core,hold_slack_ns,0.072732
+gldpc_core,frame_energy_uj,1.16032
+gldpc_core,hold_slack_ns,0.073766
 gldpc_core,period_ns,7.518
-gldpc_core,power_mw,182.849
-gldpc_core,setup_slack_ns,1.00972
-gldpc_core,synth_cells,49055
-gldpc_core,timed_endpoints,56772
-gldpc_core,wire_length_um,5.17824e+06
+gldpc_core,power_mw,130.464
+gldpc_core,setup_slack_ns,1.16019
+gldpc_core,synth_cells,47887
+gldpc_core,timed_endpoints,57162
+gldpc_core,wire_length_um,5.54815e+06
 gldpc_slice,bench_frame_cycles,1183
 gldpc_slice,bench_window_end_ns,16934
 gldpc_slice,bench_window_start_ns,3462
-gldpc_slice,cell_area_um2,109350
-gldpc_slice,core_area_um2,190534
+gldpc_slice,cell_area_um2,110388
+gldpc_slice,core_area_um2,190338
 gldpc_slice,die_area_um2,4.90095e+06
 gldpc_slice,excepted_endpoints,2292
 gldpc_slice,exceptions,12
-gldpc_slice,hold_slack_ns,0.043383
+gldpc_slice,hold_slack_ns,0.044898
 gldpc_slice,max_delays_ns,47.518
 gldpc_slice,period_ns,7.518
-gldpc_slice,power_mw,191.827
-gldpc_slice,setup_slack_ns,1.12763
+gldpc_slice,power_mw,139.496
+gldpc_slice,setup_slack_ns,1.19062
 gldpc_slice,synth_cells,4019
 gldpc_slice,timed_endpoints,10546
-gldpc_slice,wire_length_um,408470
-gldpc_slice_flat-streaming,power_mw,139.561
+gldpc_slice,wire_length_um,413980
+gldpc_slice_flat-streaming,bench_frame_cycles,1183
+gldpc_slice_flat-streaming,bench_window_end_ns,16934
+gldpc_slice_flat-streaming,bench_window_start_ns,3462
+gldpc_slice_flat-streaming,cell_area_um2,1.30742e+06
+gldpc_slice_flat-streaming,core_area_um2,4.83247e+06
+gldpc_slice_flat-streaming,die_area_um2,4.90095e+06
+gldpc_slice_flat-streaming,power_mw,86.7788
 gldpc_slice_flat-workload,bench_frame_cycles,1183
 gldpc_slice_flat-workload,bench_window_end_ns,55163
 gldpc_slice_flat-workload,bench_window_start_ns,10694
-gldpc_slice_flat-workload,cell_area_um2,1.29208e+06
+gldpc_slice_flat-workload,cell_area_um2,1.30742e+06
 gldpc_slice_flat-workload,core_area_um2,4.83247e+06
 gldpc_slice_flat-workload,die_area_um2,4.90095e+06
-gldpc_slice_flat-workload,excepted_endpoints,7338
+gldpc_slice_flat-workload,excepted_endpoints,7386
 gldpc_slice_flat-workload,exceptions,12
-gldpc_slice_flat-workload,hold_slack_ns,0.056012
+gldpc_slice_flat-workload,frame_energy_uj,1.23323
+gldpc_slice_flat-workload,hold_slack_ns,0.014703
 gldpc_slice_flat-workload,max_delays_ns,47.518
 gldpc_slice_flat-workload,period_ns,7.518
-gldpc_slice_flat-workload,power_mw,190.971
-gldpc_slice_flat-workload,setup_slack_ns,1.00974
-gldpc_slice_flat-workload,synth_cells,53074
-gldpc_slice_flat-workload,timed_endpoints,66947
-gldpc_slice_flat-workload,wire_length_um,5.58549e+06
+gldpc_slice_flat-workload,power_mw,138.662
+gldpc_slice_flat-workload,setup_slack_ns,1.16016
+gldpc_slice_flat-workload,synth_cells,51906
+gldpc_slice_flat-workload,timed_endpoints,67337
+gldpc_slice_flat-workload,wire_length_um,5.96237e+06
