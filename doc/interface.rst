@@ -313,4 +313,4 @@ Ports of gldpc_core
    * - scan_en, scan_in / scan_out
      - in / out
      - 1, 8 / 8
-     - scan chains 0 to 7
+     - scan chains 0 to 7; scan_en also opens every clock gate of the partition
