@@ -294,9 +294,9 @@ fill must cover the slice.
 die and the number of 800 x 800 um windows, stepped 400 um, that break the
 deck's window rules (AFil.g2 and AFil.g3 for Activ, MnFil.h and MnFil.k for
 Metal1 to Metal5). The same windows are also measured directly on the GDS.
-The deck took 712 s on 4 threads and counts the die as the layout's
-extent, 2800.32 x 1750.14 um. Measured on the release-1 GDS, with the build of
-commit 2347866:
+The deck took 634 s on 4 threads and counts the die as the layout's
+extent, 2800.32 x 1750.14 um. Measured on the release-3 GDS (release 1.2),
+in the build of that run:
 
 .. list-table::
    :header-rows: 1
@@ -308,47 +308,47 @@ commit 2347866:
      - Window limits (%)
      - Windows below the limit
    * - Activ
-     - 33.45
+     - 33.48
      - 35 to 55
-     - 30.6 to 36.1
+     - 30.6 to 36.2
      - 25 to 65
      - 0
    * - GatPoly
-     - 24.08
+     - 24.02
      - 15 or more
      -
      -
      -
    * - Metal1
-     - 25.49
+     - 25.58
      - 35 to 60
-     - 21.1 to 29.6
+     - 21.0 to 30.1
      - 25 to 75
      - 7
    * - Metal2
-     - 13.96
+     - 14.18
      - 35 to 60
-     - 7.4 to 25.6
+     - 7.3 to 25.4
      - 25 to 75
      - 25
    * - Metal3
-     - 18.01
+     - 18.69
      - 35 to 60
-     - 12.4 to 31.1
+     - 12.3 to 31.0
      - 25 to 75
      - 19
    * - Metal4
-     - 16.64
+     - 16.88
      - 35 to 60
-     - 10.3 to 29.1
+     - 10.1 to 29.0
      - 25 to 75
      - 22
    * - Metal5
-     - 25.05
+     - 25.50
      - 35 to 60
-     - 21.2 to 32.4
+     - 21.7 to 33.3
      - 25 to 75
-     - 8
+     - 7
    * - TopMetal1
      - 22.75
      - 25 to 70

@@ -147,11 +147,75 @@ Cells add up exactly: synthesis 53,074 = 49,055 + 4,019, logic cells
 49,800 = 45,991 + 3,809, placed cells 66,641 = 61,306 + 5,335, against the
 limit of 62,000 (93,000 allowed at synthesis).
 
+Release 1.2
+===========
+
+On the clock-gated layout with spare cells, flat-12 (``--record``) and the
+release run release-3 end ``SIGNOFF PASS gldpc_slice_flat-workload: 30
+passed`` (the record run with record not applicable). The configuration now
+includes ``signoff/goals/gldpc_slice_flat-$workload.toml``: at the decoder's
+peak power_mw 138.66 (at most 171.9) and frame_energy_uj 1.2332 (at most
+1.53), at the strip's peak power_mw 86.78 (at most 125.6). The streaming run
+of ``make signoff`` takes bench, placement, power, ir and goals, because a
+run of power and ir alone measures no frame cycles or die area and so cannot
+judge its goals; in a trial with bench and size alone the goals item ended
+ERROR on the missing die area and power, and the run SIGNOFF FAIL.
+
+``make compare-flat`` on release-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flat, decoder's peak
+     - Flat, streaming
+     - gldpc_core
+     - gldpc_slice
+   * - power_mw
+     - 138.66
+     - 86.78
+     - 130.46
+     - 139.50
+   * - drop VDD_DEC (%)
+     - 0.689
+     - 0.457
+     - 0.689
+     - 2.191 (tool item)
+   * - drop VSS (%)
+     - 0.607
+     - 0.369
+     - 0.734
+     - 0.258
+   * - drop VDD_AON (%)
+     - 0.250
+     - 0.293
+     -
+     - 0.289
+   * - setup, func_on slow (ns)
+     - 1.160
+     -
+     - 1.160
+     - 1.191
+   * - hold, func_on fast (ns)
+     - 0.015
+     -
+     - 0.074
+     - 0.045
+
+The worst flat hold is at llr_data[31] into u_port_in.head_data[31] in
+func_on at the fast corner (+0.015 ns; +0.045 ns in func_off and in the
+slice's run). The project's flat timing reads +0.004 ns there and setup
+0.178 ns lower at the slow corner (over 2% of the period, flagged by
+compare-flat, as the 117 ps of release 1.1 were); the cause of that
+difference, the Liberty copies that the two read in release 1.1, was not
+examined again. Cells add up: synthesis 51,906 = 47,887 + 4,019, logic cells
+49,235 = 45,426 + 3,809, placed cells 67,598 = 62,164 + 5,434.
+
 Not checked
 ===========
 
 The flat run's drc leaves the kit's extra rules out (decks.extra_rules is
 false, as at both levels) and checks no density; density is measured by
 ``make density-slice`` (*GLDPC slice: integration notes*). The streaming run
-judges power and ir only; every other item of the configuration is the same
-in both runs. The two SRAM macros are the kit's black boxes.
+judges bench, placement, power, ir and goals; every other item of the
+configuration is the same in both runs. The two SRAM macros are the kit's black boxes.

@@ -2,6 +2,128 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 of the slice is commit 497c6f3. Run release-3 is ``make
+signoff`` from a clean checkout of that commit on an empty build folder at 8
+threads (81 min 17 s, exit 0), then ``make handoff`` and ``make
+check-handoff-faults`` (6 min 3 s, exit 0), ``make density-slice
+density-slice-fault`` (15 min 47 s; Metal2 lowest at 7.28% in an 800 um window) and the layout pictures in the same
+build. The bench is locked. The final DEFs of both levels are byte for byte
+those of the record runs core-12, slice-12 and flat-12, and every sign-off
+figure equals theirs, so the record check passes at all three levels.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS gldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF OPEN gldpc_slice (not signed off): 30 passed; open: ir; not applicable: frozen, rebuilt, faults
+          fail drop/VDD_DEC: 2.1909 % (at most 0.4), 26.3 mV at u_core (1421.67, 916.65) [open: tool: ...]
+  SIGNOFF PASS gldpc_slice_flat-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PARTIAL gldpc_slice_flat-streaming (not signed off): 5 passed (bench, placement, power, ir, goals)
+
+.. list-table:: Main figures against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-2)
+     - Release 1.2 (release-3)
+   * - Flat power, decoder's peak (goal 171.9 mW)
+     - 190.97 mW
+     - 138.66 mW
+   * - Flat power, strip's peak (goal 125.6 mW)
+     - 139.56 mW
+     - 86.78 mW
+   * - Energy per frame (goal 1.53 uJ)
+     - 1.70 uJ
+     - 1.233 uJ
+   * - Partition's power over its window
+     - 182.85 mW
+     - 130.46 mW
+   * - Worst setup, slow, gldpc_core and flat
+     - +1.010 ns
+     - +1.160 ns
+   * - Worst hold, fast, gldpc_core / flat
+     - +0.073 / +0.056 ns
+     - +0.074 / +0.015 ns
+   * - Frame, message loop
+     - 1,183 / 14 cycles
+     - 1,183 / 14 cycles
+   * - Flat drop VDD_DEC, VSS, VDD_AON
+     - 1.040%, 0.812%, 0.256%
+     - 0.689%, 0.607%, 0.250%
+   * - Slice VDD_DEC (tool item)
+     - 3.07%
+     - 2.19%
+   * - Mutants, gldpc_core / flat
+     - 28 of 30 / 29 of 30
+     - 26 of 30 (with the extra bench run) / 26 of 30
+
+Every own check of ``make signoff`` and of the hand-off passed with its fault
+case: the flat assembly, the XOR (29 layers equal), the strip's drop and LVS,
+the UPF, the mutant proofs (3 of 3) and tests (8 of 8, with the datapath unit
+bench's 15 mutants), every shape inside its die, the spare maps against the
+final DEFs, the project's flat timing (9 of 9), scan, memory BIST, the
+four-state reset check, the clamp simulation, the floorplan checks, the
+standalone SDC (15 of 15 equal to the sign-off) and the views against flat
+timing with and without the SDC's driving cell on the clock pins (34 port
+checks each within 10 ps).
+
+Release 1.1 was built again from a clean clone of aa642b1 at the start of
+the work (power-breakdown-1): its layouts and both flat power figures
+(190.97 and 139.56 mW) came out as in release-2.
+
+Hand-off manifest
+-----------------
+
+``build/handoff/MANIFEST.txt`` of release-3 (SHA-1 09a072e706f8), file, bytes and
+SHA-1. The spare maps of both levels are new in this release.
+
+::
+
+  constraints/gldpc_core.func_on.fast.sdc            2465  e6d8a55f755ae40aa253690da718b2fa182caf71
+  constraints/gldpc_core.func_on.slow.sdc            2441  12d94d40fade1a48d2cea494d423503ea1ab4852
+  constraints/gldpc_core.func_on.typ.sdc             2400  c925e770688d44a83ac82db8156e4b3d3691318a
+  constraints/gldpc_core.shift.fast.sdc              1482  3880286f7d2264a6f36b455f63cc91acff99220b
+  constraints/gldpc_core.shift.slow.sdc              1470  57c55d6f8d5cf96f1eb29940bda81d34d35f159c
+  constraints/gldpc_core.shift.typ.sdc               1449  746aac0a948623b452fa05f930edcee5d0bdbaef
+  constraints/gldpc_slice.func_off.fast.sdc          5286  cda510e5b441fbd8ee2ec3510dcab263d0168100
+  constraints/gldpc_slice.func_off.slow.sdc          5286  00549945469b91d445be4031d920497afc94c93e
+  constraints/gldpc_slice.func_off.typ.sdc           5293  869cdddebe5ba3e21f7ff12e0d6add01517932a0
+  constraints/gldpc_slice.func_on.fast.sdc           5000  0e25abb40713ede4b182f61bb3b4b2c452fbb355
+  constraints/gldpc_slice.func_on.slow.sdc           5000  4c4f69661e10132300edccf1857eac05ff90741c
+  constraints/gldpc_slice.func_on.typ.sdc            5007  026e8dbac1ad249e123e12c06135579a84aba2b4
+  constraints/gldpc_slice.shift.fast.sdc             3125  ee66fc54affe3b582ba0b97304d55c07f0465bbf
+  constraints/gldpc_slice.shift.slow.sdc             3125  616f26546c72a42013700e9a430a463294749360
+  constraints/gldpc_slice.shift.typ.sdc              3128  24a24842b9d805fdb94fd0eca8a04ce7faa2aa51
+  gldpc_core.lef                                    96534  72d2724c67d564d17fb5de6f94cf36315eda71bc
+  gldpc_core.pg.v                                25077153  516c35de0e6f2ecb801cae2fa1e62c3ffe4b6e4a
+  gldpc_core.v                                   18146903  b0bc46902851ae9b186417ddd5aade2735e26211
+  gldpc_core_fast.lib                              591368  ce2a4cea8012d7857a37cc92b26bbf76823908ec
+  gldpc_core_fast.spef                           79422997  e60357de3f56114309303ddb948afb6cb7674f4a
+  gldpc_core_slow.lib                              594926  6711faa67c9233b0e5f47c19a8983095bfd149b0
+  gldpc_core_slow.spef                           79422997  cd93b9d7f47b67edbab24f37c6350184f5f3a385
+  gldpc_core_spares.csv                             17443  9f1c918f673076e883336b8d56f08a19f6ca4dc3
+  gldpc_core_typ.lib                               591008  7ec82d72bca117ec4ec362ebb09b00b30beef07c
+  gldpc_core_typ.spef                            79422994  728ef1f2e7050efeaaba9fc72f99da38b55001e0
+  gldpc_slice.gds                               102004454  0e7bd9612a11d6d38308d19fdaa4a5afc4a2e376
+  gldpc_slice.lef                                  131579  11b22d2b50a74bc8d4c5c4a5c690630c2661850d
+  gldpc_slice.pg.v                                1519494  9d75fbcdd5fe8ceb4fa954d8f07d61a3d35f90fc
+  gldpc_slice.upf                                    2020  3ba6fe926da4475e82f7ff957be9884d64984e11
+  gldpc_slice.v                                   1097769  2d092230948883affb6761df50f43e53428acb07
+  gldpc_slice_fast.lib                             811803  45f31014816da25259dbfd0cf2d4c08547e229c1
+  gldpc_slice_fast.spef                           5536663  c3e555c521d80f1e99fb6d2028998ea8b40d35a8
+  gldpc_slice_slow.lib                             805835  30201404b599f858b2bb3179c4f964f6068ffe41
+  gldpc_slice_slow.spef                           5536663  1a5e1b6c7e561f9939af72ce9d7266ceccaa5125
+  gldpc_slice_spares.csv                             1994  d90027332e4ae6b653e6b74517f97fc99703bd7b
+  gldpc_slice_typ.lib                              818120  7179477cc1f45a0496bdb3265397448730c9a64d
+  gldpc_slice_typ.spef                            5536660  1fbaf20d1d448e949886c94c479f66b547150a83
+  pin_order.csv                                     14474  d84d8b02c6623ad10702564b3bdbfd93f7647b8c
+  pin_order.rst                                      2296  a8d3ee9e074cf8f6b9d75fb201e8933a651a4475
+
 Release 1.1
 ===========
 

@@ -59,3 +59,4 @@ slice-12,2026-12-24,gldpc_slice,signoff,1.191,0.000,0.045,,0,110388,"signoff run
 flat-12,2026-12-24,gldpc_slice_flat,signoff,1.160,0.000,0.015,,0,1307420,"signoff run signoff/gldpc_slice_flat.toml -j 8 --record on the same layout: SIGNOFF PASS 29 passed; 138.66 mW (goal 171.9), 1.233 uJ a frame (goal 1.53); drop VDD_DEC 0.689%, VSS 0.607%, VDD_AON 0.250%; hold +0.015 ns at llr_data[31] in func_on fast; 16 min"
 flat-streaming-12,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming --only bench,placement,power,ir,goals -j 4 --record: 5 passed; 86.78 mW (goal 125.6); drop VDD_DEC 0.457%, VSS 0.369%, VDD_AON 0.293%"
 power-breakdown-2,2026-12-24,gldpc_slice_flat,check,,,,,,,"make power-breakdown on flat-12 and flat-streaming-12: 138.66 mW (register internal 46.04, SRAM 52.18, combinational 23.35, clock 17.07) and 86.78 mW; totals equal the sign-off figures"
+release-3,2026-12-24,gldpc_slice_flat,signoff,1.160,0.000,0.015,,0,1307420,"make signoff from a clean checkout of 497c6f3 (release 1.2), 81 min 17 s at 8 threads, exit 0: gldpc_core SIGNOFF PASS 30 passed (130.46 mW); gldpc_slice SIGNOFF OPEN, only ir drop/VDD_DEC 2.19% (tool item); gldpc_slice_flat-workload SIGNOFF PASS 30 passed, 138.66 mW and 1.233 uJ against goals of 171.9 and 1.53; streaming 86.78 mW against 125.6, 5 passed; every own check and fault case passes; then make handoff and check-handoff-faults (6 min 3 s, exit 0); final DEFs equal the record runs'"
