@@ -70,8 +70,8 @@
       "+test=rail",
       "+test=midload",
       "+test=config",
-      "+test=bist",
-      "+test=bist_faults +fault_bank=u_llr_bank_5,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7,u_msg_bank_2 +fault_kind=deceptive,nowrite,disturb,port_b_read,cross_port +fault_addr=41,200,77,128,128 +fault_bit=22,0,5,17,9 +expect_fail=a020",
+      "+test=bist_start +fault_bank=u_llr_bank_3 +fault_kind=stuck1 +fault_addr=12 +fault_bit=40 +fault_run=3 +expect_fail=0008",
+      "+test=bist_faults +fault_bank=u_llr_bank_0,u_llr_bank_1,u_llr_bank_2,u_llr_bank_3,u_llr_bank_4,u_llr_bank_5,u_llr_bank_6,u_llr_bank_7,u_msg_bank_0,u_msg_bank_1,u_msg_bank_2,u_msg_bank_3,u_msg_bank_4,u_msg_bank_5,u_msg_bank_6,u_msg_bank_7 +fault_kind=stuck0,stuck1,nowrite,deceptive,stuck0,deceptive,nowrite,deceptive,stuck1,deceptive,cross_port,nowrite,stuck0,nowrite,disturb,port_b_read +fault_addr=3,60,17,33,0,41,48,9,250,1,128,77,64,200,77,128 +fault_bit=0,63,31,7,45,22,58,20,31,0,9,3,8,0,5,17 +expect_fail=bbff",
       "+test=registers"
     ]
   },

@@ -1,19 +1,13 @@
-# The hand-off and the project's own checks read the layouts of release 1.3, the metal-only change on
-# release 1.2's slice. Release 1.2 is read with RELEASE_SLICE=$(BUILD)/gldpc_slice
-# RELEASE_SLICE_ODB=$(BUILD)/gldpc_slice/5_route.odb RELEASE_SLICE_RUN=gldpc_slice
-# RELEASE_SLICE_CONFIG=signoff/gldpc_slice.toml RELEASE_FLAT=$(BUILD)/gldpc_slice_flat
-# RELEASE_FLAT_RUN=gldpc_slice_flat-workload. They are set in this file because it is read first, and
-# the other mk files use them in prerequisites.
-RELEASE_SLICE ?= $(BUILD)/gldpc_slice_eco
-RELEASE_SLICE_ODB ?= $(RELEASE_SLICE)/final/gldpc_slice.odb
-RELEASE_SLICE_RUN ?= gldpc_slice-eco
-RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice_eco.toml
-RELEASE_FLAT ?= $(BUILD)/gldpc_slice_flat_eco
-RELEASE_FLAT_RUN ?= gldpc_slice_flat-eco
-# the decoder's peak run of release 1.2 is named for its workload, the change's is not
-RELEASE_FLAT_STREAMING_RUN ?= $(if $(filter %-workload,$(RELEASE_FLAT_RUN)),$(RELEASE_FLAT_RUN:-workload=-streaming),$(RELEASE_FLAT_RUN)-streaming)
-# a slice layout other than release 1.2's own is that layout changed by the metal-only patch
-RELEASE_PATCH ?= $(if $(filter $(BUILD)/gldpc_slice,$(RELEASE_SLICE)),,eco/spare_patch.txt)
+# The hand-off and the project's own checks read the head's layouts. The variables let a check read
+# another build of the same levels; they are set in this file because it is read first, and the other
+# mk files use them in prerequisites.
+RELEASE_SLICE ?= $(BUILD)/gldpc_slice
+RELEASE_SLICE_ODB ?= $(RELEASE_SLICE)/5_route.odb
+RELEASE_SLICE_RUN ?= gldpc_slice
+RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice.toml
+RELEASE_FLAT ?= $(BUILD)/gldpc_slice_flat
+RELEASE_FLAT_RUN ?= gldpc_slice_flat-workload
+RELEASE_FLAT_STREAMING_RUN ?= $(RELEASE_FLAT_RUN:-workload=-streaming)
 SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 
@@ -50,7 +44,7 @@ check-scan-%: checks-variables $(SCAN_SPARE_MAP) $(SCAN_PARTITION_SPARE_MAP)
 	$(CHECKS_SIM) $(SCAN_SPARES) tests/scan/run_scan_fault.sh $*
 
 # The RTL that the release's slice was synthesised from, read from the synthesis file list unless
-# RELEASE_RTL names it: rtl for release 1.2, the patched copy for the change.
+# RELEASE_RTL names another copy.
 RELEASE_SLICE_FILES = $(RELEASE_SLICE)/files.txt
 release_rtl = rtl=$(or $(RELEASE_RTL),$$(sed -n 's|/gldpc_pkg\.sv$$||p' $(RELEASE_SLICE_FILES))) && test -n "$$rtl" \
   || { echo "FAIL: $(RELEASE_SLICE_FILES) names no RTL"; exit 1; }

@@ -308,19 +308,6 @@ check-views-flat-fault: $(VIEWS_FLAT_INPUTS)
 	grep -F -m 1 "more optimistic than flat" $(VIEWS_FLAT_WORK)/fault/compare.txt
 	@echo "PASS views against flat fault: the fast view read at the slow corner fails"
 
-# the mask list and the run record of a metal-only change, handed off with it
-HANDOFF_MASK_LIST ?= build/eco_checks/mask_list.rst
-HANDOFF_ECO_RECORD ?= runs/eco_slice.rst
-HANDOFF_ECO_FILES = $(if $(RELEASE_PATCH),$(HANDOFF)/$(notdir $(HANDOFF_MASK_LIST)) $(HANDOFF)/$(notdir $(HANDOFF_ECO_RECORD)))
-
-$(HANDOFF)/$(notdir $(HANDOFF_MASK_LIST)): $(HANDOFF_MASK_LIST)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(notdir $(HANDOFF_ECO_RECORD)): $(HANDOFF_ECO_RECORD)
-	mkdir -p $(@D)
-	cp $< $@
-
 define HANDOFF_ENTRIES
 gldpc_slice.gds | a copy, checked by scripts/handoff_files.py gds | $(RELEASE_SLICE)/final/gldpc_slice.gds
 gldpc_slice.lef | flow/handoff_views.tcl (VIEW=abstract), scripts/handoff_lef.py, scripts/pin_order.py | $(RELEASE_SLICE_ODB)
@@ -335,19 +322,14 @@ pin_order.rst | a copy, checked against gldpc_slice.lef | doc/pin_order.rst
 $(foreach level,gldpc_slice gldpc_core,$(level)_spares.csv | scripts/spare_map.py write, checked by scripts/spare_map.py check | $(RELEASE_LAYOUT_$(level))/final/$(level).def$(handoff_newline))
 endef
 
-define HANDOFF_ECO_ENTRIES
-$(notdir $(HANDOFF_MASK_LIST)) | a copy of the mask list of make check-mask-xor (scripts/mask_xor.py) | $(HANDOFF_MASK_LIST)
-$(notdir $(HANDOFF_ECO_RECORD)) | a copy of the run record of the metal-only change | $(HANDOFF_ECO_RECORD)
-endef
-
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,gldpc_slice.gds gldpc_slice.upf pin_order.csv pin_order.rst \
   $(foreach level,gldpc_slice gldpc_core,$(level).lef $(level).v $(level).pg.v $(level)_spares.csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
-  $(HANDOFF_STANDALONE_SDC)) $(HANDOFF_ECO_FILES)
+  $(HANDOFF_STANDALONE_SDC))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
 	mkdir -p $(HANDOFF_WORK)
-	$(file >$(HANDOFF_WORK)/manifest.txt,$(HANDOFF_ENTRIES)$(if $(RELEASE_PATCH),$(handoff_newline)$(HANDOFF_ECO_ENTRIES)))
+	$(file >$(HANDOFF_WORK)/manifest.txt,$(HANDOFF_ENTRIES))
 	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
 
 # every view, then the final database held to the UPF and each standalone SDC timed against the sign-off

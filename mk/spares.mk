@@ -29,12 +29,10 @@ $(HANDOFF)/$(1)_spares.csv: $(RELEASE_LAYOUT_$(1))/spares.csv $(RELEASE_LAYOUT_$
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_handoff,$(level))))
 
-# Every spare of the placement still in the final layout, at its place and with its ties. A metal-only
-# change keeps release 1.2's placement, and its patch names the spares that it uses.
-SPARE_PATCH_gldpc_slice = $(RELEASE_PATCH)
+# Every spare of the placement still in the final layout, at its place and with its ties
 check-spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/spares_placed.csv $(RELEASE_LAYOUT_$(level))/final/$(level).def)
 	$(foreach level,$(SPARE_LEVELS),python3 scripts/spare_map.py check --map $(BUILD)/$(level)/spares_placed.csv \
-	  --def $(RELEASE_LAYOUT_$(level))/final/$(level).def --lef $(SPARE_LEF) $(addprefix --patch ,$(SPARE_PATCH_$(level))) &&) true
+	  --def $(RELEASE_LAYOUT_$(level))/final/$(level).def --lef $(SPARE_LEF) &&) true
 
 # In copies of each final DEF the map's first spare is moved east by one site and its last is taken
 # out. The check must fail on each, naming that spare. The floorplan check, given the partition's

@@ -18,21 +18,12 @@ test-units:
 	$(MAKE) -C tests/bist
 	$(MAKE) -C tests/unit/aon run
 
-# Release 1.3's slice bench gets the mutants; release 1.2's RTL under it is the same but for the patch,
-# and its mutants were judged at its release.
-ECO_DESIGN_CHANGES = --prefix build/eco/ --inc build/eco --run bist "$(patsubst +test=%,%,$(strip $(ECO_BENCH_START)))" \
-  --run-from designs/gldpc_core.json bist_faults
-test-bench: eco-sources
-	$(SIGNOFF) run signoff/gldpc_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_eco_function
-	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/slice_function
+test-bench:
+	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
 	$(SIGNOFF) run signoff/gldpc_slice_flat.toml --only lock,design --out $(CI_OUT)/flat_function
-	$(SIGNOFF) run signoff/gldpc_slice_flat_eco.toml --only lock,design --out $(CI_OUT)/flat_eco_function
 	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat.json --macro gldpc_core
 	! python3 scripts/check_design_files.py design.json design.json --macro gldpc_core
-	python3 scripts/check_design_files.py design.json designs/gldpc_slice_eco.json $(ECO_DESIGN_CHANGES)
-	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat_eco.json --macro gldpc_core $(ECO_DESIGN_CHANGES)
-	$(MAKE) check-eco-bench-rtl
 
 # the flow through the partition's clock tree, its checks and its equivalence
 test-flow: place-core check-core check-placed-core check-spares-cts check-cases equiv-core equiv-core-fault
@@ -54,54 +45,29 @@ test-early: place-core synth-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
 	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/synth/gldpc_slice.v --out $(CI_OUT)/slice_early
 
-# Release 1.3: every level to GDS and release 1.2's layouts, the metal-only change on them, the full
-# sign-off of the partition, the change's slice and its flat layout, then the project's own checks on
-# the final layouts
+# every level to GDS and the full sign-off, then the project's own checks on the final layouts
 FINAL_CORE = $(BUILD)/gldpc_core/final/gldpc_core.def
 FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
-ECO_FLAT_CHECK = $(ECO_BENCH_BUILD)/flat_netlist
 
 signoff: final-core views-core final-slice
 	$(SIGNOFF) run signoff/gldpc_core.toml --release -j $(THREADS)
 	rm -rf $(CORE_SIGNOFF_PARASITICS)
 	$(MAKE) core-signoff-parasitics
 	$(MAKE) core-signoff-views
-	$(MAKE) eco-map eco-slice eco-synth eco-sources
-	$(MAKE) check-eco-layout-fault check-spares-eco check-spares-eco-fault
-	$(SIGNOFF) run signoff/gldpc_slice_eco.toml -j $(THREADS)
-	$(MAKE) flat-db eco-flat-db check-flat-db-fault
-	$(SIGNOFF) run signoff/gldpc_slice_flat_eco.toml --release -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice_flat_eco.toml -D workload=streaming -D variant=eco-streaming \
-	  --only bench,placement,power,ir,goals -j $(THREADS)
-	$(MAKE) check-mask-xor check-mask-xor-fault check-partition-equal check-partition-equal-fault
-	$(MAKE) check-eco-bench-rtl check-eco-bench-netlist check-eco-bench-fault
-	$(MAKE) check-eco-bench-netlist ECO_NETLIST=$(ECO_FLAT_NETLIST) ECO_PARTITION_NETLIST= ECO_NETLIST_OUT=$(ECO_FLAT_CHECK)
+	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
+	$(MAKE) flat-db check-flat-db-fault
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
 	$(MAKE) check-flat-xor check-flat-xor-fault
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault
 	$(MAKE) check-upf check-upf-fault
 	$(MAKE) check-mutant-proofs check-mutant-tests
-	$(MAKE) check-final-core check-final-release
+	$(MAKE) check-final-core check-final-slice
 	$(MAKE) check-spares check-spares-fault
 	$(MAKE) check-flat compare-flat
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
-	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(RELEASE_SLICE)/final/gldpc_slice.def PARTITION_NETLIST=$(FINAL_CORE)
-	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(RELEASE_SLICE)/final/gldpc_slice.def PARTITION_NETLIST=$(FINAL_CORE)
+	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
+	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-clamp
 	$(MAKE) check-gldpc_core check-gldpc_slice
-
-# Release 1.2's slice and flat runs on its own layouts, after make signoff has built them
-RELEASE_12 = RELEASE_SLICE=$(BUILD)/gldpc_slice RELEASE_SLICE_ODB=$(BUILD)/gldpc_slice/5_route.odb \
-  RELEASE_SLICE_RUN=gldpc_slice RELEASE_SLICE_CONFIG=signoff/gldpc_slice.toml RELEASE_FLAT=$(BUILD)/gldpc_slice_flat \
-  RELEASE_FLAT_RUN=gldpc_slice_flat-workload
-.PHONY: signoff-release-1.2
-signoff-release-1.2: final-core views-core final-slice
-	$(MAKE) core-signoff-views
-	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
-	$(MAKE) flat-db check-flat-db-fault
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
-	$(MAKE) $(RELEASE_12) check-flat-xor check-ir-strip check-lvs-slice check-upf check-final-slice check-spares check-flat compare-flat
-	$(MAKE) $(RELEASE_12) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
-	$(MAKE) $(RELEASE_12) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
-	$(MAKE) $(RELEASE_12) check-clamp

@@ -44,7 +44,7 @@ module gldpc_axi_regs (
   input  logic [15:0] last_status
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h474C_4401;
+  localparam logic [31:0] ID_VALUE = 32'h474C_4402;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;

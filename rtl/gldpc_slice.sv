@@ -296,6 +296,7 @@ module gldpc_slice (
     .core_bist_busy   (clamp_bist_busy),
     .core_bist_done   (clamp_bist_done),
     .core_bist_fail   (clamp_bist_fail),
+    .bist_req         (bist_req),
     .sent_last        (sent_last),
     .sent_status      (sent_status),
     .drop_beat        (drop_beat),

@@ -17,7 +17,7 @@ module gldpc_tb;
   localparam logic [7:0] ADDR_DISCARDED = 8'h24;
   localparam logic [7:0] ADDR_LAST_STATUS = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h474c4401;
+  localparam logic [31:0] ID_VALUE = 32'h474c4402;
   localparam logic [31:0] CTRL_RESET = 32'h00000008;
   localparam logic [31:0] PD_WAIT_RESET = 32'h00001000;
 
@@ -351,6 +351,7 @@ module gldpc_tb;
       "config": run_config();
       "bist": run_bist();
       "bist_faults": run_bist_faults();
+      "bist_start": run_bist_start();
       "registers": run_registers();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase

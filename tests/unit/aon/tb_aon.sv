@@ -620,7 +620,7 @@ module tb_aon;
     logic [31:0] value;
     logic [31:0] old_value;
     power_up();
-    expect_register(ADDR_ID, 32'h474C4401, "ID");
+    expect_register(ADDR_ID, 32'h474C4402, "ID");
     expect_register(ADDR_CTRL, 32'h8, "CTRL after reset");
     expect_register(ADDR_PD_WAIT, 32'h1000, "PD_WAIT after reset");
     expect_register(ADDR_BIST, 32'h0, "BIST reads zero");
@@ -698,7 +698,7 @@ module tb_aon;
     axi_aresetn = 1'b1;
     expect_register(ADDR_CTRL, 32'h8, "CTRL after AXI reset");
     axi_read(ADDR_ID, value);
-    expect_equal("ID after AXI reset", value, 32'h474C4401);
+    expect_equal("ID after AXI reset", value, 32'h474C4402);
   endtask
 
   task automatic test_stream();
@@ -1089,7 +1089,7 @@ module tb_aon;
     expect_equal("STATUS bist bits while down", value[10:8], 3'b010);
     expect_register(ADDR_BIST_FAIL, 32'h0030, "BIST_FAIL while down");
 
-    // starts while off or busy are ignored and leave the result
+    // starts while off or busy are ignored: BIST_FAIL stays, and each request clears bist_done
     start_seen = 1'b0;
     fork
       begin
@@ -1111,7 +1111,7 @@ module tb_aon;
     disable fork;
     wait_frames(1, 5000);
     axi_read(ADDR_STATUS, value);
-    expect_equal("STATUS bist bits after ignored starts", value[10:8], 3'b010);
+    expect_equal("STATUS bist bits after ignored starts", value[10:8], 3'b000);
     expect_register(ADDR_BIST_FAIL, 32'h0030, "BIST_FAIL after ignored starts");
   endtask
 `endif
@@ -1202,7 +1202,7 @@ module tb_aon;
         axi_read(ADDR_CTRL, value);
         expect_equal($sformatf("CTRL after reset kind %0d", which), value, (which == 0) ? 32'h13 : 32'h08);
         axi_read(ADDR_ID, value);
-        expect_equal("ID after the resets", value, 32'h474C4401);
+        expect_equal("ID after the resets", value, 32'h474C4402);
         clear_scoreboard();
         send_frames(2);
         wait_frames(2, 20000);
