@@ -35,6 +35,6 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[9]}]
 
 # rail_good and the reset pins are asynchronous and reach only synchronizers and
 # asynchronous set or clear pins, so they are bounded to one core period
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rail_good rst_n axi_aresetn}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports {rail_good rst_n axi_aresetn}]
 # no hold relation exists to an asynchronous source
 set_false_path -hold -from [get_ports {rail_good rst_n axi_aresetn}]

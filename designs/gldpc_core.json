@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {

@@ -3,10 +3,10 @@
 # mk files use them in prerequisites.
 RELEASE_SLICE ?= $(BUILD)/gldpc_slice
 RELEASE_SLICE_ODB ?= $(RELEASE_SLICE)/5_route.odb
-RELEASE_SLICE_RUN ?= gldpc_slice
-RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice.toml
+RELEASE_SLICE_RUN ?= gldpc_slice_150
+RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice_150.toml
 RELEASE_FLAT ?= $(BUILD)/gldpc_slice_flat
-RELEASE_FLAT_RUN ?= gldpc_slice_flat-workload
+RELEASE_FLAT_RUN ?= gldpc_slice_flat_150-workload
 RELEASE_FLAT_STREAMING_RUN ?= $(RELEASE_FLAT_RUN:-workload=-streaming)
 SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
@@ -16,7 +16,7 @@ RELEASE_LAYOUT_gldpc_core = $(BUILD)/gldpc_core
 RELEASE_LAYOUT_gldpc_slice = $(RELEASE_SLICE)
 RELEASE_ODB_gldpc_core = $(BUILD)/gldpc_core/5_route.odb
 RELEASE_ODB_gldpc_slice = $(RELEASE_SLICE_ODB)
-RELEASE_RUN_gldpc_core = gldpc_core
+RELEASE_RUN_gldpc_core = gldpc_core_150
 RELEASE_RUN_gldpc_slice = $(RELEASE_SLICE_RUN)
 
 # both levels unless LEVEL names one, whose NETLIST and PARTITION_NETLIST are each a DEF or Verilog
@@ -80,7 +80,7 @@ check-final-release: $(RELEASE_SLICE)/final/gldpc_slice.gds
 # static drop of the strip's own supplies, with the partition's power from its own sign-off run returning
 # on VSS where the strip's ground straps end on the partition
 IR_POWERS ?= $(SIGNOFF_OUT)/$(RELEASE_SLICE_RUN)/power/instances.tsv
-IR_PARTITION_REPORT ?= build/signoff/gldpc_core/report.json
+IR_PARTITION_REPORT ?= build/signoff/gldpc_core_150/report.json
 IR_STRIP_OUT ?= $(RELEASE_SLICE)/ir_strip
 GRID_ANALYSIS ?= openroad -no_splash -exit -threads $(THREADS)
 IR_STRIP_RUN = LEVEL=gldpc_slice DEF=$(RELEASE_SLICE)/final/gldpc_slice.def \

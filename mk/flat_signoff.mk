@@ -119,6 +119,6 @@ FLAT_COMPARE ?= build/flat_compare.rst
 .PHONY: compare-flat
 compare-flat:
 	python3 scripts/compare_runs.py --flat $(SIGNOFF_RUNS)/$(RELEASE_FLAT_RUN)/report.json \
-	  --streaming $(SIGNOFF_RUNS)/$(RELEASE_FLAT_STREAMING_RUN)/report.json --core $(SIGNOFF_RUNS)/gldpc_core/report.json \
+	  --streaming $(SIGNOFF_RUNS)/$(RELEASE_FLAT_STREAMING_RUN)/report.json --core $(SIGNOFF_RUNS)/gldpc_core_150/report.json \
 	  --slice $(SIGNOFF_RUNS)/$(RELEASE_SLICE_RUN)/report.json --flat-timing $(FLAT_OUT)/summary.txt > $(FLAT_COMPARE)
 	grep -c "^   \* - " $(FLAT_COMPARE)

@@ -111,16 +111,16 @@ $(RELEASE_SLICE)/final/gldpc_slice.odb: $(RELEASE_SLICE)/final/gldpc_slice.def |
 	grep "^read gldpc_slice" $(@D)/read_final.log
 	mv $@.tmp $@
 
-$(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core.toml))
+$(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core_150.toml))
 
 # the copy is taken only while the sign-off's DEF equals the final one
-CORE_SIGNOFF_SOURCES = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/gldpc_core/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
-  $(SIGNOFF_OUT)/gldpc_core/layout/final.def
+CORE_SIGNOFF_SOURCES = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/gldpc_core_150/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+  $(SIGNOFF_OUT)/gldpc_core_150/layout/final.def
 $(foreach corner,$(HANDOFF_CORNERS),$(CORE_SIGNOFF_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef) $(HANDOFF_SIGNOFF_DEF_gldpc_core) &: \
   $(BUILD)/gldpc_core/final/gldpc_core.def scripts/handoff_files.py
 	python3 scripts/handoff_files.py spef --level gldpc_core --final-def $(BUILD)/gldpc_core/final/gldpc_core.def \
-	  --signoff-def $(SIGNOFF_OUT)/gldpc_core/layout/final.def --order $(HANDOFF_CORNERS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/gldpc_core/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+	  --signoff-def $(SIGNOFF_OUT)/gldpc_core_150/layout/final.def --order $(HANDOFF_CORNERS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/gldpc_core_150/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 	mkdir -p $(CORE_SIGNOFF_PARASITICS)
 	cp $(CORE_SIGNOFF_SOURCES) $(CORE_SIGNOFF_PARASITICS)
 

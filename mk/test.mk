@@ -19,9 +19,9 @@ test-units:
 	$(MAKE) -C tests/unit/aon run
 
 test-bench:
-	$(SIGNOFF) run signoff/gldpc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
-	$(SIGNOFF) run signoff/gldpc_core.toml --only lock,design,bench --out $(CI_OUT)/core_function
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml --only lock,design --out $(CI_OUT)/flat_function
+	$(SIGNOFF) run signoff/gldpc_slice_150.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/gldpc_core_150.toml --only lock,design,bench --out $(CI_OUT)/core_function
+	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml --only lock,design --out $(CI_OUT)/flat_function
 	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat.json --macro gldpc_core
 	! python3 scripts/check_design_files.py design.json design.json --macro gldpc_core
 
@@ -42,22 +42,22 @@ check-placed-core: $(BUILD)/gldpc_core/3_place.odb $(BUILD)/gldpc_core/spares_pl
 
 # the partition on its placed DEF, the top, which CI does not place, on its synthesized netlist
 test-early: place-core synth-slice
-	$(SIGNOFF) run signoff/gldpc_core.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
-	$(SIGNOFF) run signoff/gldpc_slice.toml --early $(BUILD)/gldpc_slice/synth/gldpc_slice.v --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run signoff/gldpc_core_150.toml --early $(BUILD)/gldpc_core/3_place.def --out $(CI_OUT)/core_early
+	$(SIGNOFF) run signoff/gldpc_slice_150.toml --early $(BUILD)/gldpc_slice/synth/gldpc_slice.v --out $(CI_OUT)/slice_early
 
 # every level to GDS and the full sign-off, then the project's own checks on the final layouts
 FINAL_CORE = $(BUILD)/gldpc_core/final/gldpc_core.def
 FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
 
 signoff: final-core views-core final-slice
-	$(SIGNOFF) run signoff/gldpc_core.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_core_150.toml --release -j $(THREADS)
 	rm -rf $(CORE_SIGNOFF_PARASITICS)
 	$(MAKE) core-signoff-parasitics
 	$(MAKE) core-signoff-views
-	$(SIGNOFF) run signoff/gldpc_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_150.toml -j $(THREADS)
 	$(MAKE) flat-db check-flat-db-fault
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml --release -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice_flat.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
 	$(MAKE) check-flat-xor check-flat-xor-fault
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault

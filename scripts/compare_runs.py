@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--core", required=True)
     parser.add_argument("--slice", required=True)
     parser.add_argument("--flat-timing", required=True, help="summary of the project's own flat timing")
-    parser.add_argument("--period", type=float, default=7.518)
+    parser.add_argument("--period", type=float, default=6.666)
     parser.add_argument("--threshold", type=float, default=2.0)
     args = parser.parse_args()
 

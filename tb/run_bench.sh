@@ -37,7 +37,7 @@ else
     fi
   done
 fi
-period_ns=${PERIOD_NS:-7.518}
+period_ns=${PERIOD_NS:-6.666}
 build=${BENCH_BUILD:-build/tb}
 rtl=${BENCH_RTL:-rtl}
 mkdir -p "$build/logs"

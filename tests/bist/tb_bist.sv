@@ -2,7 +2,7 @@
 
 module tb_bist;
 
-  localparam real PERIOD = 7.518;
+  localparam real PERIOD = 6.666;
   localparam int TIMEOUT = 30000;
 
   // edges after the start edge S

@@ -2,7 +2,7 @@
 
 module tb_bist_netlist;
 
-  localparam real PERIOD = 7.518;
+  localparam real PERIOD = 6.666;
   localparam int TIMEOUT = 30000;
   localparam int RUN_CYCLES = 20492;
 

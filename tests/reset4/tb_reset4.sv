@@ -2,7 +2,7 @@
 
 module tb_reset4;
 
-  localparam real PERIOD = 7.518;
+  localparam real PERIOD = 6.666;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int CYCLES = 400;

@@ -2,7 +2,7 @@
 
 module tb_memories;
 
-  localparam real PERIOD = 7.518;
+  localparam real PERIOD = 6.666;
   localparam int TRAFFIC_CYCLES = 4000;
   localparam int BIST_TIMEOUT = 30000;
 

@@ -1,5 +1,11 @@
-# settings that release 1.2 and the release 1.3 change share
+include = "signoff/gldpc_slice_150.limits.toml"
+design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/gldpc_slice/synth/gldpc_slice.v"
+def = "build/flow/gldpc_slice/final/gldpc_slice.def"
+gds = "build/flow/gldpc_slice/final/gldpc_slice.gds"
 
 [[timing.port]]
 name = "scan_in[9]"
@@ -112,3 +118,19 @@ sources.VDD_DEC = [["TopMetal1", 363.27, 1312.605], ["TopMetal1", 1043.67, 1312.
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]
 extra_rules = false
+
+# setup at the slow corner keeps 5% of the period in every mode
+[[goal]]
+figure = "setup_slack_func_on_slow_1p08V_125C_ns"
+min = 0.334
+[[goal]]
+figure = "setup_slack_func_off_slow_1p08V_125C_ns"
+min = 0.334
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.334
+
+# the slice's share of a frame's energy at 150 MHz, recorded without a bound
+[[goal]]
+figure = "frame_energy_uj"
+value = "power_mw * bench_frame_cycles * 6.666 / 1000000"

@@ -1,4 +1,4 @@
-include = "signoff/gldpc_core.limits.toml"
+include = "signoff/gldpc_core_150.limits.toml"
 design = "designs/gldpc_core.json"
 
 [files]
@@ -9,8 +9,8 @@ gds = "build/flow/gldpc_core/final/gldpc_core.gds"
 [[timing.port]]
 name = "*"
 modes = ["func_on"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -61,7 +61,15 @@ sources.VSS = [["TopMetal1", 457.77, 791.91], ["TopMetal1", 1402.77, 791.91], ["
 [decks]
 extra_rules = false
 
-# the partition's share of a frame's energy, recorded beside the flat goals without a bound
+# the partition's share of a frame's energy at 150 MHz, recorded beside the flat goals without a bound
 [[goal]]
 figure = "frame_energy_uj"
-value = "power_mw * bench_frame_cycles * 7.518 / 1000000"
+value = "power_mw * bench_frame_cycles * 6.666 / 1000000"
+
+# setup at the slow corner keeps 5% of the period in every mode
+[[goal]]
+figure = "setup_slack_func_on_slow_1p08V_125C_ns"
+min = 0.334
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.334
