@@ -280,10 +280,21 @@ module gldpc_datapath
     end
   end
 
-  // the prelude sends zero messages, so its row message is zero
-  logic lane_clk;
+  // The prelude sends zero messages, so its row message is zero. Hamming rows load a register of
+  // their own, and each register holds still in the other's slots, so the processors' first stages
+  // stay still without a gate on every input bit.
+  logic   lane_open;
+  logic   lane_clk;
+  logic   ham_lane_open;
+  logic   ham_lane_clk;
+  words_t ham_lane_msg;
 
-  gldpc_clock_gate u_lane_gate (.clk(clk), .enable(rotated_valid), .test_enable(scan_en), .gated_clk(lane_clk));
+  assign lane_open = rotated_valid && !hamming_path(rotated_slot);
+  assign ham_lane_open = rotated_valid && hamming_path(rotated_slot);
+
+  gldpc_clock_gate u_lane_gate (.clk(clk), .enable(lane_open), .test_enable(scan_en), .gated_clk(lane_clk));
+  gldpc_clock_gate u_ham_lane_gate (.clk(clk), .enable(ham_lane_open), .test_enable(scan_en),
+    .gated_clk(ham_lane_clk));
 
   always_ff @(posedge lane_clk) begin
     case (rotated_slot.kind)
@@ -293,42 +304,46 @@ module gldpc_datapath
     endcase
   end
 
+  always_ff @(posedge ham_lane_clk) begin
+    ham_lane_msg <= row_inputs;
+  end
+
   // LLR and column messages ride alongside the processors, stage n at edge 3 + n
-  logic   [L_HAM:0] delay_valid;
-  slot_t  [L_HAM:0] delay_slot;
-  words_t [L_HAM:0] delay_llr;
-  words_t [L_HAM:0] delay_column;
+  logic   [L_HAM-1:0] delay_valid;
+  slot_t  [L_HAM-1:0] delay_slot;
+  words_t [L_HAM-1:0] delay_llr;
+  words_t [L_HAM-1:0] delay_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[L_HAM-1:0], rotated_valid};
+      delay_valid <= {delay_valid[L_HAM-2:0], rotated_valid};
     end
   end
 
   // Each stage opens only for the slots that read it further down: the LLR for prelude and row
-  // slots, the column message for row slots, past L_SPC for Hamming rows. The descriptor moves
+  // slots, the column message for row slots, from L_SPC on for Hamming rows. The descriptor moves
   // with every slot, since the Hamming tap tells the due path from it.
-  logic   [L_HAM:0] delay_in_valid;
-  slot_t  [L_HAM:0] delay_in_slot;
-  words_t [L_HAM:0] delay_in_llr;
-  words_t [L_HAM:0] delay_in_column;
-  logic   [L_HAM:0] delay_slot_open;
-  logic   [L_HAM:0] delay_llr_open;
-  logic   [L_HAM:0] delay_column_open;
+  logic   [L_HAM-1:0] delay_in_valid;
+  slot_t  [L_HAM-1:0] delay_in_slot;
+  words_t [L_HAM-1:0] delay_in_llr;
+  words_t [L_HAM-1:0] delay_in_column;
+  logic   [L_HAM-1:0] delay_slot_open;
+  logic   [L_HAM-1:0] delay_llr_open;
+  logic   [L_HAM-1:0] delay_column_open;
 
-  assign delay_in_valid = {delay_valid[L_HAM-1:0], rotated_valid};
-  assign delay_in_slot = {delay_slot[L_HAM-1:0], rotated_slot};
-  assign delay_in_llr = {delay_llr[L_HAM-1:0], rotated_llr};
-  assign delay_in_column = {delay_column[L_HAM-1:0], rotated_words};
+  assign delay_in_valid = {delay_valid[L_HAM-2:0], rotated_valid};
+  assign delay_in_slot = {delay_slot[L_HAM-2:0], rotated_slot};
+  assign delay_in_llr = {delay_llr[L_HAM-2:0], rotated_llr};
+  assign delay_in_column = {delay_column[L_HAM-2:0], rotated_words};
 
-  for (genvar n = 0; n <= L_HAM; n++) begin : delay_stage
+  for (genvar n = 0; n < L_HAM; n++) begin : delay_stage
     logic slot_clk;
     logic llr_clk;
     logic column_clk;
 
-    if (n <= L_SPC) begin : shared
+    if (n < L_SPC) begin : shared
       assign delay_slot_open[n] = delay_in_valid[n];
       assign delay_llr_open[n] = delay_in_valid[n] && delay_in_slot[n].kind != KIND_TILE;
       assign delay_column_open[n] = delay_in_valid[n] && delay_in_slot[n].kind == KIND_ROW;
@@ -375,12 +390,10 @@ module gldpc_datapath
   words_t                 spc_result;
 
   // position p of half h is word p mod 8, lane 4h + p div 8
-  // The Hamming inputs are held at zero outside Hamming slots, so that the first stage's
-  // comparators stay still during the SPC and tile work that makes up most of a frame.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int p = 0; p < 32; p++) begin
-        ham_in_msg[h][p] = lane_ham_valid ? lane_msg[p % 8][4*h + p / 8] : 4'd0;
+        ham_in_msg[h][p] = ham_lane_msg[p % 8][4*h + p / 8];
         ham_result[p % 8][4*h + p / 8] = ham_out_msg[h][p];
       end
     end
@@ -422,22 +435,65 @@ module gldpc_datapath
   end
 
   // the one path whose result is due, chosen a cycle ahead
+  logic            spc_due_next;
+  logic            ham_due_next;
   logic            spc_due;
   logic            ham_due;
+  logic [7:0]      ham_due_word;
   logic [7:0][2:0] due_offset;
   slot_t           due_slot;
   words_t          due_llr;
   words_t          due_column;
   words_t          due_result;
 
+  assign spc_due_next = delay_valid[L_SPC-1] && !hamming_path(delay_slot[L_SPC-1]);
+  assign ham_due_next = delay_valid[L_HAM-1] && hamming_path(delay_slot[L_HAM-1]);
+
+  // each word's result select has a copy of ham_due, which keeps the select's fan-out off the
+  // adders behind it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spc_due <= 1'b0;
       ham_due <= 1'b0;
+      ham_due_word <= '0;
     end else begin
-      spc_due <= delay_valid[L_SPC-1] && !hamming_path(delay_slot[L_SPC-1]);
-      ham_due <= delay_valid[L_HAM-1] && hamming_path(delay_slot[L_HAM-1]);
+      spc_due <= spc_due_next;
+      ham_due <= ham_due_next;
+      ham_due_word <= {8{ham_due_next}};
     end
+  end
+
+  // The descriptor, LLR and column message of the due slot are selected into registers of their
+  // own a cycle ahead, from the SPC tap or the Hamming tap. Each opens only for the slots that
+  // read it, as the delay stages do.
+  logic due_slot_open;
+  logic due_llr_open;
+  logic due_column_open;
+  logic due_slot_clk;
+  logic due_llr_clk;
+  logic due_column_clk;
+
+  assign due_slot_open = spc_due_next || ham_due_next;
+  assign due_llr_open = (spc_due_next && delay_slot[L_SPC-1].kind != KIND_TILE) || ham_due_next;
+  assign due_column_open = (spc_due_next && delay_slot[L_SPC-1].kind == KIND_ROW) || ham_due_next;
+
+  gldpc_clock_gate u_due_slot_gate (.clk(clk), .enable(due_slot_open), .test_enable(scan_en),
+    .gated_clk(due_slot_clk));
+  gldpc_clock_gate u_due_llr_gate (.clk(clk), .enable(due_llr_open), .test_enable(scan_en),
+    .gated_clk(due_llr_clk));
+  gldpc_clock_gate u_due_column_gate (.clk(clk), .enable(due_column_open), .test_enable(scan_en),
+    .gated_clk(due_column_clk));
+
+  always_ff @(posedge due_slot_clk) begin
+    due_slot <= ham_due_next ? delay_slot[L_HAM-1] : delay_slot[L_SPC-1];
+  end
+
+  always_ff @(posedge due_llr_clk) begin
+    due_llr <= ham_due_next ? delay_llr[L_HAM-1] : delay_llr[L_SPC-1];
+  end
+
+  always_ff @(posedge due_column_clk) begin
+    due_column <= ham_due_next ? delay_column[L_HAM-1] : delay_column[L_SPC-1];
   end
 
   // tile slots take only the SPC path, so their offsets come from its tap
@@ -454,10 +510,11 @@ module gldpc_datapath
     end
   end
 
-  assign due_slot = ham_due ? delay_slot[L_HAM] : delay_slot[L_SPC];
-  assign due_llr = ham_due ? delay_llr[L_HAM] : delay_llr[L_SPC];
-  assign due_column = ham_due ? delay_column[L_HAM] : delay_column[L_SPC];
-  assign due_result = ham_due ? ham_result : spc_result;
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      due_result[b] = ham_due_word[b] ? ham_result[b] : spc_result[b];
+    end
+  end
 
   // edge 4 + L: LLR add and decisions, or inverse lane permutation
   logic        added_valid;
@@ -662,9 +719,12 @@ module gldpc_datapath
     u_decided_gate.enable == (fetched_valid && fetched_slot.kind == KIND_OUTPUT));
 
   a_gate_lane: assert property (@(posedge clk) disable iff (!rst_n)
-    u_lane_gate.enable == rotated_valid);
+    u_lane_gate.enable == (rotated_valid && !(rotated_slot.kind == KIND_ROW && rotated_slot.row < 6'd32)));
 
-  for (genvar n = 0; n <= L_HAM; n++) begin : delay_check
+  a_gate_ham_lane: assert property (@(posedge clk) disable iff (!rst_n)
+    u_ham_lane_gate.enable == (rotated_valid && rotated_slot.kind == KIND_ROW && rotated_slot.row < 6'd32));
+
+  for (genvar n = 0; n < L_HAM; n++) begin : delay_check
     logic entering;
     logic hamming_entering;
 
@@ -676,12 +736,24 @@ module gldpc_datapath
 
     a_gate_delay_llr: assert property (@(posedge clk) disable iff (!rst_n)
       delay_stage[n].u_llr_gate.enable
-      == ((n > L_SPC) ? hamming_entering : entering && (delay_in_slot[n].kind == KIND_PRELUDE || delay_in_slot[n].kind == KIND_ROW)));
+      == ((n >= L_SPC) ? hamming_entering : entering && (delay_in_slot[n].kind == KIND_PRELUDE || delay_in_slot[n].kind == KIND_ROW)));
 
     a_gate_delay_column: assert property (@(posedge clk) disable iff (!rst_n)
       delay_stage[n].u_column_gate.enable
-      == ((n > L_SPC) ? hamming_entering : entering && delay_in_slot[n].kind == KIND_ROW));
+      == ((n >= L_SPC) ? hamming_entering : entering && delay_in_slot[n].kind == KIND_ROW));
   end
+
+  a_gate_due_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    u_due_slot_gate.enable == (spc_due_next || ham_due_next));
+
+  a_gate_due_llr: assert property (@(posedge clk) disable iff (!rst_n)
+    u_due_llr_gate.enable == (ham_due_next || spc_due_next && delay_slot[L_SPC-1].kind != KIND_TILE));
+
+  a_gate_due_column: assert property (@(posedge clk) disable iff (!rst_n)
+    u_due_column_gate.enable == (ham_due_next || spc_due_next && delay_slot[L_SPC-1].kind == KIND_ROW));
+
+  a_due_word_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    ham_due_word == {8{ham_due}});
 
   a_gate_offset: assert property (@(posedge clk) disable iff (!rst_n)
     u_offset_gate.enable == (delay_valid[L_SPC-1] && delay_slot[L_SPC-1].kind == KIND_TILE));
@@ -702,8 +774,8 @@ module gldpc_datapath
   a_reserved_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     settled |-> write_reserved == {spc_due || ham_due, added_valid, returned_valid});
 
-  a_hamming_isolated: assert property (@(posedge clk) disable iff (!rst_n)
-    !lane_ham_valid |-> ham_in_msg == '0);
+  a_hamming_still: assert property (@(posedge clk) disable iff (!rst_n)
+    !lane_ham_valid |-> $stable(ham_in_msg));
 `endif
 
   // tile halves
