@@ -236,7 +236,8 @@ Review of the metal-only functional change
 ==========================================
 
 The change answers interface finding I1. The review read the plan of release 1.3 against the strip's
-RTL, the spare islands and the run records.
+RTL, the spare islands and the run records. The make targets and configurations named in this section
+are those of commit 8876c7e, from which release 1.3 builds.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,66 @@ RTL, the spare islands and the run records.
      - GDS writers stamp dates, so the partition's GDS cannot be compared byte for byte.
      - The partition's final DEF, netlist, views LEF and hand-off LEF and netlists are held to release 1.2's SHA-1; its GDS is compared by XOR.
      - ``make check-partition-equal`` and its fault case.
+
+Review of the 150 MHz speed grade
+=================================
+
+The review read the plan of release 1.4 and its draft limits against the requirements, the released
+constraints and run records, the SRAM Liberty and the sign-off command's documentation. It found the
+periods, uncertainties, the half-rate AXI clock, the modes and the port entries of the draft limits
+right, and three serious faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The first plan took the 0.852 ns loss of a core cycle for every path, while axi_clk loses 1.704 ns of period (1.652 ns of slack) and the absolute 8.3 ns budget leaves the strip 4.632 ns of an AXI cycle. AXI endpoints and s_axi port paths between +1.19 and +1.99 ns at 133 MHz miss the margin, and none was counted.
+     - Thresholds by clock: +1.160 ns on core_clk, +1.986 ns on axi_clk and the s_axi ports, clock-gating checks and recovery counted like data. AXI paths are closed by placement and sizing, since the bench's read bound K = 2 allows no stage; the AXI tree's delay cells follow the partition's insertion.
+     - The endpoint count by class from release 1.3's flat run and the 150 MHz trials in *150 MHz speed grade (release 1.4)* (``runs/grade_150.rst``); the slack items and setup goals of gldpc_slice_150 and gldpc_slice_flat_150 in func_on and func_off.
+   * - S2
+     - high
+     - The draft limits held the frame to 1,400 cycles, 9.33 us at 6.666 ns, slower than release 1.3's 8.89 us, while RTL stages were allowed for timing.
+     - The grade carries at least 10% more frames a second than release 1.3: bench_frame_cycles at most 1,212 in the limits of gldpc_slice_150 and gldpc_slice_flat_150. Each stage added for timing is costed in cycles and energy before it lands; the datapath change of the grade adds none.
+     - The frame goal of both slice levels from the workload run; the energy goal of gldpc_slice_flat_150.
+   * - S3
+     - high
+     - The worst path (ham_due to added_words) times at +0.3341 ns at 6.666 ns against the +0.334 ns goal, with nothing to spare, while a new placement moves the partition's worst slack by up to 2.1 ns.
+     - The Hamming path is changed in logic from the 150 MHz reports: the Hamming inputs load a register of their own, the due slot's descriptor, LLR and column message are selected a cycle ahead, and each word's result select has its own copy of ham_due. No gain from a shorter tree is counted.
+     - Setup of gldpc_core_150 and gldpc_slice_flat_150 at slow in every mode with the 0.334 ns goal; the loop and write assertions of the datapath and the frame goal.
+   * - S4
+     - low
+     - The macro clock leads the mean register arrival by 0.855 ns at slow and the latest register by 0.973 ns, not 0.70 ns, and its derate narrows the macro input window.
+     - The lead is set again from the macro input setup and the SRAM read together and recorded at slow and fast, against the mean and the latest register.
+     - The clock-tree record of the grade in ``runs/grade_150.rst``; macro-pin slack of gldpc_core_150.
+   * - S5
+     - low
+     - Reset recovery (+1.149 ns at the partition's placement) and the clock gates' enable checks are path classes of their own.
+     - Counted like data at the core_clk threshold.
+     - The endpoint count and trial tables; recovery and gating slack of gldpc_core_150.
+   * - S6
+     - low
+     - The energy goals multiply by 7.518 ns and the asynchronous rail-good bound is a typed-in 7.518 ns.
+     - Both follow the period: 6.666 ns in the goals of every configuration and in the bound of the slice's constraints.
+     - The goals item of every configuration; the sdc item of both slice levels.
+   * - S7
+     - low
+     - The strip's framer ports keep about +0.36 ns before any work.
+     - Closed by placement and sizing, with the 3.4 ns budgets kept.
+     - The slack items of gldpc_slice_150 and gldpc_slice_flat_150; the port rows of the trial tables.
+   * - S8
+     - low
+     - ID must stay 0x474C4402, since its low byte counts revisions of what software sees, and the grade changes none.
+     - ID is unchanged.
+     - The bench run ``registers``.
+   * - S9
+     - low
+     - A second sign-off of the same layout at 133 MHz shows nothing that the 150 MHz run does not.
+     - None is run; the grade's power at 133 MHz is reported from its bench window.
+     - The grade's record in ``runs/grade_150.rst``.

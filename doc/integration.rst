@@ -17,6 +17,22 @@ run table, or the section of *GLDPC decoder slice: specification* that sets
 them. The partition is signed off (core-signoff-3, closure-2). The slice's whole
 run ends SIGNOFF OPEN with one tool item (`Open items`_).
 
+Release 1.4
+===========
+
+Release 1.4 is the 150 MHz grade of the slice, a new layout of both levels
+from the same RTL function. For the chip it changes the SDC (core_clk 6.666
+ns and axi_clk 13.332 ns, setup uncertainties 0.200 and 0.400 ns, the
+asynchronous bound of rst_n, axi_aresetn and rail_good at 6.666 ns) and the
+views written from the new layout (Liberty, SPEF and netlists). It changes
+nothing of the footprint: the die, every signal pin's name, layer, shape and
+place, the pin order and the supply pins at the taps are release 1.3's, which
+``make check-drop-in`` holds to the footprint of release 1.3's hand-off LEF.
+The UPF, the registers, ID (0x474C4402) and the framer and AXI port budgets
+(3.4 and 8.3 ns) are unchanged. A chip that stays at 133 MHz can use the
+grade with release 1.3's SDC. Figures below that name a run of an earlier
+release were measured on that release's layout.
+
 Views
 =====
 
@@ -152,7 +168,7 @@ the pin carried its whole net (0.118 pF), and the view was up to 19.8 ps
 Two kinds of path are compared in a form that a view can express, and the
 check prints each of them with its reason.
 
-- rst_n, axi_aresetn and rail_good are bounded to 7.518 ns by set_max_delay
+- rst_n, axi_aresetn and rail_good are bounded to one core period (6.666 ns) by set_max_delay
   with the clock latency ignored. A view folds the clock's insertion delay into
   its arc to the register, so both sessions time these bounds with the
   latency counted. The chip must hold the bound itself, since the view cannot
@@ -415,12 +431,12 @@ Clocks
      - Relation
    * - core_clk
      - clk
-     - 7.518
+     - 6.666
      - func_on, func_off
      -
    * - axi_clk
      - axi_aclk
-     - 15.036
+     - 13.332
      - func_on, func_off
      - clk divided by two, rising edges aligned
    * - shift
@@ -583,7 +599,7 @@ the Liberty views carry.
      - 0 / 10.0
    * - rail_good, rst_n, axi_aresetn
      - asynchronous
-     - at most 7.518 ns to the first flop (40 ns in shift), no hold check
+     - at most 6.666 ns to the first flop (40 ns in shift), no hold check
      -
    * - scan_en, scan_mode
      - constant
@@ -621,7 +637,7 @@ slice-nodecks-2 (ns):
      - 1.128 (scan_in[0])
      - 0.043 (scan_in[9])
 
-The partition is budgeted at 2.5 ns each way against its mean arrival in
+The partition is budgeted at 2.2 ns each way against its mean arrival in
 func_on and 10 ns in shift. It applies only between the strip and the
 partition, and flat-3 times that boundary directly (into u_core at the fast
 corner, hold +0.062 ns).
@@ -797,10 +813,10 @@ Power-down
 #. The board may drop VDD_DEC. The fall of rail_good changes nothing in DOWN.
 
 PD_WAIT is counted separately in STOP_IN and DRAIN, so with the default of
-4,096 cycles the two waits last at most 2 x 4,096 = 8,192 cycles, 61.6 us at
-7.518 ns, and at the largest value 2 x 65,535 = 131,070 cycles, 985.4 us. The
+4,096 cycles the two waits last at most 2 x 4,096 = 8,192 cycles, 54.6 us at
+6.666 ns, and at the largest value 2 x 65,535 = 131,070 cycles, 873.7 us. The
 request's synchronizer and the two steps of DOWN add a few cycles, and a BIST
-run in progress up to 20,492 cycles (154.1 us). The output wait ends early
+run in progress up to 20,492 cycles (136.6 us). The output wait ends early
 only if the framer takes the decoded beats.
 
 Power-up

@@ -5,7 +5,9 @@ GLDPC decoder slice: specification
 The slice decodes one 4,096-bit frame of a quasi-cyclic generalized LDPC
 code with 4-bit soft inputs. Twelve slices, interleaved by frame, form the
 FEC of a 2.5G optical transport chip at about 23% overhead. The slice is
-built in IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C).
+built in IHP SG13G2 for 150 MHz at the slow corner (1.08 V, 125 C) from
+release 1.4 on. Releases 1.0 to 1.3 were built for 133 MHz on the same die,
+pins and supply taps (section Speed grades).
 
 The decoder sits on a rail (VDD_DEC) that the board switches off when the
 line runs hard-decision or is down. The slice therefore has two levels:
@@ -562,7 +564,7 @@ Frame timing
    * - Output pass
      - 64
    * - Frame
-     - 1,183 of the 1,400 allowed (bench run workload)
+     - 1,183 of the 1,212 allowed (bench run workload)
 
 The next frame is loaded during decoding (256 beats), so throughput is one
 frame per frame time when input is never starved and output always ready.
@@ -741,7 +743,7 @@ it while bist_busy is high. Counted from the edge S that takes bist_start:
      - bist_busy falls, bist_done rises and stays high until the next start
 
 A run therefore takes 20,492 cycles (20,480 operations and the guard
-cycles), 154 us at 133 MHz. The guard cycles keep every macro idle for at
+cycles), 137 us at 150 MHz. The guard cycles keep every macro idle for at
 least three edges before and after each change of BIST_EN.
 
 No functional enable of ``gldpc_memories`` may be high at an edge while
@@ -948,6 +950,40 @@ assertion in every simulation of the RTL, in both directions: a gate that
 stays closed in a cycle in which its group must capture fails, and so does
 a gate that opens in any other cycle.
 
+Speed grades
+============
+
+The function, die, pins, pin order, supply taps, registers and ID are the
+same in both grades. Only the clocks change, and with them the frame time.
+The framer and AXI port budgets are absolute times, so they are the same in
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz (releases 1.0 to 1.3)
+     - 150 MHz (release 1.4)
+   * - core_clk period, setup uncertainty
+     - 7.518 ns, 0.226 ns
+     - 6.666 ns, 0.200 ns
+   * - axi_clk period, setup uncertainty
+     - 15.036 ns, 0.452 ns
+     - 13.332 ns, 0.400 ns
+   * - Eight-iteration frame (1,183 cycles)
+     - 8.89 us
+     - 7.89 us
+   * - Frames a second, one slice
+     - 112,400
+     - 126,800
+   * - Frame bound of the sign-off
+     - 1,400 cycles
+     - 1,212 cycles (8.08 us)
+
+A part of the 150 MHz grade can be clocked at 133 MHz with the 133 MHz
+constraints of release 1.3, since its layout meets the shorter period and
+the hold checks do not depend on the period.
+
 Clocks, resets and modes
 ========================
 
@@ -960,11 +996,11 @@ Clocks, resets and modes
      - Reaches
    * - core_clk
      - clk
-     - 7.518 ns
+     - 6.666 ns (150 MHz)
      - port flops, sequencer, core_clk side of the strip, and the decoder through the decoder clock gate
    * - axi_clk
      - axi_aclk
-     - 15.036 ns, synchronous, rising edges aligned with core_clk
+     - 13.332 ns, synchronous, rising edges aligned with core_clk
      - AXI4-Lite registers and their handshake
    * - shift
      - clk
@@ -1266,8 +1302,8 @@ from A:
 A read accepted at R + 1 can still show bist_busy = 0 for a start that
 runs, so K = 2 is the smallest bound. On release 1.2 parts software takes
 bist_done = 1 as its own result only after it has read bist_busy = 1 after
-its write. A run takes 20,492 clk cycles (154 us), so a poll every 100 us
-sees it.
+its write. A run takes 20,492 clk cycles (137 us at 150 MHz, 154 us at
+133 MHz), so a poll every 100 us sees it.
 
 Sizing
 ======

@@ -333,7 +333,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
 	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
 
 # every view, then the final database held to the UPF and each standalone SDC timed against the sign-off
-handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat check-views-flat-driven
+handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat check-views-flat-driven check-drop-in
 
 # Each check of the views must fail on a bad input. The inputs are the tool's own abstract, whose
 # supply pins miss three taps, a landing pad grown past its metal, two pins swapped, the tool's own
@@ -344,7 +344,7 @@ SLICE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_slice/views
 SIGNOFF_SLICE_SPEF = $(HANDOFF_PARASITICS_gldpc_slice)
 
 check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds check-handoff-sdc-fault check-views-flat-fault \
-  core-signoff-parasitics-fault
+  core-signoff-parasitics-fault check-drop-in-fault
 	mkdir -p $(HANDOFF_FAULTS)
 	! python3 scripts/handoff_lef.py check $(SLICE_WORK_VIEWS)/gldpc_slice.lef --config $(RELEASE_SLICE_CONFIG) \
 	  --layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_FAULTS)/lef_taps.txt
