@@ -1,0 +1,470 @@
+==============================================
+150 MHz speed grade of the slice (release 1.4)
+==============================================
+
+Release 1.4 closes the slice at 150 MHz (core_clk 6.666 ns, axi_clk
+13.332 ns) on a new layout of both levels, with the die, pins, pin order and
+supply taps of release 1.3. This record gives the size of the job, the trial
+layouts, the changes made for timing and the sign-off runs.
+
+Size of the job
+===============
+
+The endpoints that the 150 MHz grade must move were counted on release 1.3's
+flat sign-off run (release-4, gldpc_slice_flat-eco) at the slow corner
+(slow_1p08V_125C), at 133 MHz, in func_on and func_off.
+flow/endpoint_slack.tcl timed the run's flat netlist with its extracted
+parasitics and the release 1.3 constraints of each mode, and wrote the worst
+setup-type slack (setup, recovery, clock-gate enable, output and max_delay
+checks) of each endpoint for each launch clock. scripts/endpoint_classes.py
+sorted the endpoints into path classes by instance and pin names. An endpoint
+is counted when its slack lies below what the shorter cycle takes away plus
+the 0.334 ns goal. That is +1.160 ns on core_clk, +1.986 ns on axi_clk and the
+s_axi ports, and +1.186 ns on the set_max_delay bounds of rail_good and the
+reset pins, which are one core period. A near miss lies less than 0.2 ns above
+its threshold. Each endpoint is counted once, in the mode where its margin is
+least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock
+     - Endpoints below threshold
+     - Worst slack at 133 MHz (ns)
+     - Near misses
+   * - 1 Hamming Chase datapath
+     - core_clk
+     - 0
+     - +1.1602
+     - 5
+   * - 2 AXI registers and s_axi ports
+     - axi_clk
+     - 7
+     - +1.5918
+     - 9
+   * - 2 AXI registers into core_clk registers
+     - core_clk from axi_clk
+     - 0
+     - +1.3353
+     - 1
+   * - 3 reset recovery
+     - core_clk
+     - 0
+     - +1.6728
+     - 0
+   * - 3 reset recovery
+     - axi_clk
+     - 0
+     - +10.9517
+     - 0
+   * - 3 clock-gate enables (132 gates)
+     - core_clk
+     - 0
+     - +2.6208
+     - 0
+   * - 4 macro inputs
+     - core_clk
+     - 0
+     - +1.8284
+     - 0
+   * - 5 SRAM read into the bank register
+     - core_clk
+     - 0
+     - +1.9718
+     - 0
+   * - 6 strip port flops and framer ports
+     - core_clk
+     - 0
+     - +1.1834
+     - 38
+   * - 7 counters
+     - core_clk
+     - 0
+     - +1.3243
+     - 2
+   * - 7 scan ports
+     - core_clk
+     - 0
+     - +1.2956
+     - 1
+   * - 7 read crossbar, variable adders, delay line, due select, SPC
+       processors, LLR add, write crossbar, write registers, output-pass
+       decisions, syndrome, scheduler, loader, output unit, memory BIST, bank
+       registers, power sequencer, reset synchronizers and reset select
+     - core_clk, axi_clk, unclocked
+     - 0
+     - +1.4549
+     - 0
+   * - total
+     -
+     - 7
+     - +1.1602
+     - 56
+
+The seven misses are all AXI read data. They run from s_axi_araddr[5] and
+s_axi_araddr[7] through the read multiplexer into s_axi_rdata bits 0, 1, 4,
+19, 25, 30 and 31, with the worst 0.394 ns short of its threshold, and nine
+more bits of the same multiplexer are near misses. The Hamming path from
+ham_due to added_words[15] lies 0.2 ps above its threshold. It is not counted
+here, but it is still treated as failing, and the other four near misses of
+its class are the same ham_due select into added_words and added_decision. The
+strip port paths hold most of the near misses, nearly all of them llr_valid
+into u_port_in and dec_ready into u_port_out. They are worst in func_off,
+where the port budgets count from a strip register. In func_on the reference
+register sits in the partition about 0.1 ns earlier in the tree, so the same
+paths read +1.287 ns there.
+
+The table of each mode holds all 32,213 (func_on) and 32,210 (func_off)
+endpoints of the timer, and each endpoint's slack agrees with the timer's own.
+Against the sign-off run's reports the slacks agree in func_off. In func_on,
+621 port-path slacks differ by 2.0 ps, because the register nearest the mean
+clock arrival was chosen at the slow corner alone here and over three corners
+in sign-off. With the sign-off's slacks no endpoint changes sides of its
+threshold, the func_on near misses of class 6 would be 6 rather than 4, and
+the table above would change only in the worst slack of the scan ports
+(+1.2936 ns). Crossings between axi_clk and core_clk take their capture
+clock's threshold, although they lose only 0.800 ns. At their own threshold of
++1.134 ns no count changes and one near miss goes away.
+
+Not counted:
+
+- Endpoints without a timed path. In func_on there are 246 (183 antenna diode
+  inputs, the 48 SRAM BIST_EN and BIST_CLK pins, 13 gate pins in the strip and
+  2 partition output buffers). In func_off there are 28,814, mostly the partition
+  behind the closed decoder clock gate.
+- The shift mode, the typical and fast corners, and hold.
+- Paths other than the worst of each launch clock into an endpoint. An
+  endpoint's class follows that path alone.
+
+
+Trial layouts
+=============
+
+Two trial layouts of the 150 MHz grade were built through the clock tree of
+both levels, each from a clean build folder of its own commit:
+
+- trial-1 (a06c9b7): the 150 MHz constraints with release 1.3's RTL
+- trial-2 (012b315): the same constraints with the datapath change for timing
+  (Hamming inputs from a register of their own, the due slot selected a cycle
+  ahead, one copy of ham_due a word)
+
+``make THREADS=4 cts-slice`` ran synthesis, floorplan, placement and clock tree
+of both levels, and the partition through routing and its views, which the
+slice reads. Each level's clock-tree database (``4_cts.odb``) was then timed in
+func_on with placement estimates of the wires and propagated clocks, one corner
+a session: slow (slow_1p08V_125C) for setup and hold, fast for hold. The
+constraints were read after the tree was marked as built, so the port budgets
+count from the built tree. The slice is timed against the partition's timing
+views, written from its routed database with extracted parasitics, so every
+slice path that enters or leaves u_core rests on that abstract and is an
+estimate.
+
+The worst path of each endpoint decides its class, tried in this order:
+
+#. reset recovery and removal checks, and the enable pins of the
+   sg13g2_slgcp_1 clock gates (class 3)
+#. an SRAM input pin as endpoint (class 4 for setup, class 6 for hold)
+#. an SRAM as startpoint (class 5)
+#. a start, end or cell on the path in ``u_datapath.hamming[*]``, a start at
+   ``u_datapath.ham_due*``, or an end at ``u_datapath.ham_lane_msg`` or the
+   due registers of trial-2 (class 1)
+#. in the slice, a start or end in ``u_axi_regs`` or at an s_axi port
+   (class 2), then in ``u_port_in``, ``u_port_out`` or at an llr or dec port
+   (class 7)
+
+Every other endpoint counts only towards the level's overall worst (class 8).
+The counts use the grade's setup goal of +0.334 ns at slow, which the
+sign-off configurations of both levels hold in every mode.
+
+Partition
+---------
+
+.. list-table:: gldpc_core at the clock tree, slack in ns (setup at slow unless stated)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Class
+     - trial-1 (a06c9b7)
+     - trial-2 (012b315)
+   * - 1 Hamming Chase datapath
+     - +0.276, ``u_datapath.lane_ham_valid`` to
+       ``u_datapath.hamming[1].u_ham.s1_quad_least[2][0]``
+     - +1.192, ``u_datapath.ham_lane_msg[79]`` to
+       ``u_datapath.hamming[0].u_ham.s1_quad_least[6][5]``
+   * - 1 ham_due select into added_words and added_decision
+     - +0.364, ``u_datapath.ham_due`` to ``u_datapath.added_decision[23]``
+     - +1.242, ``u_datapath.ham_due_word[1]`` to
+       ``u_datapath.added_decision[11]``
+   * - 3 Reset recovery
+     - +0.349, ``rst_n`` to ``u_memories.u_msg_bank_7.bist_addr[2]``
+     - +1.198, ``rst_n`` to ``u_memories.u_llr_bank_0.rd_data[4]``
+   * - 3 Clock-gate enables (131 and 132 gates)
+     - +1.283, ``bist_start`` to ``u_loader.u_write_gate.u_cell/GATE``
+     - +1.381, ``bist_start`` to ``u_loader.u_write_gate.u_cell/GATE``
+   * - 4 Macro inputs, all pins
+     - +0.480, ``u_memories.u_msg_bank_2.bist_invert`` to
+       ``u_memories.u_msg_bank_2.u_sram/A_BIST_DIN[0]``
+     - +1.250, ``u_memories.u_msg_bank_7.bist_invert`` to
+       ``u_memories.u_msg_bank_7.u_sram/B_BIST_DIN[30]``
+   * - 4 Macro inputs, functional pins
+     - +1.409, ``u_loader.llr_wr_data[37]`` to
+       ``u_memories.u_llr_bank_6.u_sram/A_DIN[37]``
+     - +2.035, ``u_loader.llr_wr_data[40]`` to
+       ``u_memories.u_llr_bank_6.u_sram/A_DIN[40]``
+   * - 5 SRAM read into the bank register
+     - +0.973, ``u_memories.u_msg_bank_4.u_sram/B_DOUT[24]`` to
+       ``u_memories.u_msg_bank_4.rd_b_data[24]``
+     - +1.125, ``u_memories.u_msg_bank_6.u_sram/B_DOUT[1]`` to
+       ``u_memories.u_msg_bank_6.rd_b_data[1]``
+   * - 6 Macro input hold, slow
+     - +0.488, ``u_memories.u_msg_bank_4.bist_invert`` to
+       ``u_memories.u_msg_bank_4.u_sram/B_BIST_DIN[7]``
+     - +0.425, ``u_scheduler.msg_rd_a_addr[32]`` to
+       ``u_memories.u_msg_bank_4.u_sram/A_ADDR[0]``
+   * - 6 Macro input hold, fast
+     - +0.113, ``u_memories.u_msg_bank_1.bist_write_b`` to
+       ``u_memories.u_msg_bank_1.u_sram/B_BIST_WEN``
+     - +0.108, ``u_memories.u_msg_bank_5.bist_addr[6]`` to
+       ``u_memories.u_msg_bank_5.u_sram/A_BIST_ADDR[6]``
+   * - 8 Worst setup, slow
+     - +0.276, the class 1 path above
+     - +1.125, the class 5 path above
+   * - 8 Worst hold, fast
+     - +0.024, ``llr_data[10]`` to ``u_loader.skid[0].data[10]``
+     - +0.051, ``u_memories.u_msg_bank_4.read_a_pending`` to
+       ``u_scheduler.msg_rd_a_addr[47]`` (scan input)
+
+Slice
+-----
+
+.. list-table:: gldpc_slice at the clock tree, slack in ns (setup at slow unless stated)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Class
+     - trial-1 (a06c9b7)
+     - trial-2 (012b315)
+   * - 2 AXI registers and s_axi ports
+     - +0.614, ``u_axi_regs.pd_wait[0]`` to
+       ``u_power_seq.decoder_clock_enable`` (axi_clk to core_clk)
+     - +0.645, ``u_axi_regs.pd_wait[0]`` to
+       ``u_power_seq.decoder_clock_enable`` (axi_clk to core_clk)
+   * - 2 s_axi port paths alone
+     - +1.423, ``s_axi_araddr[6]`` to ``u_axi_regs.s_axi_rdata[25]``
+     - +1.486, ``s_axi_araddr[4]`` to ``u_axi_regs.s_axi_rdata[10]``
+   * - 3 Reset recovery
+     - +0.548, ``u_core_reset_sync.stages[1]`` to
+       ``u_port_out.fifo_data[156]``
+     - +1.479, ``u_core_reset_sync.stages[1]`` to
+       ``u_port_out.fifo_data[208]``
+   * - 3 Clock-gate enable (the decoder clock gate)
+     - +2.828, ``u_power_seq.decoder_clock_enable`` to
+       ``u_decoder_clock_gate.u_cell/GATE``
+     - +2.814, the same path
+   * - 7 Strip port flops
+     - +0.502, ``dec_ready`` to ``u_port_out.dec_data[53]``
+     - +0.547, ``dec_ready`` to ``u_port_out.sequence_number[5]``
+   * - 7 Strip port flops, hold at fast
+     - +0.054, ``llr_data[59]`` to ``u_port_in.head_data[59]``
+     - +0.059, ``llr_data[15]`` to ``u_port_in.tail_data[15]``
+   * - 8 Worst setup, slow
+     - +0.361, ``scan_in[0]`` to ``u_core/scan_in[0]``
+     - +0.547, the class 7 path above
+   * - 8 Worst hold, fast
+     - +0.053, ``s_axi_bready`` to ``u_axi_regs.s_axi_bvalid``
+     - +0.058, ``s_axi_wvalid`` to ``u_axi_regs.s_axi_wready``
+
+Classes 1, 4, 5 and 6 lie inside the partition's views at the slice, and the
+partition has no AXI or strip ports.
+
+Other figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - trial-1 (a06c9b7)
+     - trial-2 (012b315)
+   * - Partition endpoints below +0.334 ns at slow
+     - 1 (class 1), none in other classes
+     - none
+   * - Partition endpoints below +0.534 ns at slow
+     - 67 (16 class 1, 38 recovery, 6 macro inputs, 7 other)
+     - none
+   * - Slice endpoints below +0.334 ns at slow
+     - none
+     - none
+   * - Slice endpoints below +0.534 ns at slow
+     - 5 (4 class 7, 1 scan input)
+     - none
+   * - Partition registers
+     - 11,821
+     - 12,085
+   * - Macro lead at slow, against the mean and the latest register (ns)
+     - 0.713, 0.793
+     - 0.794, 0.836
+   * - Macro lead at fast, against the mean and the latest register (ns)
+     - 0.148, 0.243
+     - 0.219, 0.317
+   * - Register arrival at slow, mean and latest, and macro mean (ns)
+     - 2.203, 2.282, 1.489
+     - 2.275, 2.317, 1.481
+   * - Delay cells ahead of the partition's register tree
+     - 1
+     - 2
+   * - Hold cells after the tree, partition (of them from placement)
+     - 549 (22)
+     - 393 (8)
+   * - Hold buffers added by routing, partition (final count)
+     - 268 (817)
+     - 372 (765)
+   * - Hold cells after the tree, slice
+     - 57
+     - 60
+   * - AXI delay cells, slice (remaining gap to core_clk)
+     - 12 (0.063 ns)
+     - 10 (0.067 ns)
+
+What the numbers show
+---------------------
+
+Trial-1 confirms review finding S3 (*Design review*, section Review of the
+150 MHz speed grade). Its single endpoint below the goal is the Hamming input
+path at +0.276 ns, where lane_ham_valid fans out to the gates that hold the
+Hamming inputs at zero. The ham_due select into added_decision follows at
++0.364 ns. From the clock tree report::
+
+  u_datapath.lane_ham_valid$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)   2.669
+  rebuffer10170/X (sg13g2_buf_1)      0.455 slew             4.087
+  u_datapath._17046_/X (sg13g2_and2_1)                       4.543
+  u_datapath.hamming[1].u_ham.s1_quad_least[2][0]/D          7.991
+  0.276 slack (MET)
+
+In trial-2 the Hamming class reads +1.192 ns and the ham_due_word paths
++1.242 ns, so the change gains about 0.9 ns on both paths that it answers.
+The partition's worst path is then the SRAM read of message bank 6 at
++1.125 ns (5.563 ns from B_CLK to B_DOUT with the late derate), and no
+partition endpoint lies within 0.2 ns of the goal. The change costs 264
+registers. Trial-2's tree reached only 0.593 ns of macro lead with one delay
+cell ahead of the register tree, so the flow added a second one to pass its
+0.70 ns, and the lead ends at 0.794 ns against trial-1's 0.713 ns. Both stay
+below release 1.3's 0.855 ns.
+
+Classes whose RTL did not change moved too, by up to 0.85 ns (reset recovery
++0.349 against +1.198 ns, macro inputs +0.480 against +1.250 ns). In trial-1
+the setup repair of the clock-tree stage was undone in full, because timed in
+full it ended below its starting worst slack (0.140 against 0.275 ns), so
+trial-1's clock-tree database carries no setup repair. Trial-2 kept its
+repair (3,137 cells resized, 727 buffers added, 880 removed). These
+differences therefore come from the repair and not from the datapath change.
+
+At the slice both trials meet the goal. The worst AXI path is the crossing
+from pd_wait[0] to the power sequencer's clock enable (+0.614 and
++0.645 ns), and the s_axi read paths keep more than 1.4 ns. The strip port
+flops read +0.50 and +0.55 ns, above the +0.36 ns that the plan expected
+before any work. Trial-1's worst slice path is chain 0's scan input, which
+enters the partition at LLR bank 1's read register (+1.590 ns with the
+partition's 2.2 ns budget, +0.361 ns with the slice's 3.4 ns). In
+trial-2 the stitch puts u_datapath.rotated_llr[142] first on chain 0, and the
+same port reads +1.378 ns.
+
+Hold is positive at both corners on both levels with the sign-off
+constraints. The fast macro input hold keeps +0.11 ns. Routing added fewer
+hold buffers than release 1.2's 1,446 in both trials (268 and 372).
+
+Not checked
+-----------
+
+- Modes func_off and shift, setup at the fast corner, and the typical corner.
+- Routed parasitics. Every figure uses placement estimates after the tree,
+  and slice paths into u_core use the partition's views.
+- The flow's extra 0.05 ns of hold margin at the SRAM clock pins, which the
+  repair steps apply and these figures leave out.
+- Placement spread. Each trial is one placement, and how trial-1's other
+  classes would read with its clock-tree repair kept was not measured.
+- Port paths depend on the register that the port budgets count from, which
+  is chosen over the corners loaded. With both corners loaded together, as
+  the flow's own reports are, the partition's worst fast hold of trial-1
+  reads +0.068 ns at llr_data[10] instead of +0.024 ns, and the slice's
+  worst slow setup reads +0.368 and +0.545 ns instead of +0.361 and
+  +0.547 ns.
+
+
+Datapath change
+===============
+
+The change of 012b315 answers the two trial-1 paths of class 1 in logic (S3):
+
+- Hamming rows load a register of their own (ham_lane_msg), and lane_msg
+  loads only in the other slots, so the processors' inputs hold still outside
+  their slots without a gate on each of the 256 input bits.
+- The due slot's descriptor, LLR and column message are selected into
+  registers a cycle ahead, from the SPC tap or the Hamming tap, in place of
+  the last delay stage. Stage L_SPC now opens for Hamming rows alone.
+- Each word's result select takes its own copy of ham_due (ham_due_word).
+
+It adds no cycle. The frame stays 1,183 cycles in the bench run workload,
+the processor latencies and the write assertions (a_ham_write, a_spc_write,
+a_reserved_write) are unchanged, and the loop stays 14 cycles against the
+limit of 18. It adds 264 flops (12,085 against 11,821). Per valid slot the
+lane registers still clock 256 bits, and SPC slots no longer clock stage
+L_SPC. Its energy is judged by the frame energy goal of the flat run below.
+The commit message gives the trial-2 paths of class 1 as over +1.3 ns, read
+from a report cut short; the table above gives +1.192 and +1.242 ns.
+
+Macro clock lead
+================
+
+The macro clock lead target of the flow (0.70 ns at slow, against the mean
+register arrival) was kept. Raising it moves slack from the macro input
+setup to the SRAM read, which are now within 0.13 ns of each other at the
+tree (+1.250 and +1.125 ns), while the fast macro input hold keeps
++0.108 ns. The tree reaches 0.794 ns at slow against the mean register and
+0.836 ns against the latest (release 1.3: 0.855 and 0.973 ns), and 0.219 and
+0.317 ns at fast, behind two delay cells.
+
+Hold cells by stage
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2 (release-3)
+     - Release 1.4, trial-2
+   * - After the tree
+     - 404
+     - 393
+   * - Added by routing
+     - 1,446
+     - 372
+   * - Final
+     - 1,850
+     - 765
+
+The routing stage repairs hold on global routes to a margin of 0.06 ns. Of
+the 372 cells it added in trial-2 (sg13g2_buf_1 but one), 221 drive scan
+data inputs (SCD) and 203 functional D pins, counted by the sinks of their
+nets in the routed DEF. The endpoints lay at +0.03 to +0.06 ns on the global
+routes, where the tree stage had left them at or above its 0.05 ns margin on
+placement estimates. On the global routes the register clock arrivals spread
+from 2.174 to 2.495 ns at slow, against 2.201 to 2.317 ns on placement
+estimates (0.987 to 1.179 ns at fast, against 1.012 to 1.167 ns), so scan
+hops, whose data path is a bare wire, lose their margin first.
+
+Two fixes at the tree stage were tried and dropped, each a whole partition
+run from synthesis through routing:
+
+- gr-hold-1: hold repaired at the tree on global routes instead of placement
+  estimates. The tree stage added 750 hold cells and routing 208 more.
+- gr-hold-2: the tree stage's margin raised to 0.08 ns on placement
+  estimates. The tree stage added 487 and routing 386.
+
+Both gave more hold cells in all than the flow as committed (765), so the
+tree stage keeps its 0.05 ns on placement estimates. The cause of the
+routing stage's cells is the difference between the placement estimate and
+the global routes at the scan hops, and no fix of it at that cause (a scan
+order that follows the clock tree's leaves, for one) was built.
