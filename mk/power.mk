@@ -44,3 +44,17 @@ check-power-breakdown-fault: $(POWER_OUT)/instances.tsv scripts/power_breakdown.
 	cat $(POWER_FAULT)/stray.log
 	grep -q "^FAIL power breakdown: cells without a unit: 1, first u_core.u_datapath.stray_data\[0\]" $(POWER_FAULT)/stray.log
 	@echo "PASS power breakdown fault: the breakdown fails without one macro and on a register of no unit"
+
+# the flat run's bench window at 133 MHz: the same switching per cycle and the same leakage; a table
+# with a line cut short must fail
+.PHONY: power-133 power-133-fault
+power-133: $(POWER_RUN)/power/instances.tsv scripts/power_at_period.py
+	python3 scripts/power_at_period.py $< --period 6.666 --at 7.518
+
+power-133-fault: $(POWER_RUN)/power/instances.tsv scripts/power_at_period.py
+	mkdir -p $(POWER_OUT)/fault
+	head -2 $< > $(POWER_OUT)/fault/short.tsv
+	printf 'cut\tsg13g2_inv_1\t0.1\t0.1\n' >> $(POWER_OUT)/fault/short.tsv
+	! python3 scripts/power_at_period.py $(POWER_OUT)/fault/short.tsv --period 6.666 --at 7.518 > $(POWER_OUT)/fault/short.txt
+	grep -q "^FAIL power at period: .*: 4 fields" $(POWER_OUT)/fault/short.txt
+	@echo "PASS power at period fault: a line cut short fails"

@@ -66,6 +66,7 @@ signoff: final-core views-core final-slice
 	$(MAKE) check-final-core check-final-slice
 	$(MAKE) check-spares check-spares-fault
 	$(MAKE) check-flat compare-flat
+	$(MAKE) power-133 power-133-fault
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)

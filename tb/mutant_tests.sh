@@ -44,7 +44,7 @@ declare -A failure=(
   [17]="Assertion failed in .*u_msg_bank_1\.a_gate_read_a"
   [25]="Assertion failed in .*u_datapath\.a_spc_latency"
   [105]="Assertion failed in .*u_scheduler\.a_gate_descriptor"
-  [108]="BENCH FAIL .*register 0x10: expected 0000a020"
+  [108]="BENCH FAIL .*register 0x10: expected 0000bbff"
 )
 
 numbers=("$@")
@@ -112,10 +112,10 @@ elif number == "13":
     # slice draw: u_core.u_memories.u_bist.run_open stuck at 1
     replace("gldpc_bist.sv", "  assign run_open = bist_start || bist_busy;\n", "  assign run_open = 1'b1;\n")
 elif number == "16":
-    # partition draw: u_datapath.delay_column_open[5] stuck at 1, in the last stage that both paths share
+    # partition draw: u_datapath.delay_column_open[5] stuck at 1; stage 5 opens for Hamming rows alone
     replace("gldpc_datapath.sv",
-            "      assign delay_column_open[n] = delay_in_valid[n] && delay_in_slot[n].kind == KIND_ROW;\n",
-            "      assign delay_column_open[n] = (n == 5) || (delay_in_valid[n] && delay_in_slot[n].kind == KIND_ROW);\n")
+            "      assign delay_column_open[n] = delay_in_valid[n] && hamming_path(delay_in_slot[n]);\n",
+            "      assign delay_column_open[n] = (n == 5) || (delay_in_valid[n] && hamming_path(delay_in_slot[n]));\n")
 elif number == "17":
     # partition draw: u_memories.u_msg_bank_1.read_a_pending stuck at 1 in 'bist_busy || read_a_pending'
     name = single_bank(1)
