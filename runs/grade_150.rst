@@ -463,8 +463,85 @@ run from synthesis through routing:
 - gr-hold-2: the tree stage's margin raised to 0.08 ns on placement
   estimates. The tree stage added 487 and routing 386.
 
-Both gave more hold cells in all than the flow as committed (765), so the
-tree stage keeps its 0.05 ns on placement estimates. The cause of the
-routing stage's cells is the difference between the placement estimate and
-the global routes at the scan hops, and no fix of it at that cause (a scan
-order that follows the clock tree's leaves, for one) was built.
+Three more partition runs, each through routing and the sign-off's slack
+check (extracted wires, one corner a session), locate the cause:
+
+- rh-0: the routing stage's hold margin at 0 ns. Routing still added 338 hold
+  buffers, so the global routes read these endpoints below zero, not just
+  below the margin. Sign-off hold +0.043 ns.
+- rh-none: no hold repair in the routing stage at all. Sign-off hold stays
+  positive, +0.0094 ns, at u_loader.skid[1].data[18] (an llr_data input
+  path); the scan and delay-line hops that drew most of the routing stage's
+  cells all pass on the extracted wires.
+- rh-eco: hold repaired after detailed routing on the router's own
+  extraction, with the changed cells' nets routed again. It added 742 cells
+  (681 buffers) and was dropped.
+
+The routing stage's hold cells therefore answer misses that the global-route
+estimate shows and the extracted wires do not: the global routes spread the
+clock arrivals wider than the detailed routes do, and the bare-wire hops
+(scan, delay line) and the llr_data port paths carry the difference. Only
+the port paths need cells by the sign-off's reading. The flow as committed
+keeps the routing stage's repair on global routes with its 0.06 ns margin,
+because the alternatives measured either added more cells (rh-eco) or left
+the sign-off's hold at +0.0094 ns, below the release's floor of +0.015 ns
+at the llr_data port flops. A repair that reads the sign-off's own
+parasitics, limited to the port paths, was not built.
+
+Sign-off runs of the grade
+==========================
+
+Every run below is of commit bf603c1, built in one working build at 8
+threads, with ``--record`` so that the figures stand in ``runs/signoff.csv``.
+They are not the release run: no ``make signoff`` from a clean checkout of a
+release commit was completed (the first one, release-5, was stopped during
+its partition run when gldpc_core_150 failed the record item for want of a
+recorded row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - core-150-1, gldpc_core_150 ``--record``
+     - SIGNOFF PASS, 29 passed
+     - setup +1.014 ns, hold +0.0505 ns; 148.20 mW (release 1.3 at 133 MHz:
+       130.46 mW); drop 0.84%; mutants 28 of 30 and 20 of 20; 45,102 logic
+       cells; 1.169 uJ of the partition a frame
+   * - core-rel-1, gldpc_core_150 ``--release`` (same layout)
+     - SIGNOFF FAIL, 29 passed, failed record (no row yet)
+     - the same figures
+   * - slice-150-1, gldpc_slice_150 ``--record``
+     - SIGNOFF FAIL, failed gatesim, ir open (tool row)
+     - setup +0.495 ns, hold +0.0355 ns; 158.34 mW with the partition's
+       view; drop VDD_DEC 2.49% (tool row); mutants 26 of 30 and 19 of 20
+   * - flat-150-1, gldpc_slice_flat_150-workload ``--record``
+     - SIGNOFF FAIL, 28 passed, failed crossings
+     - setup +0.495 ns (slow), hold +0.0098 ns (fast, u_port_in.head_data[51]);
+       157.41 mW (goal 171.9); 1.241 uJ a frame (goal 1.30); drop 0.79%;
+       mutants 26 of 30 and 19 of 20; frame 1,183 cycles; 48,956 logic cells
+   * - streaming-150-1, ``-D workload=streaming`` bench, placement, power, ir, goals
+     - SIGNOFF FAIL, goals in error
+     - 98.55 mW (goal 125.6); drop VSS and VDD_AON within 0.53%
+
+The failures and what was done:
+
+- flat-150-1 crossings: the configuration carried ``related_clocks`` under
+  ``[vars]`` after it was folded from its setup file, so the AXI-to-core
+  crossings went unlisted. It is now a top-level key, and flat-cross-1
+  (``--only crossings`` on the same layout) passes.
+- streaming-150-1 goals: the setup goals sat in the configuration that both
+  workloads share, and the streaming run times nothing. They now stand in the
+  decoder's peak goals (``signoff/goals/gldpc_slice_flat_150-workload.toml``).
+- slice-150-1 gatesim: the slice's final netlist, with the partition as its
+  RTL, fails every run of the seed-3 random start state at 150 ns in
+  ``u_memories.u_llr_bank_0.a_bist_at_rest`` (12 of 24 items; the synthesized
+  netlist's 12 pass). The flat run's gatesim of the same layout passes 24 of
+  24, and the partition's passes too. The cause was not found.
+- flat hold: +0.0098 ns at the llr_data[51] port flop misses the release's
+  floor of +0.015 ns (release 1.3: +0.0148 ns). No ECO was run for it.
+
+The grade's power at 133 MHz, from the flat run's bench window with the same
+switching per cycle (``make power-133``), is given in the README once the
+release run exists; from flat-150-1 it reads 139.6 mW.

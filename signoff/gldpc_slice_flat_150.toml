@@ -4,12 +4,11 @@ name = "gldpc_slice_flat_150-$workload"
 design = "designs/gldpc_slice_flat.json"
 # a whole run reads about 62,000 cells flat, the partition's drc included
 patience = 3
+related_clocks = [["core_clk", "axi_clk"]]
 
 # the decoder's peak by default; -D workload=streaming gives the strip's peak
 [vars]
 workload = "workload"
-related_clocks = [["core_clk", "axi_clk"]]
-
 [files]
 synth = "build/flow/gldpc_slice_flat/synth/gldpc_slice_flat.v"
 def = "build/flow/gldpc_slice_flat/final/gldpc_slice_flat.def"
@@ -119,14 +118,3 @@ sources.VDD_DEC = [["TopMetal1", 363.27, 1312.605], ["TopMetal1", 1043.67, 1312.
 # the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
 [decks]
 extra_rules = false
-
-# setup at the slow corner keeps 5% of the period in every mode
-[[goal]]
-figure = "setup_slack_func_on_slow_1p08V_125C_ns"
-min = 0.334
-[[goal]]
-figure = "setup_slack_func_off_slow_1p08V_125C_ns"
-min = 0.334
-[[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 0.334
