@@ -74,3 +74,16 @@ flat-streaming-eco-1,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"gldpc_slice_flat
 retry-ir-1,2026-12-24,gldpc_slice,signoff,,,,,,,"the tool item tried again on signoff 1.6d: gldpc_slice --only power,ir on release 1.2's layout: drop/VDD_DEC 2.1909% at u_core (1421.67, 916.65), unchanged; the row stays"
 slice-eco-2,2026-12-24,gldpc_slice,signoff,1.183,0.000,0.047,0,0,,"gldpc_slice-eco, whole, on eco-3 with its pending row: SIGNOFF OPEN, 31 passed, open ir drop/VDD_DEC 2.19% (tool item); 139.50 mW; then make handoff of release 1.3 in the working build, exit 0"
 release-4,2026-12-24,gldpc_slice_flat,signoff,1.160,0.000,0.015,,0,1307424,"make signoff from a clean checkout of 8876c7e (release 1.3), 105 min 53 s at 8 threads, exit 0: gldpc_core --release SIGNOFF PASS 30 passed; gldpc_slice-eco SIGNOFF OPEN 31 passed, only ir drop/VDD_DEC 2.19% (tool item); gldpc_slice_flat-eco --release SIGNOFF PASS 31 passed, frozen 0 cells added, removed, moved, resized, 25 nets rerouted, hold +0.0148 ns, 138.67 mW; streaming 86.78 mW, 5 passed; 9 masks changed; every own check and fault case passes; make handoff and check-handoff-faults 6 min 0 s, exit 0"
+size-150,2026-12-24,gldpc_slice_flat,signoff,1.160,,,,,,"release 1.3's flat run (release-4) counted against the 150 MHz margins: 7 endpoints below (AXI read data, worst 0.394 ns short), 56 within 0.2 ns (runs/grade_150.rst)"
+trial-1,2026-12-24,gldpc_core,cts,0.276,0.000,0.024,,,,"a06c9b7, 150 MHz constraints with release 1.3's RTL: worst lane_ham_valid to hamming[1] s1_quad_least (placement estimates); 549 hold cells after the tree"
+trial-2,2026-12-24,gldpc_core,cts,1.125,0.000,0.051,,,,"012b315, datapath change: worst the SRAM read of message bank 6; Hamming +1.192, ham_due_word +1.242; macro lead 0.794 ns slow, 0.219 fast; 393 hold cells after the tree, 372 added by routing"
+gr-hold-1,2026-12-24,gldpc_core,route,,,,,,,"hold repaired at the tree on global routes: 750 hold cells at the tree, 208 more at routing; dropped"
+gr-hold-2,2026-12-24,gldpc_core,route,,,,,,,"tree stage hold margin 0.08 ns: 487 at the tree, 386 at routing; dropped"
+rh-0,2026-12-24,gldpc_core,signoff,0.972,0.000,0.043,,,,"routing stage hold margin 0: routing still added 338 hold buffers; signoff --only slack"
+rh-none,2026-12-24,gldpc_core,signoff,0.865,0.000,0.009,,,,"no hold repair at routing: sign-off hold +0.0094 ns at u_loader.skid[1].data[18]; signoff --only slack"
+rh-eco,2026-12-24,gldpc_core,route,,,,,,,"hold repaired after detailed routing on the router's extraction: 742 cells added or resized; dropped"
+core-150-1,2026-12-24,gldpc_core,signoff,1.014,0.000,0.051,,0,1204800,"gldpc_core_150 --record on bf603c1: SIGNOFF PASS, 29 passed; 148.20 mW; drop 0.84%; mutants 28 of 30, 20 of 20"
+slice-150-1,2026-12-24,gldpc_slice,signoff,0.495,0.000,0.036,,0,,"gldpc_slice_150 --record on bf603c1: SIGNOFF FAIL, gatesim 12 of 24 (final netlist, seed 3, a_bist_at_rest at 150 ns), ir open drop/VDD_DEC 2.49% (tool row)"
+flat-150-1,2026-12-24,gldpc_slice_flat,signoff,0.495,0.000,0.010,,0,,"gldpc_slice_flat_150-workload --record on bf603c1: SIGNOFF FAIL, 28 passed, crossings unlisted (related_clocks under [vars]); 157.41 mW, 1.241 uJ, drop 0.79%, hold +0.0098 ns at u_port_in.head_data[51]"
+streaming-150-1,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming bench, placement, power, ir, goals: goals in error (setup goals in the shared configuration); 98.55 mW, drop 0.53%"
+flat-cross-1,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"--only crossings on flat-150-1's layout with related_clocks top-level: passes"
