@@ -542,6 +542,32 @@ The failures and what was done:
 - flat hold: +0.0098 ns at the llr_data[51] port flop misses the release's
   floor of +0.015 ns (release 1.3: +0.0148 ns). No ECO was run for it.
 
-The grade's power at 133 MHz, from the flat run's bench window with the same
-switching per cycle (``make power-133``), is given in the README once the
-release run exists; from flat-150-1 it reads 139.6 mW.
+With both configuration faults mended, streaming-150-2 (``-D
+workload=streaming``, bench, placement, power, ir and goals on the same
+layout) passes its 5 items at 98.55 mW against the bound of 125.6 mW.
+
+The grade's power at 133 MHz, from flat-150-1's bench window with the same
+switching per cycle and the same leakage (``make power-133``), is 139.57 mW
+(157.41 mW at 150 MHz; internal 120.88, switching 36.51, leakage 0.02 mW).
+
+Own checks on the working build
+===============================
+
+The project's own checks of ``make signoff`` ran on the same working build
+after the sign-off runs above, each with its fault case, and all ended with
+exit 0 (checks-150-1): the flat XOR, the strip's drop, the strip's LVS, the
+UPF, every shape inside its die, the spare maps against both final DEFs,
+flat timing in 9 of 9 modes and corners with the comparison against the
+sign-off runs, the power at 133 MHz, scan shift and memory BIST on the
+final netlists of both levels, the four-state reset check, the clamp
+simulation (11,740 checks, 708 with isolation on) and the floorplan checks.
+The mutant runs and proofs pass too (8 of 8 mutants caught by their expected
+assertion or message, both fault cases rejected). ``make check-drop-in``
+passes on the grade's hand-off LEF (281 signal pins with their shapes, pin
+order, 3 supply pins at 14 taps) and its four fault cases fail as expected
+(dropin-150-1). The project's flat timing reads a worst hold of +0.035 ns,
+where the sign-off's flat run reads +0.0098 ns at u_port_in.head_data[51];
+the difference was not traced.
+
+Not run on the grade: ``make handoff`` in full, ``make density-slice``,
+``make check-drc-slice`` and the kit's extra DRC rules in the partition.
