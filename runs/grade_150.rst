@@ -538,7 +538,15 @@ The failures and what was done:
   RTL, fails every run of the seed-3 random start state at 150 ns in
   ``u_memories.u_llr_bank_0.a_bist_at_rest`` (12 of 24 items; the synthesized
   netlist's 12 pass). The flat run's gatesim of the same layout passes 24 of
-  24, and the partition's passes too. The cause was not found.
+  24, and the partition's passes too. A copy of the run rebuilt with the
+  partition's reset net printed shows the cause: with seed 3 the reset net
+  is low from time zero and never falls, so the asynchronous reset of the
+  bank's BIST operation registers, whose gated clock is closed during reset,
+  never acts, and bist_addr keeps its start value 0x18 (with seed 2 the net
+  falls at time zero and the registers clear). In the circuit the reset is
+  a level and clears them. The item now stands in ``signoff/pending`` as a
+  tool row, with the flat gatesim, the synthesized netlist's runs and ``make
+  check-reset4`` standing in; slice-150-2 below reruns the slice.
 - flat hold: +0.0098 ns at the llr_data[51] port flop misses the release's
   floor of +0.015 ns (release 1.3: +0.0148 ns). No ECO was run for it.
 
@@ -549,6 +557,10 @@ layout) passes its 5 items at 98.55 mW against the bound of 125.6 mW.
 The grade's power at 133 MHz, from flat-150-1's bench window with the same
 switching per cycle and the same leakage (``make power-133``), is 139.57 mW
 (157.41 mW at 150 MHz; internal 120.88, switching 36.51, leakage 0.02 mW).
+
+slice-150-2, gldpc_slice_150 on the same layout with both pending rows, ends
+``SIGNOFF OPEN gldpc_slice_150 (not signed off): 29 passed; open: gatesim,
+ir``.
 
 Own checks on the working build
 ===============================

@@ -90,3 +90,4 @@ flat-cross-1,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"--only crossings on flat
 streaming-150-2,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming bench, placement, power, ir, goals on flat-150-1's layout with the setup goals moved: 5 passed, 98.55 mW"
 checks-150-1,2026-12-24,gldpc_slice,checks,,,,,,,"own checks of make signoff on the working build of bf603c1, each with its fault case: all exit 0; flat timing 9 of 9; clamp 11,740 checks; mutant tests 8 of 8 and proofs pass; power at 133 MHz 139.57 mW"
 dropin-150-1,2026-12-24,gldpc_slice,checks,,,,,,,"make check-drop-in check-drop-in-fault on the grade's hand-off LEF: 281 signal pins, pin order, 3 supply pins at 14 taps equal to release 1.3's; the four fault cases fail"
+slice-150-2,2026-12-24,gldpc_slice,signoff,0.495,0.000,0.036,,0,,"gldpc_slice_150 on bf603c1's layout with the gatesim tool row added (seed-3 start state: the partition's reset net low from time zero never falls): SIGNOFF OPEN, 29 passed, open gatesim and ir"
