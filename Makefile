@@ -10,7 +10,7 @@ RTL ?= rtl/gldpc_pkg.sv $(filter-out rtl/gldpc_pkg.sv,$(sort $(wildcard rtl/*.sv
 FLOORPLAN_FLOW = flow/setup.tcl flow/floorplan.tcl flow/macros_core.tcl flow/macros_slice.tcl flow/pins.tcl flow/scan_swap.tcl flow/cell_count.tcl flow/grid_core.tcl flow/grid_slice.tcl
 PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_ports.tcl flow/report.tcl
 CTS_FLOW = flow/setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/clock_report.tcl
-ROUTE_FLOW = flow/setup.tcl flow/route.tcl flow/block_antennas.tcl
+ROUTE_FLOW = flow/setup.tcl flow/route.tcl flow/block_antennas.tcl flow/port_hold.tcl
 
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
 if {[llength $sram_clock_pins] > 0} {
   set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [get_pins $sram_clock_pins]
 }
+source $flow_dir/port_hold.tcl
 
 if {[info exists block_instance]} {
   source $flow_dir/block_antennas.tcl
