@@ -135,7 +135,10 @@ def main():
         layout.prune_cell(index, -1)
     if len(layout.top_cells()) != 1:
         sys.exit("stream: more than one top cell is left")
-    layout.write(args.out)
+    # no time stamps in the library and cell headers, so that the same layout streams to the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"stream: {args.out} with {layout.cells()} cells, top {args.top}")
 
 
