@@ -562,6 +562,55 @@ slice-150-2, gldpc_slice_150 on the same layout with both pending rows, ends
 ``SIGNOFF OPEN gldpc_slice_150 (not signed off): 29 passed; open: gatesim,
 ir``.
 
+Hold at the framer inputs, flat
+===============================
+
+flat-150-1 read +0.0098 ns at u_port_in.head_data[51] (func_on, fast),
+where slice-150-1 read +0.0355 ns on the same path and the project's flat
+timing +0.035 ns. The hold reports of the two sign-off runs show the cause:
+both count the llr_data budget from a mean clock arrival, and the flat run's
+mean takes in the partition's registers. Its reference pin at the fast
+corner is u_core.u_datapath.returned_data[120] at 1.2848 ns, against the
+strip's u_port_out.line_data[160] at 1.3199 ns in the slice run, while the
+port flop's own clock arrives at 1.4754 ns in both. The data path is the
+same (1.4445 and 1.4796 ns), so the flat reading is 0.035 ns lower. The
+project's flat timing fixes its reference pins to the top's own registers
+(``tests/flat/constraints.tcl``), as the slice run reads them, which is why
+it gave +0.035 ns.
+
+The fix is in the slice's routing stage only (``flow/port_hold.tcl``, set by
+``port_hold_offsets`` in ``flow/settings/gldpc_slice.tcl``): in that session
+the -min input delay of the 67 framer inputs (llr_data, llr_valid, llr_last,
+dec_ready) is lowered by 0.035 ns, the difference read above, before the
+router's hold repair. The committed SDC is unchanged, and so is the
+partition (its final DEF and views are byte-equal to the ones before).
+
+.. list-table:: Trial on the working build (timing only)
+   :header-rows: 1
+
+   * - Figure
+     - before (slice-150-1, flat-150-1)
+     - after (slice-ph-1, flat-ph-1)
+   * - Flat hold, func_on fast
+     - +0.0098 ns, llr_data[51]
+     - +0.0214 ns, llr_data[26]
+   * - Slice hold
+     - +0.0355 ns
+     - +0.0508 ns
+   * - Setup at slow, flat and slice
+     - +0.495 ns
+     - +0.527 and +0.524 ns
+   * - Hold cells in the strip
+     - 91
+     - 158
+
+Streaming the rebuilt partition gave a GDS of new bytes from the same DEF,
+since the writer put the time into the library and cell headers, and the
+slice's levels check then matched no partition run to the GDS it read (the
+partition's power read as 0 in the slice run, which was stopped). The
+stream now writes no time stamps (``flow/stream_gds.py``); two streams of
+one DEF give the same SHA-256.
+
 Own checks on the working build
 ===============================
 
@@ -579,7 +628,8 @@ passes on the grade's hand-off LEF (281 signal pins with their shapes, pin
 order, 3 supply pins at 14 taps) and its four fault cases fail as expected
 (dropin-150-1). The project's flat timing reads a worst hold of +0.035 ns,
 where the sign-off's flat run reads +0.0098 ns at u_port_in.head_data[51];
-the difference was not traced.
+the section *Hold at the framer inputs, flat* above traces the difference to
+the reference pin of the port budgets.
 
 Not run on the grade: ``make handoff`` in full, ``make density-slice``,
 ``make check-drc-slice`` and the kit's extra DRC rules in the partition.

@@ -91,3 +91,10 @@ streaming-150-2,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming
 checks-150-1,2026-12-24,gldpc_slice,checks,,,,,,,"own checks of make signoff on the working build of bf603c1, each with its fault case: all exit 0; flat timing 9 of 9; clamp 11,740 checks; mutant tests 8 of 8 and proofs pass; power at 133 MHz 139.57 mW"
 dropin-150-1,2026-12-24,gldpc_slice,checks,,,,,,,"make check-drop-in check-drop-in-fault on the grade's hand-off LEF: 281 signal pins, pin order, 3 supply pins at 14 taps equal to release 1.3's; the four fault cases fail"
 slice-150-2,2026-12-24,gldpc_slice,signoff,0.495,0.000,0.036,,0,,"gldpc_slice_150 on bf603c1's layout with the gatesim tool row added (seed-3 start state: the partition's reset net low from time zero never falls): SIGNOFF OPEN, 29 passed, open gatesim and ir"
+slice-ph-1,2026-12-24,gldpc_slice,signoff,0.524,0.000,0.051,,,,"--only timing on the working build with the framer inputs held 0.035 ns beyond the SDC's -min in the router (3eeef66): hold +0.0508 ns (was +0.0355)"
+flat-ph-1,2026-12-24,gldpc_slice_flat,signoff,0.527,0.000,0.021,,,,"--only timing on the same layout read flat: hold +0.0214 ns at llr_data[26] into u_port_in.tail_data[26] (was +0.0098 at llr_data[51]); 158 hold cells in the strip against 91"
+drc-1,2026-12-24,gldpc_slice,checks,,,,,0,,"make check-drc-slice check-drc-fault at 4 threads on the slice GDS of 3eeef66's working build (final DEF md5 005ccb8b): 0 markers, no filler shapes, 16 kit markers inside RM_IHPSG13_1P_BLDRV not counted; 41 min; the fault case fails"
+core-rel-2,2026-12-24,gldpc_core,signoff,1.014,0.000,0.051,,0,,"gldpc_core_150 --release on the working build of 7d7ac0d (GDS without time stamps): SIGNOFF PASS, 30 passed"
+slice-rec-2,2026-12-24,gldpc_slice,signoff,0.524,0.000,0.051,,0,,"gldpc_slice_150 --record on 7d7ac0d's working build: SIGNOFF OPEN, 28 passed, open gatesim (seed 1 start state, tool row) and ir (drop/VDD_DEC 2.4888%, tool row, tried again: unchanged); 158.38 mW with the partition's run"
+flat-rec-2,2026-12-24,gldpc_slice_flat,signoff,0.527,0.000,0.021,,0,,"gldpc_slice_flat_150-workload --record on the same build: SIGNOFF PASS, 29 passed; 157.42 mW, 1.2414 uJ a frame, drop 0.79%, mutants 26 of 30 and 19 of 20, 48,956 logic cells"
+ci-16,2026-12-24,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 7d7ac0d with an empty HOME: exit 0 in 951.87 s"
