@@ -6,7 +6,9 @@ import sys
 
 # (file, text, replacement, bench); every mutant must make its bench fail. A mutant that changes
 # several places gives tuples of texts and replacements. The reservation bench is the planted early
-# reservation of the Makefile, which a datapath that ignores write_reserved cannot pass.
+# reservation of the Makefile, which a datapath that ignores write_reserved cannot pass. The result
+# select reads ham_due_word, eight copies of one register loaded alike, so a mutant that reads
+# another word's copy changes nothing; the mutant of the copies' load stands for it.
 MUTANTS = [
     ("gldpc_spc_proc.sv", "merged.parity = lower.parity ^ upper.parity;", "merged.parity = lower.parity;", "spc"),
     ("gldpc_spc_proc.sv", "merged.next = (lower.least < upper.next) ? lower.least : upper.next;",
@@ -28,9 +30,10 @@ MUTANTS = [
      "ham_in_msg[h][p] = ham_lane_msg[7 - p % 8][4*h + p / 8];", "datapath"),
     ("gldpc_datapath.sv", "due_llr <= ham_due_next ? delay_llr[L_HAM-1] : delay_llr[L_SPC-1];",
      "due_llr <= ham_due_next ? delay_llr[L_HAM-2] : delay_llr[L_SPC-1];", "datapath"),
-    ("gldpc_datapath.sv", "due_result[b] = ham_due_word[b] ? ham_result[b] : spc_result[b];",
-     "due_result[b] = ham_due_word[0] ? ham_result[b] : spc_result[b];", "datapath"),
-    ("gldpc_datapath.sv", "spc_due <= delay_valid[L_SPC-1]", "spc_due <= delay_valid[L_SPC-2]", "datapath"),
+    ("gldpc_datapath.sv", "ham_due_word <= {8{ham_due_next}};", "ham_due_word <= {{7{ham_due_next}}, 1'b0};",
+     "datapath"),
+    ("gldpc_datapath.sv", "assign spc_due_next = delay_valid[L_SPC-1]", "assign spc_due_next = delay_valid[L_SPC-2]",
+     "datapath"),
     ("gldpc_dp_syndrome.sv", "word_checks[k][SIGMA[k / 4][in_row[2:0]][i] + word_offset[k]]",
      "word_checks[k][SIGMA[k / 4][in_row[2:0]][i]]", "datapath"),
     ("gldpc_dp_syndrome.sv", "position_sum[i / 4] ^ 5'(k + 8 * (i % 4));", "position_sum[i / 4] ^ 5'(k + 8 * (i % 4) + 1);",
