@@ -30,7 +30,13 @@ place, the pin order and the supply pins at the taps are release 1.3's, which
 ``make check-drop-in`` holds to the footprint of release 1.3's hand-off LEF.
 The UPF, the registers, ID (0x474C4402) and the framer and AXI port budgets
 (3.4 and 8.3 ns) are unchanged. A chip that stays at 133 MHz can use the
-grade with release 1.3's SDC. Figures below that name a run of an earlier
+grade with release 1.3's SDC. Read flat, the framer inputs' hold budget
+counts from a mean clock arrival that takes in the partition's registers,
+0.035 ns earlier at the fast corner than the strip's own mean, which the
+slice's views count from; the grade's worst flat hold there is +0.0214 ns
+(llr_data[26], run release-7), where the slice run with the views reads no hold below +0.051 ns. A
+chip's own minimum input delay on these ports should keep that
+difference. Figures below that name a run of an earlier
 release were measured on that release's layout.
 
 Views

@@ -611,6 +611,40 @@ partition's power read as 0 in the slice run, which was stopped). The
 stream now writes no time stamps (``flow/stream_gds.py``); two streams of
 one DEF give the same SHA-256.
 
+Sign-off runs of the framer-hold layout
+---------------------------------------
+
+The partition is unchanged. With the GDS streamed without time stamps, the
+working build of commit 7d7ac0d gave (8 threads each, one run at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - core-rel-2, gldpc_core_150 ``--release``
+     - SIGNOFF PASS, 30 passed
+     - setup +1.014 ns, hold +0.0505 ns; 148.20 mW; the same figures as
+       core-150-1
+   * - slice-rec-2, gldpc_slice_150 ``--record``
+     - SIGNOFF OPEN, 28 passed, open gatesim and ir (tool rows)
+     - setup +0.524 ns, hold +0.051 ns; 158.38 mW with the partition's run;
+       drop VDD_DEC 2.4888% (the tool row, tried again and unchanged);
+       gatesim fails the seed-1 start state in the same assertion as
+       before, seed 3 on the first layout
+   * - flat-rec-2, gldpc_slice_flat_150-workload ``--record``
+     - SIGNOFF PASS, 29 passed
+     - setup +0.527 ns, hold +0.0214 ns (llr_data[26]); 157.42 mW; 1.2414 uJ
+       a frame; drop 0.79%; mutants 26 of 30 and 19 of 20; lines 99.41%,
+       branches 98.64%; 48,956 logic cells
+
+``make check-drc-slice`` ran on this slice layout (drc-1, final DEF md5
+005ccb8b, 4 threads, 41 minutes): 0 markers and no filler shapes; 16
+off-grid markers that the deck reports inside the kit's SRAM cell
+RM_IHPSG13_1P_BLDRV are listed and not counted. Its fault case fails as it
+should.
+
 Own checks on the working build
 ===============================
 
@@ -633,3 +667,28 @@ the reference pin of the port budgets.
 
 Not run on the grade: ``make handoff`` in full, ``make density-slice``,
 ``make check-drc-slice`` and the kit's extra DRC rules in the partition.
+
+Release runs
+============
+
+release-6, ``make signoff`` at 8 threads from a clean checkout of commit
+56b65fd on an empty build folder, ended with exit 2 after 97 minutes in
+``make check-mutant-tests``: the datapath unit bench's mutant 14 named a
+line that commit 012b315 had replaced (``spc_due <= delay_valid[L_SPC-1]``),
+and its mutant 13 (the result select reading word 0's copy of ham_due)
+survived, since the eight copies are one register loaded alike. The record
+of checks-150-1 above says that the mutant runs passed; on that RTL this
+part of the check cannot have passed, so that statement holds at most for
+the sign-off draws' mutant runs. Commit e50aac6 mends both mutants (mutant
+14 delays the SPC tap itself, mutant 13 changes the copies' load for word
+0; all 17 are caught). Before it stopped, release-6 gave gldpc_core_150
+``SIGNOFF PASS`` at ``--release`` (30 passed), gldpc_slice_150 ``SIGNOFF
+OPEN`` on the two tool rows (29 passed), gldpc_slice_flat_150-workload
+``SIGNOFF PASS`` at ``--release`` (30 passed) and the streaming run's 5
+items, and in the same build ``make handoff check-handoff-faults``,
+``make density-slice density-slice-fault`` and ``make check-drc-slice
+check-drc-fault`` (0 markers, 44.7 minutes at 4 threads) passed. Its final
+GDS of both levels are byte-equal to the working build's.
+
+release-7 is the release run of commit e50aac6 (``runs/release.rst``).
+
