@@ -941,9 +941,10 @@ itself a wrapper register that rises two cycles after bist_start, so the
 BIST groups open on bist_busy, which rises with the flag clear and falls
 after the last expected value has been compared.
 
-The Hamming processors' inputs are held at zero in every cycle without a
-Hamming slot, so their first stage stays still during prelude, SPC and
-tile work.
+The Hamming processors' inputs come from a lane register of their own,
+which loads only in Hamming slots (release 1.4; before, the shared lane
+register fed them through gates held at zero), so their first stage stays
+still during prelude, SPC and tile work.
 
 Each gate's enable is compared with its condition in this table by an
 assertion in every simulation of the RTL, in both directions: a gate that
@@ -979,6 +980,18 @@ both.
    * - Frame bound of the sign-off
      - 1,400 cycles
      - 1,212 cycles (8.08 us)
+   * - Power bound, decoder's peak and strip's peak (flat, bench window)
+     - 171.9 mW and 125.6 mW
+     - 171.9 mW and 125.6 mW
+   * - Energy bound, eight-iteration frame
+     - 1.53 uJ
+     - 1.30 uJ
+   * - Power measured, decoder's peak and strip's peak
+     - 138.67 mW and 86.78 mW (run release-4)
+     - 157.42 mW and 98.58 mW (run release-7); 139.58 mW at 133 MHz from the same window
+   * - Energy measured, eight-iteration frame
+     - 1.233 uJ (run release-4)
+     - 1.241 uJ (run release-7)
 
 A part of the 150 MHz grade can be clocked at 133 MHz with the 133 MHz
 constraints of release 1.3, since its layout meets the shorter period and
