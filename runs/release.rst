@@ -10,8 +10,7 @@ Release 1.4 of the slice is commit e50aac6, the 150 MHz grade on release
 the RTL. Run release-7 is ``make signoff`` from a clean checkout of that
 commit on an empty build folder at 8 threads (100 min 43 s, exit 2 in its last own check, below), then ``make handoff`` and ``make check-handoff-faults``
 (5 min 43 s, exit 0), the layout pictures and ``make
-density-slice density-slice-fault`` ({{DENSITY_TIME}}, exit
-{{DENSITY_EXIT}}) in the same build. The final DEF and GDS of both levels
+density-slice density-slice-fault`` (17 min 30 s, exit 0; the kit's density rules are measured, not met: Metal2 14.35% overall and 7.94% in the lowest window, and fill must bring up Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2) in the same build. The final DEF and GDS of both levels
 are byte for byte those of release-6 (commit 56b65fd, which differs only in
 the datapath unit bench's mutant list) and of the record runs' working
 build. ``make check-drc-slice check-drc-fault`` ran in release-6's build at

@@ -100,4 +100,4 @@ flat-rec-2,2026-12-24,gldpc_slice_flat,signoff,0.527,0.000,0.021,,0,,"gldpc_slic
 ci-16,2026-12-24,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 7d7ac0d with an empty HOME: exit 0 in 951.87 s"
 release-6,2026-12-24,gldpc_slice,release,0.527,0.000,0.021,,0,,"make signoff of 56b65fd in a clean clone on an empty build folder, 8 threads: core PASS --release (30), slice OPEN on two tool rows (29), flat PASS --release (30), streaming 5 passed; stopped with exit 2 in check-mutant-tests (datapath unit mutants 13 and 14 stale); then handoff, density and check-drc-slice (0 markers, 44.7 min at 4 threads) in the same build"
 ci-17,2026-12-24,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of e50aac6 with an empty HOME: exit 0 in 951.39 s"
-release-7,2026-12-24,gldpc_slice,release,0.527,0.000,0.021,,0,,"make signoff of e50aac6 in a clean clone on an empty build folder, 8 threads, 100 min 43 s: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN (29 passed; gatesim and ir tool rows), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed), streaming 5 passed (98.58 mW); own checks pass but check-gldpc_slice (utilization 50.09% at the floorplan, window 47 to 50%): exit 2; make handoff check-handoff-faults exit 0 (5 min 43 s)"
+release-7,2026-12-24,gldpc_slice,release,0.527,0.000,0.021,,0,,"make signoff of e50aac6 in a clean clone on an empty build folder, 8 threads, 100 min 43 s: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN (29 passed; gatesim and ir tool rows), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed), streaming 5 passed (98.58 mW); own checks pass but check-gldpc_slice (utilization 50.09% at the floorplan, window 47 to 50%): exit 2; make handoff check-handoff-faults exit 0 (5 min 43 s); make density-slice density-slice-fault exit 0 (17 min 30 s, Metal2 lowest window 7.94%)"
