@@ -144,10 +144,12 @@ $(BUILD)/$(1)/layout_route.png: $(BUILD)/$(1)/5_route.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/5_route.def IMAGE=$$@ \
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/$(1)/image_route.log 2>&1
 
+# a level above a partition counts the partition's cells at the same stage: as swapped at its floorplan, as placed
 check-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/spares_placed.csv
-	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7)
+	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7) \
+	  $(if $(4),--block-def $(BUILD)/$(4)/2_floorplan.def)
 	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7) \
-	  --spares $(BUILD)/$(1)/spares_placed.csv
+	  $(if $(4),--block-def $(BUILD)/$(4)/3_place.def) --spares $(BUILD)/$(1)/spares_placed.csv
 
 # every shape of the final GDS, the cells' included, inside the die
 check-final-$(1): $(BUILD)/$(1)/final/$(1).gds
@@ -167,6 +169,6 @@ $(BUILD)/gldpc_slice/slice_layout.png: $(BUILD)/gldpc_slice/final/gldpc_slice.gd
 
 CORE_VIEWS = $(BUILD)/gldpc_core/views
 $(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))
-$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef --block-def $(BUILD)/gldpc_core/3_place.def,$(BUILD)/gldpc_core/final/gldpc_core.gds))
+$(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef,$(BUILD)/gldpc_core/final/gldpc_core.gds))
 
 FORCE:

@@ -118,6 +118,17 @@ from the placement check on (partition 50.94% at placement).
 After placement the check allows up to 54%, because placement adds buffers
 (51.08% in release-1).
 
+From release 1.4 on, the slice's floorplan check counts the partition's cells
+as they stand at the partition's floorplan (synthesized, scan flops swapped),
+which is the starting utilization that the outline is sized for, and the
+slice's placement check counts the partition's placed layout with its repair
+buffers. Before, both counted the placed layout, so the slice's floorplan
+figure carried the partition's placement buffers. On the build of run
+release-7 (the 150 MHz grade, release 1.3's die) the slice then read 50.09%
+at the floorplan and failed; counted at the partition's floorplan the same
+build reads 48.59% (1,191,876 um2 of cells and 1,174,046 um2 of macros over
+4,869,196 um2), and 50.28% at placement.
+
 Partition
 =========
 

@@ -496,7 +496,7 @@ def main():
     parser.add_argument("--stage", choices=STAGES, default="place")
     parser.add_argument("--gds", help="final GDS of the level, at the final stage")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beside the kit's")
-    parser.add_argument("--block-def", help="placed DEF of the partition, for a level above it")
+    parser.add_argument("--block-def", help="DEF of the partition at the same stage (its floorplan, or placed), for a level above it")
     parser.add_argument("--spares", help="spare map of the level, whose spare flops have no scan input")
     args = parser.parse_args()
 
