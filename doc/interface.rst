@@ -324,4 +324,4 @@ Ports of gldpc_core
    * - scan_en, scan_in / scan_out
      - in / out
      - 1, 8 / 8
-     - scan chains 0 to 7; scan_en also opens every clock gate of the partition
+     - scan chains 0 to 7; scan_en also opens every clock gate of the partition, and rst_n low opens those of register groups with a reset

@@ -816,6 +816,22 @@ the wrappers' bist_clear) are clocked freely, 288 registers in all. The
 partition has no scan_mode port, so the gates' test pin takes scan_en:
 every chain shifts through its gates, and capture uses the conditions below.
 
+The gates of groups whose registers have a reset (the scheduler's, the
+loader's, the output FIFO's, the BIST controller's and the macro wrappers'
+BIST and read groups) also open while the partition's reset is asserted:
+their test pin takes scan_en or the asserted reset. Each clock edge under
+reset then clears these registers as it clears the free-running ones, so
+the partition reaches its reset state at the first edge under reset even
+where the reset net holds its asserted level from power-up without a
+falling edge, as the bench assumes (it judges outputs from the edge after
+the first one under reset). The asynchronous reset still clears them alone,
+with no clock edge, as the memory unit bench's reset pulse shows
+(``tests/unit/mem``, ``+reset=pulse``). A gate opens on the reset only while
+it is asserted: the reset's release comes from a register on the core clock
+and is timed into the gate's test pin by its clock-gating setup and hold
+checks, so no gated group captures at the first edge after reset. The datapath's gated groups have no reset and keep their own
+enables.
+
 .. list-table::
    :header-rows: 1
 
@@ -1363,7 +1379,7 @@ Units
      - isolation gates with their clamp values
    * - gldpc_clock_gate
      - both
-     - wrapper of the kit's clock gate sg13g2_slgcp_1; the test pin takes scan_mode at the top and scan_en in the partition
+     - wrapper of the kit's clock gate sg13g2_slgcp_1; the test pin takes scan_mode at the top and scan_en in the partition, or with it the asserted reset for groups with a reset
    * - gldpc_sync
      - both
      - two-flop synchronizer wrapper

@@ -75,7 +75,13 @@ module gldpc_bist (
 
   assign run_open = bist_start || bist_busy;
 
-  gldpc_clock_gate u_run_gate (.clk(clk), .enable(run_open), .test_enable(scan_en), .gated_clk(run_clk));
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
+  gldpc_clock_gate u_run_gate (.clk(clk), .enable(run_open), .test_enable(held_open), .gated_clk(run_clk));
 
   // flag clear, a pulse at the start
   always_ff @(posedge clk or negedge rst_n) begin

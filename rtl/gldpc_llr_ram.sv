@@ -44,7 +44,13 @@ module gldpc_llr_ram (
   // BIST_EN is one of these registers, so the group opens on the controller's busy flag
   logic bist_clk;
 
-  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(scan_en), .gated_clk(bist_clk));
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
+  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(held_open), .gated_clk(bist_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +121,7 @@ module gldpc_llr_ram (
 
   assign read_open = bist_busy || read_pending;
 
-  gldpc_clock_gate u_read_gate (.clk(clk), .enable(read_open), .test_enable(scan_en), .gated_clk(read_clk));
+  gldpc_clock_gate u_read_gate (.clk(clk), .enable(read_open), .test_enable(held_open), .gated_clk(read_clk));
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -90,10 +90,16 @@ module gldpc_loader (
   logic [1:0] skid_open;
   logic [1:0] skid_clk;
 
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
   for (genvar entry = 0; entry < 2; entry++) begin : skid
     assign skid_open[entry] = accept && skid_tail == 1'(entry);
 
-    gldpc_clock_gate u_gate (.clk(clk), .enable(skid_open[entry]), .test_enable(scan_en), .gated_clk(skid_clk[entry]));
+    gldpc_clock_gate u_gate (.clk(clk), .enable(skid_open[entry]), .test_enable(held_open), .gated_clk(skid_clk[entry]));
 
     logic [63:0] data;
     logic        last;
@@ -166,7 +172,7 @@ module gldpc_loader (
   // bank write
   logic write_clk;
 
-  gldpc_clock_gate u_write_gate (.clk(clk), .enable(write), .test_enable(scan_en), .gated_clk(write_clk));
+  gldpc_clock_gate u_write_gate (.clk(clk), .enable(write), .test_enable(held_open), .gated_clk(write_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

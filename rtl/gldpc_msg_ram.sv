@@ -46,7 +46,13 @@ module gldpc_msg_ram (
   // BIST_EN is one of these registers, so the group opens on the controller's busy flag
   logic bist_clk;
 
-  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(scan_en), .gated_clk(bist_clk));
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
+  gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(held_open), .gated_clk(bist_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +151,8 @@ module gldpc_msg_ram (
   assign read_a_open = bist_busy || read_a_pending;
   assign read_b_open = bist_busy || read_b_pending;
 
-  gldpc_clock_gate u_read_a_gate (.clk(clk), .enable(read_a_open), .test_enable(scan_en), .gated_clk(read_a_clk));
-  gldpc_clock_gate u_read_b_gate (.clk(clk), .enable(read_b_open), .test_enable(scan_en), .gated_clk(read_b_clk));
+  gldpc_clock_gate u_read_a_gate (.clk(clk), .enable(read_a_open), .test_enable(held_open), .gated_clk(read_a_clk));
+  gldpc_clock_gate u_read_b_gate (.clk(clk), .enable(read_b_open), .test_enable(held_open), .gated_clk(read_b_clk));
 
   always_ff @(posedge read_a_clk or negedge rst_n) begin
     if (!rst_n) begin

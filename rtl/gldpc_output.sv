@@ -37,6 +37,12 @@ module gldpc_output (
   assign pop = dec_valid && dec_ready;
   assign out_pop = pop;
 
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
   // row fifo, a gate for each entry
   logic [DEPTH-1:0] entry_open;
   logic [DEPTH-1:0] entry_clk;
@@ -44,7 +50,7 @@ module gldpc_output (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : row
     assign entry_open[entry] = push && write_pointer == 3'(entry);
 
-    gldpc_clock_gate u_gate (.clk(clk), .enable(entry_open[entry]), .test_enable(scan_en),
+    gldpc_clock_gate u_gate (.clk(clk), .enable(entry_open[entry]), .test_enable(held_open),
       .gated_clk(entry_clk[entry]));
 
     logic [63:0] data;
@@ -70,7 +76,7 @@ module gldpc_output (
 
   assign pointer_open = push || dec_valid;
 
-  gldpc_clock_gate u_pointer_gate (.clk(clk), .enable(pointer_open), .test_enable(scan_en), .gated_clk(pointer_clk));
+  gldpc_clock_gate u_pointer_gate (.clk(clk), .enable(pointer_open), .test_enable(held_open), .gated_clk(pointer_clk));
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin

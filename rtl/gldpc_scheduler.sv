@@ -336,8 +336,14 @@ module gldpc_scheduler
   logic descriptor_clk;
   logic port_b_clk;
 
-  gldpc_clock_gate u_descriptor_gate (.clk(clk), .enable(issue), .test_enable(scan_en), .gated_clk(descriptor_clk));
-  gldpc_clock_gate u_port_b_gate (.clk(clk), .enable(issue_output), .test_enable(scan_en), .gated_clk(port_b_clk));
+  // Gates of registers with a reset open while the reset is asserted: each clock edge under reset then
+  // clears those registers as it does the free-running ones, also when the reset is low from the start
+  logic held_open;
+
+  assign held_open = scan_en || !rst_n;
+
+  gldpc_clock_gate u_descriptor_gate (.clk(clk), .enable(issue), .test_enable(held_open), .gated_clk(descriptor_clk));
+  gldpc_clock_gate u_port_b_gate (.clk(clk), .enable(issue_output), .test_enable(held_open), .gated_clk(port_b_clk));
 
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -21,9 +21,11 @@ out=${OUT:-build/mutant_tests}
 export BENCH_BUILD_ARGS="--x-initial unique --x-assign unique"
 export BENCH_ARGS="+verilator+seed+1 +verilator+rand+reset+1"
 
-# number, the run that must catch it
+# number, the run that must catch it; unit_mem_reset_pulse is the memory unit bench's reset pulse that no
+# clock edge meets (tests/unit/mem), since the partition's clock gates open under reset and each edge under
+# reset also loads the at-rest BIST operation, so that only a reset without a clock edge shows a lost reset
 declare -A catching_run=(
-  [4]=registers
+  [4]=unit_mem_reset_pulse
   [7]=resets
   [13]=registers
   [16]=workload
@@ -149,26 +151,51 @@ else:
 EOF
 }
 
+# unit_run RTL_FOLDER BUILD_FOLDER: the memory unit bench's reset pulse on a copy of rtl/, log in BUILD_FOLDER/reset_pulse.log
+unit_run() {
+  rm -rf "$2"
+  make -C tests/unit/mem RTL="$(realpath "$1")" BUILD_DIR="$(realpath -m "$2")" reset-pulse
+  local status=$?
+  if [ -f "$2/reset_pulse.log.run" ]; then
+    mv "$2/reset_pulse.log.run" "$2/reset_pulse.log"
+  fi
+  return $status
+}
+
 runs=()
+unit=0
 for number in "${numbers[@]}"; do
   run=${catching_run[$number]:-}
   if [ -z "$run" ]; then
     echo "no run listed for mutant $number"
     exit 1
   fi
-  runs+=("$run")
+  if [ "$run" = unit_mem_reset_pulse ]; then
+    unit=1
+  else
+    runs+=("$run")
+  fi
 done
 runs=($(printf '%s\n' "${runs[@]}" | sort -u))
 
 # the same runs on the RTL as written, which must all pass
 if [ $fault -eq 0 ]; then
   mkdir -p "$out/rtl"
-  BENCH_BUILD=$out/rtl tb/run_bench.sh "${runs[@]}" > "$out/rtl/bench.txt" 2>&1
-  if [ $? -ne 0 ] || grep -q "Assertion failed\|BENCH FAIL" "$out"/rtl/logs/*.log; then
-    echo "FAIL mutant tests: the runs do not pass on rtl/ as written, see $out/rtl/bench.txt"
-    exit 1
+  if [ ${#runs[@]} -gt 0 ]; then
+    BENCH_BUILD=$out/rtl tb/run_bench.sh "${runs[@]}" > "$out/rtl/bench.txt" 2>&1
+    if [ $? -ne 0 ] || grep -q "Assertion failed\|BENCH FAIL" "$out"/rtl/logs/*.log; then
+      echo "FAIL mutant tests: the runs do not pass on rtl/ as written, see $out/rtl/bench.txt"
+      exit 1
+    fi
+    echo "rtl as written: ${runs[*]} pass"
   fi
-  echo "rtl as written: ${runs[*]} pass"
+  if [ $unit -eq 1 ]; then
+    if ! unit_run rtl "$out/rtl/unit" > "$out/rtl/unit.txt" 2>&1 || ! grep -q "^PASS memories" "$out/rtl/unit/reset_pulse.log"; then
+      echo "FAIL mutant tests: the memory unit bench's reset pulse does not pass on rtl/ as written, see $out/rtl/unit.txt"
+      exit 1
+    fi
+    echo "rtl as written: unit_mem_reset_pulse passes"
+  fi
 fi
 
 caught=0
@@ -178,22 +205,33 @@ for number in "${numbers[@]}"; do
   folder=$out/$number
   mkdir -p "$folder"
   write_mutant "$number" "$folder/rtl" || exit 1
-  BENCH_RTL=$folder/rtl BENCH_BUILD=$folder tb/run_bench.sh "$run" > "$folder/bench.txt" 2>&1
-  status=$?
-  if grep -q "bench build failed" "$folder/bench.txt"; then
-    echo "FAIL mutant tests: the bench does not build on mutant $number, see $folder/bench.txt"
-    exit 1
+  if [ "$run" = unit_mem_reset_pulse ]; then
+    unit_run "$folder/rtl" "$folder/unit" > "$folder/bench.txt" 2>&1
+    status=$?
+    if [ ! -x "$folder/unit/kit/tb_memories" ]; then
+      echo "FAIL mutant tests: the memory unit bench does not build on mutant $number, see $folder/bench.txt"
+      exit 1
+    fi
+    log=$folder/unit/reset_pulse.log
+  else
+    BENCH_RTL=$folder/rtl BENCH_BUILD=$folder tb/run_bench.sh "$run" > "$folder/bench.txt" 2>&1
+    status=$?
+    if grep -q "bench build failed" "$folder/bench.txt"; then
+      echo "FAIL mutant tests: the bench does not build on mutant $number, see $folder/bench.txt"
+      exit 1
+    fi
+    log=$folder/logs/$run.log
   fi
-  first=$(grep -m1 -E "%Error|Assertion failed|BENCH FAIL" "$folder/logs/$run.log")
+  first=$(grep -m1 -E "%Error|Assertion failed|BENCH FAIL" "$log")
   if [ $status -eq 0 ] || [ -z "$first" ]; then
-    echo "mutant $number: +test=$run passes, see $folder/bench.txt"
+    echo "mutant $number: $run passes, see $folder/bench.txt"
     missed=$((missed + 1))
   elif [[ $first =~ ${expected[$number]} ]]; then
-    echo "mutant $number: caught by +test=$run"
+    echo "mutant $number: caught by $run"
     echo "  $first"
     caught=$((caught + 1))
   else
-    echo "mutant $number: +test=$run fails, but not as '${expected[$number]}'"
+    echo "mutant $number: $run fails, but not as '${expected[$number]}'"
     echo "  $first"
   fi
 done

@@ -1,12 +1,16 @@
 root := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
 here := $(root)/tests/unit/mem
-build := $(root)/build/unit_mem/memories
+# RTL and BUILD_DIR may name a mutant's copy of rtl/ and its own build folder
+RTL ?= $(root)/rtl
+BUILD_DIR ?= $(root)/build/unit_mem/memories
+build := $(BUILD_DIR)
 
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_models := $(kit)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(kit)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 faulty_models := $(root)/tests/bist/faulty_sram_1p.sv $(root)/tests/bist/faulty_sram_2p.sv
-rtl := $(addprefix $(root)/rtl/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv gldpc_clock_gate.sv)
+rtl := $(addprefix $(RTL)/,gldpc_bist.sv gldpc_llr_ram.sv gldpc_msg_ram.sv gldpc_memories.sv gldpc_clock_gate.sv) \
+	$(wildcard $(RTL)/gldpc_msg_ram_mutant.sv)
 bench := $(here)/verilator.vlt $(rtl) $(root)/tests/unit/aon/sg13g2_slgcp_1.sv $(here)/tb_memories.sv
 
 verilate := verilator --binary --timing --assert -Wall -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
@@ -16,8 +20,8 @@ simulate := +verilator+rand+reset+2 +verilator+seed+1
 violations := port_b llr busy enable
 violation_logs := $(addprefix $(build)/violate_,$(addsuffix .log,$(violations)))
 
-.PHONY: all clean
-all: $(build)/memories.log $(violation_logs) $(build)/bench_sees_fault.log
+.PHONY: all clean reset-pulse
+all: $(build)/memories.log $(build)/reset_pulse.log $(violation_logs) $(build)/bench_sees_fault.log
 	@grep -h -e "^PASS" -e "^FIGURE" -e "^checked" $(build)/memories.log
 	@echo "each protocol violation is reported, and the bench reports a faulty macro"
 
@@ -31,6 +35,14 @@ $(build)/faulty/tb_memories: $(bench) $(faulty_models)
 
 $(build)/memories.log: $(build)/kit/tb_memories
 	$< $(simulate) > $@.run
+	mv $@.run $@
+
+# a reset that no clock edge meets, from a start of all ones: the asynchronous reset alone clears the banks
+reset-pulse: $(build)/reset_pulse.log
+
+$(build)/reset_pulse.log: $(build)/kit/tb_memories
+	$< +verilator+rand+reset+1 +verilator+seed+1 +reset=pulse > $@.run 2>&1
+	grep -q "^PASS memories" $@.run
 	mv $@.run $@
 
 # each violation must stop the run with the design's own message

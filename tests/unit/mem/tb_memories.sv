@@ -370,11 +370,20 @@ module tb_memories;
   endtask
 
   string violation;
+  string reset_kind;
 
   initial begin
     // rst_n falls after time zero, since flops behind a closed clock gate are reset only by the edge
     rst_n = 1'b1;
     #1 rst_n = 1'b0;
+    // +reset=pulse: the reset rises again before the first clock edge, so the asynchronous reset alone
+    // must clear every register, those behind clock gates included
+    if ($value$plusargs("reset=%s", reset_kind)) begin
+      if (reset_kind != "pulse") begin
+        $fatal(1, "unknown reset kind %s", reset_kind);
+      end
+      #1 rst_n = 1'b1;
+    end
     lone_rd_a_en = 1'b0;
     lone_march_enable = 1'b0;
     lone_bist_busy = 1'b0;
