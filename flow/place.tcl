@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 
 # design repair sizes the reset net for slew and fanout alone, so setup repair follows it
 repair_timing -setup -setup_margin 0.0

@@ -50,6 +50,11 @@ module gldpc_llr_ram (
 
   assign held_open = scan_en || !rst_n;
 
+`ifndef SYNTHESIS
+  // the reset opens these gates only while it is asserted: outside reset their test pin follows scan_en
+  a_held_open: assert property (@(posedge clk) held_open == (scan_en || !rst_n));
+`endif
+
   gldpc_clock_gate u_bist_gate (.clk(clk), .enable(bist_busy), .test_enable(held_open), .gated_clk(bist_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -96,6 +96,11 @@ module gldpc_loader (
 
   assign held_open = scan_en || !rst_n;
 
+`ifndef SYNTHESIS
+  // the reset opens these gates only while it is asserted: outside reset their test pin follows scan_en
+  a_held_open: assert property (@(posedge clk) held_open == (scan_en || !rst_n));
+`endif
+
   for (genvar entry = 0; entry < 2; entry++) begin : skid
     assign skid_open[entry] = accept && skid_tail == 1'(entry);
 

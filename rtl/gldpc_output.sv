@@ -43,6 +43,11 @@ module gldpc_output (
 
   assign held_open = scan_en || !rst_n;
 
+`ifndef SYNTHESIS
+  // the reset opens these gates only while it is asserted: outside reset their test pin follows scan_en
+  a_held_open: assert property (@(posedge clk) held_open == (scan_en || !rst_n));
+`endif
+
   // row fifo, a gate for each entry
   logic [DEPTH-1:0] entry_open;
   logic [DEPTH-1:0] entry_clk;

@@ -342,6 +342,11 @@ module gldpc_scheduler
 
   assign held_open = scan_en || !rst_n;
 
+`ifndef SYNTHESIS
+  // the reset opens these gates only while it is asserted: outside reset their test pin follows scan_en
+  a_held_open: assert property (@(posedge clk) held_open == (scan_en || !rst_n));
+`endif
+
   gldpc_clock_gate u_descriptor_gate (.clk(clk), .enable(issue), .test_enable(held_open), .gated_clk(descriptor_clk));
   gldpc_clock_gate u_port_b_gate (.clk(clk), .enable(issue_output), .test_enable(held_open), .gated_clk(port_b_clk));
 

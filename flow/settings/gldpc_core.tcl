@@ -52,6 +52,9 @@ set split_units {u_datapath u_memories}
 set kept_cells {}
 set port_buffer sg13g2_buf_2
 set place_density 0.60
+# Placement's design repair keeps 10% of each slew limit in hand: the scan_en tree, built of small
+# buffers on placement estimates, read 2.546 ns at nine SCE pins against 2.507 once extracted
+set repair_slew_margin 10
 set routing_layers Metal2-Metal5
 set route_adjustment 0.30
 set scan_master sg13g2_sdfrbpq_1

@@ -65,6 +65,8 @@ set port_buffer sg13g2_buf_2
 set clock_port_buffers {clk axi_aclk}
 set clock_port_buffer sg13g2_buf_16
 set place_density 0.40
+# placement's design repair works to the slew limits themselves
+set repair_slew_margin 0
 set routing_layers Metal2-Metal5
 set route_adjustment 0.30
 set scan_master sg13g2_sdfrbpq_1
