@@ -509,10 +509,14 @@ kills it; ``make check-mutant-tests`` runs that set.
      - 17
      - u_memories.u_msg_bank_1.read_a_pending stuck at 1 in read_a_open
      - u_msg_bank_1.a_gate_read_a in +test=registers
+   * - gldpc_core, control (release 1.4)
+     - 108 (c108 in ``tb/mutant_tests.sh``)
+     - ``!rst_n`` inverted in ``scan_en || !rst_n``, in the logic of u_memories.u_msg_bank_3.held_open
+     - u_msg_bank_3.a_held_open in +test=registers
    * - gldpc_slice
      - 4
      - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
-     - u_msg_bank_2.a_bist_at_rest in +test=registers
+     - u_msg_bank_2.a_bist_at_rest in the memory unit bench's reset pulse (``+reset=pulse``); before release 1.4's reset-opened gates, in +test=registers
    * - gldpc_slice
      - 13
      - u_core.u_memories.u_bist.run_open stuck at 1
@@ -560,6 +564,45 @@ in the build of the record runs, commit 679ee14)::
   mutant 108: caught by +test=bist_faults
     BENCH FAIL cycle 20549 (154484.375 ns): register 0x10: expected 0000a020 (mask ffffffff), got 0000a420
   PASS mutant tests: 8 of 8 mutants caught
+
+Release 1.4 opens the clock gates of register groups with a reset while
+the reset is asserted (``doc/specification.rst``, *Clock gating*). Each
+clock edge under reset then loads the BIST operation registers with their
+at-rest value, so mutant 4, which takes bist_invert's reset away, no longer
+fails any run of the locked bench: the bench resets with the clock running.
+Its answer is now the memory unit bench's reset pulse (``make -C
+tests/unit/mem reset-pulse``): from a start of all ones, the reset falls
+and rises again before the first clock edge, so the asynchronous reset
+alone must clear the banks, and the mutant fails there in
+u_msg_bank_2.a_bist_at_rest at the first edge. ``tb/mutant_tests.sh`` runs
+that bench on the mutant's copy of rtl/ (run mutants-reset-1 on commit
+17aae19)::
+
+  rtl as written: bist_faults registers resets workload pass
+  rtl as written: unit_mem_reset_pulse passes
+  mutant 4: caught by unit_mem_reset_pulse
+    [3000] %Error: gldpc_msg_ram_mutant.sv:246: Assertion failed in tb_memories.u_dut.u_msg_bank_2.a_bist_at_rest: 'assert' failed.
+
+and the fault case with mutants 4, 16 and 25 rejects all three failures.
+
+The first sign-off of the partition with these gates (core-reset-2) drew a
+new survivor in the control set, mutant 108: with ``!rst_n`` inverted in
+u_msg_bank_3's held_open the bank's BIST gate runs in every cycle outside
+reset, and the group reloads its at-rest value, which no output shows. The
+sign-off's mutant runs have no assertions, so it stays a survivor there.
+Each module with held_open now asserts that the test pin follows scan_en
+outside reset (a_held_open), and ``tb/mutant_tests.sh`` answers the mutant
+as c108 (run mutants-reset-2 on commit 2005eb4 with the script of this
+record)::
+
+  rtl as written: registers pass
+  rtl as written: unit_mem_reset_pulse passes
+  mutant c108: caught by registers
+    [97000] %Error: gldpc_msg_ram_mutant.sv:57: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_msg_bank_3.a_held_open: 'assert' failed.
+  mutant 4: caught by unit_mem_reset_pulse
+    [3000] %Error: gldpc_msg_ram_mutant.sv:251: Assertion failed in tb_memories.u_dut.u_msg_bank_2.a_bist_at_rest: 'assert' failed.
+  PASS mutant tests: 2 of 2 mutants caught
+The other mutants' lines above date from commit 679ee14.
 
 Mutants 4, 13, 16 and 17 fail every one of the twelve runs, and 25 fails
 all but bist_faults. Mutant 108 of the release 1.1 draw still applies to the

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/mutant_tests.sh [--fault] [NUMBER ...]
+# A NUMBER is the mutant's number in its draw; c108 is mutant 108 of the partition's control draw of
+# release 1.4, apart from 108 of the slice draw of release 1.1.
 # Each mutant of the sign-off draws that a bench run answers is written as a
 # copy of rtl/ into OUT/NUMBER (OUT is build/mutant_tests), and that run must
 # fail on the copy, its first failure naming the expected assertion or
@@ -27,6 +29,7 @@ export BENCH_ARGS="+verilator+seed+1 +verilator+rand+reset+1"
 declare -A catching_run=(
   [4]=unit_mem_reset_pulse
   [7]=resets
+  [c108]=registers
   [13]=registers
   [16]=workload
   [17]=registers
@@ -41,6 +44,7 @@ declare -A catching_run=(
 declare -A failure=(
   [4]="Assertion failed in .*u_msg_bank_2\.a_bist_at_rest"
   [7]="Assertion failed in .*u_scheduler\.a_issue_reset"
+  [c108]="Assertion failed in .*u_msg_bank_3\.a_held_open"
   [13]="Assertion failed in .*u_bist\.a_gate_run"
   [16]="Assertion failed in .*delay_check\[5\]\.a_gate_delay_column"
   [17]="Assertion failed in .*u_msg_bank_1\.a_gate_read_a"
@@ -110,6 +114,11 @@ elif number == "7":
     replace("gldpc_scheduler.sv", "  // descriptor and read addresses, loaded at issue\n",
             "  always_ff @(posedge clk) begin\n    iss_valid <= issue;\n  end\n\n"
             "  // descriptor and read addresses, loaded at issue\n")
+elif number == "c108":
+    # partition's control draw of release 1.4, mutant 108: '!rst_n' inverted in 'scan_en || !rst_n' of
+    # u_memories.u_msg_bank_3.held_open; the BIST group then reloads its at-rest value in every cycle
+    name = single_bank(3)
+    replace(name, "  assign held_open = scan_en || !rst_n;\n", "  assign held_open = scan_en || rst_n;\n")
 elif number == "13":
     # slice draw: u_core.u_memories.u_bist.run_open stuck at 1
     replace("gldpc_bist.sv", "  assign run_open = bist_start || bist_busy;\n", "  assign run_open = 1'b1;\n")
