@@ -513,6 +513,10 @@ kills it; ``make check-mutant-tests`` runs that set.
      - 108 (c108 in ``tb/mutant_tests.sh``)
      - ``!rst_n`` inverted in ``scan_en || !rst_n``, in the logic of u_memories.u_msg_bank_3.held_open
      - u_msg_bank_3.a_held_open in +test=registers
+   * - gldpc_slice, control (release 1.4)
+     - 104
+     - u_core.u_memories.u_bist.held_open stuck at 1
+     - u_bist.a_held_open in +test=registers
    * - gldpc_slice
      - 4
      - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
@@ -585,7 +589,7 @@ that bench on the mutant's copy of rtl/ (run mutants-reset-1 on commit
 
 and the fault case with mutants 4, 16 and 25 rejects all three failures.
 
-The first sign-off of the partition with these gates (core-reset-2) drew a
+The first sign-off of the partition with these gates (core-reset-1) drew a
 new survivor in the control set, mutant 108: with ``!rst_n`` inverted in
 u_msg_bank_3's held_open the bank's BIST gate runs in every cycle outside
 reset, and the group reloads its at-rest value, which no output shows. The
@@ -602,6 +606,17 @@ record)::
   mutant 4: caught by unit_mem_reset_pulse
     [3000] %Error: gldpc_msg_ram_mutant.sv:251: Assertion failed in tb_memories.u_dut.u_msg_bank_2.a_bist_at_rest: 'assert' failed.
   PASS mutant tests: 2 of 2 mutants caught
+
+The slice's draw on the same RTL (slice-rec-3) left mutant 104 of its
+control set, u_bist.held_open stuck at 1: the BIST controller's run group
+then loads in every cycle and its idle values hold. a_held_open of
+gldpc_bist answers it (mutants-reset-3, commit 7560d1b with the script of
+this record)::
+
+  rtl as written: registers pass
+  mutant 104: caught by registers
+    [150000] %Error: gldpc_bist.sv:86: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_bist.a_held_open: 'assert' failed.
+  PASS mutant tests: 1 of 1 mutants caught
 The other mutants' lines above date from commit 679ee14.
 
 Mutants 4, 13, 16 and 17 fail every one of the twelve runs, and 25 fails

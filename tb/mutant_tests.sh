@@ -30,6 +30,7 @@ declare -A catching_run=(
   [4]=unit_mem_reset_pulse
   [7]=resets
   [c108]=registers
+  [104]=registers
   [13]=registers
   [16]=workload
   [17]=registers
@@ -45,6 +46,7 @@ declare -A failure=(
   [4]="Assertion failed in .*u_msg_bank_2\.a_bist_at_rest"
   [7]="Assertion failed in .*u_scheduler\.a_issue_reset"
   [c108]="Assertion failed in .*u_msg_bank_3\.a_held_open"
+  [104]="Assertion failed in .*u_bist\.a_held_open"
   [13]="Assertion failed in .*u_bist\.a_gate_run"
   [16]="Assertion failed in .*delay_check\[5\]\.a_gate_delay_column"
   [17]="Assertion failed in .*u_msg_bank_1\.a_gate_read_a"
@@ -119,6 +121,10 @@ elif number == "c108":
     # u_memories.u_msg_bank_3.held_open; the BIST group then reloads its at-rest value in every cycle
     name = single_bank(3)
     replace(name, "  assign held_open = scan_en || !rst_n;\n", "  assign held_open = scan_en || rst_n;\n")
+elif number == "104":
+    # slice draw of release 1.4, control: u_core.u_memories.u_bist.held_open stuck at 1; the controller's
+    # run group then loads in every cycle, and its idle values hold
+    replace("gldpc_bist.sv", "  assign held_open = scan_en || !rst_n;\n", "  assign held_open = 1'b1;\n")
 elif number == "13":
     # slice draw: u_core.u_memories.u_bist.run_open stuck at 1
     replace("gldpc_bist.sv", "  assign run_open = bist_start || bist_busy;\n", "  assign run_open = 1'b1;\n")

@@ -94,9 +94,11 @@ set register_delay_limit 16
 set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.30 Metal5 0.20}
 set route_setup_margin 0.05
 set route_hold_margin 0.06
-# the framer inputs' hold, read flat, counts from a mean clock arrival 0.035 ns earlier at the fast corner
-# than the strip's own (flow/port_hold.tcl), so the router's hold repair holds them that much further
-set port_hold_offsets {core_clk {llr_data* llr_valid llr_last dec_ready} 0.035}
+# the framer inputs' hold, read flat, counts from a mean clock arrival 0.065 ns earlier at the fast corner
+# than the strip's own (flow/port_hold.tcl), so the router's hold repair holds them that much further;
+# measured on the partition layout of the reset-opened gates (1.2918 against 1.3568 ns at llr_data[57]),
+# 0.035 ns on the one before
+set port_hold_offsets {core_clk {llr_data* llr_valid llr_last dec_ready} 0.065}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_offset 8.0
