@@ -101,3 +101,15 @@ ci-16,2026-12-24,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 7d7ac0d with 
 release-6,2026-12-24,gldpc_slice,release,0.527,0.000,0.021,,0,,"make signoff of 56b65fd in a clean clone on an empty build folder, 8 threads: core PASS --release (30), slice OPEN on two tool rows (29), flat PASS --release (30), streaming 5 passed; stopped with exit 2 in check-mutant-tests (datapath unit mutants 13 and 14 stale); then handoff, density and check-drc-slice (0 markers, 44.7 min at 4 threads) in the same build"
 ci-17,2026-12-24,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of e50aac6 with an empty HOME: exit 0 in 951.39 s"
 release-7,2026-12-24,gldpc_slice,release,0.527,0.000,0.021,,0,,"make signoff of e50aac6 in a clean clone on an empty build folder, 8 threads, 100 min 43 s: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN (29 passed; gatesim and ir tool rows), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed), streaming 5 passed (98.58 mW); own checks pass but check-gldpc_slice (utilization 50.09% at the floorplan, window 47 to 50%): exit 2; make handoff check-handoff-faults exit 0 (5 min 43 s); make density-slice density-slice-fault exit 0 (17 min 30 s, Metal2 lowest window 7.94%)"
+try-gatesim-1,2026-12-24,gldpc_slice,signoff,,,,,,,"--only gatesim of gldpc_slice_150 with the partition's RTL of 17aae19 (gates of groups with a reset open under reset) on release-7's strip netlist: 24 of 24 (release-7: 12 of 24, seed-1 start)"
+mutants-reset-1,2026-12-24,gldpc_core,checks,,,,,,,"tb/mutant_tests.sh on 17aae19: 8 of 8 caught, mutant 4 now by the memory unit bench's reset pulse (the bench run registers no longer catches it); fault case with 4 16 25: 3 of 3 rejected"
+core-reset-1,2026-12-24,gldpc_core,signoff,0.937,0.000,0.052,,0,,"gldpc_core_150 --record on 17aae19's working build: SIGNOFF FAIL, 28 passed; electrical: scan_en tree 2.546 ns at 9 SCE pins against 2.507 (slow); control survivor 108 ('!rst_n' inverted in u_msg_bank_3.held_open); 146.92 mW"
+core-el-1,2026-12-24,gldpc_core,signoff,0.586,0.000,0.051,,,,"--only electrical,slack with a 10% slew margin in the partition's placement repair (2005eb4): 19 of 19 and 42 of 42"
+mutants-reset-2,2026-12-24,gldpc_core,checks,,,,,,,"tb/mutant_tests.sh c108 4 on 2005eb4: 2 of 2 caught (c108 by a_held_open in +test=registers)"
+core-rec-3,2026-12-24,gldpc_core,signoff,0.586,0.000,0.051,,0,,"gldpc_core_150 --record on 2005eb4: SIGNOFF PASS, 29 passed; 149.43 mW, 1.1784 uJ a frame, drop VDD_DEC 0.81% VSS 0.88%; mutants 28 of 30 and 19 of 20 (survivor 108, answered as c108); 45,040 logic cells"
+slice-rec-3,2026-12-24,gldpc_slice,signoff,0.626,0.000,0.040,,0,,"gldpc_slice_150 --record on 2005eb4 with the gatesim row taken out: SIGNOFF OPEN, 29 passed, open ir (tool row, 2.51%); gatesim 24 of 24; control survivor 104 (u_bist.held_open stuck at 1)"
+flat-rec-3,2026-12-24,gldpc_slice_flat,signoff,,,-0.025,,,,"gldpc_slice_flat_150-workload --record on 2005eb4, stopped after slack: hold -0.0249 ns at llr_data[57] into u_port_in.tail_data[57] (func_on and shift, fast); flat reference 1.2918 ns against the strip's 1.3568 ns"
+mutants-reset-3,2026-12-24,gldpc_slice,checks,,,,,,,"tb/mutant_tests.sh 104 on 7560d1b: 1 of 1 caught by u_bist.a_held_open"
+slice-rec-4,2026-12-24,gldpc_slice,signoff,0.666,0.000,0.061,,0,,"gldpc_slice_150 --record on ec968d4 (framer-input hold offset 0.065 ns): SIGNOFF OPEN, 29 passed, open ir alone (tool row, drop/VDD_DEC 2.5094%, 30.1 mV); gatesim 24 of 24; 3,854 logic cells"
+flat-rec-4,2026-12-24,gldpc_slice_flat,signoff,0.586,0.000,0.017,,0,,"gldpc_slice_flat_150-workload --record on ec968d4: SIGNOFF PASS, 29 passed; hold +0.0167 ns at llr_data[57]; 158.71 mW, 1.2516 uJ a frame, 1,183 cycles; drop VDD_DEC 0.81% VSS 0.72% VDD_AON 0.28%; mutants 26 of 30 and 18 of 20; 48,894 logic cells"
+streaming-rec-4,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming bench, placement, power, ir, goals on the same layout: 5 passed, 99.72 mW"

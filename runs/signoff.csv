@@ -18,19 +18,19 @@ gldpc_core,wire_length_um,5.54815e+06
 gldpc_core_150,bench_frame_cycles,1183
 gldpc_core_150,bench_window_end_ns,48912
 gldpc_core_150,bench_window_start_ns,9482
-gldpc_core_150,cell_area_um2,1.20484e+06
+gldpc_core_150,cell_area_um2,1.21425e+06
 gldpc_core_150,core_area_um2,4.56668e+06
 gldpc_core_150,die_area_um2,4.66808e+06
 gldpc_core_150,excepted_endpoints,0
 gldpc_core_150,exceptions,2
-gldpc_core_150,frame_energy_uj,1.16866
-gldpc_core_150,hold_slack_ns,0.05052
+gldpc_core_150,frame_energy_uj,1.17838
+gldpc_core_150,hold_slack_ns,0.051396
 gldpc_core_150,period_ns,6.666
-gldpc_core_150,power_mw,148.197
-gldpc_core_150,setup_slack_ns,1.01388
-gldpc_core_150,synth_cells,47530
-gldpc_core_150,timed_endpoints,58236
-gldpc_core_150,wire_length_um,5.64602e+06
+gldpc_core_150,power_mw,149.429
+gldpc_core_150,setup_slack_ns,0.586271
+gldpc_core_150,synth_cells,47548
+gldpc_core_150,timed_endpoints,58291
+gldpc_core_150,wire_length_um,5.61514e+06
 gldpc_slice,bench_frame_cycles,1183
 gldpc_slice,bench_window_end_ns,16934
 gldpc_slice,bench_window_start_ns,3462
@@ -66,20 +66,20 @@ gldpc_slice-eco,wire_length_um,415655
 gldpc_slice_150,bench_frame_cycles,1183
 gldpc_slice_150,bench_window_end_ns,15015
 gldpc_slice_150,bench_window_start_ns,3070
-gldpc_slice_150,cell_area_um2,110395
+gldpc_slice_150,cell_area_um2,112007
 gldpc_slice_150,core_area_um2,190338
 gldpc_slice_150,die_area_um2,4.90095e+06
 gldpc_slice_150,excepted_endpoints,2292
 gldpc_slice_150,exceptions,12
-gldpc_slice_150,frame_energy_uj,1.24893
-gldpc_slice_150,hold_slack_ns,0.050845
+gldpc_slice_150,frame_energy_uj,1.25916
+gldpc_slice_150,hold_slack_ns,0.06058
 gldpc_slice_150,max_delays_ns,46.666
 gldpc_slice_150,period_ns,6.666
-gldpc_slice_150,power_mw,158.376
-gldpc_slice_150,setup_slack_ns,0.523914
+gldpc_slice_150,power_mw,159.673
+gldpc_slice_150,setup_slack_ns,0.665713
 gldpc_slice_150,synth_cells,4027
 gldpc_slice_150,timed_endpoints,10546
-gldpc_slice_150,wire_length_um,412598
+gldpc_slice_150,wire_length_um,410173
 gldpc_slice_flat-eco,bench_frame_cycles,1183
 gldpc_slice_flat-eco,bench_window_end_ns,55163
 gldpc_slice_flat-eco,bench_window_start_ns,10694
@@ -131,17 +131,17 @@ gldpc_slice_flat-workload,wire_length_um,5.96237e+06
 gldpc_slice_flat_150-workload,bench_frame_cycles,1183
 gldpc_slice_flat_150-workload,bench_window_end_ns,48912
 gldpc_slice_flat_150-workload,bench_window_start_ns,9482
-gldpc_slice_flat_150-workload,cell_area_um2,1.31524e+06
+gldpc_slice_flat_150-workload,cell_area_um2,1.32625e+06
 gldpc_slice_flat_150-workload,core_area_um2,4.83247e+06
 gldpc_slice_flat_150-workload,die_area_um2,4.90095e+06
-gldpc_slice_flat_150-workload,excepted_endpoints,7402
+gldpc_slice_flat_150-workload,excepted_endpoints,7442
 gldpc_slice_flat_150-workload,exceptions,12
-gldpc_slice_flat_150-workload,frame_energy_uj,1.24138
-gldpc_slice_flat_150-workload,hold_slack_ns,0.021393
+gldpc_slice_flat_150-workload,frame_energy_uj,1.25157
+gldpc_slice_flat_150-workload,hold_slack_ns,0.01667
 gldpc_slice_flat_150-workload,max_delays_ns,46.666
 gldpc_slice_flat_150-workload,period_ns,6.666
-gldpc_slice_flat_150-workload,power_mw,157.418
-gldpc_slice_flat_150-workload,setup_slack_ns,0.526969
-gldpc_slice_flat_150-workload,synth_cells,51557
-gldpc_slice_flat_150-workload,timed_endpoints,68411
-gldpc_slice_flat_150-workload,wire_length_um,6.05885e+06
+gldpc_slice_flat_150-workload,power_mw,158.71
+gldpc_slice_flat_150-workload,setup_slack_ns,0.586272
+gldpc_slice_flat_150-workload,synth_cells,51575
+gldpc_slice_flat_150-workload,timed_endpoints,68486
+gldpc_slice_flat_150-workload,wire_length_um,6.02554e+06
