@@ -45,7 +45,8 @@ module gldpc_output (
 
 `ifndef SYNTHESIS
   // the reset opens these gates only while it is asserted: outside reset their test pin follows scan_en
-  a_held_open: assert property (@(posedge clk) held_open == (scan_en || !rst_n));
+  // (=== so that the four-state checks pass while the reset is still unknown)
+  a_held_open: assert property (@(posedge clk) held_open === (scan_en || !rst_n));
 `endif
 
   // row fifo, a gate for each entry
