@@ -127,7 +127,9 @@ figure carried the partition's placement buffers. On the build of run
 release-7 (the 150 MHz grade, release 1.3's die) the slice then read 50.09%
 at the floorplan and failed; counted at the partition's floorplan the same
 build reads 48.59% (1,191,876 um2 of cells and 1,174,046 um2 of macros over
-4,869,196 um2), and 50.28% at placement.
+4,869,196 um2), and 50.28% at placement. On the layout of the reset-opened
+gates (run release-9) the partition reads 49.69% at its floorplan and the
+slice 48.60% at the floorplan and 50.30% at placement.
 
 Partition
 =========

@@ -21,7 +21,10 @@ Release 1.4
 ===========
 
 Release 1.4 is the 150 MHz grade of the slice, a new layout of both levels
-from the same RTL function. For the chip it changes the SDC (core_clk 6.666
+from the same RTL function. Inside the partition, the clock gates of
+register groups with a reset also open while the decoder reset is asserted,
+so that each clock edge under reset clears those registers; no port,
+register map or reset length changes with it. For the chip it changes the SDC (core_clk 6.666
 ns and axi_clk 13.332 ns, setup uncertainties 0.200 and 0.400 ns, the
 asynchronous bound of rst_n, axi_aresetn and rail_good at 6.666 ns) and the
 views written from the new layout (Liberty, SPEF and netlists). It changes
@@ -32,9 +35,9 @@ The UPF, the registers, ID (0x474C4402) and the framer and AXI port budgets
 (3.4 and 8.3 ns) are unchanged. A chip that stays at 133 MHz can use the
 grade with release 1.3's SDC. Read flat, the framer inputs' hold budget
 counts from a mean clock arrival that takes in the partition's registers,
-0.035 ns earlier at the fast corner than the strip's own mean, which the
-slice's views count from; the grade's worst flat hold there is +0.0214 ns
-(llr_data[26], run release-7), where the slice run with the views reads no hold below +0.051 ns. A
+0.065 ns earlier at the fast corner than the strip's own mean, which the
+slice's views count from; the grade's worst flat hold there is +0.0167 ns
+(llr_data[57], run release-9), where the slice run with the views reads no hold below +0.061 ns. A
 chip's own minimum input delay on these ports should keep that
 difference. Figures below that name a run of an earlier
 release were measured on that release's layout.

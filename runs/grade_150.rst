@@ -668,6 +668,100 @@ the reference pin of the port budgets.
 Not run on the grade: ``make handoff`` in full, ``make density-slice``,
 ``make check-drc-slice`` and the kit's extra DRC rules in the partition.
 
+Clock gates open under reset
+============================
+
+release-7 left the slice's gatesim item open as a tool row: with the
+seed-1 2-state start the partition's reset net holds its asserted level
+from time zero and never falls, so the BIST operation registers behind a
+gate that is closed in reset kept their start values, and
+u_llr_bank_0.a_bist_at_rest failed in every run of that start (12 of 24
+items). The reading of that row was wrong in one point. The locked bench
+states that a reset asserted from time zero has no falling edge, so that
+registers keep their start state until the first clock edge under reset,
+and it judges outputs from the edge after that one. A register that only
+the falling edge clears does not meet that, so the design, not only the
+simulator, was at fault.
+
+Commit 17aae19 opens the gates of every register group with a reset
+(scheduler, loader, output FIFO, BIST controller, the macro wrappers' BIST
+and read groups) while the reset is asserted: their test pin takes scan_en
+or the asserted reset (``held_open``). The datapath's gated groups have no
+reset and are unchanged. The reset's release is timed into the test pin by
+the gates' clock-gating checks, so no group captures at the first edge
+after reset. The enables, and with them the RTL assertions on the
+enables, are unchanged; the frame's cycles are unchanged (1,183).
+
+.. list-table:: Runs of the change
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - try-gatesim-1
+     - ``--only gatesim`` of gldpc_slice_150, new partition RTL, release-7's
+       strip netlist
+     - 24 of 24 (release-7: 12 of 24)
+   * - core-reset-1
+     - gldpc_core_150 on 17aae19's layout
+     - FAIL electrical: the scan_en tree, small buffers sized on placement
+       estimates, read 2.546 ns at nine SCE pins at slow against 2.507 ns;
+       control survivor 108 (below)
+   * - core-el-1
+     - the same with 10% of each slew limit kept in hand by the
+       partition's placement repair (``repair_slew_margin``)
+     - electrical 19 of 19, slack 42 of 42; setup +0.586 ns (a BIST compare
+       path of u_msg_bank_4, +0.937 ns before the margin), hold +0.051 ns
+   * - core-rec-3
+     - gldpc_core_150 ``--record`` on 2005eb4
+     - PASS, 29 passed; 149.43 mW (148.20 in release-7), drop 0.81%;
+       45,040 logic cells (45,102)
+   * - slice-rec-3, flat-rec-3
+     - the slice and flat on the same partition
+     - slice OPEN on the drop row alone, gatesim 24 of 24; flat hold
+       -0.0249 ns at llr_data[57] (below), run stopped
+   * - slice-rec-4, flat-rec-4, streaming-rec-4
+     - framer-input hold offset 0.065 ns (ec968d4)
+     - slice OPEN on the drop row alone (29 passed, setup +0.666 ns, hold
+       +0.061 ns, drop/VDD_DEC 2.5094%); flat PASS (29 passed, setup
+       +0.586 ns, hold +0.0167 ns at llr_data[57], 158.71 mW, 1.2516 uJ);
+       streaming 5 passed, 99.72 mW
+
+The flat reference of the framer inputs' hold, the mean clock arrival with
+the partition's registers, moved with the partition's tree: flat-rec-3 read
+it at 1.2918 ns against the strip's 1.3568 ns in slice-rec-3, 0.065 ns apart
+(0.035 ns on release-7's partition). ``port_hold_offsets`` was set to the
+new difference, and the flat hold came to +0.0167 ns, above the grade's
+floor of +0.015 ns by 1.7 ps. The partition's layout was not touched by
+that step (its DEF and GDS are byte-equal).
+
+Mutants. The sign-off's mutant runs carry no assertions, so each new
+expression can add a survivor that no output shows. core-reset-1 drew 108
+of the partition's control set (``!rst_n`` inverted in u_msg_bank_3's
+held_open) and slice-rec-3 drew 104 of the slice's (u_bist.held_open stuck
+at 1); both are answered by the assertion a_held_open in
+``tb/mutant_tests.sh``. Mutant 4 of that script (bist_invert never reset)
+is no longer caught by the bench, which resets with the clock running and
+so now loads the at-rest value; the memory unit bench's reset pulse, with
+no clock edge under the reset, catches it. The bars: partition 28 of 30 and
+19 of 20, flat 26 of 30 and 18 of 20 (release-7: 28/30, 20/20 and 26/30,
+19/20); ``runs/mutants.rst`` lists the answers.
+
+The own checks of ``make signoff``, run on the record runs' build beside
+release-8 (checks-reset-1, 4 threads), passed but two: ``make check-reset4``
+and ``make check-clamp``, the four-state simulations of the slice, failed in
+a_held_open of every module that has it. With the reset or the partition's
+inputs still unknown at the first edges, ``held_open == (scan_en ||
+!rst_n)`` reads X, which fails. Commit 1ffdb44 compares with ``===``; both
+checks then pass (reset4 with its fault case; clamp 11,740 checks, 708 with
+isolation on), and c108 and 104 are still caught. Release-8 was stopped and
+release-9 run on 1ffdb44.
+
+The floorplan check of the slice now counts the partition's cells at the
+partition's floorplan for the slice's floorplan stage (4fb3cbf,
+``doc/floorplan.rst``): 48.60% on this build, 50.30% at placement; the
+partition's own reads 49.69%.
+
 Release runs
 ============
 
@@ -690,5 +784,6 @@ items, and in the same build ``make handoff check-handoff-faults``,
 check-drc-fault`` (0 markers, 44.7 minutes at 4 threads) passed. Its final
 GDS of both levels are byte-equal to the working build's.
 
-release-7 is the release run of commit e50aac6 (``runs/release.rst``).
+release-7 is the release run of commit e50aac6, and release-9 that of
+commit 1ffdb44 (``runs/release.rst``).
 

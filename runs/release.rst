@@ -5,19 +5,45 @@ Releases
 Release 1.4
 ===========
 
-Release 1.4 of the slice is commit e50aac6, the 150 MHz grade on release
+Release 1.4 of the slice is commit 1ffdb44, the 150 MHz grade on release
 1.3's die, pins, pin order and taps, with release 1.3's change folded into
-the RTL. Run release-7 is ``make signoff`` from a clean checkout of that
-commit on an empty build folder at 8 threads (100 min 43 s, exit 2 in its last own check, below), then ``make handoff`` and ``make check-handoff-faults``
-(5 min 43 s, exit 0), the layout pictures and ``make
-density-slice density-slice-fault`` (17 min 30 s, exit 0; the kit's density rules are measured, not met: Metal2 14.35% overall and 7.94% in the lowest window, and fill must bring up Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2) in the same build. The final DEF and GDS of both levels
-are byte for byte those of release-6 (commit 56b65fd, which differs only in
-the datapath unit bench's mutant list) and of the record runs' working
-build. ``make check-drc-slice check-drc-fault`` ran in release-6's build at
-4 threads (44.7 minutes): 0 markers, no filler shapes, 16 off-grid markers
-inside the kit's cell RM_IHPSG13_1P_BLDRV listed and not counted; the fault
-case fails. Release-6 stopped in ``make check-mutant-tests``
-(``runs/grade_150.rst``, *Release runs*).
+the RTL. Run release-9 is ``make signoff`` from a clean checkout of that
+commit on an empty build folder at 8 threads. It passed every sign-off run
+(below) and the own checks up to ``make check-mutant-tests``, where it
+stopped with exit 2 after 97 min 20 s: the build's disk had filled, and the
+datapath unit bench could not build its mutant 12. Run release-9b then ran
+the rest of the recipe in the same build with the recipe's own commands,
+from that unit bench on (12 min 28 s, exit 0), then ``make handoff`` and
+``make check-handoff-faults`` (6 min 2 s, exit 0) and the layout pictures.
+Every step of ``make signoff`` has so passed on the release commit, but not
+in one uninterrupted run. ``make density-slice
+density-slice-fault`` ran in release-8's build, whose slice GDS is
+byte-equal to release-9's (19 min 51 s, exit 0; the kit's density rules are
+measured, not met: Metal2 14.26% overall and 6.66% in the lowest window, and fill must bring up Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2). The final DEF and GDS of both levels are byte
+for byte those of the record runs' working build (core-rec-3, slice-rec-4,
+flat-rec-4). ``make check-drc-slice check-drc-fault`` ran on that working
+build's slice GDS, byte-equal to release-9's, at 4 threads (run drc-2):
+@@DRC.
+
+Release-8 (commit 30b01c2), the release run before it, gave gldpc_core_150
+``SIGNOFF PASS`` at ``--release`` (30 passed), gldpc_slice_150 ``SIGNOFF
+OPEN`` on the drop row alone (30 passed) and gldpc_slice_flat_150-workload
+``SIGNOFF PASS`` at ``--release`` (30 passed), and was stopped during the
+streaming run: the same own checks, run meanwhile on the record runs' build,
+had failed in ``make check-reset4`` and ``make check-clamp``. The assertion
+a_held_open, new in that commit, compared with ``==`` and failed in these
+four-state simulations while the reset was still unknown. Commit 1ffdb44
+compares with ``===``; assertions are not synthesized, and the layouts are
+byte-equal. Its ``make handoff`` and ``make density-slice`` went on in its
+build. Release-7 (commit
+e50aac6) was the release run before that: the partition and
+the flat slice passed at ``--release``, the slice ended open on two tool
+rows (drop/VDD_DEC and gatesim), and ``make signoff`` ended with exit 2 in
+the slice's floorplan check (50.09% against at most 50%, counting the
+partition's placed cells). Release-8 and 9 follow the reset-opened clock gates
+(commit 17aae19), the floorplan check's count of the partition at its
+floorplan (4fb3cbf) and the fixes that their first runs called for
+(``runs/grade_150.rst``, *Clock gates open under reset*).
 
 Verdicts
 --------
@@ -25,57 +51,56 @@ Verdicts
 ::
 
   SIGNOFF PASS gldpc_core_150: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
-  SIGNOFF OPEN gldpc_slice_150 (not signed off): 29 passed; open: gatesim, ir; not applicable: frozen, rebuilt, faults
-          fail drop/VDD_DEC: 2.4888 % (at most 0.4), 29.9 mV at u_core (1421.67, 916.65) [open: tool: ...]
-          fail final/* (12 of 24): seed-1 start, u_llr_bank_0.a_bist_at_rest [open: tool: ...]
+  SIGNOFF OPEN gldpc_slice_150 (not signed off): 30 passed; open: ir; not applicable: frozen, rebuilt, faults
+          fail drop/VDD_DEC: 2.5094 % (at most 0.4), 30.1 mV at u_core (1421.67, 916.65) [open: tool: ...]
   SIGNOFF PASS gldpc_slice_flat_150-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
-  SIGNOFF PARTIAL gldpc_slice_flat_150-streaming (not signed off): 5 passed (bench, placement, power, ir, goals)
+  SIGNOFF PARTIAL gldpc_slice_flat_150-streaming (not signed off): 5 passed (bench, placement, power, ir, goals), 99.717 mW
 
 .. list-table:: Main figures against release 1.3
    :header-rows: 1
 
    * - Figure
      - Release 1.3 (release-4, 133 MHz)
-     - Release 1.4 (release-7, 150 MHz)
+     - Release 1.4 (release-9, 150 MHz)
    * - Flat setup at slow, hold at fast
      - +1.160, +0.0148 ns
-     - +0.527, +0.0214 ns (goals +0.334 and +0.015)
+     - +0.586, +0.0167 ns (goals +0.334 and +0.015)
    * - Partition setup, hold
      - +1.160, +0.074 ns
-     - +1.014, +0.0505 ns
+     - +0.586, +0.0514 ns
    * - Slice setup, hold with the partition's views
      - +1.183, +0.047 ns
-     - +0.524, +0.051 ns
+     - +0.666, +0.061 ns
    * - Flat power, decoder's peak (goal 171.9 mW)
      - 138.67 mW
-     - 157.42 mW; 139.58 mW at 133 MHz from the same window
+     - 158.71 mW; 140.73 mW at 133 MHz from the same window
    * - Flat power, strip's peak (goal 125.6 mW)
      - 86.78 mW
-     - 98.58 mW
+     - 99.72 mW
    * - Energy per frame (goals 1.53 and 1.30 uJ)
      - 1.233 uJ
-     - 1.241 uJ
+     - 1.252 uJ
    * - Frame, eight iterations (bounds 1,400 and 1,212 cycles)
      - 1,183 cycles
      - 1,183 cycles
    * - Flat drop VDD_DEC, VSS, VDD_AON
      - 0.689%, 0.607%, 0.250%
-     - 0.787%, 0.689%, 0.288%
-   * - Partition drop
+     - 0.809%, 0.724%, 0.283%
+   * - Partition drop VDD_DEC, VSS
      - 0.689%
-     - 0.844%
+     - 0.809%, 0.876%
    * - Slice drop VDD_DEC (tool row)
      - 2.19%
-     - 2.4888%
+     - 2.5094%
    * - Logic cells flat, partition, strip
      - 49,258 flat
-     - 48,956, 45,102, 3,854
+     - 48,894, 45,040, 3,854
    * - Mutants, partition at --release
      - 26 of 30 and 20 of 20
-     - 28 of 30 and 20 of 20
-   * - Mutants, flat
+     - 28 of 30 and 19 of 20
+   * - Mutants, flat at --release
      - 26 of 30, 19 of 20
-     - 26 of 30, 19 of 20
+     - 26 of 30, 18 of 20
    * - Coverage, flat lines and branches
      - 99.41%, 98.64%
      - 99.41%, 98.64%
@@ -83,82 +108,78 @@ Verdicts
 Own checks
 ----------
 
-Every own check of make signoff but the last passed, and each fault case
-failed as it should: the flattened XOR of the flat GDS against the merged
-hand-off GDS (29 layers and labels equal), the strip's drop (VSS 0.280%,
-VDD_AON 0.321%, limit 0.4%), the strip's LVS (68,330 devices and 5,484 nets
-matched), the UPF, the mutant proofs (3 of 3) and mutant tests (8 of 8, and
-the datapath unit bench's 17 of 17), every shape inside its die, the spare
-maps (306 spares in the partition, 34 in the strip), the project's flat
-timing (9 of 9; setup +0.528 ns, hold +0.051 ns with the top's own
-reference pins) and its comparison with the sign-off runs, the power at 133
-MHz (139.58 mW from the same window, 157.42 mW at 150 MHz), scan shift
-(42 checks at the slice) and memory BIST on the final netlists of both
-levels, the four-state reset check and the clamp simulation (11,740 checks,
-708 with isolation on). The last, ``make check-gldpc_slice``, failed on
-one item and ended the run with exit 2::
+Every own check of make signoff passed, and each fault case failed as it
+should: the flattened XOR of the flat GDS against the merged hand-off GDS
+(29 layers and labels equal), the strip's drop (VSS 0.284%, VDD_AON 0.323%,
+limit 0.4%), the strip's LVS (68,662 devices and 5,506 nets matched), the
+UPF, the mutant proofs (3 of 3) and mutant tests (10 of 10, and in
+release-9b the datapath unit bench's 17 of 17), every shape inside its die,
+the spare maps (306 spares in the partition, 34 in the strip), the
+project's flat timing (9 of 9; setup +0.586 ns, hold +0.051 ns with the
+top's own reference pins) and its comparison with the sign-off runs, the
+power at 133 MHz (140.73 mW from the same window, 158.71 mW at 150 MHz),
+scan shift and memory BIST on the final netlists of both levels, the
+four-state reset check, the clamp simulation (11,740 checks, 708 with
+isolation on) and the floorplan checks: partition 49.69% at the floorplan
+and 51.29% at placement, slice 48.60% at the floorplan (the partition
+counted at its floorplan) and 50.30% at placement. Release-9 ran them up to
+the mutant tests, release-9b the rest.
 
-  FAIL utilization: 50.09% (1265067 um2 cells and 1174046 um2 macros over 4869196 um2), allowed 47 to 50% at floorplan
-
-``make handoff check-handoff-faults`` passed with every fault case: the
-standalone SDC (15 of 15 runs equal the sign-off within 2 ps), the views
-against flat timing (34 port checks each, worst single port 6.4 ps without
-and 4.4 ps with the SDC's driving cell on the clock pins, limit 10 ps), the
-LEF, Liberty, netlist, SPEF, UPF and spare-map checks, and the drop-in check
-(281 signal pins with their shapes, the pin order and 3 supply pins at 14
-taps equal to release 1.3's footprint; a moved pin, a swapped pair, a
-missing tap shape and a grown die each fail).
-
-The partition's floorplan check passes (49.68% at the floorplan, 51.28% at
-placement within 47 to 54%). The slice's die is release 1.3's, as the
-drop-in target asks, and the item stays a listed miss.
+``make handoff check-handoff-faults`` (release-9b) passed with every fault
+case: the standalone SDC (15 of 15 runs equal the sign-off within 2 ps),
+the views against flat timing (34 port checks each, worst single port 4.6
+ps without and 4.5 ps with the SDC's driving cell on the clock pins, limit
+10 ps), the LEF, Liberty, netlist, SPEF, UPF and spare-map checks, and the
+drop-in check (281 signal pins with their shapes, the pin order and 3
+supply pins at 14 taps equal to release 1.3's footprint; a moved pin, a
+swapped pair, a missing tap shape and a grown die each fail).
 
 Hand-off manifest
 -----------------
 
-``build/handoff/MANIFEST.txt`` of release-7 (SHA-1 717ca946fe89), file,
+``build/handoff/MANIFEST.txt`` of release-9 (SHA-1 434f1464cdab), file,
 bytes and SHA-1. Every view is the grade's; the drop-in check holds the
 slice's LEF to release 1.3's footprint.
 
 ::
 
-  constraints/gldpc_core.func_on.fast.sdc            2441  bf44e0a97ecd3eadd3d6224859c88627a73eb277
-  constraints/gldpc_core.func_on.slow.sdc            2433  7fc1789317cf1d9e39c89bf4b1d5cdebb32b0abe
-  constraints/gldpc_core.func_on.typ.sdc             2432  70095a94631ef7914612839c476ff14a66e8d667
-  constraints/gldpc_core.shift.fast.sdc              1458  4669ec5d50ed23ff401c225b9fc33926012479c7
-  constraints/gldpc_core.shift.slow.sdc              1454  4ce2d0ba26e82794a6fa83a1cdaca03369982b50
-  constraints/gldpc_core.shift.typ.sdc               1453  6f8d353e230a98ae43a377cf7808a4d986892061
-  constraints/gldpc_slice.func_off.fast.sdc          5262  02360d14d4b9c120bf6c734021754d60ec916962
-  constraints/gldpc_slice.func_off.slow.sdc          5246  45802bfaf3ed86fb188ed113e76cd313178ca93c
-  constraints/gldpc_slice.func_off.typ.sdc           5229  7aa7c1e0bc8b1a57250de99a6202618e8ac3eae8
-  constraints/gldpc_slice.func_on.fast.sdc           4976  6d7f86b742c7a1678c4c844c79ce126be670225f
-  constraints/gldpc_slice.func_on.slow.sdc           4960  7fb4fb02f2e036f8b897c0f06d990df9b9fa7d7e
-  constraints/gldpc_slice.func_on.typ.sdc            4943  2a30572b2401b7eee56cc8a89357393927862618
-  constraints/gldpc_slice.shift.fast.sdc             3113  2cd1d30a37533091d7aec2b6871c3819f035105d
-  constraints/gldpc_slice.shift.slow.sdc             3105  eae999c25a55c2fff1efc434b75d71ac5a34be91
-  constraints/gldpc_slice.shift.typ.sdc              3096  17555456f2e4b050903e9f19a7fa145fd1a8c002
-  gldpc_core.lef                                    95598  0690ccfcda1ac072cfa8e433b8e19edd9931e5d9
-  gldpc_core.pg.v                                24930281  10f361e4f0ccca8c70b2241031716de93812e65c
-  gldpc_core.v                                   18078151  3ddc7f0eafc1dd1c4bc9986f8bb0d761f47d1a88
-  gldpc_core_fast.lib                              590533  85a0f3206731a324b8bbb5007ada07303677ac27
-  gldpc_core_fast.spef                           79885252  486867dbf2c5d78294bbecf86a9a6bcc1c4babf8
-  gldpc_core_slow.lib                              595904  bf9dc0f48245f761aa5ef516839fd85c5d634ad4
-  gldpc_core_slow.spef                           79885252  d094785c0f1602a264e4b0793f7ce13d1d0474e3
+  constraints/gldpc_core.func_on.fast.sdc            2425  2f4dcbb074b565a2fc99aaefe86ac63ae41a6eb6
+  constraints/gldpc_core.func_on.slow.sdc            2449  ac420095c4decb8855602b8a099b7ec75566011b
+  constraints/gldpc_core.func_on.typ.sdc             2344  1e3d3ccb67d6b83ef59838b7dadf2bee6d92fc0e
+  constraints/gldpc_core.shift.fast.sdc              1450  58f7fd73b452548e15beabba4cc55cb5af318238
+  constraints/gldpc_core.shift.slow.sdc              1462  65e5f9bad0541960cda4912186348c4708afa7a2
+  constraints/gldpc_core.shift.typ.sdc               1409  5adcbb0c4db6f359a6f7526d50b6b8589c81120b
+  constraints/gldpc_slice.func_off.fast.sdc          5262  c85831f85f777b4b2c183fe91bf9209646a3ff8a
+  constraints/gldpc_slice.func_off.slow.sdc          5286  711d1deea34b81f48e21a4434870465046412fcb
+  constraints/gldpc_slice.func_off.typ.sdc           5213  8470e3631554450bc146a6725d67c344eddcfe8c
+  constraints/gldpc_slice.func_on.fast.sdc           4976  aeadb819d9e391124fedaba9a01c21883b2557b0
+  constraints/gldpc_slice.func_on.slow.sdc           5000  59b6da5f37bd74bf8b28422be8afc7883cb5c309
+  constraints/gldpc_slice.func_on.typ.sdc            4927  6fb08074a161ec86d1092baa4bdee4755926f8af
+  constraints/gldpc_slice.shift.fast.sdc             3113  ece7841111a15adf386897f57b0907ac4f17586d
+  constraints/gldpc_slice.shift.slow.sdc             3125  069360d76852ff43f5935ac5bdd20b6ecceb6ec0
+  constraints/gldpc_slice.shift.typ.sdc              3088  0f501ca13c73845bf8e807572a42cfa41dc1f8d4
+  gldpc_core.lef                                    95660  de2c611a94bdb1f6c6c473111cbe61f7245f1113
+  gldpc_core.pg.v                                24972498  ca908c209fabc303951b4068d77e504f26668cbc
+  gldpc_core.v                                   18094738  40729e3ce163eb45817491a737c0a99ffb23737a
+  gldpc_core_fast.lib                              584700  9a9febefbac7df0466e416095e33c88e55d5a7d0
+  gldpc_core_fast.spef                           80425474  46bef947e68b3c9bd1407370b5000ac723c2f1b1
+  gldpc_core_slow.lib                              584909  866423649868d48fa6c09e614c9128e97c19e638
+  gldpc_core_slow.spef                           80425474  23f26b01fc46b94c13a5740de43da8836dbd9bdb
   gldpc_core_spares.csv                             17443  9f1c918f673076e883336b8d56f08a19f6ca4dc3
-  gldpc_core_typ.lib                               592845  92de6c3eae7f22875221dfae1bd333ccc17e70c7
-  gldpc_core_typ.spef                            79885249  c29c5afa7e4f481133fe861346375dbb0614d38f
-  gldpc_slice.gds                               103041412  0bd4e987b65abc170320152f0bc9c6a11f3f0e4b
-  gldpc_slice.lef                                  135728  8171222d9b7541a9fb3791f92d2c086503c588e6
-  gldpc_slice.pg.v                                1519084  59293f49c639b5a6bcdeeedf1af8934047a2f1db
+  gldpc_core_typ.lib                               587138  e60fa9a0f24dc65500a95ccd93f212bde27575d6
+  gldpc_core_typ.spef                            80425471  ef0300e5adb2483cd9f0ac5e52b5b030b65272b0
+  gldpc_slice.gds                               103952982  fdece5e4ea09c5db12f5eaa896b1a67a47b54cd2
+  gldpc_slice.lef                                  131703  1022440dca5f0022259b3b1db1afd7417452376a
+  gldpc_slice.pg.v                                1508468  b151ac7773f0f774ceffebc2304cb296b0b83d5f
   gldpc_slice.upf                                    2020  3ba6fe926da4475e82f7ff957be9884d64984e11
-  gldpc_slice.v                                   1099391  d65b56ccba45680e71d431d2609aa72d51cce8a4
-  gldpc_slice_fast.lib                             812773  2c4ba5f6b417cd0c77819875d98f8e1770783f90
-  gldpc_slice_fast.spef                           5532824  28788d7b4150ca8ddc1df7be09e38b37142e3640
-  gldpc_slice_slow.lib                             805522  c147adaa9a5f268494fbabf04b3dfccde4834a6c
-  gldpc_slice_slow.spef                           5532824  d618fae7437aeb42ebc798fe25c37e9c4f2bfd9c
+  gldpc_slice.v                                   1093913  344ea8b0c106bc42c61c8b10dc0635d09282f885
+  gldpc_slice_fast.lib                             816100  f3326873621f09420554a4af2737dfb496d22823
+  gldpc_slice_fast.spef                           5515184  4416628ac1ed0831502b9fb84de891c9c0ee2e11
+  gldpc_slice_slow.lib                             802672  88f56921daaa8ae6fe18c3e0ce48af16634e7806
+  gldpc_slice_slow.spef                           5515184  0b066cb2693b88aca5875b270b0af730f6546531
   gldpc_slice_spares.csv                             1994  d90027332e4ae6b653e6b74517f97fc99703bd7b
-  gldpc_slice_typ.lib                              814236  b0e605afaa368aa29702598508250b98557678de
-  gldpc_slice_typ.spef                            5532821  f4f2d86542e9e742e39541f83cddefb9044b98dc
+  gldpc_slice_typ.lib                              817617  847d7578aed64968d53af6bab3c5f12479376272
+  gldpc_slice_typ.spef                            5515181  728ae7ba7880b2edceb8e25e475ae4b780c7b855
   pin_order.csv                                     14474  d84d8b02c6623ad10702564b3bdbfd93f7647b8c
   pin_order.rst                                      2296  a8d3ee9e074cf8f6b9d75fb201e8933a651a4475
 

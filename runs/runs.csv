@@ -113,3 +113,7 @@ mutants-reset-3,2026-12-24,gldpc_slice,checks,,,,,,,"tb/mutant_tests.sh 104 on 7
 slice-rec-4,2026-12-24,gldpc_slice,signoff,0.666,0.000,0.061,,0,,"gldpc_slice_150 --record on ec968d4 (framer-input hold offset 0.065 ns): SIGNOFF OPEN, 29 passed, open ir alone (tool row, drop/VDD_DEC 2.5094%, 30.1 mV); gatesim 24 of 24; 3,854 logic cells"
 flat-rec-4,2026-12-24,gldpc_slice_flat,signoff,0.586,0.000,0.017,,0,,"gldpc_slice_flat_150-workload --record on ec968d4: SIGNOFF PASS, 29 passed; hold +0.0167 ns at llr_data[57]; 158.71 mW, 1.2516 uJ a frame, 1,183 cycles; drop VDD_DEC 0.81% VSS 0.72% VDD_AON 0.28%; mutants 26 of 30 and 18 of 20; 48,894 logic cells"
 streaming-rec-4,2026-12-24,gldpc_slice_flat,signoff,,,,,,,"-D workload=streaming bench, placement, power, ir, goals on the same layout: 5 passed, 99.72 mW"
+checks-reset-1,2026-12-25,gldpc_slice,checks,,,,,,,"own checks of make signoff on the record runs' build of ec968d4 at 4 threads, each with its fault case: all exit 0 but check-reset4 and check-clamp, which failed in a_held_open (== reads X while the reset is unknown in the four-state simulations); with === (1ffdb44) both pass"
+release-8,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"make signoff of 30b01c2 in a clean clone on an empty build folder, 8 threads: gldpc_core_150 SIGNOFF PASS --release (30), gldpc_slice_150 OPEN on the drop row alone (30), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30); stopped in the streaming run after checks-reset-1; make handoff check-handoff-faults exit 0, density-slice exit 0 (1190.87 s, Metal2 lowest 6.66%) in its build"
+release-9,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"make signoff of 1ffdb44 in a clean clone on an empty build folder, 8 threads: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed), streaming 5 passed at 99.717 mW; own checks passed up to check-mutant-tests, where it stopped with exit 2 after 5840 s when the disk filled (datapath unit bench mutant 12 not built)"
+release-9b,2026-12-25,gldpc_slice,release,,,,,,,"the rest of make signoff's recipe in release-9's build after space was freed, with the recipe's commands (datapath unit mutants 17 of 17, final shapes, spares, flat timing 9 of 9 and comparison, power at 133 MHz 140.73 mW, scan and BIST on both final netlists, reset4, clamp, floorplan checks 48.60% at the slice's floorplan): exit 0 in 748 s; make handoff check-handoff-faults exit 0 in 362 s (drop-in passes and its four faults fail; views against flat worst 4.6 and 4.5 ps; standalone SDC 15 of 15)"
