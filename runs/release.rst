@@ -22,8 +22,10 @@ byte-equal to release-9's (19 min 51 s, exit 0; the kit's density rules are
 measured, not met: Metal2 14.26% overall and 6.66% in the lowest window, and fill must bring up Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2). The final DEF and GDS of both levels are byte
 for byte those of the record runs' working build (core-rec-3, slice-rec-4,
 flat-rec-4). ``make check-drc-slice check-drc-fault`` ran on that working
-build's slice GDS, byte-equal to release-9's, at 4 threads (run drc-2):
-@@DRC.
+build's slice GDS, byte-equal to release-9's, at 6 threads (run drc-2):
+0 markers, no filler shapes, 16 off-grid markers inside the kit's cell
+RM_IHPSG13_1P_BLDRV listed and not counted, in 40 min 12 s; the fault case
+fails.
 
 Release-8 (commit 30b01c2), the release run before it, gave gldpc_core_150
 ``SIGNOFF PASS`` at ``--release`` (30 passed), gldpc_slice_150 ``SIGNOFF

@@ -117,3 +117,5 @@ checks-reset-1,2026-12-25,gldpc_slice,checks,,,,,,,"own checks of make signoff o
 release-8,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"make signoff of 30b01c2 in a clean clone on an empty build folder, 8 threads: gldpc_core_150 SIGNOFF PASS --release (30), gldpc_slice_150 OPEN on the drop row alone (30), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30); stopped in the streaming run after checks-reset-1; make handoff check-handoff-faults exit 0, density-slice exit 0 (1190.87 s, Metal2 lowest 6.66%) in its build"
 release-9,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"make signoff of 1ffdb44 in a clean clone on an empty build folder, 8 threads: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed), streaming 5 passed at 99.717 mW; own checks passed up to check-mutant-tests, where it stopped with exit 2 after 5840 s when the disk filled (datapath unit bench mutant 12 not built)"
 release-9b,2026-12-25,gldpc_slice,release,,,,,,,"the rest of make signoff's recipe in release-9's build after space was freed, with the recipe's commands (datapath unit mutants 17 of 17, final shapes, spares, flat timing 9 of 9 and comparison, power at 133 MHz 140.73 mW, scan and BIST on both final netlists, reset4, clamp, floorplan checks 48.60% at the slice's floorplan): exit 0 in 748 s; make handoff check-handoff-faults exit 0 in 362 s (drop-in passes and its four faults fail; views against flat worst 4.6 and 4.5 ps; standalone SDC 15 of 15)"
+ci-18,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 8a73138 with an empty HOME: exit 0 in 856.68 s"
+drc-2,2026-12-25,gldpc_slice,checks,,,,,0,,"make check-drc-slice check-drc-fault at 6 threads on the slice GDS of the record runs' build (sha1 fdece5e4, equal to release-8's and release-9's): 0 markers, no filler shapes, 16 kit off-grid markers in RM_IHPSG13_1P_BLDRV not counted; 2412 s; the fault case fails"
