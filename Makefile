@@ -1,5 +1,25 @@
 THREADS ?= 4
-BUILD ?= build/flow
+# The product: GRADE=150 is release 1.4, the slice at the 48% outline; GRADE=c65 is release 1.5,
+# the compact derivative at 65%, built from its own settings into a folder of its own.
+GRADE ?= 150
+ifeq ($(GRADE),150)
+OUT ?= build
+SETTINGS_DIR ?= flow/settings
+# the slice's footprint is held to release 1.3's
+FOOTPRINT_CHECK ?= check-drop-in
+FLOORPLAN_TARGETS ?= release
+HANDOFF_PAD_TOP ?= 1317.645
+HANDOFF_PAD_GROWN ?= 1317.7
+else
+OUT ?= build/$(GRADE)
+SETTINGS_DIR ?= flow/settings/$(GRADE)
+# the derivative's footprint is held to release 1.4's, moved to its own die and taps
+FOOTPRINT_CHECK ?= check-footprint
+FLOORPLAN_TARGETS ?= derivative
+HANDOFF_PAD_TOP ?= 952.403
+HANDOFF_PAD_GROWN ?= 952.458
+endif
+BUILD ?= $(OUT)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # the Python that holds the klayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -83,39 +103,39 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	  /usr/bin/time -f "synthesis %e s" $(SYNTH) > $(BUILD)/$(1)/synth.log 2>&1
 
 $(BUILD)/$(1)/floorplan.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(2) $(FLOORPLAN_FLOW) flow/settings/$(1).tcl flow/pins/$(1).txt $(5) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(2) $(FLOORPLAN_FLOW) $(SETTINGS_DIR)/$(1).tcl flow/settings/$(1).tcl flow/pins/$(1).txt $(5) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
 	  /usr/bin/time -f "floorplan %e s" $(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1
 
 $(BUILD)/$(1)/place.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_floorplan.odb $(2) $(PLACE_FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_floorplan.odb $(2) $(PLACE_FLOW) $(SETTINGS_DIR)/$(1).tcl flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/2_floorplan.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
+	LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/2_floorplan.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" \
 	  /usr/bin/time -f "placement %e s" $(PNR) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 
 $(BUILD)/$(1)/cts.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb $(2) $(CTS_FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb $(2) $(CTS_FLOW) $(SETTINGS_DIR)/$(1).tcl flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/3_place.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
+	LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/3_place.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "clock tree %e s" $(PNR) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
 
 $(BUILD)/$(1)/route.sum: SUM_TEXT = $(2)
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb $(2) $(ROUTE_FLOW) flow/settings/$(1).tcl $(6) FORCE
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb $(2) $(ROUTE_FLOW) $(SETTINGS_DIR)/$(1).tcl flow/settings/$(1).tcl $(6) FORCE
 	$$(sum)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/4_cts.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
+	LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/4_cts.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "routing %e s" $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/final.tcl
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
+	LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) BLOCK_LEFS="$(5)" BLOCK_LIBS="$(6)" CORNERS="slow fast" \
 	  /usr/bin/time -f "final %e s" $(PNR) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
 
 # the GDS holds each cell once: the kit's, the macros' and a partition's own layouts fill the DEF's cells
@@ -130,7 +150,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/stream_gds.py $(
 # one session a corner, so each view keeps its own corner's delays
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/5_route.odb flow/setup.tcl flow/views.tcl
 	for corner in typ fast slow; do \
-	  LEVEL=$(1) RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) CORNERS=$$$$corner \
+	  LEVEL=$(1) SETTINGS=$(SETTINGS_DIR)/$(1).tcl RESULTS=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/5_route.odb SDC=$(2) CORNERS=$$$$corner \
 	    $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -146,15 +166,15 @@ $(BUILD)/$(1)/layout_route.png: $(BUILD)/$(1)/5_route.odb
 
 # a level above a partition counts the partition's cells at the same stage: as swapped at its floorplan, as placed
 check-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/spares_placed.csv
-	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings flow/settings/$(1).tcl $(7) \
+	python3 scripts/check_floorplan.py --stage floorplan --def $(BUILD)/$(1)/2_floorplan.def --settings $(SETTINGS_DIR)/$(1).tcl --targets $(FLOORPLAN_TARGETS) $(7) \
 	  $(if $(4),--block-def $(BUILD)/$(4)/2_floorplan.def)
-	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings flow/settings/$(1).tcl $(7) \
+	python3 scripts/check_floorplan.py --stage place --def $(BUILD)/$(1)/3_place.def --settings $(SETTINGS_DIR)/$(1).tcl --targets $(FLOORPLAN_TARGETS) $(7) \
 	  $(if $(4),--block-def $(BUILD)/$(4)/3_place.def) --spares $(BUILD)/$(1)/spares_placed.csv
 
 # every shape of the final GDS, the cells' included, inside the die
 check-final-$(1): $(BUILD)/$(1)/final/$(1).gds
 	python3 scripts/check_floorplan.py --stage final --def $(BUILD)/$(1)/final/$(1).def --gds $(BUILD)/$(1)/final/$(1).gds \
-	  --settings flow/settings/$(1).tcl
+	  --settings $(SETTINGS_DIR)/$(1).tcl
 
 $(BUILD)/$(1)/layout_place.png: $(BUILD)/$(1)/3_place.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(5)" DEF=$(BUILD)/$(1)/3_place.def IMAGE=$$@ \
@@ -170,5 +190,14 @@ $(BUILD)/gldpc_slice/slice_layout.png: $(BUILD)/gldpc_slice/final/gldpc_slice.gd
 CORE_VIEWS = $(BUILD)/gldpc_core/views
 $(eval $(call level,gldpc_core,$(CORE_SDC),$(CORE_UNITS),,,))
 $(eval $(call level,gldpc_slice,$(SLICE_SDC),$(SLICE_UNITS),gldpc_core,$(CORE_VIEWS)/gldpc_core.lef,$(CORE_VIEWS)/gldpc_core_slow.lib,--lef $(CORE_VIEWS)/gldpc_core.lef,$(BUILD)/gldpc_core/final/gldpc_core.gds))
+
+# release 1.5, the compact derivative: its layout, sign-off and hand-off
+.PHONY: layout-c65 signoff-c65 handoff-c65
+layout-c65:
+	$(MAKE) GRADE=c65 final-core views-core final-slice
+signoff-c65:
+	$(MAKE) GRADE=c65 signoff
+handoff-c65:
+	$(MAKE) GRADE=c65 handoff check-handoff-faults
 
 FORCE:

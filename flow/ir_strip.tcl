@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings/$::env(LEVEL).tcl]
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : [file join [file dirname [info script]] settings/$::env(LEVEL).tcl]}]
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 read_lef $platform/lef/sg13g2_tech.lef

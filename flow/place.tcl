@@ -89,5 +89,11 @@ source $flow_dir/report.tcl
 
 # trial global route for the channels' congestion, after the database is saved; the clock
 # nets have no tree yet, so nets of more than 1,000 pins are left out
-set_global_routing_layer_adjustment $routing_layers $route_adjustment
+if {[info exists place_route_adjustments]} {
+  foreach {layer adjustment} $place_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $routing_layers $route_adjustment
+}
 global_route -congestion_report_file $results/reports/place_congestion.rpt -allow_congestion -skip_large_fanout_nets 1000

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings/$::env(LEVEL).tcl
+# the level's settings, or a product's own (SETTINGS) that read them and set what differs
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/settings/$::env(LEVEL).tcl"}]
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
 set platform $::env(PLATFORM_DIR)

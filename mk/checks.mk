@@ -3,20 +3,20 @@
 # mk files use them in prerequisites.
 RELEASE_SLICE ?= $(BUILD)/gldpc_slice
 RELEASE_SLICE_ODB ?= $(RELEASE_SLICE)/5_route.odb
-RELEASE_SLICE_RUN ?= gldpc_slice_150
-RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice_150.toml
+RELEASE_SLICE_RUN ?= gldpc_slice_$(GRADE)
+RELEASE_SLICE_CONFIG ?= signoff/gldpc_slice_$(GRADE).toml
 RELEASE_FLAT ?= $(BUILD)/gldpc_slice_flat
-RELEASE_FLAT_RUN ?= gldpc_slice_flat_150-workload
+RELEASE_FLAT_RUN ?= gldpc_slice_flat_$(GRADE)-workload
 RELEASE_FLAT_STREAMING_RUN ?= $(RELEASE_FLAT_RUN:-workload=-streaming)
 SIGNOFF_OUT ?= build/signoff
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(OUT)/checks
 
 # each level's layout folder, routed database and sign-off run
 RELEASE_LAYOUT_gldpc_core = $(BUILD)/gldpc_core
 RELEASE_LAYOUT_gldpc_slice = $(RELEASE_SLICE)
 RELEASE_ODB_gldpc_core = $(BUILD)/gldpc_core/5_route.odb
 RELEASE_ODB_gldpc_slice = $(RELEASE_SLICE_ODB)
-RELEASE_RUN_gldpc_core = gldpc_core_150
+RELEASE_RUN_gldpc_core = gldpc_core_$(GRADE)
 RELEASE_RUN_gldpc_slice = $(RELEASE_SLICE_RUN)
 
 # both levels unless LEVEL names one, whose NETLIST and PARTITION_NETLIST are each a DEF or Verilog
@@ -66,7 +66,7 @@ check-bist-netlist-%: checks-variables
 	  $(or $(PARTITION_NETLIST),$(BUILD)/gldpc_core/synth/gldpc_core.v)
 
 # the clamp simulation on the release's RTL
-CLAMP_OUT ?= build/clamp
+CLAMP_OUT ?= $(OUT)/clamp
 .PHONY: check-clamp
 check-clamp: $(if $(RELEASE_RTL),,$(RELEASE_SLICE_FILES))
 	$(release_rtl); CLAMP_RTL=$$rtl CLAMP_BUILD=$(abspath $(CLAMP_OUT)) SIM="$(SIM)" tests/clamp/run_clamp.sh
@@ -75,12 +75,12 @@ check-clamp: $(if $(RELEASE_RTL),,$(RELEASE_SLICE_FILES))
 .PHONY: check-final-release
 check-final-release: $(RELEASE_SLICE)/final/gldpc_slice.gds
 	python3 scripts/check_floorplan.py --stage final --def $(RELEASE_SLICE)/final/gldpc_slice.def --gds $< \
-	  --settings flow/settings/gldpc_slice.tcl
+	  --settings $(SETTINGS_DIR)/gldpc_slice.tcl
 
 # static drop of the strip's own supplies, with the partition's power from its own sign-off run returning
 # on VSS where the strip's ground straps end on the partition
 IR_POWERS ?= $(SIGNOFF_OUT)/$(RELEASE_SLICE_RUN)/power/instances.tsv
-IR_PARTITION_REPORT ?= build/signoff/gldpc_core_150/report.json
+IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/gldpc_core_$(GRADE)/report.json
 IR_STRIP_OUT ?= $(RELEASE_SLICE)/ir_strip
 GRID_ANALYSIS ?= openroad -no_splash -exit -threads $(THREADS)
 IR_STRIP_RUN = LEVEL=gldpc_slice DEF=$(RELEASE_SLICE)/final/gldpc_slice.def \
@@ -161,7 +161,7 @@ check-drc-fault:
 
 # LVS of the strip at device level against the slice's final netlist, with the partition as a black box
 # of its pin shapes and its Metal5 and TopMetal1 grid
-LVS_FOLDER ?= build/lvs_slice
+LVS_FOLDER ?= $(OUT)/lvs_slice
 LVS_OUT = $(abspath $(LVS_FOLDER))
 LVS_SLICE = $(abspath $(RELEASE_SLICE)/final/gldpc_slice)
 LVS_ABSTRACT = $(abspath $(CORE_VIEWS)/gldpc_core.lef)

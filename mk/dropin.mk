@@ -1,9 +1,9 @@
 # set here as well, because this file is read before mk/handoff.mk and names the LEF in a prerequisite
-HANDOFF ?= build/handoff
+HANDOFF ?= $(OUT)/handoff
 DROP_IN_LEF ?= $(HANDOFF)/gldpc_slice.lef
 DROP_IN_REFERENCE = runs/footprint-1.3.txt
 DROP_IN_TAPS ?= signoff/gldpc_slice_150.toml
-DROP_IN_OUT ?= build/dropin
+DROP_IN_OUT ?= $(OUT)/dropin
 DROP_IN_CHECK = python3 scripts/drop_in.py check --reference $(DROP_IN_REFERENCE) --taps $(DROP_IN_TAPS)
 
 .PHONY: check-drop-in check-drop-in-fault

@@ -1,8 +1,8 @@
-FLAT_OUT ?= build/flat
+FLAT_OUT ?= $(OUT)/flat
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/$(RELEASE_SLICE_RUN)/layout/final.v
-FLAT_CORE_NETLIST ?= build/signoff/gldpc_core_150/layout/final.v
+FLAT_CORE_NETLIST ?= $(SIGNOFF_OUT)/gldpc_core_$(GRADE)/layout/final.v
 FLAT_SLICE_SPEF ?= $(SIGNOFF_OUT)/$(RELEASE_SLICE_RUN)/parasitics
-FLAT_CORE_SPEF ?= build/signoff/gldpc_core_150/parasitics
+FLAT_CORE_SPEF ?= $(SIGNOFF_OUT)/gldpc_core_$(GRADE)/parasitics
 FLAT_MODES ?= func_on func_off shift
 FLAT_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_SDC ?= constraints/gldpc_slice.MODE.sdc

@@ -4,9 +4,9 @@ FLAT_GDS = $(FLAT_DB)/final/gldpc_slice_flat.gds
 FLAT_NETLIST = $(FLAT_DB)/final/gldpc_slice_flat.v
 FLAT_SYNTH = $(FLAT_DB)/synth/gldpc_slice_flat.v
 FLAT_SUMMARY = $(FLAT_DB)/final/assembly.txt
-FLAT_XOR ?= build/flat_xor
+FLAT_XOR ?= $(OUT)/flat_xor
 # set here as in mk/handoff.mk, which is read after this file
-HANDOFF ?= build/handoff
+HANDOFF ?= $(OUT)/handoff
 FLAT_REFERENCE = $(HANDOFF)/gldpc_slice.gds
 # the release's flat layout, which the checks below read; the rules here build release 1.2's
 RELEASE_FLAT_GDS = $(RELEASE_FLAT)/final/gldpc_slice_flat.gds
@@ -114,11 +114,11 @@ check-flat-db-fault: $(RELEASE_SLICE)/final/gldpc_slice.def $(BUILD)/gldpc_core/
 	@echo "PASS flat db fault: the assembly stops on a flipped partition and on a section that it does not read"
 
 # the flat runs' figures beside the levels' runs and the project's flat timing
-SIGNOFF_RUNS ?= build/signoff
-FLAT_COMPARE ?= build/flat_compare.rst
+SIGNOFF_RUNS ?= $(SIGNOFF_OUT)
+FLAT_COMPARE ?= $(OUT)/flat_compare.rst
 .PHONY: compare-flat
 compare-flat:
 	python3 scripts/compare_runs.py --flat $(SIGNOFF_RUNS)/$(RELEASE_FLAT_RUN)/report.json \
-	  --streaming $(SIGNOFF_RUNS)/$(RELEASE_FLAT_STREAMING_RUN)/report.json --core $(SIGNOFF_RUNS)/gldpc_core_150/report.json \
+	  --streaming $(SIGNOFF_RUNS)/$(RELEASE_FLAT_STREAMING_RUN)/report.json --core $(SIGNOFF_RUNS)/gldpc_core_$(GRADE)/report.json \
 	  --slice $(SIGNOFF_RUNS)/$(RELEASE_SLICE_RUN)/report.json --flat-timing $(FLAT_OUT)/summary.txt > $(FLAT_COMPARE)
 	grep -c "^   \* - " $(FLAT_COMPARE)

@@ -1,5 +1,5 @@
-HANDOFF ?= build/handoff
-HANDOFF_WORK ?= build/h_handoff
+HANDOFF ?= $(OUT)/handoff
+HANDOFF_WORK ?= $(OUT)/h_handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SUPPLY_LAYER = TopMetal1
 HANDOFF_PIN_LAYER = Metal2
@@ -111,16 +111,16 @@ $(RELEASE_SLICE)/final/gldpc_slice.odb: $(RELEASE_SLICE)/final/gldpc_slice.def |
 	grep "^read gldpc_slice" $(@D)/read_final.log
 	mv $@.tmp $@
 
-$(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core_150.toml))
+$(eval $(call handoff_level,gldpc_core,$(CORE_SDC),VDD_DEC,VSS,,,,signoff/gldpc_core_$(GRADE).toml))
 
 # the copy is taken only while the sign-off's DEF equals the final one
-CORE_SIGNOFF_SOURCES = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/gldpc_core_150/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
-  $(SIGNOFF_OUT)/gldpc_core_150/layout/final.def
+CORE_SIGNOFF_SOURCES = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/gldpc_core_$(GRADE)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+  $(SIGNOFF_OUT)/gldpc_core_$(GRADE)/layout/final.def
 $(foreach corner,$(HANDOFF_CORNERS),$(CORE_SIGNOFF_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef) $(HANDOFF_SIGNOFF_DEF_gldpc_core) &: \
   $(BUILD)/gldpc_core/final/gldpc_core.def scripts/handoff_files.py
 	python3 scripts/handoff_files.py spef --level gldpc_core --final-def $(BUILD)/gldpc_core/final/gldpc_core.def \
-	  --signoff-def $(SIGNOFF_OUT)/gldpc_core_150/layout/final.def --order $(HANDOFF_CORNERS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/gldpc_core_150/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+	  --signoff-def $(SIGNOFF_OUT)/gldpc_core_$(GRADE)/layout/final.def --order $(HANDOFF_CORNERS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(SIGNOFF_OUT)/gldpc_core_$(GRADE)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 	mkdir -p $(CORE_SIGNOFF_PARASITICS)
 	cp $(CORE_SIGNOFF_SOURCES) $(CORE_SIGNOFF_PARASITICS)
 
@@ -333,7 +333,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_files.py
 	python3 scripts/handoff_files.py manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/manifest.txt --out $@
 
 # every view, then the final database held to the UPF and each standalone SDC timed against the sign-off
-handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat check-views-flat-driven check-drop-in
+handoff: $(HANDOFF)/MANIFEST.txt check-upf check-handoff-sdc check-views-flat check-views-flat-driven $(FOOTPRINT_CHECK)
 
 # Each check of the views must fail on a bad input. The inputs are the tool's own abstract, whose
 # supply pins miss three taps, a landing pad grown past its metal, two pins swapped, the tool's own
@@ -344,12 +344,12 @@ SLICE_WORK_VIEWS = $(HANDOFF_WORK)/gldpc_slice/views
 SIGNOFF_SLICE_SPEF = $(HANDOFF_PARASITICS_gldpc_slice)
 
 check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_core.gds check-handoff-sdc-fault check-views-flat-fault \
-  core-signoff-parasitics-fault check-drop-in-fault
+  core-signoff-parasitics-fault $(FOOTPRINT_CHECK)-fault
 	mkdir -p $(HANDOFF_FAULTS)
 	! python3 scripts/handoff_lef.py check $(SLICE_WORK_VIEWS)/gldpc_slice.lef --config $(RELEASE_SLICE_CONFIG) \
 	  --layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_FAULTS)/lef_taps.txt
 	grep -F -m 1 "lies on no shape of pin VSS" $(HANDOFF_FAULTS)/lef_taps.txt
-	sed 's/1317.645/1317.7/' $(HANDOFF)/gldpc_slice.lef > $(HANDOFF_FAULTS)/grown.lef
+	sed 's/$(HANDOFF_PAD_TOP)/$(HANDOFF_PAD_GROWN)/' $(HANDOFF)/gldpc_slice.lef > $(HANDOFF_FAULTS)/grown.lef
 	! python3 scripts/handoff_lef.py check $(HANDOFF_FAULTS)/grown.lef --config $(RELEASE_SLICE_CONFIG) \
 	  --layer $(HANDOFF_SUPPLY_LAYER) --shapes $(SLICE_WORK_VIEWS)/gldpc_slice_supply_shapes.tsv > $(HANDOFF_FAULTS)/lef_shapes.txt
 	grep -F -m 1 "lies on no metal of VDD_DEC" $(HANDOFF_FAULTS)/lef_shapes.txt

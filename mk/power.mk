@@ -1,5 +1,5 @@
-POWER_RUN ?= build/signoff/gldpc_slice_flat_150-workload
-POWER_OUT ?= build/power_breakdown/$(notdir $(POWER_RUN))
+POWER_RUN ?= $(SIGNOFF_OUT)/gldpc_slice_flat_$(GRADE)-workload
+POWER_OUT ?= $(OUT)/power_breakdown/$(notdir $(POWER_RUN))
 POWER_CORNER ?= typ_1p20V_25C
 # The open timer, because the router's tool puts the flip-flops' internal power a third below the
 # sign-off's and misses its total by 14.6%.

@@ -42,7 +42,7 @@ check-spares-fault: $(foreach level,$(SPARE_LEVELS),$(RELEASE_LAYOUT_$(level))/s
 	flop=$$(grep -v '^#' $(BUILD)/gldpc_core/spares_placed.csv | awk -F, '$$2 ~ /dfrbpq/ {print $$1; exit}'); \
 	  grep -v "^$$flop," $(BUILD)/gldpc_core/spares_placed.csv > $(SPARE_FAULTS)/gldpc_core_short.csv; \
 	  ! python3 scripts/check_floorplan.py --stage place --def $(BUILD)/gldpc_core/3_place.def \
-	    --settings flow/settings/gldpc_core.tcl --spares $(SPARE_FAULTS)/gldpc_core_short.csv > $(SPARE_FAULTS)/floorplan.txt \
+	    --settings $(SETTINGS_DIR)/gldpc_core.tcl --spares $(SPARE_FAULTS)/gldpc_core_short.csv > $(SPARE_FAULTS)/floorplan.txt \
 	  && grep "^FAIL scan swap: 1 registers without a scan input beside .*, such as $$flop$$" $(SPARE_FAULTS)/floorplan.txt
 	for level in $(SPARE_LEVELS); do \
 	  case $$level in gldpc_slice) layout=$(RELEASE_SLICE);; *) layout=$(BUILD)/$$level;; esac; \

@@ -50,14 +50,14 @@ FINAL_CORE = $(BUILD)/gldpc_core/final/gldpc_core.def
 FINAL_SLICE = $(BUILD)/gldpc_slice/final/gldpc_slice.def
 
 signoff: final-core views-core final-slice
-	$(SIGNOFF) run signoff/gldpc_core_150.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_core_$(GRADE).toml --release -j $(THREADS)
 	rm -rf $(CORE_SIGNOFF_PARASITICS)
 	$(MAKE) core-signoff-parasitics
 	$(MAKE) core-signoff-views
-	$(SIGNOFF) run signoff/gldpc_slice_150.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_$(GRADE).toml -j $(THREADS)
 	$(MAKE) flat-db check-flat-db-fault
-	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml --release -j $(THREADS)
-	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat_$(GRADE).toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/gldpc_slice_flat_$(GRADE).toml -D workload=streaming --only bench,placement,power,ir,goals -j $(THREADS)
 	$(MAKE) check-flat-xor check-flat-xor-fault
 	$(MAKE) check-ir-strip check-ir-strip-fault
 	$(MAKE) check-lvs-slice check-lvs-slice-fault

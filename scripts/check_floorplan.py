@@ -20,6 +20,13 @@ TARGETS = {
         "block_chains": list(range(8)),
     },
 }
+# The compact derivative at 65% on its own outline. Its partition keeps a margin ring of 2.1 points
+# (doc/floorplan.rst, section Compact derivative) and the slice the specification's 64% to 66%.
+DERIVATIVE_TARGETS = {"gldpc_core": 65.0, "gldpc_slice": 65.0}
+DERIVATIVE_GROWTH = {
+    "gldpc_core": {"floorplan": (-1.0, 3.0), "place": (-1.0, 7.0)},
+    "gldpc_slice": {"floorplan": (-1.0, 1.0), "place": (-1.0, 5.0)},
+}
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
@@ -250,7 +257,7 @@ def check_utilization(check, design, settings, sizes, classes, level, stage, blo
     elif "block_chains" in TARGETS[level]:
         raise RuntimeError("a level above the partition needs the partition's DEF (--block-def)")
     utilization = 100.0 * (cells + macros) / core_area
-    low, high = UTILIZATION_GROWTH[stage]
+    low, high = TARGETS[level].get("growth", UTILIZATION_GROWTH)[stage]
     check.expect(target + low <= utilization <= target + high, "utilization",
                  f"{utilization:.2f}% ({cells:.0f} um2 cells and {macros:.0f} um2 macros over {core_area:.0f} um2),"
                  f" allowed {target + low:.0f} to {target + high:.0f}% at {stage}")
@@ -498,7 +505,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files beside the kit's")
     parser.add_argument("--block-def", help="DEF of the partition at the same stage (its floorplan, or placed), for a level above it")
     parser.add_argument("--spares", help="spare map of the level, whose spare flops have no scan input")
+    parser.add_argument("--targets", choices=["release", "derivative"], default="release",
+                        help="the specification's targets, or the compact derivative's")
     args = parser.parse_args()
+    if args.targets == "derivative":
+        for level, target in DERIVATIVE_TARGETS.items():
+            TARGETS[level]["utilization_pct"] = target
+            TARGETS[level]["growth"] = DERIVATIVE_GROWTH[level]
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2"))
     sram = os.environ.get("SRAM_DIR", os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram"))
