@@ -1,0 +1,136 @@
+include = "signoff/gldpc_slice_c65.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/c65/flow/gldpc_slice/synth/gldpc_slice.v"
+def = "build/c65/flow/gldpc_slice/final/gldpc_slice.def"
+gds = "build/c65/flow/gldpc_slice/final/gldpc_slice.gds"
+
+[[timing.port]]
+name = "scan_in[9]"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func_on", "func_off"]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func_on", "func_off"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func_on"
+sdc = ["constraints/gldpc_slice.func_on.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/gldpc_slice.func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gldpc_slice.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tests/bist/faulty_sram_1p.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/bist/faulty_sram_2p.sv"]
+
+[[macro]]
+name = "gldpc_core"
+lef = "build/c65/h_handoff/gldpc_core/views/gldpc_core.lef"
+gds = "build/c65/flow/gldpc_core/final/gldpc_core.gds"
+lib = { slow = "build/c65/h_handoff/gldpc_core/views/gldpc_core_slow.lib", typical = "build/c65/h_handoff/gldpc_core/views/gldpc_core_typ.lib", fast = "build/c65/h_handoff/gldpc_core/views/gldpc_core_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte address bits 1 to 0 and the protection bits are ignored, and no register field lies above bit 15, so byte strobes 3 and 2 and data bits 31 to 16 are never read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_good"]
+reason = "the rail monitor is asynchronous to every clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+reason = "both resets assert asynchronously and release through synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rail_good"]
+to = ["u_power_seq.loss"]
+reason = "the fall of rail_good sets the rail-loss flop asynchronously, so isolation rises at once; only the sequencer clears it, and the flop is read through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.dec_status"]
+to = ["u_port_out.line_status"]
+reason = "the partition drives bits 15 to 5 of the status word low at all times, and the timing view gives constant outputs no clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
+
+# the chip's TopMetal2 taps, each on the nearest TopMetal1 strap of its net: the strip's own straps
+# in the middle of the strip, the partition's supply pins elsewhere
+[power]
+workload = "test=streaming"
+sources.VDD_AON = [["TopMetal1", 287.22, 41.58], ["TopMetal1", 892.02, 41.58], ["TopMetal1", 1496.82, 41.58], ["TopMetal1", 2101.62, 41.58]]
+sources.VSS = [["TopMetal1", 419.52, 41.58], ["TopMetal1", 1175.52, 41.58], ["TopMetal1", 2007.12, 41.58], ["TopMetal1", 419.97, 757.89], ["TopMetal1", 1213.77, 757.89], ["TopMetal1", 2007.57, 757.89]]
+sources.VDD_DEC = [["TopMetal1", 287.67, 947.363], ["TopMetal1", 892.47, 947.363], ["TopMetal1", 1497.27, 947.363], ["TopMetal1", 2139.87, 947.363]]
+
+# the extra rules run on one core for over an hour at this area; a release leaves them out over 10,000 cells too
+[decks]
+extra_rules = false
+
+# setup at the slow corner keeps 5% of the period in every mode
+[[goal]]
+figure = "setup_slack_func_on_slow_1p08V_125C_ns"
+min = 0.334
+[[goal]]
+figure = "setup_slack_func_off_slow_1p08V_125C_ns"
+min = 0.334
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.334
+
+# the slice's share of a frame's energy at 150 MHz, recorded without a bound
+[[goal]]
+figure = "frame_energy_uj"
+value = "power_mw * bench_frame_cycles * 6.666 / 1000000"
