@@ -8,6 +8,7 @@ SETTINGS_DIR ?= flow/settings
 # the slice's footprint is held to release 1.3's
 FOOTPRINT_CHECK ?= check-drop-in
 FLOORPLAN_TARGETS ?= release
+GRADE_CHECKS ?=
 HANDOFF_PAD_TOP ?= 1317.645
 HANDOFF_PAD_GROWN ?= 1317.7
 else
@@ -16,10 +17,14 @@ SETTINGS_DIR ?= flow/settings/$(GRADE)
 # the derivative's footprint is held to release 1.4's, moved to its own die and taps
 FOOTPRINT_CHECK ?= check-footprint
 FLOORPLAN_TARGETS ?= derivative
+# the framer-input hold offset is measured on the derivative's own trees
+GRADE_CHECKS ?= check-port-hold-faults
 HANDOFF_PAD_TOP ?= 952.403
 HANDOFF_PAD_GROWN ?= 952.458
 endif
 BUILD ?= $(OUT)/flow
+# the own checks' scripts read OUT as their output folder
+unexport OUT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # the Python that holds the klayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -28,7 +33,7 @@ MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlh* sg13g2_dll*
 RTL ?= rtl/gldpc_pkg.sv $(filter-out rtl/gldpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOORPLAN_FLOW = flow/setup.tcl flow/floorplan.tcl flow/macros_core.tcl flow/macros_slice.tcl flow/pins.tcl flow/scan_swap.tcl flow/cell_count.tcl flow/grid_core.tcl flow/grid_slice.tcl
-PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_ports.tcl flow/report.tcl
+PLACE_FLOW = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_ports.tcl flow/scan_tree.tcl flow/report.tcl
 CTS_FLOW = flow/setup.tcl flow/cts.tcl flow/macro_clock.tcl flow/clock_report.tcl
 ROUTE_FLOW = flow/setup.tcl flow/route.tcl flow/block_antennas.tcl flow/port_hold.tcl
 

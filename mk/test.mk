@@ -71,4 +71,5 @@ signoff: final-core views-core final-slice
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-clamp
+	$(if $(GRADE_CHECKS),$(MAKE) $(GRADE_CHECKS))
 	$(MAKE) check-gldpc_core check-gldpc_slice
