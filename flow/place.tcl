@@ -57,6 +57,12 @@ write_db $results/3_1_global.odb
 source $flow_dir/spares.tcl
 
 if {[info exists clock_port_buffers]} { source $flow_dir/clock_ports.tcl }
+if {[info exists scan_tree_buffers]} { source $flow_dir/scan_tree.tcl }
+
+# each constant input its own tie cell, so that design repair buffers no tie net
+if {[info exists tie_separation]} {
+  repair_tie_fanout -separation $tie_separation
+}
 
 # a buffer at every port that switches; buffer_ports leaves out ports that a block's pin drives and
 # outputs that the functional mode holds constant, such as scan_out behind its scan_mode gate

@@ -50,6 +50,13 @@ if {[info exists ::env(NETLIST)]} {
   set_routing_layers -signal $routing_layers
 }
 source $platform/setRC.tcl
+# cuts at the technology LEF's resistance, which sign-off's extraction takes, where the platform's
+# estimate has a tenth of it
+if {[info exists via_resistance]} {
+  foreach {layer resistance} $via_resistance {
+    set_layer_rc -via $layer -resistance $resistance
+  }
+}
 
 # A partition's outputs reach their clamps with no cell on the way, since a buffer on the always-on
 # rail would have a floating input while the decoder is off. Repair runs with these nets kept.
