@@ -22,6 +22,9 @@ test-bench:
 	$(SIGNOFF) run signoff/gldpc_slice_150.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/gldpc_core_150.toml --only lock,design,bench --out $(CI_OUT)/core_function
 	$(SIGNOFF) run signoff/gldpc_slice_flat_150.toml --only lock,design --out $(CI_OUT)/flat_function
+	for config in gldpc_core_c65 gldpc_slice_c65 gldpc_slice_flat_c65; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design --out $(CI_OUT)/$${config}_function || exit 1; \
+	done
 	python3 scripts/check_design_files.py design.json designs/gldpc_slice_flat.json --macro gldpc_core
 	! python3 scripts/check_design_files.py design.json design.json --macro gldpc_core
 
