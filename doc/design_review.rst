@@ -341,3 +341,41 @@ right, and three serious faults.
      - A second sign-off of the same layout at 133 MHz shows nothing that the 150 MHz run does not.
      - None is run; the grade's power at 133 MHz is reported from its bench window.
      - The grade's record in ``runs/grade_150.rst``.
+
+Review of the compact derivative
+================================
+
+The plan of release 1.5, the slice laid out again on a die sized for 65%
+starting utilization, was read against the requirements and the rest of the
+plan, and the die, column height, spine width, row areas, tap points and pin
+span were computed again. Four faults were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The requirements fix the outline at 48% starting utilization and the supply taps at fixed points, so a layout at 64.85% on a die 25% smaller, with every pin and tap moved, cannot show that requirement met.
+     - The derivative is a second product for the chip's next floorplan. Release 1.4 stays the slice at the requirements' outline and still builds from the head. The 65% outline and the derivative's tap points are the derivative's own specification items, and every document that names them says so.
+     - *Compact derivative* in ``doc/specification.rst`` and the README's targets table, which give the derivative's outline and taps as its own with release 1.4's beside them; ``make check-release-layout``, which holds release 1.4's layout built at the head byte-equal to release-9's.
+   * - C2
+     - high
+     - Taps kept at y = 3H/4 lie 948 um from the south end of the spine, and the spine, 30% narrower, gives each north-south strap about 1.4 times the current. A strap model put the partition's drop at 1.3% to 1.5% against its 1.2% share, and more strap metal would take the lanes' Metal5.
+     - The VDD_DEC tap row moves to y = 5H/8 (947.363 um), which leaves about 760 um to the columns' south ends and 550 um to their north ends. The partition's static drop is run on the first trial with its grid.
+     - The drop of the first trial in ``runs/compact_c65.rst`` (0.88% with release 1.4's grid); the ir items of gldpc_core_c65 and gldpc_slice_flat_c65; the taps of the footprint check.
+   * - C3
+     - low
+     - The partition reads about 67% inside its margins, outside 64% to 66% if that window were applied to it.
+     - The window is the slice's. The partition's window follows from its margin ring, as in release 1.4, and its locked goal is on die area (3,360,000 to 3,570,000 um2).
+     - The floorplan checks of both levels (partition 66.99%, allowed 64% to 68%; slice 64.85%, allowed 64% to 66%); the die goals of the three configurations.
+   * - C4
+     - low
+     - The drop-in check holds a layout to release 1.3's die and pins, so on the derivative it fails by design.
+     - The drop-in check stays on release 1.4's layout. The derivative's hand-off runs a footprint check against release 1.4's LEF instead: pin names, layers, shapes and order equal, places on the planned south-edge positions, taps at the planned points and the die as derived.
+     - ``make check-footprint check-footprint-fault`` in the derivative's hand-off; the fault case moves a pin by one track, swaps two pins, takes away a tap's shape and grows the die by one site.

@@ -496,3 +496,164 @@ layers of signals and grid. On the final layout of each level
 (``make check-final-core`` and ``make check-final-slice``) it also holds every
 layer of the GDS, with all the cells below the top cell, inside the die
 outline of the final DEF.
+
+Compact derivative (release 1.5)
+================================
+
+Release 1.5 lays the 150 MHz grade out again on a die sized for 65%
+starting utilization, for the chip's next floorplan. The RTL, constraints,
+UPF, modes, registers, pin names and pin order are release 1.4's. The
+outline and the supply taps below are the derivative's own specification
+items, beside release 1.4's outline at 48% and its taps
+(*GLDPC decoder slice: specification*, section *Compact derivative*). Its
+settings are ``flow/settings/c65/``, which read release 1.4's and set what
+differs, and ``make layout-c65`` builds both levels into ``build/c65``.
+
+Outline
+-------
+
+The outline follows the derivative's own synthesis by the method of
+*Outline* above. At the floorplan of ``make layout-c65`` the partition holds
+1,095,121 um2 of cells with scan flops and ties, the strip 97,138 um2 and
+the macros 1,174,046 um2, 2,366,305 um2 in all. At 65% this needs
+3,640,469 um2 of core, so
+
+    1.6 H (H - 11.34) = 3,640,469, H = 1514.08 um.
+
+H is rounded up to 401 rows (1515.78 um) and W = 1.6 H to 5,053 sites
+(2425.44 um). The die is 3,676,422 um2, 25.0% less than release 1.4's, and
+the slice then reads 64.85% at the floorplan. The partition is the die less
+the strip's band of 83.16 um, 2425.44 x 1432.62 um.
+
+The partition keeps release 1.4's margins of 11.52 um and 11.34 um inside
+its outline, so its own core is 2402.40 x 1409.94 um (3,387,240 um2) and it
+reads 66.99% at the floorplan. Its margin ring raises it 2.1 points above
+the slice's figure, against 1.1 points on release 1.4's larger die. The
+partition's check therefore allows 64% to 68% at the floorplan (one point
+below the target, the ring and one point of growth above it) and up to 72%
+at placement, and the slice's check holds the specification's 64% to 66%
+(``scripts/check_floorplan.py --targets derivative``).
+
+Height budget
+-------------
+
+The macro columns keep release 1.4's stack, widths and orientations, so the
+spine narrows to 825.76 um at the LLR pairs and 989.06 um at the message
+pairs, and the loader's band falls from 328 um to 94.32 um below the
+southern pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, south to north
+     - Height (um)
+     - Lower edge (um)
+   * - South margin
+     - 11.34
+     - 0
+   * - Loader band, 23 rows and the pair's keep-out
+     - 94.32
+     - 11.34
+   * - LLR pair 4 (banks 1 and 5, 3 and 7), 117.18 um channel
+     - 245.90
+     - 105.66
+   * - Gap
+     - 11.34
+     - 351.56
+   * - LLR pair 3 (banks 0 and 4, 2 and 6)
+     - 245.90
+     - 362.90
+   * - Gap
+     - 11.34
+     - 608.80
+   * - Message pair 2 (banks 2 and 3, 6 and 7)
+     - 391.12
+     - 620.14
+   * - Gap
+     - 11.34
+     - 1011.26
+   * - Message pair 1 (banks 0 and 1, 4 and 5)
+     - 391.12
+     - 1022.60
+   * - North margin
+     - 18.90
+     - 1413.72
+
+The rows give about 1.19 mm2 of spine, 0.66 mm2 of channels and 0.21 mm2
+of band, against 1.17 mm2 of placed cells.
+
+Placement
+---------
+
+The channels end at the die's sides, and a macro leaves only east-west
+Metal5 above it, so the one way from one channel to the next other than
+through the spine runs along the 15 um between the columns and the die's
+edge. At release 1.4's placement density the placer spreads the cells
+over nearly all the rows, and datapath registers (the row-pass delay line,
+rotated_llr) land in the channels' far ends and the band's corners. The
+first trial at 0.65 had 11,147 gcell edges over the held-back capacity at
+placement, its routing stage's route had 12 edges with more wires than free
+tracks along the west side, and the detours and their hold cells left setup
+at -0.726 ns. At 0.85 the cells take about the spine, the band and the
+channels' mouths (1.4 mm2), the excess falls to 5,328 edges at placement
+and the routing stage's route ends without overflow (8,099 edges over the
+held-back capacity, every one with free tracks; release 1.4 had 541). The
+trials are recorded in ``runs/compact_c65.rst``. Stacking the LLR pairs
+north, partial blockages over the channels and fences that keep the
+channels' far ends for the banks' own logic were each tried and left out.
+
+Pins and taps
+-------------
+
+The 281 pins keep release 1.4's shapes, pitch, gaps and order, centred on
+the south edge: the row starts at x = 492.96 um (680.16 um in release 1.4)
+and spans 1440.00 um. The partition's 197 pins follow them. The taps keep
+their fractions of the die, but the VDD_DEC row moves from 3H/4 to 5H/8
+(design review C2), so that the runs from the taps to the columns' ends are
+about 760 um south and 550 um north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Taps in the slice
+     - Feed points, slice (um)
+     - Feed points, partition (um)
+   * - VDD_DEC
+     - x = W/8, 3W/8, 5W/8, 7W/8 at y = 5H/8
+     - x = 287.67, 892.47, 1497.27, 2139.87 at y = 947.363
+     - the same x at y = 864.203
+   * - VSS
+     - x = W/6, W/2, 5W/6 at y = H/2
+     - x = 419.97, 1213.77, 2007.57 at y = 757.89
+     - the same x at y = 674.73
+   * - VSS
+     - x = W/6, W/2, 5W/6 in the middle of the strip
+     - x = 419.52, 1175.52, 2007.12 at y = 41.58
+     - outside the partition
+   * - VDD_AON
+     - x = W/8, 3W/8, 5W/8, 7W/8 in the middle of the strip
+     - x = 287.22, 892.02, 1496.82, 2101.62 at y = 41.58
+     - outside the partition
+
+Power grid
+----------
+
+The grid keeps release 1.4's layers, widths and pitches (table *Power
+grid* above). The partition's current is the same, the runs from the taps
+are shorter on the smaller die, and the first trial, fed at the
+derivative's taps alone, dropped 0.88% (10.6 mV) against the partition's
+share of 1.2%, so no strap was widened. Wider Metal5 straps would come out
+of the lanes' Metal5 in a spine that already runs near 75%. The grid's
+figures from the release run are in ``runs/compact_c65.rst``.
+
+Scan enable and constants
+-------------------------
+
+In the derivative, scan_en gets a buffer tree of its own before design
+repair (``flow/scan_tree.tcl``): at most eight loads a buffer, the groups
+cut at a macro that a net would otherwise route round, sized from the
+leaves up. Placement's design repair then works to the slew limits
+themselves, where release 1.4 keeps 10% in hand. Every constant input gets
+a tie cell of its own, because design repair otherwise merges the tie
+cells and buffers their nets, which are never timed for slew.

@@ -42,6 +42,41 @@ chip's own minimum input delay on these ports should keep that
 difference. Figures below that name a run of an earlier
 release were measured on that release's layout.
 
+Release 1.5, the compact derivative
+===================================
+
+Release 1.5 is a second footprint of the 150 MHz grade for the chip's next
+floorplan: the same RTL, SDC, UPF, modes, registers, ID, pin names and pin
+order on a die of 2425.44 x 1515.78 um, sized for 65% starting utilization
+(release 1.4: 2800.32 x 1750.14 um at 48%). Its outline and supply taps are
+the derivative's own specification items (*GLDPC decoder slice:
+specification*, section *Compact derivative*). The partition is 2425.44 x
+1432.62 um at (0, 83.16) um, and the strip keeps its 83.16 um band.
+
+For the chip it changes the die, the pin and tap coordinates and the views.
+Every pin keeps release 1.4's name, direction, Metal2 shape, 4.80 um pitch
+and group gaps, and the row stays centred on the south edge, so each pin
+lies 187.20 um west of its place in release 1.4. The taps keep their
+fractions of the die, except that the VDD_DEC row lies at y = 5H/8
+(947.363 um) in place of 3H/4 (*GLDPC slice: floorplan*, section *Compact
+derivative*). The views (LEF, GDS, Liberty, SPEF, netlists and spare map)
+are written from the derivative's own layout by ``make handoff-c65`` into
+``build/c65/handoff/``, and ``make check-footprint`` holds its LEF to
+release 1.4's footprint moved to the derivative's die and taps. The SDC,
+the UPF, the register map, the port budgets and the pin order do not
+change. The framer inputs' flat hold offset is measured on the derivative's
+own trees (``flow/port_hold_measure.tcl``), so a chip's minimum input delay
+on those ports should follow the derivative's figure in its run record, not
+release 1.4's 0.065 ns.
+
+Both footprints keep the cell names gldpc_slice and gldpc_core in every
+view, because they are one design with one netlist and a chip instantiates
+one of them. A chip library that holds both keeps them apart by folder and
+manifest: each hand-off folder has its own MANIFEST.txt with the checksum of
+every view, and the LEF's SIZE (2425.44 x 1515.78 against 2800.32 x
+1750.14) differs, so a view of the wrong footprint fails the chip's
+placement and DRC. A chip that needs both at once renames one set of views.
+
 Views
 =====
 

@@ -1013,6 +1013,54 @@ A part of the 150 MHz grade can be clocked at 133 MHz with the 133 MHz
 constraints of release 1.3, since its layout meets the shorter period and
 the hold checks do not depend on the period.
 
+Compact derivative
+==================
+
+Release 1.5 is a second product of the 150 MHz grade for the chip's next
+floorplan: the same function, RTL, clocks, constraints, UPF, modes,
+registers, ID, pin names and pin order, laid out on a die sized for 65%
+starting utilization. Its outline and supply taps are the derivative's own
+items of this specification, beside release 1.4's, which stays the slice at
+the outline of 48% and its taps. Both products build from the same commit
+(``make layout-c65`` and ``make signoff-c65`` for the derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (150 MHz)
+     - Release 1.5, compact derivative
+   * - Starting utilization of the slice at the floorplan
+     - 48% (47% to 50%)
+     - 65% (64% to 66%)
+   * - Die, 1.6:1, long side south
+     - 2800.32 x 1750.14 um (463 rows, 5,834 sites)
+     - 2425.44 x 1515.78 um (401 rows, 5,053 sites)
+   * - Partition, at (0, 83.16) um
+     - 2800.32 x 1666.98 um
+     - 2425.44 x 1432.62 um
+   * - Signal pins, south edge, 4.80 um pitch
+     - row from x = 680.16 um
+     - row from x = 492.96 um, the same order, shapes and gaps
+   * - VDD_DEC taps
+     - x = W/8, 3W/8, 5W/8, 7W/8 at y = 3H/4
+     - the same x at y = 5H/8
+   * - VSS and VDD_AON taps
+     - VSS at x = W/6, W/2, 5W/6 at y = H/2 and in the strip; VDD_AON at x = W/8, 3W/8, 5W/8, 7W/8 in the strip
+     - the same fractions of the derivative's die
+   * - Frame, eight iterations
+     - 1,183 cycles, 7.89 us (bound 1,212 cycles)
+     - the same
+   * - Power bound, decoder's peak and strip's peak (flat, bench window)
+     - 171.9 mW and 125.6 mW
+     - the same
+   * - Energy bound, eight-iteration frame
+     - 1.30 uJ
+     - the same
+
+The measured power and energy of both products are in the README's
+targets table, each with the run that measured it.
+
 Clocks, resets and modes
 ========================
 
