@@ -58,3 +58,24 @@ power-133-fault: $(POWER_RUN)/power/instances.tsv scripts/power_at_period.py
 	! python3 scripts/power_at_period.py $(POWER_OUT)/fault/short.tsv --period 6.666 --at 7.518 > $(POWER_OUT)/fault/short.txt
 	grep -q "^FAIL power at period: .*: 4 fields" $(POWER_OUT)/fault/short.txt
 	@echo "PASS power at period fault: a line cut short fails"
+
+# two sign-off power runs of the same netlist side by side, by class of cell; a run whose table lacks its
+# largest row must fail, since its classes no longer add up to its power figure
+POWER_BASE ?= $(SIGNOFF_OUT)/gldpc_slice_flat_150-workload
+POWER_CLASS_OUT ?= $(OUT)/power_by_class/$(notdir $(POWER_RUN))
+.PHONY: power-by-class power-by-class-fault
+power-by-class: scripts/power_by_class.py
+	mkdir -p $(POWER_CLASS_OUT)
+	python3 scripts/power_by_class.py --base $(POWER_BASE) --new $(POWER_RUN) \
+	  --names "$(notdir $(POWER_BASE))" "$(notdir $(POWER_RUN))" --out $(POWER_CLASS_OUT)/by_class.rst
+
+power-by-class-fault: scripts/power_by_class.py
+	rm -rf $(POWER_CLASS_OUT)/fault
+	mkdir -p $(POWER_CLASS_OUT)/fault/power
+	cp $(POWER_RUN)/report.json $(POWER_CLASS_OUT)/fault/
+	awk -F'\t' 'NR > 1 { print $$6 "\t" $$0 }' $(POWER_RUN)/power/instances.tsv | sort -g -r | tail -n +2 \
+	  | cut -f2- | sort > $(POWER_CLASS_OUT)/fault/body.tsv
+	head -1 $(POWER_RUN)/power/instances.tsv | cat - $(POWER_CLASS_OUT)/fault/body.tsv > $(POWER_CLASS_OUT)/fault/power/instances.tsv
+	! python3 scripts/power_by_class.py --base $(POWER_BASE) --new $(POWER_CLASS_OUT)/fault > $(POWER_CLASS_OUT)/fault/out.txt 2>&1
+	grep -q "^FAIL power by class: .* sums to" $(POWER_CLASS_OUT)/fault/out.txt
+	@echo "PASS power by class fault: a table without its largest row fails"
