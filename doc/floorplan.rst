@@ -639,13 +639,56 @@ about 760 um south and 550 um north.
 Power grid
 ----------
 
-The grid keeps release 1.4's layers, widths and pitches (table *Power
-grid* above). The partition's current is the same, the runs from the taps
-are shorter on the smaller die, and the first trial, fed at the
-derivative's taps alone, dropped 0.88% (10.6 mV) against the partition's
-share of 1.2%, so no strap was widened. Wider Metal5 straps would come out
-of the lanes' Metal5 in a spine that already runs near 75%. The grid's
-figures from the release run are in ``runs/compact_c65.rst``.
+The grid was derived again for the same shares of the static drop: 1.2% in
+the partition, 0.4% in the slice and 1.6% flat at the workload's peak, each
+fed at the derivative's taps alone. The partition's current is release
+1.4's, and on the smaller die each tap feeds shorter runs: with the VDD_DEC
+row at 5H/8 the partition's southmost row lies about 850 um south of the tap
+row, where release 1.4's lay about 1,220 um south of its row at 3H/4. The first trial, with release 1.4's
+straps, dropped 0.88% (10.6 mV) in the partition, inside its share with
+0.32 points to spare, so every strap keeps release 1.4's width and pitch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Strap
+     - Width (um)
+     - Pitch (um)
+     - Reason in the derivative
+   * - Metal1 rails
+     - 0.44
+     - 3.78
+     - The rows' own rails, fixed by the cell library's height.
+   * - Metal5, east-west
+     - 4.40 (2.20 in the strip)
+     - 52.92
+     - Carries the current across to the TopMetal1 straps. Wider straps
+       would come out of the lanes' Metal5 in a spine that runs near 75%,
+       and the drop has room without them.
+   * - Metal5 over the macros
+     - 1.80
+     - 15.12
+     - At least one strap of each net must cross each macro supply pin in
+       either orientation; VDDARRAY! covers only 18.9 um of an LLR bank.
+       The macros keep their size, so the pitch stands.
+   * - TopMetal1, north-south
+     - 4.50
+     - 37.80
+     - The partition's supply pins and the main path from the taps. The
+       pitch puts a strap of each net within 18.9 um of every tap on the new
+       die too. 5.40 um straps took so many Metal2 to Metal4 tracks at
+       their via stacks that release 1.4 kept 4.50 um, and the spine is
+       narrower here.
+   * - TopMetal1 in the strip
+     - 3.60 (9.00 under the VSS taps)
+     - 75.60
+     - The strip's cells and band keep release 1.4's height, and the ground
+       stubs under the VSS taps carry the partition's returning current as
+       there.
+
+The drop figures of the derivative's layout, from the sign-off runs of each
+level, are in ``runs/compact_c65.rst`` (*Static drop*).
 
 Scan enable and constants
 -------------------------

@@ -145,3 +145,109 @@ extracted gated branches against the estimates that the tree was balanced on,
 was not studied further, and the extra cells are counted in the power of the
 release.
 
+
+Compact derivative (release 1.5)
+================================
+
+The derivative keeps the tree's targets (0.70 ns of macro lead at slow
+against the mean register arrival, 0.15 ns of tree skew) and builds its
+trees again on its own placement. The figures are the flow's after the tree
+and its repairs (``reports/clock_arrival_repaired.rpt`` of each level and
+the clock-tree stage's log), from ``make layout-c65`` on the derivative's
+settings; release 1.4's come from the same reports of its layout, byte-equal
+to release-9's.
+
+.. list-table:: Clock tree, derivative against release 1.4 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Derivative, slow
+     - Derivative, fast
+     - Release 1.4, slow
+     - Release 1.4, fast
+   * - Partition registers' insertion delay, mean (min to max)
+     - 2.278 (2.173 to 2.338)
+     - 1.057 (0.995 to 1.148)
+     - 2.306
+     - 1.075
+   * - SRAM clock pins, mean
+     - 1.323
+     - 0.716
+     - 1.517
+     - 0.866
+   * - Macro lead against the mean register
+     - 0.955
+     - 0.342
+     - 0.790
+     - 0.209
+   * - Macro lead against the latest register
+     - 1.015
+     - 0.432
+     - 0.839
+     - 0.311
+   * - Delay cells ahead of the partition's register tree
+     - 1 (sg13g2_dlygate4sd1_1)
+     -
+     - none
+     -
+   * - Slice registers' insertion delay, mean
+     - 3.398
+     - 1.510
+     - 3.259
+     - 1.471
+   * - AXI delay cells in the strip (gap left to core_clk)
+     - 12 (0.045)
+     -
+     - 13 (-0.050)
+     -
+
+Release 1.4's tree reached the 0.70 ns target without a delay cell; the
+derivative's fell short of it and took one delay cell ahead of the register
+tree, which the flow then balanced again, so its lead ends above release
+1.4's. The registers arrive 0.03 ns earlier than in release 1.4 and the
+macros 0.19 ns earlier; the macros' tree was not traced branch by branch, so
+the cause of their earlier arrival is not given here. The fast lead (0.342 ns) keeps the SRAM inputs' hold, which the
+sign-off judges at +0.0516 ns worst in the partition.
+
+Hold cells by stage
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Derivative, partition
+     - Release 1.4, partition
+     - Release 1.4, trial-2
+     - Derivative, slice
+     - Release 1.4, slice
+   * - After the tree (of them from placement)
+     - 240 (9)
+     - 479 (16)
+     - 393 (8)
+     - 58
+     - 42
+   * - Added by routing
+     - 1,157
+     - 355
+     - 372
+     - 60
+     - 81
+   * - Final
+     - 1,397
+     - 834
+     - 765
+     - 104
+     - 123
+
+Counted from ``reports/cts_hold_cells.rpt``, the routing stage's log and the
+hold cells of each final DEF. Release 1.4's columns are its layout built at the head, byte-equal to
+release-9's; trial-2 is the grade's trial (``runs/grade_150.rst``). The
+slice's final DEF holds 104 of the 118 cells that its two stages inserted
+(release 1.4: 123 of 123); where the other 14 went was not traced. The routing stage repairs hold on global
+routes to 0.06 ns of margin; in the derivative 914 of its 1,157 cells came
+in the repair's last pass. How many of them the extracted wires need was
+not measured. The sign-off's hold slack stays positive (+0.0516 ns
+at fast in the partition's sign-off). The 563 cells above release 1.4's
+final count, 1.25% of the partition's 45,040 logic cells, are counted in
+its cells and power.

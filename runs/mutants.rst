@@ -694,3 +694,62 @@ since its mutants check runs no RTL assertion, so the partition's draw
 passes its bar only with the extra bench run (26 of 30), and would not at a
 ``--release`` run (25 of 30). The proofs and the mutant tests run in ``make
 signoff``, not in the sign-off command or in CI.
+
+Draws of the compact derivative
+-------------------------------
+
+The derivative's configurations (gldpc_core_c65, gldpc_slice_c65,
+gldpc_slice_flat_c65) draw their mutants from the same RTL and bench as
+release 1.4's, and their record runs (core-c65-rec-1, slice-c65-rec-1,
+flat-c65-rec-1) left the same changes as survivors, under other numbers.
+Each is answered as release 1.4's mutant of the same change, by the run or
+proof named in the table above; ``make check-mutant-tests
+check-mutant-proofs`` runs in the derivative's sign-off recipe as in release
+1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derivative's draw
+     - Mutant
+     - Change
+     - Answered as
+   * - gldpc_core_c65
+     - 7
+     - u_scheduler.iss_valid is never reset
+     - gldpc_core 7
+   * - gldpc_core_c65
+     - 18
+     - u_memories.u_msg_bank_1.read_a_pending stuck at 1 in read_a_open
+     - gldpc_core 17
+   * - gldpc_core_c65, control
+     - 108
+     - ``!rst_n`` inverted in ``scan_en || !rst_n`` of u_msg_bank_3.held_open
+     - c108
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65
+     - 3
+     - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
+     - gldpc_slice 4
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65
+     - 13
+     - u_core.u_memories.u_bist.run_open stuck at 1
+     - gldpc_slice 13
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65
+     - 23
+     - bit 0 of the constant in ``magnitude > 3'(OFFSET)`` inverted
+     - gldpc_slice 24 (the proof spc_offset)
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65
+     - 24
+     - ``!slot.row[5]`` stuck at 0 in u_datapath.lane_spc_valid
+     - gldpc_slice 25
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65, control
+     - 104
+     - u_core.u_memories.u_bist.held_open stuck at 1
+     - gldpc_slice 104
+   * - gldpc_slice_c65 and gldpc_slice_flat_c65, control
+     - 106
+     - u_core.u_scheduler.dead_slot stuck at 0 in ``!dead_slot`` of issue_pass
+     - gldpc_slice 105
+
+The partition's draw caught 28 of 30 and 19 of 20 (one proved equivalent in
+each set), the slice's and the flat run's 26 of 30 and 18 of 20.

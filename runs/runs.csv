@@ -119,3 +119,20 @@ release-9,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"make signoff of 
 release-9b,2026-12-25,gldpc_slice,release,,,,,,,"the rest of make signoff's recipe in release-9's build after space was freed, with the recipe's commands (datapath unit mutants 17 of 17, final shapes, spares, flat timing 9 of 9 and comparison, power at 133 MHz 140.73 mW, scan and BIST on both final netlists, reset4, clamp, floorplan checks 48.60% at the slice's floorplan): exit 0 in 748 s; make handoff check-handoff-faults exit 0 in 362 s (drop-in passes and its four faults fail; views against flat worst 4.6 and 4.5 ps; standalone SDC 15 of 15)"
 ci-18,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 8a73138 with an empty HOME: exit 0 in 856.68 s"
 drc-2,2026-12-25,gldpc_slice,checks,,,,,0,,"make check-drc-slice check-drc-fault at 6 threads on the slice GDS of the record runs' build (sha1 fdece5e4, equal to release-8's and release-9's): 0 markers, no filler shapes, 16 kit off-grid markers in RM_IHPSG13_1P_BLDRV not counted; 2412 s; the fault case fails"
+c65-trial-1,2026-12-25,gldpc_core,route,-0.726,,-0.016,12,,,"derivative die 2425.44 x 1432.62 um partition, release 1.4's stack and settings at placement density 0.65: placement route 11,147 edges over the held-back capacity, routing stage 15,189 with 12 overflowed near (14.4, 316.8) um; global-route slack -0.742/-1.106; 2,731 routing hold cells; sign-off recovery -0.672; static drop 0.884% (10.61 mV) at the derivative's taps with release 1.4's grid"
+c65-trial-4,2026-12-25,gldpc_core,place,,,,120,,,"placement density 0.58: 120 edges overflowed in the placement route"
+c65-trial-6,2026-12-25,gldpc_core,route,,,,0,,,"partial blockages of 50% over the channels: 6,733 edges at placement, 22,569 in the routing stage, none overflowed; global-route slack -0.761/-0.406"
+c65-trial-8,2026-12-25,gldpc_core,route,-0.935,,,0,,,"LLR pairs north with the channels' blockages: 15,438 edges at placement, 14,800 in the routing stage; sign-off setup -0.935 ns, loader to LLR bank 6"
+c65-trial-13,2026-12-25,gldpc_core,place,,,,,,,"fences over the channels' far 60% at density 0.75: 8% of the die overflowed near (14.4, 115.2) um"
+c65-trial-14,2026-12-25,gldpc_core,route,0.318,,0.053,0,,,"placement density 0.85: 5,376 edges at placement, 8,478 in the routing stage, none overflowed; 3 slew pins over"
+c65-trial-16,2026-12-25,gldpc_core,route,0.405,,0.043,0,,,"as 14 with repair aiming at +0.40 ns after the tree and on global routes: 6,878 edges in the routing stage, none overflowed"
+c65-trial-17,2026-12-25,gldpc_core,route,0.037,,0.037,0,,,"as 16 with scan_en tree, placement repair at the slew limits and a tie cell per constant input: flow estimate +0.653 after repair against sign-off +0.037 (vias at 2 ohm in the flow)"
+c65-trial-21,2026-12-25,gldpc_core,route,0.577,,0.052,0,,,"as 17 with the LEF's 20 ohm cuts in the flow's estimates: 5,328 edges at placement, 8,099 in the routing stage, none overflowed; global-route slack +0.498/-0.193; the derivative's layout (final DEF sha1 727cb3ff)"
+c65-trial-22,2026-12-25,gldpc_core,route,0.338,,0.046,0,,,"as 16 with 20 ohm cuts, no scan_en tree: 6,125 edges at placement, 10,053 in the routing stage; slew pins over"
+c65-trial-23,2026-12-25,gldpc_core,route,0.244,,,0,,,"trial 21's settings without the scan_en tree: worst SCE slew 1.670 ns after extraction with the placement repair at the slew limits"
+ci-19,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of f547b7a with an empty HOME: exit 0 in 782 s"
+layout-c65-1,2026-12-25,gldpc_slice,layout,,,,,,,"make THREADS=8 layout-c65 on f547b7a in an empty build folder: final DEF sha1 727cb3ff (partition, equal to trial 21) and 1dd43649 (slice)"
+core-c65-rec-1,2026-12-25,gldpc_core,signoff,0.577,0.000,0.052,,0,,"gldpc_core_c65 --record on f547b7a, 8 threads, 751 s: SIGNOFF PASS, 29 passed; 147.02 mW, 1.1594 uJ a frame; drop VDD_DEC 0.668% VSS 0.866%; 45,040 logic cells; mutants 28 of 30 and 19 of 20; gatesim 24 of 24"
+slice-c65-rec-1,2026-12-25,gldpc_slice,signoff,0.396,0.000,0.055,,0,,"gldpc_slice_c65 --record on f547b7a: SIGNOFF OPEN, 29 passed, open ir alone (tool row, drop/VDD_DEC 1.409%, 16.9 mV; VDD_AON 0.285%, VSS 0.280%); 157.04 mW; 3,854 logic cells; mutants 26 of 30 and 18 of 20; gatesim 24 of 24"
+flat-c65-rec-1,2026-12-25,gldpc_slice_flat,signoff,0.400,0.000,0.047,,0,,"gldpc_slice_flat_c65-workload --record on f547b7a: SIGNOFF PASS, 29 passed; hold +0.0467 ns at dec_ready (fast); 156.04 mW, 1.2305 uJ a frame, 1,183 cycles; drop VDD_DEC 0.668% VSS 0.695% VDD_AON 0.238%; 48,894 logic cells; mutants 26 of 30 and 18 of 20"
+p14-power-1,2026-12-25,gldpc_slice_flat,power,,,,,,,"release 1.4's layout built at the head (final DEFs c79aafbf and e62874c2, check-release-layout passes), make flat-db, then gldpc_slice_flat_150 --only power at the decoder's peak (158.71 mW) and the strip's (99.717 mW), for make power-by-class"

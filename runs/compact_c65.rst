@@ -1,0 +1,253 @@
+==================================================
+Compact derivative of the 150 MHz slice (release 1.5)
+==================================================
+
+Release 1.5 lays the 150 MHz grade out again on a die sized for 65% starting
+utilization, 2425.44 x 1515.78 um (``doc/floorplan.rst``, section *Compact
+derivative*). This record gives the trials of the partition's layout, the
+floorplan decisions with their congestion maps, the timing settings made
+again from the new layout and the sign-off runs. Each trial ran the flow of
+its commit with the derivative's settings and the changes in its row, in a
+build folder of its own; its sign-off figures come from ``signoff run
+--only slack,electrical`` on its final layout.
+
+Trials of the partition
+=======================
+
+Congestion is given as reported by the router's global route with release
+1.4's held-back capacities (50%, 40%, 30% and 20% of Metal2 to Metal5):
+gcell edges over the reduced capacity and, where any, edges with more wires
+than free tracks (overflow). Release 1.4's partition had 460 edges over the
+reduced capacity in its placement trial and 541 in its routing stage, none
+overflowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 16 16 16 16
+
+   * - Trial
+     - Change
+     - Placement route
+     - Routing stage route
+     - Global-route slack, setup / hold (ns)
+     - Sign-off setup / hold (ns)
+   * - 1
+     - release 1.4's stack and settings at placement density 0.65
+     - 11,147 edges
+     - 15,189 edges, 12 overflowed near (14.4, 316.8) um
+     - -0.742 / -1.106
+     - -0.726 / -0.016; recovery -0.672
+   * - 2
+     - routability-driven placement
+     - 11,147 edges, the same placement
+     -
+     -
+     -
+   * - 3
+     - routability-driven, the placer seeing the held-back capacities
+     - 11,558 edges
+     -
+     -
+     -
+   * - 4
+     - density 0.58
+     - 120 edges overflowed
+     -
+     -
+     -
+   * - 6
+     - partial blockages of 50% over the channels
+     - 6,733 edges
+     - 22,569 edges, none overflowed
+     - -0.761 / -0.406
+     -
+   * - 7
+     - LLR pairs north, message pairs south
+     - 652 edges overflowed near (14.4, 360.0) um
+     -
+     -
+     -
+   * - 8
+     - as 7, with the channels' partial blockages
+     - 15,438 edges
+     - 14,800 edges, none overflowed
+     - -0.030 / -0.023
+     - -0.935 (loader to LLR bank 6)
+   * - 13
+     - fences over the channels' far 60% for the banks' own logic, density 0.75
+     - 8% of the die overflowed near (14.4, 115.2) um
+     -
+     -
+     -
+   * - 11, 12, 15
+     - density 0.80, 0.75, 0.92
+     - 6,294, 6,328 and 6,154 edges
+     -
+     -
+     -
+   * - 14
+     - density 0.85
+     - 5,376 edges
+     - 8,478 edges, none overflowed
+     - -0.032 / -0.125
+     - +0.318 / +0.053; 3 slew pins over
+   * - 16
+     - as 14, repair aiming at +0.40 ns after the tree and on global routes
+     - 5,376 edges
+     - 6,878 edges, none overflowed
+     - +0.263 / -0.130
+     - +0.405 / +0.043
+   * - 17
+     - as 16, scan_en tree, placement repair at the slew limits, a tie cell for each constant input
+     - 3,706 edges
+     - 5,630 edges, none overflowed
+     - -0.276 / -0.263
+     - +0.037 / +0.037
+   * - 18
+     - as 17 without the tie cells
+     - 5,120 edges
+     - 4,100 edges, none overflowed
+     -
+     - +0.229 / -0.011
+   * - 21
+     - as 17, cuts at the technology LEF's 20 ohm in the flow's estimates
+     - 5,328 edges
+     - 8,099 edges, none overflowed
+     - +0.498 / -0.193
+     - +0.577 / +0.052
+   * - 22
+     - as 16, cuts at 20 ohm, no scan_en tree
+     - 6,125 edges
+     - 10,053 edges, none overflowed
+     - +0.429 / -0.166
+     - +0.338 / +0.046; slew pins over
+   * - 23
+     - as 21, no scan_en tree
+     -
+     -
+     -
+     - +0.244; worst SCE slew 1.670 ns
+
+Trial 21 is the derivative's layout. ``make layout-c65`` on the settings of
+commit b6986d7 builds it again byte for byte (final DEF of the partition
+sha1 727cb3ff).
+
+First trial
+-----------
+
+The first trial kept release 1.4's macro stack and settings, with the
+placement density at 0.65. The layout at placement and its congestion map
+(``flow/image.tcl`` and ``flow/congestion_picture.py`` on its placed DEF
+and trial route):
+
+.. image:: compact_c65_trial1_place.png
+   :width: 500
+
+.. image:: compact_c65_trial1_congestion.png
+   :width: 500
+
+The excess lies at the mouths of the eight channels, where each pair's
+lanes enter the spine, and in two bars at the die's west and east sides
+beside the LLR pairs. The congestion report names the nets in those bars:
+rotated_llr, the row-pass delay line (delay_stage[n].llr_stage) and
+datapath nets, whose registers the placer spread into the channels' far
+ends and the band's corners (delay_stage[0].llr_stage[11] at (11.52, 83.16)
+um, its neighbours up to 2,353 um apart). A channel is closed on three
+sides, and above a macro only Metal5 runs east to west, so two cells in the
+far ends of neighbouring channels are joined along the 15 um between the
+column and the die's edge. In the routing stage the clock nets detoured
+the same way: the hold repair on global routes found -1.106 ns at an SRAM's
+BIST address and put in 2,731 hold cells, and those on rst_n and on the
+read gates' enables left recovery at -0.672 ns and setup at -0.726 ns.
+
+The partition's static drop on the first trial, fed at the derivative's
+taps alone with release 1.4's grid, is 0.88% (10.61 mV), against the
+partition's share of 1.2% (design review C2). The sign-off's ir check
+extracts routed nets, so it ran on the first trial's routed DEF, whose grid
+and cells are those of its placement; on the placed DEF it stops with
+"extraction found no routed net".
+
+Floorplan decisions
+-------------------
+
+Routability-driven placement changed nothing. Spreading the cells further
+(trial 4) filled more of the channels and overflowed. Partial blockages
+over the channels (trial 6) moved the excess into the LLR section of the
+spine, the narrowest, and the routing stage's route grew to 22,569 edges.
+Stacking the LLR pairs north (trials 7 and 8) took the through traffic
+away from the narrow spine, but put the loader 1,300 um from the LLR banks
+that it writes, and its write data missed by 0.935 ns. Fences that keep the
+far ends of the channels for the banks' own logic (trial 13) pushed their
+repair buffers and ties outside and overflowed at the die's side.
+
+A higher density answers the cause directly: with the target at 0.85 the
+placer keeps the cells in the spine, the band and the channels' mouths,
+about 1.4 mm2 for 1.17 mm2 of cells, and the far ends of the channels hold
+little more than the banks' registers. The bars at the die's sides shrink to
+a few edges and the routing stage's route ends without overflow. The
+layout at placement and its congestion maps at placement and in the routing
+stage:
+
+.. image:: compact_c65_place.png
+   :width: 500
+
+.. image:: compact_c65_place_congestion.png
+   :width: 500
+
+.. image:: compact_c65_route_congestion.png
+   :width: 500
+
+The rest of the excess lies in the spine's middle over the crossbars and at
+the LLR channels' mouths. Every edge there still has free tracks, and the
+detailed router ends with no violation.
+
+Timing settings
+===============
+
+At 0.85 the remaining misses were in sizing: drivers of long nets left at
+the smallest size, which the repairs had judged good enough. The flow's
+repair aimed at +0.05 ns, below the setup goal of +0.334 ns, and it times
+vias at the platform's estimate of 2 ohm a cut, where sign-off extracts the
+technology LEF's 20 ohm (Via1 to Via4). With the repair aiming at +0.40 ns
+and the cuts at 20 ohm, the flow's estimate on global routes (+0.498 ns)
+and sign-off (+0.577 ns) agree to within 0.08 ns, where trial 17 had
+estimated +0.653 ns after repair and signed off at +0.037 ns.
+
+scan_en has its own buffer tree (``flow/scan_tree.tcl``): 12,182 loads, 10
+levels and 1,787 sg13g2_buf_4, worst estimated slew 0.373 ns. With it,
+placement's design repair works to the slew limits themselves (release 1.4
+keeps 10% in hand). On a build of the same settings before the via change,
+the worst SCE slew after extraction was 0.532 ns with the tree, and 2.579
+ns at eight SCE pins without it, with the repair at the slew limits. On
+trial 23, trial 21's settings without the tree, the worst SCE slew after
+extraction is 1.670 ns and setup +0.244 ns, below the goal; so the tree
+stays, and the 10% margin is not needed with it.
+
+The clock trees' lead, insertion delay, delay cells and hold cells by stage,
+set again from this layout at slow and fast, are in
+``runs/core_clock_tree.rst``, section *Compact derivative*.
+
+Framer-input hold offset
+------------------------
+
+The routing stage of the slice holds the 67 framer inputs (llr_data,
+llr_valid, llr_last) and dec_ready further by the offset between the
+strip's own mean clock arrival and the flat one, which takes in the
+partition's registers. Release 1.4 typed in 0.065 ns, read from its
+sign-off reports. The derivative's settings name the ports instead
+(``port_hold_measure``), and ``flow/port_hold_measure.tcl`` measures the
+offset on the slice's tree before routing, from the partition's fast
+register latencies of its routed layout (``flow/clock_latency.tcl``).
+Its report in the slice's build (``reports/port_hold_measure.rpt``)::
+
+  registers      count  mean_ns early_ns
+  top             1059   1.4764   1.4025
+  partition      12085   1.3900   1.3204
+  flat           13144   1.3969   1.3270
+  difference of the means 0.0794 ns, of the early means 0.0755 ns
+  offset 0.0755 ns
+
+The same script reads 0.0690 ns on release 1.4's layout. Its fault cases
+(``make check-port-hold-faults``, in the derivative's sign-off recipe) stop
+without an offset on a missing partition report, on a report without
+registers and with more than the fast corner loaded, at either level.
