@@ -11,6 +11,8 @@ FLOORPLAN_TARGETS ?= release
 GRADE_CHECKS ?=
 HANDOFF_PAD_TOP ?= 1317.645
 HANDOFF_PAD_GROWN ?= 1317.7
+# the pin order document, whose x positions the hand-off LEF must match
+PIN_ORDER_DOC ?= doc/pin_order
 else
 OUT ?= build/$(GRADE)
 SETTINGS_DIR ?= flow/settings/$(GRADE)
@@ -21,6 +23,7 @@ FLOORPLAN_TARGETS ?= derivative
 GRADE_CHECKS ?= check-port-hold-faults
 HANDOFF_PAD_TOP ?= 952.403
 HANDOFF_PAD_GROWN ?= 952.458
+PIN_ORDER_DOC ?= doc/pin_order_$(GRADE)
 endif
 BUILD ?= $(OUT)/flow
 # the own checks' scripts read OUT as their output folder

@@ -70,7 +70,7 @@ $(HANDOFF)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/views/$(1)_%.lib $(HANDOFF_WORK)/$(1
 	cp $(HANDOFF_WORK)/$(1)/checked/$$(@F) $$@
 
 $(HANDOFF)/$(1).lef: $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv $(8) \
-  scripts/handoff_lef.py scripts/pin_order.py flow/pins/$(1).txt doc/pin_order.rst doc/pin_order.csv
+  scripts/handoff_lef.py scripts/pin_order.py flow/pins/$(1).txt $(PIN_ORDER_DOC).rst $(PIN_ORDER_DOC).csv
 	mkdir -p $(HANDOFF_WORK)/$(1)/checked $$(@D)
 	python3 scripts/handoff_lef.py annotate $$< $(HANDOFF_WORK)/$(1)/checked/$(1).lef --config $(8) \
 	  --shapes $(HANDOFF_WORK)/$(1)/views/$(1)_supply_shapes.tsv --layer $(HANDOFF_SUPPLY_LAYER) $(foreach net,$(4),--ground $(net))
@@ -139,7 +139,7 @@ core-signoff-parasitics-fault: $(BUILD)/gldpc_core/final/gldpc_core.def
 # the partition's views that the slice's sign-off reads, written from that copy
 core-signoff-views: $(CORE_WORK_VIEWS)/gldpc_core.lef
 
-$(eval $(call handoff_level,gldpc_slice,$(SLICE_SDC),VDD_AON VDD_DEC,VSS,$(CORE_WORK_VIEWS)/gldpc_core.lef,$(CORE_WORK_VIEWS)/gldpc_core_slow.lib,--rst doc/pin_order.rst --csv doc/pin_order.csv,$(RELEASE_SLICE_CONFIG)))
+$(eval $(call handoff_level,gldpc_slice,$(SLICE_SDC),VDD_AON VDD_DEC,VSS,$(CORE_WORK_VIEWS)/gldpc_core.lef,$(CORE_WORK_VIEWS)/gldpc_core_slow.lib,--rst $(PIN_ORDER_DOC).rst --csv $(PIN_ORDER_DOC).csv,$(RELEASE_SLICE_CONFIG)))
 
 # The flow's GDS already holds the partition and the kit's cells. The kit's SRAM layouts leave
 # their edge and corner cells empty.
@@ -161,14 +161,14 @@ $(HANDOFF)/constraints/%: constraints/%
 	cp $< $@
 
 # the order file is checked against the LEF in the LEF's rule
-$(HANDOFF)/pin_order.csv: doc/pin_order.csv $(HANDOFF)/gldpc_slice.lef
+$(HANDOFF)/pin_order.csv: $(PIN_ORDER_DOC).csv $(HANDOFF)/gldpc_slice.lef
 	cp $< $@
 
-$(HANDOFF)/pin_order.rst: doc/pin_order.rst $(HANDOFF)/gldpc_slice.lef
+$(HANDOFF)/pin_order.rst: $(PIN_ORDER_DOC).rst $(HANDOFF)/gldpc_slice.lef
 	cp $< $@
 
 # the order file is written from the final layout only on request, so that the LEF's check finds a stale one
-PIN_ORDER_OUT ?= doc/pin_order.csv
+PIN_ORDER_OUT ?= $(PIN_ORDER_DOC).csv
 pin-order: $(RELEASE_SLICE)/final/gldpc_slice.gds
 	python3 scripts/pin_order.py write --def $(RELEASE_SLICE)/final/gldpc_slice.def --order flow/pins/gldpc_slice.txt \
 	  --out $(PIN_ORDER_OUT)
@@ -318,7 +318,7 @@ $(foreach level,gldpc_slice gldpc_core,$(foreach corner,$(HANDOFF_CORNERS),$(lev
 gldpc_slice.upf | a copy, held to the final database by make check-upf | constraints/gldpc_slice.upf
 $(foreach run,$(HANDOFF_SDC_RUNS),constraints/$(run).sdc | scripts/handoff_sdc.py write, checked by make check-handoff-sdc | $(call handoff_sdc_source,$(run))$(handoff_newline))
 pin_order.csv | make pin-order (scripts/pin_order.py write), checked against gldpc_slice.lef | $(RELEASE_SLICE)/final/gldpc_slice.def
-pin_order.rst | a copy, checked against gldpc_slice.lef | doc/pin_order.rst
+pin_order.rst | a copy, checked against gldpc_slice.lef | $(PIN_ORDER_DOC).rst
 $(foreach level,gldpc_slice gldpc_core,$(level)_spares.csv | scripts/spare_map.py write, checked by scripts/spare_map.py check | $(RELEASE_LAYOUT_$(level))/final/$(level).def$(handoff_newline))
 endef
 
@@ -356,7 +356,7 @@ check-handoff-faults: $(HANDOFF)/MANIFEST.txt $(BUILD)/gldpc_core/final/gldpc_co
 	sed 's/\<llr_valid\>/swapped_pin/g; s/\<llr_last\>/llr_valid/g; s/swapped_pin/llr_last/g' $(HANDOFF)/gldpc_slice.lef \
 	  > $(HANDOFF_FAULTS)/swapped.lef
 	! python3 scripts/pin_order.py check $(HANDOFF_FAULTS)/swapped.lef --order flow/pins/gldpc_slice.txt --layer $(HANDOFF_PIN_LAYER) \
-	  --rst doc/pin_order.rst --csv doc/pin_order.csv > $(HANDOFF_FAULTS)/pin_order.txt
+	  --rst $(PIN_ORDER_DOC).rst --csv $(PIN_ORDER_DOC).csv > $(HANDOFF_FAULTS)/pin_order.txt
 	grep -F -m 1 "where the order has" $(HANDOFF_FAULTS)/pin_order.txt
 	! python3 scripts/handoff_liberty.py check $(SLICE_WORK_VIEWS)/gldpc_slice_slow.lib --supplies $(SLICE_WORK_VIEWS)/gldpc_slice_ports.tsv \
 	  --require VDD_AON --require VDD_DEC --require VSS > $(HANDOFF_FAULTS)/liberty.txt
