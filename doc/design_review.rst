@@ -363,12 +363,12 @@ span were computed again. Four faults were reported.
      - high
      - The requirements fix the outline at 48% starting utilization and the supply taps at fixed points, so a layout at 64.85% on a die 25% smaller, with every pin and tap moved, cannot show that requirement met.
      - The derivative is a second product for the chip's next floorplan. Release 1.4 stays the slice at the requirements' outline and still builds from the head. The 65% outline and the derivative's tap points are the derivative's own specification items, and every document that names them says so.
-     - *Compact derivative* in ``doc/specification.rst`` and the README's targets table, which give the derivative's outline and taps as its own with release 1.4's beside them; ``make check-release-layout``, which holds release 1.4's layout built at the head byte-equal to release-9's.
+     - *Compact derivative* in *GLDPC decoder slice: specification* and the README's targets table, which give the derivative's outline and taps as its own with release 1.4's beside them; ``make check-release-layout``, which holds release 1.4's layout built at the head byte-equal to release-9's.
    * - C2
      - high
      - Taps kept at y = 3H/4 lie 948 um from the south end of the spine, and the spine, 30% narrower, gives each north-south strap about 1.4 times the current. A strap model put the partition's drop at 1.3% to 1.5% against its 1.2% share, and more strap metal would take the lanes' Metal5.
      - The VDD_DEC tap row moves to y = 5H/8 (947.363 um), which leaves about 760 um to the columns' south ends and 550 um to their north ends. The partition's static drop is run on the first trial with its grid.
-     - The drop of the first trial in ``runs/compact_c65.rst`` (0.88% with release 1.4's grid); the ir items of gldpc_core_c65 and gldpc_slice_flat_c65; the taps of the footprint check.
+     - The drop of the first trial in *Compact derivative of the 150 MHz slice (release 1.5)*, section *First trial* (0.88% with release 1.4's grid); the ir items of gldpc_core_c65 and gldpc_slice_flat_c65; the taps of the footprint check.
    * - C3
      - low
      - The partition reads about 67% inside its margins, outside 64% to 66% if that window were applied to it.

@@ -598,7 +598,8 @@ at -0.726 ns. At 0.85 the cells take about the spine, the band and the
 channels' mouths (1.4 mm2), the excess falls to 5,328 edges at placement
 and the routing stage's route ends without overflow (8,099 edges over the
 held-back capacity, every one with free tracks; release 1.4 had 541). The
-trials are recorded in ``runs/compact_c65.rst``. Stacking the LLR pairs
+trials are recorded in *Compact derivative of the 150 MHz slice (release
+1.5)*. Stacking the LLR pairs
 north, partial blockages over the channels and fences that keep the
 channels' far ends for the banks' own logic were each tried and left out.
 
@@ -688,7 +689,8 @@ straps, dropped 0.88% (10.6 mV) in the partition, inside its share with
        there.
 
 The drop figures of the derivative's layout, from the sign-off runs of each
-level, are in ``runs/compact_c65.rst`` (*Static drop*).
+level, are in *Compact derivative of the 150 MHz slice (release 1.5)*,
+section *Static drop*.
 
 Scan enable and constants
 -------------------------

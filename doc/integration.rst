@@ -56,7 +56,8 @@ specification*, section *Compact derivative*). The partition is 2425.44 x
 For the chip it changes the die, the pin and tap coordinates and the views.
 Every pin keeps release 1.4's name, direction, Metal2 shape, 4.80 um pitch
 and group gaps, and the row stays centred on the south edge, so each pin
-lies 187.20 um west of its place in release 1.4. The taps keep their
+lies 187.20 um west of its place in release 1.4 (*GLDPC slice: pin order
+of the compact derivative*, with its CSV in the hand-off). The taps keep their
 fractions of the die, except that the VDD_DEC row lies at y = 5H/8
 (947.363 um) in place of 3H/4 (*GLDPC slice: floorplan*, section *Compact
 derivative*). The views (LEF, GDS, Liberty, SPEF, netlists and spare map)
@@ -65,9 +66,9 @@ are written from the derivative's own layout by ``make handoff-c65`` into
 release 1.4's footprint moved to the derivative's die and taps. The SDC,
 the UPF, the register map, the port budgets and the pin order do not
 change. The framer inputs' flat hold offset is measured on the derivative's
-own trees (``flow/port_hold_measure.tcl``), so a chip's minimum input delay
-on those ports should follow the derivative's figure in its run record, not
-release 1.4's 0.065 ns.
+own trees (``flow/port_hold_measure.tcl``): 0.0755 ns on the derivative's
+layout against release 1.4's 0.065 ns, so a chip's minimum input delay on
+those ports should follow the derivative's figure.
 
 Both footprints keep the cell names gldpc_slice and gldpc_core in every
 view, because they are one design with one netlist and a chip instantiates

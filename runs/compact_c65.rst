@@ -3,8 +3,8 @@ Compact derivative of the 150 MHz slice (release 1.5)
 ==================================================
 
 Release 1.5 lays the 150 MHz grade out again on a die sized for 65% starting
-utilization, 2425.44 x 1515.78 um (``doc/floorplan.rst``, section *Compact
-derivative*). This record gives the trials of the partition's layout, the
+utilization, 2425.44 x 1515.78 um (*Floorplan*, section *Compact
+derivative (release 1.5)*). This record gives the trials of the partition's layout, the
 floorplan decisions with their congestion maps, the timing settings made
 again from the new layout and the sign-off runs. Each trial ran the flow of
 its commit with the derivative's settings and the changes in its row, in a
@@ -225,7 +225,8 @@ stays, and the 10% margin is not needed with it.
 
 The clock trees' lead, insertion delay, delay cells and hold cells by stage,
 set again from this layout at slow and fast, are in
-``runs/core_clock_tree.rst``, section *Compact derivative*.
+*Clock tree of gldpc_core and the SRAMs*, section *Compact derivative
+(release 1.5)*.
 
 Framer-input hold offset
 ------------------------
@@ -251,3 +252,168 @@ The same script reads 0.0690 ns on release 1.4's layout. Its fault cases
 (``make check-port-hold-faults``, in the derivative's sign-off recipe) stop
 without an offset on a missing partition report, on a report without
 registers and with more than the fast corner loaded, at either level.
+
+Static drop
+-----------
+
+Each level's drop is fed at the derivative's taps alone (``power.sources``
+of its configuration), with release 1.4's straps (*Floorplan*, section
+*Compact derivative (release 1.5)*, *Power grid*). The figures of the record
+runs core-c65-rec-1, slice-c65-rec-1 and flat-c65-rec-1, and of the
+streaming run beside flat-c65-rec-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and net
+     - Share
+     - Derivative
+     - Release 1.4 (release-9)
+   * - Partition, VDD_DEC
+     - 1.2%
+     - 0.668% (8.02 mV)
+     - 0.81%
+   * - Partition, VSS
+     - 1.2%
+     - 0.866% (10.4 mV)
+     -
+   * - Flat at the decoder's peak, VDD_DEC / VSS / VDD_AON
+     - 1.6%
+     - 0.668% / 0.695% / 0.238%
+     - 0.81% / 0.72% / 0.28%
+   * - Flat at the strip's peak, VDD_DEC / VSS / VDD_AON
+     - 1.6%
+     - 0.439% / 0.429% / 0.289%
+     -
+   * - Slice, VSS / VDD_AON
+     - 0.4%
+     - 0.280% / 0.285%
+     -
+   * - Slice, VDD_DEC
+     - 0.4%
+     - 1.409% (16.9 mV), the 'tool:' row of ``signoff/pending``
+     - 2.51%
+   * - Strip with the partition's return current (``make check-ir-strip``)
+     - 0.4%
+     - VSS 0.276%
+     - 0.303%
+
+The partition's worst VSS point lies at (1652.12, 1129.92) um, north of the
+VSS tap row at y = H/2 and between its taps at W/2 and 5W/6; the worst
+VDD_DEC point lies at the partition's south edge below the spine, 826 um
+south of the tap row. Moving the VDD_DEC row from 3H/4 to 5H/8 (design
+review C2) brought that point nearer than in release 1.4. The slice's
+VDD_DEC row reads lower than release 1.4's for the same reason; its cause
+is that of release 1.4's row, and the flat run and the partition's run stand
+in for it.
+
+Power against release 1.4
+-------------------------
+
+The derivative draws less than release 1.4 at both peaks: 156.04 against
+158.71 mW at the decoder's peak and 97.82 against 99.72 mW at the strip's,
+over the same bench windows. ``make power-by-class`` sums the sign-off's
+own per-instance power table (``power/instances.tsv``) of each run by class
+of cell; release 1.4's runs are ``signoff run
+signoff/gldpc_slice_flat_150.toml --only power`` on its layout built at the
+head, byte-equal to release-9's, which reproduce 158.71 and 99.717 mW (run
+p14-power-1). At the decoder's peak (output of ``scripts/power_by_class.py``):
+
+.. Written by scripts/power_by_class.py from release 1.4 (p14-power-1) and the derivative (flat-c65-rec-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - release 1.4, cells
+     - release 1.4, mW
+     - derivative, cells
+     - derivative, mW
+     - Change, mW
+     - of it switching, mW
+   * - macros
+     - 16
+     - 58.81
+     - 16
+     - 58.81
+     - -0.00
+     - -0.00
+   * - registers
+     - 13,228
+     - 60.17
+     - 13,228
+     - 60.60
+     - +0.43
+     - +0.54
+   * - clock gates
+     - 133
+     - 0.54
+     - 133
+     - 0.52
+     - -0.02
+     - -0.02
+   * - clock tree buffers
+     - 2,505
+     - 20.71
+     - 2,834
+     - 18.16
+     - -2.55
+     - +0.53
+   * - hold cells
+     - 1,110
+     - 0.26
+     - 1,711
+     - 0.58
+     - +0.32
+     - +0.14
+   * - scan_en tree
+     - 0
+     - 0.00
+     - 1,791
+     - 0.00
+     - +0.00
+     - +0.00
+   * - repair buffers
+     - 12,196
+     - 7.42
+     - 9,120
+     - 6.39
+     - -1.03
+     - -0.90
+   * - ties and fillers
+     - 181,799
+     - 0.00
+     - 86,189
+     - 0.00
+     - +0.00
+     - +0.00
+   * - logic
+     - 35,091
+     - 10.78
+     - 35,171
+     - 10.97
+     - +0.18
+     - +0.18
+   * - total
+     - 246,078
+     - 158.71
+     - 150,193
+     - 156.04
+     - -2.67
+     - +0.47
+
+The fall is in the clock tree (-2.55 mW) and the repair buffers (-1.03 mW).
+The derivative's clock tree has 2,834 cells against 2,505, but its builder
+chose small inverter pairs over the die's shorter runs (1,365 sg13g2_inv_2
+and 237 sg13g2_buf_8 against 1,137 sg13g2_buf_2, 592 sg13g2_buf_8 and 74
+sg13g2_buf_16 in release 1.4), whose internal power is lower; its
+switching power rose by 0.53 mW. Placement repair needed 9,120 buffers
+against 12,196, since the signal wire is 8% shorter (5.55 against 6.03 m,
+wire_length_um of the flat runs). The rises are small: registers +0.43 mW,
+the hold cells +0.32 mW (1,711 hold and delay cells against 1,110) and
+the rest of the logic +0.18 mW. The scan_en tree's 1,791 buffers draw
+nothing in function, where scan_en stays low. The macros draw the same.
+At the strip's peak the same classes move the same way (clock tree -1.96
+mW, repair buffers -0.58 mW, hold cells +0.38 mW, registers +0.19 mW).
+``make power-by-class-fault`` shows the table's check failing when the
+largest row of a run is left out.
