@@ -417,3 +417,50 @@ At the strip's peak the same classes move the same way (clock tree -1.96
 mW, repair buffers -0.58 mW, hold cells +0.38 mW, registers +0.19 mW).
 ``make power-by-class-fault`` shows the table's check failing when the
 largest row of a run is left out.
+
+Sign-off runs
+=============
+
+The record runs ran on the build of ``make layout-c65`` (run layout-c65-1),
+the release run in a clean checkout of commit 37e0d68 on an empty build
+folder; both built the same final DEF and GDS of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Main figures
+   * - core-c65-rec-1
+     - gldpc_core_c65 ``--record``
+     - SIGNOFF PASS, 29 passed
+     - setup +0.577 ns, hold +0.0516 ns; 147.02 mW, 1.159 uJ a frame
+   * - slice-c65-rec-1
+     - gldpc_slice_c65 ``--record``
+     - SIGNOFF OPEN on ir (the tool row), 29 passed
+     - setup +0.396 ns, hold +0.055 ns; drop/VDD_DEC 1.409%
+   * - flat-c65-rec-1
+     - gldpc_slice_flat_c65-workload ``--record``
+     - SIGNOFF PASS, 29 passed
+     - setup +0.400 ns, hold +0.0467 ns; 156.04 mW, 1.2305 uJ
+   * - (same folder)
+     - gldpc_slice_flat_c65-streaming ``--record``, five items
+     - 5 passed
+     - 97.82 mW
+   * - release-10
+     - all four, by ``make signoff-c65``
+     - PASS ``--release``, OPEN on the tool row, PASS ``--release``, 5 passed
+     - the same figures; each record item passed
+
+The release run, its own checks, hand-off, density and manifest are in
+``runs/release.rst``, section *Release 1.5*. The partition's run extracts
+vias at the technology LEF's resistance, which the flow's estimates now use
+too, and its setup (+0.577 ns) is within 0.08 ns of the flow's estimate on
+global routes (+0.498 ns). The slice's setup (+0.396 ns, from the partition's pin dec_data[18]) and
+the flat run's (+0.400 ns, from u_core.u_output.read_pointer[1]) end at the
+same port flop, u_port_out.line_data[18]: the path from the partition's
+output unit into the strip. They pass the goal of +0.334 ns by about 0.06
+ns, against +0.586 ns in release 1.4. The strip's settings change only the
+die, the taps, the placement density (0.65) and the measured framer-input
+hold offset; the output path was not worked on further.

@@ -2,6 +2,193 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 is commit 37e0d68, the compact derivative of the 150 MHz grade:
+the same RTL, bench, constraints, UPF, modes, registers, pin names and pin
+order as release 1.4, laid out on a die of 2425.44 x 1515.78 um sized for
+65% starting utilization (*Compact derivative of the 150 MHz slice
+(release 1.5)*). Run release-10 is ``make THREADS=8 signoff-c65`` from a
+clean checkout of that commit on an empty build folder: one uninterrupted
+run, exit 0 in 79 min 13 s. In the same build, in this order:
+
+* ``make THREADS=8 handoff-c65`` (``make GRADE=c65 handoff
+  check-handoff-faults``): exit 0 in 4 min 46 s, the views in
+  ``build/c65/handoff``;
+* ``make THREADS=8 final-core views-core final-slice check-release-layout
+  check-release-layout-fault``: release 1.4's layout built at the head,
+  final DEF and GDS of both levels byte-equal to release-9's sums
+  (``runs/release-9.sha1``), and the fault case fails; exit 0 in 1 min 55 s;
+* ``make GRADE=c65 slice-picture image-core``: the pictures, 13 s;
+* ``make GRADE=c65 THREADS=8 density-slice density-slice-fault``: exit 0 in
+  10 min 31 s. The kit's density rules are measured, not met: Metal2 18.39%
+  over the die and 11.16% in its lowest window, and fill must bring up
+  Metal1 to Metal5, TopMetal1 and TopMetal2.
+
+The disk held 109 GB free before the run and 96 GB after it. The final
+layouts are byte for byte those of the record runs' build (partition DEF
+727cb3ff, slice DEF 1dd43649, slice GDS ecf4cc0f). ``make GRADE=c65
+check-drc-slice`` ran on that build's slice GDS at 3 threads (run
+drc-c65-1): 0 markers, no filler shapes, the kit's 16 off-grid markers
+inside RM_IHPSG13_1P_BLDRV listed and not counted, in 28 min 41 s;
+``make GRADE=c65 check-drc-fault`` fails on its faults. The kit's extra
+DRC rules were not run in the partition (its configuration leaves them out
+over 10,000 cells).
+
+Before release-10, a first start of the same run on commit abfde57 was
+stopped by hand in its partition layout, when ``make GRADE=c65 handoff`` on
+the record runs' build had shown two faults of the hand-off rules: the
+footprint check's command had taken the name of the hand-off's footprint
+target, and the hand-off held the derivative's LEF to release 1.4's pin
+order document. Commits 2c65458 and 37e0d68 fix both.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS gldpc_core_c65: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+  SIGNOFF OPEN gldpc_slice_c65 (not signed off): 30 passed; open: ir; not applicable: frozen, rebuilt, faults
+          fail drop/VDD_DEC: 1.409 % (at most 0.4), 16.9 mV at u_core (1232.67, 799.47) [open: tool: ...]
+  SIGNOFF PASS gldpc_slice_flat_c65-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+  SIGNOFF PARTIAL gldpc_slice_flat_c65-streaming (not signed off): 5 passed (bench, placement, power, ir, goals), 97.817 mW
+
+Each run's record item passed against the rows of core-c65-rec-1,
+slice-c65-rec-1 and flat-c65-rec-1 (18, 19 and 19 items).
+
+.. list-table:: Main figures against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (release-9)
+     - Release 1.5 (release-10)
+   * - Die
+     - 2800.32 x 1750.14 um, 48.60% at the floorplan
+     - 2425.44 x 1515.78 um, 64.85% at the floorplan (partition 66.99%)
+   * - Flat setup at slow, hold at fast
+     - +0.586, +0.0167 ns
+     - +0.400, +0.0467 ns (goals +0.334 and +0.015)
+   * - Partition setup, hold
+     - +0.586, +0.0514 ns
+     - +0.577, +0.0516 ns
+   * - Slice setup, hold with the partition's views
+     - +0.666, +0.061 ns
+     - +0.396, +0.055 ns
+   * - Flat power, decoder's peak (goal 171.9 mW)
+     - 158.71 mW; 140.73 mW at 133 MHz
+     - 156.04 mW; 138.36 mW at 133 MHz
+   * - Flat power, strip's peak (goal 125.6 mW)
+     - 99.72 mW
+     - 97.82 mW
+   * - Energy per frame (goal 1.30 uJ)
+     - 1.252 uJ
+     - 1.2305 uJ
+   * - Frame, eight iterations (bound 1,212 cycles)
+     - 1,183 cycles
+     - 1,183 cycles
+   * - Flat drop VDD_DEC, VSS, VDD_AON
+     - 0.809%, 0.724%, 0.283%
+     - 0.668%, 0.695%, 0.238%
+   * - Partition drop VDD_DEC, VSS
+     - 0.809%, 0.876%
+     - 0.668%, 0.866%
+   * - Slice drop VDD_DEC (tool row)
+     - 2.5094%
+     - 1.409%
+   * - Logic cells flat, partition, strip
+     - 48,894, 45,040, 3,854
+     - 48,894, 45,040, 3,854
+   * - Mutants, partition at --release
+     - 28 of 30 and 19 of 20
+     - 28 of 30 and 19 of 20
+   * - Mutants, flat at --release
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - Coverage, flat lines and branches
+     - 99.41%, 98.64%
+     - 99.41%, 98.64%
+
+Own checks
+----------
+
+Every own check of the derivative's recipe passed in release-10, and each
+fault case failed as it should: the flattened XOR of the flat GDS against
+the merged hand-off GDS (29 layers and labels equal), the strip's drop (VSS
+0.276%, VDD_AON 0.283%, limit 0.4%), the strip's LVS (68,294 devices and
+5,462 nets matched), the UPF, the mutant proofs (3 of 3) and mutant tests
+(10 of 10, and the datapath unit bench's set), every shape inside its die,
+the spare maps (306 spares in the partition, 34 in the strip), the
+project's flat timing (9 of 9; setup +0.402 ns, hold +0.052 ns) and its
+comparison with the sign-off runs, the power at 133 MHz (138.36 mW), scan
+shift and memory BIST on the final netlists of both levels, the four-state
+reset check, the clamp simulation (11,740 checks, 708 with isolation on),
+the framer-input hold measurement's fault cases (measured offset 0.0755 ns)
+and the floorplan checks: partition 66.99% at the floorplan (64% to 68%)
+and 69.42% at placement, slice 64.85% at the floorplan (64% to 66%) and
+67.33% at placement.
+
+``make handoff-c65`` passed with every fault case: the standalone SDC (15
+of 15 runs equal the sign-off within 2 ps), the views against flat timing
+(34 port checks each, worst single port 7.0 ps without and 5.0 ps with the
+SDC's driving cell on the clock pins, both at s_axi_awaddr[7], limit 10
+ps), the LEF, Liberty, netlist, SPEF, UPF, pin order and spare-map checks,
+and the footprint check (281 signal pins with release 1.4's shapes and
+order, each at its planned place 187.20 um west, 3 supply pins under the 14
+taps of the derivative; a pin moved by one track, two pins swapped, a
+supply shape taken away at a tap and the die grown by one site each fail).
+
+Hand-off manifest
+-----------------
+
+``build/c65/handoff/MANIFEST.txt`` of release-10 (SHA-1 4082e0b6742d), file,
+bytes and SHA-1. The cells keep the names gldpc_slice and gldpc_core; the
+folder, this manifest and the LEF's SIZE keep them apart from release 1.4's
+(*GLDPC slice: integration notes*, section *Release 1.5, the compact
+derivative*).
+
+::
+
+  constraints/gldpc_core.func_on.fast.sdc          2425  426741be69bfd2e75f4a0f5389dbf33376f0f17a
+  constraints/gldpc_core.func_on.slow.sdc          2449  714ad8b285c785f4bfc5aef1b3941f8d4d3232b4
+  constraints/gldpc_core.func_on.typ.sdc           2408  d1f5b3e96210eb2e9202aff1ef0b3e0fae6a549a
+  constraints/gldpc_core.shift.fast.sdc            1450  cf53ed95c667508829d69463b3783f3fb6597668
+  constraints/gldpc_core.shift.slow.sdc            1462  d41aaf12846b199db00aa7d767d1d76b7dc6134c
+  constraints/gldpc_core.shift.typ.sdc             1441  5208fe446451b69065a31ce64d4d6c837080d69c
+  constraints/gldpc_slice.func_off.fast.sdc        5286  19335d0811b611dd008f1467cf7a5c70d5b9945e
+  constraints/gldpc_slice.func_off.slow.sdc        5262  038286482322ed2a13c466318eeff9dd475b946b
+  constraints/gldpc_slice.func_off.typ.sdc         5285  a8932a72f38072b84f102873a4054d289bc94f89
+  constraints/gldpc_slice.func_on.fast.sdc         5000  486c2b369fff698734feb4220f9e1fe727c0f466
+  constraints/gldpc_slice.func_on.slow.sdc         4976  442fb55076b2ac3747c9ad3d6df15f2e926ed9e8
+  constraints/gldpc_slice.func_on.typ.sdc          4999  d77d9f5eaba7f7d66d6a95fa31aabaac76b42b2c
+  constraints/gldpc_slice.shift.fast.sdc           3125  d8c84d3c06aa8f7f5c65d7792714971aa275affb
+  constraints/gldpc_slice.shift.slow.sdc           3113  a0e66509cfea248428d799a359fef5d24752fea9
+  constraints/gldpc_slice.shift.typ.sdc            3124  8ec38e5cb9910637d31fc1c2c3f4584d7c90b380
+  gldpc_core.lef                                  96129  176a354de217091b1785b95675498962fd73cf63
+  gldpc_core.pg.v                              19360787  97155c61fcc1a4d9cbc396b9e85c5a1d878a7fd4
+  gldpc_core.v                                 15112755  578c6c63e8b9c82e8c4b1e38a8b2bcceddcac07c
+  gldpc_core_fast.lib                            597771  8cad5a6792020f2f40fd692472093fafa548bd70
+  gldpc_core_fast.spef                         84250099  06c0f2edacb3ef0a73129e8a36200780b6ccf82a
+  gldpc_core_slow.lib                            592757  c2a73d10e35502a5ccd2cdbb77c8c31dff1f370f
+  gldpc_core_slow.spef                         84250099  d938d9956a924dc90fc34f33c9396d8e38cea9c3
+  gldpc_core_spares.csv                           17358  0abf80d6c8df3efcbfd54bdfebfc38cbd398ab7c
+  gldpc_core_typ.lib                             602519  b5b8aea1c01b67463031459735771fe156c9b1e3
+  gldpc_core_typ.spef                          84250096  14d762974b2053e516301a0a30fb76729a52c0ee
+  gldpc_slice.gds                             101554832  ecf4cc0f2288c16777893f90c38f7ead7ff4f81d
+  gldpc_slice.lef                                129252  4e2ddfa0acf15ab7f97a5130590eb4b28600ae80
+  gldpc_slice.pg.v                              1388182  be8ef91856993eec88af462840fdfad81eb56020
+  gldpc_slice.upf                                  2020  3ba6fe926da4475e82f7ff957be9884d64984e11
+  gldpc_slice.v                                 1030215  ce36bb1213a0ca54006181dab3d9edf863153d3f
+  gldpc_slice_fast.lib                           819653  e978734cfca4956fd372bf6e4c3029ba5bb94699
+  gldpc_slice_fast.spef                         5577893  9b0c6649195ff4d9bb64f4865f2eee97819289c6
+  gldpc_slice_slow.lib                           810847  8fac2b1d14726d28d1f9530fe018f24d8b49c8e9
+  gldpc_slice_slow.spef                         5577893  9b33e71ea81809d29f41aa034df942f5e436d401
+  gldpc_slice_spares.csv                           1998  cd682692857f864339056c2821bcd72d33284267
+  gldpc_slice_typ.lib                            819873  124edd77a70fa8aeaab4ca72644e05439f605cbb
+  gldpc_slice_typ.spef                          5577890  693b98cbaab828acd12cef04d8199431e88a1211
+  pin_order.csv                                   14440  50dde5a5f1aaf812394119eca665611d7d4d8c56
+  pin_order.rst                                    2802  bb7ff7edfcfcaaa9e1ee834c9b1675886f6395e7
+
 Release 1.4
 ===========
 

@@ -136,3 +136,7 @@ core-c65-rec-1,2026-12-25,gldpc_core,signoff,0.577,0.000,0.052,,0,,"gldpc_core_c
 slice-c65-rec-1,2026-12-25,gldpc_slice,signoff,0.396,0.000,0.055,,0,,"gldpc_slice_c65 --record on f547b7a: SIGNOFF OPEN, 29 passed, open ir alone (tool row, drop/VDD_DEC 1.409%, 16.9 mV; VDD_AON 0.285%, VSS 0.280%); 157.04 mW; 3,854 logic cells; mutants 26 of 30 and 18 of 20; gatesim 24 of 24"
 flat-c65-rec-1,2026-12-25,gldpc_slice_flat,signoff,0.400,0.000,0.047,,0,,"gldpc_slice_flat_c65-workload --record on f547b7a: SIGNOFF PASS, 29 passed; hold +0.0467 ns at dec_ready (fast); 156.04 mW, 1.2305 uJ a frame, 1,183 cycles; drop VDD_DEC 0.668% VSS 0.695% VDD_AON 0.238%; 48,894 logic cells; mutants 26 of 30 and 18 of 20"
 p14-power-1,2026-12-25,gldpc_slice_flat,power,,,,,,,"release 1.4's layout built at the head (final DEFs c79aafbf and e62874c2, check-release-layout passes), make flat-db, then gldpc_slice_flat_150 --only power at the decoder's peak (158.71 mW) and the strip's (99.717 mW), for make power-by-class"
+ci-20,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 37e0d68 (release 1.5) with an empty HOME: exit 0 in 764 s"
+drc-c65-1,2026-12-25,gldpc_slice,checks,,,,,0,,"make GRADE=c65 check-drc-slice at 3 threads on the record runs' build, slice GDS sha1 ecf4cc0f: 0 markers, no filler shapes, 16 kit off-grid markers in RM_IHPSG13_1P_BLDRV not counted; 1721 s; make GRADE=c65 check-drc-fault fails on its faults as it must"
+release-10-stopped,2026-12-25,gldpc_slice,release,,,,,,,"first start of the release run on abfde57, stopped by hand in the partition layout after make GRADE=c65 handoff on the record runs' build had failed twice (the footprint command named as a make target, and the LEF checked against release 1.4's pin order document); fixed in 2c65458 and 37e0d68"
+release-10,2026-12-25,gldpc_slice,release,0.400,0.000,0.047,,0,,"make THREADS=8 signoff-c65 of 37e0d68 in a clean clone on an empty build folder, uninterrupted, exit 0 in 4753 s: gldpc_core_c65 SIGNOFF PASS --release (30 passed), gldpc_slice_c65 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed, 1.409%), gldpc_slice_flat_c65-workload SIGNOFF PASS --release (30 passed; 156.04 mW, 1.2305 uJ), streaming 5 passed at 97.817 mW; every own check with its fault case; then make handoff-c65 exit 0 in 286 s (footprint passes, its four faults fail; views against flat worst 7.0 and 5.0 ps; standalone SDC 15 of 15), release 1.4's layout at the head byte-equal to release-9's (check-release-layout and its fault, 115 s), density-slice exit 0 in 631 s (Metal2 lowest window 11.16%); final DEFs 727cb3ff and 1dd43649, slice GDS ecf4cc0f, MANIFEST 4082e0b6742d"
