@@ -418,6 +418,16 @@ mW, repair buffers -0.58 mW, hold cells +0.38 mW, registers +0.19 mW).
 ``make power-by-class-fault`` shows the table's check failing when the
 largest row of a run is left out.
 
+``make power-breakdown``, the breakdown by unit, placed no register of the
+150 MHz datapath's Hamming inputs (ham_lane_msg, ham_due_word) and the
+buffers that drive only them, so it failed on release 1.4's run with 267
+cells without a unit (p14-power-1); the derivative has the same registers. Its name rules now count ham_lane_msg with the
+crossbars and ham_due_word with the write side; it then places every cell
+of both runs (release 1.4 at 158.71 mW, the derivative at 156.04 mW, both
+within 0.000% of the sign-off), and its fault case still fails. By unit the
+partition's clock tree falls from 11.8% to 10.5% of the total, and no
+other unit moves by more than 0.5 points.
+
 Sign-off runs
 =============
 

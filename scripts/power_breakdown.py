@@ -59,9 +59,9 @@ HIERARCHIES = [
 
 # datapath registers by name
 DATAPATH_REGISTERS = [
-    (r"(sampled|fetched|rotated)_\w+|lane_\w+", "crossbar"),
+    (r"(sampled|fetched|rotated)_\w+|(ham_)?lane_\w+", "crossbar"),
     (r"delay_\w+|delay_stage\.(slot|llr|column)_stage", "delay"),
-    (r"(spc|ham)_due|due_\w+|added_\w+|returned_\w+|wr_(en|addr|data)", "write"),
+    (r"(spc|ham)_due(_word)?|due_\w+|added_\w+|returned_\w+|wr_(en|addr|data)", "write"),
     (r"out_(valid|row|bits)", "output"),
 ]
 
