@@ -192,6 +192,16 @@ derivative*).
 Release 1.4
 ===========
 
+At the head of release 1.5 (commit 06fe9f2), run r14-head-1 ran release
+1.4's ``make THREADS=8 signoff`` from a clean clone on an empty build
+folder, uninterrupted, exit 0 in 96 min 23 s, with release-9's verdicts
+(gldpc_core_150 and gldpc_slice_flat_150-workload ``SIGNOFF PASS`` at
+``--release``, gldpc_slice_150 ``SIGNOFF OPEN`` on its drop/VDD_DEC tool row
+at 2.5094%), then ``make handoff check-handoff-faults`` (exit 0 in 6 min 33
+s, drop-in check passing and its faults failing) and ``make
+check-release-layout``. Its hand-off manifest equals release-9's below but
+for the six SPEF files, of release-9's sizes, whose date lines differ.
+
 Release 1.4 of the slice is commit 1ffdb44, the 150 MHz grade on release
 1.3's die, pins, pin order and taps, with release 1.3's change folded into
 the RTL. Run release-9 is ``make signoff`` from a clean checkout of that
