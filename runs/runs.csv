@@ -141,4 +141,4 @@ drc-c65-1,2026-12-25,gldpc_slice,checks,,,,,0,,"make GRADE=c65 check-drc-slice a
 release-10-stopped,2026-12-25,gldpc_slice,release,,,,,,,"first start of the release run on abfde57, stopped by hand in the partition layout after make GRADE=c65 handoff on the record runs' build had failed twice (the footprint command named as a make target, and the LEF checked against release 1.4's pin order document); fixed in 2c65458 and 37e0d68"
 release-10,2026-12-25,gldpc_slice,release,0.400,0.000,0.047,,0,,"make THREADS=8 signoff-c65 of 37e0d68 in a clean clone on an empty build folder, uninterrupted, exit 0 in 4753 s: gldpc_core_c65 SIGNOFF PASS --release (30 passed), gldpc_slice_c65 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed, 1.409%), gldpc_slice_flat_c65-workload SIGNOFF PASS --release (30 passed; 156.04 mW, 1.2305 uJ), streaming 5 passed at 97.817 mW; every own check with its fault case; then make handoff-c65 exit 0 in 286 s (footprint passes, its four faults fail; views against flat worst 7.0 and 5.0 ps; standalone SDC 15 of 15), release 1.4's layout at the head byte-equal to release-9's (check-release-layout and its fault, 115 s), density-slice exit 0 in 631 s (Metal2 lowest window 11.16%); final DEFs 727cb3ff and 1dd43649, slice GDS ecf4cc0f, MANIFEST 4082e0b6742d"
 ci-21,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 06fe9f2 with an empty HOME: exit 0 in 720 s"
-r14-head-1,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"release 1.4 at the head: make THREADS=8 signoff of 06fe9f2 in a clean clone on an empty build folder, uninterrupted, exit 0 in 5783 s (gldpc_core_150 and gldpc_slice_flat_150-workload SIGNOFF PASS --release, gldpc_slice_150 OPEN on its drop/VDD_DEC tool row at 2.5094%, streaming 5 passed); make handoff check-handoff-faults exit 0 in 393 s (drop-in passes, its faults fail); check-release-layout passes; manifest equal to release-9s but for the six SPEF files (same sizes, date lines)"
+r14-head-1,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"release 1.4 at the head: make THREADS=8 signoff of 06fe9f2 in a clean clone on an empty build folder, uninterrupted, exit 0 in 5783 s (gldpc_core_150 and gldpc_slice_flat_150-workload SIGNOFF PASS --release, gldpc_slice_150 OPEN on its drop/VDD_DEC tool row at 2.5094%, streaming 5 passed); make handoff check-handoff-faults exit 0 in 393 s (drop-in passes, its faults fail); check-release-layout passes; manifest equal to that of release-9 but for the six SPEF files (same sizes, date lines)"
