@@ -237,3 +237,28 @@ check-lvs-slice-fault: check-lvs-slice
 check-mutant-proofs:
 	OUT=$(BUILD)/mutant_proofs tb/prove_mutants.sh
 	OUT=$(BUILD)/mutant_proofs_fault tb/prove_mutants.sh --fault
+
+# no strip register but a delay line's first stage loads from a clamped partition output; the fault
+# cases give the credit counter back the clamped handshake, and the room check the clamped llr_ready
+CLAMP_READERS_OUT ?= $(OUT)/clamp_readers
+CLAMP_READERS_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: check-clamp-readers check-clamp-readers-fault
+check-clamp-readers:
+	python3 scripts/check_clamp_readers.py --rtl rtl --liberty $(CLAMP_READERS_LIBERTY) --out $(CLAMP_READERS_OUT)/rtl
+
+check-clamp-readers-fault:
+	rm -rf $(CLAMP_READERS_OUT)/fault_credit $(CLAMP_READERS_OUT)/fault_room
+	mkdir -p $(CLAMP_READERS_OUT)/fault_credit $(CLAMP_READERS_OUT)/fault_room
+	cp rtl/*.sv $(CLAMP_READERS_OUT)/fault_credit
+	cp rtl/*.sv $(CLAMP_READERS_OUT)/fault_room
+	sed -i 's/+ 4.(core_dec_ready);$$/+ 4'"'"'(capture);/' $(CLAMP_READERS_OUT)/fault_credit/gldpc_port_out.sv
+	! cmp -s rtl/gldpc_port_out.sv $(CLAMP_READERS_OUT)/fault_credit/gldpc_port_out.sv
+	sed -i 's/^  assign room = (count_next - 3.(drop_beat))/&- 3'"'"'(offer \& core_llr_ready)/' $(CLAMP_READERS_OUT)/fault_room/gldpc_port_in.sv
+	! cmp -s rtl/gldpc_port_in.sv $(CLAMP_READERS_OUT)/fault_room/gldpc_port_in.sv
+	! python3 scripts/check_clamp_readers.py --rtl $(CLAMP_READERS_OUT)/fault_credit --liberty $(CLAMP_READERS_LIBERTY) \
+	  --out $(CLAMP_READERS_OUT)/fault_credit/check > $(CLAMP_READERS_OUT)/fault_credit.txt
+	grep -q "^FAIL to_core_dec_ready: clamp" $(CLAMP_READERS_OUT)/fault_credit.txt
+	! python3 scripts/check_clamp_readers.py --rtl $(CLAMP_READERS_OUT)/fault_room --liberty $(CLAMP_READERS_LIBERTY) \
+	  --out $(CLAMP_READERS_OUT)/fault_room/check > $(CLAMP_READERS_OUT)/fault_room.txt
+	grep -q "^FAIL llr_ready: clamp" $(CLAMP_READERS_OUT)/fault_room.txt
+	cat $(CLAMP_READERS_OUT)/fault_credit.txt $(CLAMP_READERS_OUT)/fault_room.txt

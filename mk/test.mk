@@ -17,6 +17,7 @@ test-units:
 	$(MAKE) -C tests/unit/mem
 	$(MAKE) -C tests/bist
 	$(MAKE) -C tests/unit/aon run
+	$(MAKE) check-clamp-readers check-clamp-readers-fault
 
 test-bench:
 	$(SIGNOFF) run signoff/gldpc_slice_150.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
@@ -73,6 +74,6 @@ signoff: final-core views-core final-slice
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_core NETLIST=$(FINAL_CORE)
 	$(MAKE) check-scan check-bist-netlist LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
 	$(MAKE) check-reset4 LEVEL=gldpc_slice NETLIST=$(FINAL_SLICE) PARTITION_NETLIST=$(FINAL_CORE)
-	$(MAKE) check-clamp
+	$(MAKE) check-clamp check-clamp-readers check-clamp-readers-fault
 	$(if $(GRADE_CHECKS),$(MAKE) $(GRADE_CHECKS))
 	$(MAKE) check-gldpc_core check-gldpc_slice

@@ -14,6 +14,8 @@ module gldpc_aon_counters (
   input  logic [15:0] sent_status,
   input  logic        drop_beat,
   input  logic [8:0]  abandoned_beats,
+  input  logic [8:0]  malformed_beats,
+  input  logic        decoder_in_reset,
 
   output logic        core_idle,
   output logic        bist_busy,
@@ -38,7 +40,9 @@ module gldpc_aon_counters (
   logic [15:0]                fail_seen;
   logic                       frame_sent;
   logic [15:0]                frame_status;
-  logic [9:0]                 discard_step;
+  logic [11:0]                discard_step;
+  logic [10:0]                unreported;
+  logic                       reported_all;
 
   // delay line, one stage longer than the rail-loss synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,16 +87,32 @@ module gldpc_aon_counters (
     end
   end
 
+  // beats of malformed frames not yet reported by the loader
+  // The strip counts them by the loader's rule as they pass into the partition, and each
+  // sts_discard pulse takes one off. A decoder reset clears the loader's own count, so once the
+  // reset is asserted and the status line holds no pulse, the rest goes to DISCARDED at once.
+  assign reported_all = decoder_in_reset & !line[0][1] & !line[1][1] & !line[2][1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unreported <= 11'd0;
+    end else if (reported_all) begin
+      unreported <= 11'(malformed_beats);
+    end else begin
+      unreported <= unreported + 11'(malformed_beats) - 11'(core_discard);
+    end
+  end
+
   // counter updates are registered first, to keep dec_ready off the adders
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_sent <= 1'b0;
       frame_status <= 16'd0;
-      discard_step <= 10'd0;
+      discard_step <= 12'd0;
     end else begin
       frame_sent <= sent_last;
       frame_status <= sent_status;
-      discard_step <= 10'(drop_beat) + 10'(core_discard) + 10'(abandoned_beats);
+      discard_step <= 12'(drop_beat) + 12'(core_discard) + 12'(abandoned_beats) + (reported_all ? 12'(unreported) : 12'd0);
     end
   end
 
@@ -120,5 +140,10 @@ module gldpc_aon_counters (
       discarded <= discarded + 32'(discard_step);
     end
   end
+
+`ifndef SYNTHESIS
+  every_pulse_counted: assert property (@(posedge clk) disable iff (!rst_n)
+    !(core_discard && (unreported == 11'd0)));
+`endif
 
 endmodule

@@ -23,120 +23,170 @@ module gldpc_port_in (
   output logic        frame_complete,
 
   output logic        drop_beat,
-  output logic [8:0]  abandoned_beats
+  output logic [8:0]  abandoned_beats,
+  output logic [8:0]  malformed_beats
 );
 
-  logic [63:0] head_data;
-  logic        head_last;
-  logic        head_valid;
-  logic [63:0] tail_data;
-  logic        tail_last;
-  logic        tail_valid;
-  logic        accept;
-  logic        deliver;
-  logic        pop;
-  logic        head_load;
-  logic        tail_load;
-  logic        head_valid_next;
-  logic        tail_valid_next;
-  logic        frame_open_next;
-  logic        ready_next;
-  logic        discarding;
-  logic        core_open;
-  logic [8:0]  core_beats;
+  localparam int DEPTH = 5;
+  localparam int FRAME_BEATS = 256;
+  localparam logic [8:0] OVERRUN = 9'(FRAME_BEATS + 1);
+
+  logic [DEPTH-1:0][63:0] entry_data;
+  logic [DEPTH-1:0]       entry_last;
+  logic [DEPTH-1:0]       entry_drop;
+  logic [2:0]             count;
+  logic [2:0]             count_next;
+  logic [2:0]             write_slot;
+  logic                   taken;
+  logic                   dropped;
+  logic                   popped;
+  logic                   head_valid;
+  logic [63:0]            head_data;
+  logic                   head_last;
+  logic                   head_drop;
+  logic                   accept;
+  logic                   offer;
+  logic                   dropping;
+  logic                   frame_open_next;
+  logic                   room;
+  logic                   ready_next;
+
+  logic                   core_open;
+  logic [8:0]             core_beats;
+  logic                   passed_last;
+  logic                   core_open_now;
+  logic [8:0]             core_beats_now;
+  logic [8:0]             malformed_now;
 
   assign accept = llr_valid & llr_ready;
-  assign deliver = core_llr_valid & core_llr_ready;
-  assign drop_beat = head_valid & discarding & drop_enable;
-  assign pop = deliver | drop_beat;
 
-  // two-entry buffer, head drives the decoder
-  assign head_load = pop | !head_valid;
-  assign tail_load = accept & head_valid & (!pop | tail_valid);
-  assign head_valid_next = head_load ? (tail_valid | accept) : head_valid;
-  assign tail_valid_next = tail_load | (tail_valid & !pop);
+  // input buffer
+  // The partition's llr_ready is clamped by the asynchronous rail-loss flop, so only the taken
+  // flop samples it. The buffer shifts out a beat one edge after it moved, and the head
+  // meanwhile selects the next entry.
+  assign popped = taken | dropped;
+  assign head_valid = count > 3'(popped);
+  assign head_data = entry_data[popped];
+  assign head_last = entry_last[popped];
+  assign head_drop = entry_drop[popped];
+
+  assign offer = head_valid & !head_drop & deliver_enable;
+  assign drop_beat = head_valid & head_drop & drop_enable;
+
+  assign core_llr_valid = offer;
+  assign core_llr_data = head_data;
+  assign core_llr_last = head_last;
+
+  assign write_slot = count - 3'(popped);
+  assign count_next = write_slot + 3'(accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_data <= 64'd0;
-      head_last <= 1'b0;
-      head_valid <= 1'b0;
-      tail_data <= 64'd0;
-      tail_last <= 1'b0;
-      tail_valid <= 1'b0;
+      taken <= 1'b0;
+      dropped <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      tail_valid <= tail_valid_next;
-      if (head_load && tail_valid) begin
-        head_data <= tail_data;
-        head_last <= tail_last;
-      end else if (head_load && accept) begin
-        head_data <= llr_data;
-        head_last <= llr_last;
-      end
-      if (tail_load) begin
-        tail_data <= llr_data;
-        tail_last <= llr_last;
-      end
+      taken <= offer & core_llr_ready;
+      dropped <= drop_beat;
     end
   end
 
-  assign core_llr_data = head_data;
-  assign core_llr_last = head_last;
-  assign core_llr_valid = head_valid & !discarding & deliver_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_data <= '0;
+      entry_last <= '0;
+      entry_drop <= '0;
+      count <= 3'd0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (accept && (write_slot == 3'(slot))) begin
+          entry_data[slot] <= llr_data;
+          entry_last[slot] <= llr_last;
+          entry_drop[slot] <= dropping | decoder_in_reset;
+        end else if (popped && (slot < DEPTH - 1)) begin
+          entry_data[slot] <= entry_data[slot+1];
+          entry_last[slot] <= entry_last[slot+1];
+          entry_drop[slot] <= entry_drop[slot+1] | decoder_in_reset;
+        end else if (decoder_in_reset) begin
+          entry_drop[slot] <= 1'b1;
+        end
+      end
+      count <= count_next;
+    end
+  end
 
-  // port handshake
+  // port handshake and frame-open bit
+  // Room is counted as if the beat offered at this edge stays, so llr_ready never waits for the
+  // clamped handshake. Five entries keep a full-rate frame flowing through a rail loss until the
+  // synchronized loss takes llr_ready low.
   assign frame_open_next = accept ? !llr_last : frame_open;
-  assign ready_next = (accept_next | (finish_next & frame_open_next)) & !loss_seen & !(head_valid_next & tail_valid_next);
+  assign room = (count_next - 3'(drop_beat)) <= 3'(DEPTH - 1);
+  assign ready_next = (accept_next | (finish_next & frame_open_next)) & !loss_seen & room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_ready <= 1'b0;
       frame_open <= 1'b0;
+      dropping <= 1'b1;
     end else begin
       llr_ready <= ready_next;
       frame_open <= frame_open_next;
+      dropping <= (dropping & !(accept & llr_last)) | (decoder_in_reset & frame_open_next);
     end
   end
 
-  assign input_idle = !llr_ready & !head_valid & !tail_valid;
+  assign input_idle = !llr_ready & !head_valid;
+
+  // frame at the partition, from the beat that moved at the last edge (entry 0 after the shift)
+  assign passed_last = taken & entry_last[0];
+
+  always_comb begin
+    core_open_now = core_open;
+    core_beats_now = core_beats;
+    malformed_now = 9'd0;
+    if (taken) begin
+      core_open_now = !entry_last[0];
+      if (core_beats == OVERRUN) begin
+        malformed_now = 9'd1;
+      end else if (core_beats == 9'(FRAME_BEATS)) begin
+        malformed_now = OVERRUN;
+      end else if (entry_last[0] && (core_beats != 9'(FRAME_BEATS - 1))) begin
+        malformed_now = core_beats + 9'd1;
+      end
+      if (entry_last[0]) begin
+        core_beats_now = 9'd0;
+      end else if (core_beats != OVERRUN) begin
+        core_beats_now = core_beats + 9'd1;
+      end
+    end
+  end
 
   // the loader takes a frame whose llr_last comes with its 256th beat
-  assign frame_complete = deliver & head_last & (core_beats == 9'd255);
+  assign frame_complete = passed_last & (core_beats == 9'(FRAME_BEATS - 1));
+  assign malformed_beats = malformed_now;
 
-  // frame open at the decoder, discard after a cut
+  // a decoder reset abandons the open frame; beats past the 256th are already counted as malformed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      discarding <= 1'b1;
       core_open <= 1'b0;
       core_beats <= 9'd0;
       abandoned_beats <= 9'd0;
     end else if (decoder_in_reset) begin
-      if (core_open) begin
-        discarding <= 1'b1;
-      end
-      // beats past 256 were already reported by the loader as malformed
-      if (core_open && (core_beats <= 9'd256)) begin
-        abandoned_beats <= core_beats;
-      end else begin
-        abandoned_beats <= 9'd0;
-      end
       core_open <= 1'b0;
       core_beats <= 9'd0;
+      abandoned_beats <= (core_open_now && (core_beats_now != OVERRUN)) ? core_beats_now : 9'd0;
     end else begin
+      core_open <= core_open_now;
+      core_beats <= core_beats_now;
       abandoned_beats <= 9'd0;
-      if (drop_beat && head_last) begin
-        discarding <= 1'b0;
-      end
-      if (deliver) begin
-        core_open <= !head_last;
-      end
-      if (deliver && head_last) begin
-        core_beats <= 9'd0;
-      end else if (deliver && (core_beats != 9'd511)) begin
-        core_beats <= core_beats + 9'd1;
-      end
     end
   end
+
+`ifndef SYNTHESIS
+  buffer_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    (count <= 3'(DEPTH)) && (count >= 3'(popped)));
+
+  no_write_to_full: assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && (write_slot == 3'(DEPTH))));
+`endif
 
 endmodule

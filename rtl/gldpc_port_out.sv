@@ -39,11 +39,12 @@ module gldpc_port_out (
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
   logic [2:0]             fifo_count;
-  logic [2:0]             held;
-  logic [2:0]             held_next;
+  logic [3:0]             in_line;
+  logic [3:0]             stored;
+  logic [3:0]             held;
+  logic [3:0]             held_next;
   logic                   capture;
   logic                   arrive;
-  logic                   drop_arrival;
   logic                   push_beat;
   logic                   line_empty;
   logic [2:0]             owed;
@@ -84,20 +85,19 @@ module gldpc_port_out (
 
   // a beat leaving the line while the rail loss is seen may have been caught by the clamp
   assign arrive = line_valid[LINE-1];
-  assign drop_arrival = arrive & loss_seen;
   assign push_beat = arrive & !loss_seen;
   assign line_empty = line_valid == '0;
 
   // frames owed by the partition, handed over to closing beats at a decoder reset
   assign hand_over = decoder_in_reset & line_empty;
-  assign close_push = (closing != 3'd0) & !arrive & (held < 3'(CAPACITY));
+  assign close_push = (closing != 3'd0) & !arrive & (held < 4'(CAPACITY));
 
   always_comb begin
     owed_next = owed + 3'(frame_complete) - 3'(push_beat & line_last[LINE-1]);
     closing_next = closing - 3'(close_push);
     if (hand_over) begin
       owed_next = 3'd0;
-      closing_next = closing + owed - 3'(close_push);
+      closing_next = closing + owed + 3'(frame_complete) - 3'(close_push);
     end
   end
 
@@ -176,15 +176,19 @@ module gldpc_port_out (
   end
 
   // credit towards the decoder
-  assign held_next = held + 3'(capture) + 3'(close_push) - 3'(take) - 3'(drop_arrival);
+  // The partition's dec_valid is clamped by the asynchronous rail-loss flop, so only the line's
+  // first stage samples it. The credit counts a beat at every edge at which core_dec_ready is
+  // high, whether or not one was offered.
+  assign in_line = 4'(line_valid[0]) + 4'(line_valid[1]);
+  assign stored = 4'(fifo_count) + 4'(dec_valid);
+  assign held = stored + in_line + 4'(line_valid[2]);
+  assign held_next = stored + 4'(push) - 4'(take) + in_line + 4'(core_dec_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 3'd0;
       core_dec_ready <= 1'b0;
     end else begin
-      held <= held_next;
-      core_dec_ready <= (held_next < 3'(CAPACITY)) & (closing_next == 3'd0) & take_enable_next;
+      core_dec_ready <= (held_next < 4'(CAPACITY)) & (closing_next == 3'd0) & take_enable_next;
     end
   end
 

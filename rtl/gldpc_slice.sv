@@ -111,6 +111,7 @@ module gldpc_slice (
   logic        output_empty;
   logic        drop_beat;
   logic [8:0]  abandoned_beats;
+  logic [8:0]  malformed_beats;
   logic        sent_last;
   logic [15:0] sent_status;
   logic        core_idle;
@@ -262,7 +263,8 @@ module gldpc_slice (
     .input_idle       (input_idle),
     .frame_complete   (frame_complete),
     .drop_beat        (drop_beat),
-    .abandoned_beats  (abandoned_beats)
+    .abandoned_beats  (abandoned_beats),
+    .malformed_beats  (malformed_beats)
   );
 
   gldpc_port_out u_port_out (
@@ -301,6 +303,8 @@ module gldpc_slice (
     .sent_status      (sent_status),
     .drop_beat        (drop_beat),
     .abandoned_beats  (abandoned_beats),
+    .malformed_beats  (malformed_beats),
+    .decoder_in_reset (decoder_in_reset),
     .core_idle        (core_idle),
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),
