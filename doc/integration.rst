@@ -500,7 +500,7 @@ boundary as clk divided by two from the same source, with each rising edge of
 axi_aclk on a rising edge of clk at the slice's pins. In the chip's
 constraints axi_aclk is therefore a clock generated from the chip's core clock
 and divided by two. The slice's constraints declare both clocks at their ports
-with rising edges at time zero, and they add an uncertainty of 0.452 ns for
+with rising edges at time zero, and they add an uncertainty of 0.400 ns for
 setup and 0.05 ns for hold between them. Both clocks are expected to run
 whenever VDD_AON is up. Stopping either is not covered by the specification.
 
@@ -844,17 +844,21 @@ map is in *GLDPC slice: interface*):
 Power-down
 ----------
 
-#. Software sets CTRL.pd_req. The request acts within three clk cycles. A
-   memory BIST run that is in progress is finished first.
+#. Software sets CTRL.pd_req. The request reaches the sequencer at the third
+   clk edge after the edge that takes the write (*GLDPC slice: interface*,
+   Where requests meet). A memory BIST run that is in progress is finished
+   first.
 #. In STOP_IN, input stops at once if no input frame is open, else after the
-   beat with llr_last. If PD_WAIT cycles pass first, input stops and the
-   partial frame is abandoned and counted in DISCARDED.
+   beat with llr_last. If PD_WAIT cycles pass first, input stops at once. The
+   partial frame is abandoned and counted in DISCARDED when DOWN resets the
+   decoder, and completes as usual if the request is withdrawn before.
 #. In DRAIN, the sequencer waits until the partition is idle, no frame is
    owed and the output port is empty. If PD_WAIT cycles pass first, each
    frame still owed is closed by the strip with one aborted beat.
 #. In DOWN, isolation is raised, then the decoder clock stops, then the
-   decoder reset is asserted, one cycle apart. STATUS then shows state 6 and
-   rail_off_ok.
+   decoder reset is asserted, one cycle apart. STATUS shows state 6 from the
+   first of these steps and rail_off_ok after the last. Software waits for
+   rail_off_ok before the rail drops.
 #. The board may drop VDD_DEC. The fall of rail_good changes nothing in DOWN.
 
 PD_WAIT is counted separately in STOP_IN and DRAIN, so with the default of
@@ -1080,21 +1084,22 @@ STATUS read two or more axi_aclk edges after the write's response shows
 bist_busy = 1 or, for a start that ran nothing, bist_busy = 0 and bist_done
 = 0. On release 1.2 parts (ID 0x474C4401) a start that runs nothing leaves
 the previous run's result, and software reads STATUS.bist_busy after the
-write to see that the run has begun. During the
-run llr_ready is low and an offered frame waits. A run takes 20,492 clk
-cycles (154.1 us) from the edge at which the partition takes the start. The
+write to see that the run has begun. During the run the partition takes no
+beat. The strip's input buffer takes up to five beats of an offered frame,
+then llr_ready is low and the frame waits. A run takes 20,492 clk cycles
+(136.6 us) from the edge at which the partition takes the start. The
 bench run bist of slice-nodecks-2 measured 20,510 clk cycles from the start
 of the AXI write to the STATUS read that showed bist_done. The memory
 contents are not kept, which does not matter because a run starts only with
 the decoder idle.
 
-A macro has passed when bist_done is high and its flag is low, and bist_pass is
-set when bist_done is high and all sixteen flags are low. A flag is set at the
-first mismatch of its macro and holds until the next start. It names the macro
-only, not the address, bit, element or port. The strip holds done, pass and the
-flags from the end of a run until the next accepted start, also across a power-
-down. A rail loss during a run stops it and leaves bist_done low, and the run
-must be started again after power-up.
+A macro has passed when bist_done is high and its flag is low. A flag is set at
+the first mismatch of its macro and holds until the next start. It names the
+macro only, not the address, bit, element or port. The strip holds the flags
+from the end of a run until the next accepted start, and bist_done until the
+next start request, also across a power-down. bist_pass reads bist_done with
+no flag set. A rail loss during a run stops it and leaves bist_done low, and
+the run must be started again after power-up.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,8 @@ Ports of gldpc_slice
      - in
      - 1
      -
-     - core clock, 133 MHz (7.518 ns)
+     - core clock, 150 MHz (6.666 ns), or 133 MHz as given in *GLDPC
+       decoder slice: specification*, Speed grades
    * - axi_aclk
      - in
      - 1
@@ -77,12 +78,14 @@ Ports of gldpc_slice
      - out
      - 1
      - clk
-     - last beat (row 63, or a closing beat) of a frame
+     - last beat (row 63, or a closing beat) of a frame. While dec_valid is
+       low it holds the last beat offered (zero after rst_n)
    * - dec_status
      - out
      - 16
      - clk
-     - status word on the dec_last beat, zero otherwise
+     - status word on the dec_last beat, zero on other beats. While
+       dec_valid is low it holds the last beat offered (zero after rst_n)
    * - dec_ready
      - in
      - 1
@@ -157,20 +160,19 @@ may have been cut; the first frame sent after rst_n is therefore the second
 one that ends. A power cycle or rail loss restarts the decoder: every
 complete frame that had passed into the partition but was not yet sent is
 answered, in order, by one closing beat (dec_last high, data zero, aborted
-set, iterations zero), which also ends a frame whose output was cut. A frame
-whose llr_last is taken at the port on the edge just before a rail loss
-never reaches the partition; it is discarded whole and counted in DISCARDED,
-with no closing beat. Input that was cut mid-frame
-is discarded through the next llr_last and counted in DISCARDED. A beat
-offered at the output port stays offered until it is taken, whatever the
-rail does.
+set, converged zero, iterations zero), which also ends a frame whose output
+was cut. A frame whose llr_last is taken at the port on the edge just before
+a rail loss never reaches the partition; it is discarded whole and counted
+in DISCARDED, with no closing beat. Input that was cut mid-frame is
+discarded through the next llr_last and counted in DISCARDED. A beat offered
+at the output port stays offered until it is taken, whatever the rail does.
 
 Registers
 =========
 
 32-bit registers at byte addresses on the AXI4-Lite port. Unmapped addresses
-read zero and ignore writes; every response is OKAY. Byte strobes apply to
-read-write fields.
+and bits outside the fields read zero and ignore writes, and every response
+is OKAY. Byte strobes apply to read-write fields and to BIST[0].
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +191,12 @@ read-write fields.
      - CTRL
      - RW
      - 0x00000008
-     - [3:0] max_iter (1 to 8; 0 and 9 to 15 act as 8), [4] early_stop, [8] pd_req
+     - [3:0] max_iter (1 to 8; 0 and 9 to 15 read back as written and act as 8), [4] early_stop, [8] pd_req
    * - 0x08
      - STATUS
      - RO
      -
-     - [2:0] sequencer state (0 OFF, 1 RESET, 2 WAKE, 3 ON, 4 STOP_IN, 5 DRAIN, 6 DOWN), [3] decoder on (ON), [4] rail_off_ok (DOWN), [5] isolation, [6] rail_good synchronized, [8] bist_busy, [9] bist_done, [10] bist_pass
+     - [2:0] sequencer state (0 OFF, 1 RESET, 2 WAKE, 3 ON, 4 STOP_IN, 5 DRAIN, 6 DOWN), [3] decoder on (ON), [4] rail_off_ok (DOWN with the decoder reset asserted, at most two cycles after state 6), [5] isolation, [6] rail_good synchronized, [8] bist_busy, [9] bist_done, [10] bist_pass
    * - 0x0C
      - BIST
      - W
@@ -236,18 +238,20 @@ read-write fields.
      - 0
      - [15:0] status word of the last frame sent
 
-The counters and LAST_STATUS are cleared by rst_n; the other registers by
-axi_aresetn. CTRL.max_iter and CTRL.early_stop act on the next frame that
-starts decoding. A write to CTRL.pd_req acts within three clk cycles.
+The counters, LAST_STATUS and the BIST result (BIST_FAIL, STATUS.bist_done
+and bist_pass) are cleared by rst_n, and CTRL and PD_WAIT by axi_aresetn.
+CTRL.max_iter and CTRL.early_stop act on the next frame that starts
+decoding.
 
 Where requests meet
 -------------------
 
 * Read and write of the same register in one cycle: the read returns the
   value before the write.
-* The write address and write data channels are accepted together in the
-  cycle where both are valid and no write response is waiting; either may
-  come first.
+* The write address and write data channels are accepted together on the
+  axi_aclk edge after the first edge at which both are valid and no write
+  response is waiting, so never on the edge that takes a response. Either
+  may be offered first.
 * A BIST start while the decoder is busy, off, already in BIST or with a
   power-down pending is ignored, and so is a start that the partition drops
   (a frame arrived in the cycles before) or that a rail loss ends before
@@ -266,8 +270,9 @@ Where requests meet
   before the update.
 * A CTRL write that updates the register on the same edge at which a frame
   starts decoding is not seen by that frame; it acts on the next one.
-* A power-down request and an input beat on the same edge: the beat counts
-  first, so a frame that it opens is completed before input stops.
+* A write to CTRL.pd_req taken at axi_aclk edge A reaches the sequencer at
+  clk edge A + 3. A beat taken at that edge counts first, and with no frame
+  open llr_ready is low after it.
 
 Ports of gldpc_core
 ===================

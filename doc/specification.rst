@@ -1222,10 +1222,12 @@ request pending it goes to DOWN in one cycle. A request that is still set
 after rst_n (CTRL keeps its value) or after a rail loss during a power-down
 therefore ends in DOWN with rail_off_ok reported. The wait bound (PD_WAIT
 register, core_clk cycles, default 4,096) is counted separately in STOP_IN
-and DRAIN. When it expires in STOP_IN, input stops at once and the partial
-input frame is abandoned. When it expires in DRAIN, every frame still owed
-is closed by the strip with one aborted beat of its own, also a frame whose
-output has not begun, and the first of these beats ends a cut output frame.
+and DRAIN. When it expires in STOP_IN, input stops at once. The partial
+input frame is abandoned when DOWN resets the decoder, and completes as usual
+if the request is withdrawn before. When it expires in DRAIN, every frame
+still owed is closed by the strip with one aborted beat of its own, also a
+frame whose output has not begun, and the first of these beats ends a cut
+output frame.
 
 rail_good is asynchronous. Its fall sets the rail-loss flop asynchronously,
 which raises isolation at once. The sequencer follows the flop through a
@@ -1284,23 +1286,26 @@ bit is set by an accepted beat without llr_last and cleared by an accepted
 beat with llr_last. After rst_n, and after a decoder reset while the bit is
 set, the strip accepts and drops input beats through the next llr_last and
 counts each in DISCARDED. It does so only while the sequencer is in ON or
-STOP_IN. A partial input frame cut by a decoder reset or by the wait bound
-produces no output, and every one of its beats is counted in DISCARDED,
-those already passed on included.
+STOP_IN. A partial input frame cut by a decoder reset produces no output,
+and every one of its beats is counted in DISCARDED, those already passed on
+included.
 
 On the output side the strip counts the frames owed: complete input frames
-passed to the partition (an accepted llr_last beat) less frames whose
-dec_last beat has been loaded into the output port flop. When the decoder is
-reset, the strip sends one closing beat for each frame owed (at most three),
-in order: dec_last = 1, dec_data = 0 and dec_status with aborted = 1 and
+passed to the partition (an accepted llr_last beat that ends a frame of
+exactly 256 beats) less frames whose dec_last beat has been loaded into the
+output port flop. When the decoder is reset, the strip sends one closing
+beat for each frame owed (at most three), in order: dec_last = 1,
+dec_data = 0 and dec_status with aborted = 1, converged = 0 and
 iterations = 0. The first closing beat also ends an output frame that was
 cut. The strip's closing beats are offered while the decoder is in reset or
-off; beats of the partition are not. The sequence field counts every frame
-whose dec_last beat is loaded into the port flop, from 0 for the first frame
-after rst_n. The BIST result (done, pass and the sixteen fail flags) is held
-in the strip when bist_done rises, so it survives a power-down. The fail
-flags are cleared when a BIST start is accepted, and bist_done follows the
-rules of BIST start from software below.
+off; beats of the partition are not. Closing beats not yet taken when the
+decoder is back on are sent first, in order, before any beat of the
+partition. The sequence field counts every frame whose dec_last beat is
+loaded into the port flop, from 0 for the first frame after rst_n. The BIST
+result (done, pass and the sixteen fail flags) is held in the strip when
+bist_done rises, so it survives a power-down. The fail flags are cleared
+when a BIST start is accepted, and bist_done follows the rules of BIST start
+from software below.
 
 Counters (core_clk, 32 bits, wrapping, cleared by rst_n): FRAMES (frames
 sent), UNCORRECTED (frames sent with converged = 0 and aborted = 0),
