@@ -11,7 +11,8 @@ BENCH := gldpc_core_standin.sv sg13g2_slgcp_1.sv sg13g2_buf_4.sv tb_aon.sv
 
 TESTS := registers stream power_cycle pd_no_last pd_output_stalled closing_beat \
   rail_phases frame_open core_reset axi_reset short_dip withdraw bist scan minimum_resets \
-  owed_rail owed_drain held_last withdraw_early clamp_window pd_cut_frame pd_core_reset
+  owed_rail owed_drain held_last withdraw_early clamp_window pd_cut_frame pd_core_reset \
+  rail_ready_edges rail_buffered_frame pd_buffered_frame
 
 BINARY := $(BUILD)/obj_dir/tb_aon
 
@@ -23,7 +24,8 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
   RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CORE_TESTS := registers stream power_cycle pd_no_last pd_output_stalled closing_beat frame_open core_reset \
-  axi_reset short_dip withdraw withdraw_early held_last pd_cut_frame pd_core_reset
+  axi_reset short_dip withdraw withdraw_early held_last pd_cut_frame pd_core_reset \
+  rail_ready_edges rail_buffered_frame pd_buffered_frame malformed_rail long_frame_rail malformed_pd
 CORE_BUILD := $(BUILD)/core
 CORE_BINARY := $(CORE_BUILD)/obj_dir/tb_aon
 

@@ -290,6 +290,7 @@ module tb_aon;
   int  tx_gap = 0;
   int  tx_accepted = 0;
   int  tx_after_reset = 0;
+  int  tx_length = FRAME_BEATS;
   bit  tx_counting = 1'b0;
 
   always @(posedge clk) begin
@@ -304,7 +305,7 @@ module tb_aon;
           tx_counting = 1'b0;
         end
       end
-      if (tx_beat == FRAME_BEATS - 1) begin
+      if (tx_beat == tx_length - 1) begin
         tx_beat = 0;
         tx_frame = tx_frame + 1;
       end else begin
@@ -319,7 +320,7 @@ module tb_aon;
 `else
         llr_data <= {32'(tx_frame), 32'(tx_beat)};
 `endif
-        llr_last <= tx_beat == FRAME_BEATS - 1;
+        llr_last <= tx_beat == tx_length - 1;
       end else begin
         llr_valid <= 1'b0;
         llr_last <= 1'b0;
@@ -601,6 +602,7 @@ module tb_aon;
     // the first frame after rst_n is dropped
     tx_frame = 1000;
     tx_beat = 0;
+    tx_length = FRAME_BEATS;
     wait_state(S_ON, 60, "power-up");
     send_frames(1);
     wait_sent(1000);
@@ -1529,6 +1531,234 @@ module tb_aon;
   endtask
 `endif
 
+  // returns on the clk edge at which the beat moves
+  task automatic wait_beat_taken(input int frame, input int beat);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+    end while (!(llr_valid && llr_ready && (tx_frame == frame) && (tx_beat == beat)) && (waited < 20000));
+    expect_true($sformatf("beat %0d of frame %0d offered and taken", beat, frame), waited < 20000);
+    @(posedge clk);
+  endtask
+
+  task automatic test_rail_ready_edges();
+    int offsets[7] = '{500, 1500, 3000, 4500, 6000, 7000, 7418};
+    int beats[5] = '{1, 2, 100, 200, 250};
+    logic ready_at_fall;
+    foreach (offsets[o]) foreach (beats[b]) begin
+      power_up();
+      send_frames(3);
+
+      // the rail falls after beat k of frame 0 has moved, before the next edge
+      wait_beat_taken(0, beats[b] - 1);
+      #(offsets[o]);
+      rail_good = 1'b0;
+      ready_at_fall = llr_ready;
+      expect_true("llr_ready high when the rail falls", ready_at_fall);
+      for (int step = 1; step <= 2; step++) begin
+        @(posedge clk);
+        #100;
+        expect_equal($sformatf("llr_ready at edge %0d after a fall %0d ps after beat %0d", step, offsets[o], beats[b]), llr_ready, ready_at_fall);
+      end
+      repeat (8) @(posedge clk);
+      repeat (20) begin
+        @(posedge clk);
+        expect_true("llr_ready low while the decoder is reset", !llr_ready);
+      end
+      #(offsets[o]);
+      rail_good = 1'b1;
+
+      // frame 0 is dropped through its llr_last, frames 1 and 2 follow
+      wait_state(S_ON, 200, "recovery");
+      wait_frame_id(2, 20000);
+      repeat (20) @(posedge clk);
+      expect_events('{1, 2}, $sformatf("frames after a fall %0d ps after beat %0d", offsets[o], beats[b]));
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of the first frame after the cut", rx_status[0][15:8], 0);
+      end
+      expect_discarded(FRAME_BEATS, "DISCARDED counts the cut frame");
+      expect_register(ADDR_ABORTED, 0, "ABORTED");
+      expect_register(ADDR_FRAMES, 2, "FRAMES");
+    end
+  endtask
+
+  task automatic test_rail_buffered_frame();
+    int offsets[3] = '{700, 3759, 7418};
+    foreach (offsets[o]) begin
+      power_up();
+      send_frames(3);
+
+      // frame 0 ends on the edge before frame 1's first beat moves, then the rail falls
+      wait_beat_taken(1, 0);
+      #(offsets[o]);
+      rail_good = 1'b0;
+      repeat (30) @(posedge clk);
+      #(offsets[o]);
+      rail_good = 1'b1;
+      wait_state(S_ON, 200, "recovery");
+      wait_frame_id(2, 20000);
+      repeat (20) @(posedge clk);
+
+      // frame 0 is owed and closed, frame 1 was open at the port and is dropped
+      expect_events('{-1, 2}, $sformatf("closing beat, then frame 2, fall %0d ps after frame 1 opened", offsets[o]));
+      expect_closing_rows('{0}, "rows before the closing beat");
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of frame 2", rx_status[0][15:8], 1);
+      end
+      expect_discarded(FRAME_BEATS, "DISCARDED counts frame 1");
+      expect_register(ADDR_ABORTED, 1, "ABORTED");
+      expect_register(ADDR_FRAMES, 2, "FRAMES");
+    end
+  endtask
+
+  task automatic test_pd_buffered_frame();
+    int taken;
+    for (int offered = 1; offered <= 4; offered++) begin
+      power_up();
+      axi_write(ADDR_PD_WAIT, 100);
+      ready_mode = READY_HOLD;
+      send_frames(3);
+      wait_sent(6000);
+      repeat (50) @(posedge clk);
+
+      // frame 3 opens at the port while the decoder takes nothing
+      taken = tx_accepted;
+      tx_budget = offered;
+      repeat (20) @(posedge clk);
+      taken = tx_accepted - taken;
+      $display("%0d of %0d beats of frame 3 taken at the port", taken, offered);
+      expect_true("frame 3 open at the port", taken >= 1);
+
+      // both wait bounds expire, and the decoder is reset with frame 3 open
+`ifndef REAL_CORE
+      // isolation withdraws a beat offered to the partition just before its reset, which the stand-in's hold check would flag
+      dut.u_core.checking = 1'b0;
+`endif
+      axi_write(ADDR_CTRL, 32'h108);
+      wait_state(S_DOWN, 2 * 100 + 60, "power-down with frame 3 open");
+      repeat (10) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      repeat (100) @(posedge clk);
+      expect_events('{-1, -1, -1}, "one closing beat for each frame owed");
+      axi_write(ADDR_CTRL, 32'h008);
+      wait_state(S_ON, 60, "power-up");
+`ifndef REAL_CORE
+      dut.u_core.checking = 1'b1;
+`endif
+
+      // the rest of frame 3 is dropped, frame 4 is decoded
+      tx_budget = tx_budget + (FRAME_BEATS - offered) + FRAME_BEATS;
+      wait_frame_id(4, 20000);
+      repeat (20) @(posedge clk);
+      expect_events('{-1, -1, -1, 4}, $sformatf("frame 3 dropped with %0d beats waiting in the strip", taken));
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of frame 4", rx_status[0][15:8], 3);
+      end
+      expect_discarded(FRAME_BEATS, "DISCARDED counts frame 3");
+      expect_register(ADDR_ABORTED, 3, "ABORTED");
+      expect_register(ADDR_FRAMES, 4, "FRAMES");
+    end
+  endtask
+
+`ifdef REAL_CORE
+  task automatic test_malformed_rail();
+    int delays[3] = '{0, 32, 120};
+    foreach (delays[d]) begin
+      power_up();
+      tx_length = 245;
+      tx_budget = 245;
+
+      // the loader is still reporting the short frame when the rail falls
+      wait_beat_taken(0, 244);
+      repeat (delays[d]) @(posedge clk);
+      #2000;
+      rail_good = 1'b0;
+      repeat (30) @(posedge clk);
+      #2000;
+      rail_good = 1'b1;
+      tx_length = FRAME_BEATS;
+      wait_state(S_ON, 200, "recovery");
+      repeat (400) @(posedge clk);
+      expect_discarded(245, $sformatf("DISCARDED at rest, rail loss %0d cycles after the short frame", delays[d]));
+
+      send_frames(1);
+      wait_frames(1, 20000);
+      expect_events('{1}, "frame after the short one");
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of the frame", rx_status[0][15:8], 0);
+      end
+      expect_discarded(245, "DISCARDED after the next frame");
+      expect_register(ADDR_ABORTED, 0, "ABORTED");
+      expect_register(ADDR_FRAMES, 1, "FRAMES");
+    end
+  endtask
+
+  task automatic test_long_frame_rail();
+    int cuts[9] = '{100, 250, 255, 256, 257, 258, 270, 300, 400};
+    foreach (cuts[c]) begin
+      power_up();
+      tx_length = 500;
+      tx_budget = 500;
+
+      // cut after m beats, the rest follows the power-up
+      wait_beat_taken(0, cuts[c] - 1);
+      #2000;
+      rail_good = 1'b0;
+      repeat (30) @(posedge clk);
+      #2000;
+      rail_good = 1'b1;
+      wait_state(S_ON, 200, "recovery");
+      wait_sent(2000);
+      tx_length = FRAME_BEATS;
+      repeat (600) @(posedge clk);
+      expect_discarded(500, $sformatf("DISCARDED at rest, 500-beat frame cut after %0d beats", cuts[c]));
+
+      send_frames(1);
+      wait_frames(1, 20000);
+      expect_events('{1}, "frame after the long one");
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of the frame", rx_status[0][15:8], 0);
+      end
+      expect_discarded(500, "DISCARDED after the next frame");
+      expect_register(ADDR_ABORTED, 0, "ABORTED");
+      expect_register(ADDR_FRAMES, 1, "FRAMES");
+    end
+  endtask
+
+  task automatic test_malformed_pd();
+    int waits[3] = '{20, 40, 60};
+    foreach (waits[w]) begin
+      power_up();
+      axi_write(ADDR_PD_WAIT, waits[w]);
+      tx_length = 211;
+      tx_budget = 211;
+
+      // the request follows the short frame at once, so the drain bound expires while the loader reports
+      wait_beat_taken(0, 210);
+      axi_write(ADDR_CTRL, 32'h108);
+      wait_state(S_DOWN, 2 * waits[w] + 300, "power-down after the short frame");
+      tx_length = FRAME_BEATS;
+      repeat (10) @(posedge clk);
+      axi_write(ADDR_CTRL, 32'h008);
+      wait_state(S_ON, 60, "power-up");
+      repeat (400) @(posedge clk);
+      expect_discarded(211, $sformatf("DISCARDED at rest, PD_WAIT %0d", waits[w]));
+
+      send_frames(1);
+      wait_frames(1, 20000);
+      expect_events('{1}, "frame after the short one");
+      if (rx_status.size() != 0) begin
+        expect_equal("sequence of the frame", rx_status[0][15:8], 0);
+      end
+      expect_discarded(211, "DISCARDED after the next frame");
+      expect_register(ADDR_ABORTED, 0, "ABORTED");
+      expect_register(ADDR_FRAMES, 1, "FRAMES");
+    end
+  endtask
+`endif
+
   string test_name;
 
   initial begin
@@ -1554,6 +1784,14 @@ module tb_aon;
       "withdraw_early": test_withdraw_early();
       "pd_cut_frame": test_pd_cut_frame();
       "pd_core_reset": test_pd_core_reset();
+      "rail_ready_edges": test_rail_ready_edges();
+      "rail_buffered_frame": test_rail_buffered_frame();
+      "pd_buffered_frame": test_pd_buffered_frame();
+`ifdef REAL_CORE
+      "malformed_rail": test_malformed_rail();
+      "long_frame_rail": test_long_frame_rail();
+      "malformed_pd": test_malformed_pd();
+`endif
 `ifndef REAL_CORE
       "bist": test_bist();
       "owed_rail": test_owed_rail();
