@@ -94,7 +94,7 @@ reason = "both resets assert asynchronously and release through synchronizers"
 scheme = "other"
 from = ["rail_good"]
 to = ["u_power_seq.loss"]
-reason = "the fall of rail_good sets the rail-loss flop asynchronously, so isolation rises at once; only the sequencer clears it, and the flop is read through a two-flop synchronizer"
+reason = "the fall of rail_good sets the rail-loss flop asynchronously, so isolation rises at once, and only the sequencer clears it. The flop is read through a two-flop synchronizer, and through the clamps only by single first-stage flops of the strip (make check-clamp-readers): the output and status lines drop at their end what entered them during the loss, and the input handshake flop alone decides whether a beat moved, so every register after it agrees"
 
 # gldpc_slice's static entry on u_core.dec_status has nothing to name here: flat, status bits
 # 15 to 5 are tie cells and bits 4 to 0 come from core_clk registers, so no crossing remains
