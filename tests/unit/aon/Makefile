@@ -25,7 +25,8 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CORE_TESTS := registers stream power_cycle pd_no_last pd_output_stalled closing_beat frame_open core_reset \
   axi_reset short_dip withdraw withdraw_early held_last pd_cut_frame pd_core_reset \
-  rail_ready_edges rail_buffered_frame pd_buffered_frame malformed_rail long_frame_rail malformed_pd
+  rail_ready_edges rail_buffered_frame pd_buffered_frame malformed_rail long_frame_rail malformed_pd \
+  discard_latency
 CORE_BUILD := $(BUILD)/core
 CORE_BINARY := $(CORE_BUILD)/obj_dir/tb_aon
 

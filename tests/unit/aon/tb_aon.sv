@@ -1757,6 +1757,96 @@ module tb_aon;
       expect_register(ADDR_FRAMES, 1, "FRAMES");
     end
   endtask
+
+  // beats moved into the partition, seen from the strip
+  int partition_beats = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_port_in.taken === 1'b1) begin
+      partition_beats = partition_beats + 1;
+    end
+  end
+
+  // Edge 0 is the reference edge and edge n the nth rising clk edge after it. The counter holds a
+  // value n edges after when edge n samples it, so it is read in the low phase before edge n and
+  // was written at edge n - 1. The task starts in the low phase before edge 1.
+  task automatic edges_until_discarded(input int want, input int limit, output int edges);
+    edges = 1;
+    while ((dut.u_counters.discarded != 32'(discard_base + want)) && (edges < limit)) begin
+      @(negedge clk);
+      edges = edges + 1;
+    end
+  endtask
+
+  task automatic test_discard_latency();
+    int lengths[4] = '{100, 245, 300, 600};
+    int cut_lengths[2] = '{245, 500};
+    int cut_beats[2] = '{245, 300};
+    int cut_delays[2] = '{32, 0};
+    int reported;
+    int waited;
+    int edges;
+    int passed;
+
+    // malformed frames alone, edge 0 takes the last beat into the loader
+    foreach (lengths[l]) begin
+      power_up();
+      reported = (lengths[l] > FRAME_BEATS) ? FRAME_BEATS + 1 : lengths[l];
+      tx_length = lengths[l];
+      tx_budget = lengths[l];
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited = waited + 1;
+      end while (!(dut.u_core.u_loader.take && dut.u_core.u_loader.head_last) && (waited < 2000));
+      expect_true($sformatf("loader takes the last beat of the %0d-beat frame", lengths[l]), waited < 2000);
+      @(posedge clk);
+      @(negedge clk);
+      edges_until_discarded(lengths[l], reported + 50, edges);
+      $display("%0d-beat frame: DISCARDED complete %0d edges after the loader took its last beat", lengths[l], edges);
+      expect_equal($sformatf("edges from the last beat of a %0d-beat frame to its last discard", lengths[l]), edges, reported + 7);
+      wait_sent(100);
+      tx_length = FRAME_BEATS;
+      repeat (50) @(posedge clk);
+      expect_discarded(lengths[l], $sformatf("DISCARDED at rest after a %0d-beat frame", lengths[l]));
+    end
+
+    // frames cut by a decoder reset, edge 0 asserts it
+    foreach (cut_lengths[c]) begin
+      power_up();
+      partition_beats = 0;
+      tx_length = cut_lengths[c];
+      tx_budget = cut_lengths[c];
+      wait_beat_taken(0, cut_beats[c] - 1);
+      repeat (cut_delays[c]) @(posedge clk);
+      #2000;
+      rail_good = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited = waited + 1;
+      end while (!dut.u_power_seq.decoder_in_reset && (waited < 20));
+      expect_true("decoder reset after the rail loss", waited < 20);
+      passed = partition_beats;
+      expect_true("loader still reporting at the decoder reset", dut.u_counters.discarded < 32'(discard_base + passed));
+      edges_until_discarded(passed, 40, edges);
+      $display("%0d-beat frame cut after %0d beats, %0d in the partition: DISCARDED holds them %0d edges after the decoder reset",
+        cut_lengths[c], cut_beats[c], passed, edges);
+      expect_true($sformatf("%0d beats of a %0d-beat frame in DISCARDED within 5 edges of the decoder reset (%s)",
+        passed, cut_lengths[c], (dut.u_counters.discarded == 32'(discard_base + passed)) ? $sformatf("took %0d", edges) : "not held within 40 edges"),
+        edges <= 5);
+      expect_equal("beats moved into the partition during its reset", partition_beats, passed);
+
+      repeat (30) @(posedge clk);
+      #2000;
+      rail_good = 1'b1;
+      wait_state(S_ON, 200, "recovery");
+      wait_sent(2000);
+      tx_length = FRAME_BEATS;
+      repeat (600) @(posedge clk);
+      expect_discarded(cut_lengths[c], $sformatf("DISCARDED at rest, %0d-beat frame cut after %0d beats", cut_lengths[c], cut_beats[c]));
+    end
+  endtask
 `endif
 
   string test_name;
@@ -1791,6 +1881,7 @@ module tb_aon;
       "malformed_rail": test_malformed_rail();
       "long_frame_rail": test_long_frame_rail();
       "malformed_pd": test_malformed_pd();
+      "discard_latency": test_discard_latency();
 `endif
 `ifndef REAL_CORE
       "bist": test_bist();
