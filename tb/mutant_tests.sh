@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tb/mutant_tests.sh [--fault] [NUMBER ...]
 # A NUMBER is the mutant's number in its draw; c108 is mutant 108 of the partition's control draw of
-# release 1.4, apart from 108 of the slice draw of release 1.1.
+# release 1.4, apart from 108 of the slice draw of release 1.1, and s10 is mutant 10 of the slice draw
+# of release 1.6.
 # Each mutant of the sign-off draws that a bench run answers is written as a
 # copy of rtl/ into OUT/NUMBER (OUT is build/mutant_tests), and that run must
 # fail on the copy, its first failure naming the expected assertion or
@@ -25,9 +26,12 @@ export BENCH_ARGS="+verilator+seed+1 +verilator+rand+reset+1"
 
 # number, the run that must catch it; unit_mem_reset_pulse is the memory unit bench's reset pulse that no
 # clock edge meets (tests/unit/mem), since the partition's clock gates open under reset and each edge under
-# reset also loads the at-rest BIST operation, so that only a reset without a clock edge shows a lost reset
+# reset also loads the at-rest BIST operation, so that only a reset without a clock edge shows a lost reset;
+# unit_aon_malformed_rail is the strip's unit bench on the real partition (tests/unit/aon), since the
+# locked bench sends no malformed frame
 declare -A catching_run=(
   [4]=unit_mem_reset_pulse
+  [s10]=unit_aon_malformed_rail
   [7]=resets
   [c108]=registers
   [104]=registers
@@ -44,6 +48,7 @@ declare -A catching_run=(
 # of the issue, one cycle before a_dead_pass would, and the run stops there.
 declare -A failure=(
   [4]="Assertion failed in .*u_msg_bank_2\.a_bist_at_rest"
+  [s10]="ERROR [0-9]+: frame after the short one: received .*'hffffffff"
   [7]="Assertion failed in .*u_scheduler\.a_issue_reset"
   [c108]="Assertion failed in .*u_msg_bank_3\.a_held_open"
   [104]="Assertion failed in .*u_bist\.a_held_open"
@@ -109,6 +114,10 @@ if number == "4":
     replace(name, "  // all zeros or 0x5555 background, optionally inverted\n",
             "  always_ff @(posedge bist_clk) begin\n    bist_invert <= march_invert;\n  end\n\n"
             "  // all zeros or 0x5555 background, optionally inverted\n")
+elif number == "s10":
+    # slice draw of release 1.6: 'core_beats == 9'(FRAME_BEATS - 1)' stuck at 1 in u_port_in.frame_complete
+    replace("gldpc_port_in.sv", "  assign frame_complete = passed_last & (core_beats == 9'(FRAME_BEATS - 1));\n",
+            "  assign frame_complete = passed_last & 1'b1;\n")
 elif number == "7":
     # partition draw: u_scheduler.iss_valid is never reset
     replace("gldpc_scheduler.sv", "      iss_valid <= 1'b0;\n      msg_rd_a_en <= '0;\n", "      msg_rd_a_en <= '0;\n")
@@ -177,8 +186,18 @@ unit_run() {
   return $status
 }
 
+# strip_run RTL_FOLDER BUILD_FOLDER: the strip's unit bench on the real partition, test malformed_rail, log in
+# BUILD_FOLDER/malformed_rail.log
+strip_run() {
+  rm -rf "$2"
+  make -C tests/unit/aon RTL_DIR="$(realpath "$1")" BUILD="$(realpath -m "$2")" build-core || return 1
+  "$2/core/obj_dir/tb_aon" +test=malformed_rail +verilator+seed+1 +verilator+rand+reset+2 > "$2/malformed_rail.log" 2>&1
+  grep -q "^PASS malformed_rail" "$2/malformed_rail.log"
+}
+
 runs=()
 unit=0
+strip=0
 for number in "${numbers[@]}"; do
   run=${catching_run[$number]:-}
   if [ -z "$run" ]; then
@@ -187,6 +206,8 @@ for number in "${numbers[@]}"; do
   fi
   if [ "$run" = unit_mem_reset_pulse ]; then
     unit=1
+  elif [ "$run" = unit_aon_malformed_rail ]; then
+    strip=1
   else
     runs+=("$run")
   fi
@@ -211,6 +232,13 @@ if [ $fault -eq 0 ]; then
     fi
     echo "rtl as written: unit_mem_reset_pulse passes"
   fi
+  if [ $strip -eq 1 ]; then
+    if ! strip_run rtl "$out/rtl/strip" > "$out/rtl/strip.txt" 2>&1; then
+      echo "FAIL mutant tests: the strip's unit bench test malformed_rail does not pass on rtl/ as written, see $out/rtl/strip.txt"
+      exit 1
+    fi
+    echo "rtl as written: unit_aon_malformed_rail passes"
+  fi
 fi
 
 caught=0
@@ -228,6 +256,17 @@ for number in "${numbers[@]}"; do
       exit 1
     fi
     log=$folder/unit/reset_pulse.log
+  elif [ "$run" = unit_aon_malformed_rail ]; then
+    strip_run "$folder/rtl" "$folder/strip" > "$folder/bench.txt" 2>&1
+    if [ ! -x "$folder/strip/core/obj_dir/tb_aon" ]; then
+      echo "FAIL mutant tests: the strip's unit bench does not build on mutant $number, see $folder/bench.txt"
+      exit 1
+    fi
+    status=1
+    if grep -q "^PASS malformed_rail" "$folder/strip/malformed_rail.log"; then
+      status=0
+    fi
+    log=$folder/strip/malformed_rail.log
   else
     BENCH_RTL=$folder/rtl BENCH_BUILD=$folder tb/run_bench.sh "$run" > "$folder/bench.txt" 2>&1
     status=$?
@@ -237,7 +276,7 @@ for number in "${numbers[@]}"; do
     fi
     log=$folder/logs/$run.log
   fi
-  first=$(grep -m1 -E "%Error|Assertion failed|BENCH FAIL" "$log")
+  first=$(grep -m1 -E "%Error|Assertion failed|BENCH FAIL|^ERROR" "$log")
   if [ $status -eq 0 ] || [ -z "$first" ]; then
     echo "mutant $number: $run passes, see $folder/bench.txt"
     missed=$((missed + 1))
