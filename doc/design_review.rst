@@ -379,3 +379,36 @@ span were computed again. Four faults were reported.
      - The drop-in check holds a layout to release 1.3's die and pins, so on the derivative it fails by design.
      - The drop-in check stays on release 1.4's layout. The derivative's hand-off runs a footprint check against release 1.4's LEF instead: pin names, layers, shapes and order equal, places on the planned south-edge positions, taps at the planned points and the die as derived.
      - ``make check-footprint check-footprint-fault`` in the derivative's hand-off; the fault case moves a pin by one track, swaps two pins, takes away a tap's shape and grows the die by one site.
+
+
+Review of the strip's handshakes
+================================
+
+The strip's RTL of release 1.5 was read against the specification's rules
+for rail loss, the frame-open bit and DISCARDED, and driven at the ports of
+gldpc_slice. Three faults were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - The input buffer, llr_ready, the frame state, the owed count, the output credit and core_dec_ready loaded the clamped llr_ready and dec_valid, which follow the asynchronous rail-loss flop. A fall in a handshake edge's setup window lets them resolve apart: an output port dead until rst_n, or a frame neither answered nor discarded. llr_ready fell at the first edge after the fall.
+     - Only single first-stage flops load a clamped output. One flop records whether the beat offered at an edge moved; the five-entry input buffer shifts it out an edge later, and llr_ready's room check counts that beat as staying. The output credit counts a beat at every edge at which core_dec_ready is high.
+     - ``make check-clamp-readers`` and its two fault cases (95 first-stage bits, none other); unit test ``rail_ready_edges``. That each value of a first-stage flop leaves the strip consistent is reasoned only.
+   * - H2
+     - high
+     - At a decoder reset only a frame that had reached the partition was discarded. A frame whose first beats waited in the strip's buffer was decoded, so a framer built to the documents assigns every later frame to the wrong input.
+     - A decoder reset marks every buffered beat to be dropped, and the port's frame-open bit decides whether input is dropped through the next llr_last.
+     - Unit tests ``rail_buffered_frame`` and ``pd_buffered_frame`` (one to four beats in the buffer).
+   * - H3
+     - medium
+     - A decoder reset cleared the loader's count of malformed beats still to report, and the strip counted a cut frame only up to 256 beats, so DISCARDED lost up to 243 beats of a frame.
+     - The strip counts malformed frames' beats by the loader's rule as they pass into the partition, and adds those not yet reported once the reset is asserted and the status line is empty.
+     - Unit tests ``malformed_rail``, ``long_frame_rail`` and ``malformed_pd`` on the real partition.

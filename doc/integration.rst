@@ -1336,9 +1336,13 @@ Open items
        datapath unit bench catches 32.
      - release-4, *Surviving mutants of the sign-off bench*
    * - Rail loss inside a setup window
-     - The delay line that drops a beat caught by the clamp in a port flop's
-       setup window is verified by reasoning only.
-     - *Design review*, C2
+     - A zero-delay simulation cannot place the clamp edge inside a setup
+       window. That only single first-stage flops load a clamped partition
+       output is checked on the RTL by make check-clamp-readers. That each
+       value such a flop can resolve to leaves the strip consistent (a beat
+       or pulse dropped at the line's end, a beat moved or kept by the input
+       handshake flop alone) is reasoned only.
+     - *Design review*, C2 and H1
    * - Abstract timing
      - The slice's views are at most 3.0 ps more optimistic than flat
        timing at any port, with the clock pins driven by the SDC's cell. The

@@ -1240,15 +1240,25 @@ whatever the flop holds, and a flop still set then is cleared in the OFF
 that follows the withdrawal.
 
 llr_ready and dec_valid at the ports change only on core_clk edges. They
-follow the synchronized rail-loss state, never the asynchronous flop. Every
-partition output (the output beats and the ``sts_`` and ``bist_`` signals) passes a
-delay line in the strip one stage longer than the synchronizer, and what
-entered it in the cycle before the synchronized rail-loss state rose, or
-later, is dropped, so a beat or pulse caught by the clamp in its setup
-window never reaches a port, a counter or the sequencer. A beat already in
-the port flop is held until accepted. The core side of the output path is
-flow-controlled by the free space of the strip's output buffer, so no beat
-is lost in the delay line.
+follow the synchronized rail-loss state, never the asynchronous flop. A
+clamped partition output is loaded only by a single first-stage flop in the
+strip, and every other strip register sees the partition through one of
+these. The output beats and the ``sts_`` and ``bist_`` signals pass a delay
+line one stage longer than the synchronizer, and what entered it in the
+cycle before the synchronized rail-loss state rose, or later, is dropped, so
+a beat or pulse caught by the clamp in its setup window never reaches a
+port, a counter or the sequencer. A beat already in the port flop is held
+until accepted. The core side of the output path is flow-controlled by the
+free space of the strip's output buffer, with a beat counted at every edge
+at which the strip's dec_ready to the partition is high, so no beat is lost
+in the delay line.
+
+The partition's llr_ready is loaded by one flop, which alone records whether
+the beat offered at an edge moved. The strip's input buffer (five beats)
+shifts that beat out at the next edge, and until then its head offers the
+following entry. llr_ready at the port is loaded as if the beat offered at
+the same edge stays, so a frame sent at full rate keeps moving at the port
+through a rail loss until the synchronized state takes llr_ready low.
 
 Clamps (ordinary gates on VDD_AON, forcing the value while isolation is on):
 
@@ -1285,10 +1295,12 @@ The strip registers every port of the slice. On the input side a frame-open
 bit is set by an accepted beat without llr_last and cleared by an accepted
 beat with llr_last. After rst_n, and after a decoder reset while the bit is
 set, the strip accepts and drops input beats through the next llr_last and
-counts each in DISCARDED. It does so only while the sequencer is in ON or
-STOP_IN. A partial input frame cut by a decoder reset produces no output,
-and every one of its beats is counted in DISCARDED, those already passed on
-included.
+counts each in DISCARDED. Beats taken at the port but not yet passed to the
+partition when the decoder is reset are dropped too, so a frame whose
+llr_last is among them is discarded whole. The strip drops only while the
+sequencer is in ON or STOP_IN. A partial input frame cut by a decoder reset
+produces no output, and every one of its beats is counted in DISCARDED,
+those already passed on included.
 
 On the output side the strip counts the frames owed: complete input frames
 passed to the partition (an accepted llr_last beat that ends a frame of
@@ -1311,6 +1323,19 @@ Counters (core_clk, 32 bits, wrapping, cleared by rst_n): FRAMES (frames
 sent), UNCORRECTED (frames sent with converged = 0 and aborted = 0),
 ABORTED (aborted frames), DISCARDED (input beats discarded by the loader or
 the strip).
+
+The strip counts the beats of a malformed frame by the loader's rule as they
+pass into the partition, and holds those that the loader has not yet
+reported. Each sts_discard pulse that leaves the status line adds one beat
+to DISCARDED and takes one from the held count. Once a decoder reset is
+asserted and the status line holds no pulse, the held count is added at
+once, since the reset clears the loader's own. A beat that the strip drops
+is in DISCARDED two cycles later. The loader reports a malformed frame's
+beats one a cycle, so DISCARDED holds all of them B + 7 cycles after the
+edge at which the loader takes the frame's last beat, where B is the frame's
+length (257 for a longer frame) and no earlier frame's reports are still
+due. After a decoder reset is asserted, every beat that had passed into the
+partition is in DISCARDED within five cycles.
 
 BIST start from software
 ------------------------
