@@ -7,9 +7,9 @@ out=${CHECKS_OUT:-build/checks}/reset4/fault
 rm -rf "$out"
 mkdir -p "$out"
 
-# the input skid buffer's tail loses its reset in a copy of the RTL
+# the input buffer's beat count loses its reset in a copy of the RTL
 cp -r rtl "$out/rtl"
-if ! patch -s -p1 -d "$out/rtl" < tests/reset4/no_tail_reset.patch; then
+if ! patch -s -p1 -d "$out/rtl" < tests/reset4/no_count_reset.patch; then
   echo "FAIL reset4 fault: the patch no longer applies to the RTL"
   exit 1
 fi
