@@ -245,6 +245,7 @@ module gldpc_slice (
   gldpc_port_in u_port_in (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .llr_data         (llr_data),
     .llr_valid        (llr_valid),
     .llr_last         (llr_last),
