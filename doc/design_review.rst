@@ -400,7 +400,7 @@ gldpc_slice. Three faults were reported.
    * - H1
      - high
      - The input buffer, llr_ready, the frame state, the owed count, the output credit and core_dec_ready loaded the clamped llr_ready and dec_valid, which follow the asynchronous rail-loss flop. A fall in a handshake edge's setup window lets them resolve apart: an output port dead until rst_n, or a frame neither answered nor discarded. llr_ready fell at the first edge after the fall.
-     - Only single first-stage flops load a clamped output. One flop records whether the beat offered at an edge moved; the five-entry input buffer shifts it out an edge later, and llr_ready's room check counts that beat as staying. The output credit counts a beat at every edge at which core_dec_ready is high.
+     - Only single first-stage flops load a clamped output. One flop records whether the beat offered at an edge moved; the five-entry input buffer passes it an edge later, and llr_ready's room check counts that beat as staying. The output credit counts a beat at every edge at which core_dec_ready is high.
      - ``make check-clamp-readers`` and its two fault cases (95 first-stage bits, none other); unit test ``rail_ready_edges``. That each value of a first-stage flop leaves the strip consistent is reasoned only.
    * - H2
      - high

@@ -1254,9 +1254,10 @@ at which the strip's dec_ready to the partition is high, so no beat is lost
 in the delay line.
 
 The partition's llr_ready is loaded by one flop, which alone records whether
-the beat offered at an edge moved. The strip's input buffer (five beats)
-shifts that beat out at the next edge, and until then its head offers the
-following entry. llr_ready at the port is loaded as if the beat offered at
+the beat offered at an edge moved. The strip's input buffer holds five
+beats in a ring, each entry clocked only for the beat written into it. Its
+read pointer passes the beat that moved at the next edge, and until then the
+head offers the following entry. llr_ready at the port is loaded as if the beat offered at
 the same edge stays, so a frame sent at full rate keeps moving at the port
 through a rail loss until the synchronized state takes llr_ready low.
 
