@@ -753,3 +753,59 @@ check-mutant-proofs`` runs in the derivative's sign-off recipe as in release
 
 The partition's draw caught 28 of 30 and 19 of 20 (one proved equivalent in
 each set), the slice's and the flat run's 26 of 30 and 18 of 20.
+
+Release 1.6: the strip's mend
+=============================
+
+The strip's new RTL moves the slice's draw (gldpc_slice_150 and
+gldpc_slice_flat_150, which share it), in slice-150-rec-5. The partition's
+RTL is unchanged, and so is its draw. Four survivors of the new draw over
+all modules and both of the control draw are changes of release 1.4's draw,
+answered as before. Mutant 28 is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Answered as
+   * - gldpc_slice_150
+     - 4
+     - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
+     - gldpc_slice 4
+   * - gldpc_slice_150
+     - 14
+     - u_core.u_memories.u_bist.run_open stuck at 1
+     - gldpc_slice 13
+   * - gldpc_slice_150
+     - 23
+     - bit 0 of the constant in ``magnitude > 3'(OFFSET)`` inverted
+     - gldpc_slice 24 (the proof spc_offset)
+   * - gldpc_slice_150
+     - 24
+     - ``!slot.row[5]`` stuck at 0 in u_datapath.lane_spc_valid
+     - gldpc_slice 25
+   * - gldpc_slice_150
+     - 28
+     - ``core_beats == 9'(FRAME_BEATS - 1)`` stuck at 1 in u_port_in.frame_complete
+     - s28: the strip's unit bench test ``malformed_rail`` on the real partition
+   * - gldpc_slice_150, control
+     - 105
+     - u_core.u_memories.u_bist.held_open stuck at 1
+     - gldpc_slice 104
+   * - gldpc_slice_150, control
+     - 108
+     - u_core.u_scheduler.dead_slot stuck at 0 in ``!dead_slot`` of issue_pass
+     - gldpc_slice 105
+
+With mutant 28 a frame whose llr_last passes into the partition at any
+length is owed a closing beat. No run of the locked bench sends a malformed
+frame into the partition, so none sees the extra aborted beat that the
+mutant sends at the next decoder reset, and the draw reads 25 of 30 against
+its bar of 26. ``make check-mutant-tests`` writes the mutant as s28 and runs
+``malformed_rail`` of the strip's unit bench on the real partition, which
+fails on it (``frame after the short one: received '{'hffffffff, 'h1}``, a
+closing beat before the next frame) and passes on rtl/. The locked bench
+cannot take such a run while it is locked. The mutants item of the four
+slice configurations is therefore listed open in ``signoff/pending``.

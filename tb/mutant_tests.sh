@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/mutant_tests.sh [--fault] [NUMBER ...]
 # A NUMBER is the mutant's number in its draw; c108 is mutant 108 of the partition's control draw of
-# release 1.4, apart from 108 of the slice draw of release 1.1, and s10 is mutant 10 of the slice draw
+# release 1.4, apart from 108 of the slice draw of release 1.1, and s28 is mutant 28 of the slice draw
 # of release 1.6.
 # Each mutant of the sign-off draws that a bench run answers is written as a
 # copy of rtl/ into OUT/NUMBER (OUT is build/mutant_tests), and that run must
@@ -31,7 +31,7 @@ export BENCH_ARGS="+verilator+seed+1 +verilator+rand+reset+1"
 # locked bench sends no malformed frame
 declare -A catching_run=(
   [4]=unit_mem_reset_pulse
-  [s10]=unit_aon_malformed_rail
+  [s28]=unit_aon_malformed_rail
   [7]=resets
   [c108]=registers
   [104]=registers
@@ -48,7 +48,7 @@ declare -A catching_run=(
 # of the issue, one cycle before a_dead_pass would, and the run stops there.
 declare -A failure=(
   [4]="Assertion failed in .*u_msg_bank_2\.a_bist_at_rest"
-  [s10]="ERROR [0-9]+: frame after the short one: received .*'hffffffff"
+  [s28]="ERROR [0-9]+: frame after the short one: received .*'hffffffff"
   [7]="Assertion failed in .*u_scheduler\.a_issue_reset"
   [c108]="Assertion failed in .*u_msg_bank_3\.a_held_open"
   [104]="Assertion failed in .*u_bist\.a_held_open"
@@ -114,7 +114,7 @@ if number == "4":
     replace(name, "  // all zeros or 0x5555 background, optionally inverted\n",
             "  always_ff @(posedge bist_clk) begin\n    bist_invert <= march_invert;\n  end\n\n"
             "  // all zeros or 0x5555 background, optionally inverted\n")
-elif number == "s10":
+elif number == "s28":
     # slice draw of release 1.6: 'core_beats == 9'(FRAME_BEATS - 1)' stuck at 1 in u_port_in.frame_complete
     replace("gldpc_port_in.sv", "  assign frame_complete = passed_last & (core_beats == 9'(FRAME_BEATS - 1));\n",
             "  assign frame_complete = passed_last & 1'b1;\n")
