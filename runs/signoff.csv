@@ -82,20 +82,20 @@ gldpc_slice-eco,wire_length_um,415655
 gldpc_slice_150,bench_frame_cycles,1183
 gldpc_slice_150,bench_window_end_ns,15015
 gldpc_slice_150,bench_window_start_ns,3070
-gldpc_slice_150,cell_area_um2,112007
+gldpc_slice_150,cell_area_um2,129236
 gldpc_slice_150,core_area_um2,190338
 gldpc_slice_150,die_area_um2,4.90095e+06
-gldpc_slice_150,excepted_endpoints,2292
+gldpc_slice_150,excepted_endpoints,2732
 gldpc_slice_150,exceptions,12
-gldpc_slice_150,frame_energy_uj,1.25916
-gldpc_slice_150,hold_slack_ns,0.06058
+gldpc_slice_150,frame_energy_uj,1.26737
+gldpc_slice_150,hold_slack_ns,0.057815
 gldpc_slice_150,max_delays_ns,46.666
 gldpc_slice_150,period_ns,6.666
-gldpc_slice_150,power_mw,159.673
-gldpc_slice_150,setup_slack_ns,0.665713
-gldpc_slice_150,synth_cells,4027
-gldpc_slice_150,timed_endpoints,10546
-gldpc_slice_150,wire_length_um,410173
+gldpc_slice_150,power_mw,160.714
+gldpc_slice_150,setup_slack_ns,0.41335
+gldpc_slice_150,synth_cells,4481
+gldpc_slice_150,timed_endpoints,12542
+gldpc_slice_150,wire_length_um,454178
 gldpc_slice_c65,bench_frame_cycles,1183
 gldpc_slice_c65,bench_window_end_ns,15015
 gldpc_slice_c65,bench_window_start_ns,3070
@@ -164,20 +164,20 @@ gldpc_slice_flat-workload,wire_length_um,5.96237e+06
 gldpc_slice_flat_150-workload,bench_frame_cycles,1183
 gldpc_slice_flat_150-workload,bench_window_end_ns,48912
 gldpc_slice_flat_150-workload,bench_window_start_ns,9482
-gldpc_slice_flat_150-workload,cell_area_um2,1.32625e+06
+gldpc_slice_flat_150-workload,cell_area_um2,1.34348e+06
 gldpc_slice_flat_150-workload,core_area_um2,4.83247e+06
 gldpc_slice_flat_150-workload,die_area_um2,4.90095e+06
-gldpc_slice_flat_150-workload,excepted_endpoints,7442
+gldpc_slice_flat_150-workload,excepted_endpoints,7882
 gldpc_slice_flat_150-workload,exceptions,12
-gldpc_slice_flat_150-workload,frame_energy_uj,1.25157
-gldpc_slice_flat_150-workload,hold_slack_ns,0.01667
+gldpc_slice_flat_150-workload,frame_energy_uj,1.24772
+gldpc_slice_flat_150-workload,hold_slack_ns,0.051395
 gldpc_slice_flat_150-workload,max_delays_ns,46.666
 gldpc_slice_flat_150-workload,period_ns,6.666
-gldpc_slice_flat_150-workload,power_mw,158.71
-gldpc_slice_flat_150-workload,setup_slack_ns,0.586272
-gldpc_slice_flat_150-workload,synth_cells,51575
-gldpc_slice_flat_150-workload,timed_endpoints,68486
-gldpc_slice_flat_150-workload,wire_length_um,6.02554e+06
+gldpc_slice_flat_150-workload,power_mw,158.222
+gldpc_slice_flat_150-workload,setup_slack_ns,0.41335
+gldpc_slice_flat_150-workload,synth_cells,52029
+gldpc_slice_flat_150-workload,timed_endpoints,70482
+gldpc_slice_flat_150-workload,wire_length_um,6.06955e+06
 gldpc_slice_flat_c65-streaming,bench_frame_cycles,1183
 gldpc_slice_flat_c65-streaming,bench_window_end_ns,15015
 gldpc_slice_flat_c65-streaming,bench_window_start_ns,3070
