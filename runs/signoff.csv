@@ -99,20 +99,20 @@ gldpc_slice_150,wire_length_um,454178
 gldpc_slice_c65,bench_frame_cycles,1183
 gldpc_slice_c65,bench_window_end_ns,15015
 gldpc_slice_c65,bench_window_start_ns,3070
-gldpc_slice_c65,cell_area_um2,110058
+gldpc_slice_c65,cell_area_um2,128024
 gldpc_slice_c65,core_area_um2,164831
 gldpc_slice_c65,die_area_um2,3.67643e+06
-gldpc_slice_c65,excepted_endpoints,2292
+gldpc_slice_c65,excepted_endpoints,2738
 gldpc_slice_c65,exceptions,12
-gldpc_slice_c65,frame_energy_uj,1.23842
-gldpc_slice_c65,hold_slack_ns,0.054681
+gldpc_slice_c65,frame_energy_uj,1.24687
+gldpc_slice_c65,hold_slack_ns,0.058494
 gldpc_slice_c65,max_delays_ns,46.666
 gldpc_slice_c65,period_ns,6.666
-gldpc_slice_c65,power_mw,157.043
-gldpc_slice_c65,setup_slack_ns,0.396266
-gldpc_slice_c65,synth_cells,4027
-gldpc_slice_c65,timed_endpoints,10546
-gldpc_slice_c65,wire_length_um,370869
+gldpc_slice_c65,power_mw,158.114
+gldpc_slice_c65,setup_slack_ns,0.36728
+gldpc_slice_c65,synth_cells,4481
+gldpc_slice_c65,timed_endpoints,12545
+gldpc_slice_c65,wire_length_um,398546
 gldpc_slice_flat-eco,bench_frame_cycles,1183
 gldpc_slice_flat-eco,bench_window_end_ns,55163
 gldpc_slice_flat-eco,bench_window_start_ns,10694
@@ -188,17 +188,17 @@ gldpc_slice_flat_c65-streaming,power_mw,97.8169
 gldpc_slice_flat_c65-workload,bench_frame_cycles,1183
 gldpc_slice_flat_c65-workload,bench_window_end_ns,48912
 gldpc_slice_flat_c65-workload,bench_window_start_ns,9482
-gldpc_slice_flat_c65-workload,cell_area_um2,1.3318e+06
+gldpc_slice_flat_c65-workload,cell_area_um2,1.34977e+06
 gldpc_slice_flat_c65-workload,core_area_um2,3.61712e+06
 gldpc_slice_flat_c65-workload,die_area_um2,3.67643e+06
-gldpc_slice_flat_c65-workload,excepted_endpoints,7442
+gldpc_slice_flat_c65-workload,excepted_endpoints,7888
 gldpc_slice_flat_c65-workload,exceptions,12
-gldpc_slice_flat_c65-workload,frame_energy_uj,1.23053
-gldpc_slice_flat_c65-workload,hold_slack_ns,0.04667
+gldpc_slice_flat_c65-workload,frame_energy_uj,1.22832
+gldpc_slice_flat_c65-workload,hold_slack_ns,0.051636
 gldpc_slice_flat_c65-workload,max_delays_ns,46.666
 gldpc_slice_flat_c65-workload,period_ns,6.666
-gldpc_slice_flat_c65-workload,power_mw,156.042
-gldpc_slice_flat_c65-workload,setup_slack_ns,0.400258
-gldpc_slice_flat_c65-workload,synth_cells,51575
-gldpc_slice_flat_c65-workload,timed_endpoints,68486
-gldpc_slice_flat_c65-workload,wire_length_um,5.54716e+06
+gldpc_slice_flat_c65-workload,power_mw,155.762
+gldpc_slice_flat_c65-workload,setup_slack_ns,0.36728
+gldpc_slice_flat_c65-workload,synth_cells,52029
+gldpc_slice_flat_c65-workload,timed_endpoints,70485
+gldpc_slice_flat_c65-workload,wire_length_um,5.57484e+06
