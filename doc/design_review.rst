@@ -362,8 +362,8 @@ span were computed again. Four faults were reported.
    * - C1
      - high
      - The requirements fix the outline at 48% starting utilization and the supply taps at fixed points, so a layout at 64.85% on a die 25% smaller, with every pin and tap moved, cannot show that requirement met.
-     - The derivative is a second product for the chip's next floorplan. Release 1.4 stays the slice at the requirements' outline and still builds from the head. The 65% outline and the derivative's tap points are the derivative's own specification items, and every document that names them says so.
-     - *Compact derivative* in *GLDPC decoder slice: specification* and the README's targets table, which give the derivative's outline and taps as its own with release 1.4's beside them; ``make check-release-layout``, which holds release 1.4's layout built at the head byte-equal to release-9's.
+     - The derivative is a second product for the chip's next floorplan. The slice at the requirements' outline stays a product beside it and builds from the head (release 1.6). The 65% outline and the derivative's tap points are the derivative's own specification items, and every document that names them says so.
+     - *Compact derivative* in *GLDPC decoder slice: specification* and the README's targets table, which give the derivative's outline and taps as its own with release 1.4's beside them; ``make check-release-layout``, which holds the head's layout at the requirements' outline byte-equal to that of its release run (release-11).
    * - C2
      - high
      - Taps kept at y = 3H/4 lie 948 um from the south end of the spine, and the spine, 30% narrower, gives each north-south strap about 1.4 times the current. A strap model put the partition's drop at 1.3% to 1.5% against its 1.2% share, and more strap metal would take the lanes' Metal5.

@@ -17,6 +17,30 @@ run table, or the section of *GLDPC decoder slice: specification* that sets
 them. The partition is signed off (core-signoff-3, closure-2). The slice's whole
 run ends SIGNOFF OPEN with one tool item (`Open items`_).
 
+Release 1.6
+===========
+
+Release 1.6 mends the always-on strip and lays out both products again:
+the slice at the 48% outline of release 1.4 and the compact derivative of
+release 1.5. The partition's RTL, netlist and layout are unchanged. For
+the chip it changes the slice's views (Liberty, SPEF and netlists); the
+footprints, pin order, supply taps, SDC, UPF, registers, ID (0x474C4402)
+and port budgets stay those of releases 1.4 and 1.5. At the ports the
+strip now behaves as the documents state in three places:
+
+* With the framer at full rate, llr_ready stays high through a rail loss
+  until the synchronized loss takes it low, at the third or fourth edge
+  after the fall. The strip's input buffer holds five beats, so up to
+  five beats of an offered frame are taken while the partition takes none.
+* A frame whose beats were taken at the port but had not reached the
+  partition when the decoder was reset is dropped through its llr_last and
+  counted in DISCARDED. Release 1.5 and earlier decoded such a frame.
+* DISCARDED counts every beat of a malformed frame, also when a decoder
+  reset comes before the loader has reported them all.
+
+ID does not tell release 1.6 parts from release 1.4 and 1.5 parts.
+Software that needs to know must take it from the part's release.
+
 Release 1.4
 ===========
 

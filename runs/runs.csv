@@ -142,3 +142,10 @@ release-10-stopped,2026-12-25,gldpc_slice,release,,,,,,,"first start of the rele
 release-10,2026-12-25,gldpc_slice,release,0.400,0.000,0.047,,0,,"make THREADS=8 signoff-c65 of 37e0d68 in a clean clone on an empty build folder, uninterrupted, exit 0 in 4753 s: gldpc_core_c65 SIGNOFF PASS --release (30 passed), gldpc_slice_c65 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed, 1.409%), gldpc_slice_flat_c65-workload SIGNOFF PASS --release (30 passed; 156.04 mW, 1.2305 uJ), streaming 5 passed at 97.817 mW; every own check with its fault case; then make handoff-c65 exit 0 in 286 s (footprint passes, its four faults fail; views against flat worst 7.0 and 5.0 ps; standalone SDC 15 of 15), release 1.4's layout at the head byte-equal to release-9's (check-release-layout and its fault, 115 s), density-slice exit 0 in 631 s (Metal2 lowest window 11.16%); final DEFs 727cb3ff and 1dd43649, slice GDS ecf4cc0f, MANIFEST 4082e0b6742d"
 ci-21,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 06fe9f2 with an empty HOME: exit 0 in 720 s"
 r14-head-1,2026-12-25,gldpc_slice,release,0.586,0.000,0.017,,0,,"release 1.4 at the head: make THREADS=8 signoff of 06fe9f2 in a clean clone on an empty build folder, uninterrupted, exit 0 in 5783 s (gldpc_core_150 and gldpc_slice_flat_150-workload SIGNOFF PASS --release, gldpc_slice_150 OPEN on its drop/VDD_DEC tool row at 2.5094%, streaming 5 passed); make handoff check-handoff-faults exit 0 in 393 s (drop-in passes, its faults fail); check-release-layout passes; manifest equal to that of release-9 but for the six SPEF files (same sizes, date lines)"
+strip-150-try-1,2026-12-25,gldpc_slice,signoff,0.317,0.000,0.063,,0,,"make THREADS=8 signoff of a092189 (strip mend, shifting five-beat input buffer) in a warm clone, partition stages reused from identical inputs: gldpc_core_150 SIGNOFF PASS --release; gldpc_slice_150 SIGNOFF FAIL on ir drop/VDD_AON 0.42383% (limit 0.4%, at input1043), goals setup +0.31677 ns (dec_ready into u_port_out.sequence_number, goal +0.334) and record (figures moved), mutants open; strip 4,883 logic cells, 12.6 mW; exit 2 after 1512 s; the buffer became a clock-gated ring in 49a929c"
+ci-22,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of a092189 with an empty HOME: exit 0 in 1036 s; the slice's mutants item OPEN on its pending row (25 of 30)"
+slice-150-rec-5,2026-12-25,gldpc_slice,signoff,0.413,0.000,0.058,,0,,"gldpc_slice_150 --record on 49a929c (ring buffer): 26 passed, open ir (tool row, drop/VDD_DEC 2.5094%) and mutants (25 of 30, pending row), levels failed on the partition's report being older than the strip's RTL (its run at a092189); VDD_AON drop passes; 4,286 logic cells in the strip, 160.71 mW with the partition's 149.43"
+flat-150-rec-5,2026-12-25,gldpc_slice_flat,signoff,0.413,0.000,0.051,,0,,"gldpc_slice_flat_150-workload --record on 49a929c: SIGNOFF OPEN, 27 passed, open mutants alone (25 of 30 and 18 of 20); 158.22 mW, 1.2477 uJ a frame, 1,183 cycles; drop VDD_DEC 0.809% VSS 0.724% VDD_AON 0.325%; 49,326 logic cells; lines 99.42%, branches 98.66%"
+core-c65-2,2026-12-25,gldpc_core,signoff,0.577,0.000,0.052,,0,,"gldpc_core_c65 --release at -j 7 on 49a929c, partition layout of release-10 reused (final DEF 727cb3ff): SIGNOFF PASS, 29 passed, 1027 s; for the derivative's record runs"
+slice-c65-rec-2,2026-12-25,gldpc_slice,signoff,0.367,0.000,0.058,,0,,"gldpc_slice_c65 --record at -j 7 on 49a929c: SIGNOFF OPEN, 27 passed, open ir (tool row, drop/VDD_DEC 1.409%) and mutants (25 of 30, pending row); 158.11 mW with the partition's 147.02"
+flat-c65-rec-2,2026-12-25,gldpc_slice_flat,signoff,0.367,0.000,0.052,,0,,"gldpc_slice_flat_c65-workload --record at -j 7 on 49a929c: SIGNOFF OPEN, 27 passed, open mutants alone (25 of 30 and 18 of 20); 155.76 mW, 1.2283 uJ a frame; drop VDD_DEC 0.668% VSS 0.695% VDD_AON 0.251%; 49,326 logic cells"
