@@ -1,5 +1,5 @@
-# release 1.4's layout, built at the head, byte-equal to release-9's
-SAME_LAYOUT_REFERENCE ?= runs/release-9.sha1
+# the layout at the 48% outline, built at the head, byte-equal to that of release-11
+SAME_LAYOUT_REFERENCE ?= runs/release-11.sha1
 SAME_LAYOUT_BUILD ?= build/flow
 SAME_LAYOUT_FAULTS ?= build/same_layout_faults
 
