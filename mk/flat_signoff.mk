@@ -72,7 +72,7 @@ FLAT_FAULT = $(FLAT_XOR)/fault
 check-flat-xor-fault: $(RELEASE_FLAT_GDS) $(FLAT_REFERENCE) scripts/gds_xor.py
 	mkdir -p $(FLAT_FAULT)
 	$(KLAYOUT_PYTHON) scripts/gds_xor.py fault --gds $(RELEASE_FLAT_GDS) --top gldpc_slice --layer 30/0 \
-	  --box 1400 5 1401 6 --out $(FLAT_FAULT)/metal3.gds
+	  --box 1000 5 1001 6 --out $(FLAT_FAULT)/metal3.gds
 	! $(FLAT_XOR_RUN) --gds $(FLAT_FAULT)/metal3.gds --reference $(FLAT_REFERENCE) > $(FLAT_FAULT)/metal3.txt 2>&1
 	grep "^FAIL" $(FLAT_FAULT)/metal3.txt
 	grep -q "^FAIL gds xor: 30/0: 1 polygons, 1.0000 um2 differ" $(FLAT_FAULT)/metal3.txt
