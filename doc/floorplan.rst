@@ -222,8 +222,11 @@ Always-on strip
 ===============
 
 The strip has 18 rows between the slice's south margin (11.34 um) and a
-3.78 um keep-out below the partition. Its cells (97,000 um2) fill half of its
-190,300 um2 of rows, so the port flops can sit right under the pins. The slice
+3.78 um keep-out below the partition. Its cells (113,400 um2 since release
+1.6, whose five-entry input buffer added about 16,300 um2) fill 60% of its
+190,300 um2 of rows, so the port flops can sit right under the pins. With
+them the slice reads 48.93% at the floorplan (release-11), against 48.60%
+in release 1.4. The slice
 places ``u_core`` at (0, 83.16) in R0.
 
 The core area of the slice spans the whole die width, because the partition
