@@ -226,7 +226,7 @@ The strip has 18 rows between the slice's south margin (11.34 um) and a
 1.6, whose five-entry input buffer added about 16,300 um2) fill 60% of its
 190,300 um2 of rows, so the port flops can sit right under the pins. With
 them the slice reads 48.93% at the floorplan (release-11), against 48.60%
-in release 1.4. The slice
+in release 1.4, and the derivative 65.30% (release-12), against 64.85%. The slice
 places ``u_core`` at (0, 83.16) in R0.
 
 The core area of the slice spans the whole die width, because the partition

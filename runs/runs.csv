@@ -151,3 +151,4 @@ slice-c65-rec-2,2026-12-25,gldpc_slice,signoff,0.367,0.000,0.058,,0,,"gldpc_slic
 flat-c65-rec-2,2026-12-25,gldpc_slice_flat,signoff,0.367,0.000,0.052,,0,,"gldpc_slice_flat_c65-workload --record at -j 7 on 49a929c: SIGNOFF OPEN, 27 passed, open mutants alone (25 of 30 and 18 of 20); 155.76 mW, 1.2283 uJ a frame; drop VDD_DEC 0.668% VSS 0.695% VDD_AON 0.251%; 49,326 logic cells"
 release-11,2026-12-25,gldpc_slice,release,0.413,0.000,0.051,,0,,"release 1.6 at the 48% outline: make THREADS=8 signoff of 64257ae in a clone whose build held the partition's stages of 62ec314 and the slice's of 49a929c (identical inputs, reused): gldpc_core_150 SIGNOFF PASS --release (29 passed), gldpc_slice_150 SIGNOFF OPEN (28 passed; open ir tool row 2.5094% and mutants pending row), gldpc_slice_flat_150-workload SIGNOFF FAIL --release on mutants alone (28 passed, 25 of 30), exit 2 after 2630 s; then make handoff check-handoff-faults exit 0 in 370 s (drop-in passes, its faults fail; views within 7.0 and 4.9 ps; manifest f3848f5a); then the rest of the recipe by its own commands: streaming 5 passed at 100.81 mW, every own check with its fault case passes (check-flat-xor-fault again at eb33862 after moving its planted square, 260 s), slice 48.93% at the floorplan; final DEFs c79aafbf and 285a5b26, slice GDS 3b9a7e4e"
 ci-23,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of eb33862 with an empty HOME: exit 0 in 842 s"
+release-12,2026-12-25,gldpc_slice,release,0.367,0.000,0.052,,0,,"release 1.6, compact derivative: make THREADS=8 signoff-c65 of 33a5392 in a clone whose build held the partition's stages of 62ec314 and the slice's of 49a929c (identical inputs, reused; the clone moved to eb33862 during the run, documents, records and the XOR fault's square alone): gldpc_core_c65 SIGNOFF PASS --release (29 passed), gldpc_slice_c65 SIGNOFF OPEN (28 passed; open ir tool row 1.409% and mutants pending row), gldpc_slice_flat_c65-workload SIGNOFF FAIL --release on mutants alone (28 passed, 25 of 30), exit 2 after 2369 s; then make handoff-c65 exit 0 in 365 s (footprint passes, its faults fail; views within 2.8 and 2.3 ps; manifest d67ed935); then the rest of the recipe by its own commands: streaming 5 passed at 98.93 mW, every own check with its fault case passes, slice 65.30% at the floorplan; final DEFs 727cb3ff and 96b349c9, slice GDS f777405a"
