@@ -928,6 +928,15 @@ task automatic run_midload();
   if (output_frames != frames_before + 1)
     fail("frame after malformed frames not decoded");
   check_counters();
+
+  // a malformed frame is never owed, and every one of its beats is counted, also those the
+  // loader has not yet reported when a rail loss resets the decoder
+  send_beats(first + 6, 0, 40, 39);
+  wait_cycles(20);
+  rail_drop(period_ns * 0.6, 30);
+  wait_on();
+  wait_cycles(50);
+  check_counters();
 endtask
 
 // configuration changes during iteration 6 act on the next frame
