@@ -27,8 +27,8 @@ export BENCH_ARGS="+verilator+seed+1 +verilator+rand+reset+1"
 # number, the run that must catch it; unit_mem_reset_pulse is the memory unit bench's reset pulse that no
 # clock edge meets (tests/unit/mem), since the partition's clock gates open under reset and each edge under
 # reset also loads the at-rest BIST operation, so that only a reset without a clock edge shows a lost reset;
-# unit_aon_malformed_rail is the strip's unit bench on the real partition (tests/unit/aon), since the
-# locked bench sends no malformed frame
+# unit_aon_malformed_rail is the strip's unit bench on the real partition (tests/unit/aon); the sign-off
+# bench's run midload catches s28 as well, so s28 is no survivor and its entry is a second run that sees it
 declare -A catching_run=(
   [4]=unit_mem_reset_pulse
   [s28]=unit_aon_malformed_rail
