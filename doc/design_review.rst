@@ -411,4 +411,4 @@ gldpc_slice. Three faults were reported.
      - medium
      - A decoder reset cleared the loader's count of malformed beats still to report, and the strip counted a cut frame only up to 256 beats, so DISCARDED lost up to 243 beats of a frame.
      - The strip counts malformed frames' beats by the loader's rule as they pass into the partition, and adds those not yet reported once the reset is asserted and the status line is empty.
-     - Unit tests ``malformed_rail``, ``long_frame_rail`` and ``malformed_pd`` on the real partition.
+     - Unit tests ``malformed_rail``, ``long_frame_rail`` and ``malformed_pd`` on the real partition; the sign-off bench's run ``midload`` (a malformed frame of 40 beats, then a rail loss while the loader still reports it), which fails on release 1.5's RTL (DISCARDED 0x356 against 0x36e, run h3-old-1).

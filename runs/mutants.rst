@@ -617,6 +617,7 @@ this record)::
   mutant 104: caught by registers
     [150000] %Error: gldpc_bist.sv:86: Assertion failed in gldpc_tb.dut.u_core.u_memories.u_bist.a_held_open: 'assert' failed.
   PASS mutant tests: 1 of 1 mutants caught
+
 The other mutants' lines above date from commit 679ee14.
 
 Mutants 4, 13, 16 and 17 fail every one of the twelve runs, and 25 fails
@@ -690,9 +691,10 @@ Not checked
 ===========
 
 signoff still counts every survivor that an assertion or a proof answers,
-since its mutants check runs no RTL assertion, so the partition's draw
-passes its bar only with the extra bench run (26 of 30), and would not at a
-``--release`` run (25 of 30). The proofs and the mutant tests run in ``make
+since its mutants check runs no RTL assertion. Every draw passes its bars
+at ``--release`` on the locked bench alone (release-13 and release-14: 28
+of 30 and 19 of 20 in the partition, 26 of 30 and 18 of 20 in the slice),
+with no extra bench run. The proofs and the mutant tests run in ``make
 signoff``, not in the sign-off command or in CI.
 
 Draws of the compact derivative
@@ -757,11 +759,12 @@ each set), the slice's and the flat run's 26 of 30 and 18 of 20.
 Release 1.6: the strip's mend
 =============================
 
-The strip's new RTL moves the slice's draw (gldpc_slice_150 and
-gldpc_slice_flat_150, which share it), in slice-150-rec-5. The partition's
-RTL is unchanged, and so is its draw. Four survivors of the new draw over
-all modules and both of the control draw are changes of release 1.4's draw,
-answered as before. Mutant 28 is new:
+The strip's new RTL moves the slice's draw. In runs release-13 and
+release-14 the four slice configurations (gldpc_slice_150,
+gldpc_slice_flat_150, gldpc_slice_c65, gldpc_slice_flat_c65) drew the same
+mutants under the same numbers. The partition's RTL is unchanged, and so is
+its draw. Four survivors of the draw over all modules and both of the
+control draw are changes of release 1.4's draw, answered as before:
 
 .. list-table::
    :header-rows: 1
@@ -770,42 +773,44 @@ answered as before. Mutant 28 is new:
      - Mutant
      - Change
      - Answered as
-   * - gldpc_slice_150
+   * - all four
      - 4
      - u_core.u_memories.u_msg_bank_2.bist_invert is never reset
      - gldpc_slice 4
-   * - gldpc_slice_150
+   * - all four
      - 14
      - u_core.u_memories.u_bist.run_open stuck at 1
      - gldpc_slice 13
-   * - gldpc_slice_150
+   * - all four
      - 23
      - bit 0 of the constant in ``magnitude > 3'(OFFSET)`` inverted
      - gldpc_slice 24 (the proof spc_offset)
-   * - gldpc_slice_150
+   * - all four
      - 24
      - ``!slot.row[5]`` stuck at 0 in u_datapath.lane_spc_valid
      - gldpc_slice 25
-   * - gldpc_slice_150
-     - 28
-     - ``core_beats == 9'(FRAME_BEATS - 1)`` stuck at 1 in u_port_in.frame_complete
-     - s28: the strip's unit bench test ``malformed_rail`` on the real partition
-   * - gldpc_slice_150, control
+   * - all four, control
      - 105
      - u_core.u_memories.u_bist.held_open stuck at 1
      - gldpc_slice 104
-   * - gldpc_slice_150, control
+   * - all four, control
      - 108
      - u_core.u_scheduler.dead_slot stuck at 0 in ``!dead_slot`` of issue_pass
      - gldpc_slice 105
 
-With mutant 28 a frame whose llr_last passes into the partition at any
-length is owed a closing beat. No run of the locked bench sends a malformed
-frame into the partition, so none sees the extra aborted beat that the
-mutant sends at the next decoder reset, and the draw reads 25 of 30 against
-its bar of 26. ``make check-mutant-tests`` writes the mutant as s28 and runs
+Mutant 28 of the draw over all modules sticks the 256-beat compare of
+u_port_in.frame_complete (``core_beats == 9'(FRAME_BEATS - 1)``) at 1, so
+that a malformed frame is owed a closing beat. The bench's run ``midload``
+catches it: after its malformed frames it sends one of 40 beats and drops
+the rail while the loader still reports it, and the mutant then sends
+closing beats for a frame that never existed and counts them in ABORTED.
+Each of the four configurations reads 26 of 30 over all modules and 18 of 20
+in control logic (86.7% and 90%, at bars of 85% and 70%), with line coverage
+99.42% and branch coverage 98.66%.
+
+``make check-mutant-tests`` still writes the mutant as s28 and runs
 ``malformed_rail`` of the strip's unit bench on the real partition, which
 fails on it (``frame after the short one: received '{'hffffffff, 'h1}``, a
-closing beat before the next frame) and passes on rtl/. The locked bench
-cannot take such a run while it is locked. The mutants item of the four
-slice configurations is therefore listed open in ``signoff/pending``.
+closing beat before the next frame) and passes on rtl/. Since the sign-off
+bench catches mutant 28, s28 answers no survivor; it stays as a second run
+that sees the change.

@@ -96,9 +96,12 @@ always-on flops renamed. The four-state reset check's fault case now
 removes the reset of the input buffer's count.
 
 The locked sign-off bench passes its 12 runs and its coverage on the mended
-RTL. The mutants item draws mutant 10 in the new frame_complete, which no
-run of the locked bench reaches because none sends a malformed frame into
-the partition. *Surviving mutants of the sign-off bench* gives its answer.
+RTL. The mutants item draws a mutant in the new frame_complete (mutant 28
+of the ring buffer's draw), which survived the bench of release-11 and
+release-12 because no run sent a malformed frame into the partition. The
+locked bench's run midload now sends one and drops the rail after it, and
+catches the mutant in release-13 and release-14 (*Surviving mutants of the
+sign-off bench*, *Release 1.6*).
 
 Layouts
 =======
