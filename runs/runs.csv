@@ -152,3 +152,8 @@ flat-c65-rec-2,2026-12-25,gldpc_slice_flat,signoff,0.367,0.000,0.052,,0,,"gldpc_
 release-11,2026-12-25,gldpc_slice,release,0.413,0.000,0.051,,0,,"release 1.6 at the 48% outline: make THREADS=8 signoff of 64257ae in a clone whose build held the partition's stages of 62ec314 and the slice's of 49a929c (identical inputs, reused): gldpc_core_150 SIGNOFF PASS --release (29 passed), gldpc_slice_150 SIGNOFF OPEN (28 passed; open ir tool row 2.5094% and mutants pending row), gldpc_slice_flat_150-workload SIGNOFF FAIL --release on mutants alone (28 passed, 25 of 30), exit 2 after 2630 s; then make handoff check-handoff-faults exit 0 in 370 s (drop-in passes, its faults fail; views within 7.0 and 4.9 ps; manifest f3848f5a); then the rest of the recipe by its own commands: streaming 5 passed at 100.81 mW, every own check with its fault case passes (check-flat-xor-fault again at eb33862 after moving its planted square, 260 s), slice 48.93% at the floorplan; final DEFs c79aafbf and 285a5b26, slice GDS 3b9a7e4e"
 ci-23,2026-12-25,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of eb33862 with an empty HOME: exit 0 in 842 s"
 release-12,2026-12-25,gldpc_slice,release,0.367,0.000,0.052,,0,,"release 1.6, compact derivative: make THREADS=8 signoff-c65 of 33a5392 in a clone whose build held the partition's stages of 62ec314 and the slice's of 49a929c (identical inputs, reused; the clone moved to eb33862 during the run, documents, records and the XOR fault's square alone): gldpc_core_c65 SIGNOFF PASS --release (29 passed), gldpc_slice_c65 SIGNOFF OPEN (28 passed; open ir tool row 1.409% and mutants pending row), gldpc_slice_flat_c65-workload SIGNOFF FAIL --release on mutants alone (28 passed, 25 of 30), exit 2 after 2369 s; then make handoff-c65 exit 0 in 365 s (footprint passes, its faults fail; views within 2.8 and 2.3 ps; manifest d67ed935); then the rest of the recipe by its own commands: streaming 5 passed at 98.93 mW, every own check with its fault case passes, slice 65.30% at the floorplan; final DEFs 727cb3ff and 96b349c9, slice GDS f777405a"
+bench-mut-1,2026-12-26,gldpc_slice,signoff,,,,,,,"gldpc_slice_150 --only lock,design,bench,coverage,mutants -j 8 on the tree of d26e151 (the extended locked bench) before its commit: bench 16 of 16, mutants 26 of 30 and 18 of 20 (mutant 28 caught by midload), lines 99.421%, branches 98.662%, in 289 s"
+h3-old-1,2026-12-26,gldpc_slice,signoff,,,,,,,"gldpc_slice_150 --only bench -j 4 on 62ec314 (release 1.5's RTL) with the extended locked bench: 15 of 16, midload fails on DISCARDED (register 0x24 0x356 against 0x36e), as the mend expects"
+release-13,2026-12-26,gldpc_slice,release,0.413,0.000,0.051,,0,,"release 1.6 at the 48% outline signed off: make THREADS=8 signoff of d26e151 (extended locked bench, no mutants rows) in release-11's build, every layout stage reused and the final DEF and GDS byte-equal to runs/release-11.sha1: gldpc_core_150 SIGNOFF PASS --release (30 passed), gldpc_slice_150 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed, 2.5094%), gldpc_slice_flat_150-workload SIGNOFF PASS --release (30 passed; 26 of 30 and 18 of 20), streaming 5 passed at 100.81 mW, every own check with its fault case, exit 0 in 6856 s; then make handoff check-handoff-faults exit 0 in 456 s (drop-in passes, its faults fail; views within 7.0 and 4.9 ps; manifest 4ba1439e)"
+ci-24,2026-12-26,gldpc_slice,ci,,,,,,,".ci/run in a clean clone of 4acf41f with an empty HOME: exit 0 in 1100 s; the slice's mutants item passes (26 of 30)"
+release-14,2026-12-26,gldpc_slice,release,0.367,0.000,0.052,,0,,"release 1.6, compact derivative, signed off: make THREADS=8 signoff-c65 of d26e151 in release-12's build, started when release-13's last sign-off run had ended, every layout stage reused and the final DEFs and slice GDS with release-12's sums (727cb3ff, 96b349c9, f777405a): gldpc_core_c65 SIGNOFF PASS --release (30 passed), gldpc_slice_c65 SIGNOFF OPEN on the drop/VDD_DEC tool row alone (30 passed, 1.409%), gldpc_slice_flat_c65-workload SIGNOFF PASS --release (30 passed; 26 of 30 and 18 of 20), streaming 5 passed at 98.93 mW, every own check with its fault case (strip VSS 0.273%, 65.30% at the floorplan), exit 0 in 6888 s; then make handoff-c65 exit 0 in 444 s (footprint passes, its faults fail; views within 2.8 and 2.3 ps; manifest fb83c1b1)"
